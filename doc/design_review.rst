@@ -1,0 +1,217 @@
+=============
+Design review
+=============
+
+Each finding below was shown on a concrete case against the design as it then
+stood. DR-1 to DR-11 were found on the first version of the design, and DR-12
+to DR-16 on the version that fixed them. Where a later finding replaced an
+earlier fix, the fix column gives the design as it stands now. A finding stays
+open until the test or run named for it exists and passes. No test or run has
+been made yet, so every row is open and every test is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 19 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - high
+     - An insert took the hop it replaces from the span at lo. With 10.0.0.0/8
+       to hop 1 and 10.0.0.0/16 to hop 2 installed, inserting 10.0.0.0/12 to
+       hop 3 replaced hop 2, so 10.0.0.1 returned 3 instead of 2 and 10.2.0.0
+       returned 1 instead of 3. Inserting 10.0.0.0/24 and 10.0.0.0/8 gave a
+       table that depended on their order.
+     - Inserts carry only their own route. Entries hold the route length, and
+       an insert writes a highest entry only where the visible route is none
+       or no longer than its own (see DR-13).
+     - planned: ``test=nested`` with both insert orders, a /12 between a /8
+       and a /16, and a default route inserted after a route at the slice base
+     - open
+   * - DR-2
+     - high
+     - A wide route rewrote every leaf in its range. A /8 over a half-full
+       slice touched about 400 leaves and 57 level-1 nodes, more than were
+       free, and took about 2,100 cycles against the limit of 200.
+     - Hop entries at three levels (root child, level-1 child, span) and the
+       highest-entry rule. An update edits the staging root, at most two
+       level-1 nodes and two leaves, and the nodes its splits and merges make.
+       Leaves are allocated round-robin over the banks.
+     - planned: ``test=fill`` with /0 to /8 routes on a table more than half
+       full, and ``test=workload`` (update_interval)
+     - open
+   * - DR-3
+     - high
+     - Adjacent spans with equal hops lost their shared endpoint. With
+       10.0.0.0/8 to A, 10.0.0.0/16 to B and 10.1.0.0/16 to B, the endpoint
+       10.1.0.0 was removed, so deleting 10.0.0.0/16 found no span inside its
+       range and 10.0.0.1 kept B.
+     - An endpoint is redundant only when the same route, compared by length
+       and alignment, is visible on both sides. The endpoints of every
+       installed route therefore stay, and a delete finds its holders by
+       length.
+     - planned: ``test=nested`` with this case, ``test=fill`` deleting on a
+       table filled until inserts are refused
+     - open
+   * - DR-4
+     - high
+     - The queue was flushed by resetting a Gray pointer under the other
+       domain's synchronizer. From w = r = 85 a control reset could be read as
+       87, replaying update 22. A core reset left upd_ready high for up to
+       three words, which were then erased.
+     - Flush by a four-phase request and acknowledge. A pointer moves by more
+       than one step only while the other side is not reading it. upd_ready
+       is a flop (see DR-16). Words taken before a core reset closes the port
+       are discarded with the table, and after a control reset each is
+       executed once or dropped.
+     - planned: ``test=reset_ctl``, ``test=reset_core`` and
+       ``test=reset_both`` with the pointers wrapped, a reset in every cycle of
+       a queue transfer, upd_valid held high, and an access in the first cycle
+       after each reset
+     - open
+   * - DR-5
+     - high
+     - The register request and acknowledge were toggles reset on one side
+       only. A core reset between request and service gave an acknowledge for
+       a write that was never done, and a control reset made a phantom write.
+     - Four-phase level handshake with both levels reset to 0. A new access
+       starts only when the acknowledge reads 0, also on the block's side after
+       a control reset. The held address and data are outside the control
+       reset. Reads have no side effects.
+     - planned: ``test=regs``, and ``test=reset_core`` and ``test=reset_ctl``
+       with a reset in every cycle of a read and of a write, against the
+       outcomes in the interface description
+     - open
+   * - DR-6
+     - medium
+     - Corrected errors were never written back. One root upset was counted
+       on every lookup, which wraps a 32-bit counter in 4.3 s, and a second
+       upset in the same word made the error permanent.
+     - Corrected root fields are written back into the lookup copy (see
+       DR-15). Corrected macro words are scrubbed by the updater through
+       update slots. The counters saturate, and the location of the latest
+       double error is kept in UNCORR_LOCATION.
+     - planned: ``test=errors`` with single and double errors injected at
+       each level and on an updater read
+     - open
+   * - DR-7
+     - medium
+     - A spare stage between the root compare and the pointer select let a
+       lookup compare with the old root and select from the new one after a
+       split, which gave a wrong hop without a flag.
+     - The root is read in r1 only, which registers all that later stages
+       need of it, so a commit can fall on any edge.
+     - planned: ``test=commit``, a level-1 split commit with lookups above the
+       new root key in every cycle around the commit, and the pipeline model
+     - open
+   * - DR-8
+     - high
+     - The first IR figure of 1.3% used the sheet resistance of one 0.032 um
+       wire. A resistive mesh of the grid as drawn gave 11.9% on VDD at the
+       north-east corner.
+     - Single-track M7 straps on up to 20% of the tracks with a strap under
+       every feed point, wide M6 straps over the rails on up to 20% of the
+       tracks, multi-cut V6, and cell power held near 20 mW.
+     - planned: IR estimate on the first placed layout with the workload's
+       power, then the sign-off IR check of the first full build
+     - open
+   * - DR-9
+     - high
+     - With the level-1 pair in the south row the row was 274 um long in a
+       271 um core, and the pair's 1,042 pins had to leave through leaf 0's
+       15 um channel, which has about 870 vertical tracks.
+     - The level-1 pair sits north of bank 0 as a facing pair across a channel
+       of at least 25 um that holds the m1 correctors. The leaf row alone is
+       about 225 um.
+     - planned: global route of the first floorplan with no overflow and its
+       congestion map in the run record, and the floorplan target check
+     - open
+   * - DR-10
+     - medium
+     - The cell estimate summed to 54,000 rather than the stated figure, and a
+       recount of the root gave more. KEYS moves the count by only 2 to 3%,
+       and hold buffers at the macros were not counted.
+     - Root keys have their own code, so only keys and the selected child are
+       corrected in the root stages. KEYS is 6, because 7 no longer fits the
+       leaf word once entries carry lengths. The first synthesis gives the
+       count by unit and sets the core size.
+     - planned: cell count by unit from the first synthesis, in its run record
+     - open
+   * - DR-11
+     - medium
+     - A via stack from every rail to every M7 strap blocked about a third of
+       the M4 tracks and half of the M6 tracks over the rows, and its M6 pads
+       alone could exceed the 20% share.
+     - Rails join the grid under the M6 straps, with their vias inside the
+       strap's footprint a few micrometres apart, and none in a macro pin
+       channel.
+     - planned: the track-share script on the first grid, counting the M4
+       and M6 tracks left for signals
+     - open
+   * - DR-12
+     - high
+     - A route held at a span could end up covering the whole range of its
+       leaf after that leaf split. A delete looks only at the highest entries
+       inside the route, now the new level-1 child entry, so it missed the span
+       and the deleted route kept forwarding.
+     - Entries carry the route length, and the highest-entry rule holds at
+       every commit edge. On a split the longest route that covers a new
+       node's range is hoisted into the node's entry and its children inherit.
+       Merges and shares follow the merge rule of the specification.
+     - planned: ``test=split_merge`` with deletes after splits and merges at
+       both levels
+     - open
+   * - DR-13
+     - high
+     - Inserts needed the covering route's hop from the control plane, and
+       entries that held only a hop could not tell nested routes with equal
+       hops apart. The control plane had to give such routes distinct alias
+       hops, or deletes left wrong results.
+     - Inserts carry no covering hop. Entries carry the route length, routes
+       are compared by length and position, and no condition on next hops
+       remains.
+     - planned: ``test=nested`` with nested routes of equal hops in both
+       insert orders, checked against a plain longest-prefix reference
+     - open
+   * - DR-14
+     - high
+     - A delete first made lo and hi1 endpoints, which could split nodes. On a
+       table filled to the refusal limit a delete could need more nodes than
+       the reserve, so the table could not always be emptied.
+     - Endpoint redundancy compares routes by length and alignment, so the
+       endpoints of an installed route are never removed and a delete never
+       adds one. A delete with a missing endpoint completes with NOT_FOUND.
+       The reserve of 6 level-1 nodes and 6 leaves covers the worst delete.
+     - planned: ``test=fill``, filling until FULL and then deleting every
+       route
+     - open
+   * - DR-15
+     - high
+     - A corrected write-back could overwrite newer data. A root field
+       corrected by a lookup and written into both copies could overwrite the
+       updater's edits in the staging copy or a value just committed. A macro
+       word written back after a delay could replace a node that an update had
+       rewritten since.
+     - Root corrections go only into the lookup copy, and are dropped when a
+       commit or an injection wrote that copy since the field was read, so a
+       commit on the same edge wins. Macro words are scrubbed by the updater,
+       the only writer, as a read-modify-write between updates.
+     - planned: ``test=errors``, ``test=commit`` with a root correction on the
+       commit edge, and the messages and pipeline models
+     - open
+   * - DR-16
+     - high
+     - upd_ready was cleared asynchronously when a reset asserted, so it could
+       fall at any point of the source's cycle. The source and the block could
+       disagree on whether the word at that edge was taken, and the core could
+       start its reset while the control side still took words.
+     - Ready and acknowledge are flops in their own clock. The core's internal
+       reset waits until the control side has closed the port and said so
+       through a synchronizer. The minimum reset lengths include that closure.
+     - planned: ``test=reset_core``, ``test=reset_ctl`` and ``test=reset_both``
+       at the minimum lengths, and the four-state reset simulation
+     - open

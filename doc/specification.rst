@@ -1,0 +1,992 @@
+=======================
+lpm_slice specification
+=======================
+
+The block is one slice of a router's IPv4 route table, one of 32 in the router
+ASIC. It answers one longest-prefix lookup per cycle at 1.0 GHz and applies
+route inserts and deletes alongside the lookups. Routes are held as sorted
+interval endpoints in a three-level range-search B-tree, with a next hop and a
+route length stored at every level. The block is implemented flat, as one level
+named ``lpm_slice``, on the ASAP7 kit with the metal stack cut to M1 to M7.
+
+The ports, registers and the outcome of every request that can meet another on
+one resource are given in the interface description (``doc/interface.rst``).
+The design review table is in ``doc/design_review.rst``.
+
+
+Function
+========
+
+Slice range and endpoints
+-------------------------
+
+The slice owns the addresses from SLICE_BASE to SLICE_LAST, both included. A key
+outside that range misses.
+
+A route is a prefix P of length L (0 to 32) with a 12-bit next hop N. Its low
+endpoint lo is P with the host bits cleared, and its high endpoint is
+hi1 = lo + 2^(32-L), computed with 33 bits. The route contains the addresses
+from lo to hi1 - 1.
+
+The slice stores sorted 32-bit endpoints. The slice base is an implicit
+endpoint, so lo is stored only when lo > SLICE_BASE. The address after the
+slice, SLICE_LAST + 1, is an implicit endpoint too, so hi1 is stored only when
+hi1 <= SLICE_LAST. A route that shares no address with the slice is ignored and
+completes with status OUTSIDE. The spans between consecutive endpoints are the
+units of the lookup result.
+
+Tree
+----
+
+The tree has three levels.
+
+* The root holds up to 63 sorted keys and 64 children. Child i covers the
+  range from key i-1 to key i, where key -1 is SLICE_BASE and key ``count`` is
+  SLICE_LAST + 1. A root child holds a level-1 node pointer and a hop entry.
+* A level-1 node holds up to KEYS keys and KEYS+1 children, each a leaf pointer
+  and a hop entry.
+* A leaf holds up to KEYS keys and KEYS+1 spans, each with a hop entry.
+
+Every endpoint is stored at one level only. A separator key in the root or in
+a level-1 node is not repeated in the level below. At each level the lookup
+takes the child whose index is the number of valid keys less than or equal to
+the key. Unused key slots compare as greater than any key.
+
+The range of an entry is the address range below it. Its parent entry is the
+entry one level up on the same path, so a span's parent is its leaf's level-1
+child entry, and a level-1 child entry's parent is the root child above its
+node. A root child has no parent.
+
+Hop entries
+-----------
+
+A hop entry is 19 bits.
+
+============  =====  ============================================================
+Field         Bits   Meaning
+============  =====  ============================================================
+explicit      18     1 when the entry holds a route, 0 when it inherits
+len           17:12  length of the route held (0 to 32)
+hop           11:0   next hop of the route held
+============  =====  ============================================================
+
+An entry that inherits has len = 0 and hop = 0. There is no "no route" value.
+A route is identified by its length and its position. Two routes that both
+cover one range are the same route exactly when their lengths are equal,
+because prefixes that share an address are nested. Next hop values are never
+compared.
+
+A route r of length L covers the range [a, b) when a and b - 1 agree in their
+top L bits. The visible route of an entry, vis(E), is the route held by the
+deepest explicit entry among E and the entries above it, or none.
+
+The highest-entry rule
+----------------------
+
+Three rules hold at every clock edge at which a commit can occur.
+
+Endpoint rule
+   The lo and hi1 of every installed route that fall inside the slice are
+   endpoints. No span contains a route boundary, so the longest installed
+   route containing an address is the same for every address of a span. It is
+   written best(s) for span s.
+
+Visibility rule
+   Every span shows its best route, vis(s) = best(s).
+
+Highest-entry rule
+   An explicit entry never holds a route that covers the whole range of its
+   parent entry.
+
+The highest-entry rule places each route at the highest entries whose range
+lies wholly inside it. The highest entries of a route R are the entries whose
+range lies inside [lo, hi1) while the range of their parent does not. Every
+root child whose range lies inside [lo, hi1) is one of them.
+
+Under the highest-entry rule an explicit entry never holds the route that its
+parent shows, because the parent's visible route covers the parent's range.
+Inherit and explicit are therefore never interchangeable, and the normal form
+of the entries needs no separate rule.
+
+Lookup
+------
+
+A lookup returns the deepest explicit entry on its path: the span, else the
+level-1 child entry, else the root child entry. When none is explicit, or the
+key is outside the slice, it misses (res_hit = 0, res_next_hop = 0). A double
+error on the path forces a miss (see Error handling).
+
+Insert
+------
+
+An insert carries R = (P, L, N) and no other route.
+
+1. lo and hi1 are made endpoints where the slice stores them and they are
+   missing. A new
+   endpoint splits a span and both halves keep the span's entry. A full node
+   is split (see Range changes).
+2. For each highest entry E of R, if vis(E) is none or has a length of at most
+   L, E is set to {1, L, N}. Otherwise E is left alone.
+
+Inserting a route that is already installed replaces its next hop.
+
+Delete
+------
+
+A delete carries R = (P, L) and the covering route, which is the longest
+installed route that strictly contains R, as its length Lc and next hop C, or
+no covering route. The block cannot check the covering route. A wrong one
+leaves a wrong next hop over R's range.
+
+1. If lo or hi1 is stored but is not an endpoint, the route is not installed
+   and the delete completes with NOT_FOUND.
+2. The holders of R are its highest entries that are explicit with length L.
+   If there are none, the delete completes with NOT_FOUND and the table is
+   unchanged. Otherwise each holder E is set to inherit. When a covering route
+   exists, the highest entry F on E's path whose range lies inside the
+   covering route is found (F is E or an entry above it). If vis(F), taken
+   after E inherits, is none or has a length other than Lc, F is set to
+   {1, Lc, C}.
+3. lo and hi1 are removed where they are now redundant (see Endpoint
+   redundancy).
+
+In the common case F is E itself, and step 2 reads: E takes the covering route
+unless E's parent already shows it, in which case E inherits. F lies above E
+only after a merge has left an entry inheriting while a route hidden by longer
+routes covers its whole range. Step 2 then places the covering route at its
+own highest entry, where a later delete of the covering route finds it.
+
+A route that is installed but hidden over its whole range by longer routes may
+have no holder. Its delete then completes with NOT_FOUND although the route was
+installed, and the table is already correct without it. Whether such a route
+has a holder depends on where node boundaries fall, so the status of that
+delete is OK or NOT_FOUND.
+
+Endpoint redundancy
+-------------------
+
+An endpoint e is redundant when the routes visible on its two sides are the
+same route. That is the case when both sides show none, or when both show a
+route of one length Lx and e is not a multiple of 2^(32-Lx). For Lx = 0, e is
+a multiple only when e = 0, which is never stored. Only endpoints stored as
+leaf keys are removed. Removing a leaf key merges its two spans, which hold the
+same entry under the highest-entry rule, and the left one is kept. A separator
+in a level-1 node or in the root stays until a node merge removes it.
+
+The lo of an installed route is never redundant, because the span to its right
+shows that route or a longer one inside it, and every such route starts at lo.
+The same holds for hi1. A delete therefore never needs a new endpoint, and
+step 1 of a delete finds the endpoints of every installed route.
+
+Range changes
+-------------
+
+A split, merge or share changes the ranges of nodes, so the entries of the
+rewritten nodes are adjusted to keep the highest-entry rule.
+
+Split
+   A node X splits into X1 and X2, whose entries start as copies of X's entry.
+   For each new node, the longest route held by its children that covers the
+   new node's range (if any) is hoisted. The new node's entry takes it as
+   explicit, and every child whose route covers the new range inherits. A leaf
+   split adds a level-1 key, and a level-1 split adds a root key.
+
+Merge
+   Siblings A and B under one parent node, with entries eA and eB, merge into
+   M. M takes the longer of vis(eA) and vis(eB) among those that cover the
+   merged range. It is written as explicit when that route was explicit in eA
+   or eB, and as inherit when it was inherited. When neither covers the merged
+   range, M inherits. Each child of A that inherits then takes vis(eA) as
+   explicit, unless vis(eA) equals vis(M) or covers the merged range, in which
+   cases it stays inherit. Children of B are treated the same way with vis(eB).
+   A leaf merge turns the level-1 separator into a leaf key. A level-1 merge
+   removes the root separator.
+
+Share
+   A merge followed by an even split.
+
+A leaf with fewer than KEYS/2 keys is merged with an adjacent sibling under the
+same level-1 node when a + 1 + b <= KEYS (a and b are the two key counts). Else
+the two share keys. A level-1 node with fewer than KEYS/2 keys merges or shares
+with an adjacent sibling under the root in the same way. The root may hold no
+keys.
+
+Why no alias condition is needed
+--------------------------------
+
+When entries held only a next hop, inheriting was decided by comparing next
+hops. Two nested routes with the same next hop were then indistinguishable,
+and a delete of the inner route could leave it forwarding or remove the outer
+one. The control plane had to give such routes distinct next-hop indices.
+Entries now carry the route length, and routes are compared by length and
+position only. Nested routes may share a next hop, and no condition on next
+hops remains.
+
+Correctness
+-----------
+
+The proof below shows that the rules keep the three invariants, that a lookup
+returns the longest matching prefix, and which entries an update writes.
+
+Lemma 1
+   Let E be a highest entry of R (length L). Every explicit entry strictly
+   below E holds a route longer than L that lies inside R. An explicit entry F
+   below E holds a route r that covers F's range, which lies inside R. Routes
+   that share an address are nested, so a route r no longer than L would
+   contain R and cover the range of F's parent, which lies inside E's range.
+   That breaks the highest-entry rule.
+
+Lemma 2
+   If vis(E) is longer than L, E itself holds it. A route r held above E
+   covers the range of E's parent. If r is longer than L it lies inside R, so
+   the range of E's parent would lie inside R, and E would not be a highest
+   entry.
+
+Lookup
+   By the endpoint rule best is constant over a span, and by the visibility
+   rule the span shows it. The lookup returns the visible route of the key's
+   span, which is the longest installed route containing the key.
+
+Insert
+   Take a highest entry E of R and a span s below it. If an explicit entry lies
+   between s and E, Lemma 1 says it holds a route longer than L, which stays
+   visible and stays best. Otherwise vis(s) = vis(E) = best(s). When vis(E) is
+   none or no longer than L, E takes R, which is the new best(s), and a route
+   of equal length is R itself. When vis(E) is longer, Lemma 2 says E holds it,
+   R changes no best below E, and nothing is written. Spans outside R keep
+   their paths and their best routes. R is written only at highest entries, so
+   it does not cover their parents.
+
+Delete
+   An entry below a highest entry of R cannot hold R, because R would cover
+   the range of its parent. An explicit entry of length L at a highest entry
+   must be R, since one route of each length contains a given address. Step 2
+   therefore finds exactly the entries that hold R. For a span s that showed
+   R, no explicit entry lies between s and the holder E, and none lies between
+   E and F either, because it would hold a route strictly containing R, no
+   longer than Lc, and covering the range of its parent inside the covering
+   route. So s now shows the covering route, which is its new best. Without a
+   covering route, the route that E's parent shows would strictly contain R,
+   so there is none and s misses. Other spans below F that inherit from F
+   would have shown a route shorter than the covering route while the covering
+   route contains them, which the visibility rule excludes. F is a highest
+   entry of the covering route, so the highest-entry rule holds.
+
+Range changes
+   Each step of a split, merge or share leaves the visible route of every span
+   unchanged, and each entry it makes explicit holds a route that does not
+   cover the new parent range. In a split, a hoisted route stays visible to the
+   spans that showed it, and a child that inherits cannot have shown the
+   shorter route of X's entry, because the hoisted route covers it and the
+   visibility rule held. In a merge, a child that inherits either keeps its old
+   visible route explicitly or inherits the same route from M. A child whose
+   old visible route covers the merged range but differs from M's has no span
+   inheriting through it, because M's route is longer and covers those spans.
+   A route held explicitly in eA or eB does not cover the parent's range, so M
+   may hold it.
+
+Entries written
+   An update writes R's highest entries, and for a delete with a covering
+   route at most one entry above each holder, on the holder's own path. R's
+   highest entries are root children inside R, level-1 children in the two
+   level-1 nodes whose ranges contain lo and hi1, and spans in the two leaves
+   that contain them. An update therefore edits the staging root, at most two
+   level-1 nodes and two leaves, plus the nodes created by splits and merges.
+   No update recolours every leaf of a wide route.
+
+Update status
+-------------
+
+Every update word completes with one status, which STATUS[7:4] shows and
+UPDATES_DONE or UPDATES_REJECTED counts (codes and registers in the interface
+description). Only an update with status OK is committed. The checks are made
+in the order PARITY, BAD_LENGTH, OUTSIDE, then FULL for an insert or step 1
+(NOT_FOUND) for a delete. UNCORRECTABLE can end an update at any read of its
+walk.
+
+
+Units
+=====
+
+=============================  ======================  =============================================
+Unit                           Module                  Contents
+=============================  ======================  =============================================
+Lookup pipeline                ``lpm_lookup``          input register, r1 to c2 stages, macro wrappers
+Root                           ``lpm_root``            lookup and staging copies, 63 correctors and
+                                                       compares, child select
+Prefix-to-endpoint converter   ``lpm_prefix_conv``     lo, hi1, stored flags, OUTSIDE and BAD_LENGTH
+                                                       checks
+Updater                        ``lpm_updater``         walk, node edit, split, merge, copy-on-write,
+                                                       commit, scrub, injection, initialisation
+Free-node manager              ``lpm_free_nodes``      free maps of 64 level-1 nodes and 768 leaves,
+                                                       delayed release
+Arbiter                        ``lpm_arbiter``         slot schedule, lkp_ready, macro address, enable
+                                                       and data muxes
+Update queue                   ``lpm_update_queue``    64x64 two-clock register file, Gray pointers,
+                                                       parity, flush
+Register block                 ``lpm_regs``            register port crossing and the register file
+                                                       in clk_core
+=============================  ======================  =============================================
+
+The support modules are ``lpm_secded_enc`` and ``lpm_secded_dec`` (one code per
+data width of 32, 25, 6, 247 and 120 bits), ``lpm_err_counter`` (saturating 32
+bits), ``lpm_sync`` (two-flop synchronizer), ``lpm_reset_sync`` (reset
+synchronizer with the test_mode bypass), ``lpm_clock_gate`` (the kit's
+ICGx1_ASAP7_75t_R) and the macro wrappers ``lpm_sram_l1``, ``lpm_sram_leaf`` and
+``lpm_regfile``. The top ``lpm_slice`` holds the port registers and the
+instances and nothing else. Each module is in a file of its own name.
+
+
+Tree and memories
+=================
+
+KEYS is 6 below the root. The root, the level-1 nodes and the leaves are held as
+follows.
+
+============  ===================================  ==========================================
+Level         Storage                              Word
+============  ===================================  ==========================================
+Root          flops, a lookup copy and a           keys (39,32), children (31,25), count (11,6)
+              staging copy
+Level 1       2 x fakeram7_64x256, one node per    494 data bits in 2 x (256,247)
+              address across both macros
+Leaves        3 banks of 3 x fakeram_256x128,      360 data bits in 3 x (128,120)
+              one leaf per row across a bank
+Update queue  1 x fakeregfile_64x64                63 payload bits and one parity bit
+============  ===================================  ==========================================
+
+Every code is an extended Hamming code (Hamming check bits and an overall
+parity bit), so it corrects one flipped bit and detects two. Each root key,
+root child and the root count has a code of its own, so only the fields a
+lookup needs are corrected in r1.
+
+Root fields
+   A key is 32 bits in a (39,32) codeword. A child is
+   {l1_ptr[5:0], entry[18:0]} (25 bits) in a (31,25) codeword. The count (0 to
+   63) is 6 bits in an (11,6) codeword. One copy holds
+   63 x 39 + 64 x 31 + 11 = 4,452 bits, and both copies 8,904 flops.
+
+Level-1 node
+   data[2:0] is the count (0 to KEYS), followed by the KEYS keys of 32 bits,
+   the KEYS+1 leaf pointers of 10 bits and the KEYS+1 entries of 19 bits. At
+   KEYS = 6 this uses 3 + 192 + 70 + 133 = 398 of the 494 bits, and the rest is
+   zero. Macro 0 holds data[246:0] and macro 1 data[493:247].
+
+Leaf
+   data[2:0] is the count, followed by the KEYS keys and the KEYS+1 entries. At
+   KEYS = 6 this uses 3 + 192 + 133 = 328 of the 360 bits. Key macro A holds
+   data[119:0], key macro B data[239:120] and the span macro data[359:240]. The
+   entries start at bit 195, so they straddle key macro B and the span macro.
+   A leaf is always read whole, so no function depends on which macro holds a
+   field.
+
+The exact packing is given by the pack and unpack functions in ``lpm_pkg``,
+which the RTL, the reference model and the testbench share.
+
+A leaf pointer is {bank[1:0], row[7:0]}, and bank 3 is invalid. A level-1
+pointer is 6 bits.
+
+KEYS = 7 no longer fits. A leaf at KEYS = 7 needs 3 + 7 x 32 + 8 x 19 = 379
+data bits, more than the 360 that three (128,120) words carry. With the earlier
+14-bit entries, which held no length, it needed 339 bits. A level-1 node at
+KEYS = 7 would still fit in 459 bits, so the leaf sets the limit. KEYS = 5 fits
+as well but gives less capacity for the same macros.
+
+Capacity
+--------
+
+The level-1 fan-out bounds the capacity, not the leaf count. Inserts are
+refused below 12 free level-1 nodes and one insert adds at most two nodes, so
+the tree holds at most 54 of the 64 level-1 nodes, at most 53 root keys and at
+most 54 x 7 = 378 leaves of the 768. With full nodes that is
+53 + 54 x 6 + 378 x 6 = 2,645 endpoints. With nodes at the merge limit of three
+keys it is about 830. The remaining leaves are the free pool for copy-on-write.
+The root and leaf refusal limits below are therefore not reached before the
+level-1 limit, and they stay as guards.
+
+
+Lookup pipeline
+===============
+
+========  ========================================================  ================================
+Stage     Work in the cycle                                         Registered at its end
+========  ========================================================  ================================
+in        accept (lkp_valid and lkp_ready)                          key, tag
+r1        correct the count and the valid root keys, 63 compares,   child codeword, child index
+          count the keys below or equal, select the child
+r2        correct the child, arbiter mux                            level-1 macro address, hop so far
+m1        macro read, correct both words                            level-1 node
+c1        KEYS compares, child select, leaf address, arbiter mux,   leaf macro address, hop so far
+          hop override
+m2        bank read, bank select, correct three words               leaf
+c2        KEYS compares, span select, hop override, outside check   res_* outputs
+========  ========================================================  ================================
+
+A lookup accepted at a clk_core edge has its result on the res_* outputs from
+the sixth edge after it. The latency is 6 cycles, against a limit of 11. The
+root is read only in r1, which registers all that later stages need of it, so
+a commit can fall on any edge. The compare, child select and child address of
+c1 and c2 each complete in one cycle, as required of every level below the
+root.
+
+Every input is registered at the block edge and every output comes from a
+flop. A spare stage may be added only outside c1 and c2, and it would change
+the latency given here and in the testbench.
+
+The path estimates below were made before layout at the SS corner with 5% OCV
+and 30 ps uncertainty. They are estimates, to be replaced by the first
+placement's figures.
+
+=====  ==========================================================================
+Stage  Estimate
+=====  ==========================================================================
+r1     63 key correctors 150 ps, compares 150 ps, count 120 ps, 64:1 select 120 ps,
+       about 730 ps
+r2     child corrector, arbiter, wire to the level-1 pair, macro setup 55 ps,
+       about 580 ps
+m1     macro clock to output 240 ps (10% derate on a typical-only view), SEC-DED
+       250 ps, about 750 ps
+m2     as m1 with the bank select, about 790 ps
+c1     compare 150 ps, count 60 ps, 7:1 select 70 ps, arbiter 30 ps, 210 um to the
+       farthest leaf macro 150 ps, macro setup 55 ps, about 640 ps
+c2     compare, span select, hop override, output register, about 520 ps
+=====  ==========================================================================
+
+
+Updates
+=======
+
+Update slot
+-----------
+
+The arbiter counts a free-running 3-bit phase. While a slot is pending it holds
+lkp_ready low in phase 7, one cycle in every 8. A slot is pending while the
+queue is not empty, the updater is busy, or a scrub or an injection waits. The
+empty cycle travels down the pipeline. Two cycles after the lkp_ready low cycle
+it gives the updater the level-1 macros (slot_l1), and two cycles later the
+leaf macros (slot_leaf), for one read or write each. A slot can carry one
+level-1 access and one leaf access (one bank). Read data returns one cycle
+after the macro edge through the m1 and m2 correctors. With no slot pending,
+lkp_ready stays high. Lookups therefore keep at least 7 of every 8 cycles.
+
+During the initialisation that follows a core reset the updater owns every
+cycle of the macros and lkp_ready is low.
+
+Walk, copy-on-write and commit
+------------------------------
+
+The updater takes the head word of the queue and converts it to lo and hi1.
+The staging root is loaded from the lookup root when an update starts. The
+updater walks the staging root, reads the level-1 nodes and leaves it needs
+through slots, and writes every changed node into a free node. Each parent that
+points to a rewritten node is itself rewritten into a free node, and the
+staging root is edited in place. A commit loads the lookup root from the
+staging root at one clk_core edge. A lookup whose r1 cycle follows the commit
+edge uses the new tree throughout, and a lookup whose r1 cycle precedes it uses
+the old tree throughout.
+
+An update that ends with any status other than OK is not committed. The nodes
+it allocated were never reachable and return to the free lists at once.
+
+Delayed release
+---------------
+
+The nodes that a commit replaced are released only after every lookup that
+entered before the commit has left m2. A lookup accepted one cycle before the
+commit leaves m2 five cycles after it, so releasing the nodes 8 cycles after
+the commit is enough. The next update starts only after that release, so the
+free counts it checks include every node that earlier commits gave back.
+
+Reserve and refusal
+-------------------
+
+The worst delete needs 6 level-1 nodes and 6 leaves. The two copies of the
+edited level-1 nodes and leaves take 2 + 2, and each of the two endpoint
+removals can merge or share at both levels, 2 + 2 each. Replaced nodes come
+back only after the commit. The worst insert needs the same. Each of its two
+endpoint inserts can split a leaf and a level-1 node, 2 + 2 each, and the
+edits take another 2 + 2.
+
+These nodes are kept in reserve for deletes. An insert is refused with status
+FULL, and nothing changes, when at its start fewer than 12 level-1 nodes or
+fewer than 12 leaves are free, or the root holds more than 61 keys. Deletes may
+use the reserve and never need a new endpoint, so the table can always be
+emptied.
+
+Scrub and injection
+-------------------
+
+Scrubs and injections are done by the updater between updates, never inside
+an update's reads and writes. When the updater is idle it serves a pending
+scrub first, then a pending injection, then the next queue word.
+
+
+Error handling
+==============
+
+The node words are protected against upsets in the SRAM cells and the root
+flops, which the survey of fault models describes in section 6, "Failures and
+fault models of soft errors" (*A Survey of fault models and fault tolerance
+methods for 2D bus-based multi-core systems and TSV based 3D NOC many-core
+systems*). Scrubbing corrected words back into the array follows the practice
+described in its section 8, "Fault tolerance methods for SRAM based FPGA".
+
+Correction on the path
+----------------------
+
+A lookup's path is the root count, every root key below the count, the
+selected root child, both words of the level-1 node and the three words of the
+leaf. Each is decoded on the way to the compare. A single error is corrected
+and the lookup proceeds with the corrected value. Its result carries
+res_corrected = 1. Root keys at or above the count are not on the path and are
+not reported.
+
+For a key outside the slice the result is a miss, and whether its path's
+errors are flagged or counted is not specified.
+
+Root write-back
+---------------
+
+A corrected root field is written back into the lookup copy at the edge after
+it was corrected. The staging copy is not written by a lookup. The write-back
+is dropped when the lookup copy was written by a commit or an injection at any
+edge from the read of the field up to the write-back edge, because that write
+may hold newer data. A commit therefore wins over a correction on the same
+edge. A dropped correction costs nothing but a second count, because the next
+lookup corrects the field again.
+
+Macro scrub
+-----------
+
+A lookup that corrects a macro word raises a scrub request {level, bank,
+address}. The request register holds one request, and further requests while
+it is full are dropped (their corrections are still counted). The updater
+serves the request by reading the word through a slot and writing the
+corrected word back in the next slot. This is a read-modify-write of the
+current content, and the updater is the only writer, so a scrub never restores
+older data. The node may have been replaced or freed since the lookup read it.
+Writing back its current content is then harmless.
+
+Double errors
+-------------
+
+A double error on a lookup's path forces a miss (res_hit = 0,
+res_next_hop = 0) with res_uncorrectable = 1. The word is left as it is.
+
+A double error on an updater read abandons the update with status
+UNCORRECTABLE, so it is not committed. Later updates that read the same word
+fail the same way. Lookups through it miss with the flag until a core reset
+and a reload of the table.
+
+A double error on a scrub read or an injection read leaves the word unchanged
+and ends the scrub or the injection.
+
+Two flipped bits in one codeword are a double error, whether they were flipped
+together or the second came before the first was corrected. Single errors in
+different codewords of one node (the two level-1 words, the three leaf words,
+or two root fields) are each corrected.
+
+Counters and location
+---------------------
+
+CORRECTED counts one for each lookup result with res_corrected = 1 and one for
+each updater read (update, scrub, injection) that corrected a macro word or a
+staging root field.
+UNCORRECTABLE counts one for each lookup result with res_uncorrectable = 1 and
+one for each updater read that found a double error. Both counters saturate at
+2^32 - 1 and can take two counts in one cycle. With no update running, a single
+error injected into a root field is counted once, by the first lookup that
+reads it. A single error injected into a macro word is counted once by each
+lookup that reads it before the scrub, and once by the scrub.
+
+UNCORR_LOCATION holds the location of the latest double error and its valid
+bit. Root fields are numbered 0 to 62 for keys, 63 for the count and 64 + i for
+child i.
+
+Injection
+---------
+
+Software injects errors through INJECT_TARGET, INJECT_BITS and INJECT_GO. A
+macro injection reads the word through a slot, corrects it, re-encodes it,
+flips the chosen bits and writes it back in the next slot. A root injection
+flips the chosen bits of the stored codeword in the lookup copy at one edge
+while no update runs, so the next update's staging copy includes it. The
+initial tree uses level-1 node 0 and leaf 0 of bank 0, so tests can find it.
+Other node numbers depend on the allocation order, which is not specified.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+========  ===========  ============  ================  ==============================================
+Clock     Func period  Shift period  Uncertainty       Domain contents
+                                     (setup, hold)
+========  ===========  ============  ================  ==============================================
+clk_core  1.0 ns       10 ns         30 ps, 10 ps      lookup, updater, free-node manager, arbiter,
+                                                       queue read side, register file
+clk_ctl   4.0 ns       10 ns         120 ps, 10 ps     update link, register port, queue write side
+========  ===========  ============  ================  ==============================================
+
+The clocks are asynchronous. The SDC has modes func and shift and names its
+clocks as above. Port budgets count from the mean clock arrival, with a
+minimum of 0. They are 450 ps for lkp_*, 500 ps for res_* and 1.6 ns for upd_*
+and reg_*, in both directions. Inputs are driven by BUFx4_ASAP7_75t_R and
+outputs load 10 fF.
+
+The crossings are the queue's Gray pointers, the register request and
+acknowledge levels with their held address and data, the reset closure and
+init_done levels, and the flush request and acknowledge. Each is bounded by
+set_max_delay of at most 1.0 ns. Every crossing enters through a two-flop
+synchronizer (``lpm_sync``), except the held register fields, which are stable
+while the request that guards them is high.
+
+Resets
+------
+
+Each reset pin (rst_core_n, rst_ctl_n, active low) is taken as data through a
+two-flop synchronizer in each domain that needs it, and the logic takes the
+synchronized reset synchronously, because the kit's scan flops have no
+asynchronous reset. Ready and acknowledge outputs are flops in their own clock
+and are never cleared by a reset pin directly. The lengths below assume that
+both clocks run at their functional periods while a reset is low. A reset
+with a stopped clock does not complete.
+
+A synchronizer is counted as three edges of its clock, two flops plus one edge
+for an input that changes at a sampling edge. Every action that follows a
+synchronized level is one flop, so one more edge.
+
+Core reset
+^^^^^^^^^^
+
+The clk_ctl side sees rst_core_n low through its synchronizer, drops upd_ready
+and stops passing new register requests to the core. One edge later it raises
+ctl_closed, so that the last word accepted before upd_ready fell has been
+written and its write pointer published. ctl_closed is also high while the
+clk_ctl side is itself in reset. The clk_core side applies its internal reset
+only when its own synchronized rst_core_n is low and ctl_closed, synchronized
+into clk_core, is high. The internal reset is a registered level.
+
+=====================================================  ==================
+Step                                                   Time
+=====================================================  ==================
+clk_ctl synchronizer of rst_core_n                     3 x 4.0 ns
+flop that drops upd_ready and the register port        1 x 4.0 ns
+ctl_closed flop                                        1 x 4.0 ns
+clk_core synchronizer of ctl_closed                    3 x 1.0 ns
+internal reset flop                                    1 x 1.0 ns
+one edge under the internal reset                      1 x 1.0 ns
+**minimum low time of rst_core_n**                     **25 ns**
+=====================================================  ==================
+
+The core's own synchronizer of rst_core_n runs in parallel and takes 3 ns.
+Its release also takes two to three edges, which adds margin.
+
+The internal reset clears the pipeline, the updater, the free maps (all nodes
+free but level-1 node 0 and leaf 0), the counters, the registers and both root
+copies. It does not reset the queue's read pointer. When the internal reset
+ends, the updater writes level-1 node 0 (count 0, ptr[0] = leaf {0, 0}, all
+entries inherit) and leaf 0 (count 0, all entries inherit), leaves the root
+empty (count 0, child 0 = {node 0, inherit}), and moves the queue's read pointer
+to the synchronized write pointer, which drops every unread word. The clk_ctl
+side holds its write pointer still while ctl_closed is high, so that value is
+exact. Then init_done rises and lkp_ready opens. Initialisation ends at most 64
+clk_core cycles after rst_core_n rises.
+
+The clk_ctl side reopens the update link and the register port only after it
+has seen init_done low and then high again since it raised ctl_closed, and
+only when its synchronized read pointer equals its write pointer. A stale
+init_done from before the reset therefore cannot reopen the ports. ctl_closed
+falls when the ports reopen, at most 4 clk_ctl cycles after init_done rises.
+
+Control reset
+^^^^^^^^^^^^^
+
+A control reset restarts the update link and the register port and flushes the
+queue. The tree, the registers and the counters are untouched, and lookups go
+on. The flush is a four-phase handshake. The clk_ctl side raises the flush
+request and holds its write pointer. The clk_core side, when it is not under
+its own internal reset, stops reading the queue, sets its read pointer to zero
+and raises the acknowledge. An update already taken from the queue completes.
+The clk_ctl side then sets its write pointer to zero and drops the request one
+clk_ctl edge later. The clk_core side sees the request fall, by which time the
+zero write pointer has passed its synchronizer, and drops the acknowledge. A
+pointer changes by more than one step only while the other side is not reading
+it, so no word is replayed or lost by the synchronizers. The flush state is set
+by the reset and cleared only by the handshake, so a flush that is still
+running when the reset ends completes with upd_ready low.
+
+=====================================================  ==================
+Step                                                   Time
+=====================================================  ==================
+clk_ctl synchronizer of rst_ctl_n                      3 x 4.0 ns
+flush request flop (upd_ready and reg_ack low)         1 x 4.0 ns
+clk_core synchronizer of the request                   3 x 1.0 ns
+read pointer zeroed, acknowledge flop                  1 x 1.0 ns
+clk_ctl synchronizer of the acknowledge                3 x 4.0 ns
+write pointer zeroed                                   1 x 4.0 ns
+**minimum low time of rst_ctl_n**                      **36 ns**
+=====================================================  ==================
+
+At that length both pointers are zero before the pin rises. The falling half
+of the handshake takes at most 5 clk_ctl and 4 clk_core cycles, during the
+reset or after its release. upd_ready rises at most 10 clk_ctl cycles plus 4
+clk_core cycles (44 ns) after rst_ctl_n rises.
+
+Both resets
+^^^^^^^^^^^
+
+Each pin must stay low for its own minimum length, in any order and with any
+overlap. ctl_closed is high while the clk_ctl side is in reset, so the core
+reset cannot wait on a side that is itself in reset. The core answers the
+flush request only after its initialisation, so with both resets the flush
+completes after init_done. upd_ready and the register port then open at most 16
+clk_ctl cycles after lkp_ready rises. At power-up both resets must be applied
+together, and the flush gives both queue pointers a known value.
+
+Modes
+-----
+
+The modes are func and shift. In shift mode both clocks run at 10 ns, scan_en
+is high and test_mode is high. test_mode = 1 selects the raw reset pins in
+place of the synchronized resets, so the tester controls reset during capture.
+scan_en forces every clock gate on through the ICG's SE pin. Clock gates sit on
+the root copies, the pipeline level registers, the updater's node images and
+the counters.
+
+Scan
+----
+
+Scan is full scan with mux-D flops in eight chains. Chains 0 to 6 are on
+clk_core and chain 7 on clk_ctl. No chain mixes clocks, so no lockup latch is
+needed. Chain i runs from scan_in[i] to scan_out[i]. The RTL drives scan_out
+from a constant and leaves scan_in unread. The flow swaps the flops after the
+floorplan and stitches the chains by location after global placement, with
+the clk_core flops split evenly over chains 0 to 6, and reconnects scan_out[i]
+to the last flop of chain i. The chain lengths come from that run. A scan shift
+simulation through every chain checks the stitch.
+
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core is 1.6:1 landscape and is sized for 50% utilisation, counting cells
+and macros. With A = (cell area + macro area) / 0.5, the core width is
+sqrt(1.6 x A) and the height is the width divided by 1.6. The cell area comes
+from the first synthesis run, and the core size and the figures that follow
+from it are taken from that run's record. The outline is fixed at RTL freeze.
+
+===================  =====  ===============  =========================
+Macro                Count  Size (um)        Area (um2)
+===================  =====  ===============  =========================
+fakeram_256x128      9      16.72 x 84.0     9 x 1,404.5 = 12,640.3
+fakeram7_64x256      2      33.25 x 46.8     2 x 1,556.1 = 3,112.2
+fakeregfile_64x64    1      8.36 x 28.0      234.1
+total                12                      15,986.6
+===================  =====  ===============  =========================
+
+Before synthesis the cells were estimated at 7,000 um2. With that estimate
+A is about 46,000 um2 and the core about 271 x 170 um. This is an estimate,
+replaced by the first synthesis.
+
+Placement
+---------
+
+The data flow runs west to east. The root and the input stage take the west
+strip, by the lookup pins. The nine leaf macros stand in one row along the
+south edge, east of the root, in bank order 0, 1, 2 from west to east. Every
+macro has its pins on its west edge on M4, so only the R0 and MY orientations
+are used. Neighbours face each other, an MY macro with its pins to the east
+and an R0 macro with its pins to the west, across a shared pin channel of
+about 15 um with a soft blockage. Nine macros form four facing pairs and one
+single, which needs its own channel.
+
+=========================  ================================================
+Item                       Size
+=========================  ================================================
+leaf row                   9 x 16.72 + 5 x 15 = 225.5 um long, 84.0 um tall
+west strip                 core width less 225.5 um, about 46 um at the
+                           estimate
+level-1 pair               2 x 33.25 + 25 = 91.5 um wide, 46.8 um tall
+leaf row and level-1 pair  84.0 + 46.8 = 130.8 um of the core height
+north band                 core height less 84.0 um, about 86 um at the
+                           estimate, east of the level-1 pair
+=========================  ================================================
+
+The two level-1 macros sit north of bank 0 as a facing pair across a channel of
+at least 25 um, which holds the m1 correctors and the level-1 register next to
+the root. Bank 0 is about 80 um wide with its channels, so the pair overhangs
+bank 1 by about 11 um. The leaf stage, where the three 384-bit bank words meet,
+sits just north of bank 1, so no bank word crosses more than half the row. The
+result register is at the east edge. The queue macro, the register block and
+the updater take the north band under the update and register pins, because
+the updater writes all eleven node macros. Halos and blockages are set in the
+floorplan script, and a check script holds the placed design to them.
+
+Pins
+----
+
+====================  ========================================================  =====
+Edge                  Ports                                                     Pins
+====================  ========================================================  =====
+west                  lkp_valid, lkp_key[31:0], lkp_tag[15:0], lkp_ready,       52
+                      clk_core, rst_core_n
+east                  res_valid, res_tag[15:0], res_next_hop[11:0], res_hit,     32
+                      res_corrected, res_uncorrectable
+north                 upd_valid, upd_data[63:0], upd_ready, reg_req,            143
+                      reg_write, reg_addr[7:0], reg_wdata[31:0], reg_ack,
+                      reg_rdata[31:0], clk_ctl, rst_ctl_n
+south                 scan_en, test_mode, scan_in[7:0], scan_out[7:0]            18
+====================  ========================================================  =====
+
+
+Power grid and metal
+====================
+
+Signals route on M2 to M7, and no shape of the block lies above M7. The grid is
+M1 rails, horizontal M6 straps and vertical M7 straps.
+
+Reserved M7 tracks
+------------------
+
+M7 tracks lie at x = 0.016 + 0.064n um. The chip reserves every third track,
+n = 3k, which is x = 0.016 + 0.192k um. The block puts no shape on a reserved
+track within its width and spacing. Only a 0.032 um wire fits between two
+reserved tracks, so every M7 strap is a single-track wire on a free track.
+
+Rails and straps
+----------------
+
+=====  ==========  ==========================================================
+Layer  Direction   Use
+=====  ==========  ==========================================================
+M1     horizontal  rails at every row boundary (row height 0.270 um), VDD and
+                   VSS alternating
+M6     horizontal  wide straps over rails of their own net, at most 20% of
+                   the M6 tracks (pitch 0.064 um)
+M7     vertical    single-track straps on free tracks, at most 20% of the M7
+                   tracks
+=====  ==========  ==========================================================
+
+Rails join the grid under the M6 straps, with their stacked vias inside the
+strap's footprint at a spacing of a few micrometres, and no stack stands in a
+macro pin channel. M7 crosses M6 with multi-cut vias and reaches the macros'
+M4 stripes through stacked vias. Across a core 271 um wide there are about
+4,230 M7 tracks, of which 1,410 are reserved, so at most about 846 straps fit
+the 20% share. The strap pitch is set from the IR estimate on the first placed
+layout. A track-share script counts the grid's tracks on M6 and M7 and the M4
+and M6 tracks left for signals.
+
+Feed points
+-----------
+
+The chip lands VDD at the M7 points (25 + 50i, 25 + 50j) um and VSS at
+(50i, 50j) um, in block coordinates, wherever they fall inside the core. Under
+every feed point a strap of the right net runs on the nearest free track. For
+example the VDD feed at x = 25 um falls between track 390 (24.976 um, reserved)
+and track 391 (25.040 um), so its strap is on track 391. The VSS feed at
+x = 50 um is on track 781 (50.000 um), which is free.
+
+IR budget
+---------
+
+Static IR drop is limited to 3% per rail. The block is one level, so the whole
+budget applies from the M7 feed points to the cell rails, and the chip's drop
+above the feed points is its own. Each fakeram_256x128 and fakeram7_64x256 is
+taken at 2.0 mW and the queue at 0.5 mW, 22.5 mW in all. Cell power is held near
+20 mW by clock gating, which gives about 0.06 A on each rail at the nominal
+supply. A resistive mesh model of this grid, made before layout, gave about 2.7%
+on VDD with 20 mW of cell power and 3.5% with 40 mW. These are estimates. The
+drop is estimated on the first placed layout with the workload's power, and the
+sign-off IR check gives the figure of record.
+
+
+Protocol models
+===============
+
+Two Murphi models, run with rumur by ``make model`` outside CI, check the
+protocols of the updater before its RTL is relied on. Each runs at the
+smallest size at which requests collide, and a message that a state does not
+expect is an error.
+
+Messages model
+   The updater, the free-node manager, the root unit, the arbiter slot and the
+   scrub path exchange read, write, allocate, commit, release and correction
+   messages over a few level-1 nodes, leaves and root children, with two
+   lookups in flight and single upsets injected one at a time. It checks
+   ownership (a free node is unreachable, a node is never allocated while
+   reachable or awaiting release), data (a lookup reads one tree version, a
+   scrub never writes content older than the node's, a root correction never
+   survives a commit and never reaches the staging copy), and the absence of
+   deadlock. Selectable faults show that each check fails when its rule is
+   broken.
+
+Pipeline model
+   The lookup pipeline cycle by cycle, with the root copies, the slot bubble,
+   commit edges, root write-back and the release delay, and only the stalls
+   the design has. It checks that every lookup uses one tree version, that no
+   slot meets a lookup on a macro, that a write-back never overwrites newer
+   data, and that a released node is not reused while a lookup can still
+   read it.
+
+What each model found, what its writer had to decide and what a model leaves
+out are recorded in the run records. Each counterexample becomes a testbench
+case.
+
+
+Verification plan
+=================
+
+The self-checking testbench ``lpm_slice_tb`` is written from this
+specification and the interface description by someone other than the RTL's
+author. Its reference model is checked against a plain longest-prefix
+reference. Runs are chosen by ``+test=NAME`` and ``+seed=N``, each has a
+watchdog, and the last line is ``BENCH PASS`` or ``BENCH FAIL``. All runs
+together take less than 40 s in the simulator.
+
+===========  ======================================================================
+Run          Content
+===========  ======================================================================
+basic        empty table after reset, single inserts and lookups, result timing,
+             tags and order
+ranges       slice base and last, clipped endpoints, OUTSIDE, routes at the slice
+             edges, default route
+nested       nested routes with equal and different next hops, both insert orders,
+             a /12 between a /8 and a /16, deletes with and without a covering
+             route, delete after same-hop neighbours, hidden routes
+split_merge  splits, merges and shares at both levels with hoisting, deletes after
+             splits, merges under a route hidden by longer ones
+fill         filling until FULL, wide routes (/0 to /8) on a table more than half
+             full, then deleting everything using the reserve
+errors       single and double errors injected at every level and on an updater
+             read, flags, counters, location, scrub
+commit       a level-1 split commit with lookups in every cycle around it, a root
+             correction on a commit edge
+reset_core   core reset at its minimum length in mid-traffic, in every cycle of a
+             queue and a register transfer, first access after it
+reset_ctl    the same for the control reset, with the queue pointers wrapped
+reset_both   both resets from a random start state, alone, overlapped and together
+regs         register map, reset values, handshake, unmapped addresses
+workload     sustained lookups and updates, prints the figures below
+===========  ======================================================================
+
+The workload run prints ``FIGURE lookup_window_min`` (fewest lookups accepted in
+any 8 cycles while updates are pending, with lkp_valid held high, at least 7),
+``FIGURE lookup_window_idle_min`` (the same with no update pending, 8),
+``FIGURE update_interval`` (mean cycles per completed update with the queue kept
+non-empty, at most 200) and ``FIGURE lookup_latency_max`` (at most 11, 6 by
+design). It also gives the activity for the power estimate.
+
+The project's own scripts cover a scan shift simulation through every chain, a
+four-state simulation in which no control output (lkp_ready, res_valid,
+upd_ready, reg_ack) is unknown after reset, the floorplan and scan target check,
+and the grid's track share. The sign-off command checks the testbench on RTL
+and netlists, coverage, mutants, equivalence, crossings, timing in both modes,
+the grid, IR drop, DRC and LVS. None of these has run yet. Their results go
+into the run records, and the design review table names the run that covers
+each finding.
