@@ -739,7 +739,12 @@ Both resets
 ^^^^^^^^^^^
 
 Each pin must stay low for its own minimum length, in any order and with any
-overlap. ctl_closed is high while the clk_ctl side is in reset, so the core
+overlap.
+
+The specified minimum low time is 40 ns for each pin, with both clocks running.
+It covers the 25 ns and 36 ns derived above with margin for clock phases that
+fall at the worst edge, and it is the length that the testbench applies in its
+minimum-length cases. ctl_closed is high while the clk_ctl side is in reset, so the core
 reset cannot wait on a side that is itself in reset. The core answers the
 flush request only after its initialisation, so with both resets the flush
 completes after init_done. upd_ready and the register port then open at most 16
