@@ -1,0 +1,25 @@
+module lpm_regfile (
+  input  logic        wclk,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        rclk,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  // whole-word writes; read data is registered on rclk
+  fakeregfile_64x64 u_macro (
+    .wclk      (wclk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (rclk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule
