@@ -22,11 +22,21 @@ export LAYOUT_LEAF_CHANNEL  = 15.0
 export LAYOUT_LEVEL1_CHANNEL = 25.92
 
 # power grid
+# M6 straps of 0.288 um over every 20th rail of their net (5.4 um a net), M7
+# straps on 4 of every 21 tracks, stacks on one strap of each net every 10 um
 export PDN_TCL      = $(LAYOUT_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LAYOUT_DIR)/reserved_tracks.tcl
-export LAYOUT_FEED_PITCH = 50.0
-export LAYOUT_M7_TRIPLETS = 20
-export LAYOUT_SUPPLY_VOLTS = 0.63
+export LAYOUT_FEED_PITCH     = 50.0
+export LAYOUT_M6_WIDTH       = 0.288
+export LAYOUT_M6_PITCH_ROWS  = 20
+export LAYOUT_M7_PERIOD      = 21
+export LAYOUT_M7_STRAPS      = 2
+export LAYOUT_TAP_PITCH      = 10.0
+export LAYOUT_PIN_KEEPOUT    = 2.0
+export LAYOUT_RAIL_VIA_PITCH = 2.0
+export LAYOUT_V6_CUT_PITCH   = 0.078
+export LAYOUT_SUPPLY_VOLTS   = 0.7
+export LAYOUT_CELL_POWER_MW  = 20.0
 
 # placement
 export PLACE_DENSITY         = 0.62

@@ -12,166 +12,260 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name core -voltage_domains CORE
-
 # rails
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+# Rail k lies at core_lly + k rows. A row in R0 has VSS at its foot, so with the
+# first row in R0 the even rails are VSS and the odd ones VDD.
+set first_row [lindex [$block getRows] 0]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < [[$first_row getBBox] yMin]} { set first_row $row }
+}
+set row_height [expr {[[$first_row getSite] getHeight] / double($dbu)}]
+set even_net [expr {[$first_row getOrient] eq "R0" ? "VSS" : "VDD"}]
+set rail_count [expr {int(round(($core_ury - $core_lly) / $row_height))}]
+proc rail_net {rail} {
+  upvar #0 layout_even_net even_net
+  set other [expr {$even_net eq "VSS" ? "VDD" : "VSS"}]
+  return [expr {$rail % 2 == 0 ? $even_net : $other}]
+}
+set ::layout_even_net $even_net
+
+# feed points
+# VDD is fed at (25 + 50i, 25 + 50j) um and VSS at (50i, 50j) um, wherever they
+# fall inside the core.
+set feed_pitch $::env(LAYOUT_FEED_PITCH)
+set feeds {}
+foreach {net offset} [list VDD [expr {$feed_pitch / 2.0}] VSS 0.0] {
+  for {set x $offset} {$x < $core_urx} {set x [expr {$x + $feed_pitch}]} {
+    if {$x <= $core_llx} { continue }
+    for {set y $offset} {$y < $core_ury} {set y [expr {$y + $feed_pitch}]} {
+      if {$y <= $core_lly} { continue }
+      lappend feeds [list $net $x $y]
+    }
+  }
+}
 
 # M6 straps over rails of their own net
-# pdngen takes a strap's offset to its centre. Rows are 0.27 um tall and flip,
-# so VSS rails lie on even multiples of 0.27 um and VDD rails on odd ones. A
-# pitch of 15 rail pairs puts the VSS strap half a pitch above the VDD strap, on
-# a VSS rail. The strap stays narrow enough that the rails of the other net at
-# its edges keep their own vias.
-set row_height 0.27
-set m6_width 0.288
-set m6_pitch [expr {30 * $row_height}]
-set m6_first_vdd [expr {$core_lly + $row_height}]
+# A strap lies over every LAYOUT_M6_PITCH_ROWS-th rail of its net, half a pitch
+# from the other net's, and stays narrow enough that the rails of the other net
+# at its edges keep their stacks. The strap of a feed's net nearest the feed row
+# moves to the rail of that net nearest the feed, so that the feed lands on a
+# crossing of its own M6 and M7 straps.
+set m6_width $::env(LAYOUT_M6_WIDTH)
+set m6_rows $::env(LAYOUT_M6_PITCH_ROWS)
+set m6_rails {}
+for {set row [expr {$m6_rows / 2}]} {$row < $rail_count - 1} {incr row $m6_rows} {
+  lappend m6_rails $row [expr {$row + $m6_rows / 2 + ($m6_rows / 2) % 2 - 1}]
+}
+foreach feed $feeds {
+  lassign $feed net x y
+  set rail [expr {int(round(($y - $core_lly) / $row_height))}]
+  if {[rail_net $rail] ne $net} {
+    set rail [expr {$y - $core_lly > $rail * $row_height ? $rail + 1 : $rail - 1}]
+  }
+  set rail [expr {max(2, min($rail_count - 3, $rail))}]
+  set nearest ""
+  for {set index 0} {$index < [llength $m6_rails]} {incr index} {
+    set candidate [lindex $m6_rails $index]
+    if {[rail_net $candidate] ne $net} { continue }
+    if {$nearest eq "" || abs($candidate - $rail) < abs([lindex $m6_rails $nearest] - $rail)} { set nearest $index }
+  }
+  lset m6_rails $nearest $rail
+}
+set m6_straps {}
+foreach rail $m6_rails {
+  set y [expr {$core_lly + $rail * $row_height}]
+  if {$y - $m6_width / 2.0 < $core_lly || $y + $m6_width / 2.0 > $core_ury} { continue }
+  lappend m6_straps [list [rail_net $rail] $y]
+}
 
 # M7 straps, one track wide, on tracks that the chip leaves to the block
-# Tracks 3k belong to the chip. VDD takes track 1 of a triplet and VSS track 2 of
-# the triplet half a strap pitch on, so that no two straps of the block are
-# neighbours and every via keeps to its own track.
+# Tracks 3k belong to the chip. Every LAYOUT_M7_PERIOD tracks hold
+# LAYOUT_M7_STRAPS straps of each net, spread evenly over the free tracks with
+# the nets alternating, and a feed's net takes the free track nearest the feed.
 set m7 [$tech findLayer M7]
 set m7_grid [$block findTrackGrid $m7]
 set m7_first [expr {[lindex [$m7_grid getGridX] 0] / double($dbu)}]
 set m7_pitch [expr {[$m7 getPitchX] / double($dbu)}]
 set m7_width [expr {[$m7 getWidth] / double($dbu)}]
-set m7_triplets $::env(LAYOUT_M7_TRIPLETS)
-set m7_period [expr {3 * $m7_triplets}]
-set vdd_track 1
-set vss_track [expr {$vdd_track + 3 * ($m7_triplets / 2) + 1}]
-proc track_net {track} {
-  global layout_pdn
-  set period [dict get $layout_pdn period]
-  if {($track - [dict get $layout_pdn vdd]) % $period == 0} { return VDD }
-  if {($track - [dict get $layout_pdn vss]) % $period == 0} { return VSS }
-  return ""
+set m7_period $::env(LAYOUT_M7_PERIOD)
+set m7_straps $::env(LAYOUT_M7_STRAPS)
+set free_in_period {}
+for {set track 0} {$track < $m7_period} {incr track} {
+  if {$track % 3 != 0} { lappend free_in_period $track }
 }
-global layout_pdn
-set layout_pdn [dict create period $m7_period vdd $vdd_track vss $vss_track]
+set slots [expr {2 * $m7_straps}]
+set pattern [dict create]
+for {set slot 0} {$slot < $slots} {incr slot} {
+  set index [expr {int(($slot + 0.5) * [llength $free_in_period] / $slots)}]
+  dict set pattern [lindex $free_in_period $index] [expr {$slot % 2 == 0 ? "VDD" : "VSS"}]
+}
+set first_track [expr {int(ceil(($core_llx + $m7_width - $m7_first) / $m7_pitch))}]
+set last_track [expr {int(floor(($core_urx - $m7_width - $m7_first) / $m7_pitch))}]
+set strap_net [dict create]
+for {set track $first_track} {$track <= $last_track} {incr track} {
+  set phase [expr {$track % $m7_period}]
+  if {[dict exists $pattern $phase]} { dict set strap_net $track [dict get $pattern $phase] }
+}
 
-# a strap under every feed point
-# VDD is fed at (25 + 50i, 25 + 50j) um and VSS at (50i, 50j) um. Each feed
-# column gets a strap of its net on the nearest track that is neither reserved
-# nor next to a strap of the other net.
-set feed_pitch $::env(LAYOUT_FEED_PITCH)
-set feed_tracks {}
-foreach {net start} [list VDD [expr {$feed_pitch / 2.0}] VSS $feed_pitch] {
-  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
-  for {set x $start} {$x < $core_urx} {set x [expr {$x + $feed_pitch}]} {
-    if {$x <= $core_llx} { continue }
-    set nearest [expr {round(($x - $m7_first) / $m7_pitch)}]
-    set chosen ""
-    foreach step {0 1 -1 2 -2 3 -3} {
-      set track [expr {$nearest + $step}]
-      if {$track % 3 == 0} { continue }
-      set here [track_net $track]
-      if {$here eq $net} { set chosen periodic; break }
-      if {$here ne ""} { continue }
-      if {[track_net [expr {$track - 1}]] eq $other || [track_net [expr {$track + 1}]] eq $other} { continue }
+# a strap under every feed column
+# The feed's strap replaces the nearest strap of its net, so that the share
+# stays that of the pattern. A strap of the other net on that track or next to
+# it moves to the nearest free track two or more tracks away.
+set feed_columns {}
+foreach feed $feeds {
+  lassign $feed net x y
+  if {[lsearch -exact $feed_columns [list $net $x]] < 0} { lappend feed_columns [list $net $x] }
+}
+set feed_tracks [dict create]
+foreach column $feed_columns {
+  lassign $column net x
+  set nearest [expr {round(($x - $m7_first) / $m7_pitch)}]
+  set chosen ""
+  foreach step {0 1 -1 2 -2} {
+    set track [expr {$nearest + $step}]
+    if {$track % 3 == 0 || $track < $first_track || $track > $last_track} { continue }
+    if {$chosen eq "" || abs($m7_first + $track * $m7_pitch - $x) < abs($m7_first + $chosen * $m7_pitch - $x)} {
       set chosen $track
-      break
     }
-    if {$chosen eq ""} {
-      utl::error FLW 950 "no free M7 track for the $net feed column at $x um"
-    }
-    if {$chosen ne "periodic"} { lappend feed_tracks $net $chosen }
   }
+  if {$chosen eq ""} { utl::error FLW 950 "no free M7 track for the $net feed column at $x um" }
+  dict set feed_tracks $chosen $net
+  if {[dict exists $strap_net $chosen] && [dict get $strap_net $chosen] eq $net} { continue }
+  set moved ""
+  for {set distance 1} {$distance <= $m7_period && $moved eq ""} {incr distance} {
+    foreach track [list [expr {$chosen - $distance}] [expr {$chosen + $distance}]] {
+      if {[dict exists $strap_net $track] && [dict get $strap_net $track] eq $net && ![dict exists $feed_tracks $track]} {
+        dict unset strap_net $track
+        set moved $track
+        break
+      }
+    }
+  }
+  dict set strap_net $chosen $net
 }
-utl::info FLW 951 "M7 straps every [expr {$m7_period * $m7_pitch}] um per net, [expr {[llength $feed_tracks] / 2}] feed columns added"
-
-# one set of straps, on the same die-wide pattern, for the core and for each macro
-proc add_straps {grid llx lly urx ury {extend {}}} {
-  upvar m6_width m6_width m6_pitch m6_pitch m6_first_vdd m6_first_vdd
-  upvar m7_first m7_first m7_pitch m7_pitch m7_width m7_width m7_period m7_period
-  upvar vdd_track vdd_track vss_track vss_track feed_tracks feed_tracks
-
-  set steps [expr {int(ceil(($lly - $m6_first_vdd) / $m6_pitch - 1e-6))}]
-  set vdd_y [expr {$m6_first_vdd + $steps * $m6_pitch}]
-  if {$vdd_y - $m6_pitch / 2.0 >= $lly} { set vdd_y [expr {$vdd_y - $m6_pitch}] }
-  add_pdn_stripe -grid $grid -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$vdd_y - $lly}] \
-    -spacing [expr {$m6_pitch / 2.0 - $m6_width}] -starts_with POWER
-
-  foreach {net track} [list VDD $vdd_track VSS $vss_track] {
-    set first [expr {$m7_first + $track * $m7_pitch}]
-    set steps [expr {int(ceil(($llx + $m7_width - $first) / ($m7_period * $m7_pitch)))}]
-    set x [expr {$first + $steps * $m7_period * $m7_pitch}]
-    add_pdn_stripe -grid $grid -layer M7 -width $m7_width -pitch [expr {$m7_period * $m7_pitch}] \
-      -offset [expr {$x - $llx}] -nets $net {*}$extend
-  }
-  foreach {net track} $feed_tracks {
-    set x [expr {$m7_first + $track * $m7_pitch}]
-    if {$x - $m7_width < $llx || $x + $m7_width > $urx} { continue }
-    add_pdn_stripe -grid $grid -layer M7 -width $m7_width -pitch [expr {$urx - $llx}] -number_of_straps 1 \
-      -offset [expr {$x - $llx}] -nets $net {*}$extend
+dict for {feed_track net} $feed_tracks {
+  foreach track [list [expr {$feed_track - 1}] [expr {$feed_track + 1}]] {
+    if {![dict exists $strap_net $track] || [dict get $strap_net $track] eq $net} { continue }
+    set other [dict get $strap_net $track]
+    dict unset strap_net $track
+    for {set distance 2} {$distance < $m7_period} {incr distance} {
+      set found ""
+      foreach candidate [list [expr {$feed_track - $distance}] [expr {$feed_track + $distance}]] {
+        if {$candidate % 3 == 0 || [dict exists $strap_net $candidate]} { continue }
+        if {$candidate < $first_track || $candidate > $last_track} { continue }
+        set found $candidate
+        break
+      }
+      if {$found ne ""} { dict set strap_net $found $other; break }
+    }
   }
 }
 
-add_straps core $core_llx $core_lly $core_urx $core_ury -extend_to_boundary
-add_pdn_connect -grid core -layers {M6 M7} -fixed_vias VIA67
-
-# macros: each gets the same straps over it, and its M4 stripes join the M7 straps
+# tap straps
+# Only some straps carry the stacked vias down to the rails and to the macros'
+# M4 stripes, one of each net every LAYOUT_TAP_PITCH um, so that the stacks keep
+# their landing pads out of most of the M2 to M6 tracks. No tap strap runs
+# within LAYOUT_PIN_KEEPOUT um of a macro's pin edge, and the leaf pin channels
+# have no rows, so no stack stands in a pin channel.
+set keepout $::env(LAYOUT_PIN_KEEPOUT)
+set banned {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} { continue }
+  set box [$inst getBBox]
+  set pin_x [expr {([$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]) / double($dbu)}]
+  lappend banned [list [expr {$pin_x - $keepout}] [expr {$pin_x + $keepout}]]
+}
+set tap_pitch $::env(LAYOUT_TAP_PITCH)
+set tap_tracks [dict create]
+foreach {net offset} [list VDD [expr {$tap_pitch / 4.0}] VSS [expr {3.0 * $tap_pitch / 4.0}]] {
+  for {set x [expr {$core_llx + $offset}]} {$x < $core_urx} {set x [expr {$x + $tap_pitch}]} {
+    set best ""
+    dict for {track strap} $strap_net {
+      if {$strap ne $net} { continue }
+      set strap_x [expr {$m7_first + $track * $m7_pitch}]
+      set clear 1
+      foreach band $banned {
+        if {$strap_x > [lindex $band 0] && $strap_x < [lindex $band 1]} { set clear 0 }
+      }
+      if {!$clear} { continue }
+      if {$best eq "" || abs($strap_x - $x) < abs($m7_first + $best * $m7_pitch - $x)} { set best $track }
+    }
+    if {$best ne ""} { dict set tap_tracks $best $net }
+  }
+}
+# every macro gets at least one tap strap of each net
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set box [$inst getBBox]
-  set name [$inst getName]
-  define_pdn_grid -name "macro_$name" -macro -instances "^$name\$" -voltage_domains CORE -halo 0
-  add_straps "macro_$name" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
-  add_pdn_connect -grid "macro_$name" -layers {M4 M7}
-  add_pdn_connect -grid "macro_$name" -layers {M6 M7} -fixed_vias VIA67
-}
-
-# untrimmed, so that the straps reach the rails beyond the last M6 strap
-pdngen -skip_trim
-
-# close the gaps that pdngen leaves where a macro's straps meet the core's
-# Both grids lay the same pattern, so each strap stops a few nanometres short of
-# its continuation at the macro edge. Collinear pieces of one net closer than
-# 0.2 um are joined.
-set joined 0
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set swire [lindex [$net getSWires] 0]
-  foreach layer_name {M6 M7} {
-    set layer [$tech findLayer $layer_name]
-    set vertical [expr {$layer_name eq "M7"}]
-    set pieces [dict create]
-    foreach wire [$net getSWires] {
-      foreach box [$wire getWires] {
-        if {[$box isVia] || [$box getTechLayer] ne $layer} { continue }
-        if {$vertical} {
-          dict lappend pieces "[$box xMin] [$box xMax]" [list [$box yMin] [$box yMax]]
-        } else {
-          dict lappend pieces "[$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
-        }
-      }
+  set low [expr {[$box xMin] / double($dbu) + $keepout}]
+  set high [expr {[$box xMax] / double($dbu) - $keepout}]
+  foreach net {VDD VSS} {
+    set have 0
+    dict for {track strap} $tap_tracks {
+      set strap_x [expr {$m7_first + $track * $m7_pitch}]
+      if {$strap eq $net && $strap_x > $low && $strap_x < $high} { set have 1 }
     }
-    dict for {across spans} $pieces {
-      lassign $across low high
-      set spans [lsort -integer -index 0 $spans]
-      for {set index 1} {$index < [llength $spans]} {incr index} {
-        set end [lindex $spans [expr {$index - 1}] 1]
-        set start [lindex $spans $index 0]
-        if {$start > $end && $start - $end < 0.2 * $dbu} {
-          if {$vertical} {
-            odb::dbSBox_create $swire $layer $low $end $high $start STRIPE
-          } else {
-            odb::dbSBox_create $swire $layer $end $low $start $high STRIPE
-          }
-          incr joined
-        }
-      }
+    if {$have} { continue }
+    set center [expr {($low + $high) / 2.0}]
+    set best ""
+    dict for {track strap} $strap_net {
+      set strap_x [expr {$m7_first + $track * $m7_pitch}]
+      if {$strap ne $net || $strap_x <= $low || $strap_x >= $high} { continue }
+      if {$best eq "" || abs($strap_x - $center) < abs($m7_first + $best * $m7_pitch - $center)} { set best $track }
     }
+    if {$best eq ""} { utl::error FLW 953 "no $net strap crosses [$inst getName]" }
+    dict set tap_tracks $best $net
   }
 }
-utl::info FLW 952 "$joined strap gaps at macro edges closed"
+utl::info FLW 951 [format "M6 straps %d, M7 straps %d (%d carry stacks), %d feed columns" \
+  [llength $m6_straps] [dict size $strap_net] [dict size $tap_tracks] [dict size $feed_tracks]]
 
-# rails join the grid in a second pass over the finished wires
-# Rails under an M6 strap of their own net join it there, the others join the
-# M7 straps that cross them.
+# core grid: rails, M6 straps, tap straps
+# Only the tap straps go in here, the others join after the stacks are made.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+foreach strap $m6_straps {
+  lassign $strap net y
+  add_pdn_stripe -grid core -layer M6 -width $m6_width -nets $net -pitch [expr {$core_ury - $core_lly}] \
+    -number_of_straps 1 -offset [expr {$y - $core_lly}] -extend_to_boundary
+}
+set mesh_tracks {}
+dict for {track net} $strap_net {
+  set x [expr {$m7_first + $track * $m7_pitch}]
+  if {[dict exists $tap_tracks $track]} {
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -nets $net -pitch [expr {$core_urx - $core_llx}] \
+      -number_of_straps 1 -offset [expr {$x - $core_llx}] -extend_to_boundary
+  } else {
+    lappend mesh_tracks $track $net
+  }
+}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(LAYOUT_V6_CUT_PITCH)
+
+pdngen -skip_trim
+
+# rails and macros join the tap straps in a second pass over the finished wires
+# A rail under an M6 strap of its own net joins the strap by single stacks every
+# LAYOUT_RAIL_VIA_PITCH um. Without the split, pdngen lays one via as long as
+# the row, whose M3 and M5 pads wall off those layers.
 pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -existing -name rails
 add_pdn_connect -grid rails -layers {M1 M7}
-add_pdn_connect -grid rails -layers {M1 M6}
+add_pdn_connect -grid rails -layers {M4 M7}
+add_pdn_connect -grid rails -layers {M1 M6} -split_cuts [list M2 $::env(LAYOUT_RAIL_VIA_PITCH) M3 $::env(LAYOUT_RAIL_VIA_PITCH) M4 $::env(LAYOUT_RAIL_VIA_PITCH) M5 $::env(LAYOUT_RAIL_VIA_PITCH)]
+pdngen
+
+# mesh straps
+# These join the M6 straps only. pdngen makes them in a pass of their own, so
+# that the rails and macros see none of them.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name mesh -voltage_domains CORE
+foreach {track net} $mesh_tracks {
+  set x [expr {$m7_first + $track * $m7_pitch}]
+  add_pdn_stripe -grid mesh -layer M7 -width $m7_width -nets $net -pitch [expr {$core_urx - $core_llx}] \
+    -number_of_straps 1 -offset [expr {$x - $core_llx}] -extend_to_boundary
+}
+add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch $::env(LAYOUT_V6_CUT_PITCH)
+pdngen -skip_trim -dont_add_pins
