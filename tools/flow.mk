@@ -1,0 +1,20 @@
+# synthesis, layout, equivalence and simulation programs
+SYNTH_EXE ?= gatesyn
+LAYOUT_EXE ?= $(shell command -v laypnr)
+EQUIV_EXE ?= eqcheck
+SIM_EXE ?= poppy
+
+# the layout flow runs its OpenROAD steps on the layout program
+FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# synthesis: flat netlist for layout, and a run that keeps the modules for the count by unit
+RUN_SYNTHESIS = $(SYNTH_EXE) tools/synth.tcl netlist
+RUN_UNIT_COUNT = $(SYNTH_EXE) tools/synth.tcl units
+
+# layout scripts of the project, outside the stock steps
+RUN_LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
+
+# reference for the equivalence check: the RTL as word-level cells, without the scan outputs
+RUN_REFERENCE = $(SYNTH_EXE) ref --top $(TOP) --remove-port scan_out
+RUN_EQUIVALENCE = $(EQUIV_EXE) --config
+EQUIV_TEMPLATE = tools/eqcheck.yaml.in
