@@ -1,0 +1,238 @@
+SHELL = /bin/bash
+TOP = lpm_slice
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+KIT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/flow.mk
+
+BUILD = build
+STAMPS = $(BUILD)/stamps
+PLATFORM_OUT = $(BUILD)/platform/asap7
+SYNTH_OUT = $(BUILD)/synth
+FLOW_SDC = $(BUILD)/flow/lpm_slice_flow.sdc
+ORFS_RESULTS = $(BUILD)/orfs/results/asap7/$(TOP)/base
+PLACED = $(BUILD)/$(TOP)
+EQUIV_OUT = $(BUILD)/equiv
+
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell sed -e 's/\/\/.*//' -e '/^\s*$$/d' -e '/^\s*+/d' $(RTL_LIST) 2>/dev/null)
+COMMON_SDC = constraints/lpm_slice_common.sdc
+
+# stage settings, by stage, as the layout flow reads them
+include flow/config.mk
+FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN DIE_AREA CORE_AREA FLOORPLAN_DEF \
+	MACRO_PLACEMENT MACRO_PLACEMENT_TCL MACRO_PLACE_HALO PDN_TCL TAPCELL_TCL IO_CONSTRAINTS \
+	FOOTPRINT_TCL PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL POST_MACRO_PLACE_TCL MACRO_ROWS_HALO_X \
+	MACRO_ROWS_HALO_Y ADDITIONAL_LEFS ADDITIONAL_LIBS CORNERS ASAP7_USE_VT MIN_ROUTING_LAYER \
+	MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER $(filter LAYOUT_%,$(.VARIABLES))
+PLACE_VARS = PLACE_DENSITY PLACE_DENSITY_LB_ADDON GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+	PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_TCL PRE_IO_PLACEMENT_TCL \
+	POST_IO_PLACEMENT_TCL IO_PLACER_H IO_PLACER_V PLACE_PINS_ARGS
+RESIZE_VARS = PRE_RESIZE_TCL POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL \
+	CELL_PAD_IN_SITES_DETAIL_PLACEMENT TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+CTS_VARS = CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SIZE PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING
+GRT_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL
+ROUTE_VARS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS
+FINAL_VARS = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
+
+# slow corner libraries of the derived platform, macros last
+comma = ,
+empty =
+space = $(empty) $(empty)
+SLOW_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz,\
+	$(abspath $(PLATFORM_OUT))/lib/NLDM/asap7sc7p5t_$(group)))
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(abspath $(PLATFORM_OUT))/lib/NLDM/$(macro).lib)
+SLOW_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+
+# hook files named by a stage's settings; other layout scripts and settings count for the floorplan
+stage_files = $(filter $(CURDIR)/flow/% flow/%,$(foreach var,$(1),$($(var))))
+STAGE_NAMED_FILES = $(foreach stage,PLACE RESIZE CTS GRT ROUTE FINAL,$(call stage_files,$($(stage)_VARS)))
+FLOW_SCRIPTS = $(filter-out $(abspath $(STAGE_NAMED_FILES) $(wildcard flow/check_*)),$(abspath $(wildcard flow/*.tcl flow/*.def)))
+SETTING_NAMES = $(sort $(shell sed -n 's/^export  *\([A-Z_0-9]*\).*/\1/p' flow/config.mk $(wildcard flow/layout.mk)))
+LISTED_VARS = $(foreach stage,PLACE RESIZE CTS GRT ROUTE FINAL,$($(stage)_VARS))
+
+# layout flow on the layout program, pinned to THREADS so that runs repeat; ORFS_ARGS passes settings for a trial
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) $(FLOW_TOOLS) DONT_USE_CELLS="$(DONT_USE)" $(ORFS_ARGS)
+
+# $(call content_hash,FILES,SETTINGS) rewrites the target only when the inputs' content or the settings
+# changed, so that a stage reruns on content and never on dates alone
+define content_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)) | sed 's|  $(CURDIR)/|  |'; printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.hash=) changed"; fi
+endef
+
+stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
+
+.PHONY: all platform synth synth-units floorplan place resize cts grt route final \
+	checks checks-resized check-floorplan equiv model test ci signoff early clean FORCE
+
+all: place
+
+# platform: the seven-layer technology
+$(STAMPS)/platform.hash: FORCE
+	$(call content_hash,flow/platform/make_platform.tcl $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef,$(KIT_PLATFORM))
+
+$(PLATFORM_OUT)/.derived: $(STAMPS)/platform.hash
+	tclsh flow/platform/make_platform.tcl $(KIT_PLATFORM) $(PLATFORM_OUT)
+	@touch $@
+
+platform: $(PLATFORM_OUT)/.derived
+
+# synthesis
+$(STAMPS)/synth.hash: FORCE $(PLATFORM_OUT)/.derived
+	@test -f $(RTL_LIST) || { echo "error: $(RTL_LIST) is missing"; exit 1; }
+	$(call content_hash,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk constraints/lpm_slice_func.sdc $(COMMON_SDC) $(STAMPS)/platform.hash,$(DONT_USE))
+
+$(SYNTH_OUT)/$(TOP).v: $(STAMPS)/synth.hash $(PLATFORM_OUT)/.derived
+	@mkdir -p $(SYNTH_OUT)
+	$(RUN_SYNTHESIS) $(PLATFORM_OUT) $(RTL_LIST) $(SYNTH_OUT) $(THREADS) \
+		constraints/lpm_slice_func.sdc $(COMMON_SDC) 2>&1 | tee $(SYNTH_OUT)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+synth: $(SYNTH_OUT)/$(TOP).v
+
+$(SYNTH_OUT)/cells_by_unit.txt: $(STAMPS)/synth.hash $(PLATFORM_OUT)/.derived
+	@mkdir -p $(SYNTH_OUT)
+	$(RUN_UNIT_COUNT) $(PLATFORM_OUT) $(RTL_LIST) $(SYNTH_OUT) $(THREADS) \
+		constraints/lpm_slice_func.sdc $(COMMON_SDC) > $(SYNTH_OUT)/units.log 2>&1
+	cat $@
+
+synth-units: $(SYNTH_OUT)/cells_by_unit.txt
+
+# layout constraints: functional clocks with the test controls left free, so that shift paths get hold repair
+$(FLOW_SDC): constraints/lpm_slice_func.sdc $(COMMON_SDC) constraints/lpm_slice_flow.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# floorplan: netlist into the database, outline, macros, taps, grid, scan flops
+$(STAMPS)/floorplan.hash: FORCE $(SYNTH_OUT)/$(TOP).v $(FLOW_SDC)
+	$(call content_hash,$(SYNTH_OUT)/$(TOP).v $(FLOW_SDC) $(STAMPS)/platform.hash $(FLOW_SCRIPTS),\
+		$(call stage_settings,$(sort $(FLOORPLAN_VARS) $(filter-out $(LISTED_VARS),$(SETTING_NAMES)))) '$(ORFS_ARGS)')
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_OUT)/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+# place: global placement, scan stitch, pins, global placement again
+$(STAMPS)/place.hash: FORCE $(ORFS_RESULTS)/2_floorplan.odb
+	$(call content_hash,$(STAMPS)/floorplan.hash $(call stage_files,$(PLACE_VARS)),$(call stage_settings,$(PLACE_VARS)))
+
+$(ORFS_RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(ORFS_RESULTS)/3_3_place_gp.odb
+
+# resize and repair, then detailed placement
+$(STAMPS)/resize.hash: FORCE $(ORFS_RESULTS)/3_3_place_gp.odb
+	$(call content_hash,$(STAMPS)/place.hash $(call stage_files,$(RESIZE_VARS)),$(call stage_settings,$(RESIZE_VARS)))
+
+$(ORFS_RESULTS)/3_place.odb: $(STAMPS)/resize.hash
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+resize: $(ORFS_RESULTS)/3_place.odb
+
+# clock tree, global route, detailed route and final report: the stock steps for now
+$(STAMPS)/cts.hash: FORCE $(ORFS_RESULTS)/3_place.odb
+	$(call content_hash,$(STAMPS)/resize.hash $(call stage_files,$(CTS_VARS)),$(call stage_settings,$(CTS_VARS)))
+
+$(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+$(STAMPS)/grt.hash: FORCE $(ORFS_RESULTS)/4_cts.odb
+	$(call content_hash,$(STAMPS)/cts.hash $(call stage_files,$(GRT_VARS)),$(call stage_settings,$(GRT_VARS)))
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
+	$(ORFS) do-grt
+
+grt: $(ORFS_RESULTS)/5_1_grt.odb
+
+$(STAMPS)/route.hash: FORCE $(ORFS_RESULTS)/5_1_grt.odb
+	$(call content_hash,$(STAMPS)/grt.hash $(call stage_files,$(ROUTE_VARS)),$(call stage_settings,$(ROUTE_VARS)))
+
+$(ORFS_RESULTS)/5_route.odb: $(STAMPS)/route.hash
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(ORFS_RESULTS)/5_route.odb
+
+$(STAMPS)/final.hash: FORCE $(ORFS_RESULTS)/5_route.odb
+	$(call content_hash,$(STAMPS)/route.hash $(call stage_files,$(FINAL_VARS)),$(call stage_settings,$(FINAL_VARS)))
+
+$(ORFS_RESULTS)/6_final.gds: $(STAMPS)/final.hash
+	$(ORFS) do-finish do-gds
+
+final: $(ORFS_RESULTS)/6_final.gds
+
+# checks on the placed design: constraints, macros, supplies; writes the DEF and netlist that later checks read
+$(PLACED)/placed.def: $(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_SDC) flow/check_place.tcl
+	@mkdir -p $(PLACED)
+	LPM_DB=$(ORFS_RESULTS)/3_3_place_gp.odb LPM_SDC=$(FLOW_SDC) LPM_OUT=$(PLACED) \
+	LPM_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(RUN_LAYOUT_SCRIPT) flow/check_place.tcl 2>&1 | tee $(PLACED)/check_place.log; test $${PIPESTATUS[0]} -eq 0
+
+checks: $(PLACED)/placed.def
+
+# the same checks and timing report after repair and detailed placement
+$(PLACED)/resized/placed.def: $(ORFS_RESULTS)/3_place.odb $(FLOW_SDC) flow/check_place.tcl
+	@mkdir -p $(PLACED)/resized
+	LPM_DB=$(ORFS_RESULTS)/3_place.odb LPM_SDC=$(FLOW_SDC) LPM_OUT=$(PLACED)/resized \
+	LPM_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(RUN_LAYOUT_SCRIPT) flow/check_place.tcl 2>&1 | tee $(PLACED)/resized/check_place.log; test $${PIPESTATUS[0]} -eq 0
+
+checks-resized: $(PLACED)/resized/placed.def
+
+# equivalence of the placed netlist, scan stitched, with the RTL; the check takes no path through a link
+BUILD_REAL = $(shell realpath -m $(BUILD))
+EQUIV_LIBS = $(patsubst $(abspath $(BUILD))/%,$(BUILD_REAL)/%,$(SLOW_LIBS))
+EQUIV_LIB_LIST = $(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))
+$(EQUIV_OUT)/equivalent: $(PLACED)/placed.def $(SYNTH_OUT)/$(TOP).v $(EQUIV_TEMPLATE)
+	rm -rf $(EQUIV_OUT) && mkdir -p $(EQUIV_OUT)/in
+	$(RUN_REFERENCE) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(EQUIV_OUT)/in/reference.v $(RTL_FILES) \
+		> $(EQUIV_OUT)/reference.log 2>&1
+	cp $(PLACED)/placed_for_equiv.v $(EQUIV_OUT)/in/placed.v
+	cp -r $(SYNTH_OUT)/stages $(EQUIV_OUT)/in/stages
+	sed -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" \
+		$(EQUIV_TEMPLATE) > $(EQUIV_OUT)/job.yaml
+	cd $$(realpath $(EQUIV_OUT)) && $(RUN_EQUIVALENCE) job.yaml > equiv.log 2>&1; \
+		status=$$?; tail -5 equiv.log; exit $$status
+	@touch $@
+
+equiv: $(EQUIV_OUT)/equivalent
+
+# floorplan and scan targets on the placed design
+FLOORPLAN_CHECK = $(firstword $(wildcard scripts/check_floorplan.*))
+check-floorplan: $(PLACED)/placed.def
+	@test -n "$(FLOORPLAN_CHECK)" || { echo "error: no scripts/check_floorplan.*"; exit 1; }
+	LPM_DB=$(ORFS_RESULTS)/3_3_place_gp.odb LPM_DEF=$(PLACED)/placed.def LPM_CONFIG=flow/config.mk \
+	$(if $(filter %.tcl,$(FLOORPLAN_CHECK)),$(RUN_LAYOUT_SCRIPT),python3) $(FLOORPLAN_CHECK)
+
+# sign-off before routing, on the placed DEF
+early: $(PLACED)/placed.def
+	signoff run signoff/$(TOP).toml --early $(PLACED)/placed.def
+
+# protocol models
+model:
+	$(MAKE) -C model
+
+# what CI runs
+test ci:
+	bash .ci/run
+
+# the whole sign-off, from a clean build
+signoff: final
+	signoff run signoff/$(TOP).toml
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
