@@ -1,7 +1,7 @@
 package lpm_pkg;
 
   // tree geometry
-  localparam int KEYS = 6;
+  localparam int KEYS = 5;
   localparam int ROOT_KEYS = 63;
   localparam int ROOT_CHILDREN = 64;
   localparam int LEVEL1_NODES = 64;
