@@ -781,10 +781,13 @@ Core size
 ---------
 
 The core is 1.6:1 landscape and is sized for 50% utilisation, counting cells
-and macros. With A = (cell area + macro area) / 0.5, the core width is
-sqrt(1.6 x A) and the height is the width divided by 1.6. The cell area comes
-from the first synthesis run, and the core size and the figures that follow
-from it are taken from that run's record. The outline is fixed at RTL freeze.
+and macros. The cell area is that of every instance of the synthesized netlist
+as the layout tool reads it, at its LEF size, before scan flops are swapped in
+and before repair. The floorplan computes the core from it on every run, with
+A = (cell area + macro area) / 0.5, the height rounded up to whole rows
+(0.27 um) and the width then rounded up to whole sites (0.054 um). The die adds
+2.16 um on every side, which is 8 rows, 40 sites and 45 M4 tracks. The outline
+is fixed at RTL freeze.
 
 ===================  =====  ===============  =========================
 Macro                Count  Size (um)        Area (um2)
@@ -795,43 +798,53 @@ fakeregfile_64x64    1      8.36 x 28.0      234.1
 total                12                      15,986.6
 ===================  =====  ===============  =========================
 
-Before synthesis the cells were estimated at 7,000 um2. With that estimate
-A is about 46,000 um2 and the core about 271 x 170 um. This is an estimate,
-replaced by the first synthesis.
+=========================  ==========================================
+Figure                     First full netlist (KEYS = 6)
+=========================  ==========================================
+cells                      110,487, 15,329.6 um2
+macros                     12, 15,986.6 um2
+core                       5,861 sites x 733 rows, 316.494 x 197.910 um
+aspect and utilisation     1.599, 50.00 %
+die                        320.814 x 202.230 um
+=========================  ==========================================
 
 Placement
 ---------
 
-The data flow runs west to east. The root and the input stage take the west
-strip, by the lookup pins. The nine leaf macros stand in one row along the
-south edge, east of the root, in bank order 0, 1, 2 from west to east. Every
-macro has its pins on its west edge on M4, so only the R0 and MY orientations
-are used. Neighbours face each other, an MY macro with its pins to the east
-and an R0 macro with its pins to the west, across a shared pin channel of
-about 15 um with a soft blockage. Nine macros form four facing pairs and one
-single, which needs its own channel.
+The nine leaf macros stand in one row along the south edge, flush with the
+east edge, ordered by part (keya, keyb, span) from west to east and by bank
+0, 1, 2 within a part. All nine share the address, the three macros of a part
+share their write data, and the bank select is made for each part ahead of its
+corrector. Ordered so, each part's write data and bank select stay within its
+three macros, and only the selected 384 bits travel to the leaf stage. In bank
+order the 384 write-data nets ran along the row at one pin height each, over
+macros where only M6 runs east-west.
 
-=========================  ================================================
-Item                       Size
-=========================  ================================================
-leaf row                   9 x 16.72 + 5 x 15 = 225.5 um long, 84.0 um tall
-west strip                 core width less 225.5 um, about 46 um at the
-                           estimate
-level-1 pair               2 x 33.25 + 25 = 91.5 um wide, 46.8 um tall
-leaf row and level-1 pair  84.0 + 46.8 = 130.8 um of the core height
-north band                 core height less 84.0 um, about 86 um at the
-                           estimate, east of the level-1 pair
-=========================  ================================================
+The root and the input stage take the west strip by the lookup pins, the
+result register sits at the east edge, and the queue macro, the register
+block and the updater take the north band under the update and register pins.
 
-The two level-1 macros sit north of bank 0 as a facing pair across a channel of
-at least 25 um, which holds the m1 correctors and the level-1 register next to
-the root. Bank 0 is about 80 um wide with its channels, so the pair overhangs
-bank 1 by about 11 um. The leaf stage, where the three 384-bit bank words meet,
-sits just north of bank 1, so no bank word crosses more than half the row. The
-result register is at the east edge. The queue macro, the register block and
-the updater take the north band under the update and register pins, because
-the updater writes all eleven node macros. Halos and blockages are set in the
-floorplan script, and a check script holds the placed design to them.
+The two level-1 macros face each other across a channel of 25.92 um, centred
+over the keya group, with 16 um of rows between them and the north edge. Those
+rows let the channel's nets to the east pass over the pair on M2 and M4.
+
+The leaf pin channels (15 um) have hard blockages and no rows. Rows there
+could only be powered by a via stack inside the channel, and rows under 14 um
+beside a macro get no taps. Repair and hold buffers for the macro inputs are
+given free rows next to the pins instead. Global placement sees hard blockages
+over these buffer zones, and the resize step removes them before the first
+repair.
+
+=========================  ===================  ===========================
+Zone                       Size                 Five buffers an input
+=========================  ===================  ===========================
+mouth of a leaf channel    15 x 14 um           2 x 138 inputs, 101 um2
+level-1 pin edge           5 um x 46.8 um       264 inputs, 96 um2
+queue pin edge             5 um x 28.0 um       143 inputs, 52 um2
+=========================  ===================  ===========================
+
+A buffer (BUFx2, 0.073 um2) at five to an input fills about half of each
+zone's rows.
 
 Pins
 ----

@@ -7,7 +7,8 @@ set leaf_channel [expr {round($::env(LAYOUT_LEAF_CHANNEL) * $dbu)}]
 # faces the root strip; both get a hard blockage as wide as the channel. It is
 # made before the taps, and the rows are cut there, so the channel keeps no
 # cells. A soft blockage is not enough here: global placement and legalization
-# both ignore it and filled the channels.
+# both ignore it and filled the channels. Rows in a channel could only be
+# powered by a via stack inside it, which the grid does not allow.
 set leaves {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} { lappend leaves $inst }
@@ -70,3 +71,39 @@ foreach row [$block getRows] {
   }
 }
 utl::info FLW 940 "blockages over $channels leaf pin channels"
+
+# buffer zones
+# Repair and hold buffers on the macro inputs need free rows close to the pins:
+# at the mouth of every leaf channel, and in a strip along the pin edge of the
+# level-1 pair and the queue. Hard blockages keep general logic out of these
+# zones in global placement. The resize step removes them again before the
+# first repair, so the legalizer can put buffers there.
+set zone_depth [expr {round($::env(LAYOUT_BUFFER_ZONE) * $dbu)}]
+set strip [expr {round($::env(LAYOUT_BUFFER_STRIP) * $dbu)}]
+set zones {}
+foreach cut $cuts {
+  lassign $cut x0 y0 x1 y1
+  lappend zones [list $x0 $y1 $x1 [expr {$y1 + $zone_depth}]]
+}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name ni {fakeram7_64x256 fakeregfile_64x64}} { continue }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    lappend zones [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
+  } else {
+    lappend zones [list [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+}
+set core [$block getCoreArea]
+set kept {}
+foreach zone $zones {
+  lassign $zone x0 y0 x1 y1
+  set x0 [expr {max($x0, [$core xMin])}]
+  set x1 [expr {min($x1, [$core xMax])}]
+  set y1 [expr {min($y1, [$core yMax])}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  lappend kept [list $x0 $y0 $x1 $y1]
+}
+odb::dbStringProperty_create $block layout_buffer_zones $kept
+utl::info FLW 942 "[llength $kept] buffer zones, held free until repair"

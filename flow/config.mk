@@ -34,9 +34,3 @@ export MAX_ROUTING_LAYER = M7
 # floorplan, grid, pins, scan and placement hooks
 -include $(PROJECT_ROOT)/flow/layout.mk
 
-# outline by utilization where the floorplan settings give none
-ifeq ($(strip $(DIE_AREA)$(FLOORPLAN_DEF)$(FOOTPRINT)),)
-export CORE_UTILIZATION = 50
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2
-endif

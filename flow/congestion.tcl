@@ -3,9 +3,7 @@ set block [ord::get_db_block]
 set report_dir $::env(LAYOUT_CONGESTION_DIR)
 
 # the layer settings of the layout flow
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FASTROUTE_TCL)
 
 set start [clock seconds]
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt

@@ -2,11 +2,13 @@ LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export LAYOUT_DIR
 
 # outline
-# The core holds 5022 sites by 628 rows (271.188 x 169.56 um), sized at 50 % for
-# 7,000 um2 of cells and 15,987 um2 of macros. The die adds 2.16 um on every side,
-# which keeps the core origin on the row, site and M4 track grids.
-export DIE_AREA  = 0 0 275.508 173.88
-export CORE_AREA = 2.16 2.16 273.348 171.72
+# The core is sized from the netlist as it is read, at the starting
+# utilization and aspect below, on whole rows and sites. The die adds
+# LAYOUT_CORE_MARGIN on every side (8 rows, 40 sites, 45 M4 tracks).
+export PRE_FLOORPLAN_TCL        = $(LAYOUT_DIR)/outline.tcl
+export LAYOUT_START_UTILIZATION = 50
+export LAYOUT_ASPECT            = 1.6
+export LAYOUT_CORE_MARGIN       = 2.16
 
 # floorplan hooks
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan.tcl
@@ -20,6 +22,10 @@ export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export LAYOUT_LEAF_CHANNEL  = 15.0
 export LAYOUT_LEVEL1_CHANNEL = 25.92
+export LAYOUT_LEVEL1_TOP_GAP = 16.0
+export LAYOUT_LEVEL1_OVER    = keya
+export LAYOUT_BUFFER_ZONE    = 14.0
+export LAYOUT_BUFFER_STRIP   = 5.0
 
 # power grid
 # M6 straps of 0.288 um over every 20th rail of their net (5.4 um a net), M7
@@ -39,13 +45,16 @@ export LAYOUT_SUPPLY_VOLTS   = 0.7
 export LAYOUT_CELL_POWER_MW  = 20.0
 
 # placement
-export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place.tcl
+export PRE_RESIZE_TCL        = $(LAYOUT_DIR)/release_zones.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/report_place.tcl
 export LAYOUT_SCAN_CHAINS_CORE = 7
 export LAYOUT_SCAN_CHAINS_CTL  = 1
 
 # routing layers
+export FASTROUTE_TCL         = $(LAYOUT_DIR)/fastroute.tcl
+export LAYOUT_LAYER_ADJUSTMENT = 0.25
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4

@@ -42,12 +42,15 @@ proc put_macro {inst x y orient} {
 }
 
 # leaf row
-# Bank order 0, 1, 2 from west to east, keya, keyb, span within a bank. The west
-# macro faces the root strip and the other eight face each other in pairs across
-# a pin channel; back-to-back edges carry no pins and abut.
+# Parts keya, keyb, span from west to east, banks 0, 1, 2 within a part. All
+# nine macros share the address, each part's three macros share their write
+# data, and the bank select is made for each part before its corrector, so a
+# part's nets stay within its own group. The west macro faces the root strip
+# and the other eight face each other in pairs across a pin channel;
+# back-to-back edges carry no pins and abut.
 set leaf_order {}
-foreach bank {0 1 2} {
-  foreach part {keya keyb span} {
+foreach part {keya keyb span} {
+  foreach bank {0 1 2} {
     set found [find_macros_by fakeram_256x128 "u_leaf_ram_b${bank}_${part}\[./\]u_macro\$"]
     if {[llength $found] != 1} {
       utl::error FLW 921 "expected one leaf macro for bank $bank $part, found [llength $found]"
@@ -72,7 +75,9 @@ for {set index 0} {$index < 9} {incr index} {
   put_macro [lindex $leaf_order $index] [lindex $leaf_x $index] $leaf_y $orient
 }
 
-# level-1 pair, flush with the north edge over bank 0
+# level-1 pair over one leaf part
+# Rows above the pair let the channel's nets to the east pass over it on M2
+# and M4, where over the macros only M6 runs east-west.
 set level1 {}
 foreach index {0 1} {
   set found [find_macros_by fakeram7_64x256 "u_level1_ram${index}\[./\]u_macro\$"]
@@ -85,10 +90,12 @@ set level1_master [[lindex $level1 0] getMaster]
 set level1_width [expr {[$level1_master getWidth] / double($dbu)}]
 set level1_height [expr {[$level1_master getHeight] / double($dbu)}]
 set level1_channel $::env(LAYOUT_LEVEL1_CHANNEL)
-set bank0_center [expr {([lindex $leaf_x 0] + [lindex $leaf_x 2] + $leaf_width) / 2.0}]
-set level1_x0 [snap_x [expr {$bank0_center - $level1_width - $level1_channel / 2.0}] down]
+set group [lsearch {keya keyb span} $::env(LAYOUT_LEVEL1_OVER)]
+if {$group < 0} { utl::error FLW 925 "LAYOUT_LEVEL1_OVER is $::env(LAYOUT_LEVEL1_OVER), not a leaf part" }
+set group_center [expr {([lindex $leaf_x [expr {3 * $group}]] + [lindex $leaf_x [expr {3 * $group + 2}]] + $leaf_width) / 2.0}]
+set level1_x0 [snap_x [expr {$group_center - $level1_width - $level1_channel / 2.0}] down]
 set level1_x1 [snap_x [expr {$level1_x0 + $level1_width + $level1_channel}] up]
-set level1_y [snap_y [expr {$core_ury - $level1_height}] down]
+set level1_y [snap_y [expr {$core_ury - $::env(LAYOUT_LEVEL1_TOP_GAP) - $level1_height}] down]
 put_macro [lindex $level1 0] $level1_x0 $level1_y MY
 put_macro [lindex $level1 1] $level1_x1 $level1_y R0
 

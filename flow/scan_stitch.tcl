@@ -16,7 +16,7 @@ proc net_of {iterm} {
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} { utl::error FLW 960 "no port $name" }
+  if {$bterm eq "NULL"} { utl::error FLW 965 "no port $name" }
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "${name}_net"]

@@ -1,3 +1,10 @@
+if {[[ord::get_db] getChip] eq "NULL"} {
+  if {![info exists ::env(LPM_DB)]} {
+    puts "FLOORPLAN CHECK FAIL: no database loaded and LPM_DB not set"
+    exit 1
+  }
+  read_db $::env(LPM_DB)
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,8 +18,25 @@ proc fail {message} {
 proc um {value} { return [format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]] }
 
 # outline and utilization
+# The floorplan records the netlist's cell and macro area as read, before scan
+# swap and repair. The core must hold them at the starting utilization, within
+# one row and one site of rounding.
 set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($aspect - 1.6) > 0.02} { fail "core aspect [format %.3f $aspect], not 1.6" }
+if {abs($aspect - 1.6) > 0.01} { fail "core aspect [format %.3f $aspect], not 1.6" }
+set outline [odb::dbStringProperty_find $block layout_outline]
+if {$outline eq "NULL"} {
+  fail "the floorplan recorded no netlist area"
+} else {
+  lassign [$outline getValue] netlist_cells netlist_macros wanted
+  set core_um2 [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+  set start [expr {100.0 * ($netlist_cells + $netlist_macros) / $core_um2}]
+  set site [[lindex [$block getRows] 0] getSite]
+  set slack [expr {$start * (double([$site getHeight]) / [$core dy] + double([$site getWidth]) / [$core dx])}]
+  puts [format "netlist cells %.1f um2, macros %.1f um2, starting utilization %.2f %%" $netlist_cells $netlist_macros $start]
+  if {$start > $wanted + 0.01 || $start < $wanted - $slack} {
+    fail [format "starting utilization %.2f %%, not %s %%" $start $wanted]
+  }
+}
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -38,7 +62,7 @@ foreach inst [$block getInsts] {
     fail "$name lies outside the core"
   }
   if {[regexp {u_leaf_ram_b([0-2])_(keya|keyb|span)[./]u_macro$} $name -> bank part]} {
-    lappend leaves [list [expr {3 * $bank + [lsearch {keya keyb span} $part]}] $inst]
+    lappend leaves [list [expr {3 * [lsearch {keya keyb span} $part] + $bank}] $inst]
   } elseif {[regexp {u_level1_ram([01])[./]u_macro$} $name -> index]} {
     lappend level1 [list $index $inst]
   }
@@ -56,7 +80,7 @@ for {set index 0} {$index < [llength $leaves]} {incr index} {
   if {$index == 0} { continue }
   set previous [[lindex $leaves [expr {$index - 1}] 1] getBBox]
   set gap [expr {[$box xMin] - [$previous xMax]}]
-  if {$gap < 0} { fail "[$inst getName] is not east of the macro before it in bank order" }
+  if {$gap < 0} { fail "[$inst getName] is not east of the macro before it in part and bank order" }
   if {$index % 2 == 0} {
     if {$gap < 14.0 * $dbu || $gap > 16.0 * $dbu} { fail "leaf pin channel west of [$inst getName] is [um $gap] um" }
     lappend channels [list [$previous xMax] [$box xMin] [$box yMin] [$box yMax]]
@@ -75,26 +99,99 @@ if {[llength $level1] == 2} {
   if {[[$west getBBox] yMin] < [[$bank0 getBBox] yMax]} { fail "level-1 pair is not north of the leaf row" }
 }
 
-# keep-outs: a blockage over every leaf pin channel, and no logic in it
-foreach channel $channels {
-  lassign $channel x0 x1 y0 y1
-  set covered 0
-  foreach blockage [$block getBlockages] {
+# keep-outs: a blockage over every leaf pin channel, with no row and no cell in it
+set hard {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
     set box [$blockage getBBox]
-    if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
-      set covered 1
-    }
+    lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  if {!$covered} { fail "no blockage over the leaf pin channel at x [um $x0] um" }
-  foreach inst [$block getInsts] {
+}
+proc covered {x0 y0 x1 y1 boxes} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 <= $x0 && $bx1 >= $x1 && $by0 <= $y0 && $by1 >= $y1} { return 1 }
+  }
+  return 0
+}
+proc cells_in {x0 y0 x1 y1} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore] || [regexp {^(BUF|INV|HB|TAP|FILL|DECAP)} [$master getName]]} { continue }
+    if {![$master isCore] || [$master getType] eq "CORE_WELLTAP"} { continue }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      fail "[$inst getName] is placed in the leaf pin channel at x [um $x0] um"
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { lappend found $inst }
+  }
+  return $found
+}
+set leaf_channels {}
+if {[llength $leaves] > 0} {
+  set west_box [[lindex $leaves 0 1] getBBox]
+  lappend leaf_channels [list [expr {[$west_box xMin] - 15 * $dbu}] [$west_box xMin] [$west_box yMin] [$west_box yMax]]
+}
+set leaf_channels [concat $leaf_channels $channels]
+foreach channel $leaf_channels {
+  lassign $channel x0 x1 y0 y1
+  if {![covered $x0 $y0 $x1 $y1 $hard]} { fail "no blockage over the leaf pin channel at x [um $x0] um" }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      fail "row [$row getName] runs through the leaf pin channel at x [um $x0] um"
+      break
     }
+  }
+  foreach inst [cells_in $x0 $y0 $x1 $y1] {
+    fail "[$inst getName] is placed in the leaf pin channel at x [um $x0] um"
+  }
+}
+
+# buffer zones: blocked and empty through global placement, all open after it
+set zones [odb::dbStringProperty_find $block layout_buffer_zones]
+if {$zones eq "NULL"} {
+  fail "the floorplan recorded no buffer zones"
+} else {
+  set zones [$zones getValue]
+  set blocked 0
+  foreach zone $zones {
+    if {[covered {*}$zone $hard]} { incr blocked }
+  }
+  if {[llength $zones] < [llength $leaf_channels] + 3} {
+    fail "[llength $zones] buffer zones for [llength $leaf_channels] leaf channels and three macros"
+  }
+  if {$blocked == [llength $zones]} {
+    foreach zone $zones {
+      foreach inst [cells_in {*}$zone] {
+        fail "[$inst getName] is placed in the buffer zone at [um [lindex $zone 0]] [um [lindex $zone 1]] um before repair"
+      }
+    }
+    puts "buffer zones: [llength $zones], held free"
+  } elseif {$blocked == 0} {
+    # after release the legalizer may spill a little logic into a zone
+    set buffers 0
+    set logic 0
+    set zone_area 0.0
+    set logic_area 0.0
+    foreach zone $zones {
+      lassign $zone x0 y0 x1 y1
+      set zone_area [expr {$zone_area + double($x1 - $x0) * ($y1 - $y0)}]
+      foreach inst [cells_in {*}$zone] {
+        set master [$inst getMaster]
+        if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+          incr buffers
+        } else {
+          incr logic
+          set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight]}]
+        }
+      }
+    }
+    set share [expr {100.0 * $logic_area / $zone_area}]
+    puts [format "buffer zones: %d, released, holding %d buffers and %d other cells (%.1f %% of their area)" \
+      [llength $zones] $buffers $logic $share]
+    if {$share > 10.0} { fail [format "other cells fill %.1f %% of the buffer zones, above 10 %%" $share] }
+  } else {
+    fail "$blocked of [llength $zones] buffer zones are still blocked"
   }
 }
 
