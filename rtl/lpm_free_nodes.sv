@@ -5,6 +5,7 @@ module lpm_free_nodes
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
 
   input  logic                    l1_alloc,
   output logic [LEVEL1_PTR_W-1:0] l1_alloc_node,
@@ -36,6 +37,9 @@ module lpm_free_nodes
   localparam int LEAVES = LEAF_BANKS * LEAF_ROWS;
   localparam int LIST_LENGTH = 8;
   localparam int LIST_W = 4;
+  localparam int MAP_GROUP = 16;
+  localparam int MAP_GROUP_W = 4;
+  localparam int MAP_GROUPS = LEAVES / MAP_GROUP;
 
   logic [LEVEL1_NODES-1:0] l1_free;
   logic [LEVEL1_NODES-1:0] l1_fresh;
@@ -223,10 +227,12 @@ module lpm_free_nodes
   logic [LIST_W-1:0] return_index;
   leaf_ptr_t return_ptr;
   logic leaf_return;
-  logic [LEAVES-1:0] leaf_change;
+  logic leaf_changing;
+  logic [MAP_GROUP-1:0] leaf_change_bit;
   logic [9:0] leaf_return_index;
   logic [9:0] leaf_change_index;
   logic retire_listed;
+  logic retire_new;
 
   always_comb begin
     leaf_query_fresh_list = 1'b0;
@@ -245,23 +251,39 @@ module lpm_free_nodes
   assign leaf_return = (returning_fresh || returning_retired) && !leaf_alloc;
   assign leaf_return_index = 10'(return_ptr.bank) * 10'(LEAF_ROWS) + 10'(return_ptr.row);
   assign leaf_return_pending = returning_fresh || returning_retired;
+  assign retire_new = leaf_retire && !retire_listed;
   assign release_busy = release_timer != 4'd0 || leaf_return_pending;
   assign leaf_change_index = leaf_alloc ? leaf_alloc_index : leaf_return_index;
-  assign leaf_change = (leaf_alloc || leaf_return) ? (LEAVES'(1) << leaf_change_index) : '0;
+  assign leaf_changing = leaf_alloc || leaf_return;
+  assign leaf_change_bit = MAP_GROUP'(1) << leaf_change_index[MAP_GROUP_W-1:0];
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      leaf_free <= {{(LEAVES-1){1'b1}}, 1'b0};
-    end else begin
-      leaf_free <= (leaf_free & ~leaf_change) | (leaf_return ? leaf_change : '0);
+  // leaf map in groups of 16, each on its own gated clock
+  for (genvar group = 0; group < MAP_GROUPS; group++) begin : g_leaf_map
+    localparam logic [MAP_GROUP-1:0] GROUP_RESET = (group == 0) ? {{(MAP_GROUP-1){1'b1}}, 1'b0} : '1;
+    logic group_clk;
+    logic [MAP_GROUP-1:0] group_free;
+
+    lpm_clock_gate u_cg_leaf_map (
+      .clk       (clk),
+      .enable    (reset || (leaf_changing && leaf_change_index[9:MAP_GROUP_W] == (10 - MAP_GROUP_W)'(group))),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (reset) begin
+        group_free <= GROUP_RESET;
+      end else begin
+        group_free <= (group_free & ~leaf_change_bit) | (leaf_return ? leaf_change_bit : '0);
+      end
     end
+
+    assign leaf_free[group * MAP_GROUP +: MAP_GROUP] = group_free;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fresh_list <= '0;
       fresh_used <= '0;
-      retired_list <= '0;
       retired_used <= '0;
       returning_fresh <= 1'b0;
       returning_retired <= 1'b0;
@@ -270,11 +292,9 @@ module lpm_free_nodes
     end else begin
       free_leaf_count <= free_leaf_count - 10'(leaf_alloc) + 10'(leaf_return);
       if (leaf_alloc) begin
-        fresh_list[fresh_used] <= leaf_alloc_ptr;
         fresh_used <= fresh_used + LIST_W'(1);
       end
-      if (leaf_retire && !retire_listed) begin
-        retired_list[retired_used] <= leaf_retire_ptr;
+      if (retire_new) begin
         retired_used <= retired_used + LIST_W'(1);
       end
       if (commit) begin
@@ -299,6 +319,29 @@ module lpm_free_nodes
           returning_retired <= 1'b0;
           retired_used <= '0;
         end
+      end
+    end
+  end
+
+  logic lists_clk;
+
+  lpm_clock_gate u_cg_leaf_lists (
+    .clk       (clk),
+    .enable    (reset || leaf_alloc || retire_new),
+    .scan_en   (scan_en),
+    .gated_clk (lists_clk)
+  );
+
+  always_ff @(posedge lists_clk) begin
+    if (reset) begin
+      fresh_list <= '0;
+      retired_list <= '0;
+    end else begin
+      if (leaf_alloc) begin
+        fresh_list[fresh_used] <= leaf_alloc_ptr;
+      end
+      if (retire_new) begin
+        retired_list[retired_used] <= leaf_retire_ptr;
       end
     end
   end

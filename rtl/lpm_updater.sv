@@ -419,6 +419,7 @@ module lpm_updater
   lpm_free_nodes u_free (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .l1_alloc          (l1_alloc),
     .l1_alloc_node     (l1_alloc_node),
     .l1_alloc_ready    (l1_alloc_ready),
@@ -894,6 +895,507 @@ module lpm_updater
   assign stg_ins_en = state == S_ROOT_INSERT;
   assign stg_del_en = state == S_ROOT_DELETE;
 
+  // work buffer writes, every slot on its own gated clock
+  logic buffer_step;
+  logic [BUF_KEYS-1:0] b1_key_load;
+  logic [BUF_KEYS:0] b1_ptr_load;
+  logic [BUF_KEYS:0] b1_entry_load;
+  logic [BUF_KEYS-1:0] bl_key_load;
+  logic [BUF_KEYS:0] bl_entry_load;
+  logic sibling_load;
+  logic [BUF_KEYS-1:0][KEY_W-1:0] b1_key_next;
+  leaf_ptr_t [BUF_KEYS:0] b1_ptr_next;
+  hop_entry_t [BUF_KEYS:0] b1_entry_next;
+  logic [BUF_KEYS-1:0][KEY_W-1:0] bl_key_next;
+  hop_entry_t [BUF_KEYS:0] bl_entry_next;
+
+  logic [3:0] merge_gone;
+
+  assign buffer_step = !(root_double_now && state != S_COUNT);
+  assign merge_gone = merge_right ? j_index : j_index - 4'd1;
+  assign sibling_load = buffer_step
+                        && ((state == S_MERGE_READ && leaf_waiting && u_leaf_rvalid)
+                            || (state == S_L1_MERGE_READ && l1_waiting && u_l1_rvalid));
+
+  always_comb begin
+    level1_node_t node;
+    leaf_node_t leaf;
+    level1_node_t sibling_node_data;
+    leaf_node_t sibling_leaf_data;
+    b1_key_load = '0;
+    b1_ptr_load = '0;
+    b1_entry_load = '0;
+    bl_key_load = '0;
+    bl_entry_load = '0;
+    b1_key_next = '0;
+    b1_ptr_next = '0;
+    b1_entry_next = '0;
+    bl_key_next = '0;
+    bl_entry_next = '0;
+    node = unpack_level1(u_l1_rdata);
+    leaf = unpack_leaf(u_leaf_rdata);
+    sibling_node_data = level1_node_t'(sibling_data);
+    sibling_leaf_data = leaf_node_t'(sibling_data[LEAF_USED_W-1:0]);
+    if (buffer_step) begin
+      case (state)
+
+        // loads from the macros
+        S_L1_READ: begin
+          if (l1_waiting && u_l1_rvalid) begin
+            for (int k = 0; k < BUF_KEYS; k++) begin
+              b1_key_next[k] = (k < KEYS) ? node.key[k % KEYS] : '0;
+              b1_key_load[k] = 1'b1;
+            end
+            for (int k = 0; k <= BUF_KEYS; k++) begin
+              b1_ptr_next[k] = (k <= KEYS) ? node.ptr[k % (KEYS + 1)] : '0;
+              b1_ptr_load[k] = 1'b1;
+              b1_entry_next[k] = (k <= KEYS) ? node.entry[k % (KEYS + 1)] : '0;
+              b1_entry_load[k] = 1'b1;
+            end
+          end
+        end
+
+        S_LEAF_READ: begin
+          if (leaf_waiting && u_leaf_rvalid) begin
+            for (int k = 0; k < BUF_KEYS; k++) begin
+              bl_key_next[k] = (k < KEYS) ? leaf.key[k % KEYS] : '0;
+              bl_key_load[k] = 1'b1;
+            end
+            for (int k = 0; k <= BUF_KEYS; k++) begin
+              bl_entry_next[k] = (k <= KEYS) ? leaf.entry[k % (KEYS + 1)] : '0;
+              bl_entry_load[k] = 1'b1;
+            end
+          end
+        end
+
+        S_SCRUB_READ: begin
+          if (service_level && leaf_waiting && u_leaf_rvalid) begin
+            for (int k = 0; k < BUF_KEYS; k++) begin
+              bl_key_next[k] = (k < KEYS) ? leaf.key[k % KEYS] : '0;
+              bl_key_load[k] = 1'b1;
+            end
+            for (int k = 0; k <= BUF_KEYS; k++) begin
+              bl_entry_next[k] = (k <= KEYS) ? leaf.entry[k % (KEYS + 1)] : '0;
+              bl_entry_load[k] = 1'b1;
+            end
+          end else if (!service_level && l1_waiting && u_l1_rvalid) begin
+            for (int k = 0; k < BUF_KEYS; k++) begin
+              b1_key_next[k] = (k < KEYS) ? node.key[k % KEYS] : '0;
+              b1_key_load[k] = 1'b1;
+            end
+            for (int k = 0; k <= BUF_KEYS; k++) begin
+              b1_ptr_next[k] = (k <= KEYS) ? node.ptr[k % (KEYS + 1)] : '0;
+              b1_ptr_load[k] = 1'b1;
+              b1_entry_next[k] = (k <= KEYS) ? node.entry[k % (KEYS + 1)] : '0;
+              b1_entry_load[k] = 1'b1;
+            end
+          end
+        end
+
+        // leaf edits
+        S_LEAF_ENDPOINT: begin
+          for (int k = BUF_KEYS - 1; k >= 0; k--) begin
+            if (4'(k) > insert_at) begin
+              bl_key_next[k] = bl_key[(k + BUF_KEYS - 1) % BUF_KEYS];
+              bl_key_load[k] = 1'b1;
+            end else if (4'(k) == insert_at) begin
+              bl_key_next[k] = insert_key;
+              bl_key_load[k] = 1'b1;
+            end
+          end
+          for (int k = BUF_KEYS; k >= 1; k--) begin
+            if (4'(k) > insert_at) begin
+              bl_entry_next[k] = bl_entry[k - 1];
+              bl_entry_load[k] = 1'b1;
+            end
+          end
+        end
+
+        S_LEAF_LOOP: begin
+          if (loop_inside_leaf) begin
+            if (!op_delete) begin
+              if (!loop_leaf_vis.own || loop_leaf_vis.len <= word_len) begin
+                bl_entry_next[loop_index] = route_entry;
+                bl_entry_load[loop_index] = 1'b1;
+              end
+            end else if (loop_leaf_entry.own && loop_leaf_entry.len == word_len) begin
+              bl_entry_next[loop_index] = INHERIT;
+              bl_entry_load[loop_index] = 1'b1;
+              if (cover_valid && !root_in_cover && !(leaf_parent_vis.own && leaf_parent_vis.len == cover_len)) begin
+                if (l1_in_cover) begin
+                  b1_entry_next[j_index] = cover_entry;
+                  b1_entry_load[j_index] = 1'b1;
+                end else begin
+                  bl_entry_next[loop_index] = cover_entry;
+                  bl_entry_load[loop_index] = 1'b1;
+                end
+              end
+            end
+          end
+        end
+
+        S_LEAF_REMOVE: begin
+          if (remove_candidate && remove_redundant) begin
+            for (int k = 0; k < BUF_KEYS; k++) begin
+              if (4'(k) >= remove_at) begin
+                bl_key_next[k] = (k < BUF_KEYS - 1) ? bl_key[(k + 1) % BUF_KEYS] : '0;
+                bl_key_load[k] = 1'b1;
+              end
+            end
+            for (int k = 1; k <= BUF_KEYS; k++) begin
+              if (4'(k) > remove_at) begin
+                bl_entry_next[k] = (k < BUF_KEYS) ? bl_entry[(k + 1) % (BUF_KEYS + 1)] : '0;
+                bl_entry_load[k] = 1'b1;
+              end
+            end
+          end
+        end
+
+        S_MERGE_APPEND: begin
+          if (loop_index == 4'd0) begin
+            bl_key_next[bl_count] = merge_key;
+            bl_key_load[bl_count] = 1'b1;
+          end else begin
+            bl_key_next[bl_count] = sibling_leaf_data.key[loop_index - 4'd1];
+            bl_key_load[bl_count] = 1'b1;
+          end
+          bl_entry_next[bl_count + 4'd1] = sibling_leaf_data.entry[loop_index];
+          bl_entry_load[bl_count + 4'd1] = 1'b1;
+        end
+
+        S_MERGE_PREPEND: begin
+          for (int k = BUF_KEYS - 1; k >= 1; k--) begin
+            bl_key_next[k] = bl_key[k - 1];
+            bl_key_load[k] = 1'b1;
+          end
+          for (int k = BUF_KEYS; k >= 1; k--) begin
+            bl_entry_next[k] = bl_entry[k - 1];
+            bl_entry_load[k] = 1'b1;
+          end
+          if (loop_index == 4'd0) begin
+            bl_key_next[0] = merge_key;
+            bl_key_load[0] = 1'b1;
+          end else begin
+            bl_key_next[0] = sibling_leaf_data.key[sibling_count - loop_index];
+            bl_key_load[0] = 1'b1;
+          end
+          bl_entry_next[0] = sibling_leaf_data.entry[sibling_count - loop_index];
+          bl_entry_load[0] = 1'b1;
+        end
+
+        S_MERGE_CHILDREN: begin
+          if (!bl_entry[loop_index].own && !merge_child_keeps) begin
+            bl_entry_next[loop_index] = merge_child_vis;
+            bl_entry_load[loop_index] = 1'b1;
+          end
+        end
+
+        S_LEAF_HOIST: begin
+          if (hoist_covers) begin
+            bl_entry_next[loop_index] = INHERIT;
+            bl_entry_load[loop_index] = 1'b1;
+          end
+        end
+
+        S_SHIFT: begin
+          if (leaf_split && shift_count <= split_left && !leaf_request) begin
+            for (int k = 0; k < BUF_KEYS; k++) begin
+              bl_key_next[k] = (k < BUF_KEYS - 1) ? bl_key[(k + 1) % BUF_KEYS] : '0;
+              bl_key_load[k] = 1'b1;
+            end
+            for (int k = 0; k <= BUF_KEYS; k++) begin
+              bl_entry_next[k] = (k < BUF_KEYS) ? bl_entry[(k + 1) % (BUF_KEYS + 1)] : '0;
+              bl_entry_load[k] = 1'b1;
+            end
+          end
+          if (l1_split && l1_shift_count <= l1_split_left && !l1_request) begin
+            for (int k = 0; k < BUF_KEYS; k++) begin
+              b1_key_next[k] = (k < BUF_KEYS - 1) ? b1_key[(k + 1) % BUF_KEYS] : '0;
+              b1_key_load[k] = 1'b1;
+            end
+            for (int k = 0; k <= BUF_KEYS; k++) begin
+              b1_ptr_next[k] = (k < BUF_KEYS) ? b1_ptr[(k + 1) % (BUF_KEYS + 1)] : '0;
+              b1_ptr_load[k] = 1'b1;
+              b1_entry_next[k] = (k < BUF_KEYS) ? b1_entry[(k + 1) % (BUF_KEYS + 1)] : '0;
+              b1_entry_load[k] = 1'b1;
+            end
+          end
+        end
+
+        // level-1 edits
+        S_L1_LOOP: begin
+          if (loop_inside_l1) begin
+            if (!op_delete) begin
+              if (!loop_l1_vis.own || loop_l1_vis.len <= word_len) begin
+                b1_entry_next[loop_index] = route_entry;
+                b1_entry_load[loop_index] = 1'b1;
+              end
+            end else if (loop_l1_entry.own && loop_l1_entry.len == word_len) begin
+              b1_entry_next[loop_index] = INHERIT;
+              b1_entry_load[loop_index] = 1'b1;
+              if (cover_valid && !root_in_cover && !(root_entry.own && root_entry.len == cover_len)) begin
+                b1_entry_next[loop_index] = cover_entry;
+                b1_entry_load[loop_index] = 1'b1;
+              end
+            end
+          end
+        end
+
+        S_MERGE_LINK: begin
+          for (int k = 0; k < BUF_KEYS; k++) begin
+            if (4'(k) >= merge_gone) begin
+              b1_key_next[k] = (k < BUF_KEYS - 1) ? b1_key[(k + 1) % BUF_KEYS] : '0;
+              b1_key_load[k] = 1'b1;
+            end
+          end
+          for (int k = 0; k <= BUF_KEYS; k++) begin
+            if (4'(k) == merge_gone) begin
+              b1_entry_next[k] = merged_entry;
+              b1_entry_load[k] = 1'b1;
+              b1_ptr_next[k] = bl_addr;
+              b1_ptr_load[k] = 1'b1;
+            end else if (4'(k) > merge_gone) begin
+              b1_entry_next[k] = (k < BUF_KEYS) ? b1_entry[(k + 1) % (BUF_KEYS + 1)] : '0;
+              b1_entry_load[k] = 1'b1;
+              b1_ptr_next[k] = (k < BUF_KEYS) ? b1_ptr[(k + 1) % (BUF_KEYS + 1)] : '0;
+              b1_ptr_load[k] = 1'b1;
+            end
+          end
+        end
+
+        S_LEAF_LINK: begin
+          if (leaf_split) begin
+            for (int k = BUF_KEYS - 1; k >= 0; k--) begin
+              if (4'(k) > j_index) begin
+                b1_key_next[k] = b1_key[(k + BUF_KEYS - 1) % BUF_KEYS];
+                b1_key_load[k] = 1'b1;
+              end else if (4'(k) == j_index) begin
+                b1_key_next[k] = split_key;
+                b1_key_load[k] = 1'b1;
+              end
+            end
+            for (int k = BUF_KEYS; k >= 0; k--) begin
+              if (4'(k) > j_index + 4'd1) begin
+                b1_ptr_next[k] = b1_ptr[(k + BUF_KEYS) % (BUF_KEYS + 1)];
+                b1_ptr_load[k] = 1'b1;
+                b1_entry_next[k] = b1_entry[(k + BUF_KEYS) % (BUF_KEYS + 1)];
+                b1_entry_load[k] = 1'b1;
+              end else if (4'(k) == j_index + 4'd1) begin
+                b1_ptr_next[k] = leaf_right;
+                b1_ptr_load[k] = 1'b1;
+                b1_entry_next[k] = hoist_right;
+                b1_entry_load[k] = 1'b1;
+              end else if (4'(k) == j_index) begin
+                b1_ptr_next[k] = leaf_left;
+                b1_ptr_load[k] = 1'b1;
+                b1_entry_next[k] = hoist_left;
+                b1_entry_load[k] = 1'b1;
+              end
+            end
+          end else begin
+            b1_ptr_next[j_index] = leaf_left;
+            b1_ptr_load[j_index] = 1'b1;
+          end
+        end
+
+        S_L1_MERGE_APPEND: begin
+          if (loop_index == 4'd0) begin
+            b1_key_next[b1_count] = merge_key;
+            b1_key_load[b1_count] = 1'b1;
+          end else begin
+            b1_key_next[b1_count] = sibling_node_data.key[loop_index - 4'd1];
+            b1_key_load[b1_count] = 1'b1;
+          end
+          b1_ptr_next[b1_count + 4'd1] = sibling_node_data.ptr[loop_index];
+          b1_ptr_load[b1_count + 4'd1] = 1'b1;
+          b1_entry_next[b1_count + 4'd1] = sibling_node_data.entry[loop_index];
+          b1_entry_load[b1_count + 4'd1] = 1'b1;
+        end
+
+        S_L1_MERGE_PREPEND: begin
+          for (int k = BUF_KEYS - 1; k >= 1; k--) begin
+            b1_key_next[k] = b1_key[k - 1];
+            b1_key_load[k] = 1'b1;
+          end
+          for (int k = BUF_KEYS; k >= 1; k--) begin
+            b1_ptr_next[k] = b1_ptr[k - 1];
+            b1_ptr_load[k] = 1'b1;
+            b1_entry_next[k] = b1_entry[k - 1];
+            b1_entry_load[k] = 1'b1;
+          end
+          if (loop_index == 4'd0) begin
+            b1_key_next[0] = merge_key;
+            b1_key_load[0] = 1'b1;
+          end else begin
+            b1_key_next[0] = sibling_node_data.key[sibling_count - loop_index];
+            b1_key_load[0] = 1'b1;
+          end
+          b1_ptr_next[0] = sibling_node_data.ptr[sibling_count - loop_index];
+          b1_ptr_load[0] = 1'b1;
+          b1_entry_next[0] = sibling_node_data.entry[sibling_count - loop_index];
+          b1_entry_load[0] = 1'b1;
+        end
+
+        S_L1_MERGE_CHILDREN: begin
+          if (!b1_entry[loop_index].own && !merge_child_keeps) begin
+            b1_entry_next[loop_index] = merge_child_vis;
+            b1_entry_load[loop_index] = 1'b1;
+          end
+        end
+
+        S_L1_HOIST: begin
+          if (hoist_covers) begin
+            b1_entry_next[loop_index] = INHERIT;
+            b1_entry_load[loop_index] = 1'b1;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  logic sibling_clk;
+  logic inject_clk;
+  logic inject_load;
+
+  lpm_clock_gate u_cg_sibling (
+    .clk       (clk),
+    .enable    (reset || sibling_load),
+    .scan_en   (scan_en),
+    .gated_clk (sibling_clk)
+  );
+
+  assign inject_load = inject_go && !inject_pending;
+
+  lpm_clock_gate u_cg_inject (
+    .clk       (clk),
+    .enable    (reset || inject_load),
+    .scan_en   (scan_en),
+    .gated_clk (inject_clk)
+  );
+
+  // Only the slots written in a cycle are clocked. The next values of the others are left at zero,
+  // which keeps the hold paths out of the buffer input logic.
+  for (genvar k = 0; k < BUF_KEYS; k++) begin : g_key_slot
+    logic level1_clk;
+    logic leaf_clk;
+    logic [KEY_W-1:0] level1_key;
+    logic [KEY_W-1:0] leaf_key;
+
+    lpm_clock_gate u_cg_level1_key (
+      .clk       (clk),
+      .enable    (reset || b1_key_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (level1_clk)
+    );
+
+    lpm_clock_gate u_cg_leaf_key (
+      .clk       (clk),
+      .enable    (reset || bl_key_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (leaf_clk)
+    );
+
+    always_ff @(posedge level1_clk) begin
+      if (reset) begin
+        level1_key <= '0;
+      end else begin
+        level1_key <= b1_key_next[k];
+      end
+    end
+
+    always_ff @(posedge leaf_clk) begin
+      if (reset) begin
+        leaf_key <= '0;
+      end else begin
+        leaf_key <= bl_key_next[k];
+      end
+    end
+
+    assign b1_key[k] = level1_key;
+    assign bl_key[k] = leaf_key;
+  end
+
+  for (genvar k = 0; k <= BUF_KEYS; k++) begin : g_child_slot
+    logic ptr_clk;
+    logic level1_clk;
+    logic leaf_clk;
+    leaf_ptr_t level1_ptr;
+    hop_entry_t level1_entry;
+    hop_entry_t leaf_entry;
+
+    lpm_clock_gate u_cg_level1_ptr (
+      .clk       (clk),
+      .enable    (reset || b1_ptr_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (ptr_clk)
+    );
+
+    lpm_clock_gate u_cg_level1_entry (
+      .clk       (clk),
+      .enable    (reset || b1_entry_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (level1_clk)
+    );
+
+    lpm_clock_gate u_cg_leaf_entry (
+      .clk       (clk),
+      .enable    (reset || bl_entry_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (leaf_clk)
+    );
+
+    always_ff @(posedge ptr_clk) begin
+      if (reset) begin
+        level1_ptr <= '0;
+      end else begin
+        level1_ptr <= b1_ptr_next[k];
+      end
+    end
+
+    always_ff @(posedge level1_clk) begin
+      if (reset) begin
+        level1_entry <= '0;
+      end else begin
+        level1_entry <= b1_entry_next[k];
+      end
+    end
+
+    always_ff @(posedge leaf_clk) begin
+      if (reset) begin
+        leaf_entry <= '0;
+      end else begin
+        leaf_entry <= bl_entry_next[k];
+      end
+    end
+
+    assign b1_ptr[k] = level1_ptr;
+    assign b1_entry[k] = level1_entry;
+    assign bl_entry[k] = leaf_entry;
+  end
+
+  always_ff @(posedge sibling_clk) begin
+    if (reset) begin
+      sibling_data <= '0;
+    end else if (state == S_MERGE_READ) begin
+      sibling_data <= LEVEL1_USED_W'(u_leaf_rdata[LEAF_USED_W-1:0]);
+    end else begin
+      sibling_data <= u_l1_rdata[LEVEL1_USED_W-1:0];
+    end
+  end
+
+  always_ff @(posedge inject_clk) begin
+    if (reset) begin
+      inject_target_r <= '0;
+      inject_bits_r <= '0;
+    end else begin
+      inject_target_r <= inject_target;
+      inject_bits_r <= inject_bits;
+    end
+  end
+
   // main sequence
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -943,9 +1445,6 @@ module lpm_updater
       root_dirty <= 1'b0;
       root_in_cover <= 1'b0;
       b1_count <= '0;
-      b1_key <= '0;
-      b1_ptr <= '0;
-      b1_entry <= '0;
       b1_addr <= '0;
       b1_fresh <= 1'b0;
       b1_dirty <= 1'b0;
@@ -955,8 +1454,6 @@ module lpm_updater
       l1_in_cover <= 1'b0;
       leaf_loaded <= 1'b0;
       bl_count <= '0;
-      bl_key <= '0;
-      bl_entry <= '0;
       bl_addr <= '0;
       bl_fresh <= 1'b0;
       bl_dirty <= 1'b0;
@@ -982,7 +1479,6 @@ module lpm_updater
       merge_right <= 1'b0;
       sibling_ptr <= '0;
       sibling_entry <= '0;
-      sibling_data <= '0;
       sibling_count <= '0;
       own_count <= '0;
       merge_key <= '0;
@@ -1015,8 +1511,6 @@ module lpm_updater
       service_level <= 1'b0;
       service_addr <= '0;
       inject_pending <= 1'b0;
-      inject_target_r <= '0;
-      inject_bits_r <= '0;
       injecting <= 1'b0;
     end else begin
       upd_done <= 1'b0;
@@ -1038,10 +1532,8 @@ module lpm_updater
         leaf_waiting <= 1'b0;
       end
 
-      if (inject_go && !inject_pending) begin
+      if (inject_load) begin
         inject_pending <= 1'b1;
-        inject_target_r <= inject_target;
-        inject_bits_r <= inject_bits;
       end
 
       // a double error on a staging read ends the update
@@ -1256,13 +1748,6 @@ module lpm_updater
               b1_addr <= root_node;
               b1_fresh <= l1_query_fresh;
               b1_count <= 4'(node.count);
-              for (int k = 0; k < BUF_KEYS; k++) begin
-                b1_key[k] <= (k < KEYS) ? node.key[k % KEYS] : '0;
-              end
-              for (int k = 0; k <= BUF_KEYS; k++) begin
-                b1_ptr[k] <= (k <= KEYS) ? node.ptr[k % (KEYS + 1)] : '0;
-                b1_entry[k] <= (k <= KEYS) ? node.entry[k % (KEYS + 1)] : '0;
-              end
               if (u_l1_double) begin
                 status <= STATUS_UNCORRECTABLE;
                 state <= S_ABANDON;
@@ -1306,12 +1791,6 @@ module lpm_updater
               bl_fresh <= leaf_query_fresh;
               leaf_loaded <= 1'b1;
               bl_count <= 4'(leaf.count);
-              for (int k = 0; k < BUF_KEYS; k++) begin
-                bl_key[k] <= (k < KEYS) ? leaf.key[k % KEYS] : '0;
-              end
-              for (int k = 0; k <= BUF_KEYS; k++) begin
-                bl_entry[k] <= (k <= KEYS) ? leaf.entry[k % (KEYS + 1)] : '0;
-              end
               if (u_leaf_double) begin
                 status <= STATUS_UNCORRECTABLE;
                 state <= S_ABANDON;
@@ -1366,20 +1845,6 @@ module lpm_updater
 
           // new endpoint: both halves keep the span's entry
           S_LEAF_ENDPOINT: begin
-            logic [KEY_W-1:0] endpoint;
-            endpoint = insert_key;
-            for (int k = BUF_KEYS - 1; k >= 0; k--) begin
-              if (4'(k) > insert_at) begin
-                bl_key[k] <= bl_key[(k + BUF_KEYS - 1) % BUF_KEYS];
-              end else if (4'(k) == insert_at) begin
-                bl_key[k] <= endpoint;
-              end
-            end
-            for (int k = BUF_KEYS; k >= 1; k--) begin
-              if (4'(k) > insert_at) begin
-                bl_entry[k] <= bl_entry[k - 1];
-              end
-            end
             bl_count <= bl_count + 4'd1;
             bl_dirty <= 1'b1;
             state <= S_LEAF_SECOND;
@@ -1390,26 +1855,19 @@ module lpm_updater
             if (loop_inside_leaf) begin
               if (!op_delete) begin
                 if (!loop_leaf_vis.own || loop_leaf_vis.len <= word_len) begin
-                  bl_entry[loop_index] <= route_entry;
                   bl_dirty <= 1'b1;
                 end
               end else if (loop_leaf_entry.own && loop_leaf_entry.len == word_len) begin
                 holder_found <= 1'b1;
                 bl_dirty <= 1'b1;
-                bl_entry[loop_index] <= INHERIT;
                 if (cover_valid) begin
                   if (root_in_cover) begin
                     if (!(root_entry.own && root_entry.len == cover_len)) begin
                       root_entry <= cover_entry;
                       root_dirty <= 1'b1;
                     end
-                  end else if (l1_in_cover) begin
-                    if (!(leaf_parent_vis.own && leaf_parent_vis.len == cover_len)) begin
-                      b1_entry[j_index] <= cover_entry;
-                      b1_dirty <= 1'b1;
-                    end
-                  end else if (!(leaf_parent_vis.own && leaf_parent_vis.len == cover_len)) begin
-                    bl_entry[loop_index] <= cover_entry;
+                  end else if (l1_in_cover && !(leaf_parent_vis.own && leaf_parent_vis.len == cover_len)) begin
+                    b1_dirty <= 1'b1;
                   end
                 end
               end
@@ -1426,16 +1884,6 @@ module lpm_updater
           // a leaf key between two spans that show one route goes
           S_LEAF_REMOVE: begin
             if (remove_candidate && remove_redundant) begin
-              for (int k = 0; k < BUF_KEYS; k++) begin
-                if (4'(k) >= remove_at) begin
-                  bl_key[k] <= (k < BUF_KEYS - 1) ? bl_key[(k + 1) % BUF_KEYS] : '0;
-                end
-              end
-              for (int k = 1; k <= BUF_KEYS; k++) begin
-                if (4'(k) > remove_at) begin
-                  bl_entry[k] <= (k < BUF_KEYS) ? bl_entry[(k + 1) % (BUF_KEYS + 1)] : '0;
-                end
-              end
               bl_count <= bl_count - 4'd1;
               bl_dirty <= 1'b1;
               removed_any <= 1'b1;
@@ -1458,22 +1906,14 @@ module lpm_updater
             if (loop_inside_l1) begin
               if (!op_delete) begin
                 if (!loop_l1_vis.own || loop_l1_vis.len <= word_len) begin
-                  b1_entry[loop_index] <= route_entry;
                   b1_dirty <= 1'b1;
                 end
               end else if (loop_l1_entry.own && loop_l1_entry.len == word_len) begin
                 holder_found <= 1'b1;
                 b1_dirty <= 1'b1;
-                b1_entry[loop_index] <= INHERIT;
-                if (cover_valid) begin
-                  if (root_in_cover) begin
-                    if (!(root_entry.own && root_entry.len == cover_len)) begin
-                      root_entry <= cover_entry;
-                      root_dirty <= 1'b1;
-                    end
-                  end else if (!(root_entry.own && root_entry.len == cover_len)) begin
-                    b1_entry[loop_index] <= cover_entry;
-                  end
+                if (cover_valid && root_in_cover && !(root_entry.own && root_entry.len == cover_len)) begin
+                  root_entry <= cover_entry;
+                  root_dirty <= 1'b1;
                 end
               end
             end
@@ -1521,7 +1961,6 @@ module lpm_updater
             if (leaf_waiting && u_leaf_rvalid) begin
               leaf_node_t leaf;
               leaf = unpack_leaf(u_leaf_rdata);
-              sibling_data <= LEVEL1_USED_W'(u_leaf_rdata[LEAF_USED_W-1:0]);
               sibling_count <= 4'(leaf.count);
               own_count <= bl_count;
               loop_index <= '0;
@@ -1536,14 +1975,6 @@ module lpm_updater
 
           // right sibling: separator then its keys go after ours
           S_MERGE_APPEND: begin
-            leaf_node_t leaf;
-            leaf = leaf_node_t'(sibling_data[LEAF_USED_W-1:0]);
-            if (loop_index == 4'd0) begin
-              bl_key[bl_count] <= merge_key;
-            end else begin
-              bl_key[bl_count] <= leaf.key[loop_index - 4'd1];
-            end
-            bl_entry[bl_count + 4'd1] <= leaf.entry[loop_index];
             bl_count <= bl_count + 4'd1;
             loop_index <= loop_index + 4'd1;
             if (loop_index == sibling_count) begin
@@ -1553,20 +1984,6 @@ module lpm_updater
 
           // left sibling: its keys then the separator go before ours
           S_MERGE_PREPEND: begin
-            leaf_node_t leaf;
-            leaf = leaf_node_t'(sibling_data[LEAF_USED_W-1:0]);
-            for (int k = BUF_KEYS - 1; k >= 1; k--) begin
-              bl_key[k] <= bl_key[k - 1];
-            end
-            for (int k = BUF_KEYS; k >= 1; k--) begin
-              bl_entry[k] <= bl_entry[k - 1];
-            end
-            if (loop_index == 4'd0) begin
-              bl_key[0] <= merge_key;
-            end else begin
-              bl_key[0] <= leaf.key[sibling_count - loop_index];
-            end
-            bl_entry[0] <= leaf.entry[sibling_count - loop_index];
             bl_count <= bl_count + 4'd1;
             loop_index <= loop_index + 4'd1;
             if (loop_index == sibling_count) begin
@@ -1585,9 +2002,6 @@ module lpm_updater
           end
 
           S_MERGE_CHILDREN: begin
-            if (!bl_entry[loop_index].own && !merge_child_keeps) begin
-              bl_entry[loop_index] <= merge_child_vis;
-            end
             loop_index <= loop_index + 4'd1;
             if (loop_index == bl_count) begin
               state <= S_MERGE_LINK;
@@ -1596,24 +2010,8 @@ module lpm_updater
 
           // drop the separator and the sibling from the level-1 node
           S_MERGE_LINK: begin
-            logic [3:0] gone;
-            gone = merge_right ? j_index : j_index - 4'd1;
-            for (int k = 0; k < BUF_KEYS; k++) begin
-              if (4'(k) >= gone) begin
-                b1_key[k] <= (k < BUF_KEYS - 1) ? b1_key[(k + 1) % BUF_KEYS] : '0;
-              end
-            end
-            for (int k = 0; k <= BUF_KEYS; k++) begin
-              if (4'(k) == gone) begin
-                b1_entry[k] <= merged_entry;
-                b1_ptr[k] <= bl_addr;
-              end else if (4'(k) > gone) begin
-                b1_entry[k] <= (k < BUF_KEYS) ? b1_entry[(k + 1) % (BUF_KEYS + 1)] : '0;
-                b1_ptr[k] <= (k < BUF_KEYS) ? b1_ptr[(k + 1) % (BUF_KEYS + 1)] : '0;
-              end
-            end
             b1_count <= b1_count - 4'd1;
-            j_index <= gone;
+            j_index <= merge_gone;
             l1_lo <= merge_lo;
             l1_hi <= merge_hi;
             b1_dirty <= 1'b1;
@@ -1640,7 +2038,6 @@ module lpm_updater
 
           S_LEAF_HOIST: begin
             if (hoist_covers) begin
-              bl_entry[loop_index] <= INHERIT;
               if (hoist_in_left) begin
                 if (!hoist_left.own || hoist_entry.len > hoist_left.len) begin
                   hoist_left <= hoist_entry;
@@ -1678,28 +2075,7 @@ module lpm_updater
           S_LEAF_LINK: begin
             b1_dirty <= 1'b1;
             if (leaf_split) begin
-              for (int k = BUF_KEYS - 1; k >= 0; k--) begin
-                if (4'(k) > j_index) begin
-                  b1_key[k] <= b1_key[(k + BUF_KEYS - 1) % BUF_KEYS];
-                end else if (4'(k) == j_index) begin
-                  b1_key[k] <= split_key;
-                end
-              end
-              for (int k = BUF_KEYS; k >= 0; k--) begin
-                if (4'(k) > j_index + 4'd1) begin
-                  b1_ptr[k] <= b1_ptr[(k + BUF_KEYS) % (BUF_KEYS + 1)];
-                  b1_entry[k] <= b1_entry[(k + BUF_KEYS) % (BUF_KEYS + 1)];
-                end else if (4'(k) == j_index + 4'd1) begin
-                  b1_ptr[k] <= leaf_right;
-                  b1_entry[k] <= hoist_right;
-                end else if (4'(k) == j_index) begin
-                  b1_ptr[k] <= leaf_left;
-                  b1_entry[k] <= hoist_left;
-                end
-              end
               b1_count <= b1_count + 4'd1;
-            end else begin
-              b1_ptr[j_index] <= leaf_left;
             end
             if (leaf_merged && !leaf_split && b1_count < 4'(HALF_KEYS) && rcount != 6'd0) begin
               state <= S_L1_MERGE_START;
@@ -1760,7 +2136,6 @@ module lpm_updater
             if (l1_waiting && u_l1_rvalid) begin
               level1_node_t node;
               node = unpack_level1(u_l1_rdata);
-              sibling_data <= u_l1_rdata[LEVEL1_USED_W-1:0];
               sibling_count <= 4'(node.count);
               own_count <= b1_count;
               loop_index <= '0;
@@ -1774,15 +2149,6 @@ module lpm_updater
           end
 
           S_L1_MERGE_APPEND: begin
-            level1_node_t node;
-            node = level1_node_t'(sibling_data);
-            if (loop_index == 4'd0) begin
-              b1_key[b1_count] <= merge_key;
-            end else begin
-              b1_key[b1_count] <= node.key[loop_index - 4'd1];
-            end
-            b1_ptr[b1_count + 4'd1] <= node.ptr[loop_index];
-            b1_entry[b1_count + 4'd1] <= node.entry[loop_index];
             b1_count <= b1_count + 4'd1;
             loop_index <= loop_index + 4'd1;
             if (loop_index == sibling_count) begin
@@ -1791,22 +2157,6 @@ module lpm_updater
           end
 
           S_L1_MERGE_PREPEND: begin
-            level1_node_t node;
-            node = level1_node_t'(sibling_data);
-            for (int k = BUF_KEYS - 1; k >= 1; k--) begin
-              b1_key[k] <= b1_key[k - 1];
-            end
-            for (int k = BUF_KEYS; k >= 1; k--) begin
-              b1_ptr[k] <= b1_ptr[k - 1];
-              b1_entry[k] <= b1_entry[k - 1];
-            end
-            if (loop_index == 4'd0) begin
-              b1_key[0] <= merge_key;
-            end else begin
-              b1_key[0] <= node.key[sibling_count - loop_index];
-            end
-            b1_ptr[0] <= node.ptr[sibling_count - loop_index];
-            b1_entry[0] <= node.entry[sibling_count - loop_index];
             b1_count <= b1_count + 4'd1;
             j_index <= j_index + 4'd1;
             loop_index <= loop_index + 4'd1;
@@ -1825,9 +2175,6 @@ module lpm_updater
           end
 
           S_L1_MERGE_CHILDREN: begin
-            if (!b1_entry[loop_index].own && !merge_child_keeps) begin
-              b1_entry[loop_index] <= merge_child_vis;
-            end
             loop_index <= loop_index + 4'd1;
             if (loop_index == b1_count) begin
               state <= S_L1_MERGE_LINK;
@@ -1871,7 +2218,6 @@ module lpm_updater
 
           S_L1_HOIST: begin
             if (hoist_covers) begin
-              b1_entry[loop_index] <= INHERIT;
               if (hoist_in_left) begin
                 if (!l1_hoist_left.own || hoist_entry.len > l1_hoist_left.len) begin
                   l1_hoist_left <= hoist_entry;
@@ -1934,23 +2280,10 @@ module lpm_updater
             leaf_more = leaf_split && shift_count <= split_left;
             l1_more = l1_split && l1_shift_count <= l1_split_left;
             if (leaf_more && !leaf_request) begin
-              for (int k = 0; k < BUF_KEYS; k++) begin
-                bl_key[k] <= (k < BUF_KEYS - 1) ? bl_key[(k + 1) % BUF_KEYS] : '0;
-              end
-              for (int k = 0; k <= BUF_KEYS; k++) begin
-                bl_entry[k] <= (k < BUF_KEYS) ? bl_entry[(k + 1) % (BUF_KEYS + 1)] : '0;
-              end
               bl_count <= bl_count - 4'd1;
               shift_count <= shift_count + 4'd1;
             end
             if (l1_more && !l1_request) begin
-              for (int k = 0; k < BUF_KEYS; k++) begin
-                b1_key[k] <= (k < BUF_KEYS - 1) ? b1_key[(k + 1) % BUF_KEYS] : '0;
-              end
-              for (int k = 0; k <= BUF_KEYS; k++) begin
-                b1_ptr[k] <= (k < BUF_KEYS) ? b1_ptr[(k + 1) % (BUF_KEYS + 1)] : '0;
-                b1_entry[k] <= (k < BUF_KEYS) ? b1_entry[(k + 1) % (BUF_KEYS + 1)] : '0;
-              end
               b1_count <= b1_count - 4'd1;
               l1_shift_count <= l1_shift_count + 4'd1;
             end
@@ -2138,12 +2471,6 @@ module lpm_updater
               leaf_node_t leaf;
               leaf = unpack_leaf(u_leaf_rdata);
               bl_count <= 4'(leaf.count);
-              for (int k = 0; k < BUF_KEYS; k++) begin
-                bl_key[k] <= (k < KEYS) ? leaf.key[k % KEYS] : '0;
-              end
-              for (int k = 0; k <= BUF_KEYS; k++) begin
-                bl_entry[k] <= (k <= KEYS) ? leaf.entry[k % (KEYS + 1)] : '0;
-              end
               leaf_write_count <= 4'(leaf.count);
               leaf_slot_used <= used_slots(4'(leaf.count));
               if (u_leaf_double) begin
@@ -2159,13 +2486,6 @@ module lpm_updater
               level1_node_t node;
               node = unpack_level1(u_l1_rdata);
               b1_count <= 4'(node.count);
-              for (int k = 0; k < BUF_KEYS; k++) begin
-                b1_key[k] <= (k < KEYS) ? node.key[k % KEYS] : '0;
-              end
-              for (int k = 0; k <= BUF_KEYS; k++) begin
-                b1_ptr[k] <= (k <= KEYS) ? node.ptr[k % (KEYS + 1)] : '0;
-                b1_entry[k] <= (k <= KEYS) ? node.entry[k % (KEYS + 1)] : '0;
-              end
               l1_write_count <= 4'(node.count);
               l1_slot_used <= used_slots(4'(node.count));
               if (u_l1_double) begin

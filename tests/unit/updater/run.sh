@@ -19,7 +19,8 @@ fi
 
 mkdir -p "$build"
 verilator $options --top-module updater_tb -Mdir "$build" \
-  "$top/rtl/lpm_pkg.sv" "$top/rtl/lpm_secded_enc.sv" "$top/rtl/lpm_secded_dec.sv" \
-  "$top/rtl/lpm_prefix_conv.sv" "$top/rtl/lpm_free_nodes.sv" "$top/rtl/lpm_updater.sv" \
+  "$top/rtl/lpm_pkg.sv" "$top/rtl/lpm_secded_enc.sv" "$top/rtl/lpm_secded_dec.sv" "$top/rtl/lpm_clock_gate.sv" \
+  "$top/tb/models/ICGx1_ASAP7_75t_R.v" "$top/rtl/lpm_prefix_conv.sv" "$top/rtl/lpm_free_nodes.sv" \
+  "$top/rtl/lpm_updater.sv" \
   "$here/updater_tb.sv" >"$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 "$build/Vupdater_tb" "$@"
