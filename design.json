@@ -55,14 +55,14 @@
       "tb/models/fakeregfile_64x64.v",
       "tb/models/ICGx1_ASAP7_75t_R.v",
       "tb/lpm_tb_items.sv",
-      "tb/lpm_lpm_ref.sv",
       "tb/lpm_ref_model.sv",
+      "tb/lpm_lpm_ref.sv",
       "tb/lpm_scoreboard.sv",
       "tb/lpm_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 40,
     "plusargs": [
       "+test=basic",
       "+test=ranges",
@@ -74,8 +74,10 @@
       "+test=reset_ctl",
       "+test=reset_both",
       "+test=regs",
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=xcheck"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/lpm_ref_model.sv",
