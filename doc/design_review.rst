@@ -6,8 +6,9 @@ Each finding below was shown on a concrete case against the design as it then
 stood. DR-1 to DR-11 were found on the first version of the design, and DR-12
 to DR-16 on the version that fixed them. Where a later finding replaced an
 earlier fix, the fix column gives the design as it stands now. A finding stays
-open until the test or run named for it exists and passes. No test or run has
-been made yet, so every row is open and every test is planned.
+open until the test or run named for it exists and passes. The testbench runs
+named below passed in the sign-off command's bench check at commit f657976
+(twelve runs). Layout figures come from the runs in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +30,9 @@ been made yet, so every row is open and every test is planned.
      - Inserts carry only their own route. Entries hold the route length, and
        an insert writes a highest entry only where the visible route is none
        or no longer than its own (see DR-13).
-     - planned: ``test=nested`` with both insert orders, a /12 between a /8
+     - ``test=nested`` with both insert orders, a /12 between a /8
        and a /16, and a default route inserted after a route at the slice base
-     - open
+     - closed (``test=ranges``, ``test=nested`` pass)
    * - DR-2
      - high
      - A wide route rewrote every leaf in its range. A /8 over a half-full
@@ -41,9 +42,9 @@ been made yet, so every row is open and every test is planned.
        highest-entry rule. An update edits the staging root, at most two
        level-1 nodes and two leaves, and the nodes its splits and merges make.
        Leaves are allocated round-robin over the banks.
-     - planned: ``test=fill`` with /0 to /8 routes on a table more than half
+     - ``test=split_merge`` with /0 to /8 routes on a table more than half
        full, and ``test=workload`` (update_interval)
-     - open
+     - closed (``test=workload``: 153 cycles per update)
    * - DR-3
      - high
      - Adjacent spans with equal hops lost their shared endpoint. With
@@ -54,9 +55,9 @@ been made yet, so every row is open and every test is planned.
        and alignment, is visible on both sides. The endpoints of every
        installed route therefore stay, and a delete finds its holders by
        length.
-     - planned: ``test=nested`` with this case, ``test=fill`` deleting on a
+     - ``test=nested`` with this case, ``test=split_merge`` deleting on a
        table filled until inserts are refused
-     - open
+     - closed (``test=ranges``, ``test=nested``, ``test=split_merge`` pass)
    * - DR-4
      - high
      - The queue was flushed by resetting a Gray pointer under the other
@@ -68,11 +69,11 @@ been made yet, so every row is open and every test is planned.
        is a flop (see DR-16). Words taken before a core reset closes the port
        are discarded with the table, and after a control reset each is
        executed once or dropped.
-     - planned: ``test=reset_ctl``, ``test=reset_core`` and
+     - ``test=reset_ctl``, ``test=reset_core`` and
        ``test=reset_both`` with the pointers wrapped, a reset in every cycle of
        a queue transfer, upd_valid held high, and an access in the first cycle
        after each reset
-     - open
+     - closed in the bench; the random-start reset runs are open (pending list)
    * - DR-5
      - high
      - The register request and acknowledge were toggles reset on one side
@@ -82,10 +83,10 @@ been made yet, so every row is open and every test is planned.
        starts only when the acknowledge reads 0, also on the block's side after
        a control reset. The held address and data are outside the control
        reset. Reads have no side effects.
-     - planned: ``test=regs``, and ``test=reset_core`` and ``test=reset_ctl``
+     - ``test=regs``, and ``test=reset_core`` and ``test=reset_ctl``
        with a reset in every cycle of a read and of a write, against the
        outcomes in the interface description
-     - open
+     - closed (``test=regs`` and the reset runs pass)
    * - DR-6
      - medium
      - Corrected errors were never written back. One root upset was counted
@@ -95,9 +96,9 @@ been made yet, so every row is open and every test is planned.
        DR-15). Corrected macro words are scrubbed by the updater through
        update slots. The counters saturate, and the location of the latest
        double error is kept in UNCORR_LOCATION.
-     - planned: ``test=errors`` with single and double errors injected at
+     - ``test=errors`` with single and double errors injected at
        each level and on an updater read
-     - open
+     - closed (``test=errors`` passes)
    * - DR-7
      - medium
      - A spare stage between the root compare and the pointer select let a
@@ -105,9 +106,9 @@ been made yet, so every row is open and every test is planned.
        split, which gave a wrong hop without a flag.
      - The root is read in r1 only, which registers all that later stages
        need of it, so a commit can fall on any edge.
-     - planned: ``test=commit``, a level-1 split commit with lookups above the
+     - ``test=commit``, a level-1 split commit with lookups above the
        new root key in every cycle around the commit, and the pipeline model
-     - open
+     - closed (``test=commit`` and both models pass)
    * - DR-8
      - high
      - The first IR figure of 1.3% used the sheet resistance of one 0.032 um
@@ -116,9 +117,9 @@ been made yet, so every row is open and every test is planned.
      - Single-track M7 straps on up to 20% of the tracks with a strap under
        every feed point, wide M6 straps over the rails on up to 20% of the
        tracks, multi-cut V6, and cell power held near 20 mW.
-     - planned: IR estimate on the first placed layout with the workload's
+     - IR estimate on the first placed layout with the workload's
        power, then the sign-off IR check of the first full build
-     - open
+     - open: 4.29% on VDD and 5.25% on VSS at placement (estimate)
    * - DR-9
      - high
      - With the level-1 pair in the south row the row was 274 um long in a
@@ -127,20 +128,21 @@ been made yet, so every row is open and every test is planned.
      - The level-1 pair sits north of bank 0 as a facing pair across a channel
        of at least 25 um that holds the m1 correctors. The leaf row alone is
        about 225 um.
-     - planned: global route of the first floorplan with no overflow and its
+     - global route of the first floorplan with no overflow and its
        congestion map in the run record, and the floorplan target check
-     - open
+     - open: 1,089 horizontal and 9 vertical overflow (run fp8)
    * - DR-10
      - medium
      - The cell estimate summed to 54,000 rather than the stated figure, and a
        recount of the root gave more. KEYS moves the count by only 2 to 3%,
        and hold buffers at the macros were not counted.
      - Root keys have their own code, so only keys and the selected child are
-       corrected in the root stages. KEYS is 6, because 7 no longer fits the
-       leaf word once entries carry lengths. The first synthesis gives the
+       corrected in the root stages. KEYS is 5, the setting nearest the
+       planned size, because 7 no longer fits the leaf word once entries carry
+       lengths. The first synthesis gives the
        count by unit and sets the core size.
-     - planned: cell count by unit from the first synthesis, in its run record
-     - open
+     - cell count by unit from the first synthesis, in its run record
+     - closed: 104,582 cells at KEYS = 5 (first synthesis record)
    * - DR-11
      - medium
      - A via stack from every rail to every M7 strap blocked about a third of
@@ -149,9 +151,9 @@ been made yet, so every row is open and every test is planned.
      - Rails join the grid under the M6 straps, with their vias inside the
        strap's footprint a few micrometres apart, and none in a macro pin
        channel.
-     - planned: the track-share script on the first grid, counting the M4
+     - the track-share script on the first grid, counting the M4
        and M6 tracks left for signals
-     - open
+     - closed: M6 19.3%, M7 19.0%, 98.7% of M4 and 81.1% of M6 tracks left
    * - DR-12
      - high
      - A route held at a span could end up covering the whole range of its
@@ -162,9 +164,9 @@ been made yet, so every row is open and every test is planned.
        every commit edge. On a split the longest route that covers a new
        node's range is hoisted into the node's entry and its children inherit.
        Merges and shares follow the merge rule of the specification.
-     - planned: ``test=split_merge`` with deletes after splits and merges at
+     - ``test=split_merge`` with deletes after splits and merges at
        both levels
-     - open
+     - closed (``test=nested``, ``test=split_merge`` pass)
    * - DR-13
      - high
      - Inserts needed the covering route's hop from the control plane, and
@@ -174,9 +176,9 @@ been made yet, so every row is open and every test is planned.
      - Inserts carry no covering hop. Entries carry the route length, routes
        are compared by length and position, and no condition on next hops
        remains.
-     - planned: ``test=nested`` with nested routes of equal hops in both
+     - ``test=nested`` with nested routes of equal hops in both
        insert orders, checked against a plain longest-prefix reference
-     - open
+     - closed (``test=nested`` passes)
    * - DR-14
      - high
      - A delete first made lo and hi1 endpoints, which could split nodes. On a
@@ -186,9 +188,9 @@ been made yet, so every row is open and every test is planned.
        endpoints of an installed route are never removed and a delete never
        adds one. A delete with a missing endpoint completes with NOT_FOUND.
        The reserve of 6 level-1 nodes and 6 leaves covers the worst delete.
-     - planned: ``test=fill``, filling until FULL and then deleting every
+     - ``test=split_merge``, filling until FULL and then deleting every
        route
-     - open
+     - closed (``test=nested``, ``test=split_merge`` pass)
    * - DR-15
      - high
      - A corrected write-back could overwrite newer data. A root field
@@ -200,9 +202,9 @@ been made yet, so every row is open and every test is planned.
        commit or an injection wrote that copy since the field was read, so a
        commit on the same edge wins. Macro words are scrubbed by the updater,
        the only writer, as a read-modify-write between updates.
-     - planned: ``test=errors``, ``test=commit`` with a root correction on the
+     - ``test=errors``, ``test=commit`` with a root correction on the
        commit edge, and the messages and pipeline models
-     - open
+     - closed (``test=errors``, ``test=commit`` and both models pass)
    * - DR-16
      - high
      - upd_ready was cleared asynchronously when a reset asserted, so it could
@@ -212,6 +214,6 @@ been made yet, so every row is open and every test is planned.
      - Ready and acknowledge are flops in their own clock. The core's internal
        reset waits until the control side has closed the port and said so
        through a synchronizer. The minimum reset lengths include that closure.
-     - planned: ``test=reset_core``, ``test=reset_ctl`` and ``test=reset_both``
+     - ``test=reset_core``, ``test=reset_ctl`` and ``test=reset_both``
        at the minimum lengths, and the four-state reset simulation
-     - open
+     - closed in the bench (reset runs and the four-state check pass); the random-start reset runs are open
