@@ -90,6 +90,13 @@ module lpm_lookup
   // error location {index[7:0], bank[1:0], level[1:0]}
   localparam int LOC_W = 12;
 
+  function automatic logic [ROOT_KEYS-1:0] index_mask(int bit_index);
+    logic [ROOT_KEYS-1:0] mask;
+    for (int i = 0; i < ROOT_KEYS; i++)
+      mask[i] = ((i >> bit_index) & 1) == 1;
+    return mask;
+  endfunction
+
   // macro wiring
   logic                         l1_enable;
   logic                         l1_write;
@@ -140,20 +147,25 @@ module lpm_lookup
   logic [5:0]                   root_child_index;
   logic                         root_single;
   logic                         root_double;
-  logic [5:0]                   root_double_field;
+  logic                         root_count_double;
+  logic [ROOT_KEYS-1:0]         root_path_double;
   logic                         child_fix_en;
   logic [ROOT_CHILD_CODE_W-1:0] child_fix_cw;
   logic                         child_fix_applied;
 
+  logic [5:0]                   in_range;
+
   logic                         r1_clk;
   logic                         r1_valid_q;
+  logic [5:0]                   r1_range_q;
   logic [KEY_W-1:0]             r1_key_q;
   logic [15:0]                  r1_tag_q;
   logic [ROOT_CHILD_CODE_W-1:0] r1_child_cw_q;
   logic [5:0]                   r1_child_index_q;
   logic                         r1_single_q;
   logic                         r1_double_q;
-  logic [5:0]                   r1_double_field_q;
+  logic                         r1_count_double_q;
+  logic [ROOT_KEYS-1:0]         r1_path_double_q;
 
   lpm_root u_root (
     .clk               (clk),
@@ -165,7 +177,8 @@ module lpm_lookup
     .child_index       (root_child_index),
     .field_single      (root_single),
     .field_double      (root_double),
-    .double_field      (root_double_field),
+    .count_double      (root_count_double),
+    .path_double       (root_path_double),
     .child_fix_en      (child_fix_en),
     .child_fix_index   (r1_child_index_q),
     .child_fix_cw      (child_fix_cw),
@@ -207,15 +220,41 @@ module lpm_lookup
       r1_valid_q <= in_valid_q;
   end
 
+  // range check in halves, compared in r1 and joined in r2, because the range registers
+  // sit far from the lookup key
+  assign in_range[0] = in_key_q[31:16] < slice_base[31:16];
+  assign in_range[1] = in_key_q[31:16] == slice_base[31:16];
+  assign in_range[2] = in_key_q[15:0] < slice_base[15:0];
+  assign in_range[3] = in_key_q[31:16] > slice_last[31:16];
+  assign in_range[4] = in_key_q[31:16] == slice_last[31:16];
+  assign in_range[5] = in_key_q[15:0] > slice_last[15:0];
+
   always_ff @(posedge r1_clk) begin
+    r1_range_q <= in_range;
     r1_key_q <= in_key_q;
     r1_tag_q <= in_tag_q;
     r1_child_cw_q <= root_child_cw;
     r1_child_index_q <= root_child_index;
     r1_single_q <= root_single;
     r1_double_q <= root_double;
-    r1_double_field_q <= root_double_field;
+    r1_count_double_q <= root_count_double;
+    r1_path_double_q <= root_path_double;
   end
+
+  // r2: the first double error on the path, from the flags that r1 registered, because the
+  // priority over 63 keys after the root compare did not fit in r1
+  logic [ROOT_KEYS-1:0] first_double;
+  logic [5:0]           first_double_index;
+  logic [5:0]           r1_double_field;
+
+  assign first_double = r1_path_double_q & (~r1_path_double_q + 1'b1);
+
+  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_double_index
+    localparam logic [ROOT_KEYS-1:0] WEIGHT = index_mask(bit_index);
+    assign first_double_index[bit_index] = |(first_double & WEIGHT);
+  end
+
+  assign r1_double_field = r1_count_double_q ? 6'd63 : first_double_index;
 
   // r2: child corrector and level-1 address
   root_child_t          child;
@@ -224,7 +263,6 @@ module lpm_lookup
   logic                 child_double;
   logic                 fix_applied_q;
   logic [5:0]           fix_index_q;
-  logic                 outside;
   logic [LOC_W-1:0]     r2_location;
 
   lpm_secded_dec #(.DATA_W(ROOT_CHILD_W)) u_child_dec (
@@ -251,9 +289,7 @@ module lpm_lookup
     fix_index_q <= r1_child_index_q;
   end
 
-  assign outside = r1_key_q < slice_base || r1_key_q > slice_last;
-
-  assign r2_location = r1_double_q ? {2'b00, r1_double_field_q, 4'd0} :
+  assign r2_location = r1_double_q ? {2'b00, r1_double_field, 4'd0} :
                                      {2'b01, r1_child_index_q, 4'd0};
 
   assign lkp_l1_en = r1_valid_q;
@@ -296,7 +332,8 @@ module lpm_lookup
     r2_single_q <= r1_single_q || child_single;
     r2_double_q <= r1_double_q || child_double;
     r2_location_q <= r2_location;
-    r2_outside_q <= outside;
+    r2_outside_q <= r1_range_q[0] || (r1_range_q[1] && r1_range_q[2]) ||
+                    r1_range_q[3] || (r1_range_q[4] && r1_range_q[5]);
   end
 
   // arbiter and macros
@@ -468,6 +505,7 @@ module lpm_lookup
   logic             m1_double_q;
   logic [LOC_W-1:0] m1_location_q;
   logic             m1_outside_q;
+  logic [5:0]       m1_addr_q;
 
   lpm_clock_gate u_cg_m1 (
     .clk       (clk),
@@ -497,6 +535,7 @@ module lpm_lookup
     m1_double_q <= r2_double_q || l1_double;
     m1_location_q <= r2_double_q ? r2_location_q : {2'b00, r2_node_q, 4'd1};
     m1_outside_q <= r2_outside_q;
+    m1_addr_q <= r2_node_q;
   end
 
   assign u_l1_rvalid = m1_read_q;
@@ -532,6 +571,8 @@ module lpm_lookup
   logic             c1_clk;
   logic             c1_valid_q;
   logic             leaf_read_q;
+  logic [LEAF_BANKS-1:0] bank_onehot;
+  logic [2:0][3:0][LEAF_BANKS-1:0] c1_select_q;
   logic [1:0]       c1_bank_q;
   logic [7:0]       c1_row_q;
   logic [KEY_W-1:0] c1_key_q;
@@ -559,6 +600,15 @@ module lpm_lookup
     end
   end
 
+  // bank 3 is never written and reads as bank 2
+  assign bank_onehot = {leaf_bank[1], !leaf_bank[1] && leaf_bank[0], !leaf_bank[1] && !leaf_bank[0]};
+
+  // one copy of the one-hot bank select for every quarter of each part, so that a copy stays
+  // next to its part's three macros and drives 32 bits of them
+  always_ff @(posedge c1_clk) begin
+    c1_select_q <= {12{bank_onehot}};
+  end
+
   always_ff @(posedge c1_clk) begin
     c1_bank_q <= leaf_bank;
     c1_row_q <= leaf_address;
@@ -576,13 +626,16 @@ module lpm_lookup
   logic [LEAF_DATA_W-1:0] leaf_data;
   logic [2:0]             leaf_part_single;
   logic [2:0]             leaf_part_double;
-  logic                   leaf_single;
-  logic                   leaf_double;
-
-  assign leaf_word = c1_bank_q[1] ? leaf_read_data[2] :
-                     c1_bank_q[0] ? leaf_read_data[1] : leaf_read_data[0];
 
   for (genvar part = 0; part < 3; part++) begin : g_leaf_dec
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      localparam int LSB = part*128 + quarter*32;
+
+      assign leaf_word[LSB +: 32] = ({32{c1_select_q[part][quarter][0]}} & leaf_read_data[0][LSB +: 32]) |
+                                    ({32{c1_select_q[part][quarter][1]}} & leaf_read_data[1][LSB +: 32]) |
+                                    ({32{c1_select_q[part][quarter][2]}} & leaf_read_data[2][LSB +: 32]);
+    end
+
     lpm_secded_dec #(.DATA_W(LEAF_PART_W)) u_dec (
       .codeword  (leaf_word[part*128 +: 128]),
       .data      (leaf_data[part*LEAF_PART_W +: LEAF_PART_W]),
@@ -592,22 +645,20 @@ module lpm_lookup
     );
   end
 
-  assign leaf_single = |leaf_part_single;
-  assign leaf_double = |leaf_part_double;
-
   logic             m2_clk;
   logic             m2_valid_q;
   logic             m2_read_q;
   leaf_node_t       m2_leaf_q;
-  logic             m2_word_single_q;
-  logic             m2_word_double_q;
-  logic [KEY_W-1:0] m2_key_q;
+  logic [2:0]       m2_part_single_q;
+  logic [2:0]       m2_part_double_q;
+  logic [KEYS-1:0][KEY_W-1:0] m2_key_q;
   logic [15:0]      m2_tag_q;
   hop_entry_t       m2_entry_q;
   logic             m2_single_q;
   logic             m2_double_q;
   logic [LOC_W-1:0] m2_location_q;
   logic             m2_outside_q;
+  logic [9:0]       m2_addr_q;
 
   lpm_clock_gate u_cg_m2 (
     .clk       (clk),
@@ -628,31 +679,44 @@ module lpm_lookup
 
   always_ff @(posedge m2_clk) begin
     m2_leaf_q <= leaf_node_t'(leaf_data[LEAF_USED_W-1:0]);
-    m2_word_single_q <= leaf_single;
-    m2_word_double_q <= leaf_double;
-    m2_key_q <= c1_key_q;
+    m2_part_single_q <= leaf_part_single;
+    m2_part_double_q <= leaf_part_double;
+    m2_key_q <= {KEYS{c1_key_q}};
     m2_tag_q <= c1_tag_q;
     m2_entry_q <= c1_entry_q;
-    m2_single_q <= c1_single_q || leaf_single;
-    m2_double_q <= c1_double_q || leaf_double;
+    m2_single_q <= c1_single_q;
+    m2_double_q <= c1_double_q;
     m2_location_q <= c1_double_q ? c1_location_q : {c1_row_q, c1_bank_q, 2'd2};
     m2_outside_q <= c1_outside_q;
+    m2_addr_q <= {c1_bank_q, c1_row_q};
   end
 
   assign u_leaf_rvalid = m2_read_q;
   assign u_leaf_rdata = LEAF_DATA_W'(m2_leaf_q);
-  assign u_leaf_single = m2_word_single_q;
-  assign u_leaf_double = m2_word_double_q;
 
-  // scrub request, one deep
+  // the parts lie far apart, so their flags are merged after the register
+  logic leaf_single;
+  logic leaf_double;
+  logic c2_single;
+  logic c2_double;
+
+  assign leaf_single = |m2_part_single_q;
+  assign leaf_double = |m2_part_double_q;
+  assign c2_single = m2_single_q || leaf_single;
+  assign c2_double = m2_double_q || leaf_double;
+
+  assign u_leaf_single = leaf_single;
+  assign u_leaf_double = leaf_double;
+
+  // scrub request, one deep, from the registered flags one stage after each corrector
   logic       scrub_l1;
   logic       scrub_leaf;
   logic       scrub_valid_q;
   logic [1:0] scrub_level_q;
   logic [9:0] scrub_addr_q;
 
-  assign scrub_l1 = r2_valid_q && l1_single;
-  assign scrub_leaf = c1_valid_q && leaf_single;
+  assign scrub_l1 = m1_valid_q && m1_word_single_q;
+  assign scrub_leaf = m2_valid_q && leaf_single;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -666,10 +730,10 @@ module lpm_lookup
   always_ff @(posedge clk) begin
     if (!scrub_valid_q && scrub_l1) begin
       scrub_level_q <= 2'd1;
-      scrub_addr_q <= {4'd0, r2_node_q};
+      scrub_addr_q <= {4'd0, m1_addr_q};
     end else if (!scrub_valid_q && scrub_leaf) begin
       scrub_level_q <= 2'd2;
-      scrub_addr_q <= {c1_bank_q, c1_row_q};
+      scrub_addr_q <= m2_addr_q;
     end
   end
 
@@ -685,7 +749,7 @@ module lpm_lookup
   logic            hit;
 
   for (genvar j = 0; j < KEYS; j++) begin : g_leaf_key
-    assign leaf_below[j] = m2_leaf_q.count > COUNT_W'(j) && m2_leaf_q.key[j] <= m2_key_q;
+    assign leaf_below[j] = m2_leaf_q.count > COUNT_W'(j) && m2_leaf_q.key[j] <= m2_key_q[j];
   end
 
   assign leaf_hit = {leaf_below, 1'b1} & ~{1'b0, leaf_below};
@@ -697,7 +761,7 @@ module lpm_lookup
   end
 
   assign final_entry = span_entry.own ? span_entry : m2_entry_q;
-  assign hit = final_entry.own && !m2_outside_q && !m2_double_q;
+  assign hit = final_entry.own && !m2_outside_q && !c2_double;
 
   logic             c2_clk;
   logic             res_valid_q;
@@ -724,8 +788,8 @@ module lpm_lookup
       err_uncorrectable_q <= 1'b0;
     end else begin
       res_valid_q <= m2_valid_q;
-      err_corrected_q <= m2_valid_q && m2_single_q;
-      err_uncorrectable_q <= m2_valid_q && m2_double_q;
+      err_corrected_q <= m2_valid_q && c2_single;
+      err_uncorrectable_q <= m2_valid_q && c2_double;
     end
   end
 
@@ -733,8 +797,8 @@ module lpm_lookup
     res_tag_q <= m2_tag_q;
     res_next_hop_q <= hit ? final_entry.hop : '0;
     res_hit_q <= hit;
-    res_corrected_q <= m2_single_q;
-    res_uncorrectable_q <= m2_double_q;
+    res_corrected_q <= c2_single;
+    res_uncorrectable_q <= c2_double;
     err_location_q <= m2_location_q;
   end
 

@@ -12,7 +12,8 @@ module lpm_root
   output logic [5:0]                   child_index,
   output logic                         field_single,
   output logic                         field_double,
-  output logic [5:0]                   double_field,
+  output logic                         count_double,
+  output logic [ROOT_KEYS-1:0]         path_double,
 
   // corrected child from r2
   input  logic                         child_fix_en,
@@ -71,7 +72,6 @@ module lpm_root
   logic [ROOT_COUNT_W-1:0] count_data;
   logic [NCW-1:0]          count_corrected;
   logic                    count_single;
-  logic                    count_double;
 
   lpm_secded_dec #(.DATA_W(ROOT_COUNT_W)) u_count_dec (
     .codeword  (lookup_count_q),
@@ -138,23 +138,11 @@ module lpm_root
 
   // errors on the path: the count and the keys below it
   logic [ROOT_KEYS-1:0] path_single;
-  logic [ROOT_KEYS-1:0] path_double;
-  logic [ROOT_KEYS-1:0] first_double;
-  logic [5:0]           first_double_index;
 
   assign path_single = key_single & key_valid;
   assign path_double = key_double & key_valid;
   assign field_single = count_single || |path_single;
   assign field_double = count_double || |path_double;
-
-  assign first_double = path_double & (~path_double + 1'b1);
-
-  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_double_index
-    localparam logic [ROOT_CHILDREN-1:0] WEIGHT = index_mask(bit_index);
-    assign first_double_index[bit_index] = |(first_double & WEIGHT[ROOT_KEYS-1:0]);
-  end
-
-  assign double_field = count_double ? 6'd63 : first_double_index;
 
   // writers of the lookup copy
   logic lookup_written;
