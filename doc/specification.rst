@@ -412,14 +412,16 @@ Lookup pipeline
 Stage     Work in the cycle                                         Registered at its end
 ========  ========================================================  ================================
 in        accept (lkp_valid and lkp_ready)                          key, tag
-r1        correct the count and the valid root keys, 63 compares,   child codeword, child index
-          count the keys below or equal, select the child
-r2        correct the child, arbiter mux                            level-1 macro address, hop so far
-m1        macro read, correct both words                            level-1 node
-c1        KEYS compares, child select, leaf address, arbiter mux,   leaf macro address, hop so far
-          hop override
-m2        bank read, bank select, correct three words               leaf
-c2        KEYS compares, span select, hop override, outside check   res_* outputs
+r1        correct the count and the valid root keys, 63 compares,   child codeword, child index,
+          count the keys below or equal, select the child, compare  per-key double-error flags,
+          the key with the slice range in 16-bit halves             range halves
+r2        correct the child, find the first double error, join the  level-1 macro address, hop so far
+          range halves, arbiter mux
+m1        macro read, correct both words                            level-1 node, error flags
+c1        KEYS compares, child select, leaf address, one-hot bank   leaf macro address, bank select
+          select copies, arbiter mux, hop override                  copies, hop so far
+m2        bank read, bank merge by part, correct three words        leaf, error flags by part
+c2        KEYS compares, span select, hop override                  res_* outputs
 ========  ========================================================  ================================
 
 A lookup accepted at a clk_core edge has its result on the res_* outputs from
@@ -433,9 +435,14 @@ Every input is registered at the block edge and every output comes from a
 flop. A spare stage may be added only outside c1 and c2, and it would change
 the latency given here and in the testbench.
 
+The bank select is registered in c1 as one-hot copies, one for each part and
+quarter of the leaf word, so that each copy drives only 32 bits of one part's
+three macros. A scrub request is raised one stage after each corrector, from
+its registered flags and address.
+
 The path estimates below were made before layout at the SS corner with 5% OCV
-and 30 ps uncertainty. They are estimates, to be replaced by the first
-placement's figures.
+and 30 ps uncertainty. They are estimates. The placed figures are in the run
+records.
 
 =====  ==========================================================================
 Stage  Estimate
@@ -494,8 +501,12 @@ Delayed release
 The nodes that a commit replaced are released only after every lookup that
 entered before the commit has left m2. A lookup accepted one cycle before the
 commit leaves m2 five cycles after it, so releasing the nodes 8 cycles after
-the commit is enough. The next update starts only after that release, so the
-free counts it checks include every node that earlier commits gave back.
+the commit is enough. Level-1 nodes return at the eighth edge after the
+commit. Leaves are held in short lists and return one per cycle from the
+eighth edge, so the last of up to eight leaves returns at most 7 edges later,
+which is later and therefore also safe. The next update starts only after that
+release, so the free counts it checks include every node that earlier commits
+gave back.
 
 Reserve and refusal
 -------------------
@@ -510,8 +521,23 @@ edits take another 2 + 2.
 These nodes are kept in reserve for deletes. An insert is refused with status
 FULL, and nothing changes, when at its start fewer than 12 level-1 nodes or
 fewer than 12 leaves are free, or the root holds more than 61 keys. Deletes may
-use the reserve and never need a new endpoint, so the table can always be
-emptied.
+use the reserve and never need a new endpoint, so every route can always be
+deleted. The implementation needs at most 4 level-1 nodes and 4 leaves for an
+insert and 6 and 6 for a delete, so the refusal limits hold a margin.
+
+A table from which every route has been deleted misses on every key, but it
+need not return to the tree that a core reset leaves. Separators in level-1
+nodes and in the root stay until a node merge removes them, so some root keys
+and level-1 nodes can remain in use. Only a core reset restores the empty tree
+(root count 0, one level-1 node and one leaf in use).
+
+A delete first sets every holder on both endpoint paths and in the root to
+inherit, and removes redundant endpoints and merges underfull nodes in a second
+walk. An insert recolours a boundary node before it splits it, and the split
+then hoists as the Range changes rules state. The updater's unit tests check
+the lookups and the highest-entry rule after every such insert, but this order
+has not been proved to give the same tree as splitting first. The work buffers hold KEYS + KEYS/2 keys, because a merge
+starts from a node with fewer than KEYS/2 keys.
 
 Scrub and injection
 -------------------
