@@ -18,3 +18,7 @@ RUN_LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
 RUN_REFERENCE = $(SYNTH_EXE) ref --top $(TOP) --remove-port scan_out
 RUN_EQUIVALENCE = $(EQUIV_EXE) --config
 EQUIV_TEMPLATE = tools/eqcheck.yaml.in
+
+# scan shift through the placed chains, and its bad inputs
+RUN_SCAN_SHIFT = LAYOUT_EXE=$(LAYOUT_EXE) SIM_EXE=$(SIM_EXE) FLOW_HOME=$(FLOW_HOME) tools/scan/scan_shift.sh
+RUN_SCAN_SHIFT_CASES = LAYOUT_EXE=$(LAYOUT_EXE) SIM_EXE=$(SIM_EXE) FLOW_HOME=$(FLOW_HOME) tools/scan/scan_shift_cases.sh
