@@ -68,7 +68,7 @@ endef
 
 stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
-.PHONY: all platform synth synth-units floorplan power-sources place resize cts grt route final \
+.PHONY: all platform synth synth-units floorplan power-sources scan-shift place resize cts grt route final \
 	checks checks-resized check-floorplan equiv model test ci signoff early clean FORCE
 
 all: place
@@ -208,7 +208,7 @@ $(EQUIV_OUT)/equivalent: $(PLACED)/placed.def $(SYNTH_OUT)/$(TOP).v $(EQUIV_TEMP
 	sed -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" \
 		$(EQUIV_TEMPLATE) > $(EQUIV_OUT)/job.yaml
 	cd $$(realpath $(EQUIV_OUT)) && $(RUN_EQUIVALENCE) job.yaml > equiv.log 2>&1; \
-		status=$$?; tail -5 equiv.log; exit $$status
+		status=$$?; grep -h Verdict equiv.log || tail -5 equiv.log; exit $$status
 	@touch $@
 
 equiv: $(EQUIV_OUT)/equivalent
@@ -219,6 +219,12 @@ check-floorplan: $(PLACED)/placed.def
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "error: no scripts/check_floorplan.*"; exit 1; }
 	LPM_DB=$(ORFS_RESULTS)/3_3_place_gp.odb LPM_DEF=$(PLACED)/placed.def LPM_CONFIG=flow/config.mk \
 	$(if $(filter %.tcl,$(FLOORPLAN_CHECK)),$(RUN_LAYOUT_SCRIPT),python3) $(FLOORPLAN_CHECK)
+
+# scan shift through every chain of the placed design after repair, then the bad inputs
+SCAN_STITCH_LOG = $(BUILD)/orfs/logs/asap7/$(TOP)/base/3_3_place_gp.log
+scan-shift: $(ORFS_RESULTS)/3_place.odb
+	$(RUN_SCAN_SHIFT) --db $(ORFS_RESULTS)/3_place.odb --log $(SCAN_STITCH_LOG) --work $(BUILD)/scan_shift
+	$(RUN_SCAN_SHIFT_CASES) --db $(ORFS_RESULTS)/3_place.odb --log $(SCAN_STITCH_LOG)
 
 # sign-off before routing, on the placed DEF
 early: $(PLACED)/placed.def
