@@ -99,7 +99,7 @@ module lpm_free_nodes
       logic [1:0] bank;
       bank = (32'(next_bank) + 32'(step) >= LEAF_BANKS) ? 2'(32'(next_bank) + 32'(step) - LEAF_BANKS)
                                                          : 2'(32'(next_bank) + 32'(step));
-      if (bank_any[bank]) begin
+      if ((bank < 2'(LEAF_BANKS)) ? bank_any[bank] : 1'b0) begin
         chosen_bank = bank;
         chosen_valid = 1'b1;
       end
@@ -164,7 +164,7 @@ module lpm_free_nodes
   assign l1_query_fresh = l1_fresh[l1_query_node];
   assign l1_query_free = l1_free[l1_query_node];
   assign leaf_query_fresh = leaf_query_fresh_list;
-  assign leaf_query_free = (leaf_query_ptr.bank != 2'd3) && leaf_free[leaf_query_index];
+  assign leaf_query_free = (leaf_query_index < 10'(LEAVES)) ? leaf_free[leaf_query_index] : 1'b0;
 
   // delayed release
   assign expire = release_timer == 4'd1;
@@ -247,7 +247,8 @@ module lpm_free_nodes
     end
   end
 
-  assign return_ptr = returning_fresh ? fresh_list[return_index] : retired_list[return_index];
+  assign return_ptr = (return_index >= LIST_W'(LIST_LENGTH)) ? '0
+                      : (returning_fresh ? fresh_list[return_index] : retired_list[return_index]);
   assign leaf_return = (returning_fresh || returning_retired) && !leaf_alloc;
   assign leaf_return_index = 10'(return_ptr.bank) * 10'(LEAF_ROWS) + 10'(return_ptr.row);
   assign leaf_return_pending = returning_fresh || returning_retired;

@@ -284,6 +284,27 @@ module lpm_updater
   logic bl_dirty;
   logic [3:0] s_index;
 
+  // The buffers are read by a computed index through copies padded with zeros to 16 entries, so that an
+  // index past the end reads 0 and not a value that simulation and synthesis choose apart.
+  logic [15:0][KEY_W-1:0] b1_key_read;
+  leaf_ptr_t [15:0] b1_ptr_read;
+  hop_entry_t [15:0] b1_entry_read;
+  logic [15:0][KEY_W-1:0] bl_key_read;
+  hop_entry_t [15:0] bl_entry_read;
+
+  always_comb begin
+    b1_key_read = '0;
+    b1_ptr_read = '0;
+    b1_entry_read = '0;
+    bl_key_read = '0;
+    bl_entry_read = '0;
+    b1_key_read[BUF_KEYS-1:0] = b1_key;
+    b1_ptr_read[BUF_KEYS:0] = b1_ptr;
+    b1_entry_read[BUF_KEYS:0] = b1_entry;
+    bl_key_read[BUF_KEYS-1:0] = bl_key;
+    bl_entry_read[BUF_KEYS:0] = bl_entry;
+  end
+
   // loops, splits and merges
   logic [3:0] loop_index;
   logic [KEY_W:0] loop_lo;
@@ -652,8 +673,8 @@ module lpm_updater
     end
   end
 
-  assign hi_span_upper = (leaf_below_hi == bl_count) ? l1_hi : {1'b0, bl_key[leaf_below_hi]};
-  assign hi_key_here = leaf_below_hi < bl_count && {1'b0, bl_key[leaf_below_hi]} == range_hi;
+  assign hi_span_upper = (leaf_below_hi == bl_count) ? l1_hi : {1'b0, bl_key_read[leaf_below_hi]};
+  assign hi_key_here = leaf_below_hi < bl_count && {1'b0, bl_key_read[leaf_below_hi]} == range_hi;
 
   // child and span ranges in the loops
   logic [KEY_W:0] loop_hi_l1;
@@ -666,13 +687,13 @@ module lpm_updater
   hop_entry_t loop_leaf_entry;
   hop_entry_t loop_l1_entry;
 
-  assign loop_hi_l1 = (loop_index == b1_count) ? root_hi : {1'b0, b1_key[loop_index]};
-  assign loop_hi_leaf = (loop_index == bl_count) ? l1_hi : {1'b0, bl_key[loop_index]};
+  assign loop_hi_l1 = (loop_index == b1_count) ? root_hi : {1'b0, b1_key_read[loop_index]};
+  assign loop_hi_leaf = (loop_index == bl_count) ? l1_hi : {1'b0, bl_key_read[loop_index]};
   assign loop_inside_l1 = loop_lo >= range_lo && loop_hi_l1 <= range_hi;
   assign loop_inside_leaf = loop_lo >= range_lo && loop_hi_leaf <= range_hi;
-  assign loop_leaf_entry = bl_entry[loop_index];
-  assign loop_l1_entry = b1_entry[loop_index];
-  assign leaf_parent_vis = b1_entry[j_index].own ? b1_entry[j_index] : root_entry;
+  assign loop_leaf_entry = bl_entry_read[loop_index];
+  assign loop_l1_entry = b1_entry_read[loop_index];
+  assign leaf_parent_vis = b1_entry_read[j_index].own ? b1_entry_read[j_index] : root_entry;
   assign loop_leaf_vis = loop_leaf_entry.own ? loop_leaf_entry : leaf_parent_vis;
   assign loop_l1_vis = loop_l1_entry.own ? loop_l1_entry : root_entry;
 
@@ -687,9 +708,9 @@ module lpm_updater
 
   assign remove_at = pass_hi ? s_index : s_index - 4'd1;
   assign remove_candidate = op_delete && (pass_hi ? (s_index < bl_count) : (s_index != 4'd0));
-  assign remove_left_vis = bl_entry[remove_at].own ? bl_entry[remove_at] : leaf_parent_vis;
-  assign remove_right_vis = bl_entry[remove_at + 4'd1].own ? bl_entry[remove_at + 4'd1] : leaf_parent_vis;
-  assign remove_key = bl_key[remove_at];
+  assign remove_left_vis = bl_entry_read[remove_at].own ? bl_entry_read[remove_at] : leaf_parent_vis;
+  assign remove_right_vis = bl_entry_read[remove_at + 4'd1].own ? bl_entry_read[remove_at + 4'd1] : leaf_parent_vis;
+  assign remove_key = bl_key_read[remove_at];
 
   always_comb begin
     remove_aligned = remove_key == '0;
@@ -719,7 +740,7 @@ module lpm_updater
   assign hoist_node_hi = (state == S_L1_HOIST) ? root_hi : l1_hi;
   assign hoist_split_left = (state == S_L1_HOIST) ? l1_split_left : split_left;
   assign hoist_split_key = (state == S_L1_HOIST) ? l1_split_key : split_key;
-  assign hoist_entry = (state == S_L1_HOIST) ? b1_entry[loop_index] : bl_entry[loop_index];
+  assign hoist_entry = (state == S_L1_HOIST) ? b1_entry_read[loop_index] : bl_entry_read[loop_index];
   assign hoist_in_left = loop_index <= hoist_split_left;
   assign half_lo = hoist_in_left ? hoist_node_lo : {1'b0, hoist_split_key};
   assign half_hi = hoist_in_left ? {1'b0, hoist_split_key} : hoist_node_hi;
@@ -744,7 +765,7 @@ module lpm_updater
   always_comb begin
     hop_entry_t held_a;
     hop_entry_t held_b;
-    held_a = (state == S_L1_MERGE_ENTRY) ? root_entry : b1_entry[j_index];
+    held_a = (state == S_L1_MERGE_ENTRY) ? root_entry : b1_entry_read[j_index];
     held_b = (state == S_L1_MERGE_ENTRY) ? sibling_root_entry : sibling_entry;
     merge_m = INHERIT;
     if (merge_a_covers && (!merge_b_covers || vis_own_side.len >= vis_sibling_side.len)) begin
@@ -770,7 +791,7 @@ module lpm_updater
 
   // scrub and injection nodes
   assign l1_query_node = (state == S_L1_READ) ? root_node : service_addr[LEVEL1_PTR_W-1:0];
-  assign leaf_query_ptr = (state == S_LEAF_READ) ? b1_ptr[j_index]
+  assign leaf_query_ptr = (state == S_LEAF_READ) ? b1_ptr_read[j_index]
                           : ((state == S_MERGE_READ) ? sibling_ptr : leaf_ptr_t'(service_addr));
 
   // status flags
@@ -922,6 +943,11 @@ module lpm_updater
     leaf_node_t leaf;
     level1_node_t sibling_node_data;
     leaf_node_t sibling_leaf_data;
+    logic [15:0][KEY_W-1:0] sibling_node_key;
+    leaf_ptr_t [15:0] sibling_node_ptr;
+    hop_entry_t [15:0] sibling_node_entry;
+    logic [15:0][KEY_W-1:0] sibling_leaf_key;
+    hop_entry_t [15:0] sibling_leaf_entry;
     b1_key_load = '0;
     b1_ptr_load = '0;
     b1_entry_load = '0;
@@ -936,6 +962,19 @@ module lpm_updater
     leaf = unpack_leaf(u_leaf_rdata);
     sibling_node_data = level1_node_t'(sibling_data);
     sibling_leaf_data = leaf_node_t'(sibling_data[LEAF_USED_W-1:0]);
+
+    // sibling rows padded to 16 entries, as the buffers
+    sibling_node_key = '0;
+    sibling_node_ptr = '0;
+    sibling_node_entry = '0;
+    sibling_leaf_key = '0;
+    sibling_leaf_entry = '0;
+    sibling_node_key[KEYS-1:0] = sibling_node_data.key;
+    sibling_node_ptr[KEYS:0] = sibling_node_data.ptr;
+    sibling_node_entry[KEYS:0] = sibling_node_data.entry;
+    sibling_leaf_key[KEYS-1:0] = sibling_leaf_data.key;
+    sibling_leaf_entry[KEYS:0] = sibling_leaf_data.entry;
+
     if (buffer_step) begin
       case (state)
 
@@ -1056,10 +1095,10 @@ module lpm_updater
             bl_key_next[bl_count] = merge_key;
             bl_key_load[bl_count] = 1'b1;
           end else begin
-            bl_key_next[bl_count] = sibling_leaf_data.key[loop_index - 4'd1];
+            bl_key_next[bl_count] = sibling_leaf_key[loop_index - 4'd1];
             bl_key_load[bl_count] = 1'b1;
           end
-          bl_entry_next[bl_count + 4'd1] = sibling_leaf_data.entry[loop_index];
+          bl_entry_next[bl_count + 4'd1] = sibling_leaf_entry[loop_index];
           bl_entry_load[bl_count + 4'd1] = 1'b1;
         end
 
@@ -1076,15 +1115,15 @@ module lpm_updater
             bl_key_next[0] = merge_key;
             bl_key_load[0] = 1'b1;
           end else begin
-            bl_key_next[0] = sibling_leaf_data.key[sibling_count - loop_index];
+            bl_key_next[0] = sibling_leaf_key[sibling_count - loop_index];
             bl_key_load[0] = 1'b1;
           end
-          bl_entry_next[0] = sibling_leaf_data.entry[sibling_count - loop_index];
+          bl_entry_next[0] = sibling_leaf_entry[sibling_count - loop_index];
           bl_entry_load[0] = 1'b1;
         end
 
         S_MERGE_CHILDREN: begin
-          if (!bl_entry[loop_index].own && !merge_child_keeps) begin
+          if (!bl_entry_read[loop_index].own && !merge_child_keeps) begin
             bl_entry_next[loop_index] = merge_child_vis;
             bl_entry_load[loop_index] = 1'b1;
           end
@@ -1203,12 +1242,12 @@ module lpm_updater
             b1_key_next[b1_count] = merge_key;
             b1_key_load[b1_count] = 1'b1;
           end else begin
-            b1_key_next[b1_count] = sibling_node_data.key[loop_index - 4'd1];
+            b1_key_next[b1_count] = sibling_node_key[loop_index - 4'd1];
             b1_key_load[b1_count] = 1'b1;
           end
-          b1_ptr_next[b1_count + 4'd1] = sibling_node_data.ptr[loop_index];
+          b1_ptr_next[b1_count + 4'd1] = sibling_node_ptr[loop_index];
           b1_ptr_load[b1_count + 4'd1] = 1'b1;
-          b1_entry_next[b1_count + 4'd1] = sibling_node_data.entry[loop_index];
+          b1_entry_next[b1_count + 4'd1] = sibling_node_entry[loop_index];
           b1_entry_load[b1_count + 4'd1] = 1'b1;
         end
 
@@ -1227,17 +1266,17 @@ module lpm_updater
             b1_key_next[0] = merge_key;
             b1_key_load[0] = 1'b1;
           end else begin
-            b1_key_next[0] = sibling_node_data.key[sibling_count - loop_index];
+            b1_key_next[0] = sibling_node_key[sibling_count - loop_index];
             b1_key_load[0] = 1'b1;
           end
-          b1_ptr_next[0] = sibling_node_data.ptr[sibling_count - loop_index];
+          b1_ptr_next[0] = sibling_node_ptr[sibling_count - loop_index];
           b1_ptr_load[0] = 1'b1;
-          b1_entry_next[0] = sibling_node_data.entry[sibling_count - loop_index];
+          b1_entry_next[0] = sibling_node_entry[sibling_count - loop_index];
           b1_entry_load[0] = 1'b1;
         end
 
         S_L1_MERGE_CHILDREN: begin
-          if (!b1_entry[loop_index].own && !merge_child_keeps) begin
+          if (!b1_entry_read[loop_index].own && !merge_child_keeps) begin
             b1_entry_next[loop_index] = merge_child_vis;
             b1_entry_load[loop_index] = 1'b1;
           end
@@ -1765,8 +1804,8 @@ module lpm_updater
           S_L1_RANGE: begin
             logic [KEY_W:0] lower;
             logic [KEY_W:0] upper;
-            lower = (j_index == 4'd0) ? root_lo : {1'b0, b1_key[j_index - 4'd1]};
-            upper = (j_index == b1_count) ? root_hi : {1'b0, b1_key[j_index]};
+            lower = (j_index == 4'd0) ? root_lo : {1'b0, b1_key_read[j_index - 4'd1]};
+            upper = (j_index == b1_count) ? root_hi : {1'b0, b1_key_read[j_index]};
             l1_lo <= lower;
             l1_hi <= upper;
             l1_in_cover <= cover_valid && lower >= cover_lo && upper <= cover_hi;
@@ -1777,7 +1816,7 @@ module lpm_updater
             end else begin
               leaf_request <= 1'b1;
               leaf_write <= 1'b0;
-              leaf_request_ptr <= b1_ptr[j_index];
+              leaf_request_ptr <= b1_ptr_read[j_index];
               state <= S_LEAF_READ;
             end
           end
@@ -1787,7 +1826,7 @@ module lpm_updater
             if (leaf_waiting && u_leaf_rvalid) begin
               leaf_node_t leaf;
               leaf = unpack_leaf(u_leaf_rdata);
-              bl_addr <= b1_ptr[j_index];
+              bl_addr <= b1_ptr_read[j_index];
               bl_fresh <= leaf_query_fresh;
               leaf_loaded <= 1'b1;
               bl_count <= 4'(leaf.count);
@@ -1810,8 +1849,8 @@ module lpm_updater
             logic [KEY_W:0] lower;
             logic [KEY_W:0] upper;
             logic found;
-            lower = (s_index == 4'd0) ? l1_lo : {1'b0, bl_key[s_index - 4'd1]};
-            upper = (s_index == bl_count) ? l1_hi : {1'b0, bl_key[s_index]};
+            lower = (s_index == 4'd0) ? l1_lo : {1'b0, bl_key_read[s_index - 4'd1]};
+            upper = (s_index == bl_count) ? l1_hi : {1'b0, bl_key_read[s_index]};
             found = pass_hi ? (upper == range_hi) : (lower == range_lo);
             loop_index <= '0;
             loop_lo <= l1_lo;
@@ -1939,20 +1978,20 @@ module lpm_updater
               logic [KEY_W:0] sibling_lo;
               logic [KEY_W:0] sibling_hi;
               hop_entry_t sibling_held;
-              sibling_held = (j_index < b1_count) ? b1_entry[j_index + 4'd1] : b1_entry[j_index - 4'd1];
-              sibling_lo = (j_index < 4'd2) ? root_lo : {1'b0, b1_key[j_index - 4'd2]};
-              sibling_hi = (j_index + 4'd1 == b1_count) ? root_hi : {1'b0, b1_key[j_index + 4'd1]};
+              sibling_held = (j_index < b1_count) ? b1_entry_read[j_index + 4'd1] : b1_entry_read[j_index - 4'd1];
+              sibling_lo = (j_index < 4'd2) ? root_lo : {1'b0, b1_key_read[j_index - 4'd2]};
+              sibling_hi = (j_index + 4'd1 == b1_count) ? root_hi : {1'b0, b1_key_read[j_index + 4'd1]};
               merge_lo <= (j_index < b1_count) ? l1_lo : sibling_lo;
               merge_hi <= (j_index < b1_count) ? sibling_hi : l1_hi;
               vis_own_side <= leaf_parent_vis;
               vis_sibling_side <= sibling_held.own ? sibling_held : root_entry;
               merge_right <= j_index < b1_count;
-              sibling_ptr <= (j_index < b1_count) ? b1_ptr[j_index + 4'd1] : b1_ptr[j_index - 4'd1];
-              sibling_entry <= (j_index < b1_count) ? b1_entry[j_index + 4'd1] : b1_entry[j_index - 4'd1];
-              merge_key <= (j_index < b1_count) ? b1_key[j_index] : b1_key[j_index - 4'd1];
+              sibling_ptr <= (j_index < b1_count) ? b1_ptr_read[j_index + 4'd1] : b1_ptr_read[j_index - 4'd1];
+              sibling_entry <= (j_index < b1_count) ? b1_entry_read[j_index + 4'd1] : b1_entry_read[j_index - 4'd1];
+              merge_key <= (j_index < b1_count) ? b1_key_read[j_index] : b1_key_read[j_index - 4'd1];
               leaf_request <= 1'b1;
               leaf_write <= 1'b0;
-              leaf_request_ptr <= (j_index < b1_count) ? b1_ptr[j_index + 4'd1] : b1_ptr[j_index - 4'd1];
+              leaf_request_ptr <= (j_index < b1_count) ? b1_ptr_read[j_index + 4'd1] : b1_ptr_read[j_index - 4'd1];
               state <= S_MERGE_READ;
             end
           end
@@ -2022,10 +2061,10 @@ module lpm_updater
           // leaf split with hoisting into the two level-1 entries
           S_LEAF_SPLIT: begin
             loop_index <= '0;
-            hoist_left <= b1_entry[j_index];
-            hoist_right <= b1_entry[j_index];
+            hoist_left <= b1_entry_read[j_index];
+            hoist_right <= b1_entry_read[j_index];
             split_left <= (bl_count - 4'd1) >> 1;
-            split_key <= bl_key[(bl_count - 4'd1) >> 1];
+            split_key <= bl_key_read[(bl_count - 4'd1) >> 1];
             if (bl_dirty && bl_count > KEYS4) begin
               leaf_split <= 1'b1;
               state <= S_LEAF_HOIST;
@@ -2205,7 +2244,7 @@ module lpm_updater
             l1_hoist_left <= root_entry;
             l1_hoist_right <= root_entry;
             l1_split_left <= (b1_count - 4'd1) >> 1;
-            l1_split_key <= b1_key[(b1_count - 4'd1) >> 1];
+            l1_split_key <= b1_key_read[(b1_count - 4'd1) >> 1];
             if (b1_dirty && b1_count > KEYS4) begin
               l1_split <= 1'b1;
               state <= S_L1_HOIST;
