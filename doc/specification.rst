@@ -340,7 +340,8 @@ instances and nothing else. Each module is in a file of its own name.
 Tree and memories
 =================
 
-KEYS is 6 below the root. The root, the level-1 nodes and the leaves are held as
+KEYS is 5 below the root, the setting that the first synthesis chose because
+it brings the cell count nearest the planned size. The root, the level-1 nodes and the leaves are held as
 follows.
 
 ============  ===================================  ==========================================
@@ -369,14 +370,14 @@ Root fields
 Level-1 node
    data[2:0] is the count (0 to KEYS), followed by the KEYS keys of 32 bits,
    the KEYS+1 leaf pointers of 10 bits and the KEYS+1 entries of 19 bits. At
-   KEYS = 6 this uses 3 + 192 + 70 + 133 = 398 of the 494 bits, and the rest is
+   KEYS = 5 this uses 3 + 160 + 60 + 114 = 337 of the 494 bits, and the rest is
    zero. Macro 0 holds data[246:0] and macro 1 data[493:247].
 
 Leaf
    data[2:0] is the count, followed by the KEYS keys and the KEYS+1 entries. At
-   KEYS = 6 this uses 3 + 192 + 133 = 328 of the 360 bits. Key macro A holds
+   KEYS = 5 this uses 3 + 160 + 114 = 277 of the 360 bits. Key macro A holds
    data[119:0], key macro B data[239:120] and the span macro data[359:240]. The
-   entries start at bit 195, so they straddle key macro B and the span macro.
+   entries start at bit 163, so they straddle key macro B and the span macro.
    A leaf is always read whole, so no function depends on which macro holds a
    field.
 
@@ -389,8 +390,9 @@ pointer is 6 bits.
 KEYS = 7 no longer fits. A leaf at KEYS = 7 needs 3 + 7 x 32 + 8 x 19 = 379
 data bits, more than the 360 that three (128,120) words carry. With the earlier
 14-bit entries, which held no length, it needed 339 bits. A level-1 node at
-KEYS = 7 would still fit in 459 bits, so the leaf sets the limit. KEYS = 5 fits
-as well but gives less capacity for the same macros.
+KEYS = 7 would still fit in 459 bits, so the leaf sets the limit. KEYS = 6 fits as
+well, with more capacity for the same macros, but gave 3% more cells in the
+first synthesis.
 
 Capacity
 --------
@@ -398,9 +400,9 @@ Capacity
 The level-1 fan-out bounds the capacity, not the leaf count. Inserts are
 refused below 12 free level-1 nodes and one insert adds at most two nodes, so
 the tree holds at most 54 of the 64 level-1 nodes, at most 53 root keys and at
-most 54 x 7 = 378 leaves of the 768. With full nodes that is
-53 + 54 x 6 + 378 x 6 = 2,645 endpoints. With nodes at the merge limit of three
-keys it is about 830. The remaining leaves are the free pool for copy-on-write.
+most 54 x 6 = 324 leaves of the 768. With full nodes that is
+53 + 54 x 5 + 324 x 5 = 1,943 endpoints. With nodes at the merge limit of two
+keys it is about 500. The remaining leaves are the free pool for copy-on-write.
 The root and leaf refusal limits below are therefore not reached before the
 level-1 limit, and they stay as guards.
 
