@@ -1,10 +1,14 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# cells that global placement left in a keep-out
+# cells that global placement left in a keep-out or on a macro
 # The placer spreads to a density target and lets a few cells overlap a
-# blockage edge. Each goes to the nearest free spot just outside its blockage,
-# which the legalizer then snaps to a site.
+# blockage or a macro. Each goes to the nearest free spot just outside, which
+# the legalizer then snaps to a site. Cells in the leaf row (its macros and
+# pin channels, which start within a row of the south edge) go north only, to
+# the leaf stage above the row. Left to the nearest edge, the bank muxes of the
+# west channel and those left on the leaf macros ended in a column west of the
+# row, some 70 um from the stage that reads them.
 set keepouts {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { continue }
@@ -18,6 +22,8 @@ foreach inst [$block getInsts] {
     lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set obstacles [concat $keepouts $macros]
+set leaf_row_bottom [expr {[$core yMin] + [[[lindex [$block getRows] 0] getSite] getHeight]}]
 proc inside {x y boxes} {
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
@@ -55,25 +61,26 @@ foreach inst [$block getInsts] {
   set height [$box dy]
   set x [expr {[$box xMin] + $width / 2}]
   set y [expr {[$box yMin] + $height / 2}]
-  if {![inside $x $y $keepouts]} { continue }
+  if {![inside $x $y $obstacles]} { continue }
   set best ""
-  foreach keepout $keepouts {
+  foreach keepout $obstacles {
     lassign $keepout x0 y0 x1 y1
     if {!($x > $x0 && $x < $x1 && $y > $y0 && $y < $y1)} { continue }
-    foreach direction {west east south north} {
-      lassign [step_out $x $y $width $height $keepout $direction $keepouts] spot_x spot_y
+    set directions [expr {$y0 < $leaf_row_bottom ? "north" : "west east south north"}]
+    foreach direction $directions {
+      lassign [step_out $x $y $width $height $keepout $direction $obstacles] spot_x spot_y
       if {$spot_x < [$core xMin] || $spot_x > [$core xMax] || $spot_y < [$core yMin] || $spot_y > [$core yMax]} { continue }
-      if {[inside $spot_x $spot_y $macros]} { continue }
+      if {[inside $spot_x $spot_y $obstacles]} { continue }
       set distance [expr {abs($spot_x - $x) + abs($spot_y - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $spot_x $spot_y] }
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 946 "[$inst getName] is in a keep-out with no free edge near it"
+    utl::warn FLW 946 "[$inst getName] is in a keep-out or on a macro with no free edge near it"
     continue
   }
   lassign $best distance spot_x spot_y
   $inst setLocation [expr {$spot_x - $width / 2}] [expr {$spot_y - $height / 2}]
   incr moved
 }
-utl::info FLW 945 "$moved cells moved out of keep-outs"
+utl::info FLW 945 "$moved cells moved out of keep-outs and off macros"

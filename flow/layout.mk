@@ -48,6 +48,7 @@ export LAYOUT_CELL_POWER_MW  = 20.0
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place.tcl
 export PRE_RESIZE_TCL        = $(LAYOUT_DIR)/release_zones.tcl
+export POST_RESIZE_TCL       = $(LAYOUT_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/report_place.tcl
 export LAYOUT_SCAN_CHAINS_CORE = 7
 export LAYOUT_SCAN_CHAINS_CTL  = 1
