@@ -109,6 +109,9 @@ if {[llength $macros] != 12} {
 
 # legality: the cells are put on their rows in this session alone, so that check_placement judges
 # the rows, the macros' halos and the blockages as detailed placement will meet them
+# the buffer zones are released first, as the resize step does before its first detailed placement;
+# held, they cover the row-end cells beside the macros and check_placement reports those as misplaced
+source [file join [file dirname [file normalize [info script]]] release_zones.tcl]
 if {[catch {detailed_placement} message]} {
     fail "detailed placement: $message"
 }
