@@ -16,7 +16,14 @@ base    detailed placement  -963         -236        -3 ps     22,443 / 350  n/a
 fp1     detailed placement  -405         -83         n/a       3,148 / 5     n/a    15,330           floorplan_first_netlist.rst
 fp3     detailed placement  -543         -113        n/a       1,089 / 9     n/a    15,330           floorplan_first_netlist.rst
 fp8     detailed placement  -543         -113        n/a       1,089 / 9     n/a    15,330           floorplan_first_netlist.rst
+ta9     detailed placement  -453         -114        n/a       n/a           n/a    n/a              (in placement_timing.rst)
+ta7     detailed placement  -187         -29.7       n/a       n/a           n/a    n/a              (in placement_timing.rst)
+pl12    detailed placement  -187         -29.7       n/a       1,661 / 14    n/a    16,725 (rep.)    placement_timing.rst
+pl11    detailed placement  +17          0           -8.2 ps   1,544 / 14    n/a    16,725 (rep.)    placement_timing.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
-repair. n/a: not measured at that stage.
+repair, except where marked (rep.), which is after repair. n/a: not measured at
+that stage. ta7 and ta9 are KEYS = 5 netlists of the lookup timing work (ta9
+before it, ta7 after), pl11 and pl12 the netlist of commit 56bd387 without and
+with the placement fixes (6 threads).
