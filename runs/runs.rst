@@ -25,5 +25,5 @@ pl11    detailed placement  +17          0           -8.2 ps   1,544 / 14    n/a
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
 repair, except where marked (rep.), which is after repair. n/a: not measured at
 that stage. ta7 and ta9 are KEYS = 5 netlists of the lookup timing work (ta9
-before it, ta7 after), pl11 and pl12 the netlist of commit 56bd387 without and
+before it, ta7 after), pl12 and pl11 the netlist of commit 56bd387 without and
 with the placement fixes (6 threads).
