@@ -129,7 +129,7 @@ The figures below come from ``make -C model check`` and ``make -C model delay`` 
      -
      - 0
 
-Neither model found an error in the design as the contract describes it.
+Neither model found an error in the design as the specification describes it.
 
 Release delay
 -------------

@@ -107,7 +107,7 @@ var
   root_to_free: channel_t;
   root_fix: channel_t;
 
--- helpers
+-- shared procedures
 
 procedure send(var c: channel_t; m: message_t);
 begin

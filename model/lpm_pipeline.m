@@ -82,7 +82,7 @@ var
   updater: updater_t;
   scrub: scrub_t;
 
--- helpers
+-- shared procedures
 
 function any_upset(): boolean;
 begin
