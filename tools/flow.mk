@@ -22,3 +22,7 @@ EQUIV_TEMPLATE = tools/eqcheck.yaml.in
 # scan shift through the placed chains, and its bad inputs
 RUN_SCAN_SHIFT = LAYOUT_EXE=$(LAYOUT_EXE) SIM_EXE=$(SIM_EXE) FLOW_HOME=$(FLOW_HOME) tools/scan/scan_shift.sh
 RUN_SCAN_SHIFT_CASES = LAYOUT_EXE=$(LAYOUT_EXE) SIM_EXE=$(SIM_EXE) FLOW_HOME=$(FLOW_HOME) tools/scan/scan_shift_cases.sh
+
+# four-state simulation of the RTL and the synthesized netlist from an unknown start, and its bad inputs
+RUN_FOUR_STATE = SIM_EXE=$(SIM_EXE) FLOW_HOME=$(FLOW_HOME) tools/sim/four_state.sh
+RUN_FOUR_STATE_CASES = SIM_EXE=$(SIM_EXE) tools/sim/four_state.sh --cases
