@@ -758,9 +758,10 @@ write pointer zeroed                                   1 x 4.0 ns
 **minimum low time of rst_ctl_n**                      **36 ns**
 =====================================================  ==================
 
-At that length both pointers are zero before the pin rises. The falling half
-of the handshake takes at most 5 clk_ctl and 4 clk_core cycles, during the
-reset or after its release. upd_ready rises at most 10 clk_ctl cycles plus 4
+At that length both pointers are zero before the pin rises. The reset holds
+the flush at its request from any starting state, so the falling half of the
+handshake always follows the release, and takes at most 5 clk_ctl and 4
+clk_core cycles. upd_ready rises at most 10 clk_ctl cycles plus 4
 clk_core cycles (44 ns) after rst_ctl_n rises.
 
 Both resets

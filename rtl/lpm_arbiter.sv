@@ -93,11 +93,25 @@ module lpm_arbiter
   assign leaf_update_read = slot_leaf && u_leaf_en && !u_leaf_we;
 
   // no lookup meets a slot, and the bubble falls on phase 7 only
-  a_level1_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(slot_level1 && lkp_l1_en));
-  a_leaf_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(slot_leaf && lkp_leaf_en));
-  a_bubble_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // The state before the first internal reset is arbitrary, so the checks start after one. They
+  // take rst as sampled, because disable iff would read it after the edge that releases it.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+
+  a_level1_free: assert property (@(posedge clk) reset_seen && rst === 1'b0 |->
+    !(slot_level1 && lkp_l1_en));
+  a_leaf_free: assert property (@(posedge clk) reset_seen && rst === 1'b0 |->
+    !(slot_leaf && lkp_leaf_en));
+  a_bubble_taken: assert property (@(posedge clk) reset_seen && rst === 1'b0 &&
     init_done && slot_request && phase_q == 3'd6 |=> !lkp_ready);
-  a_bubble_only: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_bubble_only: assert property (@(posedge clk) reset_seen && rst === 1'b0 &&
     init_done && !hold && !(slot_request && phase_q == 3'd6) |=> lkp_ready);
+`endif
 
 endmodule

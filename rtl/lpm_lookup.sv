@@ -817,8 +817,20 @@ module lpm_lookup
                            {1'b1, 15'd0, err_location_q[11:4], 4'd0, err_location_q[3:0]} :
                            upd_uncorr_location;
 
-  a_event_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // The state before the first internal reset is arbitrary, so the check starts after one. It
+  // takes rst as sampled, because disable iff would read it after the edge that releases it.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst === 1'b1)
+      reset_seen <= 1'b1;
+
+  a_event_range: assert property (@(posedge clk) reset_seen && rst === 1'b0 |->
     3'(upd_corrected_events) + 3'(err_corrected_q) <= 3'd3 &&
     3'(upd_uncorrectable_events) + 3'(err_uncorrectable_q) <= 3'd3);
+`endif
 
 endmodule

@@ -25,8 +25,7 @@ module lpm_update_queue (
   typedef enum logic [1:0] {
     FLUSH_IDLE    = 2'd0,
     FLUSH_REQUEST = 2'd1,
-    FLUSH_RELEASE = 2'd2,
-    FLUSH_DONE    = 2'd3
+    FLUSH_RELEASE = 2'd2
   } flush_state_t;
 
   // clk_ctl side
@@ -95,9 +94,7 @@ module lpm_update_queue (
     flush_next = flush_state;
     case (flush_state)
       FLUSH_IDLE: begin
-        if (ctl_reset) begin
-          flush_next = FLUSH_REQUEST;
-        end
+        flush_next = FLUSH_IDLE;
       end
       FLUSH_REQUEST: begin
         if (write_zero) begin
@@ -106,11 +103,6 @@ module lpm_update_queue (
       end
       FLUSH_RELEASE: begin
         if (!flush_ack_ctl) begin
-          flush_next = ctl_reset ? FLUSH_DONE : FLUSH_IDLE;
-        end
-      end
-      FLUSH_DONE: begin
-        if (!ctl_reset) begin
           flush_next = FLUSH_IDLE;
         end
       end
@@ -120,9 +112,16 @@ module lpm_update_queue (
     endcase
   end
 
+  // the reset holds the flush at its request, so the handshake ends after the release from any
+  // power-up state, and both pointers are zero before the ports open
   always_ff @(posedge clk_ctl) begin
-    flush_state <= flush_next;
-    flush_request <= flush_next == FLUSH_REQUEST;
+    if (ctl_reset) begin
+      flush_state <= FLUSH_REQUEST;
+      flush_request <= 1'b1;
+    end else begin
+      flush_state <= flush_next;
+      flush_request <= flush_next == FLUSH_REQUEST;
+    end
 
     if (write_zero) begin
       write_gray <= '0;
