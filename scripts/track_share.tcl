@@ -30,6 +30,20 @@ foreach net [$block getNets] {
 }
 
 # routed signal wires, where there are any
+# A wire's via is a shape of its own, so its boxes come from the via's definition.
+proc via_parts {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} { set via [$shape getVia] }
+  lassign [$shape getViaXY] x y
+  set parts {}
+  foreach box [$via getBoxes] {
+    lappend parts [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+  return $parts
+}
+# Only M7 and the layers above it are tested on signal shapes, so only those are kept.
+set top_number [[$tech findLayer M7] getNumber]
 set signal {}
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
@@ -40,10 +54,10 @@ foreach net [$block getNets] {
   $iterator begin $wire
   while {[$iterator next $shape]} {
     if {[$shape isVia]} {
-      foreach part [$shape getViaBoxes] {
-        lappend signal [list [[$part getTechLayer] getName] [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+      foreach part [via_parts $shape] {
+        if {[[$tech findLayer [lindex $part 0]] getNumber] >= $top_number} { lappend signal $part }
       }
-    } else {
+    } elseif {[[$shape getTechLayer] getNumber] >= $top_number} {
       lappend signal [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
   }
@@ -57,7 +71,6 @@ foreach bterm [$block getBTerms] {
 }
 
 # no shape above M7, metal or cut
-set top_number [[$tech findLayer M7] getNumber]
 set above 0
 foreach item [concat $supply $signal] {
   if {[[$tech findLayer [lindex $item 0]] getNumber] > $top_number} { incr above }
@@ -151,11 +164,13 @@ foreach item [concat $supply $signal] {
 }
 note "M7 shapes within a reserved track: $intruders"
 if {$intruders > 0} { lappend failures "$intruders M7 shapes on reserved tracks" }
-note "signal shapes read: [llength $signal], supply shapes read: [llength $supply]"
+note "pin shapes and signal shapes on M7 and above: [llength $signal], supply shapes: [llength $supply]"
 
 close $report
+set ::track_share_failures $failures
 if {[llength $failures] > 0} {
   puts "TRACK SHARE FAIL: [join $failures {; }]"
-  exit 1
+  if {![info exists ::track_share_keep_going]} { exit 1 }
+} else {
+  puts "TRACK SHARE PASS"
 }
-puts "TRACK SHARE PASS"
