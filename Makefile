@@ -31,10 +31,10 @@ PLACE_VARS = PLACE_DENSITY PLACE_DENSITY_LB_ADDON GPL_TIMING_DRIVEN GPL_ROUTABIL
 	POST_IO_PLACEMENT_TCL IO_PLACER_H IO_PLACER_V PLACE_PINS_ARGS
 RESIZE_VARS = PRE_RESIZE_TCL POST_RESIZE_TCL PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL \
 	CELL_PAD_IN_SITES_DETAIL_PLACEMENT TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-CTS_VARS = CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SIZE PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING
+CTS_VARS = POST_CTS_SDC CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SIZE PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING
 GRT_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL
 ROUTE_VARS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS
-FINAL_VARS = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
+FINAL_VARS = GDS_ALLOW_EMPTY PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 
 # slow corner libraries of the derived platform, macros last
 comma = ,
@@ -45,6 +45,7 @@ SLOW_CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ_$(vt)_SS_nldm_220
 	$(abspath $(PLATFORM_OUT))/lib/NLDM/asap7sc7p5t_$(group)))
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(abspath $(PLATFORM_OUT))/lib/NLDM/$(macro).lib)
 SLOW_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
 
 # hook files named by a stage's settings; other layout scripts and settings count for the floorplan
 stage_files = $(filter $(CURDIR)/flow/% flow/%,$(foreach var,$(1),$($(var))))
@@ -69,7 +70,8 @@ endef
 stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
 .PHONY: all platform synth synth-units floorplan power-sources scan-shift place resize cts grt route final \
-	checks checks-resized check-floorplan equiv model test ci signoff early clean FORCE
+	checks checks-resized check-floorplan equiv model test ci signoff early clean FORCE \
+	clock-report clock-report-cases layout-checks layout-checks-cases pictures
 
 all: place
 
@@ -225,6 +227,85 @@ SCAN_STITCH_LOG = $(BUILD)/orfs/logs/asap7/$(TOP)/base/3_3_place_gp.log
 scan-shift: $(ORFS_RESULTS)/3_place.odb
 	$(RUN_SCAN_SHIFT) --db $(ORFS_RESULTS)/3_place.odb --log $(SCAN_STITCH_LOG) --work $(BUILD)/scan_shift
 	$(RUN_SCAN_SHIFT_CASES) --db $(ORFS_RESULTS)/3_place.odb --log $(SCAN_STITCH_LOG)
+
+# clock trees: insertion, skew and port registers per clock, one corner a session
+CLOCK_REPORT_DB ?= $(ORFS_RESULTS)/4_cts.odb
+CLOCK_REPORT_SPEF ?=
+CLOCK_REPORT_OUT = $(BUILD)/clock_report
+MODE_SDC_func = constraints/lpm_slice_func.sdc $(COMMON_SDC)
+PORT_SKEW_PS = 30
+clock-report: $(CLOCK_REPORT_DB)
+	@mkdir -p $(CLOCK_REPORT_OUT)
+	@status=0; for corner in SLOW FAST; do \
+		if [ $$corner = SLOW ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+		LPM_DB=$(CLOCK_REPORT_DB) LPM_SPEF=$(CLOCK_REPORT_SPEF) LPM_LIBS="$$libs" LPM_CORNER=$$corner \
+		LPM_SDC="$(MODE_SDC_func)" LPM_PORT_SKEW_PS=$(PORT_SKEW_PS) LPM_OUT=$(CLOCK_REPORT_OUT)/$$corner.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(RUN_LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_REPORT_OUT)/$$corner.log 2>&1 || status=1; \
+		sed -n '1,4p' $(CLOCK_REPORT_OUT)/$$corner.rpt; grep -h '^FAIL\|^CLOCK REPORT' $(CLOCK_REPORT_OUT)/$$corner.log \
+			|| { echo "CLOCK REPORT FAIL $$corner: no verdict"; status=1; }; \
+	done; exit $$status
+
+# the clock report's bad input: a port register on the clock port's own net must fail it
+clock-report-cases: $(CLOCK_REPORT_DB)
+	@mkdir -p $(CLOCK_REPORT_OUT)/cases
+	LPM_DB=$(CLOCK_REPORT_DB) LPM_LIBS="$(SLOW_LIBS)" LPM_BAD_DB=$(CLOCK_REPORT_OUT)/cases/early_register.odb \
+		$(RUN_LAYOUT_SCRIPT) tests/cases/clock_port_register_early.tcl > $(CLOCK_REPORT_OUT)/cases/make.log 2>&1
+	@if LPM_DB=$(CLOCK_REPORT_OUT)/cases/early_register.odb LPM_LIBS="$(SLOW_LIBS)" LPM_CORNER=SLOW \
+		LPM_SDC="$(MODE_SDC_func)" LPM_PORT_SKEW_PS=$(PORT_SKEW_PS) LPM_OUT=$(CLOCK_REPORT_OUT)/cases/early.rpt \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(RUN_LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_REPORT_OUT)/cases/early.log 2>&1; then \
+		echo "CLOCK CASE FAIL: the early port register was not found"; exit 1; \
+	elif grep -q 'lies .* ps from the mean' $(CLOCK_REPORT_OUT)/cases/early.log; then \
+		grep -h '^FAIL' $(CLOCK_REPORT_OUT)/cases/early.log; echo "CLOCK CASE PASS: the early port register fails the report"; \
+	else \
+		echo "CLOCK CASE FAIL: the report failed for another reason"; tail -3 $(CLOCK_REPORT_OUT)/cases/early.log; exit 1; \
+	fi
+
+# layout targets that sign-off does not measure, on the final layout, and the bad inputs of those checks
+LAYOUT_CHECK_DB ?= $(ORFS_RESULTS)/6_final.odb
+LAYOUT_CHECK_GDS ?= $(ORFS_RESULTS)/6_final.gds
+LAYOUT_CHECK_DEF ?= $(ORFS_RESULTS)/6_final.def
+LAYOUT_CHECK_LYT ?= $(BUILD)/orfs/objects/asap7/$(TOP)/base/klayout.lyt
+LAYOUT_CHECK_OUT = $(BUILD)/layout_checks
+PYTHON_EXE ?= python3
+layout-checks: $(LAYOUT_CHECK_DB) $(LAYOUT_CHECK_GDS)
+	@mkdir -p $(LAYOUT_CHECK_OUT)
+	@status=0; \
+	LPM_DB=$(LAYOUT_CHECK_DB) LPM_REPORT=$(LAYOUT_CHECK_OUT)/check_layout.rpt \
+		$(RUN_LAYOUT_SCRIPT) scripts/check_layout.tcl > $(LAYOUT_CHECK_OUT)/check_layout.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|LAYOUT CHECK)' $(LAYOUT_CHECK_OUT)/check_layout.log || status=1; \
+	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(LAYOUT_CHECK_GDS) --kit $(KIT_PLATFORM) \
+		--def $(LAYOUT_CHECK_DEF) --lyt $(LAYOUT_CHECK_LYT) --report $(LAYOUT_CHECK_OUT)/check_gds_layers.rpt || status=1; \
+	exit $$status
+
+LAYOUT_CASES = $(filter-out %/layout_expect.tcl,$(wildcard tests/cases/layout_*.tcl))
+layout-checks-cases: $(LAYOUT_CHECK_DB) $(LAYOUT_CHECK_GDS)
+	@mkdir -p $(LAYOUT_CHECK_OUT)/cases
+	@status=0; \
+	for case_script in $(LAYOUT_CASES); do \
+		name=$$(basename $$case_script .tcl); \
+		LPM_DB=$(LAYOUT_CHECK_DB) LPM_REPORT=$(LAYOUT_CHECK_OUT)/cases/$$name/check_layout.rpt \
+			$(RUN_LAYOUT_SCRIPT) $$case_script > $(LAYOUT_CHECK_OUT)/cases/$$name.log 2>&1 || status=1; \
+		grep -h -e '^LAYOUT CASE' -e '^NOT CAUGHT' -e '^FALSE FINDING' $(LAYOUT_CHECK_OUT)/cases/$$name.log \
+			|| { echo "LAYOUT CASE FAIL $$name: no verdict, see $(LAYOUT_CHECK_OUT)/cases/$$name.log"; status=1; }; \
+	done; \
+	LAYOUT_RUN="$(RUN_LAYOUT_SCRIPT)" tests/cases/layout_bad_databases.sh $(LAYOUT_CHECK_DB) $(LAYOUT_CHECK_OUT)/cases/databases || status=1; \
+	$(PYTHON_EXE) tests/cases/layout_gds_cases.py --gds $(LAYOUT_CHECK_GDS) --kit $(KIT_PLATFORM) \
+		--work $(LAYOUT_CHECK_OUT)/cases/gds || status=1; \
+	exit $$status
+
+# pictures of the routed layout and of the global route's congestion, for runs/
+PICTURE_OUT = $(BUILD)/pictures
+PICTURE_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+pictures: $(ORFS_RESULTS)/6_final.gds
+	@mkdir -p $(PICTURE_OUT)
+	cd $(PICTURE_OUT) && QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$(abspath $(ORFS_RESULTS))/6_final.def \
+		LAYOUT_IMAGE_PNG=$(abspath $(PICTURE_OUT))/layout.png TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF="$(PICTURE_CELL_LEFS)" \
+		ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" openroad -gui -exit -no_init $(CURDIR)/flow/route_image.tcl > image.log 2>&1
+	LAYOUT_CONGESTION_DB=$(ORFS_RESULTS)/5_1_grt.odb LAYOUT_CONGESTION_DIR=$(PICTURE_OUT) \
+		FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+		MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) LAYOUT_LAYER_ADJUSTMENT=$(LAYOUT_LAYER_ADJUSTMENT) \
+		$(RUN_LAYOUT_SCRIPT) flow/congestion.tcl > $(PICTURE_OUT)/congestion.log 2>&1
+	python3 scripts/congestion_map.py $(PICTURE_OUT) $(PICTURE_OUT)/congestion.png
 
 # sign-off before routing, on the placed DEF
 early: $(PLACED)/placed.def

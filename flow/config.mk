@@ -20,7 +20,7 @@ export CORNER = WC
 MACRO_NAMES = fakeram7_64x256 fakeram_256x128 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+export GDS_ALLOW_EMPTY = fake.*
 
 # corners: repair at slow and fast, macros in both
 export CORNERS = slow fast

@@ -46,8 +46,9 @@ proc put_macro {inst x y orient} {
 # nine macros share the address, each part's three macros share their write
 # data, and the bank select is made for each part before its corrector, so a
 # part's nets stay within its own group. The west macro faces the root strip
-# and the other eight face each other in pairs across a pin channel;
-# back-to-back edges carry no pins and abut.
+# and the other eight face each other in pairs across a pin channel.
+# Back-to-back edges carry no pins and stand at least one site apart, since
+# the M4 obstructions of two macros closer than that break the M4 spacing.
 set leaf_order {}
 foreach part {keya keyb span} {
   foreach bank {0 1 2} {
@@ -66,7 +67,7 @@ set leaf_x {}
 set x [snap_x [expr {$core_urx - $leaf_width}] down]
 for {set index 8} {$index >= 0} {incr index -1} {
   set leaf_x [linsert $leaf_x 0 $x]
-  set gap [expr {$index % 2 == 0 ? $leaf_channel : 0.0}]
+  set gap [expr {$index % 2 == 0 ? $leaf_channel : $site_width}]
   set x [snap_x [expr {$x - $gap - $leaf_width}] down]
 }
 set leaf_y [snap_y $core_lly up]

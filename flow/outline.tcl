@@ -40,7 +40,9 @@ if {$site eq "NULL"} { utl::error FLW 914 "no site $::env(PLACE_SITE)" }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
+# rows to the nearest whole number, so that rounding the width up to whole
+# sites keeps the aspect within one row and one site of the target
+set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]

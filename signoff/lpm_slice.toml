@@ -6,6 +6,13 @@ synth = "build/synth/lpm_slice.v"
 def = "build/orfs/results/asap7/lpm_slice/base/6_final.def"
 gds = "build/orfs/results/asap7/lpm_slice/base/6_final.gds"
 
+# the seven-layer technology that the layout is made with, built by make platform
+[platform]
+lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef",
+       "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpm_slice_func.sdc", "constraints/lpm_slice_common.sdc"]
