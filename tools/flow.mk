@@ -26,3 +26,6 @@ RUN_SCAN_SHIFT_CASES = LAYOUT_EXE=$(LAYOUT_EXE) SIM_EXE=$(SIM_EXE) FLOW_HOME=$(F
 # four-state simulation of the RTL and the synthesized netlist from an unknown start, and its bad inputs
 RUN_FOUR_STATE = SIM_EXE=$(SIM_EXE) FLOW_HOME=$(FLOW_HOME) tools/sim/four_state.sh
 RUN_FOUR_STATE_CASES = SIM_EXE=$(SIM_EXE) tools/sim/four_state.sh --cases
+
+# power-up reset from a random two-state start
+RUN_RANDOM_START = SIM_EXE=$(SIM_EXE) tools/sim/reset_random_start.sh
