@@ -47,10 +47,12 @@ MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(abspath $(PLATFORM_OUT))/lib/NLDM/
 SLOW_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
 
-# hook files named by a stage's settings; other layout scripts and settings count for the floorplan
+# hook files named by a stage's settings; other layout scripts and settings count for the floorplan, analysis
+# scripts that only read a database for none
 stage_files = $(filter $(CURDIR)/flow/% flow/%,$(foreach var,$(1),$($(var))))
 STAGE_NAMED_FILES = $(foreach stage,PLACE RESIZE CTS GRT ROUTE FINAL,$(call stage_files,$($(stage)_VARS)))
-FLOW_SCRIPTS = $(filter-out $(abspath $(STAGE_NAMED_FILES) $(wildcard flow/check_*)),$(abspath $(wildcard flow/*.tcl flow/*.def)))
+ANALYSIS_SCRIPTS = $(wildcard flow/check_* flow/*_image.tcl flow/congestion.tcl flow/ir_estimate.tcl)
+FLOW_SCRIPTS = $(filter-out $(abspath $(STAGE_NAMED_FILES) $(ANALYSIS_SCRIPTS)),$(abspath $(wildcard flow/*.tcl flow/*.def)))
 SETTING_NAMES = $(sort $(shell sed -n 's/^export  *\([A-Z_0-9]*\).*/\1/p' flow/config.mk $(wildcard flow/layout.mk)))
 LISTED_VARS = $(foreach stage,PLACE RESIZE CTS GRT ROUTE FINAL,$($(stage)_VARS))
 
@@ -71,7 +73,7 @@ stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
 .PHONY: all platform synth synth-units floorplan power-sources scan-shift place resize cts grt route final \
 	checks checks-resized check-floorplan equiv model test ci signoff early clean FORCE \
-	clock-report clock-report-cases layout-checks layout-checks-cases pictures
+	clock-report clock-report-cases layout-checks layout-checks-cases pictures four-state four-state-cases random-start
 
 all: place
 
@@ -306,6 +308,18 @@ pictures: $(ORFS_RESULTS)/6_final.gds
 		MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) LAYOUT_LAYER_ADJUSTMENT=$(LAYOUT_LAYER_ADJUSTMENT) \
 		$(RUN_LAYOUT_SCRIPT) flow/congestion.tcl > $(PICTURE_OUT)/congestion.log 2>&1
 	python3 scripts/congestion_map.py $(PICTURE_OUT) $(PICTURE_OUT)/congestion.png
+
+# four-state simulation of the RTL and the synthesized netlist from an unknown start, and its bad inputs
+four-state: $(SYNTH_OUT)/$(TOP).v
+	$(RUN_FOUR_STATE) --netlist $(SYNTH_OUT)/$(TOP).v --work $(BUILD)/four_state
+
+four-state-cases:
+	$(RUN_FOUR_STATE_CASES) --work $(BUILD)/four_state_cases
+
+# power-up reset from a random two-state start, and its bad inputs
+random-start:
+	$(RUN_RANDOM_START) --work $(BUILD)/random_start
+	$(RUN_RANDOM_START) --cases --work $(BUILD)/random_start_cases
 
 # sign-off before routing, on the placed DEF
 early: $(PLACED)/placed.def

@@ -206,6 +206,11 @@ foreach chain $chains {
     }
   }
 
+  # a constant that still has loads keeps its net, which must not keep the port's name
+  if {$old ne "NULL" && [$old getName] eq "scan_out\[$number\]"} {
+    $old rename "scan_constant_$number"
+  }
+
   set clock [dict get $domain [[lindex $chain 0] getName]]
   utl::info FLW 964 "chain $number: [llength $chain] flops on $clock, ends on [[lindex $chain end] getName]"
   incr number

@@ -6,6 +6,11 @@ synth = "build/synth/lpm_slice.v"
 def = "build/orfs/results/asap7/lpm_slice/base/6_final.def"
 gds = "build/orfs/results/asap7/lpm_slice/base/6_final.gds"
 
+[[allow]]
+what = "unread_input"
+names = ["upd_data[63]"]
+reason = "bit 63 of the update word is ignored on input; the queue stores its own parity of bits 62 to 0 there"
+
 # the seven-layer technology that the layout is made with, built by make platform
 [platform]
 lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef",
@@ -86,6 +91,11 @@ reason = "queue flush request and acknowledge levels"
 scheme = "synchroniser"
 from = ["u_regs.request_ctl", "u_regs.ack_core"]
 reason = "four-phase request and acknowledge levels of the register port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_updater.init_done"]
+reason = "init_done level, raised once the tree is initialised, through a two-flop synchronizer in clk_ctl"
 
 [[crossing]]
 scheme = "synchroniser"
