@@ -51,7 +51,7 @@ FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
 # scripts that only read a database for none
 stage_files = $(filter $(CURDIR)/flow/% flow/%,$(foreach var,$(1),$($(var))))
 STAGE_NAMED_FILES = $(foreach stage,PLACE RESIZE CTS GRT ROUTE FINAL,$(call stage_files,$($(stage)_VARS)))
-ANALYSIS_SCRIPTS = $(wildcard flow/check_* flow/*_image.tcl flow/congestion.tcl flow/ir_estimate.tcl)
+ANALYSIS_SCRIPTS = $(wildcard flow/check_* flow/*_image.tcl flow/congestion.tcl flow/ir_estimate.tcl flow/handoff*.tcl)
 FLOW_SCRIPTS = $(filter-out $(abspath $(STAGE_NAMED_FILES) $(ANALYSIS_SCRIPTS)),$(abspath $(wildcard flow/*.tcl flow/*.def)))
 SETTING_NAMES = $(sort $(shell sed -n 's/^export  *\([A-Z_0-9]*\).*/\1/p' flow/config.mk $(wildcard flow/layout.mk)))
 LISTED_VARS = $(foreach stage,PLACE RESIZE CTS GRT ROUTE FINAL,$($(stage)_VARS))
@@ -73,7 +73,7 @@ stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
 .PHONY: all platform synth synth-units floorplan power-sources scan-shift place resize cts grt route final \
 	checks checks-resized check-floorplan equiv model test ci signoff early clean FORCE \
-	clock-report clock-report-cases layout-checks layout-checks-cases pictures four-state four-state-cases random-start
+	clock-report clock-report-cases layout-checks layout-checks-cases pictures four-state four-state-cases random-start handoff handoff-cases
 
 all: place
 
@@ -181,6 +181,9 @@ $(ORFS_RESULTS)/6_final.gds: $(STAMPS)/final.hash
 
 final: $(ORFS_RESULTS)/6_final.gds
 
+# the final stage writes the database, DEF and parasitics with the GDS
+$(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.spef: $(ORFS_RESULTS)/6_final.gds
+
 # checks on the placed design: constraints, macros, supplies; writes the DEF and netlist that later checks read
 $(PLACED)/placed.def: $(ORFS_RESULTS)/3_3_place_gp.odb $(FLOW_SDC) flow/check_place.tcl
 	@mkdir -p $(PLACED)
@@ -224,11 +227,12 @@ check-floorplan: $(PLACED)/placed.def
 	LPM_DB=$(ORFS_RESULTS)/3_3_place_gp.odb LPM_DEF=$(PLACED)/placed.def LPM_CONFIG=flow/config.mk \
 	$(if $(filter %.tcl,$(FLOORPLAN_CHECK)),$(RUN_LAYOUT_SCRIPT),python3) $(FLOORPLAN_CHECK)
 
-# scan shift through every chain of the placed design after repair, then the bad inputs
+# scan shift through every chain of the routed design, with the tree and hold buffers, then the bad inputs
 SCAN_STITCH_LOG = $(BUILD)/orfs/logs/asap7/$(TOP)/base/3_3_place_gp.log
-scan-shift: $(ORFS_RESULTS)/3_place.odb
-	$(RUN_SCAN_SHIFT) --db $(ORFS_RESULTS)/3_place.odb --log $(SCAN_STITCH_LOG) --work $(BUILD)/scan_shift
-	$(RUN_SCAN_SHIFT_CASES) --db $(ORFS_RESULTS)/3_place.odb --log $(SCAN_STITCH_LOG)
+SCAN_SHIFT_DB ?= $(ORFS_RESULTS)/6_final.odb
+scan-shift: $(SCAN_SHIFT_DB)
+	$(RUN_SCAN_SHIFT) --db $(SCAN_SHIFT_DB) --log $(SCAN_STITCH_LOG) --work $(BUILD)/scan_shift
+	$(RUN_SCAN_SHIFT_CASES) --db $(SCAN_SHIFT_DB) --log $(SCAN_STITCH_LOG)
 
 # clock trees: insertion, skew and port registers per clock, one corner a session
 CLOCK_REPORT_DB ?= $(ORFS_RESULTS)/4_cts.odb
@@ -297,17 +301,47 @@ layout-checks-cases: $(LAYOUT_CHECK_DB) $(LAYOUT_CHECK_GDS)
 
 # pictures of the routed layout and of the global route's congestion, for runs/
 PICTURE_OUT = $(BUILD)/pictures
-PICTURE_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 pictures: $(ORFS_RESULTS)/6_final.gds
 	@mkdir -p $(PICTURE_OUT)
-	cd $(PICTURE_OUT) && QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE_DEF=$(abspath $(ORFS_RESULTS))/6_final.def \
-		LAYOUT_IMAGE_PNG=$(abspath $(PICTURE_OUT))/layout.png TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF="$(PICTURE_CELL_LEFS)" \
-		ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" openroad -gui -exit -no_init $(CURDIR)/flow/route_image.tcl > image.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(ORFS_RESULTS)/6_final.gds $(KIT_PLATFORM)/KLayout/asap7.lyp \
+		$(ORFS_RESULTS)/6_final.def $(PICTURE_OUT)/layout.png $(ADDITIONAL_LEFS)
 	LAYOUT_CONGESTION_DB=$(ORFS_RESULTS)/5_1_grt.odb LAYOUT_CONGESTION_DIR=$(PICTURE_OUT) \
 		FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 		MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) LAYOUT_LAYER_ADJUSTMENT=$(LAYOUT_LAYER_ADJUSTMENT) \
 		$(RUN_LAYOUT_SCRIPT) flow/congestion.tcl > $(PICTURE_OUT)/congestion.log 2>&1
 	python3 scripts/congestion_map.py $(PICTURE_OUT) $(PICTURE_OUT)/congestion.png
+
+# hand-off views of the routed block: abstract, timing models at SS and FF, netlists, parasitics and constraints
+HANDOFF_DB ?= $(ORFS_RESULTS)/6_final.odb
+HANDOFF_DEF ?= $(ORFS_RESULTS)/6_final.def
+HANDOFF_SPEF ?= $(ORFS_RESULTS)/6_final.spef
+HANDOFF_OUT = $(BUILD)/handoff
+HANDOFF_MODEL_SDC = $(HANDOFF_OUT)/work/lpm_slice_common_model.sdc
+HANDOFF_CHECK_ARGS = --def $(HANDOFF_DEF) --spef $(HANDOFF_SPEF) --tech-lef $(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef \
+	--layout-run "$(RUN_LAYOUT_SCRIPT)"
+handoff: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SPEF)
+	rm -rf $(HANDOFF_OUT) && mkdir -p $(HANDOFF_OUT)/work
+	grep -v '^ *set_driving_cell' $(COMMON_SDC) > $(HANDOFF_MODEL_SDC)
+	cat constraints/lpm_slice_func.sdc $(COMMON_SDC) > $(HANDOFF_OUT)/$(TOP)_func.sdc
+	cat constraints/lpm_slice_shift.sdc $(COMMON_SDC) > $(HANDOFF_OUT)/$(TOP)_shift.sdc
+	cp $(HANDOFF_SPEF) $(HANDOFF_OUT)/$(TOP).spef
+	LPM_DB=$(HANDOFF_DB) LPM_OUT=$(HANDOFF_OUT) $(RUN_LAYOUT_SCRIPT) flow/handoff_views.tcl \
+		> $(HANDOFF_OUT)/work/views.log 2>&1 || { tail -5 $(HANDOFF_OUT)/work/views.log; exit 1; }
+	@for corner in ss ff; do \
+		if [ $$corner = ss ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+		echo "timing model $$corner"; \
+		LPM_DB=$(HANDOFF_DB) LPM_LIBS="$$libs" LPM_SDC="constraints/lpm_slice_func.sdc $(HANDOFF_MODEL_SDC)" \
+		LPM_SPEF=$(HANDOFF_SPEF) LPM_CORNER=$$corner LPM_OUT=$(HANDOFF_OUT)/$(TOP)_$$corner.lib \
+		LPM_REPORT=$(HANDOFF_OUT)/$(TOP)_$$corner.rpt $(RUN_LAYOUT_SCRIPT) flow/handoff_timing.tcl \
+			> $(HANDOFF_OUT)/work/timing_$$corner.log 2>&1 || { tail -5 $(HANDOFF_OUT)/work/timing_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_handoff.py --views $(HANDOFF_OUT) --model-sdc $(HANDOFF_MODEL_SDC) \
+		--work $(HANDOFF_OUT)/work/check $(HANDOFF_CHECK_ARGS)
+
+# the hand-off check's bad inputs, each made from the views just written
+handoff-cases: handoff
+	python3 tests/cases/handoff_bad_views.py --views $(HANDOFF_OUT) --work $(HANDOFF_OUT)/cases \
+		--common-sdc $(COMMON_SDC) --model-sdc $(HANDOFF_MODEL_SDC) -- $(HANDOFF_CHECK_ARGS)
 
 # four-state simulation of the RTL and the synthesized netlist from an unknown start, and its bad inputs
 four-state: $(SYNTH_OUT)/$(TOP).v

@@ -14,6 +14,7 @@ seven-layer metal stack. Its documents are:
 * Design review: findings against the design, their fixes and the tests that
   cover them
 * Verification: the testbench runs and how to run them
+* Integration: the views handed to the chip, how they are made and checked
 
 .. toctree::
    :hidden:
@@ -23,3 +24,4 @@ seven-layer metal stack. Its documents are:
    protocol_models
    design_review
    verification
+   integration
