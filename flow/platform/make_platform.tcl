@@ -1,10 +1,10 @@
 #!/usr/bin/env tclsh
 # usage: tclsh make_platform.tcl [-check] KIT_PLATFORM_DIR OUT_DIR
 
-# V9 and Pad stay in the technology LEF. With M8 and M9 gone, V9 follows M7 in the layer order,
-# but the router stops at M7 and no via definition or rule names V9 any more, so nothing reaches it.
-set removed {M8 M9 V7 V8}
-set removed_pattern {\m(M8|M9|V7|V8)\M}
+# V9 and Pad go too. Left in, V9 follows M7 in the layer order with no via definition, and the
+# router's own checker stops on that cut layer (DRT-0233) before it checks a wire.
+set removed {M8 M9 V7 V8 V9 Pad}
+set removed_pattern {\m(M8|M9|V7|V8|V9|Pad)\M}
 
 proc read_lines {path} {
     set channel [open $path r]
@@ -111,7 +111,7 @@ proc strip_lyt {lines} {
     set kept {}
     foreach line $lines {
         if {[string match *layer_map(* $line]} {
-            regsub -all {'(M8|M9|V7|V8)(\.[A-Z]+)? : [0-9]+/[0-9]+';} $line {} line
+            regsub -all {'(M8|M9|V7|V8|V9|Pad)(\.[A-Z]+)? : [0-9]+/[0-9]+';} $line {} line
             lappend kept $line
         } elseif {![names_removed $line]} {
             lappend kept $line
@@ -210,7 +210,7 @@ proc check_file {relative original derived} {
         incr removed_count
         set first [lindex $lines 0]
         if {[string match *layer_map(* $first]} {
-            regsub -all {'(M8|M9|V7|V8)(\.[A-Z]+)? : [0-9]+/[0-9]+';} $first {} first
+            regsub -all {'(M8|M9|V7|V8|V9|Pad)(\.[A-Z]+)? : [0-9]+/[0-9]+';} $first {} first
             lappend expected $first
         } elseif {[string match openlane/* $relative] && [string index $first end] eq "\""} {
             set last [lindex $expected end]
