@@ -5,7 +5,10 @@ EQUIV_EXE ?= eqcheck
 SIM_EXE ?= poppy
 
 # the layout flow runs its OpenROAD steps on the layout program
-FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE)
+# The tree builder's skew bound of 25 ps stays below the 30 ps port-register
+# rule, and its sink slew bound of 60 ps holds the clock pins at the slow corner.
+CLOCK_TREE_TOOL_ARGS = -max_skew 25 -max_sink_slew 60
+FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT_EXE) CLOCK_TREE_TOOL_ARGS="$(CLOCK_TREE_TOOL_ARGS)"
 
 # synthesis: flat netlist for layout, and a run that keeps the modules for the count by unit
 RUN_SYNTHESIS = $(SYNTH_EXE) tools/synth.tcl netlist
