@@ -55,7 +55,8 @@ export LAYOUT_SCAN_CHAINS_CTL  = 1
 
 # clock trees
 # The trees are built with the skew bounded below the 30 ps port-register
-# rule, and register clock pins held to 60 ps of slew at the slow corner.
+# rule, and register clock pins held to 60 ps of slew at the slow corner, by
+# the layout program's own options (CLOCK_TREE_TOOL_ARGS, from tools/).
 # SLVT buffers keep the insertion near 270 ps: clock gates sit about 190 ps
 # above their registers, and every picosecond of insertion above them is
 # taken from the enable paths. Timing repair waits for the port budgets
@@ -63,7 +64,7 @@ export LAYOUT_SCAN_CHAINS_CTL  = 1
 export PRE_CTS_TCL            = $(LAYOUT_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL           = $(LAYOUT_DIR)/clock_tree_post.tcl
 CLOCK_TREE_BUFFERS          = BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
-export CTS_ARGS               = -max_skew 25 -max_sink_slew 60 \
+export CTS_ARGS               = $(CLOCK_TREE_TOOL_ARGS) \
 	-buf_list {$(foreach size,$(CLOCK_TREE_BUFFERS),$(size)_ASAP7_75t_SL)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_SDC           = $(BUILD_ROOT)/flow/lpm_slice_flow.sdc

@@ -19,18 +19,6 @@ foreach clock {clk_core clk_ctl} {
 }
 puts $report "placed tns [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]] ps"
 
-# global-route overflow, taken back afterwards
-begin_trial
-global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
-set overflow 0
-set congestion [open $report_dir/place_congestion.rpt r]
-while {[gets $congestion line] >= 0} {
-  if {[regexp {^violation type: (.*)} $line]} { incr overflow }
-}
-close $congestion
-end_trial -undo
-puts $report "global route overflow markers $overflow"
-utl::info FLW 972 "global route overflow markers $overflow"
 close $report
 
 # a DEF of the placed design for the picture

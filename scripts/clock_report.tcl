@@ -54,12 +54,14 @@ foreach port [all_inputs] {
   lappend data_inputs $port
 }
 set port_instances {}
-foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
-  dict set port_instances [get_full_name [$pin instance]] 1
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  dict set port_instances [get_full_name [get_cells -of_objects $pin]] 1
 }
-foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-  if {[$pin is_top_level_port]} { continue }
-  dict set port_instances [get_full_name [$pin instance]] 1
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1000] {
+  set pin [get_property $path startpoint]
+  if {[get_cells -quiet -of_objects $pin] eq ""} { continue }
+  dict set port_instances [get_full_name [get_cells -of_objects $pin]] 1
 }
 
 note "corner $::env(LPM_CORNER), parasitics [expr {[info exists ::env(LPM_SPEF)] && $::env(LPM_SPEF) ne {} ? {extracted} : {estimated at placement}}]"
