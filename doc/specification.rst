@@ -813,10 +813,11 @@ The core is 1.6:1 landscape and is sized for 50% utilisation, counting cells
 and macros. The cell area is that of every instance of the synthesized netlist
 as the layout tool reads it, at its LEF size, before scan flops are swapped in
 and before repair. The floorplan computes the core from it on every run, with
-A = (cell area + macro area) / 0.5, the height rounded up to whole rows
-(0.27 um) and the width then rounded up to whole sites (0.054 um). The die adds
-2.16 um on every side, which is 8 rows, 40 sites and 45 M4 tracks. The outline
-is fixed at RTL freeze.
+A = (cell area + macro area) / 0.5, the height rounded to the nearest whole
+row (0.27 um) and the width then rounded up to whole sites (0.054 um), which
+keeps the aspect within one row and one site of 1.6. The die adds 2.16 um on
+every side, which is 8 rows, 40 sites and 45 M4 tracks. The outline is fixed
+at RTL freeze, with the netlist of the frozen RTL (commit 756f514, KEYS = 5).
 
 ===================  =====  ===============  =========================
 Macro                Count  Size (um)        Area (um2)
@@ -828,13 +829,14 @@ total                12                      15,986.6
 ===================  =====  ===============  =========================
 
 =========================  ==========================================
-Figure                     First full netlist (KEYS = 6)
+Figure                     Frozen RTL (KEYS = 5)
 =========================  ==========================================
-cells                      110,487, 15,329.6 um2
+cells                      104,381, 14,347.1 um2
 macros                     12, 15,986.6 um2
-core                       5,861 sites x 733 rows, 316.494 x 197.910 um
-aspect and utilisation     1.599, 50.00 %
-die                        320.814 x 202.230 um
+core                       5,772 sites x 721 rows, 311.688 x 194.670 um,
+                           60,676 um2
+aspect and utilisation     1.6011, 49.99 %
+die                        316.008 x 198.990 um, 62,882 um2
 =========================  ==========================================
 
 Placement
@@ -923,9 +925,9 @@ M7     vertical    single-track straps on free tracks, at most 20% of the M7
 Rails join the grid under the M6 straps, with their stacked vias inside the
 strap's footprint at a spacing of a few micrometres, and no stack stands in a
 macro pin channel. M7 crosses M6 with multi-cut vias and reaches the macros'
-M4 stripes through stacked vias. Across a core 271 um wide there are about
-4,230 M7 tracks, of which 1,410 are reserved, so at most about 846 straps fit
-the 20% share. The strap pitch is set from the IR estimate on the first placed
+M4 stripes through stacked vias. Across the frozen core, 311.688 um wide,
+there are 4,870 M7 tracks, and 1,646 reserved tracks lie across the die, so
+at most 974 straps fit the 20% share. The strap pitch is set from the IR estimate on the first placed
 layout. A track-share script counts the grid's tracks on M6 and M7 and the M4
 and M6 tracks left for signals.
 

@@ -4,7 +4,9 @@ source $::env(LAYOUT_DIR)/keepouts.tcl
 # port buffers
 # Every port that switches needs a buffer. Repair may fold one into the logic
 # behind it, and rst_core_n had lost its own before placement ended, so a
-# missing input buffer is put back at the pin and all are kept from repair.
+# missing input buffer is put back and all are kept from repair. The buffer
+# starts at the mean place of its loads, since a pin on the south edge can lie
+# in a leaf pin channel, which has no rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set kept 0
@@ -23,11 +25,18 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {[$bterm getIoType] eq "INPUT" && ($others > 0 || [llength $buffers] == 0) && [llength [$net getITerms]] > 0} {
-    lassign [$bterm getFirstPinLocation] placed x y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set loads [llength [$net getITerms]]
+    set location [list [expr {$sum_x / $loads / $dbu}] [expr {$sum_y / $loads / $dbu}]]
     set name [regsub -all {[][]} [$bterm getName] _]
     set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx3_ASAP7_75t_SL \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name port_buffer_$name -net_name port_net_$name]
+      -location $location -buffer_name port_buffer_$name -net_name port_net_$name]
     set buffers [list [$block findInst [get_full_name $buffer]]]
     incr added
   }
