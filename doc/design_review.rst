@@ -7,8 +7,8 @@ stood. DR-1 to DR-11 were found on the first version of the design, and DR-12
 to DR-16 on the version that fixed them. Where a later finding replaced an
 earlier fix, the fix column gives the design as it stands now. A finding stays
 open until the test or run named for it exists and passes. The testbench runs
-named below passed in the sign-off command's bench check at commit f657976
-(twelve runs). Layout figures come from the runs in the run records.
+named below passed in the bench check of the whole sign-off run of commit
+0e8739d (twelve runs). Layout figures come from the runs in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,9 @@ named below passed in the sign-off command's bench check at commit f657976
        ``test=reset_both`` with the pointers wrapped, a reset in every cycle of
        a queue transfer, upd_valid held high, and an access in the first cycle
        after each reset
-     - closed in the bench; the random-start reset runs are open (pending list)
+     - closed (the reset runs pass, the random-start reset runs pass 9 of 9,
+       and the four-state simulation of the RTL and the netlist passes after
+       the flush state was given its reset)
    * - DR-5
      - high
      - The register request and acknowledge were toggles reset on one side
@@ -119,7 +121,9 @@ named below passed in the sign-off command's bench check at commit f657976
        tracks, multi-cut V6, and cell power held near 20 mW.
      - IR estimate on the first placed layout with the workload's
        power, then the sign-off IR check of the first full build
-     - open: 4.29% on VDD and 5.25% on VSS at placement (estimate)
+     - open: the sign-off IR check of the routed layout gives 7.49% on VDD
+       (52.4 mV at the east leaf macro), an estimate with the stated macro
+       power; see the sign-off record
    * - DR-9
      - high
      - With the level-1 pair in the south row the row was 274 um long in a
@@ -130,7 +134,9 @@ named below passed in the sign-off command's bench check at commit f657976
        about 225 um.
      - global route of the first floorplan with no overflow and its
        congestion map in the run record, and the floorplan target check
-     - open: 1,089 horizontal and 9 vertical overflow (run fp8)
+     - open by its test: the global route of run rt4 still has 1,549 edges
+       over the adjusted capacity, though none without free tracks, and the
+       detailed route closed with no violation
    * - DR-10
      - medium
      - The cell estimate summed to 54,000 rather than the stated figure, and a
@@ -142,7 +148,8 @@ named below passed in the sign-off command's bench check at commit f657976
        lengths. The first synthesis gives the
        count by unit and sets the core size.
      - cell count by unit from the first synthesis, in its run record
-     - closed: 104,582 cells at KEYS = 5 (first synthesis record)
+     - closed: 104,582 cells at KEYS = 5 (first synthesis record); the routed
+       layout has 128,082 instances with the tree, hold and repair buffers
    * - DR-11
      - medium
      - A via stack from every rail to every M7 strap blocked about a third of
@@ -153,7 +160,9 @@ named below passed in the sign-off command's bench check at commit f657976
        channel.
      - the track-share script on the first grid, counting the M4
        and M6 tracks left for signals
-     - closed: M6 19.3%, M7 19.0%, 98.7% of M4 and 81.1% of M6 tracks left
+     - closed: M6 19.3%, M7 19.0%, 98.7% of M4 and 81.1% of M6 tracks left;
+       on the routed layout the grid holds 19.3% of M6 and 19.0% of M7 (run
+       rt3, layout checks)
    * - DR-12
      - high
      - A route held at a span could end up covering the whole range of its
@@ -216,4 +225,5 @@ named below passed in the sign-off command's bench check at commit f657976
        through a synchronizer. The minimum reset lengths include that closure.
      - ``test=reset_core``, ``test=reset_ctl`` and ``test=reset_both``
        at the minimum lengths, and the four-state reset simulation
-     - closed in the bench (reset runs and the four-state check pass); the random-start reset runs are open
+     - closed (reset runs, the random-start runs and the four-state check of
+       the RTL and the netlist pass)

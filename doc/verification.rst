@@ -65,7 +65,10 @@ update link    64-bit words with bit 63 random, and random values in every field
                that the word ignores (bits 4:0, bits 11:5 of an insert, bits
                23:6 of a delete without a covering route). upd_ready must be
                0 from 4 clk_ctl edges after either reset pin falls until it
-               rises.
+               rises. Once upd_ready reads 0 in a core reset (4 edges after
+               the fall, or from the edge after test_mode was seen high), it
+               must stay 0 until lkp_ready has risen after rst_core_n rose.
+               This is checked in every run.
 register port  Four-phase master: raise reg_req with fields stable, wait for
                reg_ack, drop reg_req, wait for reg_ack = 0. While the port is
                open, reg_ack must rise within 8 clk_ctl cycles after reg_req
@@ -81,16 +84,21 @@ FREE_NODES     Read after an update has completed, so that the nodes released 8
                edges after its commit are counted. Exact values are required
                where the tree shape follows from the specification: the initial
                value after a core reset, after a leaf has been filled to KEYS
-               keys and emptied again, and after an abandoned update.
+               keys and emptied again, and after an abandoned update. Whenever
+               FREE_NODES and STATUS are read with no update outstanding,
+               STATUS[3:1] at 0 and both reset pins high, the level-1 nodes in
+               use (64 minus the free count) must equal the root key count
+               plus 1. This is checked in every run.
 all            No control output (lkp_ready, res_valid, upd_ready, reg_ack) may be
                unknown after a reset has acted.
 =============  ==================================================================
 
 clk_core runs at +period_ns (1.0 ns by default). clk_ctl runs at 4.014 ns with
 a 0.313 ns offset, so its phase against clk_core moves through every position
-during a run. Every reset used by the testbench is exactly 40 ns long, the
-minimum that the interface description allows, except one longer core reset in
-mid-traffic.
+during a run. Every reset used by the testbench is 40 ns long, the minimum
+that the interface description allows, except one 150 ns reset in mid-traffic
+in each reset run and the first core reset of the xcheck run, which holds the
+pin low for about 80 ns.
 
 The table state used by the result check is counted in versions. Each update
 taken by the link adds one version when its status is learnt, whatever its
@@ -125,7 +133,9 @@ ranges       for every covering length 0 to 31, a route at 0.0.0.0 one bit
 nested       a /8 deleted after 40 /24 routes below it split the nodes, inserts
              without a covering route, nested routes with one hop deleted outer
              first, 1,024 adjacent /24 routes with one hop until refusal, every
-             second one deleted, then all
+             second one deleted, then all, and after a core reset two streams
+             of /24 routes grown until a /8 over both takes level-1 node 55,
+             which later deletes retire and reuse (Mutants, below)
 split_merge  random /18 to /32 routes until the first refusal, a single error in
              root key 27 and one in root child 63 (off every path), deletes
              near the limit that use the reserve with a lookup in every cycle,
@@ -154,9 +164,11 @@ regs         reset values, read and write fields, read-only registers and
              unmapped addresses ignoring writes, reads without side effects,
              registers after a control reset and after a core reset
 workload     sustained run (below)
-xcheck       a short run for the four-state check of the control outputs, and a
+xcheck       a short run for the four-state check of the control outputs, a
              core reset with test_mode high (lkp_ready 0 after the first
-             clk_core edge, because test_mode bypasses the synchronizer)
+             clk_core edge, because test_mode bypasses the synchronizer), and
+             a core reset in which test_mode falls just after the first
+             clk_ctl edge (Mutants, below)
 ===========  ==================================================================
 
 The errors run relies on the initial tree of the specification's Injection
@@ -197,7 +209,8 @@ The workload run first fills the table until fewer than 32 level-1 nodes are
 free, with /0, /1, /2 and /8 routes among the routes. It then keeps at least
 eight updates outstanding while lkp_valid is held at 1 in every cycle, with
 inserts and deletes of /20 to /32 routes and of eight wide routes of /0 to /8.
-It prints four figures.
+It prints four figures, given here from the bench of the sign-off run named in
+Results.
 
 ==============================  ========================================  ======  =====================
 Figure                          Meaning                                   Limit   Run test=workload,
@@ -244,6 +257,111 @@ The commit edge and the scrub slots are not visible at the ports, so these
 cases show only that no wrong or stale result appears. They do not show that
 the hazard was reached in a given run.
 
+Four-state simulation
+---------------------
+
+A second, short testbench (``tb/four_state/four_state_tb.sv``) runs
+``lpm_slice`` in the simulator's four-state mode from an unknown start. Every
+register and every macro array starts at X, and the testbench drives every
+input to a known value from time 0. The run fails at once if no control output
+is unknown at the start, so a simulator setting that starts registers at 0
+cannot pass it unseen.
+
+Both reset pins are low from time 0 for 40 ns, with both clocks running, as
+the specification's Resets section requires at power-up. Then the testbench
+makes two lookups on the empty table, reads ID, STATUS and FREE_NODES, writes
+SLICE_LAST, sends one insert and waits for UPDATES_DONE to read 1, and makes
+four lookups whose results are compared with the expected hit and next hop. A
+core reset alone and a control reset alone follow, each 40 ns long, each with
+a lookup and register reads after it. The clocks are those of the main
+testbench (1.0 ns and 4.014 ns).
+
+The outputs are sampled half a cycle after each edge of their clock. From the
+first sample after the pins rise, every sample is checked by the rules below.
+During every reset, including the one at power-up, lkp_ready, upd_ready and
+reg_ack must also read 0 from the fourth edge after the pin falls, as the
+interface description's Resets at the ports section gives.
+
+=================  =========  ==============================================
+Output             Class      Rule
+=================  =========  ==============================================
+lkp_ready          control    0 or 1 in every clk_core cycle
+res_valid          control    0 or 1 in every clk_core cycle
+upd_ready          control    0 or 1 in every clk_ctl cycle
+reg_ack            control    0 or 1 in every clk_ctl cycle
+res_tag            data       known while res_valid is 1
+res_next_hop       data       known while res_valid is 1
+res_hit            data       known while res_valid is 1
+res_corrected      data       known while res_valid is 1
+res_uncorrectable  data       known while res_valid is 1
+reg_rdata          data       known while reg_ack is 1 after a read
+scan_out           test       not checked
+=================  =========  ==============================================
+
+res_hit, res_corrected and res_uncorrectable are flags, but the interface
+description leaves every res_* output other than res_valid unspecified while
+res_valid is 0, so they are checked as data. The run prints the number of
+cycles in which they are unknown with res_valid at 0 (17 in both runs below,
+all before the first result).
+
+``tools/sim/four_state.sh`` runs the testbench on the RTL and on the
+synthesized netlist (``build/synth/lpm_slice.v``). The netlist run uses the
+kit's cell models, with the LVT and SLVT cells taken from the RVT models, the
+macro models in ``tb/models`` and no specify blocks, so it has no delays. The
+script fails on an unknown output, a wrong result, a simulator error or crash,
+a missing file, a time-out or a run that prints no verdict.
+
+==============  =======  ======  =============================================
+Run             Result   Time    Figures
+==============  =======  ======  =============================================
+RTL             pass     1 s     659 clk_core and 164 clk_ctl cycles checked,
+                                 98 reset samples, 8 results, 22 register reads
+netlist         pass     2 s     the same figures
+==============  =======  ======  =============================================
+
+The figures come from one run of ``tools/sim/four_state.sh`` on this RTL and on
+the synthesized netlist of that time (output build/four_state, log
+build/four_state.log).
+
+An earlier run of the script (output build/h_x_four_state), made before the
+control reset held the queue's flush at its request, failed on the netlist with
+508 errors, the first lkp_ready unknown at 50.0 ns, then res_valid, upd_ready
+and reg_ack. The queue's pointers (write_gray, read_gray and their
+synchronizers) and its flush state (flush_state) had no reset then. In the RTL
+the case default of the flush state machine turned an unknown state into
+FLUSH_REQUEST, but in the netlist the flush state stayed unknown, and so did
+the pointers, q_valid and slot_request. The control reset now holds
+flush_state at FLUSH_REQUEST, so the flush runs after the release from any
+power-up state and both pointers are zero before the ports open, as the
+specification's Both resets section states.
+
+Each bad input in ``tests/cases/four_state_*.sed`` is a sed script that
+removes one reset from a copy of one RTL file at run time.
+``four_state.sh --cases`` runs the RTL check on each and requires the unknown
+output that the file names. The results below come from one such run (output
+build/four_state_cases).
+
+=============================  =======  ==================================
+Case                           Result   First error
+=============================  =======  ==================================
+init_done reset removed        caught   lkp_ready unknown at 44.0 ns
+inject_pending reset removed   caught   lkp_ready unknown at 50.0 ns
+reg_ack reset removed          missed   none, listed as a miss in the case
+=============================  =======  ==================================
+
+The reg_ack case shows the limit of the RTL run. The case default of the
+register port's state machine takes an unknown state to PORT_IDLE and clears
+reg_ack, so the RTL never shows reg_ack unknown. A netlist synthesized from the
+same change, run with the queue flops started at 0, showed reg_ack unknown from
+the reset until the first access. The RTL run therefore cannot show that every
+control register is reset. The netlist run could show it, but the cases are
+applied to the RTL only. A removed reset of res_valid_q was also tried and left
+out of the cases, because the pipeline empties while lkp_valid is 0, so no
+model of the design shows res_valid unknown with it.
+
+The check uses one stimulus and the synthesized netlist before scan
+insertion, with scan_en and test_mode at 0.
+
 How to run
 ----------
 
@@ -258,55 +376,95 @@ the testbench files in this order::
 ``+verbose`` prints every update as its status is learnt.
 ``tools/sim/reset_random_start.sh`` runs reset_core, reset_ctl and reset_both
 in the simulator from three random start states each, and the xcheck run in
-four states. It fails when any of those runs fails.
+four states. It fails when any of those runs fails or when an assertion of the
+RTL fires. The arbiter's assertions check only after the first internal reset,
+because the state before it is arbitrary, and they read rst as sampled at the
+clock edge. With ``--cases`` the script runs each bad input in
+``tests/cases/random_start_*.sed``, a sed script that moves the level-1 or the
+leaf slot by one cycle in a copy of the arbiter, and requires a_level1_free or
+a_leaf_free to fire.
 
 Results
 -------
 
-The figures below come from the sign-off runs ``--only lock,design,bench,coverage``
-(output build/so_tb2) and ``--only mutants`` (output build/so_tb2_mutants) on
-this testbench, and from the twelve runs with seed 2 in Verilator.
+The figures below come from the whole sign-off run of commit e77d22c (output
+build/so_full2), unless a row names another run. That run used the RTL of
+commit e77d22c and the testbench of commit 6cd7b90, which is this one.
 
 ====================  ========  ====================================================
 Check                 Result    Note
 ====================  ========  ====================================================
-twelve runs, seed 1   pass      8.5 s together: basic 0.6 s, ranges 0.9 s, nested
-                                1.4 s, split_merge 2.4 s, errors 0.6 s, commit
-                                0.4 s, reset_core 0.4 s, reset_ctl 0.5 s,
-                                reset_both 0.5 s, regs 0.2 s, workload 0.8 s,
-                                xcheck 0.06 s
-twelve runs, seed 2   pass
-coverage              pass      97.8 % of lines, 97.4 % of branches
-mutants, general      fail      24 of 30 caught, 26 required
-mutants, control      pass      18 of 20 caught, 14 required (4 set aside by the
-                                rule for idle RAM pins and unused reads, 1 proved
-                                equivalent, all redrawn)
-four-state xcheck     not run   not repeated with this version of the testbench
-random start, 3 x 3   not run   not repeated with this version. The earlier run
-                                stopped in 6 of 9 runs on the RTL's own assertions
-                                a_level1_free and a_leaf_free in the arbiter, which
-                                fire before the power-up reset has acted.
+bench                 pass      16 of 16: the twelve runs with seed 1, one design
+                                instance, both clock periods and the share of
+                                each run in core reset. The runs took 11.2 s
+                                together: basic 0.5 s, ranges 1.0 s, nested
+                                4.3 s, split_merge 2.4 s, errors 0.4 s, commit
+                                0.3 s, reset_core 0.4 s, reset_ctl 0.5 s,
+                                reset_both 0.4 s, regs 0.07 s, workload 0.9 s,
+                                xcheck 0.04 s
+gate-level runs       pass      24 of 24: the twelve runs on the synthesized and on
+                                the final netlist, each from three random start
+                                states and from all ones
+coverage              pass      97.7 % of lines (1,824 of 1,867) and 97.2 % of
+                                branches (882 of 907), 90 % required
+mutants, general      fail      26 of 30 caught, 26 required. The check failed
+                                only because signoff/pending still listed this
+                                draw as a known miss, a row since removed.
+mutants, control      pass      18 of 20 caught, 14 required (2 proved equivalent
+                                and 3 set aside by the rule for idle RAM pins and
+                                unused reads, all redrawn)
+twelve runs, seed 2   not run   not repeated with this version of the testbench
+random start, 3 x 3   pass      9 of 9 runs of tools/sim/reset_random_start.sh,
+                                and the xcheck run in four states (output
+                                build/random_start). Both slot cases fire their
+                                assertion (output build/random_start_cases).
 ====================  ========  ====================================================
+
+The uncovered lines and branches are listed in coverage/uncovered.txt of the
+run. Among them is the case default of the queue's flush state
+(rtl/lpm_update_queue.sv, line 109). The control reset holds that state at
+FLUSH_REQUEST, so the default is taken only from a random power-up state before
+the first control reset has acted, and the coverage runs never start from one.
+The case defaults of the register port state and of the updater state are on
+the list too.
+
+Before the arbiter's assertions waited for the first internal reset, 6 of 9
+random-start runs stopped on a_level1_free and a_leaf_free. A sweep over seeds
+1 to 20 of the three reset runs (output build/h_x_sweep), made with an earlier
+version of the testbench and before a_event_range in the lookup pipeline waited
+in the same way, stopped in 12 of 60 runs on that assertion (seeds 7, 8, 12 and
+14). The sweep has not been repeated since.
 
 Each check of the testbench was seen to fail on a wrong input: a behavioural
 stand-in with a 5-cycle latency failed the latency check, one that kept
 res_valid high through a core reset failed the result-tag check, and one that
 did not record the location of an updater double error failed the
 UNCORR_LOCATION check. Each check added for the mutants was seen to fail on
-the mutant it answers.
+the mutant it answers. In the mutant runs of the sign-off run, mutant 28
+failed the level-1 node count ("55 level-1 nodes in use with 53 root keys")
+and mutant 12 failed the upd_ready check of a core reset.
 
 Mutants
 -------
+
+The mutants below needed a case or a check of their own. Each is listed with
+the run that caught it in the sign-off run named in Results.
 
 =======  ==================================  =========================================
 Mutant   Change                              Caught by
 =======  ==================================  =========================================
 6        merge cover test, bit 26 of the     basic, wrong result after merges under a
          route address stuck at 1            wide route (also split_merge refill)
+12       hold_core && !reopen inverted in    xcheck, upd_ready reopens on a stale
+         the clk_ctl reset closure           init_done when test_mode falls one
+                                             clk_ctl edge into a core reset
 14       cover length conversion, one        ranges, covering route of every length
          length compared with bit 4 flipped
 26       register port state, bit 0          xcheck and every run, four-phase order of
          inverted                            reg_ack against reg_req
+28       retired flag of level-1 node 55     nested, a retire of that node goes
+         inverted                            uncounted and FREE_NODES shows more
+                                             level-1 nodes in use than root children
 90       root count write-back on every      errors, root count error lost on an
          root clock edge                     injection elsewhere
 92, 93   staging key read counted in the     errors, idle UNCORRECTABLE count after a
@@ -317,38 +475,92 @@ Mutant   Change                              Caught by
 107                                          to KEYS endpoints a second time
 =======  ==================================  =========================================
 
+The nested run ends with a case that drives the level-1 pool to its deepest
+point. After a core reset, two streams of adjacent /24 routes grow down and up
+from 96.128.0.0 in batches until 26 level-1 nodes are free, and eight /18
+routes, four on each side of that address, are placed over them. The streams
+then grow one insert at a time until 12 level-1 nodes are free, and each stream
+stops one insert short of its next level-1 split, from the split period that it
+has shown. A /8 over both streams splits the level-1 node at each end, so that
+one insert takes 4 level-1 nodes with 52 in use and 56 are busy at once.
+Deletes of the /18 routes, each of which rewrites two level-1 nodes, then
+alternate with /24 deletes under the node written second, and FREE_NODES and
+STATUS are read after each, so that the level-1 node count of Ports and checks
+applies. With this RTL's allocation order, lowest free node first, the /8 is
+the first update that writes level-1 node 55, and the deletes after it retire
+that node and write it again three times. Mutant 28 loses the count of the
+second retire and fails the check at the next read. The case relies on the
+allocation order and the split points of this RTL, which the specification
+leaves open. With another order it still passes but may not reach the node,
+and the run prints how many root keys the /8 added (2 when both ends split).
+In the bench of the sign-off run the streams held 314 and 307 routes, and the
+/8 added 2 root keys and left 10 level-1 nodes free.
+
+The xcheck run adds a core reset in which test_mode falls 0.1 ns after the
+first clk_ctl edge that follows the pin's fall. The clk_ctl side has then taken
+the raw pin, while its synchronized copy of the pin still reads high for two
+more edges. The upd_ready check of Ports and checks must hold through that gap,
+which is the specification's rule that a stale init_done cannot reopen the
+ports (Resets, Core reset). Mutant 12 reopens the link in the gap, and
+upd_ready reads 1 at the second edge. The specification neither allows nor
+forbids a change of test_mode inside a reset. The case takes test_mode to
+select only which reset the block follows.
+
 The survivors and why no port check reaches them:
 
 =======  ==================================  =========================================
 Mutant   Change                              Reason
 =======  ==================================  =========================================
-5        bit 23 of root key 58 inverted on   Key 58 is on a lookup path only with 59 or
-         the load into the staging copy      more root keys, and the root holds at most
-                                             53 (Limits, below).
-9        syndrome bit of the root key 62     The same for key 62, which needs 63 root
-         decoder                             keys.
-7        saturation value of                 Needs 2^32 - 1 parity errors.
-         QUEUE_PARITY_ERRORS
-12       hold_core && !reopen inverted in    The held level only matters for a stale
-         the clk_ctl reset closure           init_done, which a 40 ns reset does not
-                                             leave (Limits). Every run passed with it
-                                             in the mutant check.
-17       test_mode path of the clk_core      With test_mode high the pin also drives
-         reset synchronizer stuck            the internal reset directly, which clears
-                                             lkp_ready at the same edge as the lost
-                                             path would. The xcheck case passes.
-28       retired flag of level-1 node 55     Node 55 is allocated only when 55 level-1
-         inverted                            nodes are busy at once. split_merge holds
-                                             53 in use at the limit, and a trial with
-                                             /12 to /32 routes there did not reach it.
+5        bit 23 of root key 58 inverted on   Key 58 is compared by a lookup, corrected
+         the load into the staging copy      or read by the updater only while the
+                                             count is above 58, and the refusal rule
+                                             holds the root at 53 keys or fewer
+                                             (Limits, below). A commit copies the
+                                             flipped bit into lookup key 58, which
+                                             stays above the count.
+9        syndrome bit of the root key 62     The decoder's flags and corrected word
+         decoder                             are used only while the count decodes
+                                             above 62. That needs 63 keys, or a
+                                             double error in the count, which forces
+                                             a miss located at the count. Only
+                                             res_corrected could then differ, for a
+                                             single error injected into key 62, and
+                                             the specification defines the path
+                                             through the count, so it gives no
+                                             expected value there.
+7        saturation value of                 The block sets the parity bit itself when
+         QUEUE_PARITY_ERRORS                 it writes the queue, so a parity error
+                                             needs an upset in the queue macro, which
+                                             no port can cause. Saturation needs
+                                             2^32 - 1 of them.
+17       test_mode path of the clk_core      Equivalent at the ports. The path is used
+         reset synchronizer stuck            only while test_mode is 1 and rst_core_n
+                                             is 0, when the core reset is taken from
+                                             the pin directly and holds lkp_ready at 0
+                                             whatever the hold input. If test_mode then
+                                             falls with the pin still low, the
+                                             registered reset is low for one clk_core
+                                             edge, and the reset goes on for at least
+                                             two more edges and clears every flop
+                                             again. The flops without reset that can
+                                             move in that edge (the queue read pointer,
+                                             taken from the frozen write pointer, and
+                                             the first initialisation write of level-1
+                                             node 0) end with the same values. A trial
+                                             outside the testbench compared every
+                                             output in every cycle against the RTL,
+                                             over the xcheck run and over test_mode
+                                             falling at nine offsets inside core and
+                                             both resets, and found no difference.
 108      fresh-leaf test of the free-node    Read from the RTL, not confirmed by a
-         manager stuck at 0                  run: a leaf written earlier in the same
+         manager stuck at 0 (control)        run: a leaf written earlier in the same
                                              update is retired instead of rewritten in
                                              place and comes back 8 edges after the
                                              commit, so FREE_NODES read after the
                                              update does not differ.
 111      S_L1_MERGE_SEPARATOR match of       Not analysed yet.
          sibling_root_entry inverted
+         (control)
 =======  ==================================  =========================================
 
 Limits of the checks
@@ -360,11 +572,11 @@ Limits of the checks
   after a core reset. After deletes it checks that every lookup misses, that
   exactly one level-1 node is in use per root child and that at most 7 leaves
   are in use under each. The split_merge run (seed 1) ended with 11 root keys,
-  12 level-1 nodes and 48 leaves in use.
+  12 level-1 nodes and 48 leaves in use in the bench of the sign-off run.
 * Exact FREE_NODES values are checked only where the tree shape follows from
   the specification (see Ports and checks). The leaf capacity KEYS is taken
-  from the shared package, which sets 5, while the Tree and memories section
-  of the specification still gives 6.
+  from the RTL package (lpm_pkg), which sets 5 as the specification's Tree and
+  memories section gives, so the leaf-fill cases follow the package.
 * Only the mean update interval of the workload run is bounded (200 cycles,
   the figure of the specification's verification plan). The specification
   gives no bound for a single update, so an updater that is slow on some
@@ -375,11 +587,13 @@ Limits of the checks
   decoders, cannot be seen at the ports.
 * The error counters saturate at 2^32 - 1. No run comes near that count, so
   saturation is not checked.
-* test_mode is raised in one case only, a core reset in the xcheck run. Scan
-  shift (scan_en) is not exercised by this testbench.
-* A core reset shorter than the 40 ns minimum is not applied, so the rule
-  that a stale init_done cannot reopen the ports is not reached: at 40 ns the
-  clk_ctl side sees init_done fall before it sees the pin rise.
+* test_mode is raised only in the two core resets of the xcheck run, never in
+  a control reset or outside a reset. Scan shift (scan_en) is not exercised by
+  this testbench.
+* A core reset shorter than the 40 ns minimum is not applied. At 40 ns the
+  clk_ctl side sees init_done fall before it sees the pin rise, so the rule
+  that a stale init_done cannot reopen the ports is reached only by the xcheck
+  case in which test_mode falls inside the reset.
 * A delete of an installed route that is hidden over its whole range by longer
   routes may complete with OK or NOT_FOUND (specification, Delete). Such a
   delete is sent alone and both outcomes are accepted.
@@ -387,8 +601,10 @@ Limits of the checks
   only for their tag and latency.
 * The slice range is changed only after a core reset, as the interface
   description requires.
-* No gate-level simulation has been made with this version of the
-  testbench.
-* The general mutant bar (26 of 30) is not met. Of the six survivors, 5, 7 and
-  9 cannot be reached within the capacity and run length, and 12 and 17 show
-  no difference at the ports under the stimulus the interface allows.
+* The gate-level runs use the cells' functional models without delays, so
+  they check the netlists' function and their start from random states, not
+  their timing.
+* The general draw meets its bar with 26 of 30 and no margin. Of the four
+  survivors, 5, 7 and 9 cannot be reached within the capacity and run length,
+  and 17 is equivalent at the ports. Survivor 108 of the control draw is
+  explained from the RTL only, and 111 has not been analysed.

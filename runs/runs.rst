@@ -5,7 +5,7 @@ Every run that decided something, in order. Timing is clk_core at the slow
 corner (SS) with 5% OCV and 30 ps uncertainty, ideal clocks, from the flow's
 own reports; hold is at the same stage. Overflow is the global router's
 horizontal and vertical overflow with a layer adjustment of 0.25. No run has
-reached detailed routing, so no DRC count exists yet. The RTL of runs base to
+reached detailed routing before rt1. The RTL of runs base to
 fp11 is the working tree between commits 78eae65 and 6250bbb, at KEYS = 6.
 
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
@@ -20,6 +20,11 @@ ta9     detailed placement  -453         -114        n/a       n/a           n/a
 ta7     detailed placement  -187         -29.7       n/a       n/a           n/a    n/a              (in placement_timing.rst)
 pl12    detailed placement  -187         -29.7       n/a       1,661 / 14    n/a    16,725 (rep.)    placement_timing.rst
 pl11    detailed placement  +17          0           -8.2 ps   1,544 / 14    n/a    16,725 (rep.)    placement_timing.rst
+cts1    clock tree          -112         -7.4        n/a       n/a           n/a    n/a              clock_tree_and_route.rst
+cts2    clock tree          +21.4        0           +15.0 ps  n/a           n/a    n/a              clock_tree_and_route.rst
+rt1     detailed route      +17.8        0           +15.0 ps  1,600 edges   4      n/a              clock_tree_and_route.rst
+rt3     GDS, sign-off       +38.3 (so)   0           +8.3 ps   1,440 edges   0      17,359 (final)   signoff_first.rst
+rt4     GDS, sign-off       +29.5        0           +15.0 ps  1,549 edges   0      see record       signoff_first.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -27,3 +32,13 @@ repair, except where marked (rep.), which is after repair. n/a: not measured at
 that stage. ta7 and ta9 are KEYS = 5 netlists of the lookup timing work (ta9
 before it, ta7 after), pl12 and pl11 the netlist of commit 56bd387 without and
 with the placement fixes (6 threads).
+
+From cts1 on, timing is with the built clock trees at the slow corner, and
+hold is the worst at either corner. cts1 was stopped during repair. For the
+routed runs, overflow is the count of global-route edges over the adjusted
+capacity, none of them without free tracks (the old two-figure overflow no
+longer applies), and DRC is the detailed router's count. rt3's timing marked
+(so) is the whole sign-off's, at SS with extracted parasitics, and its hold
+is at FF; rt4's is the flow's final report until its sign-off record is
+filled in. The cell area marked (final) is the sign-off command's placed
+cell area without fill and taps.
