@@ -51,9 +51,8 @@ eastbound nets pass over it on M2 and M4 (fp3, 1,089).
 
 What remains lies over level-1 macro 1 and south-east of it, where the m1
 stage, the updater and the level-1 write data meet. Every over-full edge still
-has free tracks below the 0.25 adjustment::
-
-  [INFO GRT-9010] 885 gcell edges exceed the adjusted capacity by 1098 tracks; all have free tracks.
+has free tracks below the 0.25 adjustment (885 edges over by 1,098 tracks;
+the router's line is in tools/logs/clock_tree_and_route.txt).
 
 The grid's stacked vias take a part of that capacity. Regridding the fp3
 placement with stacks every 20 um in place of 10 um (LAYOUT_TAP_PITCH) took
