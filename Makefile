@@ -289,7 +289,8 @@ layout-checks-cases: $(LAYOUT_CHECK_DB) $(LAYOUT_CHECK_GDS)
 	@status=0; \
 	for case_script in $(LAYOUT_CASES); do \
 		name=$$(basename $$case_script .tcl); \
-		LPM_DB=$(LAYOUT_CHECK_DB) LPM_REPORT=$(LAYOUT_CHECK_OUT)/cases/$$name/check_layout.rpt \
+		LPM_DB=$(LAYOUT_CHECK_DB) LPM_PLACED_DEF=$(ORFS_RESULTS)/3_place_layout.def LPM_KIT_PLATFORM=$(KIT_PLATFORM) \
+			LPM_REPORT=$(LAYOUT_CHECK_OUT)/cases/$$name/check_layout.rpt \
 			$(RUN_LAYOUT_SCRIPT) $$case_script > $(LAYOUT_CHECK_OUT)/cases/$$name.log 2>&1 || status=1; \
 		grep -h -e '^LAYOUT CASE' -e '^NOT CAUGHT' -e '^FALSE FINDING' $(LAYOUT_CHECK_OUT)/cases/$$name.log \
 			|| { echo "LAYOUT CASE FAIL $$name: no verdict, see $(LAYOUT_CHECK_OUT)/cases/$$name.log"; status=1; }; \

@@ -1,4 +1,23 @@
 # Puts a shape of each kind on the layers above M7 and raises the routing limit; the layout check must name each.
+# The seven-layer technology has no layer above M7, so the placed layout is read
+# from its DEF onto the kit's own technology, which has V7 to V9, M8, M9 and Pad.
+# The routed DEF carries the clock tree's non-default rule, which names only the
+# seven layers and so cannot be read there.
+foreach name {LPM_KIT_PLATFORM LPM_PLACED_DEF} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "LAYOUT CASE FAIL: $name names nothing readable"
+    exit 1
+  }
+}
+set kit_lef $::env(LPM_KIT_PLATFORM)/lef
+read_lef $kit_lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $kit_lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_64x256 fakeram_256x128 fakeregfile_64x64} {
+  read_lef $kit_lef/$macro.lef
+}
+read_def $::env(LPM_PLACED_DEF)
 source [file join [file dirname [info script]] layout_expect.tcl]
 set pad [$tech findLayer Pad]
 set v9 [$tech findLayer V9]
@@ -25,5 +44,5 @@ expect_findings above_m7 {
   {{no shape above M7} {^pin on Pad pin lkp_valid}}
   {{no shape above M7} {^obstruction on V9}}
   {{no shape above M7} {^fill on Pad}}
-  {{no shape above M7} {signal routing allowed up to level 8}}
+  {{no shape above M7} {signal routing allowed up to level [0-9]+}}
 }

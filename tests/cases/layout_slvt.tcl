@@ -6,7 +6,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || ![regexp {^(.*)_(L|R)$} [$master getName] -> stem]} { continue }
   set twin [$db findMaster ${stem}_SL]
-  if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr swapped }
+  if {$twin eq "NULL"} { continue }
+  $inst setDoNotTouch 0
+  if {[$inst swapMaster $twin]} { incr swapped }
 }
 puts "case: $swapped cells swapped to SLVT"
 
