@@ -134,7 +134,7 @@ named below passed in the bench check of the whole sign-off run of commit
        about 225 um.
      - global route of the first floorplan with no overflow and its
        congestion map in the run record, and the floorplan target check
-     - open by its test: the global route of run rt4 still has 1,549 edges
+     - open by its test: the global route of run rt5 still has 1,550 edges
        over the adjusted capacity, though none without free tracks, and the
        detailed route closed with no violation
    * - DR-10
