@@ -387,9 +387,10 @@ a_leaf_free to fire.
 Results
 -------
 
-The figures below come from the whole sign-off run of commit e77d22c (output
-build/so_full2), unless a row names another run. That run used the RTL of
-commit e77d22c and the testbench of commit 6cd7b90, which is this one.
+The figures below come from the whole sign-off run of commit 93b84b5 (output
+so_final, runs/signoff_first.rst), which used this testbench, unless a row
+names another run. The run times of the bench row are those of the earlier
+whole run of commit e77d22c (output so_full2), with the same testbench.
 
 ====================  ========  ====================================================
 Check                 Result    Note
@@ -407,9 +408,10 @@ gate-level runs       pass      24 of 24: the twelve runs on the synthesized and
                                 states and from all ones
 coverage              pass      97.7 % of lines (1,824 of 1,867) and 97.2 % of
                                 branches (882 of 907), 90 % required
-mutants, general      fail      26 of 30 caught, 26 required. The check failed
-                                only because signoff/pending still listed this
-                                draw as a known miss, a row since removed.
+mutants, general      pass      26 of 30 caught, 26 required. In the run of
+                                commit e77d22c the check failed only because
+                                signoff/pending still listed this draw as a
+                                known miss, a row since removed.
 mutants, control      pass      18 of 20 caught, 14 required (2 proved equivalent
                                 and 3 set aside by the rule for idle RAM pins and
                                 unused reads, all redrawn)

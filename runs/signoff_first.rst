@@ -1,11 +1,12 @@
 Whole sign-off
 ==============
 
-The sign-off command ran whole (``signoff run signoff/lpm_slice.toml -j 4``)
-on the routed layouts of runs rt3 and rt4 (runs/clock_tree_and_route.rst),
-in the func and shift modes at SS, TT and FF with extracted parasitics. Each
-run took about 100 minutes on four cores; mutants and the gate-level bench
-are most of it.
+The sign-off command ran whole (``signoff run signoff/lpm_slice.toml``) on
+the routed layouts of runs rt3 and rt5 (runs/clock_tree_and_route.rst), in
+the func and shift modes at SS, TT and FF with extracted parasitics. The run
+on rt3 took 100 minutes on four cores, the one on rt5 75 minutes on six;
+mutants, the router's checker and the gate-level bench are most of it. A run
+on rt4 was stopped after a few checks, when rt5 replaced it.
 
 First attempt (so_full1, rt2)
 -----------------------------
@@ -72,3 +73,49 @@ row, about 85 um away. The M6 and M7 shares are at 19.3% and 19.0% of their
 20%, so the fix has to move copper rather than add it: M6 straps over the
 leaf row within the same share, and stacks from every M7 strap over a macro
 down to its M4 stripes. That change is not made here.
+
+Commit 93b84b5 (so_final, rt5)
+------------------------------
+
+``signoff run signoff/lpm_slice.toml -j 6 --record`` on a clean clone of
+commit 93b84b5, which wrote runs/signoff.csv::
+
+    SIGNOFF OPEN lpm_slice (not signed off): 26 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    OPEN  ir           0 of 2 items passed, 3596 s
+            fail drop/VDD: 7.4951 % (at most 3), 52.5 mV at u_lookup.u_leaf_ram_b2_span.u_macro (305.468, 44.064)
+            fail drop/VSS: 8.3281 % (at most 3), 58.3 mV at u_queue.u_regfile.u_macro (225.742, 182.736)
+
+The lock check reads the locked limits from outside the project, which a
+clone elsewhere does not reach, so it was not applicable there; it passes in
+the project's own checkout (run so_full2, and CI). Antenna has no rules on
+this kit, and the run froze, rebuilt and faulted nothing.
+
+=====================================  ================  ================
+Figure                                 rt3 (so_full2)    rt5 (so_final)
+=====================================  ================  ================
+setup, func, SS / TT / FF              +38.3 / +239 /    +42.2 / +211 /
+                                       +297 ps           +286 ps
+setup, shift, SS                       +180 ps           +148 ps
+hold, worst (FF)                       +8.3 ps           +9.5 ps
+clock latency, skew (clk_core)         255 ps, 39.4 ps   280 ps, 48.6 ps
+port skew                              14.9 ps           34.5 ps
+clock slew at the pins (TT)            28.3 ps           29.1 ps
+routing check                          error (V9)        pass, no marker
+electrical                             rst_core_n        pass
+                                       unbuffered
+DRC, LVS                               pass              pass
+power (TT, workload)                   68.8 mW           68.9 mW
+macro power (Liberty and stated)       57.4 mW           57.4 mW
+IR drop VDD, VSS                       7.49%, error      7.50%, 8.33%
+placed cells, cell area                128,070,          130,664,
+                                       17,359 um2        17,534 um2
+=====================================  ================  ================
+
+The clocks check passes rt5 with a port skew of 34.5 ps under its own bound,
+while the project's clock report holds the 30 ps rule and fails the routed
+rt5 at 31.2 ps (runs/clock_tree_and_route.rst). The VSS drop, now computed
+with feed points from the current floorplan, is worst at the queue macro,
+the only macro in the north-east, which the VSS feeds at (50i, 50j) reach
+through the same single-track M7 tap straps as the leaf row. Both drops
+stay in signoff/pending with these figures; they rest on the abstract SRAM
+views and the stated macro power, so they are estimates.
