@@ -121,9 +121,9 @@ named below passed in the bench check of the whole sign-off run of commit
        tracks, multi-cut V6, and cell power held near 20 mW.
      - IR estimate on the first placed layout with the workload's
        power, then the sign-off IR check of the first full build
-     - open: the sign-off IR check of the routed layout gives 7.49% on VDD
-       (52.4 mV at the east leaf macro), an estimate with the stated macro
-       power; see the sign-off record
+     - open: the sign-off IR check of the routed layout (run rt5) gives
+       7.50% on VDD at the east leaf macro and 8.33% on VSS at the queue
+       macro, estimates with the stated macro power; see the sign-off record
    * - DR-9
      - high
      - With the level-1 pair in the south row the row was 274 um long in a
