@@ -323,7 +323,7 @@ The figures come from one run of ``tools/sim/four_state.sh`` on this RTL and on
 the synthesized netlist of that time (output build/four_state, log
 build/four_state.log).
 
-An earlier run of the script (output build/h_x_four_state), made before the
+An earlier run of the script, made before the
 control reset held the queue's flush at its request, failed on the netlist with
 508 errors, the first lkp_ready unknown at 50.0 ns, then res_valid, upd_ready
 and reg_ack. The queue's pointers (write_gray, read_gray and their
@@ -432,7 +432,7 @@ the list too.
 
 Before the arbiter's assertions waited for the first internal reset, 6 of 9
 random-start runs stopped on a_level1_free and a_leaf_free. A sweep over seeds
-1 to 20 of the three reset runs (output build/h_x_sweep), made with an earlier
+1 to 20 of the three reset runs, made with an earlier
 version of the testbench and before a_event_range in the lookup pipeline waited
 in the same way, stopped in 12 of 60 runs on that assertion (seeds 7, 8, 12 and
 14). The sweep has not been repeated since.
