@@ -40,9 +40,8 @@ half-width and one spacing (0.048 um) clear of the track's centre. The chip
 can therefore route on every reserved track and on nothing else over the
 block. The layout's own checks found no shape of the block on a reserved track
 (run record Clock trees, routing and the GDS), so the stripes cover all of the
-block's M7 metal. Implant
-layers and the layers above M7 that the kit's technology still defines do not
-appear.
+block's M7 metal. Implant layers do not appear, and the seven-layer
+technology has no layer above M7.
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``, and
 its obstructions and supply ports are then rewritten in
@@ -109,8 +108,16 @@ least clock-to-output margin 146.1 ps (lkp_ready, SS). The least hold margin is
 without derates agrees with the model's margins within -16.4 to +2.1 ps, the
 spread being the distance of the SDC's reference register from the mean. With
 the derates that the constraints set, the block's slack is about 30 ps lower at
-SS and 20 ps lower at FF. All figures are from ``make handoff`` on the routed database of run rt3
-(run record Clock trees, routing and the GDS).
+SS and 20 ps lower at FF. All figures are from ``make handoff`` on the routed
+database of run rt3 (run record Clock trees, routing and the GDS).
+
+On run rt5 the check fails: the SS model gives ten lookup inputs 20.3 to
+25.8 ps less setup margin than the block's own timing (lkp_valid 120.0 ps
+against 145.8 ps), beyond the 20 ps agreement that the check asks. The model
+errs on the safe side there, but the cause of the larger spread is not found,
+and the miss is listed in signoff/pending. On rt5 the least setup margin is
+120.0 ps (lkp_valid, SS model), the least clock-to-output margin 165.1 ps
+(lkp_ready, SS), and the least hold margin 10.3 ps (upd_valid, FF).
 
 Netlists, parasitics and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
