@@ -1,31 +1,31 @@
 CI run on a clean clone
 =======================
 
-The test command (.ci/run) on a clean clone of commit d5481f5, with an empty
-HOME and 8 threads, took 18 minutes and passed every step. The lock check is
-not applicable in a clone that has no locked limits beside it. Excerpt::
+The test command (.ci/run) on a clean clone of commit f8d2c74, with an empty
+HOME and 8 threads, took 24 minutes: 11 steps passed and one failed as a
+listed miss, so the run passed. The lock check is not applicable in a clone
+that has no locked limits beside it; it passes in the project's checkout.
+The later commits change documents and the pending rows' wording only. Steps
+and times::
 
-  === sign-off: lock, design, bench, coverage, mutants
-  PASS  design       14 of 14 items passed, 6 s
-  PASS  bench        16 of 16 items passed, 19 s
-  PASS  coverage     3 of 3 items passed, 23 s
-  OPEN  mutants      1 of 2 items passed, 484 s
-  SIGNOFF PARTIAL lpm_slice (not signed off): 3 passed; open: mutants; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
-  === sign-off: lock, design, bench, coverage, mutants: passed in 486 s
-  === layout through global placement, with its checks
-  === layout through global placement, with its checks: passed in 56 s
-  === equivalence of the placed netlist with the RTL
-  === equivalence of the placed netlist with the RTL: passed in 162 s
-  === sign-off before routing
-  PASS  placement    2 of 2 items passed, 14 s
-  PASS  constrained  19 of 19 items passed, 340 s
-  PASS  exceptions   3 of 3 items passed, 340 s
-  PASS  sdc          23 of 23 items passed, 340 s
-  SIGNOFF PARTIAL lpm_slice (not signed off): 4 passed; not applicable: lock; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
-  === sign-off before routing: passed in 340 s
-  === floorplan and scan targets
+  === sign-off: lock, design, bench, coverage, mutants: passed in 484 s
+  === layout through global placement, with its checks: passed in 58 s
+  === equivalence of the placed netlist with the RTL: passed in 189 s
+  === sign-off before routing: passed in 388 s
   === floorplan and scan targets: passed in 2 s
-  5 passed, 0 listed misses, 0 failed
+  === four-state simulation after reset, and its bad inputs: passed in 2 s
+  === power-up reset from a random start, and its bad inputs: passed in 9 s
+  === layout to the GDS: passed in 174 s
+  === scan shift through every chain, and its bad inputs: passed in 12 s
+  === own layout checks on the routed layout, and their bad inputs: passed in 99 s
+  === clock trees at both corners: FAILED in 7 s, a listed miss (clock_report)
+  === the clock report's bad input: passed in 4 s
+  11 passed, 1 listed misses, 0 failed
 
-The general mutant draw is a listed miss (24 of 30 caught against 26); its
-row in signoff/pending gives the survivors and their reasons.
+The listed miss is the clock report's port register u_lookup.in_valid_q,
+31.2 ps from the clk_core mean on the routed layout against 30 ps; its row
+in signoff/pending gives the cause. The flow to the GDS runs in CI from a
+clean build (174 s), so the layout checks, the scan shift and the clock
+report judge the layout that the committed scripts make. The earlier record
+of this file, for commit d5481f5, had five steps and the general mutant draw
+as a listed miss; that draw now passes.
