@@ -36,9 +36,10 @@ UNREAD_INPUTS = {"upd_data[63]"}
 TABLE_PORTS = ("lkp_valid", "lkp_key[0]", "lkp_key[31]", "lkp_tag[15]",
                "res_valid", "res_hit", "res_next_hop[11]", "res_tag[0]")
 
-# the model's margin against the block's own slack without derates; they part by the reference register's offset
-# from the mean arrival
-MODEL_TOLERANCE = 20.0
+# The model's margin against the block's own timing without derates, once the reference register's offset from the
+# mean is taken out. What is left is rounding and the port net folded into the output tables (integration notes,
+# section Timing models).
+MODEL_TOLERANCE = 2.0
 
 EPSILON = 0.0005
 
@@ -355,7 +356,7 @@ def read_budget_report(path):
             continue
         if words[:1] == ["mean_arrival"] and len(words) == 3:
             means[words[1]] = float(words[2])
-        elif words[:1] == ["slack"] and len(words) == 5:
+        elif words[:1] == ["slack"] and len(words) == 6:
             slacks[words[1]] = tuple(None if word == "-" else float(word) for word in words[2:])
         else:
             raise ViewError(f"{path} line {number} does not parse: {line}")
@@ -404,7 +405,10 @@ def check_liberty(path, corner, def_ports, report):
             hold_value = max(table_value(found_table, 0.0, 0.0) for arc in hold for found_table in arc["tables"].values())
             room = PERIOD[clock] - budget - SETUP_UNCERTAINTY[clock] - means[clock]
             hold_margin = means[clock] - HOLD_UNCERTAINTY - hold_value
-            figures[name] = ("setup", value, room, room - value, hold_value, hold_margin, slacks.get(name, (None, None, None)))
+            slack = slacks.get(name, (None, None, None, None))
+            # the port's arrival less its budget is the reference register's arrival
+            block = None if None in slack[2:] else slack[2] + slack[3] - budget - means[clock]
+            figures[name] = ("setup", value, room, room - value, hold_value, hold_margin, slack, block)
         else:
             late = [arc for arc in found if arc["type"] == "rising_edge" and not arc["early"]]
             early = [arc for arc in found if arc["type"] == "rising_edge" and arc["early"]]
@@ -425,30 +429,35 @@ def check_liberty(path, corner, def_ports, report):
             early_value = min(table_value(found_table, 0.0, load) for found_table in early_delays)
             room = PERIOD[clock] - budget - SETUP_UNCERTAINTY[clock] + means[clock]
             hold_margin = early_value - means[clock] - HOLD_UNCERTAINTY
-            figures[name] = ("clock to output", value, room, room - value, early_value, hold_margin,
-                             slacks.get(name, (None, None, None)))
-    for name, (kind, value, room, margin, other, hold_margin, slack) in figures.items():
+            slack = slacks.get(name, (None, None, None, None))
+            # the required time less the period, budget and uncertainty is the reference register's arrival
+            block = None if None in slack[2:] else slack[2] + room - slack[3]
+            figures[name] = ("clock to output", value, room, room - value, early_value, hold_margin, slack, block)
+    for name, (kind, value, room, margin, other, hold_margin, slack, block) in figures.items():
         if margin < 0:
             fail(f"{path}: {name} {kind} {value:.1f} ps exceeds its room of {room:.1f} ps")
         if hold_margin < 0:
             fail(f"{path}: {name} misses hold at its port by {-hold_margin:.1f} ps")
-        if slack[2] is None:
+        if block is None:
             fail(f"{path}: the block's own timing has no path at {name}")
-        elif abs(margin - slack[2]) > MODEL_TOLERANCE:
-            fail(f"{path}: {name} margin {margin:.1f} ps on the model, {slack[2]:.1f} ps in the block's own timing")
+        elif abs(margin - block) > MODEL_TOLERANCE:
+            fail(f"{path}: {name} margin {margin:.1f} ps on the model, {block:.1f} ps in the block's own timing")
     counts = {kind: sum(1 for figure in figures.values() if figure[0] == kind) for kind in ("setup", "clock to output")}
     print(f"{corner.upper()} Liberty: {len(pins)} pins and {len(power)} supply pins, {counts['setup']} inputs with setup and hold, "
           f"{counts['clock to output']} outputs with clock-to-output, mean clk_core arrival {means['clk_core']:.1f} ps")
-    print(f"  {'port':<18}{'kind':<16}{'model':>7}{'room':>7}{'margin':>8}{'early':>7}{'hold':>7}{'slack':>7}{'derated':>9}")
+    print(f"  {'port':<18}{'kind':<16}{'model':>7}{'room':>7}{'margin':>8}{'early':>7}{'hold':>7}{'block':>7}"
+          f"{'slack':>7}{'derated':>9}")
     for name in TABLE_PORTS:
         if name in figures:
-            kind, value, room, margin, other, hold_margin, slack = figures[name]
-            texts = ["-" if number is None else f"{number:.1f}" for number in (slack[2], slack[0])]
+            kind, value, room, margin, other, hold_margin, slack, block = figures[name]
+            texts = ["-" if number is None else f"{number:.1f}" for number in (block, slack[2], slack[0])]
             print(f"  {name:<18}{kind:<16}{value:>7.1f}{room:>7.1f}{margin:>8.1f}{other:>7.1f}{hold_margin:>7.1f}"
-                  f"{texts[0]:>7}{texts[1]:>9}")
-    spread = [figure[3] - figure[6][2] for figure in figures.values() if figure[6][2] is not None]
+                  f"{texts[0]:>7}{texts[1]:>7}{texts[2]:>9}")
+    spread = [figure[3] - figure[7] for figure in figures.values() if figure[7] is not None]
+    offsets = [figure[7] - figure[6][2] for figure in figures.values() if figure[7] is not None]
     if spread:
-        print(f"  margin less slack over {len(spread)} ports: {min(spread):.1f} to {max(spread):.1f} ps")
+        print(f"  model margin less the block's over {len(spread)} ports: {min(spread):.2f} to {max(spread):.2f} ps, "
+              f"reference offset taken out {min(offsets):.1f} to {max(offsets):.1f} ps")
     for kind in ("setup", "clock to output"):
         names = [name for name, figure in figures.items() if figure[0] == kind]
         if names:
