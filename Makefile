@@ -312,30 +312,36 @@ pictures: $(ORFS_RESULTS)/6_final.gds
 		$(RUN_LAYOUT_SCRIPT) flow/congestion.tcl > $(PICTURE_OUT)/congestion.log 2>&1
 	python3 scripts/congestion_map.py $(PICTURE_OUT) $(PICTURE_OUT)/congestion.png
 
-# hand-off views of the routed block: abstract, timing models at SS and FF, netlists, parasitics and constraints
+# hand-off views of the routed block: GDS, abstract, timing models at SS, TT and FF, netlists, parasitics,
+# constraints and the set-up script of the seven-layer technology
 HANDOFF_DB ?= $(ORFS_RESULTS)/6_final.odb
 HANDOFF_DEF ?= $(ORFS_RESULTS)/6_final.def
 HANDOFF_SPEF ?= $(ORFS_RESULTS)/6_final.spef
+HANDOFF_GDS ?= $(ORFS_RESULTS)/6_final.gds
+HANDOFF_LYT ?= $(BUILD)/orfs/objects/asap7/$(TOP)/base/klayout.lyt
 HANDOFF_OUT = $(BUILD)/handoff
 HANDOFF_MODEL_SDC = $(HANDOFF_OUT)/work/lpm_slice_common_model.sdc
-HANDOFF_CHECK_ARGS = --def $(HANDOFF_DEF) --spef $(HANDOFF_SPEF) --tech-lef $(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef \
-	--layout-run "$(RUN_LAYOUT_SCRIPT)"
-handoff: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SPEF)
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_LIBS_ss = $(SLOW_LIBS)
+HANDOFF_LIBS_tt = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
+HANDOFF_LIBS_ff = $(FAST_LIBS)
+HANDOFF_CHECK_ARGS = --def $(HANDOFF_DEF) --spef $(HANDOFF_SPEF) --gds $(HANDOFF_GDS) --lyt $(HANDOFF_LYT) \
+	--kit $(KIT_PLATFORM) --tech-lef $(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef --layout-run "$(RUN_LAYOUT_SCRIPT)"
+handoff: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SPEF) $(HANDOFF_GDS)
 	rm -rf $(HANDOFF_OUT) && mkdir -p $(HANDOFF_OUT)/work
 	grep -v '^ *set_driving_cell' $(COMMON_SDC) > $(HANDOFF_MODEL_SDC)
 	cat constraints/lpm_slice_func.sdc $(COMMON_SDC) > $(HANDOFF_OUT)/$(TOP)_func.sdc
 	cat constraints/lpm_slice_shift.sdc $(COMMON_SDC) > $(HANDOFF_OUT)/$(TOP)_shift.sdc
 	cp $(HANDOFF_SPEF) $(HANDOFF_OUT)/$(TOP).spef
+	cp $(HANDOFF_GDS) $(HANDOFF_OUT)/$(TOP).gds
+	cp flow/platform/make_platform.tcl $(HANDOFF_OUT)/make_platform.tcl
 	LPM_DB=$(HANDOFF_DB) LPM_OUT=$(HANDOFF_OUT) $(RUN_LAYOUT_SCRIPT) flow/handoff_views.tcl \
 		> $(HANDOFF_OUT)/work/views.log 2>&1 || { tail -5 $(HANDOFF_OUT)/work/views.log; exit 1; }
-	@for corner in ss ff; do \
-		if [ $$corner = ss ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-		echo "timing model $$corner"; \
-		LPM_DB=$(HANDOFF_DB) LPM_LIBS="$$libs" LPM_SDC="constraints/lpm_slice_func.sdc $(HANDOFF_MODEL_SDC)" \
-		LPM_SPEF=$(HANDOFF_SPEF) LPM_CORNER=$$corner LPM_OUT=$(HANDOFF_OUT)/$(TOP)_$$corner.lib \
-		LPM_REPORT=$(HANDOFF_OUT)/$(TOP)_$$corner.rpt $(RUN_LAYOUT_SCRIPT) flow/handoff_timing.tcl \
-			> $(HANDOFF_OUT)/work/timing_$$corner.log 2>&1 || { tail -5 $(HANDOFF_OUT)/work/timing_$$corner.log; exit 1; }; \
-	done
+	@$(foreach corner,$(HANDOFF_CORNERS),echo "timing model $(corner)"; \
+		LPM_DB=$(HANDOFF_DB) LPM_LIBS="$(HANDOFF_LIBS_$(corner))" LPM_SDC="constraints/lpm_slice_func.sdc $(HANDOFF_MODEL_SDC)" \
+		LPM_SPEF=$(HANDOFF_SPEF) LPM_CORNER=$(corner) LPM_OUT=$(HANDOFF_OUT)/$(TOP)_$(corner).lib \
+		LPM_REPORT=$(HANDOFF_OUT)/$(TOP)_$(corner).rpt $(RUN_LAYOUT_SCRIPT) flow/handoff_timing.tcl \
+			> $(HANDOFF_OUT)/work/timing_$(corner).log 2>&1 || { tail -5 $(HANDOFF_OUT)/work/timing_$(corner).log; exit 1; };)
 	python3 scripts/check_handoff.py --views $(HANDOFF_OUT) --model-sdc $(HANDOFF_MODEL_SDC) \
 		--work $(HANDOFF_OUT)/work/check $(HANDOFF_CHECK_ARGS)
 

@@ -5,11 +5,15 @@ import hashlib
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 
 DESIGN = "lpm_slice"
-CORNERS = ("ss", "ff")
+MACRO_PREFIX = "fake"
+PLATFORM_SCRIPT = "make_platform.tcl"
+LAYER_CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_gds_layers.py")
+CORNERS = ("ss", "tt", "ff")
 METALS = tuple(f"M{level}" for level in range(1, 8))
 
 # reserved M7 tracks and the M7 wire, in um
@@ -497,7 +501,7 @@ def check_verilog(path, def_ports, physical):
         fail(f"{path}: the physical netlist lacks fill, tap or supply connections")
     if not physical and filler:
         fail(f"{path}: the functional netlist holds {filler} fill, decap or tap cells")
-    macros = sum(1 for cell in cells if cell.startswith("fake"))
+    macros = sum(1 for cell in cells if cell.startswith(MACRO_PREFIX))
     print(f"netlist {os.path.basename(path)}: {len(ports)} ports, {len(cells)} instances, {filler} fill, decap and tap, {macros} macros")
 
 
@@ -545,6 +549,77 @@ def check_sdc(views, model_sdc):
     print("SDC: func and shift modes, the model's copy without a driving cell")
 
 
+# GDS: the routed stream unchanged, on the kit's layers up to M7, one top cell over the die
+def check_gds(path, source, die, kit, def_path, lyt, work):
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise ViewError(f"{path} is missing or empty")
+    if os.path.getsize(path) != os.path.getsize(source) or digest(path) != digest(source):
+        fail(f"{path} differs from {source}")
+    os.makedirs(work, exist_ok=True)
+    command = [sys.executable, LAYER_CHECK, "--gds", path, "--kit", kit, "--top", DESIGN, "--def", def_path,
+               "--lyt", lyt, "--report", os.path.join(work, "gds_layers.rpt")]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise ViewError(f"GDS layer check: {error}") from None
+    for line in result.stdout.splitlines():
+        if line.startswith("FAIL"):
+            fail(f"{path}: {line}")
+    if result.returncode != 0 or "GDS LAYER CHECK PASS" not in result.stdout:
+        fail(f"{path}: the GDS layer check ends with exit {result.returncode}")
+
+    import klayout.db as db
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise ViewError(f"cannot read {path}: {error}") from None
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [DESIGN]:
+        fail(f"{path}: top cells {tops[:5]}, expected only {DESIGN}")
+        return
+    box = layout.cell(DESIGN).dbbox()
+    if any(abs(got - want) > EPSILON for got, want in zip((box.left, box.bottom, box.right, box.top), die)):
+        fail(f"{path}: the top cell spans {box}, the die {die}")
+    empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+    unexpected = [name for name in empty if not name.startswith(MACRO_PREFIX)]
+    if unexpected:
+        fail(f"{path}: cells without layout {unexpected[:5]} ({len(unexpected)})")
+    print(f"GDS: {layout.cells()} cells under {DESIGN}, the routed stream unchanged, "
+          f"no layout in the macro cells {', '.join(empty)}")
+
+
+# set-up script: run on its own from the kit, it gives the technology the abstract is read with
+def check_platform(views, kit, tech_lef, work):
+    script = os.path.join(views, PLATFORM_SCRIPT)
+    read_text(script)
+    target = os.path.join(work, "platform")
+    shutil.rmtree(target, ignore_errors=True)
+    os.makedirs(work, exist_ok=True)
+    try:
+        result = subprocess.run(["tclsh", script, kit, target], capture_output=True, text=True, timeout=1800)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise ViewError(f"running {script}: {error}") from None
+    derived = os.path.join(target, "lef", os.path.basename(tech_lef))
+    if result.returncode != 0 or not os.path.isfile(derived):
+        shutil.rmtree(target, ignore_errors=True)
+        raise ViewError(f"{script} ends with exit {result.returncode} and no {os.path.basename(tech_lef)}: "
+                        f"{(result.stderr or result.stdout).strip()[-200:]}")
+    kept = os.path.join(work, os.path.basename(tech_lef))
+    shutil.copyfile(derived, kept)
+    shutil.rmtree(target)
+    if digest(kept) != digest(tech_lef):
+        fail(f"{script} derives a technology LEF that differs from {tech_lef}")
+    text = read_text(kept)
+    routing = [name for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1", text, re.M | re.S)
+               if re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M)]
+    if routing != list(METALS):
+        fail(f"{script}: the derived technology has the routing layers {routing}, expected M1 to M7")
+    print(f"set-up script: derives {os.path.basename(tech_lef)} with routing layers {routing[0]} to {routing[-1]}, "
+          f"the same as the flow's")
+    return kept
+
+
 def read_back(layout_run, views, tech_lef, work):
     os.makedirs(work, exist_ok=True)
     jobs = {f"liberty_{corner}": f"read_liberty {os.path.abspath(os.path.join(views, f'{DESIGN}_{corner}.lib'))}\n"
@@ -576,7 +651,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", required=True, help="the routed database's SPEF that the view copies")
     parser.add_argument("--model-sdc", required=True, help="the constraints that the timing models were written from")
-    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--tech-lef", required=True, help="the flow's seven-layer technology LEF")
+    parser.add_argument("--gds", required=True, help="the routed database's GDS that the view copies")
+    parser.add_argument("--kit", required=True, help="the installed kit's platform folder")
+    parser.add_argument("--lyt", required=True, help="the layer map that streamed the GDS")
     parser.add_argument("--layout-run", required=True, help="layout program and options that run a script")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
@@ -596,15 +674,20 @@ def main():
         guarded(check_lef, os.path.join(arguments.views, f"{DESIGN}.lef"), die, def_ports)
         figures = {corner: guarded(check_liberty, os.path.join(arguments.views, f"{DESIGN}_{corner}.lib"), corner, def_ports,
                                    os.path.join(arguments.views, f"{DESIGN}_{corner}.rpt")) for corner in CORNERS}
-        for name, slow in (figures["ss"] or {}).items():
-            fast = (figures["ff"] or {}).get(name)
-            if fast and slow[0] == "clock to output" and fast[1] >= slow[1]:
-                fail(f"{name}: clock to output {fast[1]:.1f} ps at FF, not below {slow[1]:.1f} ps at SS")
+        for slower, faster in zip(CORNERS, CORNERS[1:]):
+            for name, slow in (figures[slower] or {}).items():
+                fast = (figures[faster] or {}).get(name)
+                if fast and slow[0] == "clock to output" and fast[1] >= slow[1]:
+                    fail(f"{name}: clock to output {fast[1]:.1f} ps at {faster.upper()}, "
+                         f"not below {slow[1]:.1f} ps at {slower.upper()}")
         guarded(check_verilog, os.path.join(arguments.views, f"{DESIGN}.v"), def_ports, False)
         guarded(check_verilog, os.path.join(arguments.views, f"{DESIGN}_physical.v"), def_ports, True)
+        guarded(check_gds, os.path.join(arguments.views, f"{DESIGN}.gds"), arguments.gds, die, arguments.kit,
+                arguments.def_file, arguments.lyt, arguments.work)
     guarded(check_spef, os.path.join(arguments.views, f"{DESIGN}.spef"), arguments.spef)
     guarded(check_sdc, arguments.views, arguments.model_sdc)
-    guarded(read_back, arguments.layout_run, arguments.views, arguments.tech_lef, arguments.work)
+    tech_lef = guarded(check_platform, arguments.views, arguments.kit, arguments.tech_lef, arguments.work)
+    guarded(read_back, arguments.layout_run, arguments.views, tech_lef or arguments.tech_lef, arguments.work)
 
     if problems:
         print(f"HANDOFF CHECK FAIL: {len(problems)} problems")
