@@ -345,10 +345,17 @@ handoff: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SPEF) $(HANDOFF_GDS)
 	python3 scripts/check_handoff.py --views $(HANDOFF_OUT) --model-sdc $(HANDOFF_MODEL_SDC) \
 		--work $(HANDOFF_OUT)/work/check $(HANDOFF_CHECK_ARGS)
 
-# the hand-off check's bad inputs, each made from the views just written
+# the hand-off check's bad inputs, each made from the views just written; one is the slow model written under the
+# derates, by the timing script with their removal turned into a no-op
 handoff-cases: handoff
+	@mkdir -p $(HANDOFF_OUT)/cases/derated
+	LPM_DB=$(HANDOFF_DB) LPM_LIBS="$(HANDOFF_LIBS_ss)" LPM_SDC="constraints/lpm_slice_func.sdc $(HANDOFF_MODEL_SDC)" \
+		LPM_SPEF=$(HANDOFF_SPEF) LPM_CORNER=ss LPM_OUT=$(HANDOFF_OUT)/cases/derated/$(TOP)_ss.lib \
+		LPM_REPORT=$(HANDOFF_OUT)/cases/derated/$(TOP)_ss.rpt $(RUN_LAYOUT_SCRIPT) tests/cases/handoff_derated_model.tcl \
+		> $(HANDOFF_OUT)/cases/derated/timing.log 2>&1 || { tail -5 $(HANDOFF_OUT)/cases/derated/timing.log; exit 1; }
 	python3 tests/cases/handoff_bad_views.py --views $(HANDOFF_OUT) --work $(HANDOFF_OUT)/cases \
-		--common-sdc $(COMMON_SDC) --model-sdc $(HANDOFF_MODEL_SDC) -- $(HANDOFF_CHECK_ARGS)
+		--common-sdc $(COMMON_SDC) --model-sdc $(HANDOFF_MODEL_SDC) \
+		--derated-model $(HANDOFF_OUT)/cases/derated/$(TOP)_ss.lib -- $(HANDOFF_CHECK_ARGS)
 
 # four-state simulation of the RTL and the synthesized netlist from an unknown start, and its bad inputs
 four-state: $(SYNTH_OUT)/$(TOP).v

@@ -8,8 +8,13 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CHECK = os.path.join(ROOT, "scripts", "check_handoff.py")
-VIEWS = ("lpm_slice.lef", "lpm_slice_ss.lib", "lpm_slice_ff.lib", "lpm_slice_ss.rpt", "lpm_slice_ff.rpt",
-         "lpm_slice.v", "lpm_slice_physical.v", "lpm_slice.spef", "lpm_slice_func.sdc", "lpm_slice_shift.sdc")
+VIEWS = ("lpm_slice.lef", "lpm_slice_ss.lib", "lpm_slice_tt.lib", "lpm_slice_ff.lib", "lpm_slice_ss.rpt",
+         "lpm_slice_tt.rpt", "lpm_slice_ff.rpt", "lpm_slice.v", "lpm_slice_physical.v", "lpm_slice.spef",
+         "lpm_slice.gds", "lpm_slice_func.sdc", "lpm_slice_shift.sdc", "make_platform.tcl")
+LARGE = ("lpm_slice.spef", "lpm_slice.gds")
+# the chip's reserved M7 tracks, from the specification
+RESERVED_ORIGIN = 0.016
+RESERVED_PITCH = 0.192
 
 
 def edit(path, change):
@@ -40,12 +45,22 @@ def in_obstructions(text, old, new):
     return text[:at] + text[at:].replace(old, new, 1)
 
 
+def die_height(text):
+    return float(re.search(r"^\s*SIZE\s+[\d.]+\s+BY\s+([\d.]+)\s*;", text, re.M).group(1))
+
+
+# a box over the 130th reserved track, the full height of the die
+def on_reserved(text, half_width):
+    x = RESERVED_ORIGIN + 130 * RESERVED_PITCH
+    return f"RECT  {x - half_width:.3f} 0.000 {x + half_width:.3f} {die_height(text):.3f} ;\n"
+
+
 def obstruct_reserved(text):
-    return in_obstructions(text, "\n    LAYER M7 ;\n", "\n    LAYER M7 ;\n     RECT  24.944 0.000 25.008 198.990 ;\n")
+    return in_obstructions(text, "\n    LAYER M7 ;\n", "\n    LAYER M7 ;\n     " + on_reserved(text, 0.032))
 
 
 def strap_on_reserved(text):
-    return text.replace("      LAYER M7 ;\n", "      LAYER M7 ;\n        RECT  24.960 0.000 24.992 198.990 ;\n", 1)
+    return text.replace("      LAYER M7 ;\n", "      LAYER M7 ;\n        " + on_reserved(text, 0.016), 1)
 
 
 def shape_above(text):
@@ -63,6 +78,31 @@ def cut_half(path):
     os.remove(path)
     with open(path, "wb") as handle:
         handle.write(head)
+
+
+def shape_on_m8(path):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell("lpm_slice")
+    top.shapes(layout.layer(80, 0)).insert(db.DBox(10.0, 10.0, 12.0, 12.0))
+    os.remove(path)
+    layout.write(path)
+
+
+def keep_m8(text):
+    return text.replace("set removed {M8 M9 V7 V8 V9 Pad}", "set removed {M9 V7 V8 V9 Pad}", 1) \
+        .replace("set removed_pattern {\\m(M8|M9|V7|V8|V9|Pad)\\M}", "set removed_pattern {\\m(M9|V7|V8|V9|Pad)\\M}", 1)
+
+
+def drop_port_times(text):
+    return re.sub(r"^(slack \S+ \S+ \S+ \S+) \S+$", r"\1", text, flags=re.M)
+
+
+def late_required(text):
+    def shift(match):
+        return f"{match.group(1)} {float(match.group(2)) + 3.0:.2f}"
+    return re.sub(r"^(slack res_hit \S+ \S+ \S+) (\S+)$", shift, text, count=1, flags=re.M)
 
 
 # name, file, change, what the check must say (a pattern)
@@ -91,6 +131,14 @@ CASES = (
     ("spef_not_the_routed_one", "lpm_slice.spef", cut_half, "differs from"),
     ("shift_sdc_missing", "lpm_slice_shift.sdc", os.remove, "lpm_slice_shift.sdc is missing"),
     ("model_sdc_drives_clock", "model_sdc", None, "still set a driving cell"),
+    ("model_written_under_derates", "lpm_slice_ss.lib", "derated", r"lkp_valid margin .* ps on the model"),
+    ("output_off_by_3ps", "lpm_slice_ss.rpt", lambda path: edit(path, late_required), r"res_hit margin .* ps on the model"),
+    ("report_without_port_times", "lpm_slice_tt.rpt", lambda path: edit(path, drop_port_times), "does not parse"),
+    ("typical_model_missing", "lpm_slice_tt.lib", os.remove, "lpm_slice_tt.lib is missing"),
+    ("gds_not_the_routed_one", "lpm_slice.gds", cut_half, "lpm_slice.gds differs from"),
+    ("gds_shape_on_m8", "lpm_slice.gds", shape_on_m8, r"shapes on M8"),
+    ("setup_script_missing", "make_platform.tcl", os.remove, "make_platform.tcl is missing"),
+    ("setup_script_keeps_m8", "make_platform.tcl", lambda path: edit(path, keep_m8), "routing layers"),
 )
 
 
@@ -100,7 +148,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--common-sdc", required=True, help="the unfiltered common constraints")
     parser.add_argument("--model-sdc", required=True)
-    parser.add_argument("check_arguments", nargs=argparse.REMAINDER, help="-- then the check's --def, --spef, --tech-lef and --layout-run")
+    parser.add_argument("--derated-model", required=True, help="the slow model written under the derates")
+    parser.add_argument("check_arguments", nargs=argparse.REMAINDER, help="-- then the arguments of the check itself")
     arguments = parser.parse_args()
     passed_on = [word for word in arguments.check_arguments if word != "--"]
 
@@ -117,11 +166,15 @@ def main():
         else:
             path = os.path.join(folder, target)
             os.remove(path)
-            if target != "lpm_slice.spef":
-                shutil.copyfile(os.path.join(arguments.views, target), path)
+            if change == "derated":
+                shutil.copyfile(arguments.derated_model, path)
             else:
-                os.symlink(os.path.abspath(os.path.join(arguments.views, target)), path)
-            change(path)
+                # a change of a large view writes a new file in place of the link
+                if target in LARGE:
+                    os.symlink(os.path.abspath(os.path.join(arguments.views, target)), path)
+                else:
+                    shutil.copyfile(os.path.join(arguments.views, target), path)
+                change(path)
         command = [sys.executable, CHECK, "--views", folder, "--model-sdc", model_sdc,
                    "--work", os.path.join(folder, "work")] + passed_on
         result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
