@@ -55,8 +55,8 @@ foreach port $ports {
 
 # timing model without derates
 # The model must carry the cell and wire delays alone, since the chip applies
-# its own derates to the block's arcs. Written under the derates, every arc
-# took the late data and early capture factors (30 ps on lkp_valid at SS).
+# its own derates to the block's arcs. Written under the derates, its setup and
+# hold checks take the late data and early capture factors.
 unset_timing_derate
 set corner $::env(LPM_CORNER)
 set design [[ord::get_db_block] getName]
