@@ -43,3 +43,6 @@ longer applies), and DRC is the detailed router's count. rt3's timing marked
 is at FF, as is rt5's; rt4's is the flow's final report, since its
 sign-off run was stopped for rt5. The cell area marked (final) is the sign-off command's placed
 cell area without fill and taps.
+
+The hand-off views of rt5, and the cause and fix of their slow model's spread
+against the block, are in handoff_rt5.rst.
