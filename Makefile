@@ -345,8 +345,8 @@ handoff: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SPEF) $(HANDOFF_GDS)
 	python3 scripts/check_handoff.py --views $(HANDOFF_OUT) --model-sdc $(HANDOFF_MODEL_SDC) \
 		--work $(HANDOFF_OUT)/work/check $(HANDOFF_CHECK_ARGS)
 
-# the hand-off check's bad inputs, each made from the views just written; one is the slow model written under the
-# derates, by the timing script with their removal turned into a no-op
+# the hand-off check's bad inputs, each made from the views just written, among them the slow model written under
+# the derates
 handoff-cases: handoff
 	@mkdir -p $(HANDOFF_OUT)/cases/derated
 	LPM_DB=$(HANDOFF_DB) LPM_LIBS="$(HANDOFF_LIBS_ss)" LPM_SDC="constraints/lpm_slice_func.sdc $(HANDOFF_MODEL_SDC)" \
