@@ -306,8 +306,10 @@ with the net's resistance times the load beyond the pin, and it reached
 0.64 ps on rt5. The agreement is 2 ps, which leaves room for a longer port
 net on a later layout. Errors of the kind that the check is there for are
 far larger: a model written under the derates took 30.4 ps off lkp_valid at
-SS, the clock port's driver adds 14 ps of insertion at SS, and a wrong corner
-moves every arc by tens of picoseconds.
+SS, and the clock port's driver adds 14 ps of insertion at SS. Note that the
+model and the block's own timing come from one session, so an error common
+to both, such as wrong parasitics or libraries, passes this comparison and
+is left to the corner order and the read-back.
 
 Before this, the check asked 20 ps between the model and the block without
 taking the reference offset out. That figure was set on run rt3 to cover the
