@@ -100,3 +100,8 @@ Not checked
 * The clock report's insertion counts the clock port's driver and the models'
   does not, so the two differ by about 14 ps at SS. The check does not
   compare them.
+* The model and the block's own timing come from one session, so an error
+  common to both (parasitics, libraries) passes the agreement. The corner
+  order of the outputs and the read-back are the only guards there.
+* The whole CI run with the new hand-off step was not run; the step's two
+  targets were run by hand on rt5 as above.
