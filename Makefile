@@ -71,7 +71,7 @@ endef
 
 stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
-.PHONY: all platform synth synth-units floorplan power-sources scan-shift place resize cts grt route final \
+.PHONY: all platform synth synth-units floorplan power-sources ir-estimate scan-shift place resize cts grt route final \
 	checks checks-resized check-floorplan equiv model test ci signoff early clean FORCE \
 	clock-report clock-report-cases layout-checks layout-checks-cases pictures four-state four-state-cases random-start handoff handoff-cases
 
@@ -299,6 +299,32 @@ layout-checks-cases: $(LAYOUT_CHECK_DB) $(LAYOUT_CHECK_GDS)
 	$(PYTHON_EXE) tests/cases/layout_gds_cases.py --gds $(LAYOUT_CHECK_GDS) --kit $(KIT_PLATFORM) \
 		--work $(LAYOUT_CHECK_OUT)/cases/gds || status=1; \
 	exit $$status
+
+# static drop estimate
+# IR_SIGNOFF names a sign-off output folder: its layout and instance powers are
+# taken, and the estimate is set beside its own drop (the calibration). Without
+# it the estimate reads a layout of the flow (IR_DB) with the instance powers
+# of IR_POWER, or at a flat activity. The estimate runs in OpenROAD, whose drop
+# solver sign-off also uses: the layout program's own solver gave the macros up
+# to 27 mV more on run rt5.
+IR_SIGNOFF ?=
+IR_DB ?= $(ORFS_RESULTS)/6_final.odb
+IR_POWER ?= $(if $(IR_SIGNOFF),$(IR_SIGNOFF)/power/instances.tsv)
+IR_OUT = $(BUILD)/ir_estimate
+IR_ENV = LPM_IR_OUT=$(abspath $(IR_OUT)) LPM_IR_POWER=$(abspath $(IR_POWER)) \
+	LPM_IR_SOURCES=$(CURDIR)/signoff/power_sources.toml LAYOUT_SUPPLY_VOLTS=$(LAYOUT_SUPPLY_VOLTS) \
+	LAYOUT_CELL_POWER_MW=$(LAYOUT_CELL_POWER_MW) $(if $(IR_POWER),,LPM_IR_LIBS="$(HANDOFF_LIBS_tt)")
+ir-estimate:
+	@mkdir -p $(IR_OUT)
+	$(if $(IR_SIGNOFF),LPM_IR_LAYOUT=$(IR_SIGNOFF)/layout/final.odb,LPM_IR_DEF=$(abspath $(IR_DB:.odb=.def)) \
+		LPM_IR_LEFS="$(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef $(PLATFORM_OUT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(PLATFORM_OUT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_OUT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ADDITIONAL_LEFS)") \
+		$(IR_ENV) openroad -exit -no_init -threads $(THREADS) scripts/ir_estimate_run.tcl > $(IR_OUT)/ir_estimate.log 2>&1
+	@for net in VDD VSS; do \
+		python3 scripts/ir_map.py $(IR_OUT)/$$net.voltage.csv $$net $(LAYOUT_SUPPLY_VOLTS) \
+			$(if $(IR_SIGNOFF),--against $(IR_SIGNOFF)/ir/$$net.voltage.csv) > $(IR_OUT)/$$net.map || exit 1; \
+		head -1 $(IR_OUT)/$$net.map; \
+	done
 
 # pictures of the routed layout and of the global route's congestion, for runs/
 PICTURE_OUT = $(BUILD)/pictures
