@@ -76,3 +76,14 @@ export LAYOUT_LAYER_ADJUSTMENT = 0.25
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# routed clock tree
+# On the extracted wires after detailed routing, a port register more than
+# 20 ps from its clock's register mean has one pin on its clock path moved to
+# a net within 30 um that arrives nearer the mean, and the nets it leaves and
+# joins are routed again. The 10 ps left below the 30 ps rule are for what
+# the second route adds, and a move may cost setup or hold 2 ps at most.
+export POST_DETAIL_ROUTE_TCL        = $(LAYOUT_DIR)/clock_tree_routed.tcl
+export LAYOUT_CLOCK_PORT_TARGET     = 20
+export LAYOUT_CLOCK_PORT_REACH      = 30
+export LAYOUT_CLOCK_PORT_SLACK_LOSS = 2
