@@ -26,6 +26,7 @@ rt1     detailed route      +17.8        0           +15.0 ps  1,600 edges   4  
 rt3     GDS, sign-off       +38.3 (so)   0           +8.3 ps   1,440 edges   0      17,359 (final)   signoff_first.rst
 rt4     GDS                 +29.5        0           +15.0 ps  1,549 edges   0      n/a              clock_tree_and_route.rst
 rt5     GDS, sign-off       +42.2 (so)   0           +9.5 ps   1,550 edges   0      17,534 (final)   signoff_first.rst
+ck1     GDS                 +25.6        0           +7.7 ps   1,550 edges   0      n/a              clock_ports_routed.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -41,5 +42,7 @@ capacity, none of them without free tracks (the old two-figure overflow no
 longer applies), and DRC is the detailed router's count. rt3's timing marked
 (so) is the whole sign-off's, at SS with extracted parasitics, and its hold
 is at FF, as is rt5's; rt4's is the flow's final report, since its
-sign-off run was stopped for rt5. The cell area marked (final) is the sign-off command's placed
-cell area without fill and taps.
+sign-off run was stopped for rt5, and so is ck1's, which is rt5's global
+route routed again with the clock tree step at the end of the route stage.
+The cell area marked (final) is the sign-off command's placed cell area
+without fill and taps.
