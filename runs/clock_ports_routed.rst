@@ -110,9 +110,17 @@ Results
 
 Clock report figures are from ``make clock-report`` on the final database
 with its extracted SPEF, timing from the flow's final report. The sign-off
-port skew is rt5's whole run and ck1's ``signoff run --only clocks``, which
-passed all 16 items in 40 minutes (worst port register 11.9 ps at SS, 10.9
-at TT and 10.6 at FF, clock slew 29.1 ps).
+figures are rt5's whole run and ck1's ``signoff run --only clocks`` (all 16
+items pass in 40 minutes; worst port register 11.9 ps at SS, 10.9 at TT and
+10.6 at FF, clock slew 29.1 ps) and ``--only slack`` (all 36 items pass in
+16 minutes).
+
+Sign-off's worst hold at FF is the path that the register move shortened,
+from u_lookup.in_valid_q to the scan input of u_updater.ridx[1], at
++3.3 ps. The flow's report gives that path +7.7 ps, because it times both
+corners on one extraction, while sign-off times FF with minimum RC, where a
+path whose two clocks part early loses more. The next worst hold at FF is
++9.1 ps (u_updater.range_hi[20] to the scan input of u_lookup.r1_range_q[5]).
 
 =====================================  ==================  ==================
 Figure                                 rt5                 ck1
@@ -125,6 +133,7 @@ Sign-off clocks check, port skew       34.5 ps, passes     11.9 ps, passes
 Detailed route violations              0                   0
 Setup, worst slack                     +25.6 ps            +25.6 ps
 Hold, worst slack                      +10.2 ps            +7.7 ps
+Sign-off setup at SS, hold at FF       +42.2, +9.5 ps      +42.2, +3.3 ps
 Route stage                            26 s, 8 threads     69 s, 4 threads
 =====================================  ==================  ==================
 
@@ -143,10 +152,17 @@ pass on it.
 Open points
 -----------
 
-* Hold fell by 2.5 ps, more than the 2 ps that a move may cost, because a
-  move is timed with the router's estimate of the new wire to the pin.
+* Hold fell by 2.5 ps in the flow's report, more than the 2 ps that a move
+  may cost, because a move is timed with the router's estimate of the new
+  wire to the pin. At sign-off the worst hold at FF fell by 6.2 ps, to
+  +3.3 ps, on the moved register's scan path. The step's guard does not see
+  that, since it times FF on the flow's single extraction. Without the
+  register move u_lookup.in_valid_q would stay about 26.5 ps from the mean at
+  FF (the step's own figure after its first round). A hold buffer on that
+  scan path, or a guard that times FF as sign-off does, was not tried.
 * ck1 was routed from rt5's global route with make's ``-o`` on
   ``5_1_grt.odb``, since the stage stamps of that build name another build
   folder and make would otherwise have started again from the floorplan. The
   flow from the floorplan with the step was not run.
-* The whole sign-off and the hand-off views were not run on ck1.
+* The whole sign-off and the hand-off views were not run on ck1; of the
+  sign-off command only the clocks and slack checks were.
