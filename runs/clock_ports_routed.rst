@@ -45,8 +45,8 @@ over that macro (run record Clock trees, routing and the GDS,
 section Routing). The 67 ps of slew at the BUFx6f is a result of the long
 wire, not its cause.
 
-Fixes not taken
----------------
+Other fixes
+-----------
 
 A tighter skew bound cannot leave more room for routing, because the tree
 builder already kept back 37 ps for it, which took up the whole 25 ps bound
@@ -59,10 +59,12 @@ the branch's delay is mostly wire. With the level-1 buffer enlarged as well
 the register still lay 27.9 ps from the mean at FF, and once the resized
 buffers were routed again it lay 44.6 ps from it.
 
-Moving the register alone to a nearby leaf net nearer the mean cost hold. A
-register taken from its leaf loses the clock path it shared with its scan
-successor there (u_updater.ridx[1]), and that hold slack fell from 39.4 to
-3.0 ps once routed.
+Moving only the register, straight to a nearby leaf net near the mean,
+cost hold. A register taken from its leaf loses the clock path it shared
+with its scan successor there (u_updater.ridx[1]). Moved to
+clknet_leaf_89_clk_core, that hold slack fell from 39.4 to 3.0 ps in the
+flow's timing once routed. Every move is therefore timed before it is
+taken.
 
 Fix
 ---
@@ -117,9 +119,9 @@ items pass in 40 minutes; worst port register 11.9 ps at SS, 10.9 at TT and
 
 Sign-off's worst hold at FF is the path that the register move shortened,
 from u_lookup.in_valid_q to the scan input of u_updater.ridx[1], at
-+3.3 ps. The flow's report gives that path +7.7 ps, because it times both
-corners on one extraction, while sign-off times FF with minimum RC, where a
-path whose two clocks part early loses more. The next worst hold at FF is
++3.3 ps. The flow's report gives that path +7.7 ps. The flow times both
+corners on one extraction, while sign-off times FF with minimum RC. The
+next worst hold at FF is
 +9.1 ps (u_updater.range_hi[20] to the scan input of u_lookup.r1_range_q[5]).
 
 =====================================  ==================  ==================
@@ -162,7 +164,10 @@ Open points
   scan path, or a guard that times FF as sign-off does, was not tried.
 * ck1 was routed from rt5's global route with make's ``-o`` on
   ``5_1_grt.odb``, since the stage stamps of that build name another build
-  folder and make would otherwise have started again from the floorplan. The
-  flow from the floorplan with the step was not run.
+  folder and make would otherwise have started again from the floorplan.
+  The flow was then run from the floorplan on 4 threads (5 min 24 s, the
+  netlist kept with ``-o``): it built the same tree, the step made the same
+  two moves, and the final DEF equals ck1's. The step has therefore not yet
+  met a tree other than rt5's.
 * The whole sign-off and the hand-off views were not run on ck1; of the
   sign-off command only the clocks and slack checks were.
