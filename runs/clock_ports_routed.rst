@@ -105,7 +105,9 @@ and the register in the second::
     clock ports: worst port register u_lookup.c1_select_q[4]$_DFF_P_/CLK, -11.9 ps from the clk_core mean at fast; worst setup 26.0 ps, hold 7.6 ps
 
 clkbuf_leaf_7 also drives the clock gate u_lookup.u_cg_m1, whose registers
-moved with it. The second route of each round ended with no violation.
+moved with it, 663 registers in all. In the flow's timing that move took the
+worst hold of their paths from +14.3 to +9.1 ps, which became the design's
+worst. The second route of each round ended with no violation.
 
 Results
 -------
@@ -169,5 +171,8 @@ Open points
   netlist kept with ``-o``): it built the same tree, the step made the same
   two moves, and the final DEF equals ck1's. The step has therefore not yet
   met a tree other than rt5's.
+* The step counts the registers below a moved buffer only down to the next
+  clock gate (57 of the 663 that moved in ck1), so its expected figures
+  leave out the gated registers' share of the mean shift.
 * The whole sign-off and the hand-off views were not run on ck1; of the
   sign-off command only the clocks and slack checks were.
