@@ -312,6 +312,7 @@ Units
 Unit                           Module                  Contents
 =============================  ======================  =============================================
 Lookup pipeline                ``lpm_lookup``          input register, r1 to c2 stages, macro wrappers
+                                                       and their clock gates
 Root                           ``lpm_root``            lookup and staging copies, 63 correctors and
                                                        compares, child select
 Prefix-to-endpoint converter   ``lpm_prefix_conv``     lo, hi1, stored flags, OUTSIDE and BAD_LENGTH
@@ -322,8 +323,8 @@ Free-node manager              ``lpm_free_nodes``      free maps of 64 level-1 n
                                                        delayed release
 Arbiter                        ``lpm_arbiter``         slot schedule, lkp_ready, macro address, enable
                                                        and data muxes
-Update queue                   ``lpm_update_queue``    64x64 two-clock register file, Gray pointers,
-                                                       parity, flush
+Update queue                   ``lpm_update_queue``    64x64 two-clock register file and its two
+                                                       clock gates, Gray pointers, parity, flush
 Register block                 ``lpm_regs``            register port crossing and the register file
                                                        in clk_core
 =============================  ======================  =============================================
@@ -420,14 +421,16 @@ r1        correct the count and the valid root keys, 63 compares,   child codewo
 r2        correct the child, find the first double error, join the  level-1 macro address, hop so far
           range halves, arbiter mux
 m1        macro read, correct both words                            level-1 node, error flags
-c1        KEYS compares, child select, leaf address, one-hot bank   leaf macro address, bank select
-          select copies, arbiter mux, hop override                  copies, hop so far
+c1        KEYS compares, child select, leaf address, hop override   leaf pointer (bank, row), hop so
+                                                                    far
+a2        arbiter mux, bank enables to the leaf clock gates and     one-hot bank select copies,
+          macros, leaf address to the macros                        hop so far
 m2        bank read, bank merge by part, correct three words        leaf, error flags by part
 c2        KEYS compares, span select, hop override                  res_* outputs
 ========  ========================================================  ================================
 
 A lookup accepted at a clk_core edge has its result on the res_* outputs from
-the sixth edge after it. The latency is 6 cycles, against a limit of 11. The
+the seventh edge after it. The latency is 7 cycles, against a limit of 11. The
 root is read only in r1, which registers all that later stages need of it, so
 a commit can fall on any edge. The compare, child select and child address of
 c1 and c2 each complete in one cycle, as required of every level below the
@@ -435,9 +438,13 @@ root.
 
 Every input is registered at the block edge and every output comes from a
 flop. A spare stage may be added only outside c1 and c2, and it would change
-the latency given here and in the testbench.
+the latency given here and in the testbench. Stage a2 is such a spare stage,
+added after c1 so that the leaf banks' clock gates get their enables from
+flops (see Macro clock gates): c1 registers the leaf pointer it selected, and
+a2 drives the leaf macros from that register. The latency was 6 cycles
+before a2.
 
-The bank select is registered in c1 as one-hot copies, one for each part and
+The bank select is registered in a2 as one-hot copies, one for each part and
 quarter of the leaf word, so that each copy drives only 32 bits of one part's
 three macros. A scrub request is raised one stage after each corrector, from
 its registered flags and address.
@@ -456,8 +463,11 @@ r2     child corrector, arbiter, wire to the level-1 pair, macro setup 55 ps,
 m1     macro clock to output 240 ps (10% derate on a typical-only view), SEC-DED
        250 ps, about 750 ps
 m2     as m1 with the bank select, about 790 ps
-c1     compare 150 ps, count 60 ps, 7:1 select 70 ps, arbiter 30 ps, 210 um to the
-       farthest leaf macro 150 ps, macro setup 55 ps, about 640 ps
+c1     compare 150 ps, count 60 ps, 7:1 select 70 ps, hop override, register,
+       about 450 ps (it was about 640 ps while c1 also drove the leaf macros)
+a2     register to the arbiter 30 ps, bank decode, 210 um to the farthest leaf
+       macro 150 ps, macro setup 55 ps, about 350 ps; the enables end at the
+       bank's clock gate, about 200 ps
 c2     compare, span select, hop override, output register, about 520 ps
 =====  ==========================================================================
 
@@ -472,8 +482,9 @@ The arbiter counts a free-running 3-bit phase. While a slot is pending it holds
 lkp_ready low in phase 7, one cycle in every 8. A slot is pending while the
 queue is not empty, the updater is busy, or a scrub or an injection waits. The
 empty cycle travels down the pipeline. Two cycles after the lkp_ready low cycle
-it gives the updater the level-1 macros (slot_l1), and two cycles later the
-leaf macros (slot_leaf), for one read or write each. A slot can carry one
+it gives the updater the level-1 macros (slot_l1), in the cycle of stage r2,
+and three cycles later the leaf macros (slot_leaf), in the cycle of stage a2,
+for one read or write each. A slot can carry one
 level-1 access and one leaf access (one bank). Read data returns one cycle
 after the macro edge through the m1 and m2 correctors. With no slot pending,
 lkp_ready stays high. Lookups therefore keep at least 7 of every 8 cycles.
@@ -502,8 +513,9 @@ Delayed release
 
 The nodes that a commit replaced are released only after every lookup that
 entered before the commit has left m2. A lookup accepted one cycle before the
-commit leaves m2 five cycles after it, so releasing the nodes 8 cycles after
-the commit is enough. Level-1 nodes return at the eighth edge after the
+commit reads its leaf at the fifth edge after the commit and leaves m2 six
+cycles after it, so releasing the nodes 8 cycles after the commit is enough.
+The pipeline model gives 4 edges as the smallest safe delay with stage a2. Level-1 nodes return at the eighth edge after the
 commit. Leaves are held in short lists and return one per cycle from the
 eighth edge, so the last of up to eight leaves returns at most 7 edges later,
 which is later and therefore also safe. The next update starts only after that
@@ -787,8 +799,91 @@ The modes are func and shift. In shift mode both clocks run at 10 ns, scan_en
 is high and test_mode is high. test_mode = 1 selects the raw reset pins in
 place of the synchronized resets, so the tester controls reset during capture.
 scan_en forces every clock gate on through the ICG's SE pin. Clock gates sit on
-the root copies, the pipeline level registers, the updater's node images and
-the counters.
+the root copies, the pipeline level registers, the updater's node images, the
+counters and the clocks of the twelve macros (see Macro clock gates).
+
+Macro clock gates
+-----------------
+
+The macros' Liberty views charge 1.345 pJ at each edge of a clock pin, rising
+and falling, whether or not the macro is enabled, so a macro whose clock runs
+draws 2.69 mW at 1 GHz. Each macro clock therefore runs only in the cycles in
+which the macro is accessed. Macros that share an enable share one gate, an
+``lpm_clock_gate`` (ICGx1_ASAP7_75t_R) with scan_en on its SE pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 28 38
+
+   * - Gate
+     - Clock
+     - Macros
+     - Enable, the same signal as the macros' enable pin
+   * - u_lookup.u_cg_level1
+     - clk_core
+     - both level-1 macros
+     - l1_enable: a lookup in r2, or the updater's access in its level-1 slot
+   * - u_lookup.u_cg_leaf_b0, _b1, _b2
+     - clk_core
+     - the three macros (key A, key B, span) of bank 0, 1 or 2
+     - leaf_enable[b] in a2: a lookup in a2 whose leaf pointer is in bank b,
+       or the updater's access to bank b in its leaf slot
+   * - u_queue.u_cg_read
+     - clk_core
+     - queue register file, rclk
+     - fetch: the head word is read
+   * - u_queue.u_cg_write
+     - clk_ctl
+     - queue register file, wclk
+     - write_now: a word is written
+
+Each gate's enable is the signal that drives its macros' enable pins (ce_in,
+ren_in, wen_in), which stay connected. A macro that is not enabled changes
+nothing at an edge, so a macro now sees exactly the edges at which it acts,
+and the function is that of the ungated clock. A lookup whose leaf pointer
+holds the invalid bank 3 enables no bank, as before.
+
+Read data
+   A macro's output holds its last read word while its clock is stopped, as
+   it did while not enabled. The level-1 and leaf words are registered by m1
+   and m2 at the edge after the read, and m2 merges the bank registered in a2,
+   whose macros were clocked at that read. The queue's head word is the
+   register file's output itself, held from its fetch until the next fetch,
+   which is the only read. Nothing uses read data after the word is replaced.
+
+Resets
+   The gates have no state of their own beyond the ICG's latch. During a core
+   reset and the initialisation after it the updater owns both slots, and its
+   requests are cleared by the reset, so the core-side macros are not clocked
+   until the updater's first write. The queue reads only while serving, never
+   in a core reset, and writes only outside a control reset. An access whose
+   gate opened in the cycle before a reset edge completes at that edge, as the
+   macro's enabled access did before; read data that returns after a reset is
+   dropped with the cleared valid flags.
+
+Scan and test mode
+   scan_en forces every macro gate on, as it does the other gates, so in
+   shift mode every macro is clocked at every edge. test_mode selects the raw
+   reset pins only and does not act on the gates, as for the other gates. In
+   capture (scan_en low) a gate follows its functional enable.
+
+Timing
+   The ICG samples its enable against its own clock pin, which the tree places
+   ahead of the macros' clock pins by the gate and the buffers below it, and
+   the ICG's enable setup is 57 to 70 ps at SS (slews up to 40 ps) against the
+   macros' 50 ps. On the routed layout of run rt5 (SS, func mode, 30 ps
+   uncertainty) the leaf enable that c1 drove from the level-1 compare reached
+   the span macro of bank 2 at 1,122.2 ps against a macro clock at 258.8 ps,
+   +73.7 ps of slack. The register gate u_lookup.u_cg_m1 has its clock at
+   184.7 ps and its registers at 304.5 ps, 120 ps above them, and the clock
+   tree record gives 191 ps for the gates on average. Enabled from c1, a bank
+   gate would therefore miss by about 55 to 135 ps, so the bank enables come
+   from stage a2, which drives them from flops through the arbiter mux and the
+   bank decode. The other enables had room on rt5: the level-1 ce_in +397.4 ps
+   (from init_done through the slot mux), the queue's ren_in +352.4 ps (from
+   the core reset flop through fetch) and wen_in +3,487.9 ps on clk_ctl, so a
+   gate 190 ps above them leaves about +190, +140 and +3,280 ps. The placed
+   figures are in the run records.
 
 Scan
 ----
@@ -947,7 +1042,11 @@ IR budget
 Static IR drop is limited to 3% per rail. The block is one level, so the whole
 budget applies from the M7 feed points to the cell rails, and the chip's drop
 above the feed points is its own. Each fakeram_256x128 and fakeram7_64x256 is
-taken at 2.0 mW and the queue at 0.5 mW, 22.5 mW in all. Cell power is held near
+taken at 2.0 mW and the queue at 0.5 mW, 22.5 mW in all. The macros' clocks
+are gated to their accesses (Macro clock gates), so that the views' clock power
+is drawn by one leaf bank rather than three and by the queue only when it is
+read or written, about 20 mW less in the workload run than with free-running
+macro clocks (an estimate from the views' energy per edge). Cell power is held near
 20 mW by clock gating, which gives about 0.06 A on each rail at the nominal
 supply. A resistive mesh model of this grid, made before layout, gave about 2.7%
 on VDD with 20 mW of cell power and 3.5% with 40 mW. These are estimates. The
@@ -1028,7 +1127,7 @@ The workload run prints ``FIGURE lookup_window_min`` (fewest lookups accepted in
 any 8 cycles while updates are pending, with lkp_valid held high, at least 7),
 ``FIGURE lookup_window_idle_min`` (the same with no update pending, 8),
 ``FIGURE update_interval`` (mean cycles per completed update with the queue kept
-non-empty, at most 200) and ``FIGURE lookup_latency_max`` (at most 11, 6 by
+non-empty, at most 200) and ``FIGURE lookup_latency_max`` (at most 11, 7 by
 design). It also gives the activity for the power estimate.
 
 The project's own scripts cover a scan shift simulation through every chain, a
