@@ -46,7 +46,7 @@ module lpm_arbiter
   logic [2:0] phase_q;
   logic       ready_q;
   logic       bubble_q;
-  logic [3:0] bubble_delay_q;
+  logic [4:0] bubble_delay_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,15 +58,16 @@ module lpm_arbiter
       phase_q <= phase_q + 3'd1;
       ready_q <= init_done && !hold && !(slot_request && phase_q == 3'd6);
       bubble_q <= init_done && slot_request && phase_q == 3'd6;
-      bubble_delay_q <= {bubble_delay_q[2:0], bubble_q};
+      bubble_delay_q <= {bubble_delay_q[3:0], bubble_q};
     end
   end
 
   assign lkp_ready = ready_q;
 
-  // the updater owns every cycle until initialisation ends
+  // the updater owns every cycle until initialisation ends; the bubble reaches r2 two cycles
+  // after lkp_ready was low, and a2, where the leaf macros are driven, three cycles later
   assign slot_level1 = !init_done || bubble_delay_q[1];
-  assign slot_leaf = !init_done || bubble_delay_q[3];
+  assign slot_leaf = !init_done || bubble_delay_q[4];
 
   // level-1 macros
   assign l1_enable = slot_level1 ? u_l1_en : lkp_l1_en;
@@ -75,7 +76,9 @@ module lpm_arbiter
   assign l1_write_data = u_l1_wcw;
   assign l1_update_read = slot_level1 && u_l1_en && !u_l1_we;
 
-  // leaf banks share the address, one bank is enabled
+  // leaf banks share the address, one bank is enabled. The lookup's request comes from the c1
+  // registers and the updater's from its own flops, so the enables, which also open the banks'
+  // clock gates, start at flops.
   logic       leaf_request;
   logic [1:0] bank_select;
 

@@ -373,8 +373,41 @@ module lpm_lookup
     .leaf_update_read (leaf_update_read)
   );
 
+  // macro clocks, gated to the cycles in which the macros are enabled, because the macros
+  // draw their clock power at every edge, enabled or not
+  logic                  l1_clk;
+  logic [LEAF_BANKS-1:0] leaf_clk;
+
+  lpm_clock_gate u_cg_level1 (
+    .clk       (clk),
+    .enable    (l1_enable),
+    .scan_en   (scan_en),
+    .gated_clk (l1_clk)
+  );
+
+  lpm_clock_gate u_cg_leaf_b0 (
+    .clk       (clk),
+    .enable    (leaf_enable[0]),
+    .scan_en   (scan_en),
+    .gated_clk (leaf_clk[0])
+  );
+
+  lpm_clock_gate u_cg_leaf_b1 (
+    .clk       (clk),
+    .enable    (leaf_enable[1]),
+    .scan_en   (scan_en),
+    .gated_clk (leaf_clk[1])
+  );
+
+  lpm_clock_gate u_cg_leaf_b2 (
+    .clk       (clk),
+    .enable    (leaf_enable[2]),
+    .scan_en   (scan_en),
+    .gated_clk (leaf_clk[2])
+  );
+
   lpm_sram_level1 u_level1_ram0 (
-    .clk        (clk),
+    .clk        (l1_clk),
     .enable     (l1_enable),
     .write      (l1_write),
     .address    (l1_address),
@@ -383,7 +416,7 @@ module lpm_lookup
   );
 
   lpm_sram_level1 u_level1_ram1 (
-    .clk        (clk),
+    .clk        (l1_clk),
     .enable     (l1_enable),
     .write      (l1_write),
     .address    (l1_address),
@@ -392,7 +425,7 @@ module lpm_lookup
   );
 
   lpm_sram_leaf u_leaf_ram_b0_keya (
-    .clk        (clk),
+    .clk        (leaf_clk[0]),
     .enable     (leaf_enable[0]),
     .write      (leaf_write),
     .address    (leaf_address),
@@ -401,7 +434,7 @@ module lpm_lookup
   );
 
   lpm_sram_leaf u_leaf_ram_b0_keyb (
-    .clk        (clk),
+    .clk        (leaf_clk[0]),
     .enable     (leaf_enable[0]),
     .write      (leaf_write),
     .address    (leaf_address),
@@ -410,7 +443,7 @@ module lpm_lookup
   );
 
   lpm_sram_leaf u_leaf_ram_b0_span (
-    .clk        (clk),
+    .clk        (leaf_clk[0]),
     .enable     (leaf_enable[0]),
     .write      (leaf_write),
     .address    (leaf_address),
@@ -419,7 +452,7 @@ module lpm_lookup
   );
 
   lpm_sram_leaf u_leaf_ram_b1_keya (
-    .clk        (clk),
+    .clk        (leaf_clk[1]),
     .enable     (leaf_enable[1]),
     .write      (leaf_write),
     .address    (leaf_address),
@@ -428,7 +461,7 @@ module lpm_lookup
   );
 
   lpm_sram_leaf u_leaf_ram_b1_keyb (
-    .clk        (clk),
+    .clk        (leaf_clk[1]),
     .enable     (leaf_enable[1]),
     .write      (leaf_write),
     .address    (leaf_address),
@@ -437,7 +470,7 @@ module lpm_lookup
   );
 
   lpm_sram_leaf u_leaf_ram_b1_span (
-    .clk        (clk),
+    .clk        (leaf_clk[1]),
     .enable     (leaf_enable[1]),
     .write      (leaf_write),
     .address    (leaf_address),
@@ -446,7 +479,7 @@ module lpm_lookup
   );
 
   lpm_sram_leaf u_leaf_ram_b2_keya (
-    .clk        (clk),
+    .clk        (leaf_clk[2]),
     .enable     (leaf_enable[2]),
     .write      (leaf_write),
     .address    (leaf_address),
@@ -455,7 +488,7 @@ module lpm_lookup
   );
 
   lpm_sram_leaf u_leaf_ram_b2_keyb (
-    .clk        (clk),
+    .clk        (leaf_clk[2]),
     .enable     (leaf_enable[2]),
     .write      (leaf_write),
     .address    (leaf_address),
@@ -464,7 +497,7 @@ module lpm_lookup
   );
 
   lpm_sram_leaf u_leaf_ram_b2_span (
-    .clk        (clk),
+    .clk        (leaf_clk[2]),
     .enable     (leaf_enable[2]),
     .write      (leaf_write),
     .address    (leaf_address),
@@ -564,15 +597,10 @@ module lpm_lookup
     end
   end
 
-  assign lkp_leaf_en = m1_valid_q;
-  assign lkp_leaf_bank = l1_ptr.bank;
-  assign lkp_leaf_row = l1_ptr.row;
-
+  // c1 registers the leaf pointer, so that a2 drives the leaf macros and their clock gates from
+  // flops
   logic             c1_clk;
   logic             c1_valid_q;
-  logic             leaf_read_q;
-  logic [LEAF_BANKS-1:0] bank_onehot;
-  logic [2:0][3:0][LEAF_BANKS-1:0] c1_select_q;
   logic [1:0]       c1_bank_q;
   logic [7:0]       c1_row_q;
   logic [KEY_W-1:0] c1_key_q;
@@ -585,17 +613,63 @@ module lpm_lookup
 
   lpm_clock_gate u_cg_c1 (
     .clk       (clk),
-    .enable    (m1_valid_q || leaf_update_read),
+    .enable    (m1_valid_q),
     .scan_en   (scan_en),
     .gated_clk (c1_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       c1_valid_q <= 1'b0;
+    else
+      c1_valid_q <= m1_valid_q;
+  end
+
+  always_ff @(posedge c1_clk) begin
+    c1_bank_q <= l1_ptr.bank;
+    c1_row_q <= l1_ptr.row;
+    c1_key_q <= m1_key_q;
+    c1_tag_q <= m1_tag_q;
+    c1_entry_q <= l1_entry.own ? l1_entry : m1_entry_q;
+    c1_single_q <= m1_single_q;
+    c1_double_q <= m1_double_q;
+    c1_location_q <= m1_location_q;
+    c1_outside_q <= m1_outside_q;
+  end
+
+  assign lkp_leaf_en = c1_valid_q;
+  assign lkp_leaf_bank = c1_bank_q;
+  assign lkp_leaf_row = c1_row_q;
+
+  // a2: arbiter mux, bank enables and leaf address to the macros
+  logic             a2_clk;
+  logic             a2_valid_q;
+  logic             leaf_read_q;
+  logic [LEAF_BANKS-1:0] bank_onehot;
+  logic [2:0][3:0][LEAF_BANKS-1:0] a2_select_q;
+  logic [1:0]       a2_bank_q;
+  logic [7:0]       a2_row_q;
+  logic [KEY_W-1:0] a2_key_q;
+  logic [15:0]      a2_tag_q;
+  hop_entry_t       a2_entry_q;
+  logic             a2_single_q;
+  logic             a2_double_q;
+  logic [LOC_W-1:0] a2_location_q;
+  logic             a2_outside_q;
+
+  lpm_clock_gate u_cg_a2 (
+    .clk       (clk),
+    .enable    (c1_valid_q || leaf_update_read),
+    .scan_en   (scan_en),
+    .gated_clk (a2_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a2_valid_q <= 1'b0;
       leaf_read_q <= 1'b0;
     end else begin
-      c1_valid_q <= m1_valid_q;
+      a2_valid_q <= c1_valid_q;
       leaf_read_q <= leaf_update_read;
     end
   end
@@ -605,20 +679,20 @@ module lpm_lookup
 
   // one copy of the one-hot bank select for every quarter of each part, so that a copy stays
   // next to its part's three macros and drives 32 bits of them
-  always_ff @(posedge c1_clk) begin
-    c1_select_q <= {12{bank_onehot}};
+  always_ff @(posedge a2_clk) begin
+    a2_select_q <= {12{bank_onehot}};
   end
 
-  always_ff @(posedge c1_clk) begin
-    c1_bank_q <= leaf_bank;
-    c1_row_q <= leaf_address;
-    c1_key_q <= m1_key_q;
-    c1_tag_q <= m1_tag_q;
-    c1_entry_q <= l1_entry.own ? l1_entry : m1_entry_q;
-    c1_single_q <= m1_single_q;
-    c1_double_q <= m1_double_q;
-    c1_location_q <= m1_location_q;
-    c1_outside_q <= m1_outside_q;
+  always_ff @(posedge a2_clk) begin
+    a2_bank_q <= leaf_bank;
+    a2_row_q <= leaf_address;
+    a2_key_q <= c1_key_q;
+    a2_tag_q <= c1_tag_q;
+    a2_entry_q <= c1_entry_q;
+    a2_single_q <= c1_single_q;
+    a2_double_q <= c1_double_q;
+    a2_location_q <= c1_location_q;
+    a2_outside_q <= c1_outside_q;
   end
 
   // m2: bank select and leaf correctors
@@ -631,9 +705,9 @@ module lpm_lookup
     for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
       localparam int LSB = part*128 + quarter*32;
 
-      assign leaf_word[LSB +: 32] = ({32{c1_select_q[part][quarter][0]}} & leaf_read_data[0][LSB +: 32]) |
-                                    ({32{c1_select_q[part][quarter][1]}} & leaf_read_data[1][LSB +: 32]) |
-                                    ({32{c1_select_q[part][quarter][2]}} & leaf_read_data[2][LSB +: 32]);
+      assign leaf_word[LSB +: 32] = ({32{a2_select_q[part][quarter][0]}} & leaf_read_data[0][LSB +: 32]) |
+                                    ({32{a2_select_q[part][quarter][1]}} & leaf_read_data[1][LSB +: 32]) |
+                                    ({32{a2_select_q[part][quarter][2]}} & leaf_read_data[2][LSB +: 32]);
     end
 
     lpm_secded_dec #(.DATA_W(LEAF_PART_W)) u_dec (
@@ -662,7 +736,7 @@ module lpm_lookup
 
   lpm_clock_gate u_cg_m2 (
     .clk       (clk),
-    .enable    (c1_valid_q || leaf_read_q),
+    .enable    (a2_valid_q || leaf_read_q),
     .scan_en   (scan_en),
     .gated_clk (m2_clk)
   );
@@ -672,7 +746,7 @@ module lpm_lookup
       m2_valid_q <= 1'b0;
       m2_read_q <= 1'b0;
     end else begin
-      m2_valid_q <= c1_valid_q;
+      m2_valid_q <= a2_valid_q;
       m2_read_q <= leaf_read_q;
     end
   end
@@ -681,14 +755,14 @@ module lpm_lookup
     m2_leaf_q <= leaf_node_t'(leaf_data[LEAF_USED_W-1:0]);
     m2_part_single_q <= leaf_part_single;
     m2_part_double_q <= leaf_part_double;
-    m2_key_q <= {KEYS{c1_key_q}};
-    m2_tag_q <= c1_tag_q;
-    m2_entry_q <= c1_entry_q;
-    m2_single_q <= c1_single_q;
-    m2_double_q <= c1_double_q;
-    m2_location_q <= c1_double_q ? c1_location_q : {c1_row_q, c1_bank_q, 2'd2};
-    m2_outside_q <= c1_outside_q;
-    m2_addr_q <= {c1_bank_q, c1_row_q};
+    m2_key_q <= {KEYS{a2_key_q}};
+    m2_tag_q <= a2_tag_q;
+    m2_entry_q <= a2_entry_q;
+    m2_single_q <= a2_single_q;
+    m2_double_q <= a2_double_q;
+    m2_location_q <= a2_double_q ? a2_location_q : {a2_row_q, a2_bank_q, 2'd2};
+    m2_outside_q <= a2_outside_q;
+    m2_addr_q <= {a2_bank_q, a2_row_q};
   end
 
   assign u_leaf_rvalid = m2_read_q;

@@ -88,6 +88,7 @@ module lpm_slice
   lpm_update_queue u_queue (
     .clk_ctl            (clk_ctl),
     .clk_core           (clk_core),
+    .scan_en            (scan_en),
     .ctl_reset          (ctl_reset),
     .ctl_open           (ctl_open),
     .ctl_core_up        (ctl_core_up),

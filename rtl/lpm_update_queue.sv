@@ -1,6 +1,7 @@
 module lpm_update_queue (
   input  logic        clk_ctl,
   input  logic        clk_core,
+  input  logic        scan_en,
 
   // clk_ctl side
   input  logic        ctl_reset,
@@ -137,13 +138,31 @@ module lpm_update_queue (
   assign upd_ready = ready_q;
   assign queue_settled = flush_state == FLUSH_IDLE && read_gray_ctl == write_gray;
 
-  // storage
+  // storage, each port clocked only when it writes or reads, because the macro draws its clock
+  // power at every edge; the head word stays on the read port's output until the next fetch
+  logic write_clk;
+  logic read_clk;
+
+  lpm_clock_gate u_cg_write (
+    .clk       (clk_ctl),
+    .enable    (write_now),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  lpm_clock_gate u_cg_read (
+    .clk       (clk_core),
+    .enable    (fetch),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   lpm_regfile u_regfile (
-    .wclk          (clk_ctl),
+    .wclk          (write_clk),
     .write_enable  (write_now),
     .write_address (write_bin[5:0]),
     .write_data    (write_word),
-    .rclk          (clk_core),
+    .rclk          (read_clk),
     .read_enable   (fetch),
     .read_address  (read_bin[5:0]),
     .read_data     (q_word)
