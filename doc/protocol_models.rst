@@ -37,7 +37,7 @@ The tree has two root children, each pointing at its own level-1 node, and each 
 Pipeline model
 --------------
 
-``lpm_pipeline.m`` steps the design one clock edge at a time. The state holds the stage registers r1, r2, m1 and c1 (each empty, a slot bubble or a lookup), the slot phase counter, both root copies, the level-1 leaf pointers, an error flag per word, the free maps, the release list with its delay counter, the scrub request register and the updater. The root carries one generation bit for its keys and one for each child, so that a read that mixes two versions is seen. At each edge a lookup may enter, r1 selects a root child, the level-1 macro is read for the lookup leaving r2 and the leaf macro for the lookup leaving c1. The updater writes a leaf only at an edge where c1 holds the bubble and a level-1 node only where r2 holds it. The commit, the root correction and the release counter act at the same edge. The only stall is the slot bubble, and there are no bypasses.
+``lpm_pipeline.m`` steps the design one clock edge at a time. The state holds the stage registers r1, r2, m1, c1 and a2 (each empty, a slot bubble or a lookup), the slot phase counter, both root copies, the level-1 leaf pointers, an error flag per word, the free maps, the release list with its delay counter, the scrub request register and the updater. The root carries one generation bit for its keys and one for each child, so that a read that mixes two versions is seen. At each edge a lookup may enter, r1 selects a root child, the level-1 macro is read for the lookup leaving r2 and the leaf macro for the lookup leaving a2, the stage after c1 that drives the leaf macros and their clock gates from flops. The updater writes a leaf only at an edge where a2 holds the bubble and a level-1 node only where r2 holds it. The commit, the root correction and the release counter act at the same edge. The only stall is the slot bubble, and there are no bypasses.
 
 The release counter is loaded with the delay at the commit edge and counts down by one at every edge. The listed nodes become free at the edge where it reaches zero, and the updater sees them free from the following cycle. A second commit before that edge adds its nodes to the list and reloads the counter. The updater allocates the lowest free node, and a scrub whose node is free when its read slot comes is dropped.
 
@@ -75,7 +75,7 @@ The progress properties are rumur liveness properties, which require a reachable
 Results
 -------
 
-The figures below come from ``make -C model check`` and ``make -C model delay`` on this tree, with rumur 2025.02.02 and two threads. Logs are written to ``build/model``.
+The figures below come from ``make -C model check`` and ``make -C model delay`` on this tree, with rumur 2025.02.02 and two threads. Logs are written to ``build/model``. Since stage a2 (leaf macros driven one stage after c1, for their clock gates) the figures are those of the rows marked a2: ``make -C model check`` with a time limit of 1,800 s (``MODEL_TIME_LIMIT``, the pipeline run took longer than the default 300 s on a shared machine) and the delays 3 and 4 at both periods, run alone; the other rows are from before a2.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +92,42 @@ The figures below come from ``make -C model check`` and ``make -C model delay`` 
      - pass
      - 2,900,124
      - 38
+   * - messages (a2)
+     - not timed
+     - until the lookups leave
+     - pass
+     - 2,900,124
+     - 94
+   * - pipeline (a2)
+     - 8
+     - 8
+     - pass
+     - 11,580,605
+     - 543
+   * - pipeline (a2)
+     - 8
+     - 4
+     - pass
+     - 6,408,855
+     - 274
+   * - pipeline (a2)
+     - 8
+     - 3
+     - fail
+     -
+     - 1
+   * - pipeline (a2)
+     - 4
+     - 4
+     - pass
+     - 1,489,014
+     - 50
+   * - pipeline (a2)
+     - 4
+     - 3
+     - fail
+     -
+     - 0
    * - pipeline
      - 8
      - 8
@@ -134,9 +170,9 @@ Neither model found an error in the design as the specification describes it.
 Release delay
 -------------
 
-The smallest safe delay is 3 edges, at both slot periods. A lookup that compares in r1 in the cycle before the commit edge C reads its level-1 node at edge C+1 and its leaf at edge C+3. With a delay of 2 its leaf is free from edge C+2 while it still has to read it (counterexample below). The result does not depend on the slot period, because the last read of an old lookup is fixed by the pipeline alone. The period only changes how soon the updater can write a freed node. The model runs at the design's period of 8.
+The smallest safe delay is 4 edges with stage a2, at both slot periods (3 before it). A lookup that compares in r1 in the cycle before the commit edge C reads its level-1 node at edge C+1 and its leaf at edge C+4 (C+3 before a2). With a delay of 3 its leaf is free from edge C+3 while it still has to read it (``free leaf unreachable``, 25 steps at period 8), as a delay of 2 was before a2 (counterexample below). The result does not depend on the slot period, because the last read of an old lookup is fixed by the pipeline alone. The period only changes how soon the updater can write a freed node. The model runs at the design's period of 8.
 
-The design uses 8. Every spare stage added before the leaf read moves the last read one edge later and adds one edge to the minimum. The lookup latency may grow from 6 to 11 cycles, so at most five spare stages can be added and the minimum can reach 3 + 5 = 8. The delay of 8 is therefore safe for every allowed placement of spare stages. A spare stage after the leaf read changes nothing.
+The design uses 8. Every spare stage added before the leaf read moves the last read one edge later and adds one edge to the minimum, as a2 did. The lookup latency may grow from 7 to 11 cycles, so at most four more spare stages can be added and the minimum can reach 4 + 4 = 8. The delay of 8 is therefore safe for every allowed placement of spare stages. A spare stage after the leaf read changes nothing.
 
 Faults
 ------
@@ -180,7 +216,7 @@ Faults
      - Release delay 0.
      - The old level-1 node is free at the commit edge while the lookup that compared in the cycle before still has to read it (21 steps).
 
-In ``make -C model delay`` the delays 1 and 2 fail in the same way on the leaf. With a delay of 2, a lookup compares in r1 on child 1 in the cycle before the commit, the commit replaces child 1, and the old leaf is freed at edge C+2 while that lookup is in m1 and reads the leaf at C+3.
+In ``make -C model delay`` the delays 1 and 2 fail in the same way on the leaf. With a delay of 2, a lookup compares in r1 on child 1 in the cycle before the commit, the commit replaces child 1, and the old leaf is freed at edge C+2 while that lookup is in m1 and reads the leaf at C+3. With a2 the delay of 3 fails the same way one edge later: the old leaf is freed at edge C+3 while the lookup is in c1 and reads the leaf at C+4 from a2.
 
 Rules for the design
 --------------------
@@ -206,5 +242,5 @@ The models leave out the following, and the properties are shown only for what r
 * Double errors, error injection through the register port, the update queue and the register block are not modelled. An update that gives up stands for every abandoned update.
 * There is at most one single error at a time. Errors are placed only in words that are in use.
 * The pipeline model always has a slot pending, so a bubble enters every slot period. Its updater does not read through slots and serves a pending scrub before starting an update. Stages m2 and c2 are not kept, because a lookup makes no further read after the leaf read.
-* The release delay was searched at slot periods 4 and 8 for the delays 0, 1, 2, 3 and 8 only. Delays 4 to 7 were not run.
-* No spare stages are modelled. The argument that 8 covers them is the derivation above, not a model run.
+* The release delay was searched at slot periods 4 and 8 for the delays 0, 1, 2, 3 and 8 only before a2, and for 3 and 4 with a2 (``make -C model delay`` now runs 0, 1, 2, 3, 4 and 8 and expects the minimum at 4; its full run with a2 was not made). Delays 5 to 7 were not run.
+* Stage a2 is modelled; no further spare stage is. The argument that 8 covers them is the derivation above, not a model run.

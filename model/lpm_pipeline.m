@@ -64,6 +64,7 @@ var
   r2: stage_t;
   m1: stage_t;
   c1: stage_t;
+  a2: stage_t;
 
   root_lookup: root_t;
   root_staging: root_t;
@@ -110,7 +111,7 @@ end;
 function leaf_pending(n: leaf_t): boolean;
 begin
   return (r2.kind = LOOKUP & !isundefined(r2.leaf) & r2.leaf = n) | (m1.kind = LOOKUP & m1.leaf = n)
-       | (c1.kind = LOOKUP & c1.leaf = n);
+       | (c1.kind = LOOKUP & c1.leaf = n) | (a2.kind = LOOKUP & a2.leaf = n);
 end;
 
 procedure empty_stage(var s: stage_t; kind: slot_kind_t);
@@ -163,6 +164,7 @@ begin
   empty_stage(r2, EMPTY);
   empty_stage(m1, EMPTY);
   empty_stage(c1, EMPTY);
+  empty_stage(a2, EMPTY);
   root_lookup.key_gen := false;
   for c: child_t do
     root_lookup.child[c].ptr := c;
@@ -229,7 +231,7 @@ ruleset valid: boolean; c: child_t; go: boolean do
   var n: node_t;
   begin
     l1_slot := r2.kind = BUBBLE;
-    leaf_slot := c1.kind = BUBBLE;
+    leaf_slot := a2.kind = BUBBLE;
     fix_valid := false;
 
     -- r1 compare and select
@@ -275,12 +277,13 @@ ruleset valid: boolean; c: child_t; go: boolean do
       if l1_upset[r2.l1] then raise_scrub(L1, r2.l1) endif;
     endif;
 
-    -- leaf macro read at the end of c1
-    if c1.kind = LOOKUP then
-      if leaf_upset[c1.leaf] then raise_scrub(LEAF, c1.leaf) endif;
+    -- leaf macro read at the end of a2, the stage after c1 that drives the leaf macros from flops
+    if a2.kind = LOOKUP then
+      if leaf_upset[a2.leaf] then raise_scrub(LEAF, a2.leaf) endif;
     endif;
 
     -- pipeline advance
+    a2 := c1;
     c1 := m1;
     m1 := r2;
     if m1.kind = LOOKUP then undefine m1.l1 endif;

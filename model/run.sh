@@ -80,12 +80,12 @@ bad)
 delay)
   status=0
   for period in 4 8; do
-    for delay in 0 1 2 3 8; do
+    for delay in 0 1 2 3 4 8; do
       verify pipeline_slot${period}_delay$delay lpm_pipeline.m SLOT_PERIOD=$period RELEASE_DELAY=$delay
       rc=$?
       [ $rc -eq 3 ] && status=1
-      [ $delay -ge 3 ] && [ $rc -ne 0 ] && status=1
-      [ $delay -lt 3 ] && [ $rc -ne 1 ] && status=1
+      [ $delay -ge 4 ] && [ $rc -ne 0 ] && status=1
+      [ $delay -lt 4 ] && [ $rc -ne 1 ] && status=1
     done
   done
   exit $status
