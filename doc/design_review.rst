@@ -4,7 +4,9 @@ Design review
 
 Each finding below was shown on a concrete case against the design as it then
 stood. DR-1 to DR-11 were found on the first version of the design, and DR-12
-to DR-16 on the version that fixed them. Where a later finding replaced an
+to DR-16 on the version that fixed them. DR-17 is not a reviewer's finding:
+it records a change made past the RTL freeze for a sign-off report, and its
+review is pending. Where a later finding replaced an
 earlier fix, the fix column gives the design as it stands now. A finding stays
 open until the test or run named for it exists and passes. The testbench runs
 named below passed in the bench check of the whole sign-off run of commit
@@ -227,3 +229,27 @@ named below passed in the bench check of the whole sign-off run of commit
        at the minimum lengths, and the four-state reset simulation
      - closed (reset runs, the random-start runs and the four-state check of
        the RTL and the netlist pass)
+   * - DR-17
+     - not yet rated (review pending)
+     - Reason from the sign-off report of run rt5, not from a review: the
+       static IR drop misses 3% (7.50% on VDD at the east leaf macro, 8.33% on
+       VSS at the queue macro). The macros' views charge 1.345 pJ at every
+       clock edge, enabled or not, so 57.4 of the 68.9 mW of the workload run
+       were the macros'. All nine leaf macros were clocked every cycle while a
+       lookup reads one bank of three, and the queue's register file every
+       cycle while it is read about once in 150.
+     - The clocks of the level-1 pair, of each leaf bank and of both queue
+       ports go through lpm_clock_gate, enabled by the macros' own enables and
+       forced on by scan_en (specification, Macro clock gates). A bank gate
+       enabled from c1 would miss its setup (rt5: +73.7 ps at ce_in, gates 120
+       to 191 ps ahead of their sinks), so c1 registers the leaf pointer and a
+       new stage a2 drives the leaf macros and their gates from flops. The leaf
+       slot moves one cycle later and the lookup latency goes from 6 to 7
+       cycles (limit 11). Estimated saving in the workload: about 16 mW on the
+       leaves, 3 mW on the queue, up to 0.7 mW on the level-1 pair.
+     - the twelve bench runs with the latency of 7, coverage and mutants, the
+       equivalence check, the four-state and random-start simulations, the
+       protocol models with stage a2, and the sign-off power and IR checks of a
+       layout made from this RTL
+     - open: review by an independent reviewer pending; the IR drop and the
+       placed timing of the gate enables are not yet measured on a new layout

@@ -200,8 +200,9 @@ scrub or an injection is pending it is 0 in one cycle of every 8, on a fixed
 phase. At least 7 lookups are therefore taken in any 8 consecutive cycles with
 lkp_valid held at 1 outside a reset, and 8 when nothing is pending.
 
-A lookup taken at edge n drives its result on res_* from edge n + 6 until edge
-n + 7, so the receiver registers it at edge n + 7. res_valid is 1 for exactly
+A lookup taken at edge n drives its result on res_* from edge n + 7 until edge
+n + 8, so the receiver registers it at edge n + 8. (Before the macros' clocks
+were gated and stage a2 was added, these were n + 6 and n + 7.) res_valid is 1 for exactly
 that cycle. Results leave in the order the lookups were taken, one for each
 lookup, and cannot be held back. While res_valid is 0 the other res_* outputs
 are not specified.

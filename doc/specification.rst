@@ -464,7 +464,9 @@ m1     macro clock to output 240 ps (10% derate on a typical-only view), SEC-DED
        250 ps, about 750 ps
 m2     as m1 with the bank select, about 790 ps
 c1     compare 150 ps, count 60 ps, 7:1 select 70 ps, hop override, register,
-       about 450 ps (it was about 640 ps while c1 also drove the leaf macros)
+       about 450 ps (it was about 640 ps while c1 also drove the leaf macros);
+       placed with this RTL the leaf pointer arrives at 834 ps, +80.5 ps, since
+       repair leaves slower cells where a path has slack
 a2     register to the arbiter 30 ps, bank decode, 210 um to the farthest leaf
        macro 150 ps, macro setup 55 ps, about 350 ps; the enables end at the
        bank's clock gate, about 200 ps
@@ -882,8 +884,14 @@ Timing
    bank decode. The other enables had room on rt5: the level-1 ce_in +397.4 ps
    (from init_done through the slot mux), the queue's ren_in +352.4 ps (from
    the core reset flop through fetch) and wen_in +3,487.9 ps on clk_ctl, so a
-   gate 190 ps above them leaves about +190, +140 and +3,280 ps. The placed
-   figures are in the run records.
+   gate 190 ps above them leaves about +190, +140 and +3,280 ps. After
+   repair and detailed placement of this RTL (ideal clocks, placement
+   parasitics, SS, 30 ps uncertainty) the bank gates' enables have +311.6 to
+   +370.5 ps at their gates (from init_done through the slot mux), so 191 ps
+   of tree above the macros leaves at least +120 ps. The level-1 gate has
+   +385.4 ps, the queue's read gate +412.5 ps and its write gate +741.1 ps,
+   and the c1 path to the registered leaf pointer +80.5 ps. The clock tree
+   and the routed figures are still to be measured.
 
 Scan
 ----

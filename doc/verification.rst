@@ -56,7 +56,8 @@ lookup         lkp_valid either random or held at 1, key held until taken, tags
                counting up. No lookup may be taken more than 4 clk_core edges
                after rst_core_n falls.
 result         Every result must match the next outstanding tag, arrive exactly
-               6 cycles after the accepting edge and carry res_hit and
+               7 cycles after the accepting edge (6 before stage a2 was
+               added with the macro clock gates) and carry res_hit and
                res_next_hop of a table state between the state at acceptance and
                the state when the result appeared. Results are also checked in
                order, so a later lookup never shows an older table than an
@@ -209,19 +210,20 @@ The workload run first fills the table until fewer than 32 level-1 nodes are
 free, with /0, /1, /2 and /8 routes among the routes. It then keeps at least
 eight updates outstanding while lkp_valid is held at 1 in every cycle, with
 inserts and deletes of /20 to /32 routes and of eight wide routes of /0 to /8.
-It prints four figures, given here from the bench of the sign-off run named in
-Results.
+It prints four figures, given here from the bench of branch gating (macro
+clock gates and stage a2, output build/so_bench), with those of the sign-off
+run named in Results in parentheses.
 
 ==============================  ========================================  ======  =====================
 Figure                          Meaning                                   Limit   Run test=workload,
                                                                                   seed 1
 ==============================  ========================================  ======  =====================
-lookup_window_min               fewest lookups taken in 8 cycles while    >= 7    7
+lookup_window_min               fewest lookups taken in 8 cycles while    >= 7    7 (7)
                                 updates are pending
-lookup_window_idle_min          the same with nothing pending             >= 8    8
-update_interval                 mean clk_core cycles per completed        <= 200  150
+lookup_window_idle_min          the same with nothing pending             >= 8    8 (8)
+update_interval                 mean clk_core cycles per completed        <= 200  151 (150)
                                 update, queue kept non-empty
-lookup_latency_max              largest accept-to-result latency          <= 11   6
+lookup_latency_max              largest accept-to-result latency          <= 11   7 (6)
 ==============================  ========================================  ======  =====================
 
 Before the sustained part of that run the table held 228 routes and 451
@@ -302,7 +304,7 @@ res_hit, res_corrected and res_uncorrectable are flags, but the interface
 description leaves every res_* output other than res_valid unspecified while
 res_valid is 0, so they are checked as data. The run prints the number of
 cycles in which they are unknown with res_valid at 0 (17 in both runs below,
-all before the first result).
+all before the first result; 18 with stage a2).
 
 ``tools/sim/four_state.sh`` runs the testbench on the RTL and on the
 synthesized netlist (``build/synth/lpm_slice.v``). The netlist run uses the
@@ -321,7 +323,9 @@ netlist         pass     2 s     the same figures
 
 The figures come from one run of ``tools/sim/four_state.sh`` on this RTL and on
 the synthesized netlist of that time (output build/four_state, log
-build/four_state.log).
+build/four_state.log). On branch gating (macro clock gates and stage a2) both
+runs pass with 659 clk_core and 164 clk_ctl cycles, 99 reset samples, 8
+results and 22 register reads (make four-state on the netlist of make synth).
 
 An earlier run of the script, made before the
 control reset held the queue's flush at its request, failed on the netlist with
@@ -389,7 +393,8 @@ Results
 
 The figures below come from the whole sign-off run of commit 93b84b5 (output
 so_final, runs/signoff_first.rst), which used this testbench, unless a row
-names another run. The run times of the bench row are those of the earlier
+names another run. The table after it gives the checks of branch gating (macro
+clock gates and stage a2), which no whole sign-off has run yet. The run times of the bench row are those of the earlier
 whole run of commit e77d22c (output so_full2), with the same testbench.
 
 ====================  ========  ====================================================
@@ -420,6 +425,34 @@ random start, 3 x 3   pass      9 of 9 runs of tools/sim/reset_random_start.sh,
                                 and the xcheck run in four states (output
                                 build/random_start). Both slot cases fire their
                                 assertion (output build/random_start_cases).
+====================  ========  ====================================================
+
+Branch gating (macro clock gates and stage a2), runs of this branch:
+
+====================  ========  ====================================================
+Check                 Result    Note
+====================  ========  ====================================================
+bench                 pass      16 of 16 (build/so_bench), latency 7 in every run;
+                                workload figures 7, 8, 151 and 7
+coverage              pass      97.6 % of lines (1,836 of 1,881) and 97.1 % of
+                                branches (883 of 909)
+mutants, general      pass      26 of 30 caught, 26 required, with the merge case
+                                of basic for mutant 6; without it 25 of 30
+mutants, control      pass      16 of 20 caught, 14 required. Survivors 108 and
+                                111 as before; 96 and 104, which the run of
+                                so_final proved equivalent and set aside, were
+                                left undecided in a run that shared four cores
+                                with other jobs
+equivalence           pass      make equiv THREADS=2: the placed netlist proved
+                                equal in 411 s. With THREADS=4 the same job gave
+                                exit 2 (INCONCLUSIVE, unmatched-registers) on the
+                                placed and on the synthesized netlist; with 2
+                                threads both prove equal
+four-state            pass      RTL and synthesized netlist
+random start, 3 x 3   pass      9 of 9, and both slot cases fire their assertion
+                                (the leaf slot case now moves bubble_delay_q[4])
+protocol models       pass      make model; release delay 4 is the smallest safe
+gate-level runs       not run   not run on this branch
 ====================  ========  ====================================================
 
 The uncovered lines and branches are listed in coverage/uncovered.txt of the
@@ -455,8 +488,9 @@ the run that caught it in the sign-off run named in Results.
 =======  ==================================  =========================================
 Mutant   Change                              Caught by
 =======  ==================================  =========================================
-6        merge cover test, bit 26 of the     basic, wrong result after merges under a
-         route address stuck at 1            wide route (also split_merge refill)
+6        merge cover test, bit 26 of the     basic, the merge under a covering route
+         route address stuck at 1            (below): the /8 stays in the merged
+                                             leaf's spans after its delete
 12       hold_core && !reopen inverted in    xcheck, upd_ready reopens on a stale
          the clk_ctl reset closure           init_done when test_mode falls one
                                              clk_ctl edge into a core reset
@@ -476,6 +510,24 @@ Mutant   Change                              Caught by
 102,     leaf_loaded inverted or never set   basic, FREE_NODES after a leaf is filled
 107                                          to KEYS endpoints a second time
 =======  ==================================  =========================================
+
+The basic run ends with a merge under a covering route. After a core reset,
+10.0.0.0/8, 10.0.0.0/9, the /16 routes at 10.1, 10.3, 10.129, 10.5 and 10.131
+and 12.0.0.0/8 are inserted in that order, which with this RTL's split point
+(a leaf of seven keys splits at its fourth) leaves a leaf [10.3.0.0,
+10.128.0.0) of three keys whose entry holds the /9 and, to its right, a leaf
+[10.128.0.0, 10.132.0.0) of three keys whose entry holds the /8. Deleting
+10.5.0.0/16 leaves the first leaf with one key, and it merges with the second.
+The /9 does not cover the merged range and the /8 does, so the merged leaf's
+entry must take the /8. The /8 is then deleted, and every span from
+10.128.0.0 to 10.131.255.255 outside the two /16 routes must miss. Mutant 6,
+whose cover test of the sibling side fails wherever bit 26 of the range is 0,
+leaves the merged entry inheriting and the /8 explicit in the sibling's spans,
+where the delete does not find it. The random traffic of basic caught this
+mutant before the leaf address stage a2 moved the update timing, and no longer
+reached the merge afterwards (25 of 30 in the first bench of branch gating),
+so the case was added. A trial on a copy of the RTL with the mutant written in
+failed the case at the lookups after the delete of the /8.
 
 The nested run ends with a case that drives the level-1 pool to its deepest
 point. After a core reset, two streams of adjacent /24 routes grow down and up
