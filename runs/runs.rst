@@ -26,6 +26,7 @@ rt1     detailed route      +17.8        0           +15.0 ps  1,600 edges   4  
 rt3     GDS, sign-off       +38.3 (so)   0           +8.3 ps   1,440 edges   0      17,359 (final)   signoff_first.rst
 rt4     GDS                 +29.5        0           +15.0 ps  1,549 edges   0      n/a              clock_tree_and_route.rst
 rt5     GDS, sign-off       +42.2 (so)   0           +9.5 ps   1,550 edges   0      17,534 (final)   signoff_first.rst
+gt1     detailed placement  -18.0        -0.018      n/a       n/a           n/a    n/a              macro_clock_gates.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -42,4 +43,5 @@ longer applies), and DRC is the detailed router's count. rt3's timing marked
 (so) is the whole sign-off's, at SS with extracted parasitics, and its hold
 is at FF, as is rt5's; rt4's is the flow's final report, since its
 sign-off run was stopped for rt5. The cell area marked (final) is the sign-off command's placed
-cell area without fill and taps.
+cell area without fill and taps. gt1 is the RTL of branch gating (macro clock
+gates and stage a2, commit 1df0f3e) through make resize on 4 threads.
