@@ -75,7 +75,7 @@ The progress properties are rumur liveness properties, which require a reachable
 Results
 -------
 
-The figures below come from ``make -C model check`` and ``make -C model delay`` on this tree, with rumur 2025.02.02 and two threads. Logs are written to ``build/model``. Since stage a2 (leaf macros driven one stage after c1, for their clock gates) the figures are those of the rows marked a2: ``make -C model check`` with a time limit of 1,800 s (``MODEL_TIME_LIMIT``, the pipeline run took longer than the default 300 s on a shared machine) and the delays 3 and 4 at both periods, run alone; the other rows are from before a2.
+The figures below come from ``make -C model check`` and ``make -C model delay`` on this tree, with rumur 2025.02.02 and two threads. Logs are written to ``build/model``. Since stage a2 (leaf macros driven one stage after c1, for their clock gates) the figures are those of the rows marked a2: ``make -C model check`` with a time limit of 1,800 s (``MODEL_TIME_LIMIT``, the pipeline run took longer than the default 300 s on a shared machine) and the delays 3 and 4 at both periods, run alone; ``make -C model delay`` with a2 then passed with one thread (delays 0 to 3 fail at both periods, 4 and 8 pass: 1,489,014 and 1,813,892 states at period 4, 6,408,855 and 11,580,605 at period 8). The other rows are from before a2.
 
 .. list-table::
    :header-rows: 1
@@ -242,5 +242,5 @@ The models leave out the following, and the properties are shown only for what r
 * Double errors, error injection through the register port, the update queue and the register block are not modelled. An update that gives up stands for every abandoned update.
 * There is at most one single error at a time. Errors are placed only in words that are in use.
 * The pipeline model always has a slot pending, so a bubble enters every slot period. Its updater does not read through slots and serves a pending scrub before starting an update. Stages m2 and c2 are not kept, because a lookup makes no further read after the leaf read.
-* The release delay was searched at slot periods 4 and 8 for the delays 0, 1, 2, 3 and 8 only before a2, and for 3 and 4 with a2 (``make -C model delay`` now runs 0, 1, 2, 3, 4 and 8 and expects the minimum at 4; its full run with a2 was not made). Delays 5 to 7 were not run.
+* The release delay was searched at slot periods 4 and 8 for the delays 0, 1, 2, 3 and 8 only before a2, and for 0, 1, 2, 3, 4 and 8 with a2 (``make -C model delay``, which now expects the minimum at 4, passes: 0 to 3 fail, 4 and 8 pass at both periods). Delays 5 to 7 were not run.
 * Stage a2 is modelled; no further spare stage is. The argument that 8 covers them is the derivation above, not a model run.

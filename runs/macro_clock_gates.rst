@@ -83,4 +83,5 @@ make model with MODEL_TIME_LIMIT=1800 (the pipeline run exceeds the default
 300 s): messages pass (2,900,124 states, 94 s), pipeline pass (11,580,605
 states, 543 s), both on a machine shared with other jobs. Release delays 3 and
 4 at periods 8 and 4: 3 fails (free leaf unreachable), 4 passes (6,408,855 and
-1,489,014 states).
+1,489,014 states). make -C model delay, with one thread and the same time
+limit, passes: delays 0 to 3 fail at both periods and 4 and 8 pass.
