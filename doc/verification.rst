@@ -441,8 +441,12 @@ mutants, general      pass      26 of 30 caught, 26 required, with the merge cas
 mutants, control      pass      16 of 20 caught, 14 required. Survivors 108 and
                                 111 as before; 96 and 104, which the run of
                                 so_final proved equivalent and set aside, were
-                                left undecided in a run that shared four cores
-                                with other jobs
+                                left undecided: the property proof of 96 (pdr),
+                                4.6 s in so_final, ran out of its CPU limit on
+                                this RTL, in both runs of the branch (the second,
+                                build/so_bench3, on three cores with nothing
+                                else of this branch running). No test was
+                                written for them
 equivalence           pass      make equiv THREADS=2: the placed netlist proved
                                 equal in 411 s. With THREADS=4 the same job gave
                                 exit 2 (INCONCLUSIVE, unmatched-registers) on the
