@@ -27,6 +27,7 @@ rt3     GDS, sign-off       +38.3 (so)   0           +8.3 ps   1,440 edges   0  
 rt4     GDS                 +29.5        0           +15.0 ps  1,549 edges   0      n/a              clock_tree_and_route.rst
 rt5     GDS, sign-off       +42.2 (so)   0           +9.5 ps   1,550 edges   0      17,534 (final)   signoff_first.rst
 ck1     GDS                 +25.6        0           +7.7 ps   1,550 edges   0      n/a              clock_ports_routed.rst
+gt1     detailed placement  -18.0        -0.018      n/a       n/a           n/a    n/a              macro_clock_gates.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -49,3 +50,5 @@ without fill and taps.
 
 The hand-off views of rt5, and the cause and fix of their slow model's spread
 against the block, are in handoff_rt5.rst.
+gt1 is the RTL with the macro clock gates and stage a2 (commit 1df0f3e)
+through make resize on 4 threads.
