@@ -206,13 +206,16 @@ checks-resized: $(PLACED)/resized/placed.def
 BUILD_REAL = $(shell realpath -m $(BUILD))
 EQUIV_LIBS = $(patsubst $(abspath $(BUILD))/%,$(BUILD_REAL)/%,$(SLOW_LIBS))
 EQUIV_LIB_LIST = $(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))
+# With the macro clock gates the proof decides on two threads and ends without
+# an answer on four, so it is pinned to two.
+EQUIV_THREADS = 2
 $(EQUIV_OUT)/equivalent: $(PLACED)/placed.def $(SYNTH_OUT)/$(TOP).v $(EQUIV_TEMPLATE)
 	rm -rf $(EQUIV_OUT) && mkdir -p $(EQUIV_OUT)/in
 	$(RUN_REFERENCE) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(EQUIV_OUT)/in/reference.v $(RTL_FILES) \
 		> $(EQUIV_OUT)/reference.log 2>&1
 	cp $(PLACED)/placed_for_equiv.v $(EQUIV_OUT)/in/placed.v
 	cp -r $(SYNTH_OUT)/stages $(EQUIV_OUT)/in/stages
-	sed -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" \
+	sed -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 		$(EQUIV_TEMPLATE) > $(EQUIV_OUT)/job.yaml
 	cd $$(realpath $(EQUIV_OUT)) && $(RUN_EQUIVALENCE) job.yaml > equiv.log 2>&1; \
 		status=$$?; grep -h Verdict equiv.log || tail -5 equiv.log; exit $$status

@@ -280,7 +280,7 @@ pdngen -skip_trim
 # Around each feed, LAYOUT_FEED_COMB_STRIPS M6 strips as wide as the straps lie
 # over the rails of the feed's net, LAYOUT_FEED_COMB_LENGTH long, and take the
 # feed's current into every M7 strap they cross. The other net's rails keep
-# their stacks in the gaps. A feed with no neighbour of its net towards a side
+# their stacks in the gaps, and no strip comes near the other net's straps. A feed with no neighbour of its net towards a side
 # of the core feeds that strip alone, so its comb runs to that side.
 set comb_length [expr {$::env(LAYOUT_FEED_COMB_LENGTH) * $dbu}]
 set strip_half [expr {round($m6_width * $dbu / 2)}]
@@ -297,7 +297,14 @@ foreach feed $feeds {
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   set half_strips [expr {$::env(LAYOUT_FEED_COMB_STRIPS) / 2}]
   for {set strip -$half_strips} {$strip <= $half_strips} {incr strip} {
-    set strip_y [expr {round(($comb_y + 2 * $strip * $row_height) * $dbu)}]
+    set strip_y [expr {$comb_y + 2 * $strip * $row_height}]
+    set clear 1
+    foreach strap $m6_straps {
+      lassign $strap strap_of other_y
+      if {$strap_of ne $net && abs($other_y - $strip_y) < 2 * $m6_width} { set clear 0 }
+    }
+    if {!$clear} { continue }
+    set strip_y [expr {round($strip_y * $dbu)}]
     odb::dbSBox_create $swire $m6 $x0 [expr {$strip_y - $strip_half}] $x1 [expr {$strip_y + $strip_half}] STRIPE
   }
 }
