@@ -28,27 +28,19 @@ export LAYOUT_BUFFER_ZONE    = 14.0
 export LAYOUT_BUFFER_STRIP   = 5.0
 
 # power grid
-# M6 straps of 0.288 um over every 60th rail of their net (16.2 um a net), M7
-# straps on 5 of every 27 tracks (VDD 2, VSS 3), rail stacks on one strap of
-# each net every 5 um and beside each macro, combs of five M6 strips and
-# six short M7 straps at each feed, macro stacks on every second stripe row
+# M6 straps of 0.288 um over every 20th rail of their net (5.4 um a net), M7
+# straps on 4 of every 21 tracks, stacks on one strap of each net every 10 um
 export PDN_TCL      = $(LAYOUT_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LAYOUT_DIR)/reserved_tracks.tcl
 export LAYOUT_FEED_PITCH     = 50.0
 export LAYOUT_M6_WIDTH       = 0.288
-export LAYOUT_M6_PITCH_ROWS  = 60
-export LAYOUT_M7_PERIOD      = 27
-export LAYOUT_M7_STRAPS_VDD  = 2
-export LAYOUT_M7_STRAPS_VSS  = 3
-export LAYOUT_TAP_PITCH      = 5.0
+export LAYOUT_M6_PITCH_ROWS  = 20
+export LAYOUT_M7_PERIOD      = 21
+export LAYOUT_M7_STRAPS      = 2
+export LAYOUT_TAP_PITCH      = 10.0
 export LAYOUT_PIN_KEEPOUT    = 2.0
 export LAYOUT_RAIL_VIA_PITCH = 2.0
 export LAYOUT_V6_CUT_PITCH   = 0.078
-export LAYOUT_FEED_COMB_STRIPS = 5
-export LAYOUT_FEED_COMB_LENGTH = 20.0
-export LAYOUT_FEED_STRAPS      = 6
-export LAYOUT_FEED_STRAP_LENGTH = 30.0
-export LAYOUT_MACRO_STACK_ROWS = 2
 export LAYOUT_SUPPLY_VOLTS   = 0.7
 export LAYOUT_CELL_POWER_MW  = 20.0
 

@@ -74,39 +74,30 @@ foreach feed $feeds {
 set m6_straps {}
 foreach rail $m6_rails {
   set y [expr {$core_lly + $rail * $row_height}]
-  if {$y - $m6_width < $core_lly || $y + $m6_width > $core_ury} { continue }
+  if {$y - $m6_width / 2.0 < $core_lly || $y + $m6_width / 2.0 > $core_ury} { continue }
   lappend m6_straps [list [rail_net $rail] $y]
 }
 
 # M7 straps, one track wide, on tracks that the chip leaves to the block
 # Tracks 3k belong to the chip. Every LAYOUT_M7_PERIOD tracks hold
-# LAYOUT_M7_STRAPS_VDD and LAYOUT_M7_STRAPS_VSS straps, spread evenly over the
-# free tracks with the nets interleaved, and a feed's net takes the free track
-# nearest the feed. VSS gets more straps because it has fewer feeds inside the
-# core and its bottom and top bands are fed from one side only.
+# LAYOUT_M7_STRAPS straps of each net, spread evenly over the free tracks with
+# the nets alternating, and a feed's net takes the free track nearest the feed.
 set m7 [$tech findLayer M7]
 set m7_grid [$block findTrackGrid $m7]
 set m7_first [expr {[lindex [$m7_grid getGridX] 0] / double($dbu)}]
 set m7_pitch [expr {[$m7 getPitchX] / double($dbu)}]
 set m7_width [expr {[$m7 getWidth] / double($dbu)}]
 set m7_period $::env(LAYOUT_M7_PERIOD)
+set m7_straps $::env(LAYOUT_M7_STRAPS)
 set free_in_period {}
 for {set track 0} {$track < $m7_period} {incr track} {
   if {$track % 3 != 0} { lappend free_in_period $track }
 }
-if {$m7_period % 3 != 0} { utl::error FLW 954 "the M7 strap period of $m7_period tracks must be a multiple of 3, the reserved tracks' period" }
-set vdd_straps $::env(LAYOUT_M7_STRAPS_VDD)
-set slots [expr {$vdd_straps + $::env(LAYOUT_M7_STRAPS_VSS)}]
+set slots [expr {2 * $m7_straps}]
 set pattern [dict create]
-set vdd_given 0
 for {set slot 0} {$slot < $slots} {incr slot} {
   set index [expr {int(($slot + 0.5) * [llength $free_in_period] / $slots)}]
-  set net VSS
-  if {$vdd_given < round(($slot + 1) * $vdd_straps / double($slots))} {
-    set net VDD
-    incr vdd_given
-  }
-  dict set pattern [lindex $free_in_period $index] $net
+  dict set pattern [lindex $free_in_period $index] [expr {$slot % 2 == 0 ? "VDD" : "VSS"}]
 }
 set first_track [expr {int(ceil(($core_llx + $m7_width - $m7_first) / $m7_pitch))}]
 set last_track [expr {int(floor(($core_urx - $m7_width - $m7_first) / $m7_pitch))}]
@@ -227,29 +218,6 @@ foreach inst [$block getInsts] {
     dict set tap_tracks $best $net
   }
 }
-# a tap strap of each net just outside each side of a macro
-# Rows end at a macro's sides, and near its end a rail has no other way up. Beside
-# a pin edge the strap stands beyond the pin keep-out.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { continue }
-  set box [$inst getBBox]
-  foreach net {VDD VSS} {
-    foreach {edge direction} [list [expr {[$box xMin] / double($dbu)}] -1 [expr {[$box xMax] / double($dbu)}] 1] {
-      set best ""
-      dict for {track strap} $strap_net {
-        set strap_x [expr {$m7_first + $track * $m7_pitch}]
-        set outside [expr {($strap_x - $edge) * $direction}]
-        if {$strap ne $net || $outside < 0.5 || $outside > 6.0} { continue }
-        set clear 1
-        foreach band $banned {
-          if {$strap_x > [lindex $band 0] && $strap_x < [lindex $band 1]} { set clear 0 }
-        }
-        if {$clear && ($best eq "" || $outside < [lindex $best 1])} { set best [list $track $outside] }
-      }
-      if {$best ne ""} { dict set tap_tracks [lindex $best 0] $net }
-    }
-  }
-}
 utl::info FLW 951 [format "M6 straps %d, M7 straps %d (%d carry stacks), %d feed columns" \
   [llength $m6_straps] [dict size $strap_net] [dict size $tap_tracks] [dict size $feed_tracks]]
 
@@ -276,39 +244,6 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(LAYOUT_V6_CUT_PITCH
 
 pdngen -skip_trim
 
-# feed combs
-# Around each feed, LAYOUT_FEED_COMB_STRIPS M6 strips as wide as the straps lie
-# over the rails of the feed's net, LAYOUT_FEED_COMB_LENGTH long, and take the
-# feed's current into every M7 strap they cross. The other net's rails keep
-# their stacks in the gaps, and no strip comes near the other net's straps. A feed with no neighbour of its net towards a side
-# of the core feeds that strip alone, so its comb runs to that side.
-set comb_length [expr {$::env(LAYOUT_FEED_COMB_LENGTH) * $dbu}]
-set strip_half [expr {round($m6_width * $dbu / 2)}]
-set m6 [$tech findLayer M6]
-foreach feed $feeds {
-  lassign $feed net x y
-  set comb_y ""
-  foreach strap $m6_straps {
-    lassign $strap strap_of candidate
-    if {$strap_of eq $net && ($comb_y eq "" || abs($candidate - $y) < abs($comb_y - $y))} { set comb_y $candidate }
-  }
-  set x0 [expr {$x - $feed_pitch <= $core_llx ? [$core xMin] : max([$core xMin], round($x * $dbu - $comb_length / 2))}]
-  set x1 [expr {$x + $feed_pitch >= $core_urx ? [$core xMax] : min([$core xMax], round($x * $dbu + $comb_length / 2))}]
-  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  set half_strips [expr {$::env(LAYOUT_FEED_COMB_STRIPS) / 2}]
-  for {set strip -$half_strips} {$strip <= $half_strips} {incr strip} {
-    set strip_y [expr {$comb_y + 2 * $strip * $row_height}]
-    set clear 1
-    foreach strap $m6_straps {
-      lassign $strap strap_of other_y
-      if {$strap_of ne $net && abs($other_y - $strip_y) < 2 * $m6_width} { set clear 0 }
-    }
-    if {!$clear} { continue }
-    set strip_y [expr {round($strip_y * $dbu)}]
-    odb::dbSBox_create $swire $m6 $x0 [expr {$strip_y - $strip_half}] $x1 [expr {$strip_y + $strip_half}] STRIPE
-  }
-}
-
 # rails and macros join the tap straps in a second pass over the finished wires
 # A rail under an M6 strap of its own net joins the strap by single stacks every
 # LAYOUT_RAIL_VIA_PITCH um. Without the split, pdngen lays one via as long as
@@ -334,130 +269,3 @@ foreach {track net} $mesh_tracks {
 }
 add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch $::env(LAYOUT_V6_CUT_PITCH)
 pdngen -skip_trim -dont_add_pins
-
-# feed straps
-# LAYOUT_FEED_STRAPS short M7 straps of the feed's net on the free tracks
-# nearest the feed, LAYOUT_FEED_STRAP_LENGTH long, carry its current along y.
-# A feed with no neighbour of its net towards the top or bottom of the core
-# runs them up to that side.
-set strap_length [expr {$::env(LAYOUT_FEED_STRAP_LENGTH) * $dbu}]
-set strap_half [expr {round($m7_width * $dbu / 2)}]
-set feed_straps 0
-foreach feed $feeds {
-  lassign $feed net x y
-  set nearest [expr {round(($x - $m7_first) / $m7_pitch)}]
-  set chosen {}
-  for {set distance 0} {[llength $chosen] < $::env(LAYOUT_FEED_STRAPS) && $distance < $m7_period} {incr distance} {
-    foreach track [lsort -unique [list [expr {$nearest - $distance}] [expr {$nearest + $distance}]]] {
-      if {$track % 3 == 0 || [dict exists $strap_net $track] || $track < $first_track || $track > $last_track} { continue }
-      if {[llength $chosen] < $::env(LAYOUT_FEED_STRAPS)} { lappend chosen $track }
-    }
-  }
-  set y0 [expr {$y - $feed_pitch <= $core_lly ? [$core yMin] : max([$core yMin], round($y * $dbu - $strap_length / 2))}]
-  set y1 [expr {$y + $feed_pitch >= $core_ury ? [$core yMax] : min([$core yMax], round($y * $dbu + $strap_length / 2))}]
-  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  foreach track $chosen {
-    set strap_x [expr {round(($m7_first + $track * $m7_pitch) * $dbu)}]
-    odb::dbSBox_create $swire $m7 [expr {$strap_x - $strap_half}] $y0 [expr {$strap_x + $strap_half}] $y1 STRIPE
-    dict set strap_net $track $net
-    incr feed_straps
-  }
-}
-
-# macros and feed shapes join the grid
-# Every M7 strap that crosses a macro joins the macro's M4 stripes of its net,
-# and the feed combs and feed straps join every strap they cross.
-pdngen -reset
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -existing -name macros
-add_pdn_connect -grid macros -layers {M4 M7}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $::env(LAYOUT_V6_CUT_PITCH)
-pdngen
-
-# thin the macro stacks
-# A stack keeps its M5 and M6 pads out of two signal tracks, so only every
-# LAYOUT_MACRO_STACK_ROWS-th stripe row of a net keeps its stacks, and none stands
-# within LAYOUT_PIN_KEEPOUT of the pin edge, where the pins need their access.
-set keepout [expr {round($::env(LAYOUT_PIN_KEEPOUT) * $dbu)}]
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { continue }
-  set box [$inst getBBox]
-  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-    [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]]
-}
-set kept 0
-set removed 0
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set straps {}
-  set stacks [dict create]
-  set pads [dict create]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getBlockVia] }
-        set bottom [[$via getBottomLayer] getName]
-        if {$bottom in {M4 M5 M6}} { dict lappend stacks [$box getViaXY] [list $box $bottom] }
-        continue
-      }
-      set layer [[$box getTechLayer] getName]
-      set dx [expr {[$box xMax] - [$box xMin]}]
-      set dy [expr {[$box yMax] - [$box yMin]}]
-      if {$layer eq "M6" && $dy >= 2 * [[$box getTechLayer] getWidth]} {
-        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      } elseif {$layer in {M5 M6} && $dx < 0.1 * $dbu && $dy < 0.1 * $dbu} {
-        dict lappend pads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $box
-      }
-    }
-  }
-
-  # stripe rows of each macro, bottom up, with the stacks that may stay
-  set owner [dict create]
-  set rows [dict create]
-  dict for {point vias} $stacks {
-    if {"M4" ni [lmap item $vias {lindex $item 1}]} { continue }
-    lassign $point x y
-    for {set index 0} {$index < [llength $macros]} {incr index} {
-      lassign [lindex $macros $index] x0 y0 x1 y1 pin_x
-      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} { continue }
-      dict set owner $point $index
-      if {abs($x - $pin_x) >= $keepout} { dict set rows $index $y 1 }
-    }
-  }
-  set keep [dict create]
-  dict for {index ys} $rows {
-    set ordered [lsort -integer [dict keys $ys]]
-    for {set row 0} {$row < [llength $ordered]} {incr row} {
-      if {$row % $::env(LAYOUT_MACRO_STACK_ROWS) == $::env(LAYOUT_MACRO_STACK_ROWS) / 2} {
-        dict set keep $index [lindex $ordered $row] 1
-      }
-    }
-  }
-
-  dict for {point index} $owner {
-    lassign $point x y
-    lassign [lindex $macros $index] x0 y0 x1 y1 pin_x
-    if {abs($x - $pin_x) >= $keepout && [dict exists $keep $index $y]} {
-      incr kept
-      continue
-    }
-    set on_strap 0
-    foreach strap $straps {
-      lassign $strap sx0 sy0 sx1 sy1
-      if {$x >= $sx0 && $x <= $sx1 && $y >= $sy0 && $y <= $sy1} { set on_strap 1 }
-    }
-    foreach item [dict get $stacks $point] {
-      lassign $item box bottom
-      if {$bottom ne "M6" || !$on_strap} { odb::dbSBox_destroy $box }
-    }
-    if {[dict exists $pads $point]} {
-      foreach box [dict get $pads $point] {
-        if {[[$box getTechLayer] getName] ne "M6" || !$on_strap} { odb::dbSBox_destroy $box }
-      }
-    }
-    incr removed
-  }
-}
-utl::info FLW 952 "$feed_straps feed straps, macro stacks $kept kept and $removed removed"
