@@ -1061,6 +1061,15 @@ on VDD with 20 mW of cell power and 3.5% with 40 mW. These are estimates. The
 drop is estimated on the first placed layout with the workload's power, and the
 sign-off IR check gives the figure of record.
 
+The sign-off adds the stated macro power to each macro view's own power, and
+the views charge 1.345 pJ on every clock edge, so the macro clock gates
+(Macro clock gates) are part of the IR budget. A grid that joins every M7
+strap to the macros' M4 stripes and adds M6 combs and short M7 straps at each
+feed brought the estimate under 3% on both rails with the gates, but only with
+the M6 share at 22.5% and M7 at 20.1%, and its stacks over the leaf row left
+the router thousands of violations. The grid above is the one that routes.
+The attempts and their figures are in the run records.
+
 
 Protocol models
 ===============

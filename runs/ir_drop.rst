@@ -1,0 +1,118 @@
+Static IR drop
+==============
+
+The sign-off of run rt5 (runs/signoff_first.rst) gave 7.50% on VDD at the
+east leaf macro and 8.33% on VSS at the queue macro, against the
+specification's 3%. This record holds the calibration of the project's own
+estimate, the three attempts made against the drop, and what each gained.
+
+Calibration
+-----------
+
+``make ir-estimate IR_SIGNOFF=<sign-off folder>`` reads the sign-off's layout
+(layout/final.odb) and its instance powers (power/instances.tsv), adds the
+stated macro power, feeds each net at the points of signoff/power_sources.toml
+and solves the grid, then sets every node beside the sign-off's own
+ir/NET.voltage.csv. On rt5:
+
+=======  ==========  ==============  =============================
+Net      Sign-off    Own estimate    Node differences
+=======  ==========  ==============  =============================
+VDD      52.5 mV     52.5 mV         +0.0 to +0.0 mV, all nodes
+VSS      58.3 mV     58.3 mV         +0.0 to +0.0 mV, all nodes
+=======  ==========  ==============  =============================
+
+The estimate runs in OpenROAD, whose solver the sign-off also uses, in
+49 seconds for both nets. The layout program's own solver was tried first
+and gave 78.0 mV on VDD and 85.2 mV on VSS on the same inputs: it spreads a
+macro's current over pin metal that no via reaches (its warning PSM-9101), so
+it puts the macros 20 to 27 mV too low while the cells agree within 1 mV.
+The two still differ there, and the layout program's solver is not used.
+
+Where the drop comes from
+-------------------------
+
+At the workload's 68.9 mW the macros drew 57.4 mW: each view charges
+1.345 pJ on every clock edge, enabled or not (2.69 mW at 1 GHz), and the
+stated power (2.0 mW, 0.5 mW for the queue) is added to it. The drop map of
+rt5 showed the whole east two thirds of the block at 20 to 30 mV on VSS, the
+quiet west at 15 mV, and the macros at 40 to 58 mV. VSS has 18 feed points
+inside the core against VDD's 24, and its bands below y = 50 um and above
+y = 150 um are fed from one side only, 48 um deep. The grid reached a macro
+through the one or two tap straps of each net that cross it.
+
+Attempts
+--------
+
+The grid experiments rebuilt the grid on the routed rt5 database (signal
+wires removed, placement kept), so that the instance powers of the rt5
+sign-off stay valid, and solved it with the calibrated estimate. "Gated"
+takes the leaf macros' view power at 0.36 and the queue's at 0.10 of rt5's,
+which is what the macro clock gates of attempt 3 were expected to give.
+
+==  =========================================  =======  =======  =======  ==========================
+#   Grid and power                             VDD      VSS      M6, M7   Outcome
+==  =========================================  =======  =======  =======  ==========================
+0   rt5 grid, rt5 power                        7.50%    8.33%    19.3,    sign-off rt5
+                                                                 19.0
+1   every M7 strap stacked to the macros'      6.90%    7.28%    27.8,    share over 20% on M6
+    M4 stripes, rt5 power                                        19.0
+1g  the same, gated                            5.86%    5.39%    27.8     share over 20%
+2g  stacks on every fourth stripe row, rail    3.81%    4.46%    n/m
+    stacks every 5 um, gated
+2u  combs and short M7 straps at each feed,    3.72%    5.33%    31.3,    share over 20%, VSS 3 to
+    VSS 3 of 5 M7 straps, stacks on every                        21.5     VDD 2 on a 26-track period
+    second row, rt5 power                                                 hit reserved tracks
+2c  the same, gated                            2.64%    2.83%    31.3,    as 2u
+                                                                 21.5
+2d  M6 straps every 40 rails, combs 20 um,     2.99%    3.27%    22.5,    share over 20%
+    27-track period, gated                                       20.1
+2f  M6 straps every 60 rails, combs 20 um,     n/m      n/m      n/m      router left 6,877
+    six feed straps, gated RTL (flow)                                     violations
+2l  the rt5 grid with macro stacks on every    n/m      n/m      n/m      router left 7,263
+    fourth row, edge taps, feed straps and                                violations
+    the VSS-heavy M7 period, gated RTL (flow)
+3   rt5 grid, gated RTL                        see below                  sign-off of the release
+                                                                          layout
+==  =========================================  =======  =======  =======  ==========================
+
+n/m: not measured.
+
+Attempt 1, the macros join the grid. An ``add_pdn_connect`` pass over the
+finished grid stacks every M7 strap that crosses a macro down to the macro's
+M4 stripes of its net. The macros fell by 10 to 20 mV, but the stacks' M5 and
+M6 pads over the macros took the M6 share to 27.8%, and cells above the leaf
+row (first rows at y = 86.4 um) stayed at 48 mV, fed through rails whose
+nearest stack was up to 10 um away.
+
+Attempt 2, copper where the current is. The macro stacks kept only every
+second or fourth stripe row and left the pin keep-out free, rail stacks came
+every 5 um and on a strap just outside each side of every macro, and each feed
+got a comb of five M6 strips over the rails of its net (20 to 30 um long,
+run to the core's side where no feed of the net lies beyond) and six to twelve
+short M7 straps on the free tracks beside it. VSS took three of every five M7
+straps. With the gated power this brought the estimate to 2.6 to 3.3%, the
+first time under the limit on both rails, but never with both shares at or
+under 20%: the combs and the stacks' pads cost 5 to 12 points of M6 share,
+and the short M7 straps put M7 at 20.1%. Two flows on the gated RTL, one with
+combs and one with only the macro stacks, edge taps, feed straps and the VSS
+period, both ended with thousands of router violations (6,877 and 7,263)
+against 0 on the rt5 grid, with the global route 4,168 to 4,968 edges over
+against 2,645. The pads of the stacks over the leaf row close the M5 and M6
+tracks that the leaf row's east-west nets need. The first trial on a 26-track
+period also put straps on reserved tracks, because a period that is not a
+multiple of 3 does not keep the chip's tracks free; the grid script now
+refuses such a period. Attempt 2 did not land.
+
+Attempt 3, power where the function allows it. The macro clocks are gated to
+their accesses (specification, Macro clock gates; design review DR-17), with
+a stage a2 that registers the leaf pointer. The release layout keeps the rt5
+grid with this RTL.
+
+Not checked
+-----------
+
+The drop at the fast and slow corners, and in the scan shift mode by
+sign-off, which judges the typical corner in func mode only. The estimates of
+attempt 2 take rt5's instance powers scaled for the gates, not the gated
+netlist's own.
