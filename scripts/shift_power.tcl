@@ -1,0 +1,104 @@
+foreach lib $::env(LPM_LIBS) { read_liberty $lib }
+read_db $::env(LPM_DB)
+
+set spef $::env(LPM_SPEF)
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+
+foreach sdc $::env(LPM_SDC) { read_sdc $sdc }
+
+# net activity of the simulation
+# The simulator's file names the nets of the netlist and not the cell pins, so
+# read_saif would annotate only the ports and macro pins. Each net's toggle
+# rate and duty are set on the pins of the net instead.
+set depth 0
+set scope_depth [llength [split $::env(LPM_SAIF_SCOPE) /]]
+set activity [dict create]
+set channel [open $::env(LPM_SAIF)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\(DURATION ([0-9]+)\)} $line -> duration]} { continue }
+  if {[regexp {^\(TIMESCALE (.*)\)} $line -> timescale]} { continue }
+  if {[regexp {^\((INSTANCE|NET)\M} $line]} { incr depth; continue }
+  if {$line eq ")" && $depth > 0} { incr depth -1; continue }
+  if {$depth == $scope_depth + 1
+      && [regexp {^\((\S+) \(T0 ([0-9]+)\) \(T1 ([0-9]+)\) \(TX ([0-9]+)\) \(TC ([0-9]+)\)} $line -> name low high unknown toggles]} {
+    dict set activity [string map {\\ {}} $name] [list $low $high $unknown $toggles]
+  }
+}
+close $channel
+if {![info exists timescale] || $timescale ne "1 ps"} { utl::error FLW 969 "the activity file's time unit is not 1 ps" }
+if {![info exists duration] || $duration == 0 || [dict size $activity] == 0} {
+  utl::error FLW 970 "no net activity in $::env(LPM_SAIF)"
+}
+
+set seconds [expr {$duration * 1e-12}]
+set unknown_time 0.0
+proc rate {record seconds} {
+  lassign $record low high unknown toggles
+  set known [expr {$low + $high}]
+  return [list [expr {$toggles / $seconds}] [expr {$known > 0 ? double($high) / $known : 0.5}]]
+}
+foreach net [get_nets *] {
+  set name [string map {\\ {}} [get_full_name $net]]
+  if {![dict exists $activity $name]} { continue }
+  set record [dict get $activity $name]
+  lassign [rate $record $seconds] density duty
+  set unknown_time [expr {$unknown_time + [lindex $record 2]}]
+  foreach pin [get_pins -quiet -of_objects $net] { sta::set_power_pin_activity $pin $density $duty }
+}
+foreach port [get_ports *] {
+  set name [string map {\\ {}} [get_full_name $port]]
+  if {[get_property $port direction] eq "input" && [dict exists $activity $name]} {
+    sta::set_power_input_port_activity $port {*}[rate [dict get $activity $name] $seconds]
+  }
+}
+puts [format "activity: %d nets over %.0f ns, %.2f%% of net time unknown" [dict size $activity] \
+  [expr {$duration * 1e-3}] [expr {100.0 * $unknown_time / ($duration * [dict size $activity])}]]
+
+# instance power and annotation
+# Every signal pin must take its activity from the simulation, or from its clock
+# in the shift constraints. Any other pin is listed, and the share allowed is
+# LPM_UNANNOTATED_MAX.
+set out $::env(LPM_OUT)
+set table [open $out/instances.tsv.new w]
+set left [open $out/unannotated.txt w]
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+set pins 0
+set unannotated 0
+set totals {0.0 0.0 0.0 0.0}
+set scene [sta::cmd_scene]
+foreach inst [sta::network_leaf_instances] {
+  set cell [get_property $inst ref_name]
+  set power [sta::instance_power $inst $scene]
+  puts $table [join [list [string map {\\ {}} [get_full_name $inst]] $cell {*}$power] \t]
+  set totals [lmap sum $totals value $power { expr {$sum + $value} }]
+  if {[$inst liberty_cell] eq "NULL"} { continue }
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} { continue }
+    incr pins
+    set origin [lindex [get_property $pin activity] 2]
+    if {$origin ni {user clock}} {
+      incr unannotated
+      puts $left "[get_full_name $pin]\t[get_full_name [$pin net]]\t$origin"
+    }
+  }
+}
+close $table
+close $left
+
+lassign $totals internal switching leakage total
+set summary [open $out/power.rpt w]
+puts $summary [format "instances %d, internal %.3f mW, switching %.3f mW, leakage %.3f mW, total %.3f mW" \
+  [llength [sta::network_leaf_instances]] [expr {$internal * 1e3}] [expr {$switching * 1e3}] \
+  [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
+puts $summary [format "signal pins %d, %d without simulated activity" $pins $unannotated]
+close $summary
+puts [exec cat $out/power.rpt]
+
+set allowed [expr {$::env(LPM_UNANNOTATED_MAX) * $pins}]
+if {$pins == 0 || $unannotated > $allowed} {
+  utl::error FLW 971 "$unannotated of $pins signal pins have no simulated activity, more than [expr {int($allowed)}]"
+}
+if {$total <= 0.0} { utl::error FLW 972 "total power is $total W" }
+file rename -force $out/instances.tsv.new $out/instances.tsv
