@@ -71,7 +71,7 @@ endef
 
 stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
-.PHONY: all platform synth synth-units floorplan power-sources scan-shift place resize cts grt route final \
+.PHONY: all platform synth synth-units floorplan power-sources scan-shift shift-ir place resize cts grt route final \
 	checks checks-resized check-floorplan equiv model test ci signoff early clean FORCE \
 	clock-report clock-report-cases layout-checks layout-checks-cases pictures four-state four-state-cases random-start handoff handoff-cases
 
@@ -233,6 +233,31 @@ SCAN_SHIFT_DB ?= $(ORFS_RESULTS)/6_final.odb
 scan-shift: $(SCAN_SHIFT_DB)
 	$(RUN_SCAN_SHIFT) --db $(SCAN_SHIFT_DB) --log $(SCAN_STITCH_LOG) --work $(BUILD)/scan_shift
 	$(RUN_SCAN_SHIFT_CASES) --db $(SCAN_SHIFT_DB) --log $(SCAN_STITCH_LOG)
+
+# static drop in scan shift, as an estimate: simulated shift activity, typical power, the calibrated grid estimate
+SHIFT_IR_RESULTS ?= $(ORFS_RESULTS)
+SHIFT_IR_SIGNOFF ?= $(BUILD)/so_final
+SHIFT_IR_OUT = $(BUILD)/shift_ir
+SHIFT_IR_PATTERN ?= random
+KIT_LIB = $(KIT_PLATFORM)/lib/NLDM
+TT_LIBS = $(foreach vt,RVT LVT SLVT,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
+	$(foreach macro,$(MACRO_NAMES),$(KIT_LIB)/$(macro).lib)
+OPENROAD_RUN = openroad -exit -no_init -threads 3
+shift-ir: $(SHIFT_IR_RESULTS)/6_final.v $(SHIFT_IR_RESULTS)/6_final.spef $(SHIFT_IR_SIGNOFF)/layout/final.odb
+	rm -rf $(SHIFT_IR_OUT) && mkdir -p $(SHIFT_IR_OUT)
+	$(RUN_SHIFT_ACTIVITY) --netlist $(SHIFT_IR_RESULTS)/6_final.v --out $(abspath $(SHIFT_IR_OUT))/shift.saif \
+		--pattern $(SHIFT_IR_PATTERN) --work $(SHIFT_IR_OUT)/sim
+	LPM_LIBS="$(TT_LIBS)" LPM_DB=$(SHIFT_IR_SIGNOFF)/layout/final.odb LPM_SPEF=$(SHIFT_IR_RESULTS)/6_final.spef \
+		LPM_SDC="constraints/lpm_slice_shift.sdc $(COMMON_SDC)" LPM_SAIF=$(SHIFT_IR_OUT)/shift.saif \
+		LPM_SAIF_SCOPE=shift_activity_tb/dut LPM_OUT=$(SHIFT_IR_OUT) LPM_UNANNOTATED_MAX=0.03 \
+		$(OPENROAD_RUN) scripts/shift_power.tcl > $(SHIFT_IR_OUT)/power.log 2>&1 || { tail -5 $(SHIFT_IR_OUT)/power.log; exit 1; }
+	LPM_IR_DB=$(SHIFT_IR_SIGNOFF)/layout/final.odb LPM_IR_OUT=$(abspath $(SHIFT_IR_OUT))/ir LAYOUT_SUPPLY_VOLTS=0.7 \
+		LPM_IR_POWER=$(abspath $(SHIFT_IR_OUT))/instances.tsv LPM_IR_SOURCES=signoff/power_sources.toml \
+		$(OPENROAD_RUN) scripts/ir_grid.tcl > $(SHIFT_IR_OUT)/ir.log 2>&1 || { tail -5 $(SHIFT_IR_OUT)/ir.log; exit 1; }
+	python3 scripts/shift_ir_report.py --power $(SHIFT_IR_OUT)/instances.tsv --estimate $(SHIFT_IR_OUT)/ir/ir_estimate.rpt \
+		--folder $(SHIFT_IR_OUT)/ir | tee $(SHIFT_IR_OUT)/report.txt
 
 # clock trees: insertion, skew and port registers per clock, one corner a session
 CLOCK_REPORT_DB ?= $(ORFS_RESULTS)/4_cts.odb
