@@ -34,8 +34,24 @@ The same estimate on sign-off's own func-mode table gave 7.50% on VDD and
 Result
 ------
 
-The run on rt5 had not finished when this record was written, so no
-shift-mode figure is given here.
+Random pattern, 200 cycles, rt5 (steps run by hand with the settings of
+``make shift-ir``; power 8 minutes on three threads, estimate under a minute)::
+
+    power table: 297959 instances, internal 8.06 mW, switching 4.29 mW, leakage 1.86 mW, total 14.21 mW
+    estimate: cells 9.16 mW, macros 27.55 mW with the stated power, total 36.71 mW
+    VDD: worst 25.9 mV (3.70%) at 305.47 44.06 on u_lookup.u_leaf_ram_b2_span.u_macro, over the 3% limit
+    VSS: worst 26.8 mV (3.83%) at 208.38 44.06 on u_lookup.u_leaf_ram_b1_keyb.u_macro, over the 3% limit
+
+=========  ==========  ===========
+Rail       func (TT)   shift (est.)
+=========  ==========  ===========
+Power      68.9 mW     36.7 mW
+VDD        7.50%       3.70%
+VSS        8.33%       3.83%
+=========  ==========  ===========
+
+Both rails exceed the limit in shift as estimated, and the worst points are at
+leaf memories, where the stated macro power dominates.
 
 Checks and bad inputs
 ---------------------
@@ -54,10 +70,10 @@ Not checked
 
 * This is an estimate from a calibrated model of sign-off's drop analysis, not
   a sign-off figure, since sign-off has no shift mode for its drop.
-* On the first power run, 12,410 of 566,666 signal pins (2.2%) were not
-  annotated. 2,089 are flop clock pins, which take their clock's activity. The
-  rest were not traced; nets that are partly unknown in the window
-  (2,979 nets, 0.22% of all net time) are suspected.
+* 9,938 of 566,666 signal pins (1.75%) have origin "unknown" in the power
+  session although their nets are in the activity file. The cause was not
+  traced; nets that are partly unknown in the window (2,979 nets) are
+  suspected. Those pins take no simulated activity.
 * The simulation has no delays, so glitch power is missing.
 * Only the random pattern was run. The alternating pattern, a bound with every
   flop toggling each cycle, was not.
