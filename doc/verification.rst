@@ -203,6 +203,35 @@ prefix in the order taken, the rest flushed. A register write interrupted by a
 control reset must leave the old or the new value, and one interrupted by a
 core reset must leave the reset value or the new value.
 
+Clock gate runs
+---------------
+
+Two further runs exercise the macro clock gates at the ports. They are not in
+the sign-off list, which holds twelve runs, and are started by name.
+
+===========  ==================================================================
+Run          What it checks
+===========  ==================================================================
+scan_idle    scan_en and test_mode high for 64 and then 16 clk_core cycles
+             with the block idle, so that every macro is clocked with its
+             enable low; the table must answer as before, and an insert must
+             complete after each period
+reset_raw    24 core resets with test_mode high, spread over an update from 4
+             to 149 ns after its word was taken, so that the reset edge falls
+             on lookups in every stage and on the updater's macro accesses;
+             every result after each reset must match the reset table
+===========  ==================================================================
+
+``tb/review/lpm_gate_probe.sv`` reaches inside the block and is therefore
+compiled into the testbench only for these checks, never for sign-off. It
+fails the run when a macro's gated clock rises without its enable or scan_en,
+or stays low with one of them, when the queue's head word changes without a
+fetch, or when the queue reads in a core reset or writes in a control reset.
+It also reports the updater's leaf slots next to lookups in a2 (same bank and
+other bank, the cycle before and after), the latest edge after a commit at
+which a lookup that read the old root reads its leaf, and the accesses at
+core reset edges.
+
 Sustained workload
 ------------------
 
