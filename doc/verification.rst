@@ -206,8 +206,8 @@ core reset must leave the reset value or the new value.
 Clock gate runs
 ---------------
 
-Two further runs exercise the macro clock gates at the ports. They are not in
-the sign-off list, which holds twelve runs, and are started by name.
+Three further runs exercise the macro clock gates at the ports. They are not
+in the sign-off list, which holds twelve runs, and are started by name.
 
 ===========  ==================================================================
 Run          What it checks
@@ -216,11 +216,22 @@ scan_idle    scan_en and test_mode high for 64 and then 16 clk_core cycles
              with the block idle, so that every macro is clocked with its
              enable low; the table must answer as before, and an insert must
              complete after each period
+scan_update  scan_en high for 6 cycles in each of six batches of four
+             inserts, while the queue holds a head word and the updater
+             works; fails (listed below)
 reset_raw    24 core resets with test_mode high, spread over an update from 4
              to 149 ns after its word was taken, so that the reset edge falls
              on lookups in every stage and on the updater's macro accesses;
              every result after each reset must match the reset table
 ===========  ==================================================================
+
+The scan_update run fails with 1,225 wrong results from 3,325,912 ns on, while
+the probe below finds every macro gate equal to its enable or scan_en and the
+head word unchanged. Tying the scan_en input of the six macro gates low gives
+the same first error and the same count, so the forced register gates of the
+pipeline and the updater cause it. The interface keeps scan_en at 0 in
+functional operation, so this is outside the specified behaviour, and the run
+is kept as a listed miss.
 
 ``tb/review/lpm_gate_probe.sv`` reaches inside the block and is therefore
 compiled into the testbench only for these checks, never for sign-off. It
