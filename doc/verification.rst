@@ -225,11 +225,12 @@ reset_raw    24 core resets with test_mode high, spread over an update from 4
              every result after each reset must match the reset table
 ===========  ==================================================================
 
-The scan_update run fails with 1,225 wrong results from 3,325,912 ns on, while
-the probe below finds every macro gate equal to its enable or scan_en and the
-head word unchanged. Tying the scan_en input of the six macro gates low gives
-the same first error and the same count, so the forced register gates of the
-pipeline and the updater cause it. The interface keeps scan_en at 0 in
+The scan_update run fails with 1,225 wrong results from 3,325,912 ns on (1,364
+in the open simulator of the sign-off bench), while the probe below finds every
+macro gate equal to its enable or scan_en and the head word unchanged. Tying
+the scan_en input of the six macro gates low gives the same first error and
+the same count, so the forced register gates of the pipeline and the updater
+cause it. The interface keeps scan_en at 0 in
 functional operation, so this is outside the specified behaviour, and the run
 is kept as a listed miss.
 
