@@ -515,7 +515,7 @@ Delayed release
 
 The nodes that a commit replaced are released only after every lookup that
 entered before the commit has left m2. A lookup accepted one cycle before the
-commit reads its leaf at the fifth edge after the commit and leaves m2 six
+commit reads its leaf at the fourth edge after the commit (C+4) and leaves m2 six
 cycles after it, so releasing the nodes 8 cycles after the commit is enough.
 The pipeline model gives 4 edges as the smallest safe delay with stage a2. Level-1 nodes return at the eighth edge after the
 commit. Leaves are held in short lists and return one per cycle from the
