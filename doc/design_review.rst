@@ -230,7 +230,7 @@ named below passed in the bench check of the whole sign-off run of commit
      - closed (reset runs, the random-start runs and the four-state check of
        the RTL and the netlist pass)
    * - DR-17
-     - not yet rated (review pending)
+     - medium
      - Reason from the sign-off report of run rt5, not from a review: the
        static IR drop misses 3% (7.50% on VDD at the east leaf macro, 8.33% on
        VSS at the queue macro). The macros' views charge 1.345 pJ at every
