@@ -9,6 +9,9 @@ export PRE_FLOORPLAN_TCL        = $(LAYOUT_DIR)/outline.tcl
 export LAYOUT_START_UTILIZATION = 50
 export LAYOUT_ASPECT            = 1.6
 export LAYOUT_CORE_MARGIN       = 2.16
+# outline frozen at the RTL freeze (commit 756f514): 721 rows x 5772 sites
+export LAYOUT_FROZEN_ROWS       = 721
+export LAYOUT_FROZEN_SITES      = 5772
 
 # floorplan hooks
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan.tcl

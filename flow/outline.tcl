@@ -44,6 +44,12 @@ set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
 # sites keeps the aspect within one row and one site of the target
 set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+# the outline frozen at RTL freeze stands, whatever a later netlist's area gives
+if {[info exists ::env(LAYOUT_FROZEN_ROWS)] && $::env(LAYOUT_FROZEN_ROWS) ne ""} {
+  utl::info FLW 915 "netlist area gives $rows rows x $sites sites, the frozen outline $::env(LAYOUT_FROZEN_ROWS) x $::env(LAYOUT_FROZEN_SITES)"
+  set rows $::env(LAYOUT_FROZEN_ROWS)
+  set sites $::env(LAYOUT_FROZEN_SITES)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
