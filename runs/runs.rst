@@ -28,6 +28,9 @@ rt4     GDS                 +29.5        0           +15.0 ps  1,549 edges   0  
 rt5     GDS, sign-off       +42.2 (so)   0           +9.5 ps   1,550 edges   0      17,534 (final)   signoff_first.rst
 ck1     GDS                 +25.6        0           +7.7 ps   1,550 edges   0      n/a              clock_ports_routed.rst
 gt1     detailed placement  -18.0        -0.018      n/a       n/a           n/a    n/a              macro_clock_gates.rst
+gr1     detailed route      n/a          n/a         n/a       4,968 edges   6,877  n/a              ir_drop.rst
+gr2     detailed route      n/a          n/a         n/a       4,168 edges   7,263  n/a              ir_drop.rst
+rl1     GDS, sign-off       see record   0           see rec.  2,645 edges   0      see record       release.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -52,3 +55,8 @@ The hand-off views of rt5, and the cause and fix of their slow model's spread
 against the block, are in handoff_rt5.rst.
 gt1 is the RTL with the macro clock gates and stage a2 (commit 1df0f3e)
 through make resize on 4 threads.
+
+gr1 and gr2 are the gated RTL with the grids of the drop's second attempt
+(feed combs, feed straps and macro stacks; then macro stacks, edge taps and
+feed straps alone), and rl1 is the release layout: the gated RTL on the rt5
+grid with the outline frozen at RTL freeze, routed in a clean clone.

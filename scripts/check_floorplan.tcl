@@ -33,7 +33,17 @@ if {$outline eq "NULL"} {
   set site [[lindex [$block getRows] 0] getSite]
   set slack [expr {$start * (double([$site getHeight]) / [$core dy] + double([$site getWidth]) / [$core dx])}]
   puts [format "netlist cells %.1f um2, macros %.1f um2, starting utilization %.2f %%" $netlist_cells $netlist_macros $start]
-  if {$start > $wanted + 0.01 || $start < $wanted - $slack} {
+  if {[info exists ::env(LAYOUT_FROZEN_ROWS)] && $::env(LAYOUT_FROZEN_ROWS) ne ""} {
+    # the outline frozen at RTL freeze: exact rows and sites, the start within a point
+    set core_rows [expr {round(double([$core dy]) / [$site getHeight])}]
+    set core_sites [expr {round(double([$core dx]) / [$site getWidth])}]
+    if {$core_rows != $::env(LAYOUT_FROZEN_ROWS) || $core_sites != $::env(LAYOUT_FROZEN_SITES)} {
+      fail "core $core_rows rows x $core_sites sites, not the frozen $::env(LAYOUT_FROZEN_ROWS) x $::env(LAYOUT_FROZEN_SITES)"
+    }
+    if {abs($start - $wanted) > 1.0} {
+      fail [format "starting utilization %.2f %%, not %s %% within a point" $start $wanted]
+    }
+  } elseif {$start > $wanted + 0.01 || $start < $wanted - $slack} {
     fail [format "starting utilization %.2f %%, not %s %%" $start $wanted]
   }
 }

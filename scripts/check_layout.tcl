@@ -399,9 +399,15 @@ if {[llength $rows] == 0} {
   set wanted_area [expr {($netlist_cells + $netlist_macros) / 0.5}]
   set wanted_rows [expr {int(round(sqrt($wanted_area / 1.6) / $row_height))}]
   set wanted_sites [expr {int(ceil($wanted_area / ($wanted_rows * $row_height) / $site_width - 1e-6))}]
+  # the outline frozen at RTL freeze stands for later netlists
+  if {[info exists ::env(LAYOUT_FROZEN_ROWS)] && $::env(LAYOUT_FROZEN_ROWS) ne ""} {
+    layout_note "the netlist area gives $wanted_rows rows x $wanted_sites sites, the frozen outline is $::env(LAYOUT_FROZEN_ROWS) x $::env(LAYOUT_FROZEN_SITES)"
+    set wanted_rows $::env(LAYOUT_FROZEN_ROWS)
+    set wanted_sites $::env(LAYOUT_FROZEN_SITES)
+  }
   set core_rows [expr {$height / $row_height}]
   set core_sites [expr {$width / $site_width}]
-  layout_note [format "core %.3f x %.3f um (%.2f rows x %.2f sites), aspect %.4f; the netlist area gives %d rows x %d sites" \
+  layout_note [format "core %.3f x %.3f um (%.2f rows x %.2f sites), aspect %.4f; the outline wanted is %d rows x %d sites" \
     $width $height $core_rows $core_sites $aspect $wanted_rows $wanted_sites]
   if {abs($width - 1.6 * $height) > 1.6 * $row_height + $site_width} {
     lappend problems [format "core aspect %.4f, not 1.6:1 within one row and one site" $aspect]
