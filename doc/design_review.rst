@@ -123,9 +123,12 @@ named below passed in the bench check of the whole sign-off run of commit
        tracks, multi-cut V6, and cell power held near 20 mW.
      - IR estimate on the first placed layout with the workload's
        power, then the sign-off IR check of the first full build
-     - open: the sign-off IR check of the routed layout (run rt5) gives
-       7.50% on VDD at the east leaf macro and 8.33% on VSS at the queue
-       macro, estimates with the stated macro power; see the sign-off record
+     - open: the sign-off IR check of the release layout (run rl1) gives
+       5.50% on VDD at the east leaf macro and 6.30% on VSS beside level-1
+       macro 1 (rt5: 7.50% and 8.33%), estimates with the stated macro power.
+       Of three attempts (runs/ir_drop.rst), the macro clock gates landed;
+       the grids that brought the estimate under 3% broke the track share and
+       left the router thousands of violations
    * - DR-9
      - high
      - With the level-1 pair in the south row the row was 274 um long in a
@@ -136,9 +139,10 @@ named below passed in the bench check of the whole sign-off run of commit
        about 225 um.
      - global route of the first floorplan with no overflow and its
        congestion map in the run record, and the floorplan target check
-     - open by its test: the global route of run rt5 still has 1,550 edges
-       over the adjusted capacity, though none without free tracks, and the
-       detailed route closed with no violation
+     - open by its test: the global route of the release layout (run rl1)
+       still has 1,217 edges over the adjusted capacity (rt5: 1,550), though
+       none without free tracks, and the detailed route closed with no
+       violation
    * - DR-10
      - medium
      - The cell estimate summed to 54,000 rather than the stated figure, and a

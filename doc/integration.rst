@@ -6,11 +6,14 @@ stack (M1 to M7). Its die is 316.008 x 198.990 um. The chip routes over it
 only on the reserved M7 tracks and lands its supply feeds on the block's M7
 straps (see the specification, section Power grid and metal).
 
-Every figure in these notes comes from the routed layout of run rt5 (run
-record Clock trees, routing and the GDS), through ``make handoff`` and
-``make clock-report`` on that layout unless the text names another source.
-The power grid, the clock trees and the routing are still being changed, so
-the views and these figures will be written again from the final layout.
+The release layout is run rl1 (run record Release 1.0). Its views pass the
+hand-off check (model margins within -0.54 to +0.01 ps of the block's over
+222 ports), and the drop and clock figures below are rl1's where they say
+so. The other figures come from the routed layout of run rt5 (run record
+Clock trees, routing and the GDS), through ``make handoff`` and ``make
+clock-report`` on that layout, and were not written again for rl1: the pins
+and the grid are the same, while the clock tree, the hold buffers and the
+macro clock gates differ.
 
 Hand-off views
 --------------
@@ -145,10 +148,16 @@ Static IR drop
 ^^^^^^^^^^^^^^
 
 The specification limits the static drop to 3% per rail, from the M7 feed
-points to the cell rails. On rt5 the sign-off drop is 7.50% on VDD (52.5 mV
-at the east leaf macro) and 8.33% on VSS (58.3 mV at the queue macro), so
-the limit is not met, and the item is open while the grid is redesigned.
-Both figures are estimates, since the macros are taken at their stated power.
+points to the cell rails. On rl1 the sign-off drop is 5.50% on VDD (38.5 mV
+at the east leaf macro) and 6.30% on VSS (44.1 mV beside level-1 macro 1), so
+the limit is not met and the item is open (rt5: 7.50% and 8.33%). Both
+figures are estimates, since the macros are abstract views with the stated
+power added to their own. In scan shift at 100 MHz the project's estimate
+gives 3.70% and 3.83% on rt5.
+
+On rl1 the clock report gives clk_core a mean insertion of 294.2 ps at SS and
+197.6 ps at FF, with a skew of 22.1 and 28.2 ps and every port register
+within 11.8 ps of the mean; clk_ctl 98.9 ps and 59.1 ps.
 
 The chip's own drop from its supply to the M7 feed points comes on top of
 the block's. In a hierarchy the supply's limit is shared out between the

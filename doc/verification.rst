@@ -432,10 +432,17 @@ a_leaf_free to fire.
 Results
 -------
 
-The figures below come from the whole sign-off run of commit 93b84b5 (output
-so_final, runs/signoff_first.rst), which used this testbench, unless a row
-names another run. The table after it gives the checks of branch gating (macro
-clock gates and stage a2), which no whole sign-off has run yet. The run times of the bench row are those of the earlier
+The release, commit 7d9fc0c, ran the whole sign-off (run rl1, output so_rel,
+runs/release.rst): bench 16 of 16 with a latency of 7 and workload figures 7,
+8 and 151, gate-level runs 24 of 24, coverage 97.6% of lines (1,836 of 1,881)
+and 97.1% of branches (883 of 909), mutants 26 of 30 and 16 of 20, and
+equivalence of the final netlist. CI ran the four-state and random-start
+simulations on it. The runs scan_idle, reset_raw and the gate probe of the
+macro clock gates' review, and the failing run scan_update, are not part of
+the sign-off's bench and did not run there. The figures below come from the
+whole sign-off run of commit 93b84b5 (output so_final, runs/signoff_first.rst)
+unless a row names another run. The table after it gives the checks of the
+macro clock gates and stage a2 before their layout. The run times of the bench row are those of the earlier
 whole run of commit e77d22c (output so_full2), with the same testbench.
 
 ====================  ========  ====================================================
