@@ -1,7 +1,11 @@
 Release 1.0 (run rl1)
 =====================
 
-Release 1.0 is commit 7d9fc0c. A clean clone of it ran ``make final
+Release 1.0 is the commit that holds this record. Its RTL, constraints,
+layout scripts and sign-off configuration are those of commit 7d9fc0c; the
+later commits change records, documents, the pending list's text and the
+floorplan and layout checks' handling of the frozen outline. A clean clone of
+commit 7d9fc0c ran ``make final
 THREADS=8`` (about 6 minutes) and then ``signoff run signoff/lpm_slice.toml
 -j 8 --record --out build/so_rel``, which took 46 minutes. That is
 ``make signoff`` with the cores named. The own checks ran afterwards on the
