@@ -251,7 +251,7 @@ The workload run first fills the table until fewer than 32 level-1 nodes are
 free, with /0, /1, /2 and /8 routes among the routes. It then keeps at least
 eight updates outstanding while lkp_valid is held at 1 in every cycle, with
 inserts and deletes of /20 to /32 routes and of eight wide routes of /0 to /8.
-It prints four figures, given here from the bench of branch gating (macro
+It prints four figures, given here from the bench of the macro clock gate change (macro
 clock gates and stage a2, output build/so_bench), with those of the sign-off
 run named in Results in parentheses.
 
@@ -364,7 +364,7 @@ netlist         pass     2 s     the same figures
 
 The figures come from one run of ``tools/sim/four_state.sh`` on this RTL and on
 the synthesized netlist of that time (output build/four_state, log
-build/four_state.log). On branch gating (macro clock gates and stage a2) both
+build/four_state.log). With the macro clock gates and stage a2 both
 runs pass with 659 clk_core and 164 clk_ctl cycles, 99 reset samples, 8
 results and 22 register reads (make four-state on the netlist of make synth).
 
@@ -475,7 +475,7 @@ random start, 3 x 3   pass      9 of 9 runs of tools/sim/reset_random_start.sh,
                                 assertion (output build/random_start_cases).
 ====================  ========  ====================================================
 
-Branch gating (macro clock gates and stage a2), runs of this branch:
+The macro clock gates and stage a2, runs before their layout:
 
 ====================  ========  ====================================================
 Check                 Result    Note
@@ -577,7 +577,7 @@ whose cover test of the sibling side fails wherever bit 26 of the range is 0,
 leaves the merged entry inheriting and the /8 explicit in the sibling's spans,
 where the delete does not find it. The random traffic of basic caught this
 mutant before the leaf address stage a2 moved the update timing, and no longer
-reached the merge afterwards (25 of 30 in the first bench of branch gating),
+reached the merge afterwards (25 of 30 in the first bench of the macro clock gate change),
 so the case was added. A trial on a copy of the RTL with the mutant written in
 failed the case at the lookups after the delete of the /8.
 
