@@ -20,8 +20,18 @@ The open check::
             fail drop/VSS: 6.3016 % (at most 3), 44.1 mV at rebuffer18145 (183.492, 139.32)
 
 The lock check is not applicable in a clone outside the project's own place.
-The release bars (``--release``) were not run: a second whole run did not fit
-in the time, and with the drop open they would fail.
+
+The release bars ran on the same clone and layout (``signoff run
+signoff/lpm_slice.toml --release -j 8``, 48 minutes)::
+
+    SIGNOFF FAIL lpm_slice (not signed off): 26 passed; failed: ir, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The drop fails as in the plain run, since an open item fails under the
+release bars. The record check compared the run's figures with
+runs/signoff.csv of commit 7d9fc0c, which still held rt5's (lookup latency 6,
+68.9 mW, 26,984 excepted endpoints): the clone's file had been reset before
+the run. The release commit holds rl1's recorded figures, against which those
+three items agree.
 
 Layout
 ------
@@ -73,5 +83,5 @@ that times the block flat; the hand-off model gives the ports' hold margins.
 Not run on the release
 ----------------------
 
-The release bars, the drop in scan shift on rl1 (it was estimated on rt5),
+A release-bar run on the release commit itself, the drop in scan shift on rl1 (it was estimated on rt5),
 and a chip-level run on the hand-off views.
