@@ -107,5 +107,3 @@ foreach zone $zones {
 }
 odb::dbStringProperty_create $block layout_buffer_zones $kept
 utl::info FLW 942 "[llength $kept] buffer zones, held free until repair"
-
-if {$::env(LAYOUT_LEVEL1_REGION)} { source $::env(LAYOUT_DIR)/level1_region.tcl }

@@ -27,12 +27,8 @@ export LAYOUT_LEAF_CHANNEL  = 15.0
 export LAYOUT_LEVEL1_CHANNEL = 25.92
 export LAYOUT_LEVEL1_TOP_GAP = 16.0
 export LAYOUT_LEVEL1_OVER    = keya
-export LAYOUT_LEVEL1_STACK   = 0
-export LAYOUT_LEVEL1_STACK_GAP = 2.16
 export LAYOUT_BUFFER_ZONE    = 14.0
 export LAYOUT_BUFFER_STRIP   = 5.0
-export LAYOUT_LEVEL1_REGION = 1
-export LAYOUT_LEVEL1_REGION_CELLS = u_lookup.m1_node_q*
 
 # power grid
 # M6 straps of 0.288 um over every 20th rail of their net (5.4 um a net), M7

@@ -97,15 +97,8 @@ set group_center [expr {([lindex $leaf_x [expr {3 * $group}]] + [lindex $leaf_x 
 set level1_x0 [snap_x [expr {$group_center - $level1_width - $level1_channel / 2.0}] down]
 set level1_x1 [snap_x [expr {$level1_x0 + $level1_width + $level1_channel}] up]
 set level1_y [snap_y [expr {$core_ury - $::env(LAYOUT_LEVEL1_TOP_GAP) - $level1_height}] down]
-if {$::env(LAYOUT_LEVEL1_STACK)} {
-  set level1_top [snap_y [expr {$core_ury - $level1_height}] down]
-  set level1_low [snap_y [expr {$level1_top - $::env(LAYOUT_LEVEL1_STACK_GAP) - $level1_height}] down]
-  put_macro [lindex $level1 0] $level1_x0 $level1_low MY
-  put_macro [lindex $level1 1] $level1_x0 $level1_top MY
-} else {
-  put_macro [lindex $level1 0] $level1_x0 $level1_y MY
-  put_macro [lindex $level1 1] $level1_x1 $level1_y R0
-}
+put_macro [lindex $level1 0] $level1_x0 $level1_y MY
+put_macro [lindex $level1 1] $level1_x1 $level1_y R0
 
 # queue under the update link pins, pins facing west
 set queue [find_macros_by fakeregfile_64x64 {u_queue[./]u_regfile[./]u_macro$}]
