@@ -142,7 +142,9 @@ named below passed in the bench check of the whole sign-off run of commit
      - open by its test: the global route of the release layout (run rl1)
        still has 1,217 edges over the adjusted capacity (rt5: 1,550), though
        none without free tracks, and the detailed route closed with no
-       violation
+       violation. The level-1 read and write data cross macro 1 on M6. Holding
+       the correctors in the channel, stacking the pair, widening the channel
+       and moving the pair east each raised the count (runs/congestion.rst)
    * - DR-10
      - medium
      - The cell estimate summed to 54,000 rather than the stated figure, and a

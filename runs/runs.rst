@@ -30,7 +30,14 @@ ck1     GDS                 +25.6        0           +7.7 ps   1,550 edges   0  
 gt1     detailed placement  -18.0        -0.018      n/a       n/a           n/a    n/a              macro_clock_gates.rst
 gr1     detailed route      n/a          n/a         n/a       4,968 edges   6,877  n/a              ir_drop.rst
 gr2     detailed route      n/a          n/a         n/a       4,168 edges   7,263  n/a              ir_drop.rst
-rl1     GDS, sign-off       see record   0           see rec.  2,645 edges   0      see record       release.rst
+rl1     GDS, sign-off       see record   0           see rec.  1,217 edges   0      see record       release.rst
+cg0     global route        +14.7        0           n/a       1,480 edges   n/a    33,676 (rep.)    congestion.rst
+cg1     global route        n/k          n/k         n/a       2,757 edges   n/a    34,293 (rep.)    congestion.rst
+cg2     global route        n/k          n/k         n/a       2,555 edges   n/a    33,912 (rep.)    congestion.rst
+cg3     global route        n/k          n/k         n/a       2,052 edges   n/a    33,535 (rep.)    congestion.rst
+cg4     global route        +18.0        0           n/a       4,159 edges   n/a    33,703 (rep.)    congestion.rst
+cg5     global route        +14.4        0           n/a       1,832 edges   n/a    33,644 (rep.)    congestion.rst
+cg6     global route        -8.5         -0.008      n/a       2,095 edges   n/a    33,556 (rep.)    congestion.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -60,3 +67,9 @@ gr1 and gr2 are the gated RTL with the grids of the drop's second attempt
 (feed combs, feed straps and macro stacks; then macro stacks, edge taps and
 feed straps alone), and rl1 is the release layout: the gated RTL on the rt5
 grid with the outline frozen at RTL freeze, routed in a clean clone.
+
+rl1's overflow is that of ``make pictures``, which routes its global-route
+database again (the flow's own last pass gave 1,480 edges). cg0 to cg6 are
+the release RTL and grid through make grt on 8 threads with the floorplan and
+placement changes of congestion.rst; their overflow is the flow's last pass
+and their cell area the flow's design area after repair. n/k: not kept.
