@@ -459,7 +459,9 @@ Stage  Estimate
 r1     63 key correctors 150 ps, compares 150 ps, count 120 ps, 64:1 select 120 ps,
        about 730 ps
 r2     child corrector, arbiter, wire to the level-1 pair, macro setup 55 ps,
-       about 580 ps
+       about 580 ps with the pair over the keya group; with the pair at the
+       east edge the address wire is about 200 um and 130 ps more, about
+       710 ps
 m1     macro clock to output 240 ps (10% derate on a typical-only view), SEC-DED
        250 ps, about 750 ps
 m2     as m1 with the bank select, about 790 ps
@@ -954,13 +956,24 @@ three macros, and only the selected 384 bits travel to the leaf stage. In bank
 order the 384 write-data nets ran along the row at one pin height each, over
 macros where only M6 runs east-west.
 
-The root and the input stage take the west strip by the lookup pins, the
-result register sits at the east edge, and the queue macro, the register
-block and the updater take the north band under the update and register pins.
+The root and the input stage take the west strip by the lookup pins, and the
+queue macro, the register block and the updater take the north band under the
+update and register pins. The result register stands west of the level-1 pair,
+and its nets reach the east pins, which lie behind the pair, over the pair on
+M6. The register block's flops stand west of the pair too, under the middle of
+the north pins, since the east 39 north pins lie over level-1 macro 1.
 
-The two level-1 macros face each other across a channel of 25.92 um, centred
-over the keya group, with 16 um of rows between them and the north edge. Those
-rows let the channel's nets to the east pass over the pair on M2 and M4.
+The two level-1 macros stand one above the other at the east edge, flush with
+the core's north and east edges to within a site and an M4 track, 2.16 um
+apart, both in R0 so that their pins
+face west. Macro 1 is the north one. The level-1 correctors, the node register
+and the updater's level-1 write path are placed west of the pin edge, among
+the compare and the updater that use them, so no level-1 data crosses a
+macro. A pair facing each other across a channel over the keya group, the
+first floorplan, put the channel between macro 0 and those users, and about
+1,270 nets of level-1 read and write data then crossed macro 1 on M6, the only
+east-west layer over a macro (the congestion record). The address from r2
+runs from the root strip to the pin edge, about 200 um, on a few nets.
 
 The leaf pin channels (15 um) have hard blockages and no rows. Rows there
 could only be powered by a via stack inside the channel, and rows under 14 um
@@ -973,7 +986,7 @@ repair.
 Zone                       Size                 Five buffers an input
 =========================  ===================  ===========================
 mouth of a leaf channel    15 x 14 um           2 x 138 inputs, 101 um2
-level-1 pin edge           5 um x 46.8 um       264 inputs, 96 um2
+level-1 pin edges          2 x (5 x 46.8 um)    2 x 264 inputs, 192 um2
 queue pin edge             5 um x 28.0 um       143 inputs, 52 um2
 =========================  ===================  ===========================
 
