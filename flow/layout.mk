@@ -24,9 +24,7 @@ export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
 export LAYOUT_LEAF_CHANNEL  = 15.0
-export LAYOUT_LEVEL1_CHANNEL = 25.92
-export LAYOUT_LEVEL1_TOP_GAP = 16.0
-export LAYOUT_LEVEL1_OVER    = keya
+export LAYOUT_LEVEL1_GAP     = 2.16
 export LAYOUT_BUFFER_ZONE    = 14.0
 export LAYOUT_BUFFER_STRIP   = 5.0
 

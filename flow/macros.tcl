@@ -76,9 +76,10 @@ for {set index 0} {$index < 9} {incr index} {
   put_macro [lindex $leaf_order $index] [lindex $leaf_x $index] $leaf_y $orient
 }
 
-# level-1 pair over one leaf part
-# Rows above the pair let the channel's nets to the east pass over it on M2
-# and M4, where over the macros only M6 runs east-west.
+# level-1 pair stacked at the east edge, pins facing west
+# Their users, the compare and the updater, stand west of the pair, so no
+# level-1 net crosses a macro. The pair flush with the north and east edges
+# leaves no strip of rows cut off behind it.
 set level1 {}
 foreach index {0 1} {
   set found [find_macros_by fakeram7_64x256 "u_level1_ram${index}\[./\]u_macro\$"]
@@ -90,15 +91,11 @@ foreach index {0 1} {
 set level1_master [[lindex $level1 0] getMaster]
 set level1_width [expr {[$level1_master getWidth] / double($dbu)}]
 set level1_height [expr {[$level1_master getHeight] / double($dbu)}]
-set level1_channel $::env(LAYOUT_LEVEL1_CHANNEL)
-set group [lsearch {keya keyb span} $::env(LAYOUT_LEVEL1_OVER)]
-if {$group < 0} { utl::error FLW 925 "LAYOUT_LEVEL1_OVER is $::env(LAYOUT_LEVEL1_OVER), not a leaf part" }
-set group_center [expr {([lindex $leaf_x [expr {3 * $group}]] + [lindex $leaf_x [expr {3 * $group + 2}]] + $leaf_width) / 2.0}]
-set level1_x0 [snap_x [expr {$group_center - $level1_width - $level1_channel / 2.0}] down]
-set level1_x1 [snap_x [expr {$level1_x0 + $level1_width + $level1_channel}] up]
-set level1_y [snap_y [expr {$core_ury - $::env(LAYOUT_LEVEL1_TOP_GAP) - $level1_height}] down]
-put_macro [lindex $level1 0] $level1_x0 $level1_y MY
-put_macro [lindex $level1 1] $level1_x1 $level1_y R0
+set level1_x [snap_x [expr {$core_urx - $level1_width}] down]
+set level1_north [snap_y [expr {$core_ury - $level1_height}] down]
+set level1_south [snap_y [expr {$level1_north - $::env(LAYOUT_LEVEL1_GAP) - $level1_height}] down]
+put_macro [lindex $level1 0] $level1_x $level1_south R0
+put_macro [lindex $level1 1] $level1_x $level1_north R0
 
 # queue under the update link pins, pins facing west
 set queue [find_macros_by fakeregfile_64x64 {u_queue[./]u_regfile[./]u_macro$}]

@@ -100,13 +100,17 @@ for {set index 0} {$index < [llength $leaves]} {incr index} {
 }
 if {[llength $level1] == 2} {
   set level1 [lsort -integer -index 0 $level1]
-  set west [lindex $level1 0 1]
-  set east [lindex $level1 1 1]
-  if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} { fail "level-1 macros do not face each other" }
-  set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
-  if {$gap < 25.0 * $dbu} { fail "level-1 channel [um $gap] um, under 25 um" }
+  set south [lindex $level1 0 1]
+  set north [lindex $level1 1 1]
+  if {[$south getOrient] ne "R0" || [$north getOrient] ne "R0"} { fail "level-1 macros do not both face west (R0)" }
+  if {[$core xMax] - [[$south getBBox] xMax] > 0.1 * $dbu || [$core xMax] - [[$north getBBox] xMax] > 0.1 * $dbu} {
+    fail "level-1 macros are not flush with the core's east edge"
+  }
+  if {[$core yMax] - [[$north getBBox] yMax] > 0.1 * $dbu} { fail "level-1 macro 1 is not flush with the core's north edge" }
+  set gap [expr {[[$north getBBox] yMin] - [[$south getBBox] yMax]}]
+  if {$gap < 0 || $gap > 3.0 * $dbu} { fail "level-1 macros stand [um $gap] um apart, not stacked" }
   set bank0 [lindex $leaves 1 1]
-  if {[[$west getBBox] yMin] < [[$bank0 getBBox] yMax]} { fail "level-1 pair is not north of the leaf row" }
+  if {[[$south getBBox] yMin] < [[$bank0 getBBox] yMax]} { fail "level-1 pair is not north of the leaf row" }
 }
 
 # keep-outs: a blockage over every leaf pin channel, with no row and no cell in it
