@@ -260,7 +260,7 @@ shift-ir: $(SHIFT_IR_RESULTS)/6_final.v $(SHIFT_IR_RESULTS)/6_final.spef $(SHIFT
 		LPM_IR_POWER=$(abspath $(SHIFT_IR_OUT))/instances.tsv LPM_IR_SOURCES=signoff/power_sources.toml \
 		$(OPENROAD_RUN) scripts/ir_grid.tcl > $(SHIFT_IR_OUT)/ir.log 2>&1 || { tail -5 $(SHIFT_IR_OUT)/ir.log; exit 1; }
 	python3 scripts/shift_ir_report.py --power $(SHIFT_IR_OUT)/instances.tsv --estimate $(SHIFT_IR_OUT)/ir/ir_estimate.rpt \
-		--folder $(SHIFT_IR_OUT)/ir | tee $(SHIFT_IR_OUT)/report.txt
+		--folder $(SHIFT_IR_OUT)/ir > $(SHIFT_IR_OUT)/report.txt; status=$$?; cat $(SHIFT_IR_OUT)/report.txt; exit $$status
 
 # clock trees: insertion, skew and port registers per clock, one corner a session
 CLOCK_REPORT_DB ?= $(ORFS_RESULTS)/4_cts.odb
