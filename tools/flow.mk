@@ -33,5 +33,6 @@ RUN_FOUR_STATE_CASES = SIM_EXE=$(SIM_EXE) tools/sim/four_state.sh --cases
 # power-up reset from a random two-state start
 RUN_RANDOM_START = SIM_EXE=$(SIM_EXE) tools/sim/reset_random_start.sh
 
-# switching activity of a shift of every chain, for the shift-mode power
+# switching activity of a shift of every chain, for the shift-mode power, and its bad inputs
 RUN_SHIFT_ACTIVITY = SIM_EXE=$(SIM_EXE) FLOW_HOME=$(FLOW_HOME) tools/scan/shift_activity.sh
+RUN_SHIFT_ACTIVITY_CASES = SIM_EXE=$(SIM_EXE) FLOW_HOME=$(FLOW_HOME) tools/scan/shift_activity.sh --cases
