@@ -1,4 +1,29 @@
-foreach lib $::env(LPM_LIBS) { read_liberty $lib }
+set out $::env(LPM_OUT)
+
+# libraries
+# The power engine takes a pin's annotated activity only where its forward
+# search reaches the pin, and that search does not cross clock-to-output arcs.
+# The memory views have no register function, so their read data and the logic
+# fed only by it kept no activity (1.7% of the signal pins on rl1). Each memory
+# view is read from a copy whose clocked output arcs are combinational, with
+# the same delay and transition tables.
+file mkdir $out/liberty
+foreach lib $::env(LPM_LIBS) {
+  if {![file readable $lib]} { utl::error FLW 973 "library $lib is missing" }
+  if {![catch {exec zgrep -q -E {^\s*memory\s*\(} $lib}]} {
+    set channel [open $lib rb]
+    if {[file extension $lib] eq ".gz"} { zlib push gunzip $channel }
+    set text [read $channel]
+    close $channel
+    set arcs [regsub -all {timing_type\s*:\s*(rising|falling)_edge\s*;} $text {timing_type : combinational;} text]
+    set lib $out/liberty/[regsub {\.gz$} [file tail $lib] {}]
+    set channel [open $lib w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "memory view [file tail $lib]: $arcs clocked output arcs read as combinational"
+  }
+  read_liberty $lib
+}
 read_db $::env(LPM_DB)
 
 set spef $::env(LPM_SPEF)
@@ -60,7 +85,6 @@ puts [format "activity: %d nets over %.0f ns, %.2f%% of net time unknown" [dict 
 # Every signal pin must take its activity from the simulation, or from its clock
 # in the shift constraints. Any other pin is listed, and the share allowed is
 # LPM_UNANNOTATED_MAX.
-set out $::env(LPM_OUT)
 set table [open $out/instances.tsv.new w]
 set left [open $out/unannotated.txt w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
