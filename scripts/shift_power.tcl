@@ -26,6 +26,20 @@ foreach lib $::env(LPM_LIBS) {
 }
 read_db $::env(LPM_DB)
 
+# every cell but fill, decap and taps needs a view, or its power would be taken as zero
+set unlinked {}
+foreach inst [sta::network_leaf_instances] {
+  if {[$inst liberty_cell] ne "NULL"} { continue }
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} {
+    continue
+  }
+  lappend unlinked "[get_full_name $inst] ([$master getName])"
+}
+if {[llength $unlinked] > 0} {
+  utl::error FLW 974 "[llength $unlinked] cells have no library view, among them [join [lrange $unlinked 0 2] {, }]"
+}
+
 set spef $::env(LPM_SPEF)
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
@@ -81,22 +95,14 @@ foreach port [get_ports *] {
 puts [format "activity: %d nets over %.0f ns, %.2f%% of net time unknown" [dict size $activity] \
   [expr {$duration * 1e-3}] [expr {100.0 * $unknown_time / ($duration * [dict size $activity])}]]
 
-# instance power and annotation
+# annotation
 # Every signal pin must take its activity from the simulation, or from its clock
 # in the shift constraints. Any other pin is listed, and the share allowed is
 # LPM_UNANNOTATED_MAX.
-set table [open $out/instances.tsv.new w]
 set left [open $out/unannotated.txt w]
-puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 set pins 0
 set unannotated 0
-set totals {0.0 0.0 0.0 0.0}
-set scene [sta::cmd_scene]
 foreach inst [sta::network_leaf_instances] {
-  set cell [get_property $inst ref_name]
-  set power [sta::instance_power $inst $scene]
-  puts $table [join [list [string map {\\ {}} [get_full_name $inst]] $cell {*}$power] \t]
-  set totals [lmap sum $totals value $power { expr {$sum + $value} }]
   if {[$inst liberty_cell] eq "NULL"} { continue }
   foreach pin [get_pins -quiet -of_objects $inst] {
     if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} { continue }
@@ -108,21 +114,41 @@ foreach inst [sta::network_leaf_instances] {
     }
   }
 }
-close $table
 close $left
+set annotation [format "signal pins %d, %d without simulated activity (%.2f%%)" $pins $unannotated \
+  [expr {$pins > 0 ? 100.0 * $unannotated / $pins : 0.0}]]
+puts $annotation
+set allowed [expr {$::env(LPM_UNANNOTATED_MAX) * $pins}]
+if {$pins == 0 || $unannotated > $allowed} {
+  utl::error FLW 971 "$unannotated of $pins signal pins have no simulated activity, more than [expr {int($allowed)}]"
+}
+
+# instance power
+set table [open $out/instances.tsv.new w]
+puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+set totals {0.0 0.0 0.0 0.0}
+set scene [sta::cmd_scene]
+foreach inst [sta::network_leaf_instances] {
+  set power [sta::instance_power $inst $scene]
+  puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] {*}$power] \t]
+  set totals [lmap sum $totals value $power { expr {$sum + $value} }]
+}
+close $table
 
 lassign $totals internal switching leakage total
 set summary [open $out/power.rpt w]
 puts $summary [format "instances %d, internal %.3f mW, switching %.3f mW, leakage %.3f mW, total %.3f mW" \
   [llength [sta::network_leaf_instances]] [expr {$internal * 1e3}] [expr {$switching * 1e3}] \
   [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
-puts $summary [format "signal pins %d, %d without simulated activity" $pins $unannotated]
+puts $summary $annotation
 close $summary
 puts [exec cat $out/power.rpt]
 
-set allowed [expr {$::env(LPM_UNANNOTATED_MAX) * $pins}]
-if {$pins == 0 || $unannotated > $allowed} {
-  utl::error FLW 971 "$unannotated of $pins signal pins have no simulated activity, more than [expr {int($allowed)}]"
+# A library without power data still gives switching power from its pin
+# capacitances, so each part must be above zero, not only the total.
+set missing {}
+foreach part {internal switching leakage total} {
+  if {[set $part] <= 0.0} { lappend missing "$part [set $part] W" }
 }
-if {$total <= 0.0} { utl::error FLW 972 "total power is $total W" }
+if {[llength $missing] > 0} { utl::error FLW 972 "no power: [join $missing {, }]" }
 file rename -force $out/instances.tsv.new $out/instances.tsv
