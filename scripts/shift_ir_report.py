@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import math
 import re
 import sys
 
@@ -51,29 +52,38 @@ if unmatched:
 if cells <= 0.0:
     fail("the cells draw no power")
 
-# worst drop of each rail
+# worst drop of each rail, over a node for every instance of the table
+# The grid's files escape brackets in names, and the table does not.
 print(f"power table: {len(rows) - 1} instances, internal {sums[0] * 1e3:.2f} mW, switching {sums[1] * 1e3:.2f} mW, "
       f"leakage {sums[2] * 1e3:.2f} mW, total {sums[3] * 1e3:.2f} mW")
 print(f"estimate: cells {cells:.2f} mW, macros {macros:.2f} mW with the stated power, total {cells + macros:.2f} mW")
+instances = {row[0] for row in rows[1:]}
 status = 0
 for net in ("VDD", "VSS"):
     path = f"{args.folder}/{net}.voltage.csv"
     worst = None
     nodes = 0
+    named = set()
     try:
         with open(path) as table:
             lines = csv.reader(table)
             next(lines)
-            for row in lines:
+            for number, row in enumerate(lines, 2):
                 volts = float(row[5])
+                if not math.isfinite(volts):
+                    fail(f"{path} line {number}: voltage {row[5]} is not a number")
                 drop = args.volts - volts if net == "VDD" else volts
                 nodes += 1
+                named.add(row[0].replace("\\", ""))
                 if worst is None or drop > worst[0]:
                     worst = (drop, row[0], float(row[3]), float(row[4]))
     except (OSError, StopIteration, ValueError, IndexError) as error:
         fail(f"{path}: {error}")
     if worst is None:
         fail(f"{path} has no node")
+    absent = instances - named
+    if absent:
+        fail(f"{path} lacks {len(absent)} instances of the power table, among them {sorted(absent)[0]}")
     share = 100 * worst[0] / args.volts
     verdict = "within" if share <= args.limit else "over"
     print(f"{net}: worst {worst[0] * 1e3:.1f} mV ({share:.2f}%) at {worst[2]:.2f} {worst[3]:.2f} on {worst[1]}, "
