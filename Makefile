@@ -71,8 +71,8 @@ endef
 
 stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
-.PHONY: all platform synth synth-units floorplan power-sources ir-estimate scan-shift shift-ir place resize cts grt route final \
-	checks checks-resized check-floorplan equiv model test ci signoff early clean FORCE \
+.PHONY: all platform synth synth-units floorplan power-sources ir-estimate scan-shift shift-ir shift-ir-cases place resize \
+	cts grt route final checks checks-resized check-floorplan equiv model test ci signoff early clean FORCE \
 	clock-report clock-report-cases layout-checks layout-checks-cases pictures four-state four-state-cases random-start handoff handoff-cases
 
 all: place
@@ -261,6 +261,19 @@ shift-ir: $(SHIFT_IR_RESULTS)/6_final.v $(SHIFT_IR_RESULTS)/6_final.spef $(SHIFT
 		$(OPENROAD_RUN) scripts/ir_grid.tcl > $(SHIFT_IR_OUT)/ir.log 2>&1 || { tail -5 $(SHIFT_IR_OUT)/ir.log; exit 1; }
 	python3 scripts/shift_ir_report.py --power $(SHIFT_IR_OUT)/instances.tsv --estimate $(SHIFT_IR_OUT)/ir/ir_estimate.rpt \
 		--folder $(SHIFT_IR_OUT)/ir > $(SHIFT_IR_OUT)/report.txt; status=$$?; cat $(SHIFT_IR_OUT)/report.txt; exit $$status
+
+# the bad inputs of the shift-mode drop: the activity step's simulated anew, the power step's and the report's made
+# from the outputs of the last make shift-ir, which must have had the same settings
+SHIFT_IR_CASES_OUT = $(BUILD)/shift_ir_cases
+shift-ir-cases: $(SHIFT_IR_RESULTS)/6_final.v $(SHIFT_IR_RESULTS)/6_final.spef $(SHIFT_IR_SIGNOFF)/layout/final.odb
+	rm -rf $(SHIFT_IR_CASES_OUT) && mkdir -p $(SHIFT_IR_CASES_OUT)
+	@status=0; \
+	$(RUN_SHIFT_ACTIVITY_CASES) --netlist $(SHIFT_IR_RESULTS)/6_final.v --work $(SHIFT_IR_CASES_OUT)/activity || status=1; \
+	python3 tests/cases/shift_ir_cases.py --run $(SHIFT_IR_OUT) --work $(SHIFT_IR_CASES_OUT)/power \
+		--libs "$(TT_LIBS)" --db $(SHIFT_IR_SIGNOFF)/layout/final.odb --spef $(SHIFT_IR_RESULTS)/6_final.spef \
+		--sdc "constraints/lpm_slice_shift.sdc $(COMMON_SDC)" --scope shift_activity_tb/dut \
+		--sources signoff/power_sources.toml --openroad "openroad -exit -no_init -threads 1" --jobs 3 || status=1; \
+	exit $$status
 
 # clock trees: insertion, skew and port registers per clock, one corner a session
 CLOCK_REPORT_DB ?= $(ORFS_RESULTS)/4_cts.odb
