@@ -72,7 +72,7 @@ endef
 stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
 .PHONY: all platform synth synth-units floorplan power-sources ir-estimate scan-shift shift-ir shift-ir-cases place resize \
-	cts grt route final checks checks-resized check-floorplan equiv model test ci signoff early clean FORCE \
+	cts grt route final checks checks-resized check-floorplan check-floorplan-cases equiv model test ci signoff early clean FORCE \
 	clock-report clock-report-cases layout-checks layout-checks-cases pictures four-state four-state-cases random-start handoff handoff-cases
 
 all: place
@@ -229,6 +229,15 @@ check-floorplan: $(PLACED)/placed.def
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "error: no scripts/check_floorplan.*"; exit 1; }
 	LPM_DB=$(ORFS_RESULTS)/3_3_place_gp.odb LPM_DEF=$(PLACED)/placed.def LPM_CONFIG=flow/config.mk \
 	$(if $(filter %.tcl,$(FLOORPLAN_CHECK)),$(RUN_LAYOUT_SCRIPT),python3) $(FLOORPLAN_CHECK)
+
+# the floorplan check's bad inputs: each case breaks the placed design and expects the check to name every fault
+check-floorplan-cases: $(ORFS_RESULTS)/3_3_place_gp.odb
+	@status=0; for case_script in tests/cases/floorplan_mutations.tcl tests/cases/floorplan_zone_mutations.tcl; do \
+		LPM_DB=$(ORFS_RESULTS)/3_3_place_gp.odb LPM_CASE=$$case_script LPM_CONFIG=flow/config.mk \
+			$(RUN_LAYOUT_SCRIPT) tests/cases/floorplan_cases.tcl > $(BUILD)/$$(basename $$case_script .tcl).log 2>&1 || status=1; \
+		grep -h -e '^MUTATIONS CAUGHT' -e '^MUTATION NOT CAUGHT' $(BUILD)/$$(basename $$case_script .tcl).log \
+			|| { echo "FLOORPLAN CASE FAIL $$case_script: no verdict"; status=1; }; \
+	done; exit $$status
 
 # scan shift through every chain of the routed design, with the tree and hold buffers, then the bad inputs
 SCAN_STITCH_LOG = $(BUILD)/orfs/logs/asap7/$(TOP)/base/3_3_place_gp.log

@@ -1,0 +1,2 @@
+read_db $::env(LPM_DB)
+source $::env(LPM_CASE)
