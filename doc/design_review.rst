@@ -4,8 +4,9 @@ Design review
 
 Each finding below was shown on a concrete case against the design as it then
 stood. DR-1 to DR-11 were found on the first version of the design, and DR-12
-to DR-16 on the version that fixed them. DR-17 is not a reviewer's finding:
-it records a change made past the RTL freeze for a sign-off report, broken
+to DR-16 on the version that fixed them. DR-17 and DR-18 are not reviewers'
+findings: each records a change made past the RTL freeze for a report of a
+run (the RTL's macro clock gates, then the floorplan's level-1 pair), broken
 by concrete cases after it was made. Where a later finding replaced an
 earlier fix, the fix column gives the design as it stands now. A finding stays
 open until the test or run named for it exists and passes. The testbench runs
@@ -134,17 +135,13 @@ named below passed in the bench check of the whole sign-off run of commit
      - With the level-1 pair in the south row the row was 274 um long in a
        271 um core, and the pair's 1,042 pins had to leave through leaf 0's
        15 um channel, which has about 870 vertical tracks.
-     - The level-1 pair sits north of bank 0 as a facing pair across a channel
-       of at least 25 um that holds the m1 correctors. The leaf row alone is
-       about 225 um.
+     - The level-1 pair stands north of the leaf row, stacked at the east
+       edge with its pins facing west (DR-18), so its pins no longer leave
+       through a leaf channel. The leaf row alone is about 225 um.
      - global route of the first floorplan with no overflow and its
        congestion map in the run record, and the floorplan target check
-     - open by its test: the global route of the release layout (run rl1)
-       still has 1,217 edges over the adjusted capacity (rt5: 1,550), though
-       none without free tracks, and the detailed route closed with no
-       violation. The level-1 read and write data cross macro 1 on M6. Holding
-       the correctors in the channel, stacking the pair, widening the channel
-       and moving the pair east each raised the count (runs/congestion.rst)
+     - see DR-18; the facing pair across a channel over the keya group left
+       1,217 edges over the adjusted capacity on the release layout rl1
    * - DR-10
      - medium
      - The cell estimate summed to 54,000 rather than the stated figure, and a
@@ -269,3 +266,34 @@ named below passed in the bench check of the whole sign-off run of commit
        run scan_update, scan_en raised during updates, fails through the older
        register gates, outside the interface, and is a listed failing run. A
        gate that opens too often costs only power, and only the probe sees it.
+   * - DR-18
+     - medium
+     - Reason from the congestion record, not from a review: with the level-1
+       pair facing each other across a channel over the keya group, the
+       global route of rl1 left 1,217 edges over the adjusted capacity. The
+       users of the level-1 data (node register, compare, the updater's write
+       path) stood east of macro 1, so about 1,270 nets of read and write data
+       crossed macro 1 on M6, the only east-west layer over a macro. Holding
+       the correctors in the channel, stacking the pair at the west position,
+       widening the channel and moving the pair east each raised the count.
+     - Both level-1 macros stand in R0 at the core's north-east corner, one
+       above the other, 2.16 um apart (specification, Floorplan). Every user
+       of the level-1 data is west of the pin edge, and nothing but the result
+       pins stands behind the pair.
+     - global route with no more overflow than rl1, detailed route clean, the
+       floorplan check and its mutation case, and the whole sign-off of the
+       layout
+     - open: six concrete cases were worked on the routed layout. The r2
+       address, now about 200 um, keeps +149.8 ps of setup and +64.5 ps of
+       hold at FF; the read data to the node register +87.5 ps; the updater's
+       write data +59.7 ps and +25.5 ps of hold; the clock report passes and
+       the level-1 clocks arrive about 3 ps after the register mean; scan and
+       the update slot timing are unchanged. Four findings were corrected: the
+       floorplan check wanted the macros exactly flush, which the site and
+       track grids do not allow; the specification still put the result
+       register at the east edge and the register block under all the
+       register pins, 39 of which now lie over macro 1; and it kept the r2
+       estimate at 580 ps and gave the pin-edge zones as one. One finding
+       stands: the pair moves 9.4 mW east of the last VDD feed column, and the
+       drop on VDD rose from 5.50% to 6.31% while VSS fell from 6.30% to
+       5.81% (DR-8)

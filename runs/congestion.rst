@@ -59,11 +59,18 @@ cg4    pair stacked on the west position, both facing        4,159        1,591 
 cg5    channel widened from 25.9 to 45 um                    1,832        662     1,552   +14.4
 cg6    pair over the middle leaf part, 29 um below the       2,095        318     1,698   -8.5
        core's top
+cg7    pair stacked at the east edge, flush with the         298          100     235     +21.0
+       north-east corner, both facing west
+cg8    as cg7, centred on the last VDD feed column           234          n/k     n/k     n/k
+       (x = 275 um)
+cg9    as cg7, its east edge on that column                  2,220        n/k     n/k     n/k
 =====  ===================================================  ===========  ======  ======  ==========
 
 Edges over the adjusted capacity are from the flow's last global-route pass;
 the M4 and M6 tracks are those of its first pass. Worst slack is the flow's
 at global route (SS, estimated parasitics); n/k: not kept.
+cg8 and cg9 were routed to the end; their worst slack after routing was
++26.4 and -70.2 ps, against +35.7 ps for cg7.
 
 Attempt 1, the correctors into the channel (cg1 to cg3). The placer keeps
 every other cell out of a region, which the first two runs showed: the
@@ -88,18 +95,37 @@ tracks over. The crossing demand over macro 1 is above 90% of M6's raw
 tracks there, so no adjustment and no placement of the correctors alone
 brings it to zero.
 
+Attempt 4, the pair stacked at the east edge (cg7). The stack of cg4 failed
+because it stood between the root strip and everything east of it. Flush with
+the north-east corner, nothing stands behind it but the 32 result pins, and
+every user of the level-1 data is west of its pin edge: the node register, the
+correctors, the compare and the updater's write path. The count fell from
+1,480 to 298 edges, the rest scattered with none over 60 tracks in a 20 um
+square, and setup improved. Routed, it has no router violation, the worst
+slack after routing is +35.7 ps, the result outputs keep +125.9 ps of their
+budget (rl1: +226.1 ps) and the address from r2, now about 200 um long,
++149.8 ps.
+
+The stack moves 9.4 mW of level-1 macro power east of the last VDD feed
+column. With the sign-off's power and ir checks on cg7 the drop became 6.31%
+on VDD (44.2 mV at the east leaf macro, from 38.5 mV on rl1) and 5.81% on VSS
+(40.7 mV at level-1 macro 1, from 44.1 mV), so the worse rail stays at the
+rl1 figure (6.30%). cg8 and cg9 moved the stack west onto the VDD feed
+column; with the calibrated estimate (cg7's instance powers, cells renamed by
+repair left without power) cg8 gave 5.90% on VDD and 6.40% on VSS, and cg9
+walled off the strip east of it (2,220 edges, -70 ps). The stack stays flush
+east.
+
 Outcome
 -------
 
-None of the three attempts gained, and the release floorplan stays. The
-attempt code is in the history (commit 3307d0f, reverted). The overflow
-stays listed in signoff/pending with rl1's figure. A fix would move the
-updater's level-1 write path and the node register's readers west of
-macro 1, or give the level-1 write data a narrower path, which changes the
-architecture's floorplan or the RTL.
+The pair stacked at the east edge landed (specification, Floorplan; design
+review DR-18), and the layout made from it is rl2. The attempts of the first
+three rounds are in the history (commit 3307d0f, reverted).
 
 Not checked
 -----------
 
-No attempt was routed in detail or signed off, since none lowered the count
-at global route.
+cg1 to cg6 were not routed in detail, since none lowered the count at global
+route. The drop figures of cg8 and cg9 are estimates with part of the cell
+power missing.
