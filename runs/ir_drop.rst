@@ -109,6 +109,35 @@ their accesses (specification, Macro clock gates; design review DR-17), with
 a stage a2 that registers the leaf pointer. The release layout keeps the rt5
 grid with this RTL.
 
+The stacked level-1 pair
+------------------------
+
+Run rl2 moves the level-1 pair to the core's north-east corner for the
+global route's congestion (runs/congestion.rst, DR-18), with the rt5 grid
+unchanged. The pair draws 9.4 mW, the most of any macros, and now stands east
+of the last VDD feed column (x = 275 um) beside the east leaf macro.
+
+=======  ===================================  ===================================
+Net      rl1                                  rl2
+=======  ===================================  ===================================
+VDD      5.50%, 38.5 mV at leaf b2_span       6.31%, 44.2 mV at leaf b2_span
+VSS      6.30%, 44.1 mV beside level-1        5.81%, 40.7 mV at level-1 macro 1
+         macro 1
+=======  ===================================  ===================================
+
+The worse rail is unchanged within 0.01 points, but it is now VDD. Two probes
+on the routed layout, with the calibrated estimate, looked for a cheap cure.
+The pair centred on the VDD feed column (cg8 of the congestion record) gave
+5.90% on VDD and 6.40% on VSS, since the band north of the VSS feed row at
+y = 150 um is fed from one side. Turning the 48 VSS M7 straps east of
+x = 277 um into VDD straps, with the share unchanged, moved VDD only from
+44.2 to 43.6 mV and raised VSS to 49.3 mV: the VDD drop at the east macros
+comes from the M6 path east of the last feed column, not from the M7 straps
+over them. A short M6 pad with a 12-cut V6 array at every feed crossing,
+which lowered both rails by 4 to 5 mV in the estimate on rl1, left 181
+M6 rectangle-only and spacing violations in a routed trial, since the pad and
+its strap form a cross, and was dropped.
+
 Not checked
 -----------
 
