@@ -124,9 +124,10 @@ named below passed in the bench check of the whole sign-off run of commit
        tracks, multi-cut V6, and cell power held near 20 mW.
      - IR estimate on the first placed layout with the workload's
        power, then the sign-off IR check of the first full build
-     - open: the sign-off IR check of the release layout (run rl1) gives
-       5.50% on VDD at the east leaf macro and 6.30% on VSS beside level-1
-       macro 1 (rt5: 7.50% and 8.33%), estimates with the stated macro power.
+     - open: the sign-off IR check of run rl2 gives 6.31% on VDD at the east
+       leaf macro and 5.81% on VSS at level-1 macro 1 (rl1: 5.50% and 6.30%;
+       rt5: 7.50% and 8.33%), estimates with the stated macro power. With
+       the level-1 pair at the east edge (DR-18) VDD is the worse rail.
        Of three attempts (runs/ir_drop.rst), the macro clock gates landed;
        the grids that brought the estimate under 3% broke the track share and
        left the router thousands of violations
@@ -140,8 +141,10 @@ named below passed in the bench check of the whole sign-off run of commit
        through a leaf channel. The leaf row alone is about 225 um.
      - global route of the first floorplan with no overflow and its
        congestion map in the run record, and the floorplan target check
-     - see DR-18; the facing pair across a channel over the keya group left
-       1,217 edges over the adjusted capacity on the release layout rl1
+     - open by its test: the facing pair over the keya group left 1,217 edges
+       over the adjusted capacity on the release layout rl1; with the pair
+       stacked at the east edge (DR-18) run rl2 has 215, none without free
+       tracks, and the detailed route is clean
    * - DR-10
      - medium
      - The cell estimate summed to 54,000 rather than the stated figure, and a
@@ -283,7 +286,9 @@ named below passed in the bench check of the whole sign-off run of commit
      - global route with no more overflow than rl1, detailed route clean, the
        floorplan check and its mutation case, and the whole sign-off of the
        layout
-     - open: six concrete cases were worked on the routed layout. The r2
+     - open: run rl2 has 215 edges over the adjusted capacity (rl1: 1,217)
+       and its whole sign-off is SIGNOFF OPEN with only the drop open. Six
+       concrete cases were worked on the routed layout. The r2
        address, now about 200 um, keeps +149.8 ps of setup and +64.5 ps of
        hold at FF; the read data to the node register +87.5 ps; the updater's
        write data +59.7 ps and +25.5 ps of hold; the clock report passes and

@@ -15,6 +15,14 @@ clock-report`` on that layout, and were not written again for rl1: the pins
 and the grid are the same, while the clock tree, the hold buffers and the
 macro clock gates differ.
 
+Run rl2 (run record Whole sign-off of rl2), made after the release, moves the
+level-1 pair to the block's north-east corner, both macros facing west. The
+pins, the grid and the feed points are unchanged; the abstract's obstructions
+follow the macros, and the east result pins now lie behind the pair. On rl2
+the drop is 6.31% on VDD and 5.81% on VSS. Its views were built and checked
+by CI's ``make handoff-cases`` only, and the figures below were not written
+again for it.
+
 Hand-off views
 --------------
 

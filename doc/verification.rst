@@ -432,6 +432,8 @@ a_leaf_free to fire.
 Results
 -------
 
+Run rl2, commit c6ddd24 with the level-1 pair moved (runs/signoff_rl2.rst),
+gave the same verification figures in its whole sign-off as the release.
 The release, commit 7d9fc0c, ran the whole sign-off (run rl1, output so_rel,
 runs/release.rst): bench 16 of 16 with a latency of 7 and workload figures 7,
 8 and 151, gate-level runs 24 of 24, coverage 97.6% of lines (1,836 of 1,881)

@@ -38,6 +38,10 @@ cg3     global route        n/k          n/k         n/a       2,052 edges   n/a
 cg4     global route        +18.0        0           n/a       4,159 edges   n/a    33,703 (rep.)    congestion.rst
 cg5     global route        +14.4        0           n/a       1,832 edges   n/a    33,644 (rep.)    congestion.rst
 cg6     global route        -8.5         -0.008      n/a       2,095 edges   n/a    33,556 (rep.)    congestion.rst
+cg7     GDS                 +35.7        0           n/a       298 edges     0      33,347 (rep.)    congestion.rst
+cg8     GDS                 +26.4        0           n/a       234 edges     0      n/k              congestion.rst
+cg9     GDS                 -70.2        n/k         n/a       2,220 edges   0      n/k              congestion.rst
+rl2     GDS, sign-off       +53.1 (so)   0           +8.2 ps   215 edges     0      17,234 (final)   signoff_rl2.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -72,4 +76,7 @@ rl1's overflow is that of ``make pictures``, which routes its global-route
 database again (the flow's own last pass gave 1,480 edges). cg0 to cg6 are
 the release RTL and grid through make grt on 8 threads with the floorplan and
 placement changes of congestion.rst; their overflow is the flow's last pass
-and their cell area the flow's design area after repair. n/k: not kept.
+and their cell area the flow's design area after repair. n/k: not kept. cg7 to
+cg9 went on to the GDS; their WNS is the flow's worst slack after routing.
+rl2 is cg7's layout built and signed off from a clean clone; its overflow is
+that of make pictures, as for rl1.
