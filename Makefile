@@ -73,7 +73,7 @@ stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
 .PHONY: all platform synth synth-units floorplan power-sources ir-estimate scan-shift shift-ir shift-ir-cases place resize \
 	cts grt route final checks checks-resized check-floorplan check-floorplan-cases equiv model test ci signoff early clean FORCE \
-	clock-report clock-report-cases layout-checks layout-checks-cases pictures four-state four-state-cases random-start handoff handoff-cases
+	clock-report clock-report-cases layout-checks layout-checks-cases pictures stack-probe four-state four-state-cases random-start handoff handoff-cases
 
 all: place
 
@@ -387,6 +387,23 @@ pictures: $(ORFS_RESULTS)/6_final.gds
 		MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) LAYOUT_LAYER_ADJUSTMENT=$(LAYOUT_LAYER_ADJUSTMENT) \
 		$(RUN_LAYOUT_SCRIPT) flow/congestion.tcl > $(PICTURE_OUT)/congestion.log 2>&1
 	python3 scripts/congestion_map.py $(PICTURE_OUT) $(PICTURE_OUT)/congestion.png
+
+# global route of a routed database with the grid's tap-column stacks rebuilt: as they are, with the pads on M4
+# and M6 as bars along the track, every second stack, and none; then the nets on the over-full edges
+STACK_PROBE_DB ?= $(ORFS_RESULTS)/5_1_grt.odb
+STACK_PROBE_OUT = $(BUILD)/stack_probe
+STACK_PROBE_MODES = orig bar half none
+stack-probe: $(STACK_PROBE_DB)
+	@status=0; for mode in $(STACK_PROBE_MODES); do \
+		rm -rf $(STACK_PROBE_OUT)/$$mode && mkdir -p $(STACK_PROBE_OUT)/$$mode; \
+		LPM_DB=$(STACK_PROBE_DB) LPM_MODE=$$mode LPM_OUT=$(STACK_PROBE_OUT)/$$mode FASTROUTE_TCL=flow/fastroute.tcl \
+			MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+			MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) LAYOUT_LAYER_ADJUSTMENT=$(LAYOUT_LAYER_ADJUSTMENT) \
+			$(RUN_LAYOUT_SCRIPT) scripts/stack_probe.tcl > $(STACK_PROBE_OUT)/$$mode/probe.log 2>&1 \
+			|| { echo "$$mode: probe failed, see $(STACK_PROBE_OUT)/$$mode/probe.log"; status=1; continue; }; \
+		python3 scripts/congestion_nets.py $(STACK_PROBE_OUT)/$$mode > $(STACK_PROBE_OUT)/$$mode/over_edges.txt || status=1; \
+		echo "$$mode: $$(head -1 $(STACK_PROBE_OUT)/$$mode/over_edges.txt)"; \
+	done; exit $$status
 
 # hand-off views of the routed block: GDS, abstract, timing models at SS, TT and FF, netlists, parasitics,
 # constraints and the set-up script of the seven-layer technology
