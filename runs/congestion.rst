@@ -129,3 +129,90 @@ Not checked
 cg1 to cg6 were not routed in detail, since none lowered the count at global
 route. The drop figures of cg8 and cg9 are estimates with part of the cell
 power missing.
+
+Residual edges on rl2
+---------------------
+
+Routed again from its global-route database, as ``make pictures`` does, rl2
+has 215 edges over the adjusted capacity by 244 tracks. Every one of them is
+horizontal (141 tracks on M6, 85 on M4, 18 on M2), and 242 of the 244 tracks
+lie on the gcell edges beside the grid's 63 tap columns, the M7 straps that
+carry stacked vias down to the rails, about 5 um apart. The flow's last pass
+has 323 of its 327 tracks there. The over-full edges stand 10 to 70 um north
+of the leaf row and clear of every macro, in three groups. The nets that
+cross them were followed through the logic to the nearest registers, macros
+or ports:
+
+=============  =============  ======  ======  =====  ==================================================
+Columns        Rows           Gcells  Tracks  Nets   Largest groups of nets (source to sink)
+(x, um)        (y, um)                over
+=============  =============  ======  ======  =====  ==================================================
+109 to 134     126 to 155     51      81      775    u_lookup.u_root.lookup_child_q to itself (198),
+                                                     to and from u_lookup.r1_child_cw_q (132),
+                                                     u_updater.state and ridx to staging_child_q (110)
+231 to 255     99 to 141      85      130     1,102  u_updater.inject_bits_r to the macros' write data
+                                                     (201), u_updater.g_key_slot.level1_key to
+                                                     g_child_slot.level1_entry and the level-1 macros
+                                                     (173), u_lookup.m1_node_q to c1_entry_q (86)
+174 to 219     97 to 158      29      31      420    level1_key to level1_entry (53), m1_node_q to
+                                                     c1_entry_q (51), inject_bits_r to the
+                                                     macros (36)
+=============  =============  ======  ======  =====  ==================================================
+
+A tap column has a stack at every rail of its net, one every 0.54 um over the
+rows, and one on every M4 stripe of a macro it crosses (12,850 and 3,440
+stacks). On the horizontal layers each stack leaves a 46 x 46 nm pad on M4,
+where the layer's minimum area of 0.002 um2 is laid as a square, a
+54 x 54 nm pad on M6 beside the 46 x 54 nm M6 enclosure of its M5 to M6 via,
+and a 38 x 18 nm pad on M2. With their spacing the square pads cover two or
+three tracks each. At the edge beside a column the router keeps 5 of the 9
+M4 tracks and 3 of the 6 M6 tracks that it gives other edges after the
+adjustment, and about one of the 11 on M2, so a column edge takes 17 or 18
+wires where its neighbours take about 26. The report gives the worst one
+(x = 239.4 um, y = 127.7 um) a capacity of 17 and a use of 21. A column runs
+the full height of the core, so no net can go round it, and the column edges
+carry the demand of the edges beside them: 15.2 against 15.3 tracks on
+average in the west group and 15.9 against 16.0 in the east group, where the
+rows north of the leaf row average 8.8. The columns overflow only where the
+placement puts that much horizontal wiring.
+
+Nothing else fills an edge. With every tap-column stack taken out of a copy
+of the database and the same placement routed again, no edge is over, so the
+macros' obstructions, the leaf channels and buffer zones, the reserved M7
+tracks (vertical, and no vertical edge is over), the M6 straps and the cells'
+pins do not fill any edge at this placement. The stacks' pads do take
+global-route capacity on rl2: without them the router's derated resource
+grows by 4.1% on M4 and 5.2% on M6.
+
+The cause is in the grid, which this record leaves unchanged, so no flow run
+was made against it. The change proposed for the grid keeps every stack and
+cut and lays the pads of the horizontal layers as bars along the track at
+the layer's minimum area: 84 x 24 nm on M4, as the rail stacks under the M6
+straps already have, and 70 x 32 nm on M6, with the M5 to M6 via enclosed
+along x only, which its via rule allows. ``make stack-probe`` rebuilds the
+tap-column stacks of a global-route database in four ways and routes the same
+placement again. On rl2's database:
+
+=====  ==============================================  ===========  ======  ====  ====  ====
+Probe  Tap-column stacks                               Edges over   Tracks  M2    M4    M6
+                                                       adj. cap.    over
+=====  ==============================================  ===========  ======  ====  ====  ====
+orig   as built                                        215          244     18    85    141
+bar    pads on M4 and M6 as bars along the track       12           12      4     3     5
+half   every second stack of a column and net          14           14      2     4     7
+none   none                                            0            0       0     0     0
+=====  ==============================================  ===========  ======  ====  ====  ====
+
+orig reproduces the route of the database as built. The probes keep rl2's
+placement, so they were not timed. The unchanged build, made again from the
+floorplan to global route on this branch, repeats rl2 exactly: 298 edges in
+the flow's last pass and a worst setup slack of +20.95 ps.
+
+The bars and the thinned stacks were seen by the global router alone. The
+detailed router, the DRC and the drop estimate have not run on them. bar
+keeps every cut, so its drop should not move. half removes half of the rail
+cuts of the tap columns, and its drop was not estimated. The capacities at a
+column edge were read by hand from routes of the same database confined to
+M4 and M5 and to M4 to M7, and the M2 figure is the difference to the
+report's totals. A net that feeds several groups is counted once, under the
+registers, macros or ports that most of its paths reach.
