@@ -208,9 +208,14 @@ placement, so they were not timed. The unchanged build, made again from the
 floorplan to global route on this branch, repeats rl2 exactly: 298 edges in
 the flow's last pass and a worst setup slack of +20.95 ps.
 
-The bars and the thinned stacks were seen by the global router alone. The
-detailed router, the DRC and the drop estimate have not run on them. bar
-keeps every cut, so its drop should not move. half removes half of the rail
+The probes give the router plain boxes. In one further run by hand the bars
+were made as grid shapes on rl2's database, the M4 and M6 pads replaced and
+the M5 to M6 vias redrawn with their M6 enclosure along x, and the same
+placement was routed globally (12 edges over, as in the probe) and in
+detail. The detailed router ended with no violation, as it does on rl2 and
+on the unchanged database in the same run. The sign-off DRC and the drop
+estimate have not run on the bars, and the thinned stacks were seen by the
+global router alone. bar keeps every cut, so its drop should not move. half removes half of the rail
 cuts of the tap columns, and its drop was not estimated. The capacities at a
 column edge were read by hand from routes of the same database confined to
 M4 and M5 and to M4 to M7, and the M2 figure is the difference to the
