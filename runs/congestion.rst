@@ -167,7 +167,7 @@ where the layer's minimum area of 0.002 um2 is laid as a square, a
 and a 38 x 18 nm pad on M2. With their spacing the square pads cover two or
 three tracks each. At the edge beside a column the router keeps 5 of the 9
 M4 tracks and 3 of the 6 M6 tracks that it gives other edges after the
-adjustment, and about one of the 11 on M2, so a column edge takes 17 or 18
+adjustment, and about 10 of the 11 on M2, so a column edge takes 17 or 18
 wires where its neighbours take about 26. The report gives the worst one
 (x = 239.4 um, y = 127.7 um) a capacity of 17 and a use of 21. A column runs
 the full height of the core, so no net can go round it, and the column edges
