@@ -1040,22 +1040,60 @@ M7     vertical    single-track straps on free tracks, at most 20% of the M7
 
 Rails join the grid under the M6 straps, with their stacked vias inside the
 strap's footprint at a spacing of a few micrometres, and no stack stands in a
-macro pin channel. M7 crosses M6 with multi-cut vias and reaches the macros'
-M4 stripes through stacked vias. Across the frozen core, 311.688 um wide,
-there are 4,870 M7 tracks, and 1,646 reserved tracks lie across the die, so
-at most 974 straps fit the 20% share. The strap pitch is set from the IR estimate on the first placed
-layout. A track-share script counts the grid's tracks on M6 and M7 and the M4
-and M6 tracks left for signals.
+macro pin channel. M7 crosses M6 with multi-cut vias and reaches the rails and
+the macros' M4 stripes through stacked vias on tap straps, one of each net
+every 5 um. Across the frozen core, 311.688 um wide, there are 4,870 M7
+tracks, and 1,646 reserved tracks lie across the die, so at most 974 straps
+fit the 20% share. A track-share script counts the grid's tracks on M6 and M7,
+pads included, and the M4 and M6 tracks left for signals.
+
+The grid is laid where the current is. The macros and most of the logic lie
+east of x = 150 um, and the workload's drop map of the first grid, which had
+two straps of each net in every 21 M7 tracks across the core, read 3 to 10 mV
+west of that line and 20 to 40 mV east of it. East of x = 150 um every 21
+tracks (1.344 um) hold three M7 straps of each net (28.6% of the tracks), and
+west of it one (9.5%), which gives 19.5% across the core. The M6 straps lie
+over every 20th rail of their net (5.4 um), 0.288 um wide.
+
+A stack from M7 to a rail has single-track vias, and its M4 and M6 pads are
+bars one wire wide along the track, 84 x 24 nm and 70 x 32 nm, the layers'
+minimum area. Square pads of the same area covered two horizontal tracks at
+every stack of a tap strap, and the router found 17 or 18 of about 26 tracks
+free beside each tap strap (run record Global-route congestion over the
+level-1 pair, Residual edges on rl2). With bars the tap straps could come
+twice as close, which the drop needed, within the share.
 
 Feed points
 -----------
 
-The chip lands VDD at the M7 points (25 + 50i, 25 + 50j) um and VSS at
-(50i, 50j) um, in block coordinates, wherever they fall inside the core. Under
-every feed point a strap of the right net runs on the nearest free track. For
-example the VDD feed at x = 25 um falls between track 390 (24.976 um, reserved)
-and track 391 (25.040 um), so its strap is on track 391. The VSS feed at
-x = 50 um is on track 781 (50.000 um), which is free.
+The chip lands each net at M7 points on a 50 um lattice, VDD and VSS offset
+by (25, 25) um. The block is placed on that lattice so that VDD falls at
+(12 + 50i, 14 + 50j) um and VSS at (37 + 50i, 39 + 50j) um in block
+coordinates, wherever they fall inside the core. This is a placement rule for
+the chip: every slice sits at the same lattice offset, so slice origins lie
+50 um apart, or a multiple of it, in both directions.
+
+The offset follows from the core's size and the drop map. The core spans x =
+2.16 to 313.85 um and y = 2.16 to 196.83 um. Columns x0 + 50i fall inside it
+seven times when x0 lies between 2.2 and 13.8 um and six times otherwise, and
+rows y0 + 50j four times for both nets when one net's y0 lies between 2.2 and
+21.8 um. So one net gets 28 points and the other 24, where an offset outside
+those ranges gives 24 and 18 (the first grid's feeds, VDD at (25 + 50i,
+25 + 50j) um). VDD, the worse rail on the first grid, takes the seven columns,
+x0 = 12 um puts its last column at x = 312 um over the level-1 pair and the
+east leaf macro and the last VSS column at x = 287 um beside them, and y0 =
+14 um puts a row of each net over each level-1 macro (VDD at 114 and 164 um,
+VSS at 139 and 189 um). No band along an edge is fed from one side deeper than
+about 37 um (VSS south of y = 39 um). The drop at this offset, at the first
+grid's and at the worst offset on the lattice is given in the integration
+notes, as estimates.
+
+Under every feed point a strap of its net runs on the nearest free track, and
+the M6 strap of that net nearest the feed row moves onto the rail of its net
+nearest the feed, so that the feed lands on a crossing of its own straps. A
+strap of the other net within two rails of it moves three rails away. For
+example the VDD feed at x = 12 um falls between track 187 (11.984 um) and
+track 188 (12.048 um), both free, so its strap is on track 187.
 
 IR budget
 ---------

@@ -29,16 +29,23 @@ export LAYOUT_BUFFER_ZONE    = 14.0
 export LAYOUT_BUFFER_STRIP   = 5.0
 
 # power grid
-# M6 straps of 0.288 um over every 20th rail of their net (5.4 um a net), M7
-# straps on 4 of every 21 tracks, stacks on one strap of each net every 10 um
+# feeds of VDD at (12 + 50i, 14 + 50j) um, VSS (25, 25) um from them; M6 straps
+# of 0.288 um over every 20th rail of their net (5.4 um a net); M7 straps on 2
+# of every 21 tracks west of x = 150 um and 6 east of it; stacks on one strap
+# of each net every 5 um
 export PDN_TCL      = $(LAYOUT_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LAYOUT_DIR)/reserved_tracks.tcl
 export LAYOUT_FEED_PITCH     = 50.0
+export LAYOUT_FEED_VDD_X     = 12.0
+export LAYOUT_FEED_VDD_Y     = 14.0
 export LAYOUT_M6_WIDTH       = 0.288
 export LAYOUT_M6_PITCH_ROWS  = 20
 export LAYOUT_M7_PERIOD      = 21
-export LAYOUT_M7_STRAPS      = 2
-export LAYOUT_TAP_PITCH      = 10.0
+export LAYOUT_M7_STRAPS      = 1
+export LAYOUT_M7_STRAPS_EAST = 3
+export LAYOUT_EAST_X         = 150
+export LAYOUT_TAP_PITCH      = 5.0
+export LAYOUT_TAP_PITCH_EAST = 5.0
 export LAYOUT_PIN_KEEPOUT    = 2.0
 export LAYOUT_RAIL_VIA_PITCH = 2.0
 export LAYOUT_V6_CUT_PITCH   = 0.078

@@ -30,14 +30,18 @@ proc rail_net {rail} {
 set ::layout_even_net $even_net
 
 # feed points
-# VDD is fed at (25 + 50i, 25 + 50j) um and VSS at (50i, 50j) um, wherever they
-# fall inside the core.
+# VDD is fed at (LAYOUT_FEED_VDD_X + 50i, LAYOUT_FEED_VDD_Y + 50j) um and VSS
+# half a pitch away in both directions, wherever they fall inside the core.
 set feed_pitch $::env(LAYOUT_FEED_PITCH)
+set vdd_x $::env(LAYOUT_FEED_VDD_X)
+set vdd_y $::env(LAYOUT_FEED_VDD_Y)
+set vss_x [expr {fmod($vdd_x + $feed_pitch / 2.0, $feed_pitch)}]
+set vss_y [expr {fmod($vdd_y + $feed_pitch / 2.0, $feed_pitch)}]
 set feeds {}
-foreach {net offset} [list VDD [expr {$feed_pitch / 2.0}] VSS 0.0] {
-  for {set x $offset} {$x < $core_urx} {set x [expr {$x + $feed_pitch}]} {
+foreach {net x0 y0} [list VDD $vdd_x $vdd_y VSS $vss_x $vss_y] {
+  for {set x $x0} {$x < $core_urx} {set x [expr {$x + $feed_pitch}]} {
     if {$x <= $core_llx} { continue }
-    for {set y $offset} {$y < $core_ury} {set y [expr {$y + $feed_pitch}]} {
+    for {set y $y0} {$y < $core_ury} {set y [expr {$y + $feed_pitch}]} {
       if {$y <= $core_lly} { continue }
       lappend feeds [list $net $x $y]
     }
@@ -53,6 +57,7 @@ foreach {net offset} [list VDD [expr {$feed_pitch / 2.0}] VSS 0.0] {
 set m6_width $::env(LAYOUT_M6_WIDTH)
 set m6_rows $::env(LAYOUT_M6_PITCH_ROWS)
 set m6_rails {}
+set feed_rails {}
 for {set row [expr {$m6_rows / 2}]} {$row < $rail_count - 1} {incr row $m6_rows} {
   lappend m6_rails $row [expr {$row + $m6_rows / 2 + ($m6_rows / 2) % 2 - 1}]
 }
@@ -70,6 +75,15 @@ foreach feed $feeds {
     if {$nearest eq "" || abs($candidate - $rail) < abs([lindex $m6_rails $nearest] - $rail)} { set nearest $index }
   }
   lset m6_rails $nearest $rail
+  lappend feed_rails $rail
+}
+# a strap of the other net that a feed strap comes too close to moves three rails away from it
+foreach rail $feed_rails {
+  for {set index 0} {$index < [llength $m6_rails]} {incr index} {
+    set candidate [lindex $m6_rails $index]
+    if {[rail_net $candidate] eq [rail_net $rail] || abs($candidate - $rail) >= 3} { continue }
+    lset m6_rails $index [expr {$candidate < $rail ? $rail - 3 : $rail + 3}]
+  }
 }
 set m6_straps {}
 foreach rail $m6_rails {
@@ -93,18 +107,27 @@ set free_in_period {}
 for {set track 0} {$track < $m7_period} {incr track} {
   if {$track % 3 != 0} { lappend free_in_period $track }
 }
-set slots [expr {2 * $m7_straps}]
-set pattern [dict create]
-for {set slot 0} {$slot < $slots} {incr slot} {
-  set index [expr {int(($slot + 0.5) * [llength $free_in_period] / $slots)}]
-  dict set pattern [lindex $free_in_period $index] [expr {$slot % 2 == 0 ? "VDD" : "VSS"}]
+proc strap_pattern {free_in_period straps} {
+  set slots [expr {2 * $straps}]
+  set pattern [dict create]
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    set index [expr {int(($slot + 0.5) * [llength $free_in_period] / $slots)}]
+    dict set pattern [lindex $free_in_period $index] [expr {$slot % 2 == 0 ? "VDD" : "VSS"}]
+  }
+  return $pattern
 }
+# East of LAYOUT_EAST_X um, where the macros and most of the logic draw their
+# current, the period holds LAYOUT_M7_STRAPS_EAST straps of each net.
+set east_x $::env(LAYOUT_EAST_X)
+set pattern [strap_pattern $free_in_period $m7_straps]
+set pattern_east [strap_pattern $free_in_period $::env(LAYOUT_M7_STRAPS_EAST)]
 set first_track [expr {int(ceil(($core_llx + $m7_width - $m7_first) / $m7_pitch))}]
 set last_track [expr {int(floor(($core_urx - $m7_width - $m7_first) / $m7_pitch))}]
 set strap_net [dict create]
 for {set track $first_track} {$track <= $last_track} {incr track} {
   set phase [expr {$track % $m7_period}]
-  if {[dict exists $pattern $phase]} { dict set strap_net $track [dict get $pattern $phase] }
+  set chosen [expr {$m7_first + $track * $m7_pitch < $east_x ? $pattern : $pattern_east}]
+  if {[dict exists $chosen $phase]} { dict set strap_net $track [dict get $chosen $phase] }
 }
 
 # a strap under every feed column
@@ -163,7 +186,8 @@ dict for {feed_track net} $feed_tracks {
 
 # tap straps
 # Only some straps carry the stacked vias down to the rails and to the macros'
-# M4 stripes, one of each net every LAYOUT_TAP_PITCH um, so that the stacks keep
+# M4 stripes, one of each net every LAYOUT_TAP_PITCH um (LAYOUT_TAP_PITCH_EAST
+# east of LAYOUT_EAST_X um), so that the stacks keep
 # their landing pads out of most of the M2 to M6 tracks. No tap strap runs
 # within LAYOUT_PIN_KEEPOUT um of a macro's pin edge, and the leaf pin channels
 # have no rows, so no stack stands in a pin channel.
@@ -176,23 +200,28 @@ foreach inst [$block getInsts] {
   set pin_x [expr {([$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]) / double($dbu)}]
   lappend banned [list [expr {$pin_x - $keepout}] [expr {$pin_x + $keepout}]]
 }
-set tap_pitch $::env(LAYOUT_TAP_PITCH)
-set tap_tracks [dict create]
-foreach {net offset} [list VDD [expr {$tap_pitch / 4.0}] VSS [expr {3.0 * $tap_pitch / 4.0}]] {
-  for {set x [expr {$core_llx + $offset}]} {$x < $core_urx} {set x [expr {$x + $tap_pitch}]} {
-    set best ""
-    dict for {track strap} $strap_net {
-      if {$strap ne $net} { continue }
-      set strap_x [expr {$m7_first + $track * $m7_pitch}]
-      set clear 1
-      foreach band $banned {
-        if {$strap_x > [lindex $band 0] && $strap_x < [lindex $band 1]} { set clear 0 }
-      }
-      if {!$clear} { continue }
-      if {$best eq "" || abs($strap_x - $x) < abs($m7_first + $best * $m7_pitch - $x)} { set best $track }
+set tap_targets {}
+foreach {low high tap_pitch} [list $core_llx $east_x $::env(LAYOUT_TAP_PITCH) $east_x $core_urx $::env(LAYOUT_TAP_PITCH_EAST)] {
+  foreach {net offset} [list VDD [expr {$tap_pitch / 4.0}] VSS [expr {3.0 * $tap_pitch / 4.0}]] {
+    for {set x [expr {max($low, $core_llx) + $offset}]} {$x < min($high, $core_urx)} {set x [expr {$x + $tap_pitch}]} {
+      lappend tap_targets $net $x
     }
-    if {$best ne ""} { dict set tap_tracks $best $net }
   }
+}
+set tap_tracks [dict create]
+foreach {net x} $tap_targets {
+  set best ""
+  dict for {track strap} $strap_net {
+    if {$strap ne $net} { continue }
+    set strap_x [expr {$m7_first + $track * $m7_pitch}]
+    set clear 1
+    foreach band $banned {
+      if {$strap_x > [lindex $band 0] && $strap_x < [lindex $band 1]} { set clear 0 }
+    }
+    if {!$clear} { continue }
+    if {$best eq "" || abs($strap_x - $x) < abs($m7_first + $best * $m7_pitch - $x)} { set best $track }
+  }
+  if {$best ne ""} { dict set tap_tracks $best $net }
 }
 # every macro gets at least one tap strap of each net
 foreach inst [$block getInsts] {
@@ -251,10 +280,38 @@ pdngen -skip_trim
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -existing -name rails
-add_pdn_connect -grid rails -layers {M1 M7}
-add_pdn_connect -grid rails -layers {M4 M7}
+add_pdn_connect -grid rails -layers {M1 M7} -fixed_vias {M2_M1 VIA23 VIA34 VIA45 VIA56 VIA67}
+add_pdn_connect -grid rails -layers {M4 M7} -fixed_vias {VIA45 VIA56 VIA67}
 add_pdn_connect -grid rails -layers {M1 M6} -split_cuts [list M2 $::env(LAYOUT_RAIL_VIA_PITCH) M3 $::env(LAYOUT_RAIL_VIA_PITCH) M4 $::env(LAYOUT_RAIL_VIA_PITCH) M5 $::env(LAYOUT_RAIL_VIA_PITCH)]
 pdngen
+
+# stack pads as bars along the track
+# The tap stacks take the kit's single-track vias, but pdngen squares their M4
+# and M6 minimum-area pads (46 and 54 nm), which cover two horizontal tracks at
+# every stack of a column. A bar one wire wide and as long as the minimum area
+# needs covers one, which keeps the columns out of the router's way.
+foreach {layer_name side} {M4 46 M6 54} {
+  set layer [$tech findLayer $layer_name]
+  set width [$layer getWidth]
+  set length [expr {2 * int(ceil([$layer getArea] / double($width) / 2.0))}]
+  set count 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} { continue }
+        if {[$box getDX] != $side || [$box getDY] != $side} { continue }
+        set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set shape [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer [expr {$center_x - $length / 2}] [expr {$center_y - $width / 2}] \
+          [expr {$center_x + $length / 2}] [expr {$center_y + $width / 2}] $shape
+        incr count
+      }
+    }
+  }
+  utl::info FLW 955 "$count $layer_name stack pads laid as [expr {$length * 1000 / $dbu}] x [expr {$width * 1000 / $dbu}] nm bars"
+}
 
 # mesh straps
 # These join the M6 straps only. pdngen makes them in a pass of their own, so

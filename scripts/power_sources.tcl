@@ -38,19 +38,22 @@ proc nearest_strap {boxes x y axis} {
 }
 
 # feed points on the nearest crossing of the net's own straps
-# VDD is fed at (25 + 50i, 25 + 50j) um and VSS at (50i, 50j) um, wherever
-# the point falls inside the core.
+# VDD is fed at (LAYOUT_FEED_VDD_X + 50i, LAYOUT_FEED_VDD_Y + 50j) um and VSS
+# half a pitch away in both directions, wherever the point falls inside the core.
+set vdd_x $::env(LAYOUT_FEED_VDD_X)
+set vdd_y $::env(LAYOUT_FEED_VDD_Y)
 set lines {}
-foreach {net offset} [list VDD [expr {$feed_pitch / 2.0}] VSS 0.0] {
+foreach {net x0 y0} [list VDD $vdd_x $vdd_y VSS [expr {fmod($vdd_x + $feed_pitch / 2.0, $feed_pitch)}] \
+    [expr {fmod($vdd_y + $feed_pitch / 2.0, $feed_pitch)}]] {
   set m6 [straps $net M6]
   set m7 [straps $net M7]
   if {[llength $m6] == 0 || [llength $m7] == 0} {
     error "$net has [llength $m6] M6 and [llength $m7] M7 straps"
   }
   set points {}
-  for {set x $offset} {$x * $dbu < [$core xMax]} {set x [expr {$x + $feed_pitch}]} {
+  for {set x $x0} {$x * $dbu < [$core xMax]} {set x [expr {$x + $feed_pitch}]} {
     if {$x * $dbu <= [$core xMin]} { continue }
-    for {set y $offset} {$y * $dbu < [$core yMax]} {set y [expr {$y + $feed_pitch}]} {
+    for {set y $y0} {$y * $dbu < [$core yMax]} {set y [expr {$y + $feed_pitch}]} {
       if {$y * $dbu <= [$core yMin]} { continue }
       set strap_x [nearest_strap $m7 [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] x]
       set strap_y ""
