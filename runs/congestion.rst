@@ -184,8 +184,7 @@ pins do not fill any edge at this placement. The stacks' pads do take
 global-route capacity on rl2: without them the router's derated resource
 grows by 4.1% on M4 and 5.2% on M6.
 
-The cause is in the grid, which this record leaves unchanged, so no flow run
-was made against it. The change proposed for the grid keeps every stack and
+The cause is in the grid. The change proposed for it keeps every stack and
 cut and lays the pads of the horizontal layers as bars along the track at
 the layer's minimum area: 84 x 24 nm on M4, as the rail stacks under the M6
 straps already have, and 70 x 32 nm on M6, with the M5 to M6 via enclosed
@@ -205,7 +204,7 @@ none   none                                            0            0       0   
 
 orig reproduces the route of the database as built. The probes keep rl2's
 placement, so they were not timed. The unchanged build, made again from the
-floorplan to global route on this branch, repeats rl2 exactly: 298 edges in
+floorplan to global route, repeats rl2 exactly: 298 edges in
 the flow's last pass and a worst setup slack of +20.95 ps.
 
 The probes give the router plain boxes. In one further run by hand the bars
@@ -221,3 +220,19 @@ column edge were read by hand from routes of the same database confined to
 M4 and M5 and to M4 to M7, and the M2 figure is the difference to the
 report's totals. A net that feeds several groups is counted once, under the
 registers, macros or ports that most of its paths reach.
+
+Bar pads in the grid (rl3)
+--------------------------
+
+The grid script now builds the tap stacks from the kit's single-track vias
+and lays their M4 and M6 minimum-area pads as 84 x 24 nm and 70 x 32 nm bars
+(specification, Rails and straps). The bars also cut the pads' M6 share by
+1.5 points, which let the tap straps come every 5 um for the drop
+(runs/ir_drop.rst, attempt 4), twice as many columns as on rl2. Routed again
+as ``make pictures`` does, rl3 has 13 edges over the adjusted capacity by one
+track each, all horizontal, at x = 200 to 246 um and y = 103 to 134 um west
+of the level-1 pair (runs/congestion_rl3.png), against rl2's 215 edges by
+244 tracks. The detailed router ended with no violation, and the sign-off's
+DRC passed on the bars (runs/signoff_rl3.rst). The remaining 13 edges were
+not traced.
+

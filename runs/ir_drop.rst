@@ -4,7 +4,7 @@ Static IR drop
 The sign-off of run rt5 (runs/signoff_first.rst) gave 7.50% on VDD at the
 east leaf macro and 8.33% on VSS at the queue macro, against the
 specification's 3%. This record holds the calibration of the project's own
-estimate, the three attempts made against the drop, and what each gained.
+estimate, the four attempts made against the drop, and what each gained.
 
 Calibration
 -----------
@@ -137,6 +137,68 @@ over them. A short M6 pad with a 12-cut V6 array at every feed crossing,
 which lowered both rails by 4 to 5 mV in the estimate on rl1, left 181
 M6 rectangle-only and spacing violations in a routed trial, since the pad and
 its strap form a cross, and was dropped.
+
+Attempt 4: feed offset, and copper where the current is
+-------------------------------------------------------
+
+The drop map of rl2 rose from about 5 mV in the west to 40 mV in the east on
+both nets, following the power: the macros and most of the logic lie east of
+x = 100 um. VSS had 18 feed points in the core against VDD's 24, and both had
+bands fed from one side, 39 um deep east of the last VDD column and 47 um
+north of the last VSS row. The experiments rebuilt the grid on rl2's routed
+database (signal wires removed, placement kept) and solved it with the
+calibrated estimate and rl2's instance powers; row D reproduces rl2's
+sign-off figures to 0.1 mV.
+
+Setting each layer's resistance in turn to near zero on grid A showed where
+the drop of 34 to 38 mV lies: 17 to 20 mV in the M7 straps, 15 to 17 mV in
+the M6 straps, 7 to 9 mV in the V6 arrays under the feeds and 4 to 8 mV in
+the M1 rails, with the stacks' V1 to V5 cuts at 1 mV or less. The block's
+mesh is thin, and the current that enters at an east feed spreads over a few
+micrometres of it.
+
+====  ===============================================  =======  =======  ===========  ==========
+Run   Grid (VDD feed origin, x and y in um)            VDD      VSS      Stated only  M6, M7 (%)
+====  ===============================================  =======  =======  ===========  ==========
+D     rl2 grid, VDD at (25, 25)                        6.31%    5.81%    n/m          19.4, 19.0
+A     VDD at (8, 12), 28 and 24 points                 4.91%    5.42%    3.43, 3.58   19.8, 19.1
+B     VDD at (8, 37)                                   4.50%    6.10%    n/m          19.8, 19.1
+C1    VDD at (33, 37), VSS takes seven columns         5.84%    4.44%    n/m          19.8, 19.1
+C2    VDD at (33, 12)                                  5.57%    4.43%    n/m          19.8, 19.1
+A13   VDD at (13, 12)                                  5.20%    4.91%    n/m          19.8, 19.0
+E1    A, M7 straps 1 of each net in 21 tracks west     4.43%    5.14%    n/m          19.8, 19.5
+      of x = 150 um and 3 east of it
+F1    E1 at (10.5, 12)                                 4.52%    4.83%    n/m          19.8, 19.5
+F2    E1 at (10.5, 16)                                 4.27%    5.01%    n/m          19.8, 19.5
+F3    E1 at (12, 14)                                   4.45%    4.75%    3.16, 3.40   19.8, 19.5
+G5    F3, stack pads as bars along the track           4.45%    4.75%    n/m          18.3, 19.5
+T5    F3, tap straps every 5 um, square pads           3.69%    4.54%    2.75, 2.80   22.4, 19.5
+H1    G5, tap straps every 5 um east of x = 150 um     3.84%    4.45%    2.60, 3.06   18.9, 19.5
+H2    G5, tap straps every 5 um                        3.84%    4.44%    2.60, 2.80   19.5, 19.5
+====  ===============================================  =======  =======  ===========  ==========
+
+"Stated only" takes each macro at its stated power alone, the view's own
+left out (VDD, VSS). n/m: not measured.
+
+The offset was chosen first (specification, Feed points). A puts seven VDD
+columns and four rows of each net in the core, and gained 1.4 points on VDD
+and 0.4 on VSS. With seven VSS columns instead (C1, C2) VDD became the worse
+rail again. Moving the origin to (12, 14) um placed a row of each net over
+each level-1 macro and the last VSS column 10 um from the east leaf macro.
+
+The copper then moved to where the current is, within the share. M7 straps
+went from the quiet west to the east (E1, F3), which gained 0.3 to 0.5
+points. The tap straps, which carry the only stacks to the rails outside the
+M6 straps, came every 5 um instead of 10 (T5): the rails' share of the drop
+fell, but their square M4 and M6 pads took the M6 share to 22.4%. Laid as
+bars one track wide (G5), the pads cost 1.5 points less of M6 and leave the
+drop as it was, so the 5 um tap straps fit (H2). This grid is the one of run
+rl3.
+
+Two probes did not help. Six more M7 straps of the feed's net beside each
+feed column, taken from the west, gained 0.2 points. Feed-row M6 straps of
+0.544 um cover the other net's rails beside them, whose stacks then have no
+room, and left cells unconnected.
 
 Not checked
 -----------

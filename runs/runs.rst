@@ -42,6 +42,7 @@ cg7     GDS                 +35.7        0           n/a       298 edges     0  
 cg8     GDS                 +26.4        0           n/a       234 edges     0      n/k              congestion.rst
 cg9     GDS                 -70.2        n/k         n/a       2,220 edges   0      n/k              congestion.rst
 rl2     GDS, sign-off       +53.1 (so)   0           +8.2 ps   215 edges     0      17,234 (final)   signoff_rl2.rst
+rl3     GDS, sign-off       +29.6 (so)   0           +9.3 ps   13 edges      0      17,066 (final)   signoff_rl3.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -80,3 +81,9 @@ and their cell area the flow's design area after repair. n/k: not kept. cg7 to
 cg9 went on to the GDS; their WNS is the flow's worst slack after routing.
 rl2 is cg7's layout built and signed off from a clean clone; its overflow is
 that of make pictures, as for rl1.
+
+rl3 is the grid of the drop's fourth attempt (feed offset, east M7 straps,
+tap straps every 5 um with bar pads) on rl2's RTL and floorplan, built and
+signed off from a clean clone; its overflow is that of make pictures. The grid
+experiments of that attempt, solved on rl2's routed database, are listed in
+ir_drop.rst.

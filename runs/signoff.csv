@@ -3,16 +3,16 @@ lpm_slice,bench_lookup_latency_max,7
 lpm_slice,bench_lookup_window_idle_min,8
 lpm_slice,bench_lookup_window_min,7
 lpm_slice,bench_update_interval,151
-lpm_slice,cell_area_um2,17234.3
+lpm_slice,cell_area_um2,17065.8
 lpm_slice,core_area_um2,60676.3
 lpm_slice,die_area_um2,62882.4
 lpm_slice,excepted_endpoints,26992
 lpm_slice,exceptions,14
-lpm_slice,hold_slack_ns,0.008205
+lpm_slice,hold_slack_ns,0.009273
 lpm_slice,max_delays_ns,1
 lpm_slice,period_ns,1
-lpm_slice,power_mw,48.4904
-lpm_slice,setup_slack_ns,0.053063
+lpm_slice,power_mw,47.6249
+lpm_slice,setup_slack_ns,0.029648
 lpm_slice,synth_cells,105004
 lpm_slice,timed_endpoints,62408
-lpm_slice,wire_length_um,1.25663e+06
+lpm_slice,wire_length_um,1.25023e+06
