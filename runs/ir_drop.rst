@@ -200,10 +200,43 @@ feed column, taken from the west, gained 0.2 points. Feed-row M6 straps of
 0.544 um cover the other net's rails beside them, whose stacks then have no
 room, and left cells unconnected.
 
+Run rl3
+-------
+
+rl3 is the grid of attempt 4 (H2) on rl2's RTL and floorplan, built and
+signed off from a clean clone (runs/signoff_rl3.rst). The calibrated estimate
+equals the sign-off node for node. "Stated only" is the same estimate with
+each macro at exactly its stated power and the view's own power left out,
+which is how the specification's IR budget takes the macros; the scan shift
+figures are ``make shift-ir`` with the shift activity at 100 MHz.
+
+==========================================  ===================  ===================
+Figure (VDD, VSS)                           rl2                  rl3
+==========================================  ===================  ===================
+sign-off, views' power added                6.31%, 5.81%         3.77%, 4.43%
+estimate, stated only, func                 n/m                  2.53%, 2.66%
+scan shift, views' power added              4.09%, 3.84%         2.59%, 2.98%
+scan shift, stated only                     n/m                  1.74%, 2.49%
+==========================================  ===================  ===================
+
+The sign-off's worst VSS node is the east leaf macro b2_span (31.0 mV), 10 um
+east of the last VSS feed column, and its worst VDD node a clock buffer at
+the north edge beside level-1 macro 1 (26.4 mV), north of the last VDD feed
+row. The views add 14.1 mW to the stated 22.5 mW in the workload, most of it
+in bank b2 and the level-1 pair, so the sign-off's figure misses the limit
+while the drop with the macros at their stated power meets it in both modes.
+The drop row of the pending list is therefore a tool item.
+
+The offset was chosen on rl2's grid. The same estimate on rl3's placement
+and power, with the grid rebuilt for each offset of a 12.5 um sweep, puts the
+worse rail between 4.26% and 7.14% (integration notes, Static IR drop), so
+offsets exist that would gain about 0.2 points on rl3's grid.
+
 Not checked
 -----------
 
 The drop at the fast and slow corners, and in the scan shift mode by
-sign-off, which judges the typical corner in func mode only. The estimates of
+sign-off, which judges the typical corner in func mode only. The experiments
+of attempt 4 were not routed, except the chosen grid (rl3). The estimates of
 attempt 2 take rt5's instance powers scaled for the gates, not the gated
 netlist's own.
