@@ -4,10 +4,11 @@ Design review
 
 Each finding below was shown on a concrete case against the design as it then
 stood. DR-1 to DR-11 were found on the first version of the design, and DR-12
-to DR-16 on the version that fixed them. DR-17 and DR-18 are not reviewers'
+to DR-16 on the version that fixed them. DR-17 to DR-19 are not reviewers'
 findings: each records a change made past the RTL freeze for a report of a
-run (the RTL's macro clock gates, then the floorplan's level-1 pair), broken
-by concrete cases after it was made. Where a later finding replaced an
+run (the RTL's macro clock gates, the floorplan's level-1 pair, then the
+power grid), and DR-17 and DR-18 were broken by concrete cases after they
+were made. Where a later finding replaced an
 earlier fix, the fix column gives the design as it stands now. A finding stays
 open until the test or run named for it exists and passes. The testbench runs
 named below passed in the bench check of the whole sign-off run of commit
@@ -124,13 +125,15 @@ named below passed in the bench check of the whole sign-off run of commit
        tracks, multi-cut V6, and cell power held near 20 mW.
      - IR estimate on the first placed layout with the workload's
        power, then the sign-off IR check of the first full build
-     - open: the sign-off IR check of run rl2 gives 6.31% on VDD at the east
-       leaf macro and 5.81% on VSS at level-1 macro 1 (rl1: 5.50% and 6.30%;
-       rt5: 7.50% and 8.33%), estimates with the stated macro power. With
-       the level-1 pair at the east edge (DR-18) VDD is the worse rail.
-       Of three attempts (runs/ir_drop.rst), the macro clock gates landed;
-       the grids that brought the estimate under 3% broke the track share and
-       left the router thousands of violations
+     - open, a tool item: the sign-off IR check of run rl3 gives 3.77% on
+       VDD at a clock buffer beside level-1 macro 1 and 4.43% on VSS at the
+       east leaf macro (rl2: 6.31% and 5.81%; rl1: 5.50% and 6.30%), with the
+       views' own power added to the stated macro power. With each macro at
+       its stated power alone the calibrated estimate gives 2.53% and 2.66%
+       in the workload and 1.74% and 2.49% in scan shift. Of four attempts
+       (runs/ir_drop.rst) the macro clock gates and the grid of rl3 (feed
+       offset, east M7 straps, tap straps every 5 um with bar pads, DR-19)
+       landed
    * - DR-9
      - high
      - With the level-1 pair in the south row the row was 274 um long in a
@@ -143,8 +146,9 @@ named below passed in the bench check of the whole sign-off run of commit
        congestion map in the run record, and the floorplan target check
      - open by its test: the facing pair over the keya group left 1,217 edges
        over the adjusted capacity on the release layout rl1; with the pair
-       stacked at the east edge (DR-18) run rl2 has 215, none without free
-       tracks, and the detailed route is clean
+       stacked at the east edge (DR-18) run rl2 has 215, and with the tap
+       stacks' pads laid as bars (DR-19) run rl3 has 13, each over by one
+       track and none without free tracks; the detailed route is clean
    * - DR-10
      - medium
      - The cell estimate summed to 54,000 rather than the stated figure, and a
@@ -302,3 +306,29 @@ named below passed in the bench check of the whole sign-off run of commit
        stands: the pair moves 9.4 mW east of the last VDD feed column, and the
        drop on VDD rose from 5.50% to 6.31% while VSS fell from 6.30% to
        5.81% (DR-8)
+   * - DR-19
+     - medium
+     - Reason from the drop record, not from a review: with the feeds at
+       (25 + 50i, 25 + 50j) um for VDD and (50i, 50j) um for VSS, VSS had 18
+       points in the core and both nets had bands fed from one side, 39 um
+       east of the last VDD column and 47 um north of the last VSS row, where
+       the level-1 pair and bank b2 draw the most. The tap stacks' square
+       pads covered two horizontal tracks at every rail, so the tap straps
+       could not come closer within the M6 share, and they caused the global
+       route's last 215 edges.
+     - The block states its place on the chip's feed lattice, VDD at
+       (12 + 50i, 14 + 50j) um, with every slice at the same offset
+       (specification, Feed points). East of x = 150 um the M7 period holds
+       three straps of each net, west of it one. Tap straps come every 5 um,
+       and their stacks use single-track vias with bar pads (specification,
+       Rails and straps).
+     - grid share and reserved tracks by the own layout checks, the drop
+       estimate, global and detailed route, and the whole sign-off of the
+       layout
+     - open: run rl3 passes every check but the drop, at 3.77% and 4.43%
+       (DR-8), with M6 and M7 at 19.5%, 13 edges over the adjusted capacity
+       and DRC clean with the bar pads. Setup at SS fell from +53.1 ps to
+       +29.6 ps on a free-node manager path in the east. The offset was
+       chosen on rl2's grid; a 12.5 um sweep on rl3's grid finds offsets
+       about 0.2 points better on the worse rail (runs/ir_drop.rst, Run rl3)
+
