@@ -1048,11 +1048,15 @@ fit the 20% share. A track-share script counts the grid's tracks on M6 and M7,
 pads included, and the M4 and M6 tracks left for signals.
 
 The grid is laid where the current is. The macros and most of the logic lie
-east of x = 150 um, and the workload's drop map of the first grid, which had
-two straps of each net in every 21 M7 tracks across the core, read 3 to 10 mV
-west of that line and 20 to 40 mV east of it. East of x = 150 um every 21
-tracks (1.344 um) hold three M7 straps of each net (28.6% of the tracks), and
-west of it one (9.5%), which gives 19.5% across the core. The M6 straps lie
+east of x = 150 um: in the workload 39.7 mW of the 47.6 mW (83%) is drawn
+there, about 57 mA on each rail, at four and a half times the current density
+of the west. The drop map of the first grid, which had two straps of each net
+in every 21 M7 tracks across the core, read 3 to 10 mV west of that line and
+20 to 40 mV east of it. East of x = 150 um every 21 tracks (1.344 um) hold
+three M7 straps of each net (28.6% of the tracks), and west of it one (9.5%),
+which gives 19.5% across the core. Wider M6 straps (0.416 or 0.544 um) on the
+feed rows would cover the rails of the other net beside them, whose stacks
+then have no room, so every M6 strap stays 0.288 um. The M6 straps lie
 over every 20th rail of their net (5.4 um), 0.288 um wide.
 
 A stack from M7 to a rail has single-track vias, and its M4 and M6 pads are
