@@ -4,24 +4,23 @@ Integration
 ``lpm_slice`` is placed in the chip as one hardened block on the seven-layer
 stack (M1 to M7). Its die is 316.008 x 198.990 um. The chip routes over it
 only on the reserved M7 tracks and lands its supply feeds on the block's M7
-straps (see the specification, section Power grid and metal).
+straps at fixed points (see the specification, sections Power grid and metal
+and Feed points).
 
-The release layout is run rl1 (run record Release 1.0). Its views pass the
-hand-off check (model margins within -0.54 to +0.01 ps of the block's over
-222 ports), and the drop and clock figures below are rl1's where they say
-so. The other figures come from the routed layout of run rt5 (run record
-Clock trees, routing and the GDS), through ``make handoff`` and ``make
-clock-report`` on that layout, and were not written again for rl1: the pins
-and the grid are the same, while the clock tree, the hold buffers and the
-macro clock gates differ.
+The hand-off layout is run rl3, the layout of commit d6a74a2, which was built
+and signed off from a clean clone of that commit (run record Whole sign-off
+of rl3). The figures in these notes are rl3's and say so, and the few
+statements that rest on an older run name it. rl3 has
+the RTL, pins, outline and floorplan of rl2, with the level-1 pair stacked at
+the core's north-east corner and both macros facing west. Its power grid is
+new. The feeds sit at the block's chosen offset on the chip's feed lattice,
+the M7 straps are denser east of x = 150 um than west of it, and the tap
+straps come every 5 um. Release 1.0 was run rl1, and rl2 moved the level-1
+pair to where it now stands.
 
-Run rl2 (run record Whole sign-off of rl2), made after the release, moves the
-level-1 pair to the block's north-east corner, both macros facing west. The
-pins, the grid and the feed points are unchanged; the abstract's obstructions
-follow the macros, and the east result pins now lie behind the pair. On rl2
-the drop is 6.31% on VDD and 5.81% on VSS. Its views were built and checked
-by CI's ``make handoff-cases`` only, and the figures below were not written
-again for it.
+On rl3 the views pass the hand-off check, with the models' margins within
+-0.39 to +0.42 ps of the block's own over 222 ports at SS. The whole sign-off
+of rl3 ends open on the static drop alone (see Static IR drop).
 
 Hand-off views
 --------------
@@ -69,9 +68,9 @@ Pins
 ----
 
 Positions are pin centres in block coordinates, y on the west and east edges
-and x on the north and south edges. Each signal pin is a 0.084 um long shape
-at the die edge, 0.024 um wide. The bits of a bus run in rising order of the
-position.
+and x on the north and south edges, as they stand in rl3's DEF. Each signal
+pin is a 0.084 um long shape at the die edge, 0.024 um wide. The bits of a bus
+run in rising order of the position.
 
 =====  =====  ========================  =====================  =======
 Edge   Layer  Ports                     Position (um)          Pitch
@@ -99,19 +98,23 @@ south  M5     scan_en, test_mode        8.172, 10.140
 south  M5     scan_in[i], scan_out[i]   see Scan
 =====  =====  ========================  =====================  =======
 
-The supply pins VDD and VSS carry every M7 strap of their net (see Supply
-straps) and the M6 stubs at the die edge.
+The east pins lie behind the level-1 pair, and the result register's nets
+reach them over the pair on M6. The supply pins VDD and VSS carry every M7
+strap of their net (see Supply straps and feed points) and short stubs at the
+die edge on M6 and M7.
 
 Abstract
 ^^^^^^^^
 
-M1 to M6 are obstructed over the whole die. On M7 the obstructions are
-stripes between the reserved tracks, each kept 0.048 um clear of the track's
-centre, so the chip can route on every reserved track and on nothing else
-over the block. The layout's own checks found no shape of the block on a
-reserved track on rt5, so the stripes cover all of the block's M7 metal.
-Implant layers do not appear, and the seven-layer technology has no layer
-above M7.
+M1 to M6 are obstructed over the whole die. On M7 the obstructions are stripes
+between the reserved tracks, each kept 0.048 um clear of the track's centre,
+so the chip can route on every reserved track and on nothing else over the
+block. rl3's abstract has 1,646 such stripes and leaves the 1,646 reserved
+tracks open. The flow obstructed the reserved tracks before routing on rl3,
+and the grid's M7 straps lie on free tracks. The layout checks
+(``make layout-checks``), which look for any shape of the block on a reserved
+track, have not been run on rl3. Implant layers do not appear, and the seven-layer
+technology has no layer above M7.
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
 and its obstructions and supply ports are then rewritten in
@@ -136,79 +139,155 @@ keep-out                    0.048 um on each side of a track's centre
 Supply straps and feed points
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each rail has 463 vertical M7 straps of 0.032 um over the full height of
-the die, on free tracks, two of each net in every 21 tracks (1.344 um). The
-first VDD strap is at x = 2.192 um and the first VSS strap at x = 2.576 um.
-The chip's feeds can land anywhere along them. The block's drop was computed
-with the feeds at the points below, each on the crossing of an M7 and an M6
-strap of its net nearest the specification's feed point.
+On rl3 each net has 475 vertical M7 straps, 0.032 um wide over the full
+height of the die, each on a free track. East of x = 150 um every 21 tracks
+(1.344 um) hold three straps of each net and west of it one, which gives 365
+and 110 straps of each net. The first VDD strap is at x = 3.024 um and the
+first VSS strap at x = 2.384 um. Of the 950 straps, 125 are tap straps, one of
+each net every 5 um, which carry the stacked vias down to the cell rails and
+the macros' M4 stripes. The stacks' M4 and M6 pads are bars along the track.
+The 36 M6 straps of each net are 0.288 um wide and span the die over every
+20th rail of their net, except that the one nearest each feed row lies on
+the feed's rail. The grid takes 19.5% of the M6 tracks and 19.5% of
+the M7 tracks (run record Whole sign-off of rl3).
+
+The chip feeds each net at points of a 50 um lattice, VDD and VSS offset by
+(25, 25) um. This is a placement rule for the chip: every slice sits at the
+same offset on that lattice, so slice origins lie 50 um apart, or a multiple
+of 50 um, in x and in y. The block's VDD feeds then fall at (12 + 50i,
+14 + 50j) um and its VSS feeds at (37 + 50i, 39 + 50j) um in block
+coordinates, 28 and 24 points inside the core. Each feed lands on the
+crossing of an M7 and an M6 strap of its net nearest its lattice point, at the
+positions below, and rl3's drop was computed with the feeds there. A slice at
+another offset has another drop (see Drop at other lattice offsets).
 
 ====  ================================================  =========================  ======
 Net   x (um)                                            y (um)                     Points
 ====  ================================================  =========================  ======
-VDD   25.040, 75.024, 124.944, 174.992, 224.976,        25.110, 74.790, 125.010,   24
-      275.024                                           175.230
-VSS   50.000, 99.984, 150.032, 200.016, 250.064,        50.220, 99.900, 150.120    18
-      299.984
+VDD   11.984, 61.968, 112.016, 162.000, 212.048,        13.770, 63.990, 114.210,   28
+      261.968, 311.952                                  163.890
+VSS   37.008, 87.056, 136.976, 186.960, 237.008,        38.880, 89.100, 138.780,   24
+      286.992                                           189.000
 ====  ================================================  =========================  ======
 
 Static IR drop
 ^^^^^^^^^^^^^^
 
 The specification limits the static drop to 3% per rail, from the M7 feed
-points to the cell rails. On rl1 the sign-off drop is 5.50% on VDD (38.5 mV
-at the east leaf macro) and 6.30% on VSS (44.1 mV beside level-1 macro 1), so
-the limit is not met and the item is open (rt5: 7.50% and 8.33%). Both
-figures are estimates, since the macros are abstract views with the stated
-power added to their own. In scan shift at 100 MHz the project's estimate
-gives 3.70% and 3.83% on rt5.
+points to the cell rails. The whole sign-off of rl3 gives 3.77% on VDD and
+4.43% on VSS, so the limit is not met and the item is open (a pending item of
+the sign-off). The worst VDD node is the clock buffer clkbuf_leaf_1__016339_
+at (278.6, 194.1) um, on the north edge beside level-1 macro 1, and the worst
+VSS node is the east leaf macro u_lookup.u_leaf_ram_b2_span.u_macro. The
+sign-off adds each macro view's own power to the stated macro power, 14.1 mW
+of views and 22.5 mW stated in a workload of 47.6 mW, while the
+specification's IR budget takes the stated power alone. On rl3 the calibrated
+estimate (``make ir-estimate``) equals the sign-off node for node, and it gives
+the other rows below.
 
-On rl1 the clock report gives clk_core a mean insertion of 294.2 ps at SS and
-197.6 ps at FF, with a skew of 22.1 and 28.2 ps and every port register
-within 11.8 ps of the mean; clk_ctl 98.9 ps and 59.1 ps.
+=====================================  ================  ================  ======================
+Case, rl3, typical corner              VDD               VSS               Source
+=====================================  ================  ================  ======================
+func, workload, views' power and       26.4 mV (3.77%)   31.0 mV (4.43%)   whole sign-off
+stated power
+func, workload, stated power alone     17.7 mV (2.53%)   18.6 mV (2.66%)   calibrated estimate
+scan shift at 100 MHz, stated power    12.2 mV (1.74%)   17.4 mV (2.49%)   shift estimate
+alone
+scan shift at 100 MHz, views' power    18.1 mV (2.59%)   20.8 mV (2.98%)   shift estimate
+and stated power
+=====================================  ================  ================  ======================
+
+Every figure in the table is an estimate, since the macros are abstract views
+whose power is only what their Liberty files and the stated power give. The
+shift rows are the project's own estimate (``make shift-ir``) with the shift
+mode's activity, and the sign-off judges the drop in func mode at the typical
+corner only. The rows with the stated power alone leave out each view's own
+power.
 
 The chip's own drop from its supply to the M7 feed points comes on top of
 the block's. In a hierarchy the supply's limit is shared out between the
 levels, so the chip's share up to the feed points and the block's 3% must
 together stay within the chip's total.
 
+Drop at other lattice offsets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The offset was chosen on rl2's grid. To see what it is worth on rl3's, the
+grid was rebuilt for each offset of a 12.5 um sweep, on rl3's placement and
+instance powers, and solved with the calibrated estimate. The offset is that
+of the VDD lattice, and VSS lies 25 um further in x and in y. These figures
+are estimates of the sweep, not sign-off figures.
+
+==========  ================  ================  ==========================
+VDD origin  VDD               VSS               Note
+(x, y, um)
+==========  ================  ================  ==========================
+12, 14      26.4 mV (3.77%)   31.0 mV (4.43%)   chosen offset, equal to the
+                                                sign-off
+25, 25      38.4 mV (5.49%)   33.5 mV (4.79%)   offset used through rl2
+0, 0        34.4 mV (4.91%)   39.2 mV (5.60%)
+0, 12.5     26.7 mV (3.82%)   38.6 mV (5.51%)
+0, 25       25.1 mV (3.59%)   49.9 mV (7.14%)   worst of the sweep
+0, 37.5     25.4 mV (3.63%)   41.9 mV (5.98%)
+12.5, 0     34.9 mV (4.98%)   28.2 mV (4.02%)
+12.5, 12.5  27.2 mV (3.89%)   30.4 mV (4.34%)
+12.5, 25    25.0 mV (3.57%)   39.3 mV (5.62%)
+12.5, 37.5  24.6 mV (3.52%)   30.8 mV (4.39%)
+25, 0       48.7 mV (6.96%)   23.7 mV (3.39%)
+25, 12.5    40.8 mV (5.83%)   26.0 mV (3.72%)
+25, 37.5    39.5 mV (5.64%)   25.4 mV (3.63%)
+37.5, 0     38.2 mV (5.46%)   24.9 mV (3.55%)
+37.5, 12.5  29.8 mV (4.26%)   23.7 mV (3.39%)
+37.5, 25    28.5 mV (4.06%)   35.2 mV (5.04%)
+37.5, 37.5  30.6 mV (4.37%)   27.4 mV (3.92%)
+==========  ================  ================  ==========================
+
+On rl3's grid the sweep finds offsets slightly better than the chosen one,
+because the offset was chosen on rl2's grid. Four of them have a lower worst
+rail than its 4.43%, the best being (37.5, 12.5) um with 4.26% and 3.39%.
+None of the offsets in the sweep meets 3% on both rails.
+
 Clocks
 ------
 
 The clock trees were built inside the block. The figures below are from
-``make clock-report`` with extracted parasitics and the functional
-constraints, whose clock ports are driven by BUFx4_ASAP7_75t_R. An arrival is
-midway between early and late, and the mean counts the rising-edge
-registers without the macros and clock gates.
+``make clock-report`` on rl3's routed database with its extracted parasitics
+and the functional constraints, whose clock ports are driven by
+BUFx4_ASAP7_75t_R. An arrival is midway between early and late, and the mean
+counts the rising-edge registers without the macros and clock gates.
 
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
                                                                             from mean (ps)
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
-clk_core  SS      14,289     271.5       279.4       313.4       41.9       31.2
-clk_core  FF      14,289     173.0       184.7       218.6       45.6       31.1
-clk_ctl   SS      223        82.7        83.7        87.7        5.0        3.9
-clk_ctl   FF      223        50.7        52.0        57.3        6.6        5.3
+clk_core  SS      14,377     227.2       236.0       251.1       23.9       9.5
+clk_core  FF      14,377     143.1       151.3       159.8       16.7       8.1
+clk_ctl   SS      223        96.5        98.1        99.0        2.5        1.5
+clk_ctl   FF      223        60.6        61.7        62.6        2.0        1.0
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
+
+The arrivals at the macros' clock pins on rl3 are these:
 
 ========================================  ========  =====================  =====================
 Macros                                    Clock     SS (ps)                FF (ps)
 ========================================  ========  =====================  =====================
-nine leaf macros                          clk_core  273.7 to 289.0         181.3 to 192.9
-two level-1 macros                        clk_core  298.1, 298.3           204.1, 204.4
-queue macro, read side                    clk_core  284.7                  191.5
-queue macro, write side                   clk_ctl   88.3                   53.7
+nine leaf macros                          clk_core  228.8 to 237.5         143.8 to 151.9
+level-1 macros 0 and 1                    clk_core  242.0, 241.9           156.2, 156.1
+queue macro, read side                    clk_core  245.0                  159.6
+queue macro, write side                   clk_ctl   98.7                   54.9
 ========================================  ========  =====================  =====================
 
 The port-register column is the largest distance of a register at a port
-from its clock's mean. The project's rule is 30 ps, and u_lookup.in_valid_q
-misses it by 1.2 ps at SS (listed in signoff/pending). The sign-off clocks
-check passes the same tree under its own port skew bound.
+from its clock's mean. The project's rule is 30 ps, and on rl3 every port
+register lies within 9.5 ps of the mean at SS and 8.1 ps at FF. The sign-off
+clocks check measures the same tree with its own method and passes it, with
+a port skew on clk_core of 9.7 ps at SS and 10.6 ps at FF.
 
-The timing models are written without the clock port's driver, so their
-clock pins carry about 14 ps less insertion at SS and 6 ps less at FF than
-the table: the mean arrival of clk_core in the models is 265.4 ps (SS),
-208.9 ps (TT) and 178.6 ps (FF), of clk_ctl 69.0, 53.6 and 45.5 ps.
+The timing models are written without the clock port's driver, and their
+clock pins carry less insertion than the table. On rl3 the mean arrival of
+clk_core in the models is 226.9 ps (SS), 174.8 ps (TT) and 147.1 ps (FF), and
+that of clk_ctl 76.8, 61.2 and 52.9 ps. At SS this is 9.1 ps below the table
+for clk_core and 21.3 ps below it for clk_ctl.
 
 Port budgets
 ------------
@@ -238,7 +317,7 @@ rst_core_n and rst_ctl_n are asynchronous. Each goes through a reset
 synchronizer, and the constraints bound the pins' paths at 1.0 ns with
 set_max_delay.
 
-The margins below are those of the models, without derates. An input's
+The margins below are those of rl3's models, without derates. An input's
 setup must fit within the period less the budget, the setup uncertainty and
 the mean arrival, and an output's clock-to-output within the period less the
 budget and the uncertainty, plus the mean arrival. Hold is against the
@@ -249,28 +328,41 @@ zero transition and, at an output, at 10 fF beyond the pin's own net.
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
                                                                             (ps)
 ======  ==============================  ===============  =================  ===================
-SS      lkp_valid, lkp_key, lkp_tag     setup            150.3 lkp_valid    116.0 lkp_valid
-SS      lkp_ready                       clock to output  165.1              314.6
-SS      res_*                           clock to output  233.6              139.7
-                                                         res_next_hop[10]   res_uncorrectable
-SS      clk_ctl inputs                  setup            2,164.4            39.0 upd_valid
-SS      clk_ctl outputs                 clock to output  2,062.9            138.6
-TT      lkp_valid, lkp_key, lkp_tag     setup            268.6 lkp_valid    76.0 lkp_key[25]
-TT      lkp_ready                       clock to output  255.5              231.6
-TT      res_*                           clock to output  318.6              86.8
-TT      clk_ctl inputs                  setup            2,202.6            20.8 upd_valid
-TT      clk_ctl outputs                 clock to output  2,139.0            89.6
-FF      lkp_valid, lkp_key, lkp_tag     setup            330.0 lkp_valid    52.8 lkp_valid
-FF      lkp_ready                       clock to output  308.3              183.0
-FF      res_*                           clock to output  366.7              56.3
-FF      clk_ctl inputs                  setup            2,222.4            13.9 upd_valid
-FF      clk_ctl outputs                 clock to output  2,181.3            61.6
+SS      lkp_valid, lkp_key, lkp_tag     setup            167.5 lkp_valid    94.0 lkp_tag[5]
+SS      lkp_ready                       clock to output  306.8              177.5
+SS      res_*                           clock to output  168.5 res_tag[3]   133.6 res_corrected
+SS      clk_ctl inputs                  setup            2,154.1            15.7 reg_wdata[28]
+                                                         upd_data[41]
+SS      clk_ctl outputs                 clock to output  2,023.6            165.7 reg_rdata[0]
+                                                         reg_rdata[30]
+TT      lkp_valid, lkp_key, lkp_tag     setup            283.8 lkp_valid    64.6 lkp_tag[5]
+TT      lkp_ready                       clock to output  375.9              119.8
+TT      res_*                           clock to output  261.3 res_tag[3]   92.2 res_corrected
+TT      clk_ctl inputs                  setup            2,197.0            8.5 reg_wdata[28]
+                                                         reg_addr[7]
+TT      clk_ctl outputs                 clock to output  2,108.2            109.8 reg_rdata[0]
+                                                         reg_rdata[30]
+FF      lkp_valid, lkp_key, lkp_tag     setup            343.0 lkp_valid    46.7 lkp_tag[5]
+FF      lkp_ready                       clock to output  414.4              86.1
+FF      res_*                           clock to output  313.9 res_tag[3]   68.4 res_corrected
+FF      clk_ctl inputs                  setup            2,217.5            4.4 reg_wdata[28]
+                                                         reg_addr[7]
+FF      clk_ctl outputs                 clock to output  2,153.2            78.3 reg_rdata[0]
+                                                         reg_rdata[29]
 ======  ==============================  ===============  =================  ===================
 
 With the derates of its own constraints (5%, and 10% on the macros) the
-block's slack is lower: at SS 101.9 ps at lkp_valid, 129.7 ps at lkp_ready
-and 204.1 ps at res_next_hop[10]. The sign-off command checks these budgets
-on the block itself.
+block's setup slack on rl3 is lower: at SS 118.51 ps at lkp_valid, 277.35 ps
+at lkp_ready and 134.50 ps at res_tag[3]. The sign-off command checks these
+budgets on the block itself.
+
+The least hold margin is that of reg_wdata[28], 4.4 ps on the FF model. In
+the session that writes the models, which has no driving cell at the inputs,
+the block's own hold slack there with its derates is -0.40 ps at TT and
+-3.04 ps at FF (``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). With the
+BUFx4_ASAP7_75t_R driver of the constraints, the sign-off gives +9.3 ps at FF
+from reg_wdata[28] to reg_wdata_q[28]. The chip's own driver and derates
+decide this port's hold, so the chip's timing must check it.
 
 Timing models
 -------------
@@ -288,9 +380,9 @@ under them builds them into its setup and hold checks.
 A model therefore holds the cell and wire delays alone, without on-chip
 variation derates and without clock uncertainty. The chip applies its own to
 the block's arcs. The block's constraints give the macros twice the derate,
-because their views are typical only, but on rt5 no timed path runs from an
-input port to a macro or from a macro to an output port, so the models need
-no such extra derate.
+because their views are typical only. On rt5 no timed path ran from an input
+port to a macro or from a macro to an output port, so the models needed no
+such extra derate. This has not been checked again on rl3.
 
 Each model holds setup and hold checks on 155 inputs and rising-edge arcs,
 early and late, on 67 outputs, for the lookup, result, update and register
@@ -312,28 +404,28 @@ the budgets from the reference register whose arrival is nearest the mean,
 while the model's margins count from the mean itself, so the check takes
 that register's offset out. At an input the arrival at the port less the
 budget is the reference register's arrival, and at an output the required
-time less the period, the budget and the uncertainty. On rt5 the offset lies
-between -1.0 and +6.4 ps.
+time less the period, the budget and the uncertainty. On rl3 the offset lies
+between -2.3 and +9.3 ps at SS, -1.8 and +3.7 ps at TT and -1.4 and +4.1 ps
+at FF.
 
 With the offset out, the model and the block share every cell and wire delay.
 What is left is the rounding of the two files (0.01 ps each) and, at an
 output, the port's net, which the model folds into its table's load axis and
 which the check reads linearly between two load points. That share grows
-with the net's resistance times the load beyond the pin, and it reached
-0.64 ps on rt5. The agreement is 2 ps, which leaves room for a longer port
-net on a later layout. Errors of the kind that the check is there for are
-far larger: a model written under the derates took 30.4 ps off lkp_valid at
-SS, and the clock port's driver adds 14 ps of insertion at SS. Note that the
-model and the block's own timing come from one session, so an error common
-to both, such as wrong parasitics or libraries, passes this comparison and
-is left to the corner order and the read-back.
+with the net's resistance times the load beyond the pin. On rl3 the largest
+difference between model and block is 0.42 ps (reg_rdata[9], SS). The
+agreement is 2 ps, which leaves room for a longer port net on a later layout.
+Errors of the kind that the check is there for are larger, such as derates
+built into a model or the clock port's driver counted into its arcs (run
+record Hand-off views of rt5). Note that the model and the block's own
+timing come from one session, so an error common to both, such as wrong
+parasitics or libraries, passes this comparison and is left to the corner
+order and the read-back.
 
-Before this, the check asked 20 ps between the model and the block without
-taking the reference offset out. That figure was set on run rt3 to cover the
-spread found there (-16.4 to +2.1 ps), most of which was the derates built
-into the model, and was not derived. On rt5 the model now agrees with the
-block within -0.63 to +0.04 ps at SS, -0.64 to 0.00 ps at TT and -0.47 to
-+0.01 ps at FF (run record Hand-off views of rt5).
+On rl3 the model agrees with the block within -0.39 to +0.42 ps at SS, -0.37
+to +0.20 ps at TT and -0.34 to +0.10 ps at FF. An earlier form of the check
+asked 20 ps with the reference offset left in, and its replacement is
+described in the run record Hand-off views of rt5.
 
 Resets
 ------
@@ -376,25 +468,27 @@ synchronized resets, so that the tester controls reset during capture. In
 functional operation scan_en and test_mode are 0. No chain mixes clocks, so
 there is no lockup latch.
 
-=====  ========  ========  ==============  ================  ==========
-Chain  Clock     Flops     scan_in x (um)  scan_out x (um)   scan_out
-=====  ========  ========  ==============  ================  ==========
-0      clk_core  2,039     21.660          22.620            inverted
-1      clk_core  2,040     60.588          61.596            true
-2      clk_core  2,039     99.564          100.572           inverted
-3      clk_core  2,040     138.540         139.500           true
-4      clk_core  2,039     177.468         178.476           inverted
-5      clk_core  2,040     216.444         217.452           true
-6      clk_core  2,040     255.420         256.428           true
-7      clk_ctl   223       294.348         295.356           inverted
-=====  ========  ========  ==============  ================  ==========
+=====  ========  ========  ==============  ================
+Chain  Clock     Flops     scan_in x (um)  scan_out x (um)
+=====  ========  ========  ==============  ================
+0      clk_core  2,052     21.660          22.620
+1      clk_core  2,052     60.588          61.596
+2      clk_core  2,052     99.564          100.572
+3      clk_core  2,052     138.540         139.500
+4      clk_core  2,052     177.468         178.476
+5      clk_core  2,052     216.444         217.452
+6      clk_core  2,053     255.420         256.428
+7      clk_ctl   223       294.348         295.356
+=====  ========  ========  ==============  ================
 
-The chains hold all 14,500 scan flops. ``make scan-shift`` on the routed
-database of rt5 traced each chain, shifted a pattern through it in the
-simulator and found it at scan_out after exactly the chain's length, inverted
-where the flops' inverted outputs and the inverters on the chain are odd in
-number. The shift mode's constraints are ``lpm_slice_shift.sdc``, and no
-shift-mode timing model is written.
+On rl3 the chains hold all 14,588 scan flops, with the lengths that the
+layout flow's stitch reported. ``make scan-shift``, which traces each chain,
+shifts a pattern through it in the simulator and finds the pattern at
+scan_out after exactly the chain's length, has not been run on rl3. The
+polarity at each scan_out, which depends on the inverted flop outputs and
+inverters along the chain, is therefore not given here and must be traced on
+rl3 before test patterns are made. The shift mode's constraints are
+``lpm_slice_shift.sdc``, and no shift-mode timing model is written.
 
 Estimates
 ---------
@@ -403,14 +497,15 @@ The SRAMs and the register file are abstract views (fakeram) with typical
 timing only and no layout. The following figures rest on them and are
 estimates.
 
-* The static drop and the power (68.9 mW at TT in the workload run, of which
-  the macros draw 57.4 mW) take the macros at their stated power of 2.0 mW
-  for each SRAM and 0.5 mW for the register file, added to their Liberty
-  power.
+* The static drop and the power of rl3 (47.6 mW at TT in the workload run,
+  of which the macros draw 36.6 mW) take the macros at their stated power of
+  2.0 mW for each SRAM and 0.5 mW for the register file, added to their
+  Liberty power.
 * The macro arcs in the block's own timing are the typical ones at every
-  corner. On rt5 no timed path of the functional mode runs between a data
-  port and a macro, so the models' port arcs do not rest on them, but the
-  block's internal paths through the macros do.
+  corner, and the block's internal paths through the macros rest on them.
+  The models' port arcs rest on them only where a timed path runs between a
+  data port and a macro. None did on rt5, and rl3 has not been checked (see
+  Timing models).
 * The clock insertion to the macros and the loads of the macro nets come from
   the abstract pins.
 * The GDS holds the three macro cells empty. The chip must merge the macros'
@@ -419,14 +514,14 @@ estimates.
 Netlists, parasitics and constraints
 ------------------------------------
 
-The functional netlist has the 245 signal ports and 130,676 instances, the 12
-macros among them. The physical netlist adds the supply ports and the 167,283
-fill, decap and tap cells, 297,959 instances in all. The SPEF and the GDS are
-byte-for-byte copies of the routed database's. Each SDC file is the mode's
-clock file followed by the common file, with the driving cell kept. The
-common file sources the sign-off command's SDC procedures for the
-mean-arrival reference (``at_mean_arrival``), so a tool that reads these files
-needs them too.
+On rl3 the functional netlist has the 245 signal ports and 123,772 instances,
+the 12 macros among them. The physical netlist adds the supply ports and the
+165,227 fill, decap and tap cells, 288,999 instances in all. The SPEF and the
+GDS are byte-for-byte copies of the routed database's. Each SDC file is the
+mode's clock file followed by the common file, with the driving cell kept.
+The common file sources the sign-off command's SDC procedures for the
+mean-arrival reference (``at_mean_arrival``), so a tool that reads these
+files needs them too.
 
 Checks
 ------
@@ -474,18 +569,25 @@ timing script with the removal of the derates made a no-op.
 What was run
 ------------
 
-On rt5, ``make handoff`` passed the check above, and ``make handoff-cases``
-caught all 23 bad inputs. The GDS is the one that the whole sign-off judged
-(run record Whole sign-off), which ends open on the static drop alone.
+On rl3, ``make handoff`` passed the check above, and the three Liberty files
+and the abstract read back with no warning. The GDS is the one that the whole
+sign-off of rl3 judged, which ends open on the static drop alone (run record
+Whole sign-off of rl3).
 
-The following were not run on the views:
+Three of the project's own steps have not been run on rl3. They are ``make
+handoff-cases``, which makes the check's 23 bad inputs and requires the check
+to fail on each, ``make scan-shift`` (see Scan) and ``make layout-checks``
+(see Abstract).
+
+The following lie beyond the views and were not done:
 
 * No chip-level timing run has read the models, and none has compared them
   with flat timing of the block inside a chip. Hold inside a block can come
-  out a few picoseconds worse in flat timing than alone; the least hold
-  margin at a port is 13.9 ps (upd_valid, FF).
-* The abstract was not placed in a chip floorplan, and the chip's routing on
-  the reserved tracks and its feeds on the straps were not tried.
+  out a few picoseconds worse in flat timing than alone, and the least hold
+  margin at a port is 4.4 ps on rl3 (reg_wdata[28], FF, see Port budgets).
+* The abstract was not placed in a chip floorplan. The chip's routing on the
+  reserved tracks, the placement rule on the feed lattice and the feeds on
+  the straps were not tried.
 * The hand-off netlists were not simulated or proved equivalent themselves.
   The sign-off's equivalence check proved the routed netlist of the same
   database.
