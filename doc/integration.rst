@@ -113,7 +113,8 @@ block. rl3's abstract has 1,646 such stripes and leaves the 1,646 reserved
 tracks open. The flow obstructed the reserved tracks before routing on rl3,
 and the grid's M7 straps lie on free tracks. The layout checks
 (``make layout-checks``), which look for any shape of the block on a reserved
-track, have not been run on rl3. Implant layers do not appear, and the seven-layer
+track, found none on rl3's layout, in CI on a clean clone that builds it
+exactly. Implant layers do not appear, and the seven-layer
 technology has no layer above M7.
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
@@ -468,27 +469,28 @@ synchronized resets, so that the tester controls reset during capture. In
 functional operation scan_en and test_mode are 0. No chain mixes clocks, so
 there is no lockup latch.
 
-=====  ========  ========  ==============  ================
-Chain  Clock     Flops     scan_in x (um)  scan_out x (um)
-=====  ========  ========  ==============  ================
-0      clk_core  2,052     21.660          22.620
-1      clk_core  2,052     60.588          61.596
-2      clk_core  2,052     99.564          100.572
-3      clk_core  2,052     138.540         139.500
-4      clk_core  2,052     177.468         178.476
-5      clk_core  2,052     216.444         217.452
-6      clk_core  2,053     255.420         256.428
-7      clk_ctl   223       294.348         295.356
-=====  ========  ========  ==============  ================
+=====  ========  ========  ==============  ================  ============
+Chain  Clock     Flops     scan_in x (um)  scan_out x (um)   At scan_out
+=====  ========  ========  ==============  ================  ============
+0      clk_core  2,052     21.660          22.620            true
+1      clk_core  2,052     60.588          61.596            true
+2      clk_core  2,052     99.564          100.572           true
+3      clk_core  2,052     138.540         139.500           true
+4      clk_core  2,052     177.468         178.476           true
+5      clk_core  2,052     216.444         217.452           true
+6      clk_core  2,053     255.420         256.428           inverted
+7      clk_ctl   223       294.348         295.356           inverted
+=====  ========  ========  ==============  ================  ============
 
-On rl3 the chains hold all 14,588 scan flops, with the lengths that the
-layout flow's stitch reported. ``make scan-shift``, which traces each chain,
-shifts a pattern through it in the simulator and finds the pattern at
-scan_out after exactly the chain's length, has not been run on rl3. The
-polarity at each scan_out, which depends on the inverted flop outputs and
-inverters along the chain, is therefore not given here and must be traced on
-rl3 before test patterns are made. The shift mode's constraints are
-``lpm_slice_shift.sdc``, and no shift-mode timing model is written.
+On rl3 the chains hold all 14,588 scan flops. ``make scan-shift`` traces
+each chain, shifts a pattern through it in the simulator and finds the
+pattern at scan_out after exactly the chain's length. It passed in CI on a
+clean clone of commit 58f4f73, whose layout flow gave rl3's global and
+detailed route exactly (runs/ci_clean_clone.rst). Each flop has only an
+inverted output, and a chain passes the pattern unchanged where the count of
+inversions along it is even and inverted where it is odd (the last column).
+The shift mode's constraints are ``lpm_slice_shift.sdc``, and no shift-mode
+timing model is written.
 
 Estimates
 ---------
@@ -574,10 +576,10 @@ and the abstract read back with no warning. The GDS is the one that the whole
 sign-off of rl3 judged, which ends open on the static drop alone (run record
 Whole sign-off of rl3).
 
-Three of the project's own steps have not been run on rl3. They are ``make
-handoff-cases``, which makes the check's 23 bad inputs and requires the check
-to fail on each, ``make scan-shift`` (see Scan) and ``make layout-checks``
-(see Abstract).
+CI on a clean clone of commit 58f4f73, whose layout flow gives rl3's
+global and detailed route exactly, ran ``make handoff-cases`` (all 23 bad
+inputs caught), ``make scan-shift`` (see Scan) and ``make layout-checks``
+(see Abstract) on that layout, and all passed (runs/ci_clean_clone.rst).
 
 The following lie beyond the views and were not done:
 
