@@ -330,5 +330,21 @@ named below passed in the bench check of the whole sign-off run of commit
        and DRC clean with the bar pads. Setup at SS fell from +53.1 ps to
        +29.6 ps on a free-node manager path in the east. The offset was
        chosen on rl2's grid; a 12.5 um sweep on rl3's grid finds offsets
-       about 0.2 points better on the worse rail (runs/ir_drop.rst, Run rl3)
+       about 0.2 points better on the worse rail (runs/ir_drop.rst, Run rl3).
+       Broken afterwards by concrete cases on rl3's files, by a review with
+       no part in the change. Holds: every feed lies on a crossing of its own
+       M7 and M6 straps with a via; no strap lies on or beside a reserved
+       track; every bar is a plain rectangle at or over the minimum area and
+       encloses its cuts as the kit's vias do; every rail has stacks no more
+       than 4.5 um from any point. Findings, written into the specification:
+       (high) the same lattice offset for every slice and the chip's track
+       grids together allow slice origins only 600 um apart in x and 150 um
+       in y, 2.86 times the die's area a slice, so the chip must either make
+       its feed lattice and track grids commensurate or accept other offsets
+       and their drop (up to 7.14%), which no run has tried; (medium) 432 of
+       the 2,252 macro M4 supply stripes under or beside an M6 strap get no
+       stack; (medium) most bars fall between two tracks, not on one, and
+       add end-of-line markers in classes that the sign-off's DRC accepts;
+       (low) the tap spacing runs 4.0 to 8.1 um and a feed strap's move
+       leaves M6 gaps up to 8.1 um
 

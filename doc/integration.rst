@@ -145,8 +145,8 @@ height of the die, each on a free track. East of x = 150 um every 21 tracks
 (1.344 um) hold three straps of each net and west of it one, which gives 365
 and 110 straps of each net. The first VDD strap is at x = 3.024 um and the
 first VSS strap at x = 2.384 um. Of the 950 straps, 125 are tap straps, one of
-each net every 5 um, which carry the stacked vias down to the cell rails and
-the macros' M4 stripes. The stacks' M4 and M6 pads are bars along the track.
+each net about every 5 um (4.0 to 8.1 um apart), which carry the stacked
+vias down to the cell rails and the macros' M4 stripes. The stacks' M4 and M6 pads are bars along the track.
 The 36 M6 straps of each net are 0.288 um wide and span the die over every
 20th rail of their net, except that the one nearest each feed row lies on
 the feed's rail. The grid takes 19.5% of the M6 tracks and 19.5% of
@@ -154,8 +154,14 @@ the M7 tracks (run record Whole sign-off of rl3).
 
 The chip feeds each net at points of a 50 um lattice, VDD and VSS offset by
 (25, 25) um. This is a placement rule for the chip: every slice sits at the
-same offset on that lattice, so slice origins lie 50 um apart, or a multiple
-of 50 um, in x and in y. The block's VDD feeds then fall at (12 + 50i,
+same offset on that lattice. Since the chip's reserved M7 tracks (0.192 um
+apart) and the M4 and M5 grids of the pins must fall on the block's as well,
+slice origins can lie only a multiple of 600 um apart in x and of 150 um in
+y (specification, Feed points). The smallest pitch is then 600 x 300 um,
+2.86 times the die's area a slice.
+A chip that packs the slices closer places them at different lattice
+offsets, and each then has the drop of its offset (see Drop at other lattice
+offsets). The block's VDD feeds then fall at (12 + 50i,
 14 + 50j) um and its VSS feeds at (37 + 50i, 39 + 50j) um in block
 coordinates, 28 and 24 points inside the core. Each feed lands on the
 crossing of an M7 and an M6 strap of its net nearest its lattice point, at the

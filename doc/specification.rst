@@ -1042,7 +1042,9 @@ Rails join the grid under the M6 straps, with their stacked vias inside the
 strap's footprint at a spacing of a few micrometres, and no stack stands in a
 macro pin channel. M7 crosses M6 with multi-cut vias and reaches the rails and
 the macros' M4 stripes through stacked vias on tap straps, one of each net
-every 5 um. Across the frozen core, 311.688 um wide, there are 4,870 M7
+about every 5 um. A tap strap takes the strap of its net nearest its target,
+and none stands within 2 um of a macro's pin edge, so the spacing runs from 4.0
+to 8.1 um. Across the frozen core, 311.688 um wide, there are 4,870 M7
 tracks, and 1,646 reserved tracks lie across the die, so at most 974 straps
 fit the 20% share. A track-share script counts the grid's tracks on M6 and M7,
 pads included, and the M4 and M6 tracks left for signals.
@@ -1057,15 +1059,27 @@ three M7 straps of each net (28.6% of the tracks), and west of it one (9.5%),
 which gives 19.5% across the core. Wider M6 straps (0.416 or 0.544 um) on the
 feed rows would cover the rails of the other net beside them, whose stacks
 then have no room, so every M6 strap stays 0.288 um. The M6 straps lie
-over every 20th rail of their net (5.4 um), 0.288 um wide.
+over every 20th rail of their net (5.4 um), 0.288 um wide, except where a
+strap moves to a feed row (Feed points), which leaves gaps of up to 8.1 um.
 
 A stack from M7 to a rail has single-track vias, and its M4 and M6 pads are
 bars one wire wide along the track, 84 x 24 nm and 70 x 32 nm, the layers'
-minimum area. Square pads of the same area covered two horizontal tracks at
-every stack of a tap strap, and the router found 17 or 18 of about 26 tracks
-free beside each tap strap (run record Global-route congestion over the
-level-1 pair, Residual edges on rl2). With bars the tap straps could come
+minimum area. Square pads of the same area covered two or three horizontal
+tracks at every stack of a tap strap, and the router found 17 or 18 of about
+26 tracks free beside each tap strap (run record Global-route congestion over
+the level-1 pair, Residual edges on rl2). A bar covers one track where the
+rail lies on an M4 or M6 track and two where it falls between, which the rail
+pitch of 0.270 um makes the common case. With bars the tap straps could come
 twice as close, which the drop needed, within the share.
+
+Two weaknesses of these stacks stand. The bars are not on the M4 and M6
+track grids, and next to signal wires that end within a track of them they
+give end-of-line spacing markers (M4.S.3 to M4.S.5, M6.S.3 and M6.S.4 of the
+kit's deck), classes that a stock block also has and that the sign-off's DRC
+accepts. A macro's M4 supply stripe that runs under or beside an M6 strap
+gets no stack, since the stack's M6 pad has no room there: on rl3 that is 432
+of the 2,252 stripes (about a fifth of each leaf macro's), which rely on the
+macro's own connection between its stripes.
 
 Feed points
 -----------
@@ -1074,8 +1088,14 @@ The chip lands each net at M7 points on a 50 um lattice, VDD and VSS offset
 by (25, 25) um. The block is placed on that lattice so that VDD falls at
 (12 + 50i, 14 + 50j) um and VSS at (37 + 50i, 39 + 50j) um in block
 coordinates, wherever they fall inside the core. This is a placement rule for
-the chip: every slice sits at the same lattice offset, so slice origins lie
-50 um apart, or a multiple of it, in both directions.
+the chip: every slice sits at the same lattice offset. The chip's reserved
+M7 tracks (0.192 um apart) and the grids of the pin layers M4 and M5 must
+also fall on the block's, so a slice's origin can move only by a common multiple of 50 um and
+those pitches: 600 um in x (3,125 reserved-track pitches, which keeps the M5
+grid of the north and south pins too) and 150 um in y (3,125 M4 pitches, the
+layer of the west and east pins). Slices at a smaller pitch sit at different
+lattice offsets, and their drop then ranges as the integration notes show
+(Drop at other lattice offsets), up to 7.14% on the worse rail.
 
 The offset follows from the core's size and the drop map. The core spans x =
 2.16 to 313.85 um and y = 2.16 to 196.83 um. Columns x0 + 50i fall inside it
