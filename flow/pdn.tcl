@@ -287,9 +287,10 @@ pdngen
 
 # stack pads as bars along the track
 # The tap stacks take the kit's single-track vias, but pdngen squares their M4
-# and M6 minimum-area pads (46 and 54 nm), which cover two horizontal tracks at
-# every stack of a column. A bar one wire wide and as long as the minimum area
-# needs covers one, which keeps the columns out of the router's way.
+# and M6 minimum-area pads (46 and 54 nm), which cover two or three horizontal
+# tracks at every stack of a column. A bar one wire wide and as long as the
+# minimum area needs covers one track, or two where the rail falls between
+# tracks, which keeps the columns out of the router's way.
 foreach {layer_name side} {M4 46 M6 54} {
   set layer [$tech findLayer $layer_name]
   set width [$layer getWidth]

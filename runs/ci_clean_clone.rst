@@ -6,8 +6,8 @@ the layout of run rl3, with an empty HOME and 8 threads (the release bars of
 rl3 ran beside it on eight more), took 41 minutes: all 13 steps passed, with
 no listed miss. The lock check is not applicable in a clone that has no
 locked limits beside it; it passes in the project's checkout and in rl3's
-whole sign-off. The later commits change records, documents and the pending
-rows only. Steps and times::
+whole sign-off. The later commits change records, documents, the pending
+rows and one comment of the grid script. Steps and times::
 
   === sign-off: lock, design, bench, coverage, mutants: passed in 605 s
   === layout through global placement, with its checks: passed in 79 s

@@ -4,7 +4,7 @@ Release 1.1 (run rl3)
 Release 1.1 is the commit that holds this record. Its RTL, constraints,
 layout scripts and sign-off configuration are those of commit d6a74a2, the
 layout of run rl3 (runs/signoff_rl3.rst); the later commits change records,
-documents and the pending rows. The whole sign-off of rl3, from a clean clone
+documents, the pending rows and one comment of the grid script. The whole sign-off of rl3, from a clean clone
 of d6a74a2 beside the project, ended::
 
     SIGNOFF OPEN lpm_slice (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
