@@ -73,7 +73,7 @@ stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
 .PHONY: all platform synth synth-units floorplan power-sources ir-estimate scan-shift shift-ir shift-ir-cases place resize \
 	cts grt route final checks checks-resized check-floorplan check-floorplan-cases equiv model test ci signoff early clean FORCE \
-	clock-report clock-report-cases layout-checks layout-checks-cases pictures stack-probe four-state four-state-cases random-start handoff handoff-cases
+	trial-power uniform-power ir-trial ir-sweep congestion-map clock-report clock-report-cases layout-checks layout-checks-cases pictures stack-probe four-state four-state-cases random-start handoff handoff-cases
 
 all: place
 
@@ -376,17 +376,55 @@ ir-estimate:
 		head -1 $(IR_OUT)/$$net.map; \
 	done
 
+# drop trials: the grid rebuilt on a placed or routed database (TRIAL_DB) with the
+# checkout's layout settings, or at every offset of a 12.5 um sweep of the feed
+# lattice, solved with the calibrated estimate. TRIAL_POWER is an instance power
+# table of the same layout; make trial-power fills one from a reference run's table
+# for a layout whose buffers differ, and make uniform-power one of UNIFORM_MW spread
+# evenly over the placed area. LPM_IR_STATED_ONLY=1 takes each macro at its stated
+# power alone, LPM_IR_TABLE_ONLY=1 at the table's alone.
+TRIAL_DB ?= $(ORFS_RESULTS)/5_1_grt.odb
+TRIAL_POWER ?= $(BUILD)/trial/power.tsv
+TRIAL_REFERENCE ?=
+TRIAL_OUT ?= $(BUILD)/trial
+TRIAL_JOBS ?= 4
+TRIAL_ENV = LAYOUT_RUN="$(LAYOUT_EXE) -exit -no_init -threads $(THREADS)" THREADS=$(THREADS) \
+	PLATFORM_LEF=$(abspath $(PLATFORM_OUT))/lef
+trial-power:
+	@test -n "$(TRIAL_REFERENCE)" || { echo "error: TRIAL_REFERENCE names no power table"; exit 1; }
+	@mkdir -p $(dir $(TRIAL_POWER))
+	LPM_DB=$(TRIAL_DB) LPM_REFERENCE=$(TRIAL_REFERENCE) LPM_OUT=$(abspath $(TRIAL_POWER)) \
+		$(RUN_LAYOUT_SCRIPT) scripts/trial_power.tcl > $(TRIAL_POWER).log 2>&1 || { tail -5 $(TRIAL_POWER).log; exit 1; }
+	@grep FLW-0986 $(TRIAL_POWER).log
+UNIFORM_MW ?= 47.6
+uniform-power:
+	@mkdir -p $(dir $(TRIAL_POWER))
+	LPM_DB=$(TRIAL_DB) LPM_TOTAL_MW=$(UNIFORM_MW) LPM_OUT=$(abspath $(TRIAL_POWER)) \
+		$(RUN_LAYOUT_SCRIPT) scripts/uniform_power.tcl > $(TRIAL_POWER).log 2>&1 || { tail -5 $(TRIAL_POWER).log; exit 1; }
+	@grep FLW-0987 $(TRIAL_POWER).log
+ir-trial:
+	$(TRIAL_ENV) scripts/ir_trial.sh $(abspath $(TRIAL_DB)) $(abspath $(TRIAL_POWER)) $(abspath $(TRIAL_OUT))/grid
+ir-sweep:
+	$(TRIAL_ENV) scripts/ir_sweep.sh $(abspath $(TRIAL_DB)) $(abspath $(TRIAL_POWER)) $(abspath $(TRIAL_OUT))/sweep $(TRIAL_JOBS)
+
 # pictures of the routed layout and of the global route's congestion, for runs/
 PICTURE_OUT = $(BUILD)/pictures
 pictures: $(ORFS_RESULTS)/6_final.gds
 	@mkdir -p $(PICTURE_OUT)
 	$(PYTHON_EXE) scripts/layout_picture.py $(ORFS_RESULTS)/6_final.gds $(KIT_PLATFORM)/KLayout/asap7.lyp \
 		$(ORFS_RESULTS)/6_final.def $(PICTURE_OUT)/layout.png $(ADDITIONAL_LEFS)
-	LAYOUT_CONGESTION_DB=$(ORFS_RESULTS)/5_1_grt.odb LAYOUT_CONGESTION_DIR=$(PICTURE_OUT) \
+	$(MAKE) --no-print-directory congestion-map CONGESTION_OUT=$(PICTURE_OUT)
+
+# the global route's congestion map of a database (the flow's global route by default)
+CONGESTION_DB ?= $(ORFS_RESULTS)/5_1_grt.odb
+CONGESTION_OUT ?= $(BUILD)/congestion
+congestion-map:
+	@mkdir -p $(CONGESTION_OUT)
+	LAYOUT_CONGESTION_DB=$(CONGESTION_DB) LAYOUT_CONGESTION_DIR=$(CONGESTION_OUT) \
 		FASTROUTE_TCL=flow/fastroute.tcl MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 		MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) LAYOUT_LAYER_ADJUSTMENT=$(LAYOUT_LAYER_ADJUSTMENT) \
-		$(RUN_LAYOUT_SCRIPT) flow/congestion.tcl > $(PICTURE_OUT)/congestion.log 2>&1
-	python3 scripts/congestion_map.py $(PICTURE_OUT) $(PICTURE_OUT)/congestion.png
+		$(RUN_LAYOUT_SCRIPT) flow/congestion.tcl > $(CONGESTION_OUT)/congestion.log 2>&1
+	python3 scripts/congestion_map.py $(CONGESTION_OUT) $(CONGESTION_OUT)/congestion.png
 
 # global route of a routed database with the grid's tap-column stacks rebuilt: as they are, with the pads on M4
 # and M6 as bars along the track, every second stack, and none; then the nets on the over-full edges

@@ -3,8 +3,9 @@ set dbu [$block getDbUnitsPerMicron]
 set leaf_channel [expr {round($::env(LAYOUT_LEAF_CHANNEL) * $dbu)}]
 
 # leaf pin channels
-# Each MY macro faces the next macro east of it, and the west macro of the row
-# faces the root strip; both get a hard blockage as wide as the channel. It is
+# Each MY macro faces the next macro east of it, and an R0 macro that no MY
+# macro faces (the west macro of the row) has its channel west of it; both get
+# a hard blockage as wide as the channel. It is
 # made before the taps, and the rows are cut there, so the channel keeps no
 # cells. A soft blockage is not enough here: global placement and legalization
 # both ignore it and filled the channels. Rows in a channel could only be
@@ -25,11 +26,14 @@ foreach inst $leaves {
       set other_x [[$other getBBox] xMin]
       if {$other_x >= $x0 && $other_x < $x1 + $dbu} { set x1 $other_x }
     }
-  } elseif {$inst eq [lindex $leaves 0]} {
+  } else {
     set x1 [$box xMin]
     set x0 [expr {$x1 - $leaf_channel}]
-  } else {
-    continue
+    set facing 0
+    foreach other $leaves {
+      if {[$other getOrient] eq "MY" && [[$other getBBox] xMax] >= $x0 - $dbu && [[$other getBBox] xMax] <= $x1} { set facing 1 }
+    }
+    if {$facing} { continue }
   }
   odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
   lappend cuts [list $x0 [$box yMin] $x1 [$box yMax]]
@@ -89,7 +93,7 @@ foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {$name ni {fakeram7_64x256 fakeregfile_64x64}} { continue }
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "MY"} {
+  if {[$inst getOrient] in {MY R180}} {
     lappend zones [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]]
   } else {
     lappend zones [list [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]]

@@ -5,9 +5,11 @@ file mkdir $report_dir
 set volts $::env(LAYOUT_SUPPLY_VOLTS)
 
 # stated macro power, added to the view's own as sign-off does
-# With LPM_IR_STATED_ONLY = 1 a macro is taken at its stated power alone.
+# With LPM_IR_STATED_ONLY = 1 a macro is taken at its stated power alone, and
+# with LPM_IR_TABLE_ONLY = 1 at the table's power alone.
 set stated_power {fakeram_256x128 0.002 fakeram7_64x256 0.002 fakeregfile_64x64 0.0005}
 set stated_only [expr {[info exists ::env(LPM_IR_STATED_ONLY)] && $::env(LPM_IR_STATED_ONLY)}]
+if {[info exists ::env(LPM_IR_TABLE_ONLY)] && $::env(LPM_IR_TABLE_ONLY)} { set stated_power {} }
 
 # instance power
 # A table of instance powers (name and total watts in the first and last

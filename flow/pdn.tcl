@@ -197,7 +197,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} { continue }
   set box [$inst getBBox]
-  set pin_x [expr {([$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]) / double($dbu)}]
+  set pin_x [expr {([$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]) / double($dbu)}]
   lappend banned [list [expr {$pin_x - $keepout}] [expr {$pin_x + $keepout}]]
 }
 set tap_targets {}
