@@ -10,6 +10,8 @@ mkdir -p "$out"
 run() {
   x=${1%%:*}; y=${1##*:}
   LAYOUT_FEED_VDD_X=$x LAYOUT_FEED_VDD_Y=$y "$root/scripts/ir_trial.sh" "$db" "$power" "$out/$x-$y" > "$out/$x-$y.log" 2>&1
+  # the rebuilt databases take about 250 MB an offset; the drop maps stay
+  rm -f "$out/$x-$y/grid.odb" "$out/$x-$y/grid.def"
 }
 set -- $offsets
 while [ $# -gt 0 ]; do
