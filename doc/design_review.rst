@@ -130,10 +130,15 @@ named below passed in the bench check of the whole sign-off run of commit
        east leaf macro (rl2: 6.31% and 5.81%; rl1: 5.50% and 6.30%), with the
        views' own power added to the stated macro power. With each macro at
        its stated power alone the calibrated estimate gives 2.53% and 2.66%
-       in the workload and 1.74% and 2.49% in scan shift. Of four attempts
+       in the workload and 1.74% and 2.49% in scan shift. Of five attempts
        (runs/ir_drop.rst) the macro clock gates and the grid of rl3 (feed
        offset, east M7 straps, tap straps every 5 um with bar pads, DR-19)
-       landed
+       landed. The fifth, eight trial floorplans for the power density at
+       global route, found none below 3.2% in the workload, since the
+       workload's power spread evenly over the core gives 3.66% on rl3's
+       grid with even straps; the best (3.90% on the worse rail, 3.70%
+       at the worst offset with the stated power against rl3's 4.10%)
+       overflowed 397 global-route cells, so rl3 stays
    * - DR-9
      - high
      - With the level-1 pair in the south row the row was 274 um long in a

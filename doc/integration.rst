@@ -220,39 +220,47 @@ Drop at other lattice offsets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The offset was chosen on rl2's grid. To see what it is worth on rl3's, the
-grid was rebuilt for each offset of a 12.5 um sweep, on rl3's placement and
-instance powers, and solved with the calibrated estimate. The offset is that
-of the VDD lattice, and VSS lies 25 um further in x and in y. These figures
-are estimates of the sweep, not sign-off figures.
+grid was rebuilt for each offset of a 12.5 um sweep, on rl3's placement, and
+solved with the calibrated estimate (``make ir-sweep``), once with the
+workload's instance powers, which add each macro view's own power to the
+stated macro power as the sign-off does, and once with each macro at its
+stated power alone, as the specification's IR budget takes it. The offset is
+that of the VDD lattice, and VSS lies 25 um further in x and in y. These
+figures are estimates of the sweep, not sign-off figures.
 
-==========  ================  ================  ==========================
-VDD origin  VDD               VSS               Note
-(x, y, um)
-==========  ================  ================  ==========================
-12, 14      26.4 mV (3.77%)   31.0 mV (4.43%)   chosen offset, equal to the
-                                                sign-off
-25, 25      38.4 mV (5.49%)   33.5 mV (4.79%)   offset used through rl2
-0, 0        34.4 mV (4.91%)   39.2 mV (5.60%)
-0, 12.5     26.7 mV (3.82%)   38.6 mV (5.51%)
-0, 25       25.1 mV (3.59%)   49.9 mV (7.14%)   worst of the sweep
-0, 37.5     25.4 mV (3.63%)   41.9 mV (5.98%)
-12.5, 0     34.9 mV (4.98%)   28.2 mV (4.02%)
-12.5, 12.5  27.2 mV (3.89%)   30.4 mV (4.34%)
-12.5, 25    25.0 mV (3.57%)   39.3 mV (5.62%)
-12.5, 37.5  24.6 mV (3.52%)   30.8 mV (4.39%)
-25, 0       48.7 mV (6.96%)   23.7 mV (3.39%)
-25, 12.5    40.8 mV (5.83%)   26.0 mV (3.72%)
-25, 37.5    39.5 mV (5.64%)   25.4 mV (3.63%)
-37.5, 0     38.2 mV (5.46%)   24.9 mV (3.55%)
-37.5, 12.5  29.8 mV (4.26%)   23.7 mV (3.39%)
-37.5, 25    28.5 mV (4.06%)   35.2 mV (5.04%)
-37.5, 37.5  30.6 mV (4.37%)   27.4 mV (3.92%)
-==========  ================  ================  ==========================
+==========  ================  ================  ==============  ============================
+VDD origin  Workload VDD      Workload VSS      Stated only     Note
+(x, y, um)                                        (VDD, VSS)
+==========  ================  ================  ==============  ============================
+12, 14      26.4 mV (3.77%)   31.0 mV (4.43%)   2.53%, 2.66%    chosen offset; workload equal to the sign-off
+25, 25      38.4 mV (5.49%)   33.5 mV (4.79%)   3.10%, 3.02%    offset used through rl2
+0, 0        34.4 mV (4.91%)   39.2 mV (5.60%)   3.24%, 3.01%
+0, 12.5     26.7 mV (3.82%)   38.6 mV (5.51%)   2.59%, 3.22%
+0, 25       25.1 mV (3.59%)   49.9 mV (7.14%)   2.58%, 3.78%    worst of the workload sweep
+0, 37.5     25.4 mV (3.63%)   41.9 mV (5.98%)   2.61%, 3.08%
+12.5, 0     34.9 mV (4.98%)   28.2 mV (4.02%)   3.26%, 2.60%
+12.5, 12.5  27.2 mV (3.89%)   30.4 mV (4.34%)   2.59%, 2.64%
+12.5, 25    25.0 mV (3.57%)   39.3 mV (5.62%)   2.49%, 3.15%
+12.5, 37.5  24.6 mV (3.52%)   30.8 mV (4.39%)   2.51%, 2.53%
+25, 0       48.7 mV (6.96%)   23.7 mV (3.39%)   4.10%, 2.47%    worst with stated power
+25, 12.5    40.8 mV (5.83%)   26.0 mV (3.72%)   3.32%, 2.54%
+25, 37.5    39.5 mV (5.64%)   25.4 mV (3.63%)   3.27%, 2.39%
+37.5, 0     38.2 mV (5.46%)   24.9 mV (3.55%)   3.55%, 2.35%
+37.5, 12.5  29.8 mV (4.26%)   23.7 mV (3.39%)   2.82%, 2.37%
+37.5, 25    28.5 mV (4.06%)   35.2 mV (5.04%)   2.74%, 2.95%
+37.5, 37.5  30.6 mV (4.37%)   27.4 mV (3.92%)   2.69%, 2.32%
+==========  ================  ================  ==============  ============================
 
-On rl3's grid the sweep finds offsets slightly better than the chosen one,
-because the offset was chosen on rl2's grid. Four of them have a lower worst
-rail than its 4.43%, the best being (37.5, 12.5) um with 4.26% and 3.39%.
-None of the offsets in the sweep meets 3% on both rails.
+On rl3's grid the workload sweep finds offsets slightly better than the
+chosen one, because the offset was chosen on rl2's grid. Four of them have a
+lower worst rail than its 4.43%, the best being (37.5, 12.5) um with 4.26%
+and 3.39%. None of the offsets meets 3% on both rails with the workload's
+power. With the stated power alone, 6 of the 17 offsets meet 3% on both
+rails, and the worst, (25, 0) um, gives 4.10% on VDD, where the last VDD
+column lies 39 um from the east edge and the north band above y = 150 um is
+fed from one side, beside level-1 macro 1. The floorplan trials for the
+power density, which did not replace rl3's, are in the run record of the
+drop (attempt 5).
 
 Clocks
 ------

@@ -1079,7 +1079,11 @@ kit's deck), classes that a stock block also has and that the sign-off's DRC
 accepts. A macro's M4 supply stripe that runs under or beside an M6 strap
 gets no stack, since the stack's M6 pad has no room there: on rl3 that is 432
 of the 2,252 stripes (about a fifth of each leaf macro's), which rely on the
-macro's own connection between its stripes.
+macro's own connection between its stripes. Only 49 of them lie under an
+M6 strap of their own net, where V4 and V5 cuts could join them. On rl3's
+placement that lowers the workload's drop by 0.2 to 0.3 points and raises the
+VSS drop with the stated macro power by 0.04 to 0.06 points, and full arrays
+of cuts would wall off M5 across the macro, so they are not joined.
 
 Feed points
 -----------
@@ -1148,6 +1152,18 @@ gives 3.77% on VDD and 4.43% on VSS. With each macro at its stated power
 alone, as this budget takes the macros, the calibrated estimate gives 2.53%
 and 2.66% in the workload and 1.74% and 2.49% in scan shift at 100 MHz. The
 attempts and their figures are in the run records.
+
+The floorplan holds the drop only at the block's feed offset. With the
+stated macro power the worse rail ranges from 2.53% to 4.10% over a 12.5 um
+sweep of the offset (integration notes). Floorplans that spread the macros
+across the core or moved the level-1 pair out of the north-east corner were
+tried at global route. Spread evenly over the core, the workload's power
+gives 3.66% on the worse rail at this offset with even M7 straps, so no
+floorplan reaches 3% with the views' power added. The best trial lowered the
+worse rail to 3.90% at this offset and 3.70% at the worst offset, but
+overflowed 397 global-route cells, since the level-1 pair brings its 256
+read-data pins out within 12.3 um at the foot of its pin edge and routes
+only with nothing east of it. The block keeps the floorplan above.
 
 
 Protocol models

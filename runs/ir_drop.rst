@@ -4,7 +4,7 @@ Static IR drop
 The sign-off of run rt5 (runs/signoff_first.rst) gave 7.50% on VDD at the
 east leaf macro and 8.33% on VSS at the queue macro, against the
 specification's 3%. This record holds the calibration of the project's own
-estimate, the four attempts made against the drop, and what each gained.
+estimate, the five attempts made against the drop, and what each gained.
 
 Calibration
 -----------
@@ -72,8 +72,8 @@ which is what the macro clock gates of attempt 3 were expected to give.
 2l  the rt5 grid with macro stacks on every    n/m      n/m      n/m      router left 7,263
     fourth row, edge taps, feed straps and                                violations
     the VSS-heavy M7 period, gated RTL (flow)
-3   rt5 grid, gated RTL                        see below                  sign-off of the release
-                                                                          layout
+3   rt5 grid, gated RTL                        below    below    19.3,    sign-off of the release
+                                                                 19.0     layout
 ==  =========================================  =======  =======  =======  ==========================
 
 n/m: not measured.
@@ -232,8 +232,132 @@ and power, with the grid rebuilt for each offset of a 12.5 um sweep, puts the
 worse rail between 4.26% and 7.14% (integration notes, Static IR drop), so
 offsets exist that would gain about 0.2 points on rl3's grid.
 
+Attempt 5: floorplans for the power density
+--------------------------------------------
+
+In the workload 83% of rl3's 47.6 mW is drawn east of x = 150 um, where all
+twelve macros stand, two of them (the level-1 pair) in the north-east corner
+and the east leaf macro against the east edge. The drop holds only at the
+chosen feed offset: with the stated power alone the worse rail of rl3 ranges
+from 2.53% to 4.10% over the offsets of the sweep (integration notes, Drop at
+other lattice offsets), and is worst where the north-east corner is fed from
+one side. This attempt moved the macros to spread the current over the feeds
+and away from the east and north edges.
+
+Each trial is rl3's netlist and settings with the macro placement of
+``scripts/floorplan_trial.tcl``, laid out to global route at 4 threads by
+``scripts/floorplan_trials.sh`` and judged there. Its instance powers are
+rl3's sign-off table, and every instance that the table lacks or holds as
+another cell (the trial's own repair, tree and hold buffers, and resized
+cells) takes the mean power of rl3's instances of the same cell and name class
+(``make trial-power``: 42,000 to 69,000 instances, 4.7 to 8.8 mW). The trials'
+tables then hold 25.4 to 29.0 mW of cell and view power against rl3's 25.1 mW,
+so they are charged up to 3.9 mW more than rl3 (spread and central most),
+which raises their drop by up to about 8%. The drop is the calibrated estimate
+on the grid that the flow built (``make ir-trial``); on rl3's own global route
+the same method gives 3.80% and 4.43% against the sign-off's 3.77% and 4.43%.
+"Gcells" is the number of global-route cells over the adjusted capacity (make
+congestion-map; 13 for rl3), and the slack is the flow's clk_core setup slack
+at SS after global route (rl3: +13.1 ps).
+
+==================  =========================================  =============  =============  ========  ======
+Trial               Macros                                     Workload       Stated only    Slack     Gcells
+                                                               (VDD, VSS)     (VDD, VSS)     (ps)
+==================  =========================================  =============  =============  ========  ======
+rl3                 leaf row on the south edge from x = 88 um  3.80%, 4.43%   2.56%, 2.66%   +13.1     13
+                    to the east edge, level-1 pair stacked in
+                    the north-east corner
+spread              leaf row across the width as four facing   3.51%, 3.68%   2.88%, 2.87%   +20.6     257
+                    pairs and a single with 14 um strips of
+                    logic between; level-1 pair facing each
+                    other across a 50 um channel of their
+                    users, in the middle; M7 straps even
+central             rl3's row in the middle of the core, y =   3.75%, 3.28%   2.95%, 2.44%   -59.8     846
+                    35 to 119 um; level-1 pair facing, north
+                    of it; M7 straps even
+row_in12            rl3's row ending 12 um from the east edge  3.77%, 3.83%   2.53%, 2.62%   +20.9     53
+row_in25_pair_in25  row ending 25 um from the east edge, pair  3.56%, 3.64%   2.36%, 2.50%   -208.6    5,014
+                    25 um from it
+facing72            row_in12, level-1 pair facing across a     3.18%, 3.90%   2.35%, 2.65%   +20.7     397
+                    50 um channel centred at x = 226 um, y =
+                    118 to 165 um
+facing68_ch70       the pair across a 70 um channel            3.32%, 3.91%   2.62%, 2.83%   +18.5     166
+facing68_ch70_high  the same, 8 um further north               3.75%, 3.88%   3.07%, 2.95%   +17.7     124
+facing72_flip       facing72, west macro turned R180           3.30%, 3.92%   2.56%, 2.66%   +26.5     328
+==================  =========================================  =============  =============  ========  ======
+
+The best for the drop is facing72: 3.90% on the worse rail at the block's
+offset against rl3's 4.43%. The 12.5 um sweep of the feed offset (``make
+ir-sweep``, the grid rebuilt for each of the 17 offsets) gives:
+
+==========  ======================  ======================  ==================
+Trial       Workload, worst offset  Stated, worst offset    Stated, offsets
+                                                            within 3%
+==========  ======================  ======================  ==================
+rl3         7.14% at (0, 25)        4.10% at (25, 0)        6 of 17
+facing72    5.39% at (25, 0)        3.70% at (25, 0)        7 of 17
+central     not run                 3.90% at (0, 0)         2 of 17
+==========  ======================  ======================  ==================
+
+With the workload's bank powers moved to bank b0 or b1 in turn
+(``scripts/bank_swap.py``, the three macros and the clock gate of each bank),
+rl3 gives 3.91% and 4.00% on VSS at the block's offset, and facing72 4.04%
+and 3.86%. No trial reaches 3% at the block's offset with the workload's
+power, and none holds 3% at every offset with the stated power. With the
+leaf row in the middle of the core (central) the bands along the north and
+south edges hold the logic, the queue and the register block, and its sweep
+is worse than rl3's.
+
+Three things limit them.
+
+* The feeds, not the floorplan, set the level. With the workload's 47.6 mW
+  spread evenly over the placed area (``make uniform-power``, macros at that
+  density too), rl3's grid gives 3.73% and 4.56%, and the same grid with its
+  M7 straps even across the core 2.97% and 3.66%; with 33.5 mW, the workload
+  with the macros at their stated power, 2.62% and 3.21% on rl3's grid and
+  2.09% and 2.57% with even straps. The worst nodes are
+  then the core's corners, which the lattice feeds from one side at this
+  offset. Spreading the macros lowers the peaks in the east but raises the
+  drop in the middle of the leaf row and in the logic strips, so that every
+  trial ends between 3.2% and 4.0% on the worse rail in the workload.
+* The edge bands. At the worst offsets the lattice leaves bands up to 48 um
+  deep along the south and north edges fed from one side, whatever stands in
+  them, and the leaf row, 84 um of the core's 195 um, cannot stand clear of
+  both. In the middle of the core (central) the bands hold the logic, the
+  queue and the register block instead.
+* Routing. The level-1 macros bring their 256 read-data pins out within 12.3
+  um at the foot of the pin edge. In the north-east corner of rl3 nothing
+  stands east of the pair, and the global route ends with 13 cells over the
+  adjusted capacity. Every trial that moved the pair into the core overflowed
+  124 to 5,014 cells, at the pin feet and between the pair and the queue
+  (runs/congestion_trial_facing72.png), and a row moved into the middle of
+  the core or 25 um from the edge cost the root's r1 paths 70 to 220 ps of
+  setup. Wider channels (70 um), a higher pair and a mirrored west macro cut
+  the overflow of facing72 to 124 to 328 cells, still ten times rl3's, and
+  lost its gain with the stated power.
+
+The macro M4 supply stripes without a stack (specification, Rails and
+straps) were probed on rl3's placement with ``scripts/grid_stripe_probe.tcl``.
+Only 49 of them lie under an M6 strap of their own net and can be joined to
+it by V4 and V5 cuts; the rest lie under or beside a strap of the other net.
+Joining the 49 with pdngen's full arrays (17,277 cuts, whose M5 pads wall off
+M5 across the macro at each of them) gives 3.71% and 4.14% in the workload
+and 2.49% and 2.70% with the stated power; with 16 cuts each, 3.74% and
+4.24%, and 2.51% and 2.72%. The stated-power VSS figure rises by 0.04 to 0.06
+points while the workload figure falls by 0.2 to 0.3, and neither meets the
+limit, so no layout was made with them.
+
+No trial is a layout that beats rl3: the best for the drop overflows 397
+global-route cells against the 13 that rl3 routes with, and none meets the
+limit in the workload. rl3 stays the released layout and no release was made.
+The trial scripts, the sweep and the power tables rebuild every figure above
+from rl3's sign-off power table.
+
 Not checked
 -----------
+
+The trials of attempt 5 were judged at global route only; none was routed,
+and their timing is the flow's global-route estimate.
 
 The drop at the fast and slow corners, and in the scan shift mode by
 sign-off, which judges the typical corner in func mode only. The experiments

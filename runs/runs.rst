@@ -43,6 +43,14 @@ cg8     GDS                 +26.4        0           n/a       234 edges     0  
 cg9     GDS                 -70.2        n/k         n/a       2,220 edges   0      n/k              congestion.rst
 rl2     GDS, sign-off       +53.1 (so)   0           +8.2 ps   215 edges     0      17,234 (final)   signoff_rl2.rst
 rl3     GDS, sign-off       +29.6 (so)   0           +9.3 ps   13 edges      0      17,066 (final)   signoff_rl3.rst
+fs1     global route        +20.6        0           n/a       257 edges     n/a    n/a              ir_drop.rst
+fs2     global route        -59.8        -1.13       n/a       846 edges     n/a    n/a              ir_drop.rst
+fs3     global route        +20.9        0           n/a       53 edges      n/a    n/a              ir_drop.rst
+fs4     global route        -208.6       -13.2       n/a       5,014 edges   n/a    n/a              ir_drop.rst
+fs5     global route        +20.7        0           n/a       397 edges     n/a    n/a              ir_drop.rst
+fs6     global route        +18.5        0           n/a       166 edges     n/a    n/a              ir_drop.rst
+fs7     global route        +17.7        0           n/a       124 edges     n/a    n/a              ir_drop.rst
+fs8     global route        +26.5        0           n/a       328 edges     n/a    n/a              ir_drop.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -87,3 +95,10 @@ tap straps every 5 um with bar pads) on rl2's RTL and floorplan, built and
 signed off from a clean clone; its overflow is that of make pictures. The grid
 experiments of that attempt, solved on rl2's routed database, are listed in
 ir_drop.rst.
+
+fs1 to fs8 are the trial floorplans of the drop's fifth attempt, on rl3's
+netlist and settings at 4 threads (scripts/floorplan_trials.sh): spread,
+central, row_in12, row_in25_pair_in25, facing72, facing68_ch70,
+facing68_ch70_high and facing72_flip in ir_drop.rst. Their overflow is that of
+make congestion-map, as for rl3, and their timing the flow's report at global
+route. None was routed.
