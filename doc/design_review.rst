@@ -134,10 +134,10 @@ named below passed in the bench check of the whole sign-off run of commit
        (runs/ir_drop.rst) the macro clock gates and the grid of rl3 (feed
        offset, east M7 straps, tap straps every 5 um with bar pads, DR-19)
        landed. The fifth, eight trial floorplans for the power density at
-       global route, found none below 3.2% in the workload, since the
-       workload's power spread evenly over the core gives 3.66% on rl3's
-       grid with even straps; the best (3.90% on the worse rail, 3.70%
-       at the worst offset with the stated power against rl3's 4.10%)
+       global route, found none below 3.6% on the worse rail in the
+       workload, and the workload's power spread evenly over the core gives
+       3.66% with even M7 straps. The best trial (3.90% on the worse rail,
+       3.70% at the worst offset with the stated power against rl3's 4.10%)
        overflowed 397 global-route cells, so rl3 stays
    * - DR-9
      - high

@@ -319,7 +319,7 @@ Three things limit them.
   then the core's corners, which the lattice feeds from one side at this
   offset. Spreading the macros lowers the peaks in the east but raises the
   drop in the middle of the leaf row and in the logic strips, so that every
-  trial ends between 3.2% and 4.0% on the worse rail in the workload.
+  trial ends between 3.6% and 4.0% on the worse rail in the workload.
 * The edge bands. At the worst offsets the lattice leaves bands up to 48 um
   deep along the south and north edges fed from one side, whatever stands in
   them, and the leaf row, 84 um of the core's 195 um, cannot stand clear of
