@@ -295,8 +295,9 @@ Trial       Workload, worst offset  Stated, worst offset    Stated, offsets
                                                             within 3%
 ==========  ======================  ======================  ==================
 rl3         7.14% at (0, 25)        4.10% at (25, 0)        6 of 17
+row_in12    7.01% at (0, 25)        4.07% at (25, 0)        6 of 17
 facing72    5.39% at (25, 0)        3.70% at (25, 0)        7 of 17
-central     not run                 3.90% at (0, 0)         2 of 17
+central     5.07% at (0, 0)         3.90% at (0, 0)         2 of 17
 ==========  ======================  ======================  ==================
 
 With the workload's bank powers moved to bank b0 or b1 in turn
@@ -304,8 +305,9 @@ With the workload's bank powers moved to bank b0 or b1 in turn
 rl3 gives 3.91% and 4.00% on VSS at the block's offset, and facing72 4.04%
 and 3.86%. No trial reaches 3% at the block's offset with the workload's
 power, and none holds 3% at every offset with the stated power. With the
-leaf row in the middle of the core (central) the bands along the north and
-south edges hold the logic, the queue and the register block, and its sweep
+leaf row in the middle of the core (central) the workload's worst offset
+improves most, but the bands along the north and south edges then hold the
+logic, the queue and the register block, and with the stated power its sweep
 is worse than rl3's.
 
 Three things limit them.
