@@ -1,0 +1,4 @@
+# functional ECO: the cone patch from the equivalence checker's changed points, and the check of a netlist
+# with scan against the patched one
+RUN_ECO_CONE = EQUIV_EXE=$(EQUIV_EXE) tools/eco/cone_patch.sh
+RUN_ECO_CHECK = EQUIV_EXE=$(EQUIV_EXE) tools/eco/check_netlist.sh
