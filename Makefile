@@ -520,3 +520,6 @@ clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
+
+# revision 2 (register clears), as an ECO on the routed database
+include eco/rev2.mk

@@ -357,16 +357,19 @@ The register port uses a four-phase level handshake on clk_ctl.
 
 A new access starts only when reg_ack reads 0. While the port is open, reg_ack
 rises at most 8 clk_ctl cycles after reg_req rises, and falls at most 8
-clk_ctl cycles after reg_req falls. Reads have no side effects. Writes to
-read-only registers are ignored. Unmapped addresses read 0 and ignore writes.
-The port serves accesses only when neither reset is in progress and the core's
-initialisation has ended.
+clk_ctl cycles after reg_req falls. Reads have no side effects. A write to a
+WC register clears it (see Clearing counters), and writes to the other
+read-only registers (ID, STATUS and FREE_NODES) are ignored. Unmapped addresses
+read 0 and ignore writes. The port serves accesses only when neither reset is
+in progress and the core's initialisation has ended.
 
 Register map
 ------------
 
 Addresses are word addresses. Reset values are set by the core reset. A
-control reset changes no register.
+control reset changes no register. RO registers ignore writes, RW registers
+read back what was written, WO registers read 0, and WC registers are read-only
+except that a write of any value clears them.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +383,7 @@ control reset changes no register.
    * - 0x00
      - ID
      - RO
-     - 0x4C504D01
+     - 0x4C504D02
      - constant
    * - 0x01
      - SLICE_BASE
@@ -401,27 +404,27 @@ control reset changes no register.
        update (0 before the first), [15:8] root key count
    * - 0x04
      - UPDATES_DONE
-     - RO
+     - WC
      - 0
      - updates completed with status OK, saturating
    * - 0x05
      - UPDATES_REJECTED
-     - RO
+     - WC
      - 0
      - updates completed with any other status, saturating
    * - 0x06
      - CORRECTED
-     - RO
+     - WC
      - 0
      - single errors corrected by lookups and updater reads, saturating
    * - 0x07
      - UNCORRECTABLE
-     - RO
+     - WC
      - 0
      - double errors found by lookups and updater reads, saturating
    * - 0x08
      - UNCORR_LOCATION
-     - RO
+     - WC
      - 0
      - latest double error: [1:0] level (0 root, 1 level-1, 2 leaf), [3:2] leaf
        bank, [15:8] leaf row, level-1 node or root field (keys 0 to 62, count
@@ -434,7 +437,7 @@ control reset changes no register.
        not included
    * - 0x0A
      - QUEUE_PARITY_ERRORS
-     - RO
+     - WC
      - 0
      - queue words dropped for parity, saturating
    * - 0x10
@@ -461,9 +464,45 @@ The reset values of STATUS and FREE_NODES are those seen after the
 initialisation, which is the first moment the port serves an access. Because
 the port opens only after initialisation, STATUS[0] reads 1.
 
+This is revision 2 of the register map, identified by ID 0x4C504D02. Revision 1
+(ID 0x4C504D01) has no clears. Its five counters and UNCORR_LOCATION are RO and
+return to 0 only with a core reset.
+
 SLICE_BASE and SLICE_LAST are written after a core reset and before the first
 update word is sent, and software waits for reg_ack before it sends that word.
 With SLICE_BASE above SLICE_LAST every key misses and every route is OUTSIDE.
+
+Clearing counters
+-----------------
+
+A write of any value to UPDATES_DONE, UPDATES_REJECTED, CORRECTED,
+UNCORRECTABLE or QUEUE_PARITY_ERRORS sets that counter to 0, and a write to
+UNCORR_LOCATION sets it to 0 with its valid bit [31]. The data written is not
+used. The clear takes effect at one clk_core edge between the rise of reg_req
+and the rise of reg_ack, the edge at which a read started at the same clk_ctl
+edge would return its value. No other register is affected. A saturated counter
+that is cleared counts again from 0.
+
+Events at the edge of the clear are not lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event counted at the edge of the clear
+     - Value after the clear
+   * - none
+     - 0
+   * - one event of the counter
+     - 1
+   * - two events of CORRECTED or UNCORRECTABLE in one cycle
+     - 2
+   * - a double error, for UNCORR_LOCATION
+     - the location of that error, with [31] at 1
+
+Events at later edges add to the counter as usual, and those at earlier edges
+are discarded. A read that starts after reg_ack of the clear has risen returns
+the events counted from the edge of the clear onwards.
 
 Injection
 ---------
@@ -512,6 +551,9 @@ Requests that meet
    * - a register access and lookups or updates
      - The order is free. A counter or STATUS read returns its value at one
        clk_core edge between the rise of reg_req and the rise of reg_ack.
+   * - a clear and an event of the same register on one edge
+     - The event is counted after the clear, and a double error recorded on
+       that edge is kept in UNCORR_LOCATION (see Clearing counters).
    * - an injection while an update runs
      - The injection is applied after the running update completes and before
        the next queue word is taken.
@@ -605,6 +647,15 @@ Register access and resets
 A master reset with rst_ctl_n holds reg_req at 0 while it is low. A master that
 keeps reg_req at 1 through a control reset gets its access performed again
 after it.
+
+A clear is a register write and follows the table. It is never performed
+during a core reset or the initialisation after it. A clear that meets a core
+reset leaves the register at 0 as the reset does. When the clear is still
+waiting and is performed after the initialisation, events counted between the
+end of the initialisation and the clear are discarded. A clear in flight at a
+control reset is performed once, at an edge before the port reopens, or not at
+all. If the master keeps reg_req at 1 through the reset, the clear is performed
+again after it, and events counted between the two clears are discarded.
 
 An update word taken in the clk_ctl cycle in which a reset asserts is treated
 as any word taken before upd_ready fell (see the table above).

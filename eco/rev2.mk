@@ -1,0 +1,114 @@
+# revision 2: the register clears, made as an ECO on revision 1's routed database
+
+REV2 = $(BUILD)/rev2
+REV2_SRC = $(REV2)/src
+REV2_SYNTH = $(REV2)/synth
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+REV2_INPUTS = $(ECO_PATCHES) design.json $(RTL_LIST) $(RTL_FILES) $(sort $(shell git ls-files tb model 2>/dev/null))
+
+# the patched copy of rtl/, tb/, model/ and the design description, with its own file list
+$(STAMPS)/rev2_src.hash: FORCE
+	$(call content_hash,$(REV2_INPUTS) eco/rev2.mk,)
+
+$(REV2_SRC)/.applied: $(STAMPS)/rev2_src.hash
+	rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)
+	cp -r rtl tb model design.json $(REV2_SRC)/
+	for patch_file in $(ECO_PATCHES); do \
+		patch -s -p1 -d $(REV2_SRC) --no-backup-if-mismatch < $$patch_file || exit 1; done
+	sed -e 's|^rtl/|$(REV2_SRC)/rtl/|' $(RTL_LIST) > $(REV2_SRC)/files.f
+	sed -e 's#"\(rtl\|tb\)/#"$(REV2_SRC)/\1/#' $(REV2_SRC)/design.json > $(REV2)/design.json
+	@touch $@
+
+rev2-src: $(REV2_SRC)/.applied
+
+# the patched copy synthesized with the script of revision 1
+$(REV2_SYNTH)/$(TOP).v: $(REV2_SRC)/.applied $(STAMPS)/synth.hash $(PLATFORM_OUT)/.derived
+	@mkdir -p $(REV2_SYNTH)
+	$(RUN_SYNTHESIS) $(PLATFORM_OUT) $(REV2_SRC)/files.f $(REV2_SYNTH) $(THREADS) \
+		constraints/lpm_slice_func.sdc $(COMMON_SDC) > $(REV2_SYNTH)/synth.log 2>&1 || { tail -5 $(REV2_SYNTH)/synth.log; exit 1; }
+
+rev2-synth: $(REV2_SYNTH)/$(TOP).v
+
+# revision 2's bench on the patched copy
+rev2-bench: $(REV2_SRC)/.applied
+	signoff run signoff/$(TOP)_rev2.toml --only lock,design,bench --out $(REV2)/signoff_bench
+
+.PHONY: rev2-src rev2-synth rev2-bench
+
+# equivalence of a revision 2 netlist, scan stitched, with the patched RTL
+REV2_RTL_FILES = $(shell sed -e 's/\/\/.*//' -e '/^\s*$$/d' -e '/^\s*+/d' $(REV2_SRC)/files.f 2>/dev/null)
+define rev2_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(RUN_REFERENCE) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(1)/in/reference.v $(REV2_RTL_FILES) \
+		> $(1)/reference.log 2>&1
+	cp $(2) $(1)/in/placed.v
+	cp -r $(REV2_SYNTH)/stages $(1)/in/stages
+	sed -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+		$(EQUIV_TEMPLATE) > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(RUN_EQUIVALENCE) job.yaml > equiv.log 2>&1; \
+		status=$$?; grep -h Verdict equiv.log || tail -5 equiv.log; exit $$status
+endef
+
+include tools/eco.mk
+
+# the ECO on revision 1's routed database
+REV2_ECO = $(REV2)/eco
+ROUTED_START = $(ORFS_RESULTS)/5_2_route.odb
+ECO_LEF = $(PLATFORM_OUT)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(foreach macro,$(MACRO_NAMES),$(PLATFORM_OUT)/lef/$(macro).lef)
+ECO_LIBERTY = $(PLATFORM_OUT)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*
+ECO_FILES = scripts/eco_cone.py tools/eco/cone_patch.sh tools/eco/check_netlist.sh tools/eco/eqcheck_netlists.yaml.in \
+	tools/eco.mk eco/apply.tcl eco/instances.tcl eco/frozen.py
+
+$(STAMPS)/rev2_eco.hash: FORCE $(REV2_SYNTH)/$(TOP).v $(ORFS_RESULTS)/5_route.odb
+	$(call content_hash,$(SYNTH_OUT)/$(TOP).v $(REV2_SYNTH)/$(TOP).v $(ROUTED_START) $(ORFS_RESULTS)/5_route.sdc $(ECO_FILES),'HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)')
+
+# cone patch, checked by equivalence before it touches the database
+$(REV2_ECO)/patch.txt: $(STAMPS)/rev2_eco.hash
+	rm -rf $(REV2_ECO) && mkdir -p $(REV2_ECO)
+	LPM_DB=$(ROUTED_START) LPM_OUT=$(REV2_ECO)/instances.tsv $(RUN_LAYOUT_SCRIPT) eco/instances.tcl > $(REV2_ECO)/instances.log 2>&1
+	ECO_WORK=$(REV2_ECO)/cone ECO_LIBS="$(EQUIV_LIB_LIST)" ECO_START=$(SYNTH_OUT)/$(TOP).v ECO_PATCHED=$(REV2_SYNTH)/$(TOP).v \
+		ECO_INSTANCES=$(REV2_ECO)/instances.tsv ECO_CONE=scripts/eco_cone.py ECO_LEF="$(ECO_LEF)" ECO_LIBERTY="$(ECO_LIBERTY)" \
+		ECO_PATCH=$@ ECO_SUMMARY=$(REV2_ECO)/cone.tsv $(RUN_ECO_CONE) 2>&1 | tee $(REV2_ECO)/cone.log; test $${PIPESTATUS[0]} -eq 0
+	grep -v '^endpoint\|^cell class' $(REV2_ECO)/cone.tsv
+
+rev2-patch: $(REV2_ECO)/patch.txt
+
+# the patch in the routed database, placed, repaired, routed, and its netlist checked against the patched one
+$(REV2_ECO)/5_2_route.odb: $(REV2_ECO)/patch.txt
+	LPM_SLOW_LIBS="$(SLOW_LIBS)" LPM_FAST_LIBS="$(FAST_LIBS)" LPM_DB=$(ROUTED_START) LPM_SDC=$(ORFS_RESULTS)/5_route.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) LPM_OUT=$(REV2_ECO) LPM_PATCH=$< LPM_SETUP_MARGIN=0 LPM_HOLD_MARGIN=$(HOLD_SLACK_MARGIN) \
+		$(RUN_LAYOUT_SCRIPT) eco/apply.tcl > $(REV2_ECO)/apply.log 2>&1 || { tail -5 $(REV2_ECO)/apply.log; exit 1; }
+	grep '^eco:' $(REV2_ECO)/apply.log
+	ECO_WORK=$(REV2_ECO)/check ECO_LIBS="$(EQUIV_LIB_LIST)" ECO_PATCHED=$(REV2_SYNTH)/$(TOP).v \
+		ECO_CANDIDATE=$(REV2_ECO)/eco_for_equiv.v $(RUN_ECO_CHECK)
+
+rev2-eco: $(REV2_ECO)/5_2_route.odb
+
+# fill, final report, parasitics and GDS by the stock steps, in a work folder of its own
+REV2_ORFS = $(REV2)/orfs
+REV2_RESULTS = $(REV2_ORFS)/results/asap7/$(TOP)/base
+$(REV2_RESULTS)/6_final.gds: $(REV2_ECO)/5_2_route.odb
+	rm -rf $(REV2_ORFS) && mkdir -p $(REV2_RESULTS) $(REV2_ORFS)/objects/asap7/$(TOP)
+	cp $(REV2_ECO)/5_2_route.odb $(REV2_RESULTS)/5_2_route.odb
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(REV2_RESULTS)/5_1_grt.sdc
+	cp -r $(BUILD)/orfs/objects/asap7/$(TOP)/base $(REV2_ORFS)/objects/asap7/$(TOP)/base
+	$(ORFS) WORK_HOME=$(abspath $(REV2_ORFS)) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+$(REV2_RESULTS)/6_final.def $(REV2_RESULTS)/6_final.odb $(REV2_RESULTS)/6_final.spef: $(REV2_RESULTS)/6_final.gds
+
+rev2-final: $(REV2_RESULTS)/6_final.gds
+
+# revision 1's routed database as the frozen check's start, and the start cells that the ECO removed
+$(REV2)/start.def: $(ORFS_RESULTS)/5_route.odb
+	@mkdir -p $(REV2)
+	echo 'read_db $(ROUTED_START); write_def $@' > $(REV2)/start_def.tcl
+	$(RUN_LAYOUT_SCRIPT) $(REV2)/start_def.tcl > $(REV2)/start_def.log 2>&1 || { tail -3 $(REV2)/start_def.log; exit 1; }
+
+rev2-frozen: $(REV2_ECO)/5_2_route.odb
+	python3 eco/frozen.py --removed $(REV2_ECO)/removed.txt --out signoff/lpm_slice_rev2.frozen.toml
+
+# revision 2's whole sign-off, after revision 1's layout
+signoff-rev2: $(REV2_RESULTS)/6_final.gds $(REV2)/start.def
+	signoff run signoff/$(TOP)_rev2.toml
+
+.PHONY: rev2-patch rev2-eco rev2-final rev2-frozen signoff-rev2
