@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tools/sim/four_state.sh [--rtl-only] [--netlist FILE] [--work DIR] [--timeout SECONDS]
+# Usage: tools/sim/four_state.sh [--rtl-only] [--netlist FILE] [--rtl-list FILE] [--bench FILE] [--work DIR] [--timeout SECONDS]
 #        tools/sim/four_state.sh --case tests/cases/four_state_NAME.sed [--work DIR]
 #        tools/sim/four_state.sh --cases [--work DIR]   (each bad input must fail)
 set -uo pipefail
@@ -10,12 +10,15 @@ netlist=build/synth/lpm_slice.v
 work=build/four_state
 limit=900
 rtl_only=0
+rtl_list=rtl/files.f
 case_file=
 all_cases=0
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl-only) rtl_only=1; shift ;;
     --netlist) netlist=$2; shift 2 ;;
+    --rtl-list) rtl_list=$2; shift 2 ;;
+    --bench) bench=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --timeout) limit=$2; shift 2 ;;
     --case) case_file=$2; rtl_only=1; shift 2 ;;
@@ -68,7 +71,7 @@ fi
 simulator=${SIM_EXE:-poppy}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 stdcell=$flow_home/platforms/asap7/verilog/stdcell
-bench=tb/four_state/four_state_tb.sv
+bench=${bench:-tb/four_state/four_state_tb.sv}
 macros="tb/models/fakeram_256x128.v tb/models/fakeram7_64x256.v tb/models/fakeregfile_64x64.v"
 
 fail() {
@@ -81,8 +84,8 @@ fail() {
 for program in "$simulator" python3 timeout sed; do
   command -v "$program" >/dev/null || fail "$program is not installed"
 done
-rtl_files=$(sed -e 's#//.*##' -e '/^\s*$/d' rtl/files.f 2>/dev/null)
-[ -n "$rtl_files" ] || fail "rtl/files.f is missing or empty"
+rtl_files=$(sed -e 's#//.*##' -e '/^\s*$/d' "$rtl_list" 2>/dev/null)
+[ -n "$rtl_files" ] || fail "$rtl_list is missing or empty"
 for file in $rtl_files $bench $macros tb/models/ICGx1_ASAP7_75t_R.v; do
   [ -f "$file" ] || fail "$file is missing"
 done
