@@ -512,9 +512,18 @@ model:
 test ci:
 	bash .ci/run
 
-# the whole sign-off, from a clean build
+# the whole sign-off of both revisions from a clean build, each with the project's own checks on its routed layout
+FINAL_CHECKS = CLOCK_REPORT_DB=$(ORFS_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef
 signoff: final
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory layout-checks layout-checks-cases
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) clock-report clock-report-cases
+	$(MAKE) --no-print-directory handoff-cases
 	signoff run signoff/$(TOP).toml
+	$(MAKE) --no-print-directory shift-ir SHIFT_IR_SIGNOFF=$(BUILD)/signoff/$(TOP)
+	$(MAKE) --no-print-directory rev2-final rev2-checks $(REV2)/start.def
+	signoff run signoff/$(TOP)_rev2.toml
+	$(MAKE) --no-print-directory rev2-shift-ir
 
 clean:
 	rm -rf $(BUILD)/*

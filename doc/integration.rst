@@ -461,7 +461,9 @@ rst_core_n  40 ns        closes the update link and the         lkp_ready rises 
 rst_ctl_n   40 ns        restarts the update link and the       upd_ready rises at most 10 clk_ctl
                          register port and flushes the queue.   cycles plus 4 clk_core cycles (44 ns)
                          The tree, the registers and the        after the pin rises.
-                         counters are kept and lookups go on.
+                         counters are kept, apart from a
+                         register write in flight, and
+                         lookups go on.
 ==========  ===========  =====================================  ==========================================
 
 The 40 ns cover the 25 ns (rst_core_n) and 36 ns (rst_ctl_n) that the

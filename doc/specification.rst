@@ -643,9 +643,18 @@ error injected into a root field is counted once, by the first lookup that
 reads it. A single error injected into a macro word is counted once by each
 lookup that reads it before the scrub, and once by the scrub.
 
-UNCORR_LOCATION holds the location of the latest double error and its valid
-bit. Root fields are numbered 0 to 62 for keys, 63 for the count and 64 + i for
-child i.
+UNCORR_LOCATION holds the location of the latest double error since the last
+clear and its valid bit. Root fields are numbered 0 to 62 for keys, 63 for the
+count and 64 + i for child i. When two double errors are found in one cycle,
+the lookup's location is kept.
+
+In revision 2 a register write clears each counter and UNCORR_LOCATION
+(interface, Clearing counters). The clear takes effect at the clk_core edge at
+which the access is served, and the counter then holds the events counted at
+that edge alone, which is the counter's increment of that cycle. A clear has
+priority over saturation, and a double error found at that edge has priority
+over the clear of UNCORR_LOCATION. The clear is next-state logic of the counter
+flops and of their clock-gate enables, so revision 2 adds no flop.
 
 Injection
 ---------
@@ -749,18 +758,19 @@ Control reset
 ^^^^^^^^^^^^^
 
 A control reset restarts the update link and the register port and flushes the
-queue. The tree, the registers and the counters are untouched, and lookups go
-on. The flush is a four-phase handshake. The clk_ctl side raises the flush
-request and holds its write pointer. The clk_core side, when it is not under
-its own internal reset, stops reading the queue, sets its read pointer to zero
-and raises the acknowledge. An update already taken from the queue completes.
-The clk_ctl side then sets its write pointer to zero and drops the request one
-clk_ctl edge later. The clk_core side sees the request fall, by which time the
-zero write pointer has passed its synchronizer, and drops the acknowledge. A
-pointer changes by more than one step only while the other side is not reading
-it, so no word is replayed or lost by the synchronizers. The flush state is set
-by the reset and cleared only by the handshake, so a flush that is still
-running when the reset ends completes with upd_ready low.
+queue. The tree, the registers and the counters are untouched, apart from a
+register write in flight, and lookups go on. The flush is a four-phase
+handshake. The clk_ctl side raises the flush request and holds its write
+pointer. The clk_core side, when it is not under its own internal reset, stops
+reading the queue, sets its read pointer to zero and raises the acknowledge. An
+update already taken from the queue completes. The clk_ctl side then sets its
+write pointer to zero and drops the request one clk_ctl edge later. The
+clk_core side sees the request fall, by which time the zero write pointer has
+passed its synchronizer, and drops the acknowledge. A pointer changes by more
+than one step only while the other side is not reading it, so no word is
+replayed or lost by the synchronizers. The flush state is set by the reset and
+cleared only by the handshake, so a flush that is still running when the reset
+ends completes with upd_ready low.
 
 =====================================================  ==================
 Step                                                   Time
@@ -1164,6 +1174,41 @@ worse rail to 3.90% at this offset and 3.70% at the worst offset, but
 overflowed 397 global-route cells, since the level-1 pair brings its 256
 read-data pins out within 12.3 um at the foot of its pin edge and routes
 only with nothing east of it. The block keeps the floorplan above.
+
+
+Revision 2
+==========
+
+Revision 2 adds the register clears (interface, Clearing counters) and reads
+ID 0x4C504D02. It changes lpm_regs, lpm_err_counter and the ID constant of
+lpm_pkg, and nothing else. The change is next-state logic of the five counters,
+of UNCORR_LOCATION and of two read-data bits, and the enables of the five
+counter clock gates, so no flop is added.
+
+Revision 2 is made as an ECO on revision 1's routed database, the way a block
+is changed after its layout is frozen. The patches of the RTL, the testbench
+and its model are applied to a copy of the sources, and the copy is
+synthesized with revision 1's script. An equivalence check of the two
+synthesized netlists gives the flop, clock-gate and macro inputs whose logic
+changed. Each of these gets its fan-in cone from the patched netlist, down to
+flops, ports and macro outputs. A cone takes a net of the routed database
+instead of building it again only where the net's logic is proved equal on
+every pattern of its start points, which is done for nets with up to 22 start
+points. The start netlist with the cones is proved equal to the patched
+netlist before the database is touched.
+
+In the database the cones are added, and the start cells that are left
+without a reader are removed. The new cells are placed near the cells they
+connect to and legalized with every start cell locked. Only the new cells and
+their nets may be repaired. The nets with new or removed pins are routed again
+incrementally, the rows are filled, and the GDS is written by revision 1's
+final steps. The routed netlist is proved equal to the patched netlist with
+scan_en held at 0.
+
+Ports, pins, pin order, outline, the place of every start cell, the clock
+tree and the power grid are frozen. Revision 2's sign-off compares the final
+layout with revision 1's routed database and lists the removed start cells as
+the only exception. Revision 1 stays buildable from the unpatched sources.
 
 
 Protocol models

@@ -4,15 +4,16 @@ REV2 = $(BUILD)/rev2
 REV2_SRC = $(REV2)/src
 REV2_SYNTH = $(REV2)/synth
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-REV2_INPUTS = $(ECO_PATCHES) design.json $(RTL_LIST) $(RTL_FILES) $(sort $(shell git ls-files tb model 2>/dev/null))
+REV2_INPUTS = $(ECO_PATCHES) design.json $(RTL_LIST) $(RTL_FILES) $(sort $(shell git ls-files tb model tests/unit 2>/dev/null))
 
-# the patched copy of rtl/, tb/, model/ and the design description, with its own file list
+# the patched copy of rtl/, tb/, model/, the unit benches and the design description, with its own file list
 $(STAMPS)/rev2_src.hash: FORCE
 	$(call content_hash,$(REV2_INPUTS) eco/rev2.mk,)
 
 $(REV2_SRC)/.applied: $(STAMPS)/rev2_src.hash
 	rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)
 	cp -r rtl tb model design.json $(REV2_SRC)/
+	mkdir -p $(REV2_SRC)/tests && cp -r tests/unit $(REV2_SRC)/tests/
 	for patch_file in $(ECO_PATCHES); do \
 		patch -s -p1 -d $(REV2_SRC) --no-backup-if-mismatch < $$patch_file || exit 1; done
 	sed -e 's|^rtl/|$(REV2_SRC)/rtl/|' $(RTL_LIST) > $(REV2_SRC)/files.f
@@ -33,7 +34,11 @@ rev2-synth: $(REV2_SYNTH)/$(TOP).v
 rev2-bench: $(REV2_SRC)/.applied
 	signoff run signoff/$(TOP)_rev2.toml --only lock,design,bench --out $(REV2)/signoff_bench
 
-.PHONY: rev2-src rev2-synth rev2-bench
+# the unit benches on the patched copy
+rev2-unit: $(REV2_SRC)/.applied
+	CDC_BUILD=$(abspath $(REV2))/unit_cdc $(REV2_SRC)/tests/unit/cdc/run.sh
+
+.PHONY: rev2-src rev2-synth rev2-bench rev2-unit
 
 # equivalence of a revision 2 netlist, scan stitched, with the patched RTL
 REV2_RTL_FILES = $(shell sed -e 's/\/\/.*//' -e '/^\s*$$/d' -e '/^\s*+/d' $(REV2_SRC)/files.f 2>/dev/null)
@@ -81,6 +86,9 @@ $(REV2_ECO)/5_2_route.odb: $(REV2_ECO)/patch.txt
 	grep '^eco:' $(REV2_ECO)/apply.log
 	ECO_WORK=$(REV2_ECO)/check ECO_LIBS="$(EQUIV_LIB_LIST)" ECO_PATCHED=$(REV2_SYNTH)/$(TOP).v \
 		ECO_CANDIDATE=$(REV2_ECO)/eco_for_equiv.v $(RUN_ECO_CHECK)
+	python3 eco/frozen.py --removed $(REV2_ECO)/removed.txt --out $(REV2_ECO)/frozen.toml
+	@cmp -s $(REV2_ECO)/frozen.toml signoff/$(TOP)_rev2.frozen.toml || \
+		{ echo "error: the committed frozen table lists other removed cells than this ECO; see make rev2-frozen"; exit 1; }
 
 rev2-eco: $(REV2_ECO)/5_2_route.odb
 
@@ -107,8 +115,22 @@ $(REV2)/start.def: $(ORFS_RESULTS)/5_route.odb
 rev2-frozen: $(REV2_ECO)/5_2_route.odb
 	python3 eco/frozen.py --removed $(REV2_ECO)/removed.txt --out signoff/lpm_slice_rev2.frozen.toml
 
-# revision 2's whole sign-off, after revision 1's layout
-signoff-rev2: $(REV2_RESULTS)/6_final.gds $(REV2)/start.def
-	signoff run signoff/$(TOP)_rev2.toml
+.PHONY: rev2-patch rev2-eco rev2-final rev2-frozen
 
-.PHONY: rev2-patch rev2-eco rev2-final rev2-frozen signoff-rev2
+# the project's own checks on revision 2's layout and netlist
+REV2_LYT = $(REV2_ORFS)/objects/asap7/$(TOP)/base/klayout.lyt
+rev2-checks: $(REV2_RESULTS)/6_final.gds $(REV2_SYNTH)/$(TOP).v
+	$(RUN_SCAN_SHIFT) --db $(REV2_RESULTS)/6_final.odb --log $(SCAN_STITCH_LOG) --work $(REV2)/scan_shift
+	$(MAKE) --no-print-directory layout-checks LAYOUT_CHECK_DB=$(REV2_RESULTS)/6_final.odb LAYOUT_CHECK_GDS=$(REV2_RESULTS)/6_final.gds \
+		LAYOUT_CHECK_DEF=$(REV2_RESULTS)/6_final.def LAYOUT_CHECK_LYT=$(REV2_LYT) LAYOUT_CHECK_OUT=$(REV2)/layout_checks
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(REV2_RESULTS)/6_final.odb \
+		CLOCK_REPORT_SPEF=$(REV2_RESULTS)/6_final.spef CLOCK_REPORT_OUT=$(REV2)/clock_report
+	$(RUN_FOUR_STATE) --netlist $(REV2_SYNTH)/$(TOP).v --rtl-list $(REV2_SRC)/files.f \
+		--bench $(REV2_SRC)/tb/four_state/four_state_tb.sv --work $(REV2)/four_state
+
+# scan shift drop of revision 2, after its sign-off has written the layout database it reads
+rev2-shift-ir: $(REV2_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory shift-ir SHIFT_IR_RESULTS=$(REV2_RESULTS) SHIFT_IR_SIGNOFF=$(BUILD)/signoff/$(TOP)_rev2 \
+		SHIFT_IR_OUT=$(REV2)/shift_ir
+
+.PHONY: rev2-checks rev2-shift-ir

@@ -1,10 +1,10 @@
-include = ["signoff/lpm_slice.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/lpm_slice.limits.toml", "signoff/power_sources.toml", "signoff/lpm_slice_rev2.frozen.toml"]
 design = "build/rev2/design.json"
 
 [files]
 synth = "build/rev2/synth/lpm_slice.v"
-def = "build/rev2/layout/6_final.def"
-gds = "build/rev2/layout/6_final.gds"
+def = "build/rev2/orfs/results/asap7/lpm_slice/base/6_final.def"
+gds = "build/rev2/orfs/results/asap7/lpm_slice/base/6_final.gds"
 
 [[allow]]
 what = "unread_input"
