@@ -626,11 +626,22 @@ Register access and resets
      - Core reset
      - Control reset
    * - reg_req at 1, reg_ack not yet risen
-     - The access is performed after initialisation, on the reset values, and
-       reg_ack rises then. It may also have been performed before the reset,
-       whose effect the reset clears.
+     - The access is performed before the internal reset, or after
+       initialisation on the reset values, or at both times. When it is
+       performed before the internal reset, reg_ack can rise while the core
+       is still in reset, a read returns the value from before the reset, and
+       the reset clears a write's effect. Otherwise reg_ack rises after
+       initialisation.
      - The access is performed once or not at all, with the address and data
        the master gave. reg_ack stays 0.
+   * - a clear (a write to a WC register) in flight
+     - The register reads 0 after the reset, and counts only events from the
+       end of initialisation on, whether the clear was performed before the
+       internal reset, after initialisation, or at both times.
+     - The clear is performed once, at an edge before the port reopens, or
+       not at all. If the master keeps reg_req at 1 through the reset, it is
+       performed again after it, and events counted between the two clears
+       are discarded.
    * - reg_ack at 1
      - The access was performed. reg_ack falls after reg_req falls, also while
        the core is in reset. The reset then clears the access's effect.
@@ -649,13 +660,9 @@ keeps reg_req at 1 through a control reset gets its access performed again
 after it.
 
 A clear is a register write and follows the table. It is never performed
-during a core reset or the initialisation after it. A clear that meets a core
-reset leaves the register at 0 as the reset does. When the clear is still
-waiting and is performed after the initialisation, events counted between the
-end of the initialisation and the clear are discarded. A clear in flight at a
-control reset is performed once, at an edge before the port reopens, or not at
-all. If the master keeps reg_req at 1 through the reset, the clear is performed
-again after it, and events counted between the two clears are discarded.
+while the internal core reset is asserted or during the initialisation after
+it, so a clear that waits for the port is performed after initialisation, and events counted between the end
+of the initialisation and the clear are discarded.
 
 An update word taken in the clk_ctl cycle in which a reset asserts is treated
 as any word taken before upd_ready fell (see the table above).

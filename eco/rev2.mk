@@ -36,7 +36,8 @@ rev2-bench: $(REV2_SRC)/.applied
 
 # the unit benches on the patched copy
 rev2-unit: $(REV2_SRC)/.applied
-	CDC_BUILD=$(abspath $(REV2))/unit_cdc $(REV2_SRC)/tests/unit/cdc/run.sh
+	CLEARS_BUILD=$(abspath $(REV2))/unit_clears bash $(REV2_SRC)/tests/unit/clears/run.sh
+	CDC_BUILD=$(abspath $(REV2))/unit_cdc bash $(REV2_SRC)/tests/unit/cdc/run.sh
 
 .PHONY: rev2-src rev2-synth rev2-bench rev2-unit
 

@@ -15,7 +15,7 @@
    localparam int  LATENCY = 7;
    localparam int  RESERVE = 12;
    localparam int  ROOT_LIMIT = 61;
-@@ -207,6 +208,20 @@
+@@ -207,6 +208,21 @@
  
    int     poll_reads;
  
@@ -32,11 +32,12 @@
 +  bit        keep_request;
 +  bit        record_ready;
 +  longint    ready_low_cycles[$];
++  realtime   init_end_time;
 +
    // bench procedures live in a class, so that the simulator keeps one copy of each
    class lpm_bench;
  
-@@ -255,6 +270,13 @@
+@@ -255,6 +271,13 @@
        wait (requests_served > ticket);
        read_data = reply_data;
        done = reply_done;
@@ -50,7 +51,7 @@
      endtask
  
      task reg_serve(input bit write, input bit [7:0] address, input bit [31:0] data,
-@@ -268,7 +290,7 @@
+@@ -268,7 +291,7 @@
          @(posedge clk_ctl);
        reg_lock = 1'b1;
        @(posedge clk_ctl);
@@ -59,7 +60,7 @@
          @(posedge clk_ctl);
        epoch = ctl_epoch;
        core_epoch_start = core_epoch;
-@@ -279,6 +301,10 @@
+@@ -279,6 +302,10 @@
        cycles = 0;
        forever begin
          @(posedge clk_ctl);
@@ -70,7 +71,7 @@
          if (ctl_epoch != epoch)
            break;
          if (reg_ack === 1'b1) begin
-@@ -709,6 +735,7 @@
+@@ -709,6 +736,7 @@
          "reset_ctl": test_reset(1);
          "reset_both": test_reset(2);
          "regs": test_regs();
@@ -78,41 +79,115 @@
          "workload": test_workload();
          "xcheck": test_xcheck();
          "scan_idle": test_scan_idle();
-@@ -1844,8 +1871,9 @@
+@@ -1843,9 +1871,9 @@
+     task test_regs();
        bit [31:0] value;
        bit [31:0] again;
-       bit [7:0]  unmapped[$] = '{8'h0B, 8'h0C, 8'h0F, 8'h13, 8'h14, 8'h1F, 8'h20, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
+-      bit [7:0]  unmapped[$] = '{8'h0B, 8'h0C, 8'h0F, 8'h13, 8'h14, 8'h1F, 8'h20, 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
 -      bit [7:0]  read_only[$] = '{REG_ID, REG_STATUS, REG_UPDATES_DONE, REG_UPDATES_REJECTED, REG_CORRECTED,
 -                                 REG_UNCORRECTABLE, REG_UNCORR_LOCATION, REG_FREE_NODES, REG_QUEUE_PARITY_ERRORS};
-+      bit [7:0]  read_only[$] = '{REG_ID, REG_STATUS, REG_FREE_NODES};
-+      bit [7:0]  clearable[$] = '{REG_UPDATES_DONE, REG_UPDATES_REJECTED, REG_CORRECTED, REG_UNCORRECTABLE,
-+                                 REG_UNCORR_LOCATION, REG_QUEUE_PARITY_ERRORS};
++      bit [7:0]  unmapped[$] = '{8'h0B, 8'h0C, 8'h0F, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18, 8'h1A, 8'h1F,
++                                8'h20, 8'h24, 8'h40, 8'h46, 8'h7F, 8'h80, 8'h85, 8'h87, 8'h88, 8'h8A, 8'hC3,
++                                8'hFF};
  
        // reset values
        expect_reg(REG_ID, ID_VALUE, '1, "ID");
-@@ -1883,12 +1911,16 @@
+@@ -1883,21 +1911,6 @@
        reg_write_value(REG_SLICE_BASE, 32'h0);
        reg_write_value(REG_SLICE_LAST, 32'hFFFF_FFFF);
  
 -      // read-only registers and unmapped addresses ignore writes
-+      // read-only registers and unmapped addresses ignore writes, and the counters clear on any value
-       foreach (read_only[i]) begin
-         reg_read(read_only[i], value);
-         reg_write_value(read_only[i], ~value);
-         expect_reg(read_only[i], value, '1, "read-only register after a write");
-       end
-+      foreach (clearable[i]) begin
-+        reg_write_value(clearable[i], 32'hFFFF_FFFF);
-+        expect_reg(clearable[i], 32'h0, '1, "counter after a write");
-+      end
-       foreach (unmapped[i])
-         reg_write_value(unmapped[i], 32'hFFFF_FFFF);
-       foreach (unmapped[i])
-@@ -1940,6 +1972,497 @@
+-      foreach (read_only[i]) begin
+-        reg_read(read_only[i], value);
+-        reg_write_value(read_only[i], ~value);
+-        expect_reg(read_only[i], value, '1, "read-only register after a write");
+-      end
+-      foreach (unmapped[i])
+-        reg_write_value(unmapped[i], 32'hFFFF_FFFF);
+-      foreach (unmapped[i])
+-        expect_reg(unmapped[i], 32'h0, '1, "unmapped address after a write");
+-      expect_reg(REG_SLICE_BASE, 32'h0, '1, "SLICE_BASE after unmapped writes");
+-      expect_reg(REG_SLICE_LAST, 32'hFFFF_FFFF, '1, "SLICE_LAST after unmapped writes");
+-      expect_reg(REG_INJECT_TARGET, 32'h0, '1, "INJECT_TARGET after unmapped writes");
+-      expect_reg(REG_STATUS, 32'h0000_0001, 32'h0000_FF0F, "STATUS after writes");
+-
+       // counters and status of updates
+       lookup_enable = 1'b1;
+       install(32'h0A00_0000, 8, 12'h001);
+@@ -1940,6 +1953,623 @@
        expect_reg(REG_STATUS, 32'h0000_0001, 32'h0000_FF0F, "STATUS after a core reset");
        expect_initial("regs, after a core reset");
        sweep();
++      ignored_writes(unmapped);
 +      test_clears();
++    endtask
++
++    // Writes to read-only registers and unmapped addresses, with every counter above 0 except
++    // QUEUE_PARITY_ERRORS, which no pin can raise. The unmapped addresses include aliases of the counters
++    // in their low bits.
++    task ignored_writes(bit [7:0] unmapped[$]);
++      bit [31:0] value;
++      bit [31:0] kept[6];
++      bit [7:0]  read_only[$] = '{REG_ID, REG_STATUS, REG_FREE_NODES};
++      bit [7:0]  clearable[$] = '{REG_UPDATES_DONE, REG_UPDATES_REJECTED, REG_CORRECTED, REG_UNCORRECTABLE,
++                                 REG_UNCORR_LOCATION, REG_QUEUE_PARITY_ERRORS};
++      bit [7:0]  targets[$];
++
++      // a correction, double errors at root child 0, one rejected and two completed updates
++      fresh_default_route(12'h2F0);
++      install(32'h0A00_0000, 8, 12'h001);
++      expect_status(sb.make_delete(32'h0B00_0000, 8), ST_NOT_FOUND);
++      inject(target_of(1, 0, 0, 0), 6, 0, 1'b0);
++      sb.allow_corrected = 1'b1;
++      lookup_enable = 1'b1;
++      lookup_hold = 1'b1;
++      wait_cycles(20);
++      stop_lookups();
++      sb.allow_corrected = 1'b0;
++      inject(target_of(1, 0, 0, 0), 3, 20, 1'b1);
++      sb.fault_location = 32'h8000_4000;
++      sb.allow_uncorrectable = 1'b1;
++      lookup_enable = 1'b1;
++      lookup_hold = 1'b1;
++      wait_cycles(20);
++      stop_lookups();
++      wait_cycles(20);
++      foreach (clearable[i]) begin
++        reg_read(clearable[i], kept[i]);
++        if (kept[i] == 0 && clearable[i] != REG_QUEUE_PARITY_ERRORS)
++          fail($sformatf("register %h still 0 before the ignored writes", clearable[i]));
++      end
++
++      // each write followed by a read of every counter
++      targets = read_only;
++      foreach (unmapped[i])
++        targets.push_back(unmapped[i]);
++      foreach (targets[t]) begin
++        if (t < read_only.size()) begin
++          reg_read(targets[t], value);
++          reg_write_value(targets[t], ~value);
++          expect_reg(targets[t], value, '1, "read-only register after a write");
++        end else begin
++          reg_write_value(targets[t], 32'hFFFF_FFFF);
++          expect_reg(targets[t], 32'h0, '1, "unmapped address after a write");
++        end
++        foreach (clearable[i])
++          expect_reg(clearable[i], kept[i], '1, $sformatf("counter after a write to %h", targets[t]));
++      end
++      expect_reg(REG_SLICE_BASE, 32'h0, '1, "SLICE_BASE after ignored writes");
++      expect_reg(REG_SLICE_LAST, 32'hFFFF_FFFF, '1, "SLICE_LAST after ignored writes");
++      expect_reg(REG_INJECT_TARGET, target_of(1, 0, 0, 0), '1, "INJECT_TARGET after ignored writes");
++      expect_reg(REG_INJECT_BITS, {1'b1, 6'd0, 9'd20, 7'd0, 9'd3}, '1, "INJECT_BITS after ignored writes");
++      expect_reg(REG_STATUS, 32'h0000_0001, 32'h0000_FF0F, "STATUS after ignored writes");
++
++      // then each counter clears on any value, and only that one
++      foreach (clearable[i]) begin
++        reg_write_value(clearable[i], 32'hFFFF_FFFF);
++        kept[i] = 32'h0;
++        foreach (clearable[j])
++          expect_reg(clearable[j], kept[j], '1, $sformatf("counter after a clear of %h", clearable[i]));
++      end
++      sb.allow_uncorrectable = 1'b0;
 +    endtask
 +
 +    // register clears
@@ -590,6 +665,63 @@
 +        end
 +        stop_lookups();
 +      end
++
++      // A core reset, alone or with a control reset, in each cycle of a clear. The register is 0 after the
++      // reset, a clear still waiting is acknowledged only after the initialisation, and the register counts
++      // again from there.
++      for (int step = 0; step < 40; step++) begin
++        int        kind = step < 20 ? 0 : 2;
++        int        delay = (step % 20) / 2;
++        bit [7:0]  address = step[0] ? REG_UNCORR_LOCATION : REG_UNCORRECTABLE;
++        realtime   fall;
++        realtime   clear_ack;
++        keep_request = kind == 2 && step[1];
++        flagged_stream();
++        fork
++          begin
++            if (keep_request) begin
++              reg_write_value(address, $urandom);
++              done = 1'b1;
++            end else
++              reg_access(1'b1, address, $urandom, value, done);
++            clear_ack = reg_ack_time;
++          end
++          begin
++            wait (reg_req === 1'b1);
++            repeat (delay)
++              @(posedge clk_ctl);
++            #(0.4 + 1.0 * $urandom_range(3));
++            fall = $realtime;
++            assert_reset(kind);
++          end
++        join
++        wait (reg_lock == 1'b0);
++        keep_request = 1'b0;
++        stop_lookups();
++        wait_init();
++        if (kind == 0 && !done)
++          fail($sformatf("clear met by a core reset %0d cycles in got no acknowledge", delay));
++        // A clear served before the internal reset is acknowledged within the 8 clk_ctl cycles of the
++        // handshake, which can fall inside the reset. Any later acknowledge must follow the initialisation.
++        if (done && clear_ack > fall + 8 * CTL_PERIOD_NS) begin
++          if (clear_ack < init_end_time)
++            fail($sformatf("clear acknowledged at %0t, before the initialisation ended at %0t", clear_ack, init_end_time));
++          sb.register_cleared(clear_index(address), cycle_at(init_end_time), cycle_at(clear_ack));
++        end
++        read_register(address, $sformatf("register %h after a reset of kind %0d, %0d cycles into its clear", address, kind, delay), value);
++        if (value != 0)
++          fail($sformatf("register %h reads %h after a reset of kind %0d, %0d cycles into its clear", address, value, kind, delay));
++        check_all_registers($sformatf("after a reset of kind %0d, %0d cycles into a clear", kind, delay));
++
++        inject(target_of(1, 0, 0, 0), 3, 20, 1'b1);
++        lookup_enable = 1'b1;
++        lookup_hold = 1'b1;
++        wait_cycles(20);
++        stop_lookups();
++        read_register(address, "counting again after a clear met by a core reset", value);
++        if (value == 0)
++          fail($sformatf("register %h does not count after a clear met by a core reset", address));
++      end
 +    endtask
 +
 +    task test_clears();
@@ -606,7 +738,7 @@
      endtask
  
      // the sustained run
-@@ -2210,13 +2733,17 @@
+@@ -2210,13 +2840,22 @@
      end
    end
  
@@ -615,6 +747,11 @@
 +    core_rise_time = $realtime;
 +    sb.registers_reset(core_cycle);
 +  end
++
++  // the initialisation after a core reset ends at the first rise of lkp_ready
++  always @(posedge clk_core)
++    if (rst_core_n === 1'b1 && lkp_ready === 1'b1 && init_end_time < core_rise_time)
++      init_end_time = $realtime;
  
    always @(negedge rst_ctl_n) begin
      if (armed) begin
@@ -626,7 +763,7 @@
      end
    end
  
-@@ -2240,6 +2767,20 @@
+@@ -2240,6 +2879,20 @@
      if (armed && res_valid === 1'b1)
        sb.result_seen(res_tag, res_hit, res_next_hop, res_corrected === 1'b1, res_uncorrectable === 1'b1, core_cycle);
  
@@ -647,7 +784,7 @@
      // windows of 8 cycles
      window_valid = {window_valid[6:0], sampled_valid};
      window_accepted = {window_accepted[6:0], sampled_accept};
-@@ -2281,6 +2822,7 @@
+@@ -2281,6 +2934,7 @@
          sb.pushed_count++;
          sb.offered.reset_epoch = core_epoch;
          sb.offered.accept_time = $realtime;
@@ -655,7 +792,7 @@
          if (rst_core_n !== 1'b1) begin
            // accepted while the core reset closes the link: discarded with the table
            sb.model_version++;
-@@ -2353,6 +2895,8 @@
+@@ -2353,6 +3007,8 @@
        void'(request_data.pop_front());
        reply_data = value;
        reply_done = done;
@@ -664,12 +801,13 @@
        requests_served++;
        #0;
      end
-@@ -2417,6 +2961,14 @@
+@@ -2417,6 +3073,15 @@
      corrections_expected = 0;
      link_held = 1'b0;
      core_seen_ctl = 1'b0;
 +    launch_not_before = 0.0;
 +    core_edge_time = 0.0;
++    init_end_time = 0.0;
 +    serve_offset = 0;
 +    keep_request = 1'b0;
 +    record_ready = 1'b0;

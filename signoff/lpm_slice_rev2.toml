@@ -109,3 +109,18 @@ reason = "register access, address, write data and read data are held stable whi
 
 [power]
 workload = "test=workload"
+
+# the ECO's own bounds, from the cone patch before the ECO first ran (runs/eco_rev2.rst): the cones' 520 cells
+# and a tenth more for repair, the 681 start cells that the patch leaves without a reader, and the 520 new nets
+# with the 1,006 start nets whose pins change
+[[goal]]
+figure = "cells_added"
+max = 572
+
+[[goal]]
+figure = "cells_removed"
+max = 681
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1526
