@@ -8,7 +8,9 @@ to DR-16 on the version that fixed them. DR-17 to DR-19 are not reviewers'
 findings: each records a change made past the RTL freeze for a report of a
 run (the RTL's macro clock gates, the floorplan's level-1 pair, then the
 power grid), and DR-17 and DR-18 were broken by concrete cases after they
-were made. Where a later finding replaced an
+were made. DR-20 records revision 2's register clears, broken by concrete
+cases against the interface text and the patched RTL by a review with no part
+in the change. Where a later finding replaced an
 earlier fix, the fix column gives the design as it stands now. A finding stays
 open until the test or run named for it exists and passes. The testbench runs
 named below passed in the bench check of the whole sign-off run of commit
@@ -352,4 +354,48 @@ named below passed in the bench check of the whole sign-off run of commit
        add end-of-line markers in classes that the sign-off's DRC accepts;
        (low) the tap spacing runs 4.0 to 8.1 um and a feed strap's move
        leaves M6 gaps up to 8.1 um
-
+   * - DR-20
+     - medium
+     - Revision 2 clears the five counters and UNCORR_LOCATION on a register
+       write (interface, Clearing counters). Cases taken cycle by cycle on the
+       patched RTL: a clear meeting one event and two events at its edge, and
+       a double error for UNCORR_LOCATION; a clear raised during each reset,
+       in flight when it asserts and in the first cycle after it ends; a
+       clear in each cycle of the crossing from clk_ctl, with the held
+       address and write flag; a read and a clear back to back; a clear of a
+       saturated counter with 0 to 3 events; writes to ID, STATUS,
+       FREE_NODES and unmapped addresses. Every case held on the RTL. Found:
+       (medium) the clock-domain unit harness left the counter's new restart
+       input open; (medium) no test met UPDATES_DONE, UPDATES_REJECTED or
+       QUEUE_PARITY_ERRORS exactly at the clear's edge, or UNCORRECTABLE with
+       two events, and mutants of these survived the bench; (low) ignored
+       writes were checked only with every counter at 0, so a clear decoded
+       on four address bits survived; (low) no core reset met a clear in
+       flight; (low, in revision 1's text) the core-reset row of Register
+       access and resets said reg_ack rises only after initialisation, while
+       an access served between the pin's fall and the internal reset is
+       acknowledged during the reset and not performed again; (low) the text
+       was silent on a clear meeting each reset and on two double errors in
+       one cycle.
+     - The RTL is unchanged. The interface table gains a row for a clear
+       meeting each reset and the corrected core-reset row; the specification
+       says the lookup's location is kept for two double errors in a cycle,
+       and that a control reset keeps the counters apart from a write in
+       flight. The tests below were added.
+     - sign-off bench ``test=regs`` (tasks ``clears_meet_one_event``,
+       ``clears_meet_scrub``, ``clears_in_stream``, ``clears_during_updates``,
+       ``clears_and_resets`` with control, core and both resets 0 to 9
+       clk_ctl cycles into a clear, ``ignored_writes`` with counters
+       non-zero); unit bench ``tests/unit/clears`` (every register at, before
+       and after the clear's edge, two events a cycle, saturated clears);
+       clock-domain harness ``tests/unit/cdc`` (restart connected, saturated
+       clears with 0 to 3 events)
+     - closed for the bench and the clears unit bench, which pass on the
+       patched copy and fail on revision 1's RTL and on copies with the
+       QUEUE_PARITY_ERRORS clear removed, a completion dropped at the edge, a
+       clear decoded on four address bits or a clear that loads one event for
+       two. The clock-domain harness, which failed some seeds of its slow_core
+       setting on both revisions for a cause of its own (Verification plan),
+       passes 48 of 48 runs on both after its fix. A clear of
+       QUEUE_PARITY_ERRORS with a count above 0 is tested only in the unit
+       benches, since no port can cause a queue parity error.

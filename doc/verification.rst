@@ -671,6 +671,71 @@ Mutant   Change                              Reason
          (control)
 =======  ==================================  =========================================
 
+Revision 2
+----------
+
+Revision 2 (register clears) is checked on a copy of the sources with the
+patches of the RTL, the testbench and its scoreboard applied (``make
+rev2-src``). The locked testbench's check that writes to read-only registers
+are ignored is changed for the six clearable registers only, and the ID check
+expects 0x4C504D02. The clears run inside the regs run, since the design
+description allows no thirteenth run.
+
+===========================  ============================================================
+Check                        What it checks
+===========================  ============================================================
+regs, clears in a stream     clears of UNCORRECTABLE, UNCORR_LOCATION and
+                             QUEUE_PARITY_ERRORS while a lookup is flagged every cycle,
+                             all six registers against the scoreboard's model
+regs, one event at the edge  a lookup result one cycle before, at and after the clear's
+                             edge, for UNCORRECTABLE, UNCORR_LOCATION and CORRECTED
+regs, two events at the      a level-1 single error and its scrub counted at the clear's
+edge                         edge (CORRECTED reads 2)
+regs, updates                40 clears and reads while 30 updates run, replayed against
+                             the model's window of each completion
+regs, resets                 a clear raised during each reset, and control, core and both
+                             resets 0 to 9 clk_ctl cycles into a clear, with and without
+                             reg_req held
+regs, ignored writes         ID, STATUS, FREE_NODES and 24 unmapped addresses written with
+                             every counter but QUEUE_PARITY_ERRORS non-zero, then each
+                             register cleared, all six read after every write
+unit bench, clears           lpm_regs alone: events of every register one cycle before, at
+                             and after the clear's edge, two events a cycle, clears of
+                             saturated counters, ignored writes, reads that must not clear
+                             (``tests/unit/clears``, 788 checks)
+unit harness, clock domains  the queue and register crossings over four clock settings and
+                             six seeds, with saturated clears of 0 to 3 events
+                             (``tests/unit/cdc``)
+===========================  ============================================================
+
+On revision 2 the sign-off's lock, design and bench pass (16 of 16), coverage
+is 97.6% of lines and 97.2% of branches, and the mutant draws catch 26 of 30
+(general) and 17 of 20 (control), the same draw as revision 1's. Survivors 97,
+105 and 109 of the control draw lie in the updater and the free-node manager,
+which revision 2 does not change, and have not been analysed. The unit bench
+of the clears passes on the patched copy and fails on revision 1's RTL and on
+copies with the QUEUE_PARITY_ERRORS clear removed, a completion dropped at the
+clear's edge, the clear decoded on four address bits, or a clear that loads
+one event for two. No port can cause a queue parity error, so a clear of a
+non-zero QUEUE_PARITY_ERRORS is checked only in the unit benches.
+
+The clock-domain harness failed runs in its slow_core setting (clk_core at
+8 ns) with "init_done did not rise after the core reset", on revision 1 as on
+revision 2 (18 and 13 of 40 seeds in the plain and metastable variants on
+revision 1). The cause was the harness. It stamped the rise of init_done on
+the next clk_core edge, a whole 8 ns late, while the ports may reopen two
+clk_ctl cycles after the rise, and its bound on the reopening after both
+resets counted the six clk_core steps of the flush at 1 ns. The harness now
+stamps the rise itself and, outside the specified clocks, bounds the
+reopening by 12 clk_ctl and 6 clk_core cycles. The specification's reset
+lengths hold at slow_core (60 ns and 64 ns derived, 90 ns applied). With the
+fix both revisions pass 48 of 48 runs, and slow_core passes 40 of 40 seeds in
+both variants. The fixed harness still fails when the ports reopen during
+initialisation or when the core drops the flush acknowledge four cycles late.
+It does not fail when the reopening no longer waits for init_done to have
+been seen low, because with resets of the specified length init_done has
+fallen on the control side long before, so that guard is not exercised.
+
 Limits of the checks
 --------------------
 
@@ -693,8 +758,9 @@ Limits of the checks
   least 12 level-1 nodes free at the start of an insert, so the root holds at
   most 53 keys (specification, Capacity). A fault in those keys, or in their
   decoders, cannot be seen at the ports.
-* The error counters saturate at 2^32 - 1. No run comes near that count, so
-  saturation is not checked.
+* The error counters saturate at 2^32 - 1. No run of the testbench comes near
+  that count, so saturation is checked only by revision 2's unit benches,
+  which preload the counters.
 * test_mode is raised only in the two core resets of the xcheck run, never in
   a control reset or outside a reset. Scan shift (scan_en) is not exercised by
   this testbench.

@@ -182,7 +182,6 @@ module cdc_tb;
   int done_count;
   int inject_timer;
   longint init_done_rise_ps = 0;
-  logic init_done_prev = 1'b0;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -233,11 +232,9 @@ module cdc_tb;
     end
   end
 
-  always @(posedge clk_core) begin
-    if (init_done && !init_done_prev) begin
-      init_done_rise_ps = $time;
-    end
-    init_done_prev = init_done;
+  // stamped at the change itself, because a clk_core sample lags by a whole clk_core cycle
+  always @(posedge init_done) begin
+    init_done_rise_ps = $time;
   end
 
   // update word scoreboard
@@ -785,6 +782,10 @@ module cdc_tb;
           latency = $time - ctl_rise_ps;
         end
         limit = (kind == 0 ? 4 : 16) * 2 * (ctl_half + ctl_half_jitter) + 2 * core_half;
+        // the flush after init_done has six clk_core steps, which the specified bound takes at 1 ns each
+        if (kind == 2 && !spec_clocks) begin
+          limit = 12 * 2 * (ctl_half + ctl_half_jitter) + 6 * 2 * (core_half + core_half_jitter);
+        end
         if (init_done_rise_ps < core_rise_ps) begin
           fail("init_done did not rise after the core reset");
         end
