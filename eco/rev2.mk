@@ -118,12 +118,17 @@ rev2-frozen: $(REV2_ECO)/5_2_route.odb
 
 .PHONY: rev2-patch rev2-eco rev2-final rev2-frozen
 
-# the project's own checks on revision 2's layout and netlist
+# the project's own checks on revision 2's layout and netlist; the layout checks are called here with their
+# inputs, since a LAYOUT_ setting given to make counts as a floorplan setting and would rebuild revision 1
 REV2_LYT = $(REV2_ORFS)/objects/asap7/$(TOP)/base/klayout.lyt
 rev2-checks: $(REV2_RESULTS)/6_final.gds $(REV2_SYNTH)/$(TOP).v
 	$(RUN_SCAN_SHIFT) --db $(REV2_RESULTS)/6_final.odb --log $(SCAN_STITCH_LOG) --work $(REV2)/scan_shift
-	$(MAKE) --no-print-directory layout-checks LAYOUT_CHECK_DB=$(REV2_RESULTS)/6_final.odb LAYOUT_CHECK_GDS=$(REV2_RESULTS)/6_final.gds \
-		LAYOUT_CHECK_DEF=$(REV2_RESULTS)/6_final.def LAYOUT_CHECK_LYT=$(REV2_LYT) LAYOUT_CHECK_OUT=$(REV2)/layout_checks
+	@mkdir -p $(REV2)/layout_checks
+	LPM_DB=$(REV2_RESULTS)/6_final.odb LPM_REPORT=$(REV2)/layout_checks/check_layout.rpt \
+		$(RUN_LAYOUT_SCRIPT) scripts/check_layout.tcl > $(REV2)/layout_checks/check_layout.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|LAYOUT CHECK)' $(REV2)/layout_checks/check_layout.log; exit $$status
+	$(PYTHON_EXE) scripts/check_gds_layers.py --gds $(REV2_RESULTS)/6_final.gds --kit $(KIT_PLATFORM) \
+		--def $(REV2_RESULTS)/6_final.def --lyt $(REV2_LYT) --report $(REV2)/layout_checks/check_gds_layers.rpt
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DB=$(REV2_RESULTS)/6_final.odb \
 		CLOCK_REPORT_SPEF=$(REV2_RESULTS)/6_final.spef CLOCK_REPORT_OUT=$(REV2)/clock_report
 	$(RUN_FOUR_STATE) --netlist $(REV2_SYNTH)/$(TOP).v --rtl-list $(REV2_SRC)/files.f \
@@ -135,3 +140,12 @@ rev2-shift-ir: $(REV2_RESULTS)/6_final.gds
 		SHIFT_IR_OUT=$(REV2)/shift_ir
 
 .PHONY: rev2-checks rev2-shift-ir
+
+# hand-off views of revision 2, and their check
+REV2_HANDOFF = HANDOFF_DB=$(REV2_RESULTS)/6_final.odb HANDOFF_DEF=$(REV2_RESULTS)/6_final.def \
+	HANDOFF_SPEF=$(REV2_RESULTS)/6_final.spef HANDOFF_GDS=$(REV2_RESULTS)/6_final.gds HANDOFF_LYT=$(REV2_LYT) \
+	HANDOFF_OUT=$(REV2)/handoff
+rev2-handoff: $(REV2_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(REV2_HANDOFF) handoff
+
+.PHONY: rev2-handoff
