@@ -513,16 +513,18 @@ test ci:
 	bash .ci/run
 
 # the whole sign-off of both revisions from a clean build, each with the project's own checks on its routed layout
+# SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv, to be committed
 FINAL_CHECKS = CLOCK_REPORT_DB=$(ORFS_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef
+SIGNOFF_ARGS ?=
 signoff: final
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory layout-checks layout-checks-cases
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) clock-report clock-report-cases
 	$(MAKE) --no-print-directory handoff-cases
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory shift-ir SHIFT_IR_SIGNOFF=$(BUILD)/signoff/$(TOP)
 	$(MAKE) --no-print-directory rev2-final rev2-checks $(REV2)/start.def
-	signoff run signoff/$(TOP)_rev2.toml
+	signoff run signoff/$(TOP)_rev2.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory rev2-shift-ir
 
 clean:

@@ -150,11 +150,12 @@ rev2-handoff: $(REV2_RESULTS)/6_final.gds
 
 .PHONY: rev2-handoff
 
-# pictures of revision 2's layout and of its global route's congestion
+# pictures of revision 2's layout, of the ECO's new cells and of its global route's congestion
 rev2-pictures: $(REV2_RESULTS)/6_final.gds
 	@mkdir -p $(REV2)/pictures
 	$(PYTHON_EXE) scripts/layout_picture.py $(REV2_RESULTS)/6_final.gds $(KIT_PLATFORM)/KLayout/asap7.lyp \
 		$(REV2_RESULTS)/6_final.def $(REV2)/pictures/layout.png $(ADDITIONAL_LEFS)
+	$(PYTHON_EXE) scripts/eco_picture.py $(REV2_RESULTS)/6_final.def $(REV2)/pictures/eco_cells.png eco2_ $(ADDITIONAL_LEFS)
 	$(MAKE) --no-print-directory congestion-map CONGESTION_DB=$(REV2_ECO)/5_2_route.odb CONGESTION_OUT=$(REV2)/pictures
 
 .PHONY: rev2-pictures
