@@ -79,3 +79,57 @@ SS, setup                    +127.2       QUEUE_PARITY_ERRORS bit 14, from the q
                                           macro's read data (parity check)
 FF, hold                     +17.6        UNCORR_LOCATION bit 15
 ===========================  ===========  ==========================================
+
+The path from the clk_ctl flops that hold the address to the counters is
+bounded at 1.0 ns by the register port's crossing constraint and meets it with
++363.4 ps at SS.
+
+Before and after
+----------------
+
+Whole sign-off of each revision (rl3's own run, runs/signoff_rl3.rst, and
+ec1's from a clean clone, runs/signoff_ec1.rst):
+
+==========================================  ====================  ====================
+Figure                                      rl3 (revision 1)      ec1 (revision 2)
+==========================================  ====================  ====================
+setup, func, SS / TT / FF (ps)              +29.6 / +246.8 /      +29.0 / +236.6 /
+                                            +309.4                +309.7
+hold, func, SS / TT / FF (ps)               +33.0 / +18.8 / +9.3  +33.0 / +18.9 / +9.2
+setup, shift, SS (ps)                       +156.8                +93.6
+port skew (ps)                              10.6                  10.6
+placed cells                                123,760               123,772
+cell area (um2)                             17,065.8              17,065.6
+wire length (m)                             1.250                 1.255
+power, workload, TT (mW)                    47.6                  47.6
+drop VDD / VSS                              3.7723% / 4.4286%     3.7724% / 4.4286%
+DRC, LVS, router violations                 clean                 clean
+frozen                                      n/a                   pass, 508 removed
+                                                                  cells excepted
+cells added / removed / nets rerouted       n/a                   520 / 508 / 1,516
+equiv                                       pass                  4 points undecided
+rtl                                         pass                  pass
+==========================================  ====================  ====================
+
+Shift mode lost 63 ps at SS on rst_core_n's 1.0 ns bound (the pin to
+u_updater.l1_split_key[2] through the test-mode reset path): the cones read
+the core reset, which adds loads to an existing reset net that repair may not
+touch. The path still meets its bound by 93.6 ps.
+
+The global route's congestion map of ec1's routed database shows 2 cells over
+the adjusted capacity, against 21 for rl3's routed database by the same
+method (``make rev2-pictures``; the flow's own global route of rl3 had 13).
+
+What was not done
+-----------------
+
+The sign-off's equiv check against the resynthesized patched netlist leaves
+four level-1 write-data inputs undecided (u_lookup.u_level1_ram0.u_macro
+wd_in[0], [1], [2] and [4]); none differs. A larger patience and a patched
+netlist synthesized to revision 1's operator choices left the same four. The
+check passes in full against the start netlist with the cones, and the ECO
+stage proves the routed netlist equal to the resynthesized one with every
+point decided, so the item stays open as a tool item in signoff/pending.
+
+The drop sweep over lattice offsets was not rerun on ec1, whose grid, feeds
+and start placement are rl3's.

@@ -51,6 +51,7 @@ fs5     global route        +20.7        0           n/a       397 edges     n/a
 fs6     global route        +18.5        0           n/a       166 edges     n/a    n/a              ir_drop.rst
 fs7     global route        +17.7        0           n/a       124 edges     n/a    n/a              ir_drop.rst
 fs8     global route        +26.5        0           n/a       328 edges     n/a    n/a              ir_drop.rst
+ec1     GDS, sign-off       +29.0 (so)   0           +9.2 ps   2 cells       0      17,066 (final)   eco_rev2.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -102,3 +103,10 @@ central, row_in12, row_in25_pair_in25, facing72, facing68_ch70,
 facing68_ch70_high and facing72_flip in ir_drop.rst. Their overflow is that of
 make congestion-map, as for rl3, and their timing the flow's report at global
 route. None was routed.
+
+ec1 is revision 2 (register clears), made by a functional ECO on rl3's routed
+database (specification, Revision 2): 520 cells added, 508 removed, 1,516
+nets routed again. Its overflow is that of make rev2-pictures, a global route
+of the routed database (21 cells for rl3's routed database by the same
+method); the ECO's incremental global route left 20, rerouted with their
+neighbours, and its detailed route is clean.
