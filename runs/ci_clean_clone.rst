@@ -1,32 +1,36 @@
 CI run on a clean clone
 =======================
 
-The test command (.ci/run) on a clean clone of commit eb979db, which carries
-the drop-trial scripts and the general handling of macro channels and pin
-sides, with an empty HOME and 8 threads, took 42 minutes: all 13 steps
-passed, with no listed miss. The lock check is not applicable in a clone that
-has no locked limits beside it; it passes in the project's checkout. The
-later commits change records and documents. Steps and times::
+The test command (.ci/run) on a clean clone of commit b775852, with an empty
+HOME and 8 threads, took 13 minutes 40 seconds: all 11 steps passed, with no
+listed miss. CI now runs synthesis, then two lanes side by side: the
+bench lane (sign-off of the lock, design, bench, coverage and mutants;
+revision 2's lock, design and bench on its patched copy; the four-state and
+random-start simulations) and the layout lane (the flow through global
+placement with its checks, equivalence, the early sign-off, the floorplan and
+scan target check). The steps on the routed layout moved to ``make signoff``.
+The whole sign-off of both revisions ran beside it on the same machine, so the
+times are those of a shared machine. The lock check is not applicable in a
+clone that has no locked limits beside it; it passes in the project's
+checkout. The later commits change records and documents. Steps and times,
+each lane printed when it ended::
 
-  === sign-off: lock, design, bench, coverage, mutants: passed in 531 s
+  === synthesis: passed in 15 s
   === layout through global placement, with its checks: passed in 61 s
-  === equivalence of the placed netlist with the RTL: passed in 305 s
-  === sign-off before routing: passed in 453 s
-  === floorplan and scan targets, and their bad inputs: passed in 7 s
-  === four-state simulation after reset, and its bad inputs: passed in 4 s
-  === power-up reset from a random start, and its bad inputs: passed in 14 s
-  === layout to the GDS: passed in 189 s
-  === scan shift through every chain, and its bad inputs: passed in 16 s
-  === own layout checks on the routed layout, and their bad inputs: passed in 135 s
-  === clock trees at both corners: passed in 9 s
-  === the clock report's bad input: passed in 3 s
-  === hand-off views, their check and its bad inputs: passed in 819 s
-  13 passed, 0 listed misses, 0 failed
+  === equivalence of the placed netlist with the RTL: passed in 368 s
+  === sign-off before routing: passed in 372 s
+  === floorplan and scan targets, and their bad inputs: passed in 4 s
+  === sign-off: lock, design, bench, coverage, mutants: passed in 563 s
+  === revision 2: lock, design and bench on the patched copy: passed in 30 s
+  === four-state simulation after reset, and its bad inputs: passed in 2 s
+  === power-up reset from a random start, and its bad inputs: passed in 10 s
+  11 passed, 0 listed misses, 0 failed
 
-The flow to the GDS gave rl3's global and detailed route exactly (the
-flow's database hashes 82426a57 and c32526f4, as on the clean clone of rl3's
-sign-off), so the layout checks, the scan shift, the clock report and the
-hand-off views judge rl3's layout as before.
+The previous record, for commit eb979db, passed 13 of 13 steps in 42 minutes
+with the routed steps inside CI: the flow to the GDS rebuilt rl3's global
+and detailed route exactly (the flow's database hashes 82426a57 and
+c32526f4), and the scan shift, own layout checks, clock report and hand-off
+views passed on it.
 
 The record before this one, for commit 58f4f73 and the layout rl3, passed 13
 of 13 steps in 41 minutes on 8 threads, the one before it, for commit 683a822
