@@ -7,27 +7,41 @@ only on the reserved M7 tracks and lands its supply feeds on the block's M7
 straps at fixed points (see the specification, sections Power grid and metal
 and Feed points).
 
-The hand-off layout is run rl3, the layout of commit d6a74a2, which was built
-and signed off from a clean clone of that commit (run record Whole sign-off
-of rl3). The figures in these notes are rl3's and say so, and the few
-statements that rest on an older run name it. rl3 has
-the RTL, pins, outline and floorplan of rl2, with the level-1 pair stacked at
-the core's north-east corner and both macros facing west. Its power grid is
-new. The feeds sit at the block's chosen offset on the chip's feed lattice,
-the M7 straps are denser east of x = 150 um than west of it, and the tap
-straps come every 5 um. Release 1.0 was run rl1, and rl2 moved the level-1
-pair to where it now stands.
+The hand-off layout is run ec1, revision 2 of the block, which
+``make signoff`` makes from commit b775852. Revision 2 clears the five
+counters and UNCORR_LOCATION on a register write and reads ID 0x4C504D02
+(interface, Clearing counters), so software can tell the two revisions apart
+by the ID register. Revision 1 is run rl3 (ID 0x4C504D01, release 1.1), and it
+stays buildable from the unpatched sources.
 
-On rl3 the views pass the hand-off check, with the models' margins within
--0.39 to +0.42 ps of the block's own over 222 ports at SS. The whole sign-off
-of rl3 ends open on the static drop alone (see Static IR drop).
+ec1 was made by a functional ECO on rl3's routed database (specification,
+Revision 2), and the run record Revision 2 by ECO (run ec1) gives its steps.
+Its ports, pins, outline, clock tree, power grid and feeds are rl3's, and so
+is the place of every cell that it keeps from rl3. The ECO added 520 cells and
+removed 508 in the register block. The floorplan is that of rl2, with the
+level-1 pair stacked at the core's north-east corner and both macros facing
+west. The power grid was new on rl3. The feeds sit at the block's chosen
+offset on the chip's feed lattice, the M7 straps are denser east of x = 150 um
+than west of it, and the tap straps come every 5 um. Release 1.0 was run rl1,
+and rl2 moved the level-1 pair to where it now stands.
+
+The figures in these notes are ec1's and say so. A section that was not run
+again on ec1 keeps rl3's figures and says so, and the few statements that
+rest on an older run name it.
+
+On ec1 the views pass the hand-off check, with the models' margins within
+-0.40 to +0.41 ps of the block's own over 222 ports at SS. The whole sign-off
+of ec1 ends open on the static drop (see Static IR drop) and on four inputs
+of a level-1 macro that its equivalence check leaves undecided (see What was
+run).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database into
-``build/handoff`` and checks them. Nothing in the layout flow's results is
-changed.
+``make rev2-handoff`` writes the views from ec1's routed database into
+``build/rev2/handoff`` and checks them. ``make handoff`` does the same for
+rl3's database into ``build/handoff``. Nothing in the layout flow's results
+is changed.
 
 =======================  ==========================================================
 File                     Contents
@@ -68,9 +82,9 @@ Pins
 ----
 
 Positions are pin centres in block coordinates, y on the west and east edges
-and x on the north and south edges, as they stand in rl3's DEF. Each signal
-pin is a 0.084 um long shape at the die edge, 0.024 um wide. The bits of a bus
-run in rising order of the position.
+and x on the north and south edges, as they stand in ec1's DEF, which keeps
+rl3's pins. Each signal pin is a 0.084 um long shape at the die edge, 0.024 um
+wide. The bits of a bus run in rising order of the position.
 
 =====  =====  ========================  =====================  =======
 Edge   Layer  Ports                     Position (um)          Pitch
@@ -109,13 +123,13 @@ Abstract
 M1 to M6 are obstructed over the whole die. On M7 the obstructions are stripes
 between the reserved tracks, each kept 0.048 um clear of the track's centre,
 so the chip can route on every reserved track and on nothing else over the
-block. rl3's abstract has 1,646 such stripes and leaves the 1,646 reserved
-tracks open. The flow obstructed the reserved tracks before routing on rl3,
-and the grid's M7 straps lie on free tracks. The layout checks
-(``make layout-checks``), which look for any shape of the block on a reserved
-track, found none on rl3's layout, in CI on a clean clone that builds it
-exactly. Implant layers do not appear, and the seven-layer
-technology has no layer above M7.
+block. ec1's abstract has 1,646 such stripes and leaves the 1,646 reserved
+tracks open. The flow obstructed the reserved tracks before routing rl3, and
+the grid's M7 straps lie on free tracks. The layout checks, which look for any
+shape of the block on a reserved track, found none on ec1's layout
+(``make signoff`` at commit b775852) and none on rl3's (``make layout-checks``
+in CI on a clean clone that builds it exactly). Implant layers do not appear,
+and the seven-layer technology has no layer above M7.
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
 and its obstructions and supply ports are then rewritten in
@@ -140,33 +154,34 @@ keep-out                    0.048 um on each side of a track's centre
 Supply straps and feed points
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-On rl3 each net has 475 vertical M7 straps, 0.032 um wide over the full
-height of the die, each on a free track. East of x = 150 um every 21 tracks
-(1.344 um) hold three straps of each net and west of it one, which gives 365
-and 110 straps of each net. The first VDD strap is at x = 3.024 um and the
-first VSS strap at x = 2.384 um. Of the 950 straps, 125 are tap straps, one of
-each net about every 5 um (4.0 to 8.1 um apart), which carry the stacked
-vias down to the cell rails and the macros' M4 stripes. The stacks' M4 and M6 pads are bars along the track.
-The 36 M6 straps of each net are 0.288 um wide and span the die over every
-20th rail of their net, except that the one nearest each feed row lies on
-the feed's rail. The grid takes 19.5% of the M6 tracks and 19.5% of
-the M7 tracks (run record Whole sign-off of rl3).
+On ec1, as on rl3, each net has 475 vertical M7 straps, 0.032 um wide over
+the full height of the die, each on a free track. East of x = 150 um every
+21 tracks (1.344 um) hold three straps of each net and west of it one, which
+gives 365 and 110 straps of each net. The first VDD strap is at x = 3.024 um
+and the first VSS strap at x = 2.384 um. Of the 950 straps, 125 are tap
+straps, one of each net about every 5 um (4.0 to 8.1 um apart), which carry
+the stacked vias down to the cell rails and the macros' M4 stripes. The
+stacks' M4 and M6 pads are bars along the track. The 36 M6 straps of each
+net are 0.288 um wide and span the die over every 20th rail of their net,
+except that the one nearest each feed row lies on the feed's rail. On ec1 the
+grid takes 19.5% of the M6 tracks and 19.5% of the M7 tracks (layout checks
+in ``make signoff``), the same as on rl3.
 
 The chip feeds each net at points of a 50 um lattice, VDD and VSS offset by
 (25, 25) um. This is a placement rule for the chip: every slice sits at the
 same offset on that lattice. Since the chip's reserved M7 tracks (0.192 um
 apart) and the M4 and M5 grids of the pins must fall on the block's as well,
-slice origins can lie only a multiple of 600 um apart in x and of 150 um in
-y (specification, Feed points). The smallest pitch is then 600 x 300 um,
-2.86 times the die's area a slice.
-A chip that packs the slices closer places them at different lattice
-offsets, and each then has the drop of its offset (see Drop at other lattice
-offsets). The block's VDD feeds then fall at (12 + 50i,
+slice origins can lie only a multiple of 600 um apart in x and of 150 um in y
+(specification, Feed points). The smallest pitch is then 600 x 300 um, 2.86
+times the die's area a slice. A chip that packs the slices closer places them
+at different lattice offsets, and each then has the drop of its offset (see
+Drop at other lattice offsets). The block's VDD feeds then fall at (12 + 50i,
 14 + 50j) um and its VSS feeds at (37 + 50i, 39 + 50j) um in block
-coordinates, 28 and 24 points inside the core. Each feed lands on the
-crossing of an M7 and an M6 strap of its net nearest its lattice point, at the
-positions below, and rl3's drop was computed with the feeds there. A slice at
-another offset has another drop (see Drop at other lattice offsets).
+coordinates, 28 and 24 points inside the core. Each feed lands on the crossing
+of an M7 and an M6 strap of its net nearest its lattice point, at the
+positions below, and the drops of ec1 and rl3 were computed with the feeds
+there. A slice at another offset has another drop (see Drop at other lattice
+offsets).
 
 ====  ================================================  =========================  ======
 Net   x (um)                                            y (um)                     Points
@@ -181,28 +196,30 @@ Static IR drop
 ^^^^^^^^^^^^^^
 
 The specification limits the static drop to 3% per rail, from the M7 feed
-points to the cell rails. The whole sign-off of rl3 gives 3.77% on VDD and
-4.43% on VSS, so the limit is not met and the item is open (a pending item of
-the sign-off). The worst VDD node is the clock buffer clkbuf_leaf_1__016339_
-at (278.6, 194.1) um, on the north edge beside level-1 macro 1, and the worst
-VSS node is the east leaf macro u_lookup.u_leaf_ram_b2_span.u_macro. The
-sign-off adds each macro view's own power to the stated macro power, 14.1 mW
-of views and 22.5 mW stated in a workload of 47.6 mW, while the
-specification's IR budget takes the stated power alone. On rl3 the calibrated
-estimate (``make ir-estimate``) equals the sign-off node for node, and it gives
-the other rows below.
+points to the cell rails. The whole sign-off of ec1 gives 3.77% on VDD and
+4.43% on VSS, the same as rl3's, so the limit is not met and the item is open
+(a pending item of the sign-off). The worst VDD node is the clock buffer
+clkbuf_leaf_1__016339_ at (278.6, 194.1) um, on the north edge beside level-1
+macro 1, and the worst VSS node is the east leaf macro
+u_lookup.u_leaf_ram_b2_span.u_macro, on both layouts. The sign-off adds each
+macro view's own power to the stated macro power, 14.1 mW of views and 22.5 mW
+stated in a workload of 47.6 mW on ec1 as on rl3, while the specification's IR
+budget takes the stated power alone. The estimates in the other rows below
+were made on rl3, whose calibrated estimate (``make ir-estimate``) equals its
+sign-off node for node. They were not made again on ec1, which has rl3's grid
+and feeds and the same drop at sign-off.
 
-=====================================  ================  ================  ======================
-Case, rl3, typical corner              VDD               VSS               Source
-=====================================  ================  ================  ======================
-func, workload, views' power and       26.4 mV (3.77%)   31.0 mV (4.43%)   whole sign-off
-stated power
-func, workload, stated power alone     17.7 mV (2.53%)   18.6 mV (2.66%)   calibrated estimate
-scan shift at 100 MHz, stated power    12.2 mV (1.74%)   17.4 mV (2.49%)   shift estimate
+=====================================  ================  ================  ==========================
+Case, typical corner                   VDD               VSS               Source
+=====================================  ================  ================  ==========================
+func, workload, views' power and       26.4 mV (3.77%)   31.0 mV (4.43%)   whole sign-off of ec1
+stated power                                                               (rl3 the same)
+func, workload, stated power alone     17.7 mV (2.53%)   18.6 mV (2.66%)   calibrated estimate, rl3
+scan shift at 100 MHz, stated power    12.2 mV (1.74%)   17.4 mV (2.49%)   shift estimate, rl3
 alone
-scan shift at 100 MHz, views' power    18.1 mV (2.59%)   20.8 mV (2.98%)   shift estimate
+scan shift at 100 MHz, views' power    18.1 mV (2.59%)   20.8 mV (2.98%)   shift estimate, rl3
 and stated power
-=====================================  ================  ================  ======================
+=====================================  ================  ================  ==========================
 
 Every figure in the table is an estimate, since the macros are abstract views
 whose power is only what their Liberty files and the stated power give. The
@@ -226,7 +243,9 @@ workload's instance powers, which add each macro view's own power to the
 stated macro power as the sign-off does, and once with each macro at its
 stated power alone, as the specification's IR budget takes it. The offset is
 that of the VDD lattice, and VSS lies 25 um further in x and in y. These
-figures are estimates of the sweep, not sign-off figures.
+figures are estimates of the sweep, not sign-off figures. They are rl3's, and
+the sweep was not run again on ec1, since ec1 has rl3's grid, feeds and
+placement and its workload power (47.6 mW) equals rl3's.
 
 ==========  ================  ================  ==============  ============================
 VDD origin  Workload VDD      Workload VSS      Stated only     Note
@@ -266,22 +285,22 @@ Clocks
 ------
 
 The clock trees were built inside the block. The figures below are from
-``make clock-report`` on rl3's routed database with its extracted parasitics
-and the functional constraints, whose clock ports are driven by
-BUFx4_ASAP7_75t_R. An arrival is midway between early and late, and the mean
-counts the rising-edge registers without the macros and clock gates.
+``make clock-report`` on ec1's routed database, run by ``make signoff``, with
+its extracted parasitics and the functional constraints, whose clock ports are
+driven by BUFx4_ASAP7_75t_R. An arrival is midway between early and late, and
+the mean counts the rising-edge registers without the macros and clock gates.
 
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
                                                                             from mean (ps)
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
-clk_core  SS      14,377     227.2       236.0       251.1       23.9       9.5
+clk_core  SS      14,377     227.2       236.0       251.1       23.9       9.4
 clk_core  FF      14,377     143.1       151.3       159.8       16.7       8.1
-clk_ctl   SS      223        96.5        98.1        99.0        2.5        1.5
-clk_ctl   FF      223        60.6        61.7        62.6        2.0        1.0
+clk_ctl   SS      223        96.9        98.4        99.4        2.5        1.5
+clk_ctl   FF      223        60.8        61.9        62.8        2.0        0.9
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 
-The arrivals at the macros' clock pins on rl3 are these:
+The arrivals at the macros' clock pins on ec1 are these:
 
 ========================================  ========  =====================  =====================
 Macros                                    Clock     SS (ps)                FF (ps)
@@ -293,16 +312,17 @@ queue macro, write side                   clk_ctl   98.7                   54.9
 ========================================  ========  =====================  =====================
 
 The port-register column is the largest distance of a register at a port
-from its clock's mean. The project's rule is 30 ps, and on rl3 every port
-register lies within 9.5 ps of the mean at SS and 8.1 ps at FF. The sign-off
+from its clock's mean. The project's rule is 30 ps, and on ec1 every port
+register lies within 9.4 ps of the mean at SS and 8.1 ps at FF. The sign-off
 clocks check measures the same tree with its own method and passes it, with
-a port skew on clk_core of 9.7 ps at SS and 10.6 ps at FF.
+a port skew on clk_core of 9.7 ps at SS and 10.6 ps at FF in the whole
+sign-off of ec1.
 
 The timing models are written without the clock port's driver, and their
-clock pins carry less insertion than the table. On rl3 the mean arrival of
-clk_core in the models is 226.9 ps (SS), 174.8 ps (TT) and 147.1 ps (FF), and
-that of clk_ctl 76.8, 61.2 and 52.9 ps. At SS this is 9.1 ps below the table
-for clk_core and 21.3 ps below it for clk_ctl.
+clock pins carry less insertion than the table. On ec1 the mean arrival of
+clk_core in the models is 227.0 ps (SS), 174.8 ps (TT) and 147.1 ps (FF), and
+that of clk_ctl 77.2, 61.5 and 53.1 ps. At SS this is 9.0 ps below the table
+for clk_core and 21.2 ps below it for clk_ctl.
 
 Port budgets
 ------------
@@ -332,7 +352,7 @@ rst_core_n and rst_ctl_n are asynchronous. Each goes through a reset
 synchronizer, and the constraints bound the pins' paths at 1.0 ns with
 set_max_delay.
 
-The margins below are those of rl3's models, without derates. An input's
+The margins below are those of ec1's models, without derates. An input's
 setup must fit within the period less the budget, the setup uncertainty and
 the mean arrival, and an output's clock-to-output within the period less the
 budget and the uncertainty, plus the mean arrival. Hold is against the
@@ -345,39 +365,39 @@ Corner  Ports                           Kind             Least margin (ps)  Leas
 ======  ==============================  ===============  =================  ===================
 SS      lkp_valid, lkp_key, lkp_tag     setup            167.5 lkp_valid    94.0 lkp_tag[5]
 SS      lkp_ready                       clock to output  306.8              177.5
-SS      res_*                           clock to output  168.5 res_tag[3]   133.6 res_corrected
+SS      res_*                           clock to output  168.6 res_tag[3]   133.6 res_corrected
 SS      clk_ctl inputs                  setup            2,154.1            15.7 reg_wdata[28]
                                                          upd_data[41]
 SS      clk_ctl outputs                 clock to output  2,023.6            165.7 reg_rdata[0]
                                                          reg_rdata[30]
-TT      lkp_valid, lkp_key, lkp_tag     setup            283.8 lkp_valid    64.6 lkp_tag[5]
+TT      lkp_valid, lkp_key, lkp_tag     setup            283.7 lkp_valid    64.6 lkp_tag[5]
 TT      lkp_ready                       clock to output  375.9              119.8
 TT      res_*                           clock to output  261.3 res_tag[3]   92.2 res_corrected
-TT      clk_ctl inputs                  setup            2,197.0            8.5 reg_wdata[28]
+TT      clk_ctl inputs                  setup            2,197.0            8.6 reg_wdata[28]
                                                          reg_addr[7]
 TT      clk_ctl outputs                 clock to output  2,108.2            109.8 reg_rdata[0]
                                                          reg_rdata[30]
-FF      lkp_valid, lkp_key, lkp_tag     setup            343.0 lkp_valid    46.7 lkp_tag[5]
+FF      lkp_valid, lkp_key, lkp_tag     setup            343.0 lkp_valid    46.8 lkp_tag[5]
 FF      lkp_ready                       clock to output  414.4              86.1
 FF      res_*                           clock to output  313.9 res_tag[3]   68.4 res_corrected
 FF      clk_ctl inputs                  setup            2,217.5            4.4 reg_wdata[28]
                                                          reg_addr[7]
-FF      clk_ctl outputs                 clock to output  2,153.2            78.3 reg_rdata[0]
+FF      clk_ctl outputs                 clock to output  2,153.1            78.3 reg_rdata[0]
                                                          reg_rdata[29]
 ======  ==============================  ===============  =================  ===================
 
 With the derates of its own constraints (5%, and 10% on the macros) the
-block's setup slack on rl3 is lower: at SS 118.51 ps at lkp_valid, 277.35 ps
-at lkp_ready and 134.50 ps at res_tag[3]. The sign-off command checks these
+block's setup slack on ec1 is lower: at SS 118.51 ps at lkp_valid, 277.35 ps
+at lkp_ready and 134.49 ps at res_tag[3]. The sign-off command checks these
 budgets on the block itself.
 
-The least hold margin is that of reg_wdata[28], 4.4 ps on the FF model. In
-the session that writes the models, which has no driving cell at the inputs,
-the block's own hold slack there with its derates is -0.40 ps at TT and
--3.04 ps at FF (``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). With the
-BUFx4_ASAP7_75t_R driver of the constraints, the sign-off gives +9.3 ps at FF
-from reg_wdata[28] to reg_wdata_q[28]. The chip's own driver and derates
-decide this port's hold, so the chip's timing must check it.
+The least hold margin on ec1 is that of reg_wdata[28], 4.4 ps on the FF model.
+In the session that writes the models, which has no driving cell at the
+inputs, the block's own hold slack there with its derates is -0.36 ps at TT
+and -3.02 ps at FF (``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). With the
+BUFx4_ASAP7_75t_R driver of the constraints, the whole sign-off of ec1 gives
++9.2 ps at FF from reg_wdata[28] to reg_wdata_q[28]. The chip's own driver and
+derates decide this port's hold, so the chip's timing must check it.
 
 Timing models
 -------------
@@ -397,7 +417,7 @@ variation derates and without clock uncertainty. The chip applies its own to
 the block's arcs. The block's constraints give the macros twice the derate,
 because their views are typical only. On rt5 no timed path ran from an input
 port to a macro or from a macro to an output port, so the models needed no
-such extra derate. This has not been checked again on rl3.
+such extra derate. This has not been checked again on rl3 or ec1.
 
 Each model holds setup and hold checks on 155 inputs and rising-edge arcs,
 early and late, on 67 outputs, for the lookup, result, update and register
@@ -419,16 +439,16 @@ the budgets from the reference register whose arrival is nearest the mean,
 while the model's margins count from the mean itself, so the check takes
 that register's offset out. At an input the arrival at the port less the
 budget is the reference register's arrival, and at an output the required
-time less the period, the budget and the uncertainty. On rl3 the offset lies
-between -2.3 and +9.3 ps at SS, -1.8 and +3.7 ps at TT and -1.4 and +4.1 ps
+time less the period, the budget and the uncertainty. On ec1 the offset lies
+between -2.3 and +9.3 ps at SS, -1.7 and +3.7 ps at TT and -1.4 and +4.0 ps
 at FF.
 
 With the offset out, the model and the block share every cell and wire delay.
 What is left is the rounding of the two files (0.01 ps each) and, at an
 output, the port's net, which the model folds into its table's load axis and
 which the check reads linearly between two load points. That share grows
-with the net's resistance times the load beyond the pin. On rl3 the largest
-difference between model and block is 0.42 ps (reg_rdata[9], SS). The
+with the net's resistance times the load beyond the pin. On ec1 the largest
+difference between model and block is 0.41 ps (reg_rdata[9], SS). The
 agreement is 2 ps, which leaves room for a longer port net on a later layout.
 Errors of the kind that the check is there for are larger, such as derates
 built into a model or the clock port's driver counted into its arcs (run
@@ -437,8 +457,8 @@ timing come from one session, so an error common to both, such as wrong
 parasitics or libraries, passes this comparison and is left to the corner
 order and the read-back.
 
-On rl3 the model agrees with the block within -0.39 to +0.42 ps at SS, -0.37
-to +0.20 ps at TT and -0.34 to +0.10 ps at FF. An earlier form of the check
+On ec1 the model agrees with the block within -0.40 to +0.41 ps at SS, -0.37
+to +0.21 ps at TT and -0.34 to +0.09 ps at FF. An earlier form of the check
 asked 20 ps with the reference offset left in, and its replacement is
 described in the run record Hand-off views of rt5.
 
@@ -498,15 +518,16 @@ Chain  Clock     Flops     scan_in x (um)  scan_out x (um)   At scan_out
 7      clk_ctl   223       294.348         295.356           inverted
 =====  ========  ========  ==============  ================  ============
 
-On rl3 the chains hold all 14,588 scan flops. ``make scan-shift`` traces
-each chain, shifts a pattern through it in the simulator and finds the
-pattern at scan_out after exactly the chain's length. It passed in CI on a
-clean clone of commit 58f4f73, whose layout flow gave rl3's global and
-detailed route exactly (runs/ci_clean_clone.rst). Each flop has only an
-inverted output, and a chain passes the pattern unchanged where the count of
-inversions along it is even and inverted where it is odd (the last column).
-The shift mode's constraints are ``lpm_slice_shift.sdc``, and no shift-mode
-timing model is written.
+On ec1 the chains hold all 14,588 scan flops, in the same chains as on rl3.
+The shift check (``make scan-shift``) traces each chain, shifts a pattern
+through it in the simulator and finds the pattern at scan_out after exactly
+the chain's length. It passed on ec1's routed database in ``make signoff`` at
+commit b775852. On rl3 it passed in CI on a clean clone of commit 58f4f73,
+whose layout flow gave rl3's global and detailed route exactly (run record CI
+run on a clean clone). Each flop has only an inverted output, and a chain
+passes the pattern unchanged where the count of inversions along it is even
+and inverted where it is odd (the last column). The shift mode's constraints
+are ``lpm_slice_shift.sdc``, and no shift-mode timing model is written.
 
 Estimates
 ---------
@@ -515,15 +536,15 @@ The SRAMs and the register file are abstract views (fakeram) with typical
 timing only and no layout. The following figures rest on them and are
 estimates.
 
-* The static drop and the power of rl3 (47.6 mW at TT in the workload run,
-  of which the macros draw 36.6 mW) take the macros at their stated power of
-  2.0 mW for each SRAM and 0.5 mW for the register file, added to their
-  Liberty power.
+* The static drop and the power of ec1 (47.6 mW at TT in the workload run,
+  of which the macros draw 36.6 mW, as on rl3) take the macros at their
+  stated power of 2.0 mW for each SRAM and 0.5 mW for the register file,
+  added to their Liberty power.
 * The macro arcs in the block's own timing are the typical ones at every
   corner, and the block's internal paths through the macros rest on them.
   The models' port arcs rest on them only where a timed path runs between a
-  data port and a macro. None did on rt5, and rl3 has not been checked (see
-  Timing models).
+  data port and a macro. None did on rt5, and neither rl3 nor ec1 has been
+  checked (see Timing models).
 * The clock insertion to the macros and the loads of the macro nets come from
   the abstract pins.
 * The GDS holds the three macro cells empty. The chip must merge the macros'
@@ -532,9 +553,9 @@ estimates.
 Netlists, parasitics and constraints
 ------------------------------------
 
-On rl3 the functional netlist has the 245 signal ports and 123,772 instances,
+On ec1 the functional netlist has the 245 signal ports and 123,784 instances,
 the 12 macros among them. The physical netlist adds the supply ports and the
-165,227 fill, decap and tap cells, 288,999 instances in all. The SPEF and the
+165,207 fill, decap and tap cells, 288,991 instances in all. The SPEF and the
 GDS are byte-for-byte copies of the routed database's. Each SDC file is the
 mode's clock file followed by the common file, with the driving cell kept.
 The common file sources the sign-off command's SDC procedures for the
@@ -587,28 +608,40 @@ timing script with the removal of the derates made a no-op.
 What was run
 ------------
 
-On rl3, ``make handoff`` passed the check above, and the three Liberty files
-and the abstract read back with no warning. The GDS is the one that the whole
-sign-off of rl3 judged, which ends open on the static drop alone (run record
-Whole sign-off of rl3).
+On ec1, ``make rev2-handoff`` passed the check above, and the three Liberty
+files and the abstract read back with no warning. The DEF and SPEF behind the
+views are byte for byte those that the whole sign-off of ec1 read, and the GDS
+differs from the one it judged only in the time stamps of the stream.
 
-CI on a clean clone of commit 58f4f73, whose layout flow gives rl3's
-global and detailed route exactly, ran ``make handoff-cases`` (all 23 bad
-inputs caught), ``make scan-shift`` (see Scan) and ``make layout-checks``
-(see Abstract) on that layout, and all passed (runs/ci_clean_clone.rst).
+The whole sign-off of ec1 ends open on two items. The static drop is over
+its limit (see Static IR drop). The equivalence check of the routed netlist
+against the resynthesized patched netlist leaves four write-data inputs of
+level-1 macro 0 undecided (u_lookup.u_level1_ram0.u_macro, wd_in[0], [1],
+[2] and [4]) and finds none that differs. Every other point of that check
+is proved, with scan_en held at 0 and the eight scan outputs not compared.
+The ECO stage proves the routed netlist equal to the patched netlist with
+every point decided and scan_en held at 0, as the run record Revision 2 by
+ECO (run ec1) gives.
+
+``make signoff`` at commit b775852 also ran the shift check (see Scan) and the
+layout checks (see Abstract) on ec1's layout, and both passed.
+``make handoff-cases`` was not run on ec1's views. It passed on rl3's views
+(all 23 bad inputs caught) in CI on a clean clone of commit 58f4f73, whose
+layout flow gives rl3's global and detailed route exactly, together with the
+shift check and the layout checks on that layout (run record CI run on a clean
+clone).
 
 The following lie beyond the views and were not done:
 
 * No chip-level timing run has read the models, and none has compared them
   with flat timing of the block inside a chip. Hold inside a block can come
   out a few picoseconds worse in flat timing than alone, and the least hold
-  margin at a port is 4.4 ps on rl3 (reg_wdata[28], FF, see Port budgets).
+  margin at a port is 4.4 ps on ec1 (reg_wdata[28], FF, see Port budgets).
 * The abstract was not placed in a chip floorplan. The chip's routing on the
   reserved tracks, the placement rule on the feed lattice and the feeds on
   the straps were not tried.
 * The hand-off netlists were not simulated or proved equivalent themselves.
-  The sign-off's equivalence check proved the routed netlist of the same
-  database.
+  The routed netlist of the same database was checked as described above.
 * No shift-mode model is written, so shift timing at the chip needs one made
   from the shift constraints.
 * The macros' own layouts and their DRC and LVS are outside these views.
