@@ -13,7 +13,7 @@ build/orfs/results/asap7/lpm_slice/), each from one netlist through detailed
 placement (3_place.odb) with 6 threads. pl0 to pl10 were made while the updater
 was being edited, from a netlist (build/pl/synth/lpm_slice.v) of the RTL of
 commit ca558b7, taken with ``git show`` into a folder of its own. The updater
-change was committed during this work, and pl11 and pl12 use the netlist of
+change was committed between pl10 and pl11, and pl11 and pl12 use the netlist of
 commit 56bd387 (build/pl/synth2/lpm_slice.v). Timing is clk_core at the slow
 corner with 5 % OCV and 30 ps of uncertainty, ideal clocks and placement
 parasitics, from the flow's detailed-placement metrics. Path lists come from

@@ -50,6 +50,6 @@ stays buildable from the unpatched sources and documented as release 1.1
 Not run on the release
 ----------------------
 
-The bad inputs of the hand-off check on ec1's views (run on rl3's in the same
-session), a release-bar run of revision 1 in this session, and a chip-level
-run on the hand-off views.
+The bad inputs of the hand-off check on ec1's views (run on rl3's views in the
+make signoff run of commit b775852), a release-bar run of revision 1 from
+commit ed3b5d8, and a chip-level run on the hand-off views.

@@ -60,8 +60,8 @@ simulation of the patched RTL and netlist, and the shift drop (2.59% on VDD,
 and their check passed in the project's checkout on the same layout (make
 rev2-handoff; integration notes).
 
-Revision 1 in this session
---------------------------
+Revision 1 in the run of commit b775852
+---------------------------------------
 
 ``make signoff`` of the same commit first ran revision 1's part. Its own
 checks passed on rl3's layout, rebuilt bit for bit (scan shift and its bad
