@@ -73,7 +73,7 @@ stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
 .PHONY: all platform synth synth-units floorplan power-sources ir-estimate scan-shift shift-ir shift-ir-cases place resize \
 	cts grt route final checks checks-resized check-floorplan check-floorplan-cases equiv model test ci signoff early clean FORCE \
-	trial-power uniform-power ir-trial ir-sweep congestion-map clock-report clock-report-cases layout-checks layout-checks-cases pictures stack-probe four-state four-state-cases random-start handoff handoff-cases
+	trial-power uniform-power ir-trial ir-sweep congestion-map clock-report clock-report-cases layout-checks layout-checks-cases pictures stack-probe four-state four-state-cases random-start handoff handoff-cases unit unit-cases
 
 all: place
 
@@ -504,6 +504,13 @@ random-start:
 early: $(PLACED)/placed.def
 	signoff run signoff/$(TOP).toml --early $(PLACED)/placed.def
 
+# unit bench of the free-node manager, and the changed copies that it must fail
+unit:
+	BUILD=$(abspath $(BUILD))/unit/free_nodes sh tests/unit/free_nodes/run.sh
+
+unit-cases:
+	BUILD=$(abspath $(BUILD))/unit/free_nodes_cases sh tests/unit/free_nodes/cases.sh
+
 # protocol models
 model:
 	$(MAKE) -C model
@@ -517,13 +524,14 @@ test ci:
 FINAL_CHECKS = CLOCK_REPORT_DB=$(ORFS_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef
 SIGNOFF_ARGS ?=
 signoff: final
+	$(MAKE) --no-print-directory unit unit-cases
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory layout-checks layout-checks-cases
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) clock-report clock-report-cases
 	$(MAKE) --no-print-directory handoff-cases
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory shift-ir SHIFT_IR_SIGNOFF=$(BUILD)/signoff/$(TOP)
-	$(MAKE) --no-print-directory rev2-final rev2-checks $(REV2)/start.def
+	$(MAKE) --no-print-directory rev2-final rev2-checks rev2-unit $(REV2)/start.def
 	signoff run signoff/$(TOP)_rev2.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory rev2-shift-ir
 

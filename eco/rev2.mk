@@ -38,6 +38,7 @@ rev2-bench: $(REV2_SRC)/.applied
 rev2-unit: $(REV2_SRC)/.applied
 	CLEARS_BUILD=$(abspath $(REV2))/unit_clears bash $(REV2_SRC)/tests/unit/clears/run.sh
 	CDC_BUILD=$(abspath $(REV2))/unit_cdc bash $(REV2_SRC)/tests/unit/cdc/run.sh
+	BUILD=$(abspath $(REV2))/unit_free_nodes sh $(REV2_SRC)/tests/unit/free_nodes/run.sh
 
 .PHONY: rev2-src rev2-synth rev2-bench rev2-unit
 

@@ -79,7 +79,7 @@
          "workload": test_workload();
          "xcheck": test_xcheck();
          "scan_idle": test_scan_idle();
-@@ -1843,9 +1871,9 @@
+@@ -2072,9 +2100,9 @@
      task test_regs();
        bit [31:0] value;
        bit [31:0] again;
@@ -92,7 +92,7 @@
  
        // reset values
        expect_reg(REG_ID, ID_VALUE, '1, "ID");
-@@ -1883,21 +1911,6 @@
+@@ -2112,21 +2140,6 @@
        reg_write_value(REG_SLICE_BASE, 32'h0);
        reg_write_value(REG_SLICE_LAST, 32'hFFFF_FFFF);
  
@@ -114,7 +114,7 @@
        // counters and status of updates
        lookup_enable = 1'b1;
        install(32'h0A00_0000, 8, 12'h001);
-@@ -1940,6 +1953,623 @@
+@@ -2169,6 +2182,623 @@
        expect_reg(REG_STATUS, 32'h0000_0001, 32'h0000_FF0F, "STATUS after a core reset");
        expect_initial("regs, after a core reset");
        sweep();
@@ -738,7 +738,7 @@
      endtask
  
      // the sustained run
-@@ -2210,13 +2840,22 @@
+@@ -2502,13 +3132,22 @@
      end
    end
  
@@ -763,7 +763,7 @@
      end
    end
  
-@@ -2240,6 +2879,20 @@
+@@ -2532,6 +3171,20 @@
      if (armed && res_valid === 1'b1)
        sb.result_seen(res_tag, res_hit, res_next_hop, res_corrected === 1'b1, res_uncorrectable === 1'b1, core_cycle);
  
@@ -784,7 +784,7 @@
      // windows of 8 cycles
      window_valid = {window_valid[6:0], sampled_valid};
      window_accepted = {window_accepted[6:0], sampled_accept};
-@@ -2281,6 +2934,7 @@
+@@ -2573,6 +3226,7 @@
          sb.pushed_count++;
          sb.offered.reset_epoch = core_epoch;
          sb.offered.accept_time = $realtime;
@@ -792,7 +792,7 @@
          if (rst_core_n !== 1'b1) begin
            // accepted while the core reset closes the link: discarded with the table
            sb.model_version++;
-@@ -2353,6 +3007,8 @@
+@@ -2645,6 +3299,8 @@
        void'(request_data.pop_front());
        reply_data = value;
        reply_done = done;
@@ -801,7 +801,7 @@
        requests_served++;
        #0;
      end
-@@ -2417,6 +3073,15 @@
+@@ -2709,6 +3365,15 @@
      corrections_expected = 0;
      link_held = 1'b0;
      core_seen_ctl = 1'b0;
