@@ -130,7 +130,9 @@ ranges       for every covering length 0 to 31, a route at 0.0.0.0 one bit
              a /12 between a /8 and a /16, the same-hop neighbours case of
              design review item DR-3, a slice of 10.64.0.0 to 10.127.255.255
              with routes on both edges, OUTSIDE routes and keys outside the slice,
-             a default route inserted after a route at the slice base
+             a default route inserted after a route at the slice base, and for
+             covering lengths 1 to 5 a /8 just below the covering route's end
+             deleted in a slice that ends 2^26 past that end (Survivors)
 nested       a /8 deleted after 40 /24 routes below it split the nodes, inserts
              without a covering route, nested routes with one hop deleted outer
              first, 1,024 adjacent /24 routes with one hop until refusal, every
@@ -141,7 +143,10 @@ split_merge  random /18 to /32 routes until the first refusal, a single error in
              root key 27 and one in root child 63 (off every path), deletes
              near the limit that use the reserve with a lookup in every cycle,
              mixed inserts and deletes at the limit, emptying the table, a
-             refill with /9 to /32 routes and emptying it again
+             refill with /9 to /32 routes and emptying it again, then after a
+             core reset for each of /0, /1 and /7 the upper half of the
+             covering route inserted and deleted and /24 routes that fill one
+             leaf exactly, with FREE_NODES at its initial value
 errors       single and double errors injected into root child 0, root key 0,
              both words of level-1 node 0 and the three words of leaf 0 of bank
              0, with the result flags, CORRECTED, UNCORRECTABLE and
@@ -149,11 +154,17 @@ errors       single and double errors injected into root child 0, root key 0,
              read by the updater (single: status OK, double: status
              UNCORRECTABLE with UPDATES_DONE and FREE_NODES unchanged), errors
              in root key 0 read by the updater from the staging copy, a root
-             count error that must survive an injection elsewhere, and the
-             protocol model cases (below)
+             count error that must survive an injection elsewhere, the
+             protocol model cases (below), and on a root of exactly 41 keys a
+             single error in key 10 held across two injections into key 11,
+             single errors in key 40 seen by the first lookup above every
+             endpoint, and a double error in key 38 flagged until the same
+             two bits are flipped back
 commit       ascending /24 inserts with a lookup in every cycle on the newest
              routes, until three level-1 splits have been committed, then wide
-             routes under the same load (design review item DR-7)
+             routes under the same load (design review item DR-7), and four
+             deletes of a /8 with FREE_NODES read eight times between each
+             commit and its release
 reset_core   core reset in mid-traffic, at 25 offsets through an update transfer
              and at 14 cycles of a register read and of a register write, each
              with the next lookup, update word or register access presented
@@ -169,7 +180,10 @@ xcheck       a short run for the four-state check of the control outputs, a
              core reset with test_mode high (lkp_ready 0 after the first
              clk_core edge, because test_mode bypasses the synchronizer), and
              a core reset in which test_mode falls just after the first
-             clk_ctl edge (Mutants, below)
+             clk_ctl edge (Mutants, below), test_mode high for 8 clk_ctl edges
+             with both pins high (upd_ready stays 1, an insert and an ID read
+             complete), and a core reset with test_mode raised 0.2 ns before
+             the pin falls (upd_ready 0 from the fourth clk_ctl edge)
 ===========  ==================================================================
 
 The errors run relies on the initial tree of the specification's Injection
@@ -660,15 +674,122 @@ Mutant   Change                              Reason
                                              over the xcheck run and over test_mode
                                              falling at nine offsets inside core and
                                              both resets, and found no difference.
-108      fresh-leaf test of the free-node    Read from the RTL, not confirmed by a
-         manager stuck at 0 (control)        run: a leaf written earlier in the same
-                                             update is retired instead of rewritten in
-                                             place and comes back 8 edges after the
-                                             commit, so FREE_NODES read after the
-                                             update does not differ.
-111      S_L1_MERGE_SEPARATOR match of       Not analysed yet.
-         sibling_root_entry inverted
-         (control)
+96       cover_valid forced to 1 ahead of    Equivalent. root_in_cover is loaded only
+         the root_in_cover test of the leaf  in S_FETCH_E, as cover_valid and the root
+         span loop, in the logic of          child's range lying inside the covering
+         root_dirty (control)                route, and the core reset clears it with
+                                             cover_valid. cover_valid changes only in
+                                             S_POP, and every path from S_POP to the
+                                             leaf span loop passes S_FETCH_E, in the
+                                             removal phase as well. In that loop
+                                             root_in_cover therefore implies
+                                             cover_valid, and the forced term never
+                                             changes root_dirty.
+104      op_delete forced to 1 in the leaf   Equivalent. The delete branch can set
+         span loop, in the logic of          root_dirty only when cover_valid is 1.
+         root_dirty (control)                S_POP loads cover_valid from bits 62 and
+                                             5 of the word at the edge at which
+                                             op_delete takes bit 62, and the core
+                                             reset clears both, so an insert never has
+                                             a covering route and the forced branch
+                                             leaves root_dirty unchanged.
+108      fourth entry of the fresh-leaf      Equivalent at the ports. The stuck term is
+         list dropped from the fresh test    the compare with entry 3 of the list, and
+         of the free-node manager (control)  the updater reads the fresh test only when
+                                             it reads a leaf on its walk. An insert
+                                             reads its second leaf after at most two
+                                             leaf allocations. A delete's first walk
+                                             copies at most the two endpoint leaves,
+                                             the lo leaf is copied once over both
+                                             walks and one share adds a third, so entry
+                                             3 is still empty at every leaf read. A
+                                             probe over the twelve runs counted 6,388
+                                             leaf reads with at most 3 leaves allocated
+                                             before any of them. The unit bench of the
+                                             free-node manager fails on this change.
+111      S_L1_MERGE_SEPARATOR match of       Equivalent. sibling_root_entry is read
+         sibling_root_entry inverted         only in S_L1_MERGE_ENTRY. From
+         (control)                           S_L1_MERGE_START to S_L1_MERGE_ENTRY the
+                                             staging child index holds the sibling's
+                                             index and nothing writes the staging root,
+                                             so the registered child word is the
+                                             sibling's root child in every cycle from
+                                             S_L1_MERGE_SEPARATOR on. The mutant loads
+                                             that word again in each later state, and
+                                             S_L1_MERGE_ENTRY sees the same entry. A
+                                             double error on the word ends the update
+                                             in S_L1_MERGE_SEPARATOR in both designs.
+=======  ==================================  =========================================
+
+The reasons for 96, 104, 108 and 111 were found by reading the RTL and the
+mutated netlist, and the sign-off's proofs of 96 and 104 ran out of time. No
+formal proof of them was run. Revision 2's control draw holds the first three
+changes as 97, 105 and 109, with the same reasons, since revision 2 does not
+change the updater or the free-node manager, and does not draw 111.
+
+Unit bench of the free-node manager
+-----------------------------------
+
+``tests/unit/free_nodes`` drives ``lpm_free_nodes`` alone (make unit). It takes
+all 767 leaves, eight to a commit, and checks that every leaf taken by the
+current update reads fresh and not free, and no longer fresh after the
+commit. It then makes each of the 768 leaves in turn the only free one and
+requires a count of 1 and exactly that leaf offered, and does the same for the
+64 level-1 nodes. make unit-cases runs it on two changed copies of the
+manager, the fresh test without entry 3 (mutant 108) and row 220 missing from
+the row search's any-free flag (mutant 97 of the seed-2 draw), and requires
+both to fail. The top-level bench cannot reach either change.
+
+Further draw
+------------
+
+One further draw (signoff run --seed 2 --only mutants) was run once on
+revision 2, on the testbench of commit 3132bcd, before the cases of this
+section were added. It caught 26 of 30 general and 17 of 20 control mutants
+(one proved equivalent in each draw and one control mutant set aside by rule).
+Each survivor was then answered, and each new case was run on the mutated
+netlist of that draw with the survivor selected (the mutant's .cmd file),
+where it fails, and with no mutant selected, where it passes. The draw itself
+was not repeated. The bars are judged on the project's own draw.
+
+=======  ==================================  =========================================
+Mutant   Change                              Case or reason
+=======  ==================================  =========================================
+0        syndrome bit 0 of root key 40's     errors: a single error in key 40 (bits 37
+         compare path stuck at 0             and 31) of a root of 41 keys, then the
+                                             first lookup above every endpoint, which
+                                             must take child 41 and miss
+2        host mask bit 26 of the cover       ranges: covering lengths 1 to 5 with bit
+         conversion inverted                 26 set in the deleted prefix. An entry
+                                             past the covering route's end is taken as
+                                             inside it, and lookups there return the
+                                             covering route
+8        syndrome bit 1 of root key 38's     errors: a double error in key 38 (bits 1
+         corrector stuck at 0                and 3), which must be flagged on every
+                                             result with UNCORRECTABLE and
+                                             UNCORR_LOCATION
+18       raw-pin path of the clk_ctl copy    xcheck: test_mode high with both pins
+         of the core reset inverted          high, and a core reset with test_mode
+                                             raised before the pin falls
+94       length-8 compare of the endpoint    split_merge: a redundant endpoint of a
+         alignment test stuck at 1           short covering route is kept, so the leaf
+         (control)                           splits one /24 route early and FREE_NODES
+                                             reads 0x02FE003F instead of 0x02FF003F
+95       write-back of root key 10 on every  errors: a single error in key 10 held
+         root clock edge (control)           across two injections into key 11 must
+                                             still be flagged and counted once
+97       row 220 missing from the any-free   Not reachable from the ports within the
+         flag of the leaf row search         bench. The flag differs only when row 220
+         (control)                           is the only free row of the bank that the
+                                             round-robin points at, and the update then
+                                             waits forever. That needs 255 of the
+                                             bank's 256 leaves in use, while the table
+                                             holds at most 324 leaves and allocation
+                                             moves to the next bank at every leaf, and
+                                             steering leaves into one bank would rest on
+                                             the allocation order, which the
+                                             specification leaves open. The unit bench
+                                             of the free-node manager fails on it.
 =======  ==================================  =========================================
 
 Revision 2
@@ -711,8 +832,9 @@ unit harness, clock domains  the queue and register crossings over four clock se
 On revision 2 the sign-off's lock, design and bench pass (16 of 16), coverage
 is 97.6% of lines and 97.2% of branches, and the mutant draws catch 26 of 30
 (general) and 17 of 20 (control), the same draw as revision 1's. Survivors 97,
-105 and 109 of the control draw lie in the updater and the free-node manager,
-which revision 2 does not change, and have not been analysed. The unit bench
+105 and 109 of the control draw are revision 1's 96, 104 and 108, in the
+updater and the free-node manager, which revision 2 does not change, and have
+the same reasons (Survivors). The unit bench
 of the clears passes on the patched copy and fails on revision 1's RTL and on
 copies with the QUEUE_PARITY_ERRORS clear removed, a completion dropped at the
 clear's edge, the clear decoded on four address bits, or a clear that loads
@@ -761,9 +883,12 @@ Limits of the checks
 * The error counters saturate at 2^32 - 1. No run of the testbench comes near
   that count, so saturation is checked only by revision 2's unit benches,
   which preload the counters.
-* test_mode is raised only in the two core resets of the xcheck run, never in
-  a control reset or outside a reset. Scan shift (scan_en) is not exercised by
-  this testbench.
+* test_mode is raised only in the xcheck run: in three core resets and for 8
+  clk_ctl edges with both pins high, never in a control reset. That the ports
+  stay open with test_mode high and no reset is read from the specification's
+  rule that test_mode selects the raw reset pins only, since the interface
+  keeps test_mode at 0 in functional operation and has no row for it. Scan
+  shift (scan_en) is not exercised by this testbench.
 * A core reset shorter than the 40 ns minimum is not applied. At 40 ns the
   clk_ctl side sees init_done fall before it sees the pin rise, so the rule
   that a stale init_done cannot reopen the ports is reached only by the xcheck
@@ -780,5 +905,26 @@ Limits of the checks
   their timing.
 * The general draw meets its bar with 26 of 30 and no margin. Of the four
   survivors, 5, 7 and 9 cannot be reached within the capacity and run length,
-  and 17 is equivalent at the ports. Survivor 108 of the control draw is
-  explained from the RTL only, and 111 has not been analysed.
+  and 17 is equivalent at the ports. The control draw's survivors 96, 104,
+  108 and 111 are shown equivalent by reading the RTL, with no formal proof.
+* The root key cases of the errors run cover keys 10, 38 and 40 only. A fault
+  in the compare path of another key shows only on the first lookup after an
+  injection into that key, between its true and its wrong value, and is not
+  looked for beyond keys 0 and 27. Key 38's wrong correction of a single
+  error, which leaves a hidden double error, is not checked.
+* The root of exactly 41 keys in the errors run and the leaf of exactly KEYS
+  keys in the split_merge case rest on this RTL's split points, which the
+  specification leaves open. With other split points the cases still pass but
+  may not reach the faults, and the errors run prints a note when the count
+  passes 41.
+* The cover case of the ranges run relies on a nearly empty tree with one root
+  child spanning the slice. The other effect of mutant 2 of the seed-2 draw, a
+  covering route above the span that is missed after a merge, shows only when
+  that covering route is later deleted, and has no case.
+* The reference model drops redundant endpoints at every level, while the
+  specification removes leaf keys only, so the model cannot predict node
+  counts. Endpoint removal is therefore checked only through exact FREE_NODES
+  values on fresh trees (basic and split_merge).
+* The FREE_NODES reads of the commit case land between commit and release in
+  3 of 4 rounds with this RTL's timing. Fresh-list entries 1 and 2 are checked
+  only by the unit bench.
