@@ -446,6 +446,14 @@ a_leaf_free to fire.
 Results
 -------
 
+The whole sign-off of commit 0be7968, which holds the cases for the
+survivors (runs rl3r and ec1r, runs/signoff_0be7968.rst), passed the bench
+(16 of 16, workload figures 7, 8, 151 and 7) and the gate-level runs (24 of 24)
+on both revisions. Coverage was 97.6% of lines and 97.1% of branches on both,
+and the draws caught 26 of 30 general mutants on both and 16 of 20 (revision
+1) and 17 of 20 (revision 2) control mutants, with the survivors of
+Survivors. The figures of earlier runs follow.
+
 Run rl2, commit c6ddd24 with the level-1 pair moved (runs/signoff_rl2.rst),
 gave the same verification figures in its whole sign-off as the release.
 The release, commit 7d9fc0c, ran the whole sign-off (run rl1, output so_rel,
@@ -830,7 +838,8 @@ unit harness, clock domains  the queue and register crossings over four clock se
 ===========================  ============================================================
 
 On revision 2 the sign-off's lock, design and bench pass (16 of 16), coverage
-is 97.6% of lines and 97.2% of branches, and the mutant draws catch 26 of 30
+is 97.6% of lines (1,840 of 1,885) and 97.1% of branches (885 of 911) in ec1's
+whole sign-off, and the mutant draws catch 26 of 30
 (general) and 17 of 20 (control), the same draw as revision 1's. Survivors 97,
 105 and 109 of the control draw are revision 1's 96, 104 and 108, in the
 updater and the free-node manager, which revision 2 does not change, and have

@@ -52,6 +52,8 @@ fs6     global route        +18.5        0           n/a       166 edges     n/a
 fs7     global route        +17.7        0           n/a       124 edges     n/a    n/a              ir_drop.rst
 fs8     global route        +26.5        0           n/a       328 edges     n/a    n/a              ir_drop.rst
 ec1     GDS, sign-off       +29.0 (so)   0           +9.2 ps   2 cells       0      17,066 (final)   eco_rev2.rst
+rl3r    GDS, sign-off       +29.6 (so)   0           +9.3 ps   13 edges      0      17,066 (final)   signoff_0be7968.rst
+ec1r    GDS, sign-off       +29.0 (so)   0           +9.2 ps   2 cells       0      17,066 (final)   signoff_0be7968.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -110,3 +112,8 @@ nets routed again. Its overflow is that of make rev2-pictures, a global route
 of the routed database (21 cells for rl3's routed database by the same
 method); the ECO's incremental global route left 20, rerouted with their
 neighbours, and its detailed route is clean.
+
+rl3r and ec1r are rl3 and ec1 rebuilt by make signoff from a clean clone of
+commit 0be7968, which adds bench cases for the surviving mutants. Both
+routed databases came out bit for bit as before, so their overflow is
+rl3's and ec1's.
