@@ -1,6 +1,29 @@
 CI run on a clean clone
 =======================
 
+The test command (.ci/run) on a clean clone of commit 0be7968, with an empty
+HOME and 8 threads and nothing else running, took 14 minutes 15 seconds and
+ended "12 passed, 0 listed misses, 0 failed". The bench lane now ends with the
+unit bench of the free-node manager and its two bad inputs. The lock check is
+not applicable in a clone that has no locked limits beside it; it passes in
+the project's checkout. The later commits change records and documents. Steps
+and times::
+
+  === synthesis: passed in 15 s
+  === layout through global placement, with its checks: passed in 59 s
+  === equivalence of the placed netlist with the RTL: passed in 356 s
+  === sign-off before routing: passed in 419 s
+  === floorplan and scan targets, and their bad inputs: passed in 6 s
+  === sign-off: lock, design, bench, coverage, mutants: passed in 530 s
+  === revision 2: lock, design and bench on the patched copy: passed in 36 s
+  === four-state simulation after reset, and its bad inputs: passed in 3 s
+  === power-up reset from a random start, and its bad inputs: passed in 13 s
+  === unit bench of the free-node manager, and its bad inputs: passed in 28 s
+  12 passed, 0 listed misses, 0 failed
+
+Commit b775852
+--------------
+
 The test command (.ci/run) on a clean clone of commit b775852, with an empty
 HOME and 8 threads, took 13 minutes 40 seconds: all 11 steps passed, with no
 listed miss. CI now runs synthesis, then two lanes side by side: the
