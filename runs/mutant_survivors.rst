@@ -20,24 +20,24 @@ changed bench unchanged in content (eco/tb.patch, new line offsets only).
 Project draw
 ------------
 
-========  =======================================  ==============================
-Mutant    Change                                   Outcome
-========  =======================================  ==============================
-96 (97)   cover_valid forced to 1 ahead of the     equivalent: root_in_cover is
-          root_in_cover test, root_dirty logic     loaded only as cover_valid and
-                                                   a range test, on every path to
-                                                   the leaf span loop
-104 (105) op_delete forced to 1 in the leaf span   equivalent: an insert never
-          loop, root_dirty logic                   has cover_valid set
-108 (109) entry 3 dropped from the fresh-leaf      equivalent at the ports: no
-          test of the free-node manager            update has four fresh leaves
-                                                   at a leaf read (6,388 reads
-                                                   probed, at most 3); the new
-                                                   unit bench fails on it
-111       S_L1_MERGE_SEPARATOR match of            equivalent: the staging child
-          sibling_root_entry inverted              word does not change from that
-                                                   state to S_L1_MERGE_ENTRY
-========  =======================================  ==============================
+==========  =======================================  ==============================
+Mutant      Change                                   Outcome
+==========  =======================================  ==============================
+96 (97)     cover_valid forced to 1 ahead of the     equivalent: root_in_cover is
+            root_in_cover test, root_dirty logic     loaded only as cover_valid and
+                                                     a range test, on every path to
+                                                     the leaf span loop
+104 (105)   op_delete forced to 1 in the leaf span   equivalent: an insert never
+            loop, root_dirty logic                   has cover_valid set
+108 (109)   entry 3 dropped from the fresh-leaf      equivalent at the ports: no
+            test of the free-node manager            update has four fresh leaves
+                                                     at a leaf read (6,388 reads
+                                                     probed, at most 3); the new
+                                                     unit bench fails on it
+111         S_L1_MERGE_SEPARATOR match of            equivalent: the staging child
+            sibling_root_entry inverted              word does not change from that
+                                                     state to S_L1_MERGE_ENTRY
+==========  =======================================  ==============================
 
 Numbers in parentheses are revision 2's. The four reasons come from reading
 the RTL, and 108's also from a probe bound into a scratch build of the twelve
