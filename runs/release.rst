@@ -42,24 +42,24 @@ outline was still sized from the netlist's area; the sign-off of that layout
 was stopped, and the layout settings now hold the frozen 721 rows by 5,772
 sites.
 
-=================================  ===================  ===================
+=================================  ====================  ====================
 Figure                             rt5 (commit 93b84b5)  rl1 (commit 7d9fc0c)
-=================================  ===================  ===================
-setup at SS, func                  +42.2 ps             +41.0 ps
-hold at FF                         +9.5 ps              +0.5 ps
-setup at SS, shift                 +148 ps              +159 ps
-port skew (sign-off)               34.5 ps              11.0 ps
-own clock report, worst port reg.  31.2 ps (fails)      11.6 ps SS, 11.8 ps FF
-workload power                     68.9 mW              48.8 mW
-macro power                        57.4 mW              36.7 mW
-IR drop VDD / VSS                  7.50% / 8.33%        5.50% / 6.30%
-global route over adjusted cap.    1,550 edges          1,217 edges
-router violations                  0                    0
-placed cells                       130,664              131,351
-SLVT share                         18.2%                20.5%
-coverage, lines / branches         97.7% / 97.2%       97.6% / 97.1%
-mutants, general / control         26 / 18 of 30 / 20   26 / 16 of 30 / 20
-=================================  ===================  ===================
+=================================  ====================  ====================
+setup at SS, func                  +42.2 ps              +41.0 ps
+hold at FF                         +9.5 ps               +0.5 ps
+setup at SS, shift                 +148 ps               +159 ps
+port skew (sign-off)               34.5 ps               11.0 ps
+own clock report, worst port reg.  31.2 ps (fails)       11.6 ps SS, 11.8 ps FF
+workload power                     68.9 mW               48.8 mW
+macro power                        57.4 mW               36.7 mW
+IR drop VDD / VSS                  7.50% / 8.33%         5.50% / 6.30%
+global route over adjusted cap.    1,550 edges           1,217 edges
+router violations                  0                     0
+placed cells                       130,664               131,351
+SLVT share                         18.2%                 20.5%
+coverage, lines / branches         97.7% / 97.2%         97.6% / 97.1%
+mutants, general / control         26 / 18 of 30 / 20    26 / 16 of 30 / 20
+=================================  ====================  ====================
 
 The own checks on rl1: ``make layout-checks`` passes (no shape above M7, 1,646
 reserved tracks empty, M6 19.3% and M7 19.0% of the tracks, SLVT 20.5%, the
