@@ -1,6 +1,26 @@
 CI run on a clean clone
 =======================
 
+Commit d33167f: a full disk
+---------------------------
+
+The test command on a clean clone of commit d33167f ended with exit 1 after
+78 s. Its log stops part-way through the floorplan stage, in the middle of a
+line that reads the cell libraries, with no error message. The same command
+on another clean clone of d33167f stopped at the same line: the disk of the
+machine was full, taken up by the build folders of earlier layout and sign-off
+runs kept under /var/cache (3.4 GB free after two of them were removed). With
+those folders removed (61 GB free) the same command on a clean clone of
+d33167f, empty HOME, 8 threads, took 15 minutes 18 seconds and ended "12
+passed, 0 listed misses, 0 failed"; its build folder held 1.7 GB at the end.
+The test command now checks for at least 10 GB of free disk space before it
+starts and stops with that message otherwise (``CI_MIN_FREE_GB`` sets another
+figure); it was seen to stop on 1,000 GB and on a figure that is not a
+number.
+
+Commit 0be7968
+--------------
+
 The test command (.ci/run) on a clean clone of commit 0be7968, with an empty
 HOME and 8 threads and nothing else running, took 14 minutes 15 seconds and
 ended "12 passed, 0 listed misses, 0 failed". The bench lane now ends with the
