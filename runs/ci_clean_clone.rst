@@ -16,7 +16,9 @@ passed, 0 listed misses, 0 failed"; its build folder held 1.7 GB at the end.
 The test command now checks for at least 10 GB of free disk space before it
 starts and stops with that message otherwise (``CI_MIN_FREE_GB`` sets another
 figure); it was seen to stop on 1,000 GB and on a figure that is not a
-number.
+number. On a clean clone of commit 6b9fe23, which adds that check, with an
+empty HOME and 8 threads and 61 GB free, the test command took 17 minutes 43
+seconds and ended "12 passed, 0 listed misses, 0 failed".
 
 Commit 0be7968
 --------------
