@@ -542,3 +542,6 @@ FORCE:
 
 # revision 2 (register clears), as an ECO on the routed database
 include eco/rev2.mk
+
+# layout pr1 of revision 2: power recovery by threshold swaps on ec1
+include power_eco/power.mk
