@@ -30,11 +30,12 @@ $(STAMPS)/pr1.hash: FORCE $(PR1_SPEF)/SS.spef
 	$(call content_hash,$(PR1_START) $(PR1_SPEF)/SS.spef $(PR1_FILES) $(KIT_CELL_LEFS) $(SLOW_LIBS),$(PR1_SETTINGS))
 
 # the swaps: pin shapes of the three libraries compared in the kit's LEF (a swap with other pin shapes would need
-# a new route, which this stage does not make, so it stops there); the sign-off's parasitics of ec1; the other
-# mode's slack; swaps in func mode, undone in shift mode where a shift path falls below the margin, and the rest
-# applied to the database, timed again in func mode
+# a new route, which this stage does not make, so it stops there); the other mode's slack; swaps chosen in func
+# mode; then checks in shift and func mode by turns, each setting back the swaps on its paths below the margin
+# (a cell set back to a lower threshold loads its driver a little more, which can move a path of the other mode),
+# until a check in each mode sets back nothing; the settled swaps applied to the database and timed once more
 $(PR1_ECO)/5_2_route.odb: $(STAMPS)/pr1.hash
-	rm -rf $(PR1_ECO) && mkdir -p $(PR1_ECO)/func $(PR1_ECO)/shift $(PR1_ECO)/final $(PR1_ECO)/slack
+	rm -rf $(PR1_ECO) && mkdir -p $(PR1_ECO)/func $(PR1_ECO)/final $(PR1_ECO)/slack
 	python3 scripts/vt_pin_shapes.py --lef $(KIT_CELL_LEFS) --report $(PR1_ECO)/vt_pins.tsv --require-equal
 	LPM_LIBS="$(SLOW_LIBS)" LPM_DB=$(PR1_START) LPM_SDC="constraints/lpm_slice_shift.sdc $(COMMON_SDC)" \
 		LPM_SPEF=$(PR1_SPEF)/SS.spef LPM_OUT=$(PR1_ECO)/slack/ec1_shift_SS.tsv \
@@ -42,16 +43,28 @@ $(PR1_ECO)/5_2_route.odb: $(STAMPS)/pr1.hash
 	LPM_LIBS="$(SLOW_LIBS)" LPM_DB=$(PR1_START) LPM_SDC="$(MODE_SDC_func)" LPM_SPEF=$(PR1_SPEF)/SS.spef \
 		LPM_MARGIN=$(PR1_MARGIN) LPM_BINS="$(PR1_BINS)" LPM_OTHER_SLACK=$(PR1_ECO)/slack/ec1_shift_SS.tsv LPM_OUT=$(PR1_ECO)/func \
 		$(RUN_LAYOUT_SCRIPT) power_eco/swap.tcl > $(PR1_ECO)/func/swap.log 2>&1 || { tail -5 $(PR1_ECO)/func/swap.log; exit 1; }
-	LPM_LIBS="$(SLOW_LIBS)" LPM_DB=$(PR1_START) LPM_SDC="constraints/lpm_slice_shift.sdc $(COMMON_SDC)" LPM_SPEF=$(PR1_SPEF)/SS.spef \
-		LPM_MARGIN=$(PR1_MARGIN) LPM_START_SWAPS=$(PR1_ECO)/func/swaps.tsv LPM_OUT=$(PR1_ECO)/shift \
-		$(RUN_LAYOUT_SCRIPT) power_eco/swap.tcl > $(PR1_ECO)/shift/swap.log 2>&1 || { tail -5 $(PR1_ECO)/shift/swap.log; exit 1; }
+	@previous=$(PR1_ECO)/func/swaps.tsv; settled=0; \
+	for round in 1 2 3 4 5 6; do \
+		if [ $$((round % 2)) -eq 1 ]; then mode=shift; else mode=func; fi; \
+		out=$(PR1_ECO)/round$$round; mkdir -p $$out; \
+		LPM_LIBS="$(SLOW_LIBS)" LPM_DB=$(PR1_START) LPM_SDC="constraints/lpm_slice_$$mode.sdc $(COMMON_SDC)" \
+			LPM_SPEF=$(PR1_SPEF)/SS.spef LPM_MARGIN=$(PR1_MARGIN) LPM_START_SWAPS=$$previous LPM_OUT=$$out \
+			$(RUN_LAYOUT_SCRIPT) power_eco/swap.tcl > $$out/swap.log 2>&1 || { tail -5 $$out/swap.log; exit 1; }; \
+		echo "round $$round, $$mode: $$(grep -h 'check in this mode' $$out/swap.log)"; \
+		if cmp -s $$previous $$out/swaps.tsv; then settled=$$((settled + 1)); else settled=0; fi; \
+		previous=$$out/swaps.tsv; \
+		if [ $$settled -ge 2 ]; then break; fi; \
+	done; \
+	if [ $$settled -lt 2 ]; then echo "error: the checks in func and shift mode did not settle in six rounds"; exit 1; fi; \
+	cp $$previous $(PR1_ECO)/swaps.tsv
 	LPM_LIBS="$(SLOW_LIBS)" LPM_DB=$(PR1_START) LPM_SDC="$(MODE_SDC_func)" LPM_SPEF=$(PR1_SPEF)/SS.spef \
-		LPM_MARGIN=$(PR1_MARGIN) LPM_START_SWAPS=$(PR1_ECO)/shift/swaps.tsv LPM_OUT=$(PR1_ECO)/final \
-		LPM_WRITE_DB=$(abspath $(PR1_ECO))/5_2_route.odb \
+		LPM_MARGIN=$(PR1_MARGIN) LPM_START_SWAPS=$(PR1_ECO)/swaps.tsv LPM_OUT=$(PR1_ECO)/final \
+		LPM_WRITE_DB=$(abspath $(PR1_ECO))/5_2_route.new.odb \
 		$(RUN_LAYOUT_SCRIPT) power_eco/swap.tcl > $(PR1_ECO)/final/swap.log 2>&1 || { tail -5 $(PR1_ECO)/final/swap.log; exit 1; }
-	grep -h '^power_eco:' $(PR1_ECO)/func/swap.log $(PR1_ECO)/shift/swap.log $(PR1_ECO)/final/swap.log
-	@cmp -s $(PR1_ECO)/shift/swaps.tsv $(PR1_ECO)/final/swaps.tsv || \
-		{ echo "error: the last func timing set back swaps that the shift check kept"; exit 1; }
+	grep -h '^power_eco:' $(PR1_ECO)/func/swap.log $(PR1_ECO)/final/swap.log
+	@cmp -s $(PR1_ECO)/swaps.tsv $(PR1_ECO)/final/swaps.tsv || \
+		{ echo "error: the database's own timing set back swaps that the settled checks kept"; exit 1; }
+	mv $(PR1_ECO)/5_2_route.new.odb $@
 
 pr1-eco: $(PR1_ECO)/5_2_route.odb
 
@@ -128,6 +141,8 @@ pr1-pictures: $(PR1_RESULTS)/6_final.gds
 	@mkdir -p $(PR1)/pictures
 	$(PYTHON_EXE) scripts/layout_picture.py $(PR1_RESULTS)/6_final.gds $(KIT_PLATFORM)/KLayout/asap7.lyp \
 		$(PR1_RESULTS)/6_final.def $(PR1)/pictures/layout.png $(ADDITIONAL_LEFS)
+	$(PYTHON_EXE) scripts/swap_picture.py $(PR1_RESULTS)/6_final.def $(PR1)/pictures/swaps.png $(PR1_ECO)/final/swaps.tsv \
+		$(ADDITIONAL_LEFS)
 
 # the whole sign-off of ec1 (release 1.2), which make signoff no longer runs
 signoff-ec1: rev2-final
