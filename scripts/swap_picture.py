@@ -43,7 +43,7 @@ layers = {number: layout.layer(number, 0) for number in range(1, 7)}
 top.shapes(layers[1]).insert(db.DBox(*(int(value) / units for value in die.groups())))
 
 counts = {number: 0 for number in range(2, 7)}
-for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text):
+for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+(?:\+\s+(?:SOURCE|WEIGHT)\s+\S+\s+)*\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text):
     name, master, x, y, orient = match.group(1), match.group(2), int(match.group(3)), int(match.group(4)), match.group(5)
     name = name.replace("\\", "")
     x0, y0 = x / units, y / units
