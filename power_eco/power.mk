@@ -151,3 +151,15 @@ signoff-ec1: rev2-final
 	$(MAKE) --no-print-directory rev2-shift-ir
 
 .PHONY: pr1-checks pr1-shift-ir pr1-handoff pr1-pictures signoff-ec1
+
+# endpoints of ec1 and pr1 by slack band at SS in both modes, and their worst paths, with ec1's parasitics
+pr1-endpoints: $(PR1_ECO)/5_2_route.odb
+	@mkdir -p $(PR1)/endpoints
+	@status=0; for layout in ec1 pr1; do for mode in func shift; do \
+		if [ $$layout = ec1 ]; then db=$(PR1_START); else db=$(PR1_ECO)/5_2_route.odb; fi; \
+		LPM_LIBS="$(SLOW_LIBS)" LPM_DB=$$db LPM_SDC="constraints/lpm_slice_$$mode.sdc $(COMMON_SDC)" LPM_SPEF=$(PR1_SPEF)/SS.spef \
+			$(RUN_LAYOUT_SCRIPT) power_eco/endpoints.tcl > $(PR1)/endpoints/$${layout}_$$mode.log 2>&1 || status=1; \
+		echo "$$layout $$mode: $$(grep -h '^endpoints below' $(PR1)/endpoints/$${layout}_$$mode.log | sed 's/endpoints //' | tr '\n' ' ')"; \
+	done; done; exit $$status
+
+.PHONY: pr1-endpoints

@@ -72,8 +72,9 @@ view.clear_layers()
 view.max_hier()
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
-styles = ((1, 0xffffff, False), (2, 0x8080ff, False), (6, 0x3080ff, True), (4, 0xffa020, True), (5, 0x30d030, True),
-          (3, 0xff3030, True))
+# the kept SLVT cells first, under the swapped ones
+styles = ((1, 0xffffff, False), (2, 0x8080ff, False), (3, 0xff3030, True), (6, 0x3080ff, True), (4, 0xffa020, True),
+          (5, 0x30d030, True))
 for number, color, fill in styles:
     node = lay.LayerPropertiesNode()
     node.source = f"{number}/0@1"
