@@ -7,12 +7,20 @@ only on the reserved M7 tracks and lands its supply feeds on the block's M7
 straps at fixed points (see the specification, sections Power grid and metal
 and Feed points).
 
-The hand-off layout is run ec1, revision 2 of the block, which
-``make signoff`` makes from commit b775852. Revision 2 clears the five
+The hand-off layout is run pr1, revision 2 of the block (release 1.3), which
+``make signoff`` makes from commit 0ac266c. Revision 2 clears the five
 counters and UNCORR_LOCATION on a register write and reads ID 0x4C504D02
 (interface, Clearing counters), so software can tell the two revisions apart
 by the ID register. Revision 1 is run rl3 (ID 0x4C504D01, release 1.1), and it
 stays buildable from the unpatched sources.
+
+pr1 is run ec1 (release 1.2) with 23,502 cells swapped to a higher threshold
+voltage where their paths had slack, for power (run record Power recovery on
+revision 2). The swapped masters have the size and pin shapes of the old
+ones, so pr1 has ec1's netlist connections, placement, clock tree, wires,
+grid, feeds, pins and abstract; only the cells' masters and therefore timing
+and power differ. Where a section below gives a figure of ec1's that the
+swaps cannot change, it says so.
 
 ec1 was made by a functional ECO on rl3's routed database (specification,
 Revision 2), and the run record Revision 2 by ECO (run ec1) gives its steps.
@@ -25,22 +33,21 @@ offset on the chip's feed lattice, the M7 straps are denser east of x = 150 um
 than west of it, and the tap straps come every 5 um. Release 1.0 was run rl1,
 and rl2 moved the level-1 pair to where it now stands.
 
-The figures in these notes are ec1's and say so. A section that was not run
-again on ec1 keeps rl3's figures and says so, and the few statements that
-rest on an older run name it.
+The figures in these notes are pr1's and say so. A section that was not run
+again on pr1 keeps ec1's or rl3's figures and says so, and the few statements
+that rest on an older run name it.
 
-On ec1 the views pass the hand-off check, with the models' margins within
+On pr1 the views pass the hand-off check, with the models' margins within
 -0.40 to +0.41 ps of the block's own over 222 ports at SS. The whole sign-off
-of ec1 ends open on the static drop (see Static IR drop) and on four inputs
-of a level-1 macro that its equivalence check leaves undecided (see What was
-run).
+of pr1 ends open on the static drop alone; its equivalence check proves it equal to ec1's routed netlist in full (see Static IR drop and What was run).
 
 Hand-off views
 --------------
 
-``make rev2-handoff`` writes the views from ec1's routed database into
-``build/rev2/handoff`` and checks them. ``make handoff`` does the same for
-rl3's database into ``build/handoff``. Nothing in the layout flow's results
+``make pr1-handoff`` writes the views from pr1's routed database into
+``build/pr1/handoff`` and checks them. ``make rev2-handoff`` does the same
+for ec1's database into ``build/rev2/handoff`` and ``make handoff`` for rl3's
+into ``build/handoff``. Nothing in the layout flow's results
 is changed.
 
 =======================  ==========================================================
@@ -82,8 +89,8 @@ Pins
 ----
 
 Positions are pin centres in block coordinates, y on the west and east edges
-and x on the north and south edges, as they stand in ec1's DEF, which keeps
-rl3's pins. Each signal pin is a 0.084 um long shape at the die edge, 0.024 um
+and x on the north and south edges, as they stand in pr1's DEF, which keeps
+ec1's and rl3's pins. Each signal pin is a 0.084 um long shape at the die edge, 0.024 um
 wide. The bits of a bus run in rising order of the position.
 
 =====  =====  ========================  =====================  =======
@@ -123,11 +130,11 @@ Abstract
 M1 to M6 are obstructed over the whole die. On M7 the obstructions are stripes
 between the reserved tracks, each kept 0.048 um clear of the track's centre,
 so the chip can route on every reserved track and on nothing else over the
-block. ec1's abstract has 1,646 such stripes and leaves the 1,646 reserved
+block. pr1's abstract has 1,646 such stripes and leaves the 1,646 reserved
 tracks open. The flow obstructed the reserved tracks before routing rl3, and
 the grid's M7 straps lie on free tracks. The layout checks, which look for any
-shape of the block on a reserved track, found none on ec1's layout
-(``make signoff`` at commit b775852) and none on rl3's (``make layout-checks``
+shape of the block on a reserved track, found none on pr1's layout
+(``make signoff`` at commit 0ac266c), none on ec1's and none on rl3's (``make layout-checks``
 in CI on a clean clone that builds it exactly). Implant layers do not appear,
 and the seven-layer technology has no layer above M7.
 
@@ -154,7 +161,7 @@ keep-out                    0.048 um on each side of a track's centre
 Supply straps and feed points
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-On ec1, as on rl3, each net has 475 vertical M7 straps, 0.032 um wide over
+On pr1, as on ec1 and rl3, each net has 475 vertical M7 straps, 0.032 um wide over
 the full height of the die, each on a free track. East of x = 150 um every
 21 tracks (1.344 um) hold three straps of each net and west of it one, which
 gives 365 and 110 straps of each net. The first VDD strap is at x = 3.024 um
@@ -163,9 +170,9 @@ straps, one of each net about every 5 um (4.0 to 8.1 um apart), which carry
 the stacked vias down to the cell rails and the macros' M4 stripes. The
 stacks' M4 and M6 pads are bars along the track. The 36 M6 straps of each
 net are 0.288 um wide and span the die over every 20th rail of their net,
-except that the one nearest each feed row lies on the feed's rail. On ec1 the
+except that the one nearest each feed row lies on the feed's rail. On pr1 the
 grid takes 19.5% of the M6 tracks and 19.5% of the M7 tracks (layout checks
-in ``make signoff``), the same as on rl3.
+in ``make signoff``), the same as on ec1 and rl3.
 
 The chip feeds each net at points of a 50 um lattice, VDD and VSS offset by
 (25, 25) um. This is a placement rule for the chip: every slice sits at the
@@ -179,8 +186,8 @@ Drop at other lattice offsets). The block's VDD feeds then fall at (12 + 50i,
 14 + 50j) um and its VSS feeds at (37 + 50i, 39 + 50j) um in block
 coordinates, 28 and 24 points inside the core. Each feed lands on the crossing
 of an M7 and an M6 strap of its net nearest its lattice point, at the
-positions below, and the drops of ec1 and rl3 were computed with the feeds
-there. A slice at another offset has another drop (see Drop at other lattice
+positions below, and the drops of pr1, ec1 and rl3 were computed with the
+feeds there. A slice at another offset has another drop (see Drop at other lattice
 offsets).
 
 ====  ================================================  =========================  ======
@@ -196,29 +203,29 @@ Static IR drop
 ^^^^^^^^^^^^^^
 
 The specification limits the static drop to 3% per rail, from the M7 feed
-points to the cell rails. The whole sign-off of ec1 gives 3.77% on VDD and
-4.43% on VSS, the same as rl3's, so the limit is not met and the item is open
-(a pending item of the sign-off). The worst VDD node is the clock buffer
+points to the cell rails. The whole sign-off of pr1 gives 3.77% on VDD and
+4.42% on VSS (3.7667% and 4.4244%; ec1 and rl3 3.7724% and 4.4286%), so the
+limit is not met and the item is open (a pending item of the sign-off). The worst VDD node is the clock buffer
 clkbuf_leaf_1__016339_ at (278.6, 194.1) um, on the north edge beside level-1
 macro 1, and the worst VSS node is the east leaf macro
-u_lookup.u_leaf_ram_b2_span.u_macro, on both layouts. The sign-off adds each
+u_lookup.u_leaf_ram_b2_span.u_macro, on all three layouts. The sign-off adds each
 macro view's own power to the stated macro power, 14.1 mW of views and 22.5 mW
-stated in a workload of 47.6 mW on ec1 as on rl3, while the specification's IR
+stated in a workload of 47.354 mW on pr1 (47.6 mW on ec1 and rl3), while the specification's IR
 budget takes the stated power alone. The estimates in the other rows below
 were made on rl3, whose calibrated estimate (``make ir-estimate``) equals its
-sign-off node for node. They were not made again on ec1, which has rl3's grid
-and feeds and the same drop at sign-off.
+sign-off node for node. They were not made again on ec1 or pr1, which have
+rl3's grid and feeds and the same drop at sign-off within 0.01%.
 
 =====================================  ================  ================  ==========================
 Case, typical corner                   VDD               VSS               Source
 =====================================  ================  ================  ==========================
-func, workload, views' power and       26.4 mV (3.77%)   31.0 mV (4.43%)   whole sign-off of ec1
-stated power                                                               (rl3 the same)
+func, workload, views' power and       26.4 mV (3.77%)   31.0 mV (4.42%)   whole sign-off of pr1
+stated power                                                               (ec1, rl3 4.43%)
 func, workload, stated power alone     17.7 mV (2.53%)   18.6 mV (2.66%)   calibrated estimate, rl3
 scan shift at 100 MHz, stated power    12.2 mV (1.74%)   17.4 mV (2.49%)   shift estimate, rl3
 alone
-scan shift at 100 MHz, views' power    18.1 mV (2.59%)   20.8 mV (2.98%)   shift estimate, rl3
-and stated power
+scan shift at 100 MHz, views' power    18.1 mV (2.58%)   20.8 mV (2.97%)   shift estimate, pr1
+and stated power                                                           (rl3 2.59%, 2.98%)
 =====================================  ================  ================  ==========================
 
 Every figure in the table is an estimate, since the macros are abstract views
@@ -244,8 +251,9 @@ stated macro power as the sign-off does, and once with each macro at its
 stated power alone, as the specification's IR budget takes it. The offset is
 that of the VDD lattice, and VSS lies 25 um further in x and in y. These
 figures are estimates of the sweep, not sign-off figures. They are rl3's, and
-the sweep was not run again on ec1, since ec1 has rl3's grid, feeds and
-placement and its workload power (47.6 mW) equals rl3's.
+the sweep was not run again on ec1 or pr1, which have rl3's grid, feeds and
+placement; ec1's workload power (47.6 mW) equals rl3's, and pr1's is 0.27 mW
+lower, which moved the sign-off's drop by less than 0.01%.
 
 ==========  ================  ================  ==============  ============================
 VDD origin  Workload VDD      Workload VSS      Stated only     Note
@@ -285,7 +293,9 @@ Clocks
 ------
 
 The clock trees were built inside the block. The figures below are from
-``make clock-report`` on ec1's routed database, run by ``make signoff``, with
+``make clock-report`` on pr1's routed database, run by ``make signoff``, and
+equal ec1's to the tenth of a picosecond, since the swaps touched no cell of
+the trees and no flop. The report runs with
 its extracted parasitics and the functional constraints, whose clock ports are
 driven by BUFx4_ASAP7_75t_R. An arrival is midway between early and late, and
 the mean counts the rising-edge registers without the macros and clock gates.
@@ -300,7 +310,7 @@ clk_ctl   SS      223        96.9        98.4        99.4        2.5        1.5
 clk_ctl   FF      223        60.8        61.9        62.8        2.0        0.9
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 
-The arrivals at the macros' clock pins on ec1 are these:
+The arrivals at the macros' clock pins on pr1 (and ec1) are these:
 
 ========================================  ========  =====================  =====================
 Macros                                    Clock     SS (ps)                FF (ps)
@@ -312,14 +322,14 @@ queue macro, write side                   clk_ctl   98.7                   54.9
 ========================================  ========  =====================  =====================
 
 The port-register column is the largest distance of a register at a port
-from its clock's mean. The project's rule is 30 ps, and on ec1 every port
+from its clock's mean. The project's rule is 30 ps, and on pr1 every port
 register lies within 9.4 ps of the mean at SS and 8.1 ps at FF. The sign-off
 clocks check measures the same tree with its own method and passes it, with
-a port skew on clk_core of 9.7 ps at SS and 10.6 ps at FF in the whole
-sign-off of ec1.
+a port skew on clk_core of 9.7 ps at SS and 10.6 ps at FF in
+the whole sign-off of pr1.
 
 The timing models are written without the clock port's driver, and their
-clock pins carry less insertion than the table. On ec1 the mean arrival of
+clock pins carry less insertion than the table. On pr1 the mean arrival of
 clk_core in the models is 227.0 ps (SS), 174.8 ps (TT) and 147.1 ps (FF), and
 that of clk_ctl 77.2, 61.5 and 53.1 ps. At SS this is 9.0 ps below the table
 for clk_core and 21.2 ps below it for clk_ctl.
@@ -352,7 +362,7 @@ rst_core_n and rst_ctl_n are asynchronous. Each goes through a reset
 synchronizer, and the constraints bound the pins' paths at 1.0 ns with
 set_max_delay.
 
-The margins below are those of ec1's models, without derates. An input's
+The margins below are those of pr1's models, without derates. An input's
 setup must fit within the period less the budget, the setup uncertainty and
 the mean arrival, and an output's clock-to-output within the period less the
 budget and the uncertainty, plus the mean arrival. Hold is against the
@@ -363,40 +373,46 @@ zero transition and, at an output, at 10 fF beyond the pin's own net.
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
                                                                             (ps)
 ======  ==============================  ===============  =================  ===================
-SS      lkp_valid, lkp_key, lkp_tag     setup            167.5 lkp_valid    94.0 lkp_tag[5]
-SS      lkp_ready                       clock to output  306.8              177.5
-SS      res_*                           clock to output  168.6 res_tag[3]   133.6 res_corrected
+SS      lkp_valid, lkp_key, lkp_tag     setup            106.7 lkp_valid    94.0 lkp_tag[5]
+SS      lkp_ready                       clock to output  307.0              177.2
+SS      res_*                           clock to output  84.5 res_tag[3]    133.6 res_corrected
 SS      clk_ctl inputs                  setup            2,154.1            15.7 reg_wdata[28]
                                                          upd_data[41]
 SS      clk_ctl outputs                 clock to output  2,023.6            165.7 reg_rdata[0]
                                                          reg_rdata[30]
-TT      lkp_valid, lkp_key, lkp_tag     setup            283.7 lkp_valid    64.6 lkp_tag[5]
-TT      lkp_ready                       clock to output  375.9              119.8
-TT      res_*                           clock to output  261.3 res_tag[3]   92.2 res_corrected
+TT      lkp_valid, lkp_key, lkp_tag     setup            236.4 lkp_valid    64.6 lkp_tag[5]
+TT      lkp_ready                       clock to output  376.1              119.6
+TT      res_*                           clock to output  215.7 res_tag[3]   92.2 res_corrected
 TT      clk_ctl inputs                  setup            2,197.0            8.6 reg_wdata[28]
                                                          reg_addr[7]
 TT      clk_ctl outputs                 clock to output  2,108.2            109.8 reg_rdata[0]
                                                          reg_rdata[30]
-FF      lkp_valid, lkp_key, lkp_tag     setup            343.0 lkp_valid    46.8 lkp_tag[5]
-FF      lkp_ready                       clock to output  414.4              86.1
-FF      res_*                           clock to output  313.9 res_tag[3]   68.4 res_corrected
+FF      lkp_valid, lkp_key, lkp_tag     setup            306.5 lkp_valid    46.8 lkp_tag[5]
+FF      lkp_ready                       clock to output  414.5              86.0
+FF      res_*                           clock to output  289.5 res_tag[3]   68.4 res_corrected
 FF      clk_ctl inputs                  setup            2,217.5            4.4 reg_wdata[28]
                                                          reg_addr[7]
 FF      clk_ctl outputs                 clock to output  2,153.1            78.3 reg_rdata[0]
                                                          reg_rdata[29]
 ======  ==============================  ===============  =================  ===================
 
-With the derates of its own constraints (5%, and 10% on the macros) the
-block's setup slack on ec1 is lower: at SS 118.51 ps at lkp_valid, 277.35 ps
-at lkp_ready and 134.49 ps at res_tag[3]. The sign-off command checks these
-budgets on the block itself.
+The table is written by ``scripts/handoff_margins.py`` from the views. The
+swaps spent margin on the lookup inputs and the result outputs, whose paths
+had slack: on ec1's models the least margins at SS were 167.5 ps at
+lkp_valid and 168.6 ps at res_tag[3], and at FF 343.0 and 313.9 ps; the hold
+margins and the clk_ctl ports did not change. With the derates of its own
+constraints (5%, and 10% on the macros) the block's setup slack on pr1 is
+lower: at SS 55.16 ps at lkp_valid, 277.56 ps at lkp_ready and 46.53 ps at
+res_tag[3] (ec1: 118.51, 277.35 and 134.49 ps). The sign-off command checks
+these budgets on the block itself.
 
-The least hold margin on ec1 is that of reg_wdata[28], 4.4 ps on the FF model.
+The least hold margin on pr1, as on ec1, is that of reg_wdata[28], 4.4 ps on the FF model.
 In the session that writes the models, which has no driving cell at the
 inputs, the block's own hold slack there with its derates is -0.36 ps at TT
 and -3.02 ps at FF (``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). With the
-BUFx4_ASAP7_75t_R driver of the constraints, the whole sign-off of ec1 gives
-+9.2 ps at FF from reg_wdata[28] to reg_wdata_q[28]. The chip's own driver and
+BUFx4_ASAP7_75t_R driver of the constraints, the whole sign-off of pr1 gives
++9.2 ps at FF from reg_wdata[28] to reg_wdata_q[28], the design's worst hold
+slack, as on ec1. The chip's own driver and
 derates decide this port's hold, so the chip's timing must check it.
 
 Timing models
@@ -417,7 +433,7 @@ variation derates and without clock uncertainty. The chip applies its own to
 the block's arcs. The block's constraints give the macros twice the derate,
 because their views are typical only. On rt5 no timed path ran from an input
 port to a macro or from a macro to an output port, so the models needed no
-such extra derate. This has not been checked again on rl3 or ec1.
+such extra derate. This has not been checked again on rl3, ec1 or pr1.
 
 Each model holds setup and hold checks on 155 inputs and rising-edge arcs,
 early and late, on 67 outputs, for the lookup, result, update and register
@@ -439,16 +455,16 @@ the budgets from the reference register whose arrival is nearest the mean,
 while the model's margins count from the mean itself, so the check takes
 that register's offset out. At an input the arrival at the port less the
 budget is the reference register's arrival, and at an output the required
-time less the period, the budget and the uncertainty. On ec1 the offset lies
+time less the period, the budget and the uncertainty. On pr1 the offset lies
 between -2.3 and +9.3 ps at SS, -1.7 and +3.7 ps at TT and -1.4 and +4.0 ps
-at FF.
+at FF, as on ec1.
 
 With the offset out, the model and the block share every cell and wire delay.
 What is left is the rounding of the two files (0.01 ps each) and, at an
 output, the port's net, which the model folds into its table's load axis and
 which the check reads linearly between two load points. That share grows
-with the net's resistance times the load beyond the pin. On ec1 the largest
-difference between model and block is 0.41 ps (reg_rdata[9], SS). The
+with the net's resistance times the load beyond the pin. On pr1 the largest
+difference between model and block is 0.41 ps at SS. The
 agreement is 2 ps, which leaves room for a longer port net on a later layout.
 Errors of the kind that the check is there for are larger, such as derates
 built into a model or the clock port's driver counted into its arcs (run
@@ -457,8 +473,9 @@ timing come from one session, so an error common to both, such as wrong
 parasitics or libraries, passes this comparison and is left to the corner
 order and the read-back.
 
-On ec1 the model agrees with the block within -0.40 to +0.41 ps at SS, -0.37
-to +0.21 ps at TT and -0.34 to +0.09 ps at FF. An earlier form of the check
+On pr1 the model agrees with the block within -0.40 to +0.41 ps at SS, -0.41
+to +0.21 ps at TT and -0.34 to +0.12 ps at FF (ec1: -0.40 to +0.41, -0.37 to
++0.21 and -0.34 to +0.09 ps). An earlier form of the check
 asked 20 ps with the reference offset left in, and its replacement is
 described in the run record Hand-off views of rt5.
 
@@ -518,11 +535,11 @@ Chain  Clock     Flops     scan_in x (um)  scan_out x (um)   At scan_out
 7      clk_ctl   223       294.348         295.356           inverted
 =====  ========  ========  ==============  ================  ============
 
-On ec1 the chains hold all 14,588 scan flops, in the same chains as on rl3.
-The shift check (``make scan-shift``) traces each chain, shifts a pattern
+On pr1 the chains hold all 14,588 scan flops, in the same chains as on ec1 and
+rl3. The shift check (``make scan-shift``) traces each chain, shifts a pattern
 through it in the simulator and finds the pattern at scan_out after exactly
-the chain's length. It passed on ec1's routed database in ``make signoff`` at
-commit b775852. On rl3 it passed in CI on a clean clone of commit 58f4f73,
+the chain's length. It passed on pr1's routed database in ``make signoff`` at
+commit 0ac266c, and on ec1's at commit b775852. On rl3 it passed in CI on a clean clone of commit 58f4f73,
 whose layout flow gave rl3's global and detailed route exactly (run record CI
 run on a clean clone). Each flop has only an inverted output, and a chain
 passes the pattern unchanged where the count of inversions along it is even
@@ -536,15 +553,15 @@ The SRAMs and the register file are abstract views (fakeram) with typical
 timing only and no layout. The following figures rest on them and are
 estimates.
 
-* The static drop and the power of ec1 (47.6 mW at TT in the workload run,
-  of which the macros draw 36.6 mW, as on rl3) take the macros at their
+* The static drop and the power of pr1 (47.354 mW at TT in the workload
+  run, of which the macros draw 36.6 mW, as on ec1 and rl3) take the macros at their
   stated power of 2.0 mW for each SRAM and 0.5 mW for the register file,
   added to their Liberty power.
 * The macro arcs in the block's own timing are the typical ones at every
   corner, and the block's internal paths through the macros rest on them.
   The models' port arcs rest on them only where a timed path runs between a
-  data port and a macro. None did on rt5, and neither rl3 nor ec1 has been
-  checked (see Timing models).
+  data port and a macro. None did on rt5, and none of rl3, ec1 and pr1 has
+  been checked (see Timing models).
 * The clock insertion to the macros and the loads of the macro nets come from
   the abstract pins.
 * The GDS holds the three macro cells empty. The chip must merge the macros'
@@ -553,7 +570,7 @@ estimates.
 Netlists, parasitics and constraints
 ------------------------------------
 
-On ec1 the functional netlist has the 245 signal ports and 123,784 instances,
+On pr1, as on ec1, the functional netlist has the 245 signal ports and 123,784 instances,
 the 12 macros among them. The physical netlist adds the supply ports and the
 165,207 fill, decap and tap cells, 288,991 instances in all. The SPEF and the
 GDS are byte-for-byte copies of the routed database's. Each SDC file is the
@@ -608,35 +625,33 @@ timing script with the removal of the derates made a no-op.
 What was run
 ------------
 
-On ec1, ``make rev2-handoff`` passed the check above, and the three Liberty
-files and the abstract read back with no warning. The DEF and SPEF behind the
-views are byte for byte those that the whole sign-off of ec1 read, and the GDS
-differs from the one it judged only in the time stamps of the stream.
+On pr1, ``make pr1-handoff`` passed the check above, and the three Liberty
+files and the abstract read back with no warning. It ran in the project's
+checkout on pr1 as built there from commit 23325fc's stage, whose routed
+database equals the one that ``make signoff`` built from a clean clone
+(4833b2e1), and the views' DEF and SPEF are those of that database.
 
-The whole sign-off of ec1 ends open on two items. The static drop is over
-its limit (see Static IR drop). The equivalence check of the routed netlist
-against the resynthesized patched netlist leaves four write-data inputs of
-level-1 macro 0 undecided (u_lookup.u_level1_ram0.u_macro, wd_in[0], [1],
-[2] and [4]) and finds none that differs. Every other point of that check
-is proved, with scan_en held at 0 and the eight scan outputs not compared.
-The ECO stage proves the routed netlist equal to the patched netlist with
-every point decided and scan_en held at 0, as the run record Revision 2 by
-ECO (run ec1) gives.
+The whole sign-off of pr1 ends open on one item, the static drop (see Static
+IR drop). Its equivalence check proves pr1's routed netlist equal to ec1's in
+full, every output, register next state, clock, reset and macro input
+decided, with scan_en held at 0 and the eight scan outputs not compared, and
+its RTL check passes against revision 2's patched RTL. ec1's own whole
+sign-off (run ec1r) leaves four write-data inputs of level-1 macro 0
+undecided against the resynthesized patched netlist, which the ECO stage of
+ec1 proves (run record Revision 2 by ECO (run ec1)).
 
-``make signoff`` at commit b775852 also ran the shift check (see Scan) and the
-layout checks (see Abstract) on ec1's layout, and both passed.
-``make handoff-cases`` was not run on ec1's views. It passed on rl3's views
-(all 23 bad inputs caught) in CI on a clean clone of commit 58f4f73, whose
-layout flow gives rl3's global and detailed route exactly, together with the
-shift check and the layout checks on that layout (run record CI run on a clean
-clone).
+``make signoff`` at commit 0ac266c also ran the shift check (see Scan), the
+layout checks (see Abstract), the clock report and the four-state run on
+pr1's layout, and all passed. ``make handoff-cases`` was not run on pr1's or
+ec1's views. It passed on rl3's views (all 23 bad inputs caught) in the same
+make signoff run.
 
 The following lie beyond the views and were not done:
 
 * No chip-level timing run has read the models, and none has compared them
   with flat timing of the block inside a chip. Hold inside a block can come
   out a few picoseconds worse in flat timing than alone, and the least hold
-  margin at a port is 4.4 ps on ec1 (reg_wdata[28], FF, see Port budgets).
+  margin at a port is 4.4 ps on pr1 (reg_wdata[28], FF, see Port budgets).
 * The abstract was not placed in a chip floorplan. The chip's routing on the
   reserved tracks, the placement rule on the feed lattice and the feeds on
   the straps were not tried.

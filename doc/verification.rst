@@ -452,7 +452,11 @@ survivors (runs rl3r and ec1r, runs/signoff_0be7968.rst), passed the bench
 on both revisions. Coverage was 97.6% of lines and 97.1% of branches on both,
 and the draws caught 26 of 30 general mutants on both and 16 of 20 (revision
 1) and 17 of 20 (revision 2) control mutants, with the survivors of
-Survivors. The figures of earlier runs follow.
+Survivors. The make signoff run of commit 0ac266c (runs rl3s and pr1,
+runs/power_recovery.rst) ran the same bench, unchanged, on revision 1 and on
+revision 2's layout pr1, with the same results: bench 16 of 16, gate-level
+runs 24 of 24, coverage 97.6% and 97.1%, and the same draws and survivors.
+The figures of earlier runs follow.
 
 Run rl2, commit c6ddd24 with the level-1 pair moved (runs/signoff_rl2.rst),
 gave the same verification figures in its whole sign-off as the release.

@@ -1,6 +1,31 @@
 CI run on a clean clone
 =======================
 
+Commit 0c4f33a
+--------------
+
+The test command (.ci/run) on a clean clone of commit 0c4f33a, which adds the
+step for the pin-shape comparison of the kit's threshold libraries, with an
+empty HOME and 8 threads, took 18 minutes 52 seconds and ended "13 passed, 0
+listed misses, 0 failed". The ECO stage of layout pr1 ran beside it for part
+of that time. Steps and times, each lane printed when it ended::
+
+  === synthesis: passed in 21 s
+  === layout through global placement, with its checks: passed in 80 s
+  === equivalence of the placed netlist with the RTL: passed in 477 s
+  === sign-off before routing: passed in 548 s
+  === floorplan and scan targets, and their bad inputs: passed in 6 s
+  === sign-off: lock, design, bench, coverage, mutants: passed in 667 s
+  === revision 2: lock, design and bench on the patched copy: passed in 46 s
+  === four-state simulation after reset, and its bad inputs: passed in 4 s
+  === power-up reset from a random start, and its bad inputs: passed in 15 s
+  === unit bench of the free-node manager, and its bad inputs: passed in 28 s
+  === threshold masters' pin shapes in the kit's LEFs, and their bad inputs: passed in 1 s
+  13 passed, 0 listed misses, 0 failed
+
+Later commits change the layout pr1's stage and its records; CI's steps are
+those of 0c4f33a.
+
 Commit d33167f: a full disk
 ---------------------------
 

@@ -54,6 +54,8 @@ fs8     global route        +26.5        0           n/a       328 edges     n/a
 ec1     GDS, sign-off       +29.0 (so)   0           +9.2 ps   2 cells       0      17,066 (final)   eco_rev2.rst
 rl3r    GDS, sign-off       +29.6 (so)   0           +9.3 ps   13 edges      0      17,066 (final)   signoff_0be7968.rst
 ec1r    GDS, sign-off       +29.0 (so)   0           +9.2 ps   2 cells       0      17,066 (final)   signoff_0be7968.rst
+rl3s    GDS, sign-off       +29.6 (so)   0           +9.3 ps   13 edges      0      17,066 (final)   power_recovery.rst
+pr1     GDS, sign-off       +29.7 (so)   0           +9.2 ps   2 cells       none   17,066 (final)   power_recovery.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -117,3 +119,12 @@ rl3r and ec1r are rl3 and ec1 rebuilt by make signoff from a clean clone of
 commit 0be7968, which adds bench cases for the surviving mutants. Both
 routed databases came out bit for bit as before, so their overflow is
 rl3's and ec1's.
+
+pr1 is revision 2's layout for power: ec1 with 23,502 cells swapped to a
+higher threshold voltage by slack, an ECO on ec1's routed database that moved
+no cell and rerouted no net (the router did not run, so its DRC column reads
+none; the sign-off's routing and DRC checks judge the layout). Its overflow
+is ec1's. rl3s is rl3 rebuilt and signed off in the same make signoff run of
+a clean clone of commit 0ac266c, before pr1. The ECO's power, the goals
+set before it and what limited it are in power_recovery.rst.
+

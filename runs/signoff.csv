@@ -16,6 +16,23 @@ lpm_slice,setup_slack_ns,0.029648
 lpm_slice,synth_cells,105004
 lpm_slice,timed_endpoints,62408
 lpm_slice,wire_length_um,1.25023e+06
+lpm_slice_pr1,bench_lookup_latency_max,7
+lpm_slice_pr1,bench_lookup_window_idle_min,8
+lpm_slice_pr1,bench_lookup_window_min,7
+lpm_slice_pr1,bench_update_interval,151
+lpm_slice_pr1,cell_area_um2,17065.6
+lpm_slice_pr1,core_area_um2,60676.3
+lpm_slice_pr1,die_area_um2,62882.4
+lpm_slice_pr1,excepted_endpoints,27780
+lpm_slice_pr1,exceptions,14
+lpm_slice_pr1,hold_slack_ns,0.00924
+lpm_slice_pr1,max_delays_ns,1
+lpm_slice_pr1,period_ns,1
+lpm_slice_pr1,power_mw,47.3539
+lpm_slice_pr1,setup_slack_ns,0.029705
+lpm_slice_pr1,synth_cells,123772
+lpm_slice_pr1,timed_endpoints,62408
+lpm_slice_pr1,wire_length_um,1.25495e+06
 lpm_slice_rev2,bench_lookup_latency_max,7
 lpm_slice_rev2,bench_lookup_window_idle_min,8
 lpm_slice_rev2,bench_lookup_window_min,7
