@@ -20,7 +20,9 @@ revision 2). The swapped masters have the size and pin shapes of the old
 ones, so pr1 has ec1's netlist connections, placement, clock tree, wires,
 grid, feeds, pins and abstract; only the cells' masters and therefore timing
 and power differ. Where a section below gives a figure of ec1's that the
-swaps cannot change, it says so.
+swaps cannot change, it says so. The swaps spent setup margin that ec1 had
+at the lookup inputs and the result outputs; the budgets are still met (see
+Port budgets), and the workload power at TT fell from 47.628 to 47.354 mW.
 
 ec1 was made by a functional ECO on rl3's routed database (specification,
 Revision 2), and the run record Revision 2 by ECO (run ec1) gives its steps.
