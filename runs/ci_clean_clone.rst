@@ -1,6 +1,30 @@
 CI run on a clean clone
 =======================
 
+Commit b148ae4
+--------------
+
+The test command (.ci/run) on a clean clone of commit b148ae4 (release 1.3's
+records, with layout pr1's stage and checks), with an empty HOME and 8
+threads and nothing else running, took 12 minutes 13 seconds and ended "13
+passed, 0 listed misses, 0 failed". Steps and times, each lane printed when
+it ended::
+
+  === synthesis: passed in 16 s
+  === layout through global placement, with its checks: passed in 52 s
+  === equivalence of the placed netlist with the RTL: passed in 301 s
+  === sign-off before routing: passed in 359 s
+  === floorplan and scan targets, and their bad inputs: passed in 5 s
+  === sign-off: lock, design, bench, coverage, mutants: passed in 508 s
+  === revision 2: lock, design and bench on the patched copy: passed in 29 s
+  === four-state simulation after reset, and its bad inputs: passed in 3 s
+  === power-up reset from a random start, and its bad inputs: passed in 10 s
+  === unit bench of the free-node manager, and its bad inputs: passed in 22 s
+  === threshold masters' pin shapes in the kit's LEFs, and their bad inputs: passed in 1 s
+  13 passed, 0 listed misses, 0 failed
+
+The later commits change documents only.
+
 Commit 0c4f33a
 --------------
 
