@@ -1,21 +1,4 @@
-# Threshold-voltage swaps by slack on a routed database, for power: each swap keeps the cell's place and its
-# pin shapes (power_eco/vt_pins.tsv from the kit's LEF), so no net needs a new route.
-#
-# Rules, applied in batches from the most slack down (thresholds LPM_BINS, in ps), each batch timed with the
-# sign-off's extracted parasitics at SS before the next:
-#   slvt-to-lvt  an SLVT cell whose worst path has at least the batch's slack becomes LVT
-#   lvt-to-rvt   an LVT cell (one just made LVT too) whose worst path has at least the batch's slack becomes RVT
-# A cell's slack is the lower of its worst path's slack in this session's mode and in the other mode's table
-# (LPM_OTHER_SLACK, written by power_eco/slack.tcl at SS). After each batch, every endpoint whose worst path
-# has fallen below LPM_MARGIN ps is read, and the batch's swaps on that path are undone (rule revert-path) until
-# no such path holds a swap of the batch. Cells that drive the clock tree, flops, macros and physical cells are
-# never swapped. With LPM_START_SWAPS (a list from an earlier session), those swaps are applied first and then
-# only the revert step runs, in this session's mode.
-#
-#   LPM_LIBS  SS Liberty files of every threshold, macros last   LPM_DB  routed database   LPM_SDC  mode constraints
-#   LPM_SPEF  SS extracted parasitics      LPM_MARGIN  ps          LPM_BINS  slack thresholds, ps, high to low
-#   LPM_OUT   folder: swaps.tsv (instance, from, to, rule, slack when chosen), log lines 'power_eco:'
-#   LPM_WRITE_DB  optional: write the database with the swaps
+# threshold-voltage swaps by slack on a routed database
 foreach lib $::env(LPM_LIBS) {
   read_liberty $lib
 }
