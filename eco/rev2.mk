@@ -63,8 +63,7 @@ REV2_ECO = $(REV2)/eco
 ROUTED_START = $(ORFS_RESULTS)/5_2_route.odb
 ECO_LEF = $(PLATFORM_OUT)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(foreach macro,$(MACRO_NAMES),$(PLATFORM_OUT)/lef/$(macro).lef)
 ECO_LIBERTY = $(PLATFORM_OUT)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*
-ECO_FILES = scripts/eco_cone.py tools/eco/cone_patch.sh tools/eco/check_netlist.sh tools/eco/eqcheck_netlists.yaml.in \
-	tools/eco.mk eco/apply.tcl eco/instances.tcl eco/frozen.py
+ECO_FILES = scripts/eco_cone.py $(ECO_TOOL_FILES) eco/apply.tcl eco/instances.tcl eco/frozen.py
 
 $(STAMPS)/rev2_eco.hash: FORCE $(REV2_SYNTH)/$(TOP).v $(ORFS_RESULTS)/5_route.odb
 	$(call content_hash,$(SYNTH_OUT)/$(TOP).v $(REV2_SYNTH)/$(TOP).v $(ROUTED_START) $(ORFS_RESULTS)/5_route.sdc $(ECO_FILES),'HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN)')

@@ -38,7 +38,7 @@ nets matched on 32,768 sampled patterns failed the equivalence check on
 UNCORR_LOCATION and two counters: the patched D of UNCORR_LOCATION[0] and an
 existing net differ in 16 of the 2^20 patterns of their 20 start points,
 which sampling missed. The proved cones converge in one round, and the start
-netlist with them is equal to the patched netlist (eqcheck, strict, register
+netlist with them is equal to the patched netlist (the equivalence checker, strict, register
 by register).
 
 The ECO's goals were set from this table before the ECO first ran on the
