@@ -17,6 +17,8 @@ EQUIV_OUT = $(BUILD)/equiv
 
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's/\/\/.*//' -e '/^\s*$$/d' -e '/^\s*+/d' $(RTL_LIST) 2>/dev/null)
+FUNC_SDC = constraints/lpm_slice_func.sdc
+SYNTH_SDC = $(FUNC_SDC)
 COMMON_SDC = constraints/lpm_slice_common.sdc
 
 # stage settings, by stage, as the layout flow reads them
@@ -65,8 +67,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 # changed, so that a stage reruns on content and never on dates alone
 define content_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)) | sed 's|  $(CURDIR)/|  |'; printf '%s\n' $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.hash=) changed"; fi
+	@new=$$(mktemp $@.XXXXXX) && { sha256sum $(sort $(1)) | sed 's|  $(CURDIR)/|  |'; printf '%s\n' $(2); } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(@F:.hash=) changed"; fi
 endef
 
 stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
@@ -90,25 +92,25 @@ platform: $(PLATFORM_OUT)/.derived
 # synthesis
 $(STAMPS)/synth.hash: FORCE $(PLATFORM_OUT)/.derived
 	@test -f $(RTL_LIST) || { echo "error: $(RTL_LIST) is missing"; exit 1; }
-	$(call content_hash,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk constraints/lpm_slice_func.sdc $(COMMON_SDC) $(STAMPS)/platform.hash,$(DONT_USE))
+	$(call content_hash,$(RTL_LIST) $(RTL_FILES) tools/synth.tcl tools/flow.mk $(SYNTH_SDC) $(COMMON_SDC) $(STAMPS)/platform.hash,$(DONT_USE))
 
 $(SYNTH_OUT)/$(TOP).v: $(STAMPS)/synth.hash $(PLATFORM_OUT)/.derived
 	@mkdir -p $(SYNTH_OUT)
 	$(RUN_SYNTHESIS) $(PLATFORM_OUT) $(RTL_LIST) $(SYNTH_OUT) $(THREADS) \
-		constraints/lpm_slice_func.sdc $(COMMON_SDC) 2>&1 | tee $(SYNTH_OUT)/synth.log; test $${PIPESTATUS[0]} -eq 0
+		$(SYNTH_SDC) $(COMMON_SDC) 2>&1 | tee $(SYNTH_OUT)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 synth: $(SYNTH_OUT)/$(TOP).v
 
 $(SYNTH_OUT)/cells_by_unit.txt: $(STAMPS)/synth.hash $(PLATFORM_OUT)/.derived
 	@mkdir -p $(SYNTH_OUT)
 	$(RUN_UNIT_COUNT) $(PLATFORM_OUT) $(RTL_LIST) $(SYNTH_OUT) $(THREADS) \
-		constraints/lpm_slice_func.sdc $(COMMON_SDC) > $(SYNTH_OUT)/units.log 2>&1
+		$(SYNTH_SDC) $(COMMON_SDC) > $(SYNTH_OUT)/units.log 2>&1
 	cat $@
 
 synth-units: $(SYNTH_OUT)/cells_by_unit.txt
 
 # layout constraints: functional clocks with the test controls left free, so that shift paths get hold repair
-$(FLOW_SDC): constraints/lpm_slice_func.sdc $(COMMON_SDC) constraints/lpm_slice_flow.sdc
+$(FLOW_SDC): $(FUNC_SDC) $(COMMON_SDC) constraints/lpm_slice_flow.sdc
 	@mkdir -p $(@D)
 	cat $^ > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -288,7 +290,7 @@ shift-ir-cases: $(SHIFT_IR_RESULTS)/6_final.v $(SHIFT_IR_RESULTS)/6_final.spef $
 CLOCK_REPORT_DB ?= $(ORFS_RESULTS)/4_cts.odb
 CLOCK_REPORT_SPEF ?=
 CLOCK_REPORT_OUT = $(BUILD)/clock_report
-MODE_SDC_func = constraints/lpm_slice_func.sdc $(COMMON_SDC)
+MODE_SDC_func = $(FUNC_SDC) $(COMMON_SDC)
 PORT_SKEW_PS = 30
 clock-report: $(CLOCK_REPORT_DB)
 	@mkdir -p $(CLOCK_REPORT_OUT)
@@ -461,7 +463,7 @@ HANDOFF_CHECK_ARGS = --def $(HANDOFF_DEF) --spef $(HANDOFF_SPEF) --gds $(HANDOFF
 handoff: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SPEF) $(HANDOFF_GDS)
 	rm -rf $(HANDOFF_OUT) && mkdir -p $(HANDOFF_OUT)/work
 	grep -v '^ *set_driving_cell' $(COMMON_SDC) > $(HANDOFF_MODEL_SDC)
-	cat constraints/lpm_slice_func.sdc $(COMMON_SDC) > $(HANDOFF_OUT)/$(TOP)_func.sdc
+	cat $(FUNC_SDC) $(COMMON_SDC) > $(HANDOFF_OUT)/$(TOP)_func.sdc
 	cat constraints/lpm_slice_shift.sdc $(COMMON_SDC) > $(HANDOFF_OUT)/$(TOP)_shift.sdc
 	cp $(HANDOFF_SPEF) $(HANDOFF_OUT)/$(TOP).spef
 	cp $(HANDOFF_GDS) $(HANDOFF_OUT)/$(TOP).gds
@@ -469,7 +471,7 @@ handoff: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SPEF) $(HANDOFF_GDS)
 	LPM_DB=$(HANDOFF_DB) LPM_OUT=$(HANDOFF_OUT) $(RUN_LAYOUT_SCRIPT) flow/handoff_views.tcl \
 		> $(HANDOFF_OUT)/work/views.log 2>&1 || { tail -5 $(HANDOFF_OUT)/work/views.log; exit 1; }
 	@$(foreach corner,$(HANDOFF_CORNERS),echo "timing model $(corner)"; \
-		LPM_DB=$(HANDOFF_DB) LPM_LIBS="$(HANDOFF_LIBS_$(corner))" LPM_SDC="constraints/lpm_slice_func.sdc $(HANDOFF_MODEL_SDC)" \
+		LPM_DB=$(HANDOFF_DB) LPM_LIBS="$(HANDOFF_LIBS_$(corner))" LPM_SDC="$(FUNC_SDC) $(HANDOFF_MODEL_SDC)" \
 		LPM_SPEF=$(HANDOFF_SPEF) LPM_CORNER=$(corner) LPM_OUT=$(HANDOFF_OUT)/$(TOP)_$(corner).lib \
 		LPM_REPORT=$(HANDOFF_OUT)/$(TOP)_$(corner).rpt $(RUN_LAYOUT_SCRIPT) flow/handoff_timing.tcl \
 			> $(HANDOFF_OUT)/work/timing_$(corner).log 2>&1 || { tail -5 $(HANDOFF_OUT)/work/timing_$(corner).log; exit 1; };)
@@ -480,7 +482,7 @@ handoff: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SPEF) $(HANDOFF_GDS)
 # the derates
 handoff-cases: handoff
 	@mkdir -p $(HANDOFF_OUT)/cases/derated
-	LPM_DB=$(HANDOFF_DB) LPM_LIBS="$(HANDOFF_LIBS_ss)" LPM_SDC="constraints/lpm_slice_func.sdc $(HANDOFF_MODEL_SDC)" \
+	LPM_DB=$(HANDOFF_DB) LPM_LIBS="$(HANDOFF_LIBS_ss)" LPM_SDC="$(FUNC_SDC) $(HANDOFF_MODEL_SDC)" \
 		LPM_SPEF=$(HANDOFF_SPEF) LPM_CORNER=ss LPM_OUT=$(HANDOFF_OUT)/cases/derated/$(TOP)_ss.lib \
 		LPM_REPORT=$(HANDOFF_OUT)/cases/derated/$(TOP)_ss.rpt $(RUN_LAYOUT_SCRIPT) tests/cases/handoff_derated_model.tcl \
 		> $(HANDOFF_OUT)/cases/derated/timing.log 2>&1 || { tail -5 $(HANDOFF_OUT)/cases/derated/timing.log; exit 1; }
@@ -547,3 +549,6 @@ include eco/rev2.mk
 
 # layout pr1 of revision 2: power recovery by threshold swaps on ec1
 include power_eco/power.mk
+
+# the speed grade of revision 2 at 1.1 GHz
+include speed/speed.mk

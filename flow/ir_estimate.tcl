@@ -7,7 +7,11 @@ set volts $::env(LAYOUT_SUPPLY_VOLTS)
 # stated macro power, added to the view's own as sign-off does
 # With LPM_IR_STATED_ONLY = 1 a macro is taken at its stated power alone, and
 # with LPM_IR_TABLE_ONLY = 1 at the table's power alone.
+# LPM_IR_STATED_POWER gives them for another clock, as macro and watts pairs.
 set stated_power {fakeram_256x128 0.002 fakeram7_64x256 0.002 fakeregfile_64x64 0.0005}
+if {[info exists ::env(LPM_IR_STATED_POWER)] && $::env(LPM_IR_STATED_POWER) ne ""} {
+  set stated_power $::env(LPM_IR_STATED_POWER)
+}
 set stated_only [expr {[info exists ::env(LPM_IR_STATED_ONLY)] && $::env(LPM_IR_STATED_ONLY)}]
 if {[info exists ::env(LPM_IR_TABLE_ONLY)] && $::env(LPM_IR_TABLE_ONLY)} { set stated_power {} }
 
