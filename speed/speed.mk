@@ -39,3 +39,34 @@ class-timing:
 	python3 speed/path_stages.py $(CLASS_TIMING_OUT)/$(CLASS_TIMING_STAGE).log | tee $(CLASS_TIMING_OUT)/$(CLASS_TIMING_STAGE).txt
 
 .PHONY: class-timing
+
+# stated macro power at 1.1 GHz (W), for the drop estimates of the speed grade
+SG_STATED_POWER = fakeram_256x128 0.0022 fakeram7_64x256 0.0022 fakeregfile_64x64 0.00055
+SG_RESULTS = $(SG)/orfs/results/asap7/$(TOP)/base
+SG_SIGNOFF = $(BUILD)/signoff/$(TOP)_1100
+
+# the project's own checks on the speed grade's routed layout: scan shift through every chain, layout checks
+# (reserved tracks, layers, grid share, SLVT share, outline and utilization), the clock report at the port
+# registers, and the four-state run of its netlist on revision 2's RTL and bench
+sg-checks: $(REV2_SRC)/.applied
+	$(SG_MAKE) final
+	$(SG_MAKE) scan-shift
+	$(SG_MAKE) layout-checks
+	$(SG_MAKE) clock-report CLOCK_REPORT_DB=$(abspath $(SG_RESULTS))/6_final.odb \
+		CLOCK_REPORT_SPEF=$(abspath $(SG_RESULTS))/6_final.spef
+	$(RUN_FOUR_STATE) --netlist $(SG)/synth/$(TOP).v --rtl-list $(REV2_SRC)/files.f \
+		--bench $(REV2_SRC)/tb/four_state/four_state_tb.sv --work $(SG)/four_state
+
+# drop in scan shift after the speed grade's sign-off, and the estimate of func mode with each macro at exactly
+# its stated power, which the drop rows of the sign-off rest on
+sg-shift-ir: $(REV2_SRC)/.applied
+	LPM_IR_STATED_POWER="$(SG_STATED_POWER)" $(SG_MAKE) shift-ir SHIFT_IR_SIGNOFF=$(abspath $(SG_SIGNOFF))
+sg-ir-stated: $(REV2_SRC)/.applied
+	LPM_IR_STATED_POWER="$(SG_STATED_POWER)" LPM_IR_STATED_ONLY=1 $(SG_MAKE) ir-estimate IR_SIGNOFF=$(abspath $(SG_SIGNOFF))
+
+# the whole sign-off of the speed grade after its own checks
+signoff-sg: sg-checks
+	signoff run signoff/$(TOP)_1100.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory sg-shift-ir sg-ir-stated
+
+.PHONY: sg-checks sg-shift-ir sg-ir-stated signoff-sg
