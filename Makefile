@@ -458,7 +458,8 @@ HANDOFF_CORNERS = ss tt ff
 HANDOFF_LIBS_ss = $(SLOW_LIBS)
 HANDOFF_LIBS_tt = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
 HANDOFF_LIBS_ff = $(FAST_LIBS)
-HANDOFF_CHECK_ARGS = --def $(HANDOFF_DEF) --spef $(HANDOFF_SPEF) --gds $(HANDOFF_GDS) --lyt $(HANDOFF_LYT) \
+CORE_PERIOD_PS ?= 1000
+HANDOFF_CHECK_ARGS = --core-period $(CORE_PERIOD_PS) --def $(HANDOFF_DEF) --spef $(HANDOFF_SPEF) --gds $(HANDOFF_GDS) --lyt $(HANDOFF_LYT) \
 	--kit $(KIT_PLATFORM) --tech-lef $(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef --layout-run "$(RUN_LAYOUT_SCRIPT)"
 handoff: $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_SPEF) $(HANDOFF_GDS)
 	rm -rf $(HANDOFF_OUT) && mkdir -p $(HANDOFF_OUT)/work

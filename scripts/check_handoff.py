@@ -527,7 +527,7 @@ def check_spef(path, source):
 
 def check_sdc(views, model_sdc):
     expected = {
-        "func": [r"create_clock -name clk_core -period 1000 ", r"create_clock -name clk_ctl -period 4000 ",
+        "func": [rf"create_clock -name clk_core -period {PERIOD['clk_core']:g} ", r"create_clock -name clk_ctl -period 4000 ",
                  r"set_case_analysis 0 \[get_ports scan_en\]", r"set_case_analysis 0 \[get_ports test_mode\]"],
         "shift": [r"create_clock -name clk_core -period 10000 ", r"create_clock -name clk_ctl -period 10000 ",
                   r"set_case_analysis 1 \[get_ports scan_en\]", r"set_case_analysis 1 \[get_ports test_mode\]"],
@@ -657,7 +657,9 @@ def main():
     parser.add_argument("--lyt", required=True, help="the layer map that streamed the GDS")
     parser.add_argument("--layout-run", required=True, help="layout program and options that run a script")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--core-period", type=float, default=PERIOD["clk_core"], help="clk_core's period in func mode, ps")
     arguments = parser.parse_args()
+    PERIOD["clk_core"] = arguments.core_period
 
     def guarded(step, *step_arguments):
         try:

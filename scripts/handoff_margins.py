@@ -24,7 +24,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--core-period", type=float, default=check_handoff.PERIOD["clk_core"], help="clk_core's period, ps")
     args = parser.parse_args()
+    check_handoff.PERIOD["clk_core"] = args.core_period
     _, def_ports = check_handoff.read_def(args.def_file)
     rows = []
     for corner in check_handoff.CORNERS:

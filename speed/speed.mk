@@ -20,7 +20,7 @@ sg-constraints: $(SG_COMMON_SDC)
 SG_SETTINGS =
 
 SG_MAKE = $(MAKE) --no-print-directory BUILD=$(SG) BUILD_ROOT=$(abspath $(SG)) RTL_LIST=$(REV2_SRC)/files.f \
-	FUNC_SDC=$(SG_FUNC_SDC) SYNTH_SDC=$(SG_SYNTH_SDC) COMMON_SDC=$(SG_COMMON_SDC) $(SG_SETTINGS)
+	CORE_PERIOD_PS=909 FUNC_SDC=$(SG_FUNC_SDC) SYNTH_SDC=$(SG_SYNTH_SDC) COMMON_SDC=$(SG_COMMON_SDC) $(SG_SETTINGS)
 
 # any stage or check of revision 1's rules on the speed grade: make sg-route, sg-checks-resized, sg-layout-checks ...
 sg-%: $(REV2_SRC)/.applied $(SG_COMMON_SDC) FORCE
