@@ -43,6 +43,69 @@ On pr1 the views pass the hand-off check, with the models' margins within
 -0.40 to +0.41 ps of the block's own over 222 ports at SS. The whole sign-off
 of pr1 ends open on the static drop alone; its equivalence check proves it equal to ec1's routed netlist in full (see Static IR drop and What was run).
 
+Speed grade
+-----------
+
+The speed grade (release 1.4) is revision 2 laid out anew for clk_core at
+0.909 ns, run sg1 (specification, Speed grade; run record Speed grade of
+revision 2 at 1.1 GHz). It has revision 2's function and ID, the die, the
+pins at the same positions and layers, the macros at the same places and the
+same grid and feeds, so it drops into the same site as pr1. Its cells,
+placement, clock tree and wires are its own. clk_ctl, scan shift and the
+port budgets are unchanged; the crossings' bounds are 0.909 ns.
+
+``make sg-handoff`` writes its views into ``build/sg/handoff`` and checks
+them at 0.909 ns, with the same files as below; the SDC files set clk_core
+to 909 ps. On sg1 the views pass the hand-off check, with the models'
+margins within -0.42 to +0.47 ps of the block's own over 222 ports at SS.
+
+The margins of sg1's models, as the table under Port budgets gives them for
+pr1, with the period at 0.909 ns:
+
+======  ==============================  ===============  =================  ===================
+Corner  Ports                           Kind             Least margin (ps)  Least hold margin
+                                                                            (ps)
+======  ==============================  ===============  =================  ===================
+SS      lkp_valid, lkp_key, lkp_tag     setup            143.9 lkp_valid    63.0 lkp_tag[5]
+SS      lkp_ready                       clock to output  200.3              185.8
+SS      res_*                           clock to output  107.3 res_tag[2]   150.1 res_tag[11]
+SS      clk_ctl inputs                  setup            2,124.5            40.2 reg_wdata[4]
+                                                         upd_data[45]
+SS      clk_ctl outputs                 clock to output  1,984.4            168.3 reg_ack
+                                                         reg_rdata[30]
+TT      lkp_valid, lkp_key, lkp_tag     setup            235.8 lkp_valid    41.2 lkp_tag[5]
+TT      lkp_ready                       clock to output  279.6              123.6
+TT      res_*                           clock to output  190.0 res_tag[2]   100.4 res_tag[11]
+TT      clk_ctl inputs                  setup            2,180.7            22.7 reg_wdata[4]
+TT      clk_ctl outputs                 clock to output  2,082.0            113.3 reg_ack
+FF      lkp_valid, lkp_key, lkp_tag     setup            281.7 lkp_valid    28.5 lkp_tag[5]
+FF      lkp_ready                       clock to output  323.5              86.4
+FF      res_*                           clock to output  233.6 res_tag[2]   71.9 res_tag[11]
+FF      clk_ctl inputs                  setup            2,205.8            13.8 reg_wdata[4]
+FF      clk_ctl outputs                 clock to output  2,135.4            82.4 reg_ack
+======  ==============================  ===============  =================  ===================
+
+The lookup and result ports have more margin on sg1 than on pr1 in spite of
+the shorter period, since the repair at 0.909 ns left faster cells at the
+port registers. The mean clk_core arrival in sg1's models is 239.7 ps (SS),
+184.9 ps (TT) and 156.2 ps (FF).
+
+sg1's clock trees, from ``make sg-checks`` (the clock report on its routed
+database with its extracted parasitics):
+
+========  ======  =========  ==========  ==========  ==========  =========  ==============
+Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
+                                                                            from mean (ps)
+========  ======  =========  ==========  ==========  ==========  =========  ==============
+clk_core  SS      14,377     239.5       248.8       263.0       23.6       8.9
+clk_core  FF      14,377     151.6       160.4       170.1       18.4       8.1
+clk_ctl   SS      223        122.1       123.0       124.3       2.3        1.2
+clk_ctl   FF      223        81.9        83.0        84.4        2.5        1.3
+========  ======  =========  ==========  ==========  ==========  =========  ==============
+
+The macros' clock pins lie 244.6 to 254.5 ps (SS) and 153.0 to 165.9 ps (FF)
+on clk_core, and the queue's write side 125.9 and 78.3 ps on clk_ctl.
+
 Hand-off views
 --------------
 

@@ -1210,6 +1210,32 @@ tree and the power grid are frozen. Revision 2's sign-off compares the final
 layout with revision 1's routed database and lists the removed start cells as
 the only exception. Revision 1 stays buildable from the unpatched sources.
 
+Speed grade
+===========
+
+The speed grade is revision 2 laid out for the chip's faster bin. Its
+function, registers, ID (0x4C504D02), outline, pins, macro placement, grid
+and feeds are revision 2's and revision 1's, and so is the lookup latency.
+Only the clock and the figures that follow it differ:
+
+==============================  ==================  ==================
+Figure                          Revision 1 and 2    Speed grade
+==============================  ==================  ==================
+clk_core period in func mode    1.0 ns              0.909 ns
+set_max_delay of a crossing     at most 1.0 ns      at most 0.909 ns
+stated power, 256x128, 64x256   2.0 mW              2.2 mW
+stated power, queue             0.5 mW              0.55 mW
+==============================  ==================  ==================
+
+clk_ctl stays at 4.0 ns, scan shift at 10 ns, and the port budgets at 450 ps,
+500 ps and 1.6 ns, since they are the neighbours' delays.
+
+The speed grade is a new layout from revision 2's RTL, not an ECO. Its
+netlist is synthesized with revision 1's functional constraints (1.0 ns) and
+the speed grade's crossing bounds, since synthesis at 0.909 ns leaves the
+compares slower; placement, clock tree, repair and routing run at 0.909 ns
+with rl3's floorplan, grid and settings.
+
 
 Protocol models
 ===============

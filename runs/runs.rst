@@ -56,6 +56,10 @@ rl3r    GDS, sign-off       +29.6 (so)   0           +9.3 ps   13 edges      0  
 ec1r    GDS, sign-off       +29.0 (so)   0           +9.2 ps   2 cells       0      17,066 (final)   signoff_0be7968.rst
 rl3s    GDS, sign-off       +29.6 (so)   0           +9.3 ps   13 edges      0      17,066 (final)   power_recovery.rst
 pr1     GDS, sign-off       +29.7 (so)   0           +9.2 ps   2 cells       none   17,066 (final)   power_recovery.rst
+sa1     clock tree          -44.9        n/k         n/a       n/a           n/a    30,068           speed_grade.rst
+sa5     detailed placement  -312 (rep.)  n/k         n/a       n/a           n/a    30,100           speed_grade.rst
+sa6     clock tree          -29.4        n/k         n/a       n/a           n/a    30,100           speed_grade.rst
+sa7     global route        +14.5        0           +15.0 ps  30 edges      n/a    30,100           speed_grade.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -128,3 +132,11 @@ is ec1's. rl3s is rl3 rebuilt and signed off in the same make signoff run of
 a clean clone of commit 0ac266c, before pr1. The ECO's power, the goals
 set before it and what limited it are in power_recovery.rst.
 
+sa1 to sa7 are the speed grade's trials at clk_core 0.909 ns, on revision 2's
+RTL and rl3's floorplan, grid and settings, 6 to 8 threads. Their timing is
+at 0.909 ns: at the clock tree the project's class report
+(``make sg-class-timing``, propagated clocks, placement wires), at
+detailed placement the repair's own view (rep.), at global route the flow's
+report. Their cell area is the synthesized netlist's, at synthesis's own
+area: sa1 synthesized at 0.909 ns, sa5 to sa7 at 1.0 ns. sa6 ran the flow at
+0.96 ns. sa7's overflow is the flow's last pass (37 in its first).
