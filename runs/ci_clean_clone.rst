@@ -1,6 +1,30 @@
 CI run on a clean clone
 =======================
 
+Commit 25e6aa9
+--------------
+
+The test command (.ci/run) on a clean clone of commit 25e6aa9, which adds
+the speed grade's lock and design step, with an empty HOME and 8 threads,
+took 13 minutes 18 seconds and ended "14 passed, 0 listed misses, 0 failed".
+make signoff of commit 8155499 ran beside it in another clone, building ec1
+and pr1 (the sign-off's parasitics of ec1 among them), with no whole
+sign-off running. Steps and times, each lane printed when it ended::
+
+  === synthesis: passed in 17 s
+  === layout through global placement, with its checks: passed in 55 s
+  === equivalence of the placed netlist with the RTL: passed in 353 s
+  === sign-off before routing: passed in 367 s
+  === floorplan and scan targets, and their bad inputs: passed in 6 s
+  === sign-off: lock, design, bench, coverage, mutants: passed in 539 s
+  === revision 2: lock, design and bench on the patched copy: passed in 28 s
+  === speed grade: lock and design: passed in 7 s
+  === four-state simulation after reset, and its bad inputs: passed in 3 s
+  === power-up reset from a random start, and its bad inputs: passed in 10 s
+  === unit bench of the free-node manager, and its bad inputs: passed in 20 s
+  === threshold masters' pin shapes in the kit's LEFs, and their bad inputs: passed in 1 s
+  14 passed, 0 listed misses, 0 failed
+
 Commit b148ae4
 --------------
 
