@@ -1,6 +1,6 @@
 # the speed grade of revision 2: clk_core at 1.1 GHz, laid out from revision 2's RTL through the whole flow
 include = ["signoff/lpm_slice_1100.limits.toml", "signoff/power_sources.toml"]
-design = "build/rev2/design.json"
+design = "build/sg/design.json"
 
 [files]
 synth = "build/sg/synth/lpm_slice.v"

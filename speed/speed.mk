@@ -22,11 +22,22 @@ SG_SETTINGS =
 SG_MAKE = $(MAKE) --no-print-directory BUILD=$(SG) BUILD_ROOT=$(abspath $(SG)) RTL_LIST=$(REV2_SRC)/files.f \
 	CORE_PERIOD_PS=909 FUNC_SDC=$(SG_FUNC_SDC) SYNTH_SDC=$(SG_SYNTH_SDC) COMMON_SDC=$(SG_COMMON_SDC) $(SG_SETTINGS)
 
+# revision 2's design description with clk_core at the grade's period, so that the bench and the power run use it
+# The bench toggles its clock every half period at 1 ps resolution, so 0.909 ns would run at 0.910 ns and its
+# cycle count would drift from its own arithmetic (a planned register clear 29 cycles off after 26 us); its runs
+# take 0.908 ns, which is exact at that resolution, within 1% of the period, and slightly faster.
+$(SG)/design.json: $(REV2_SRC)/.applied speed/grade_design.py speed/speed.mk
+	@mkdir -p $(SG)
+	python3 speed/grade_design.py --source $(REV2)/design.json --out $@ --period-ns 0.909 --bench-period-ns 0.908 \
+		--sdc $(SG_FUNC_SDC) $(SG_COMMON_SDC)
+
+sg-design: $(SG)/design.json
+
 # any stage or check of revision 1's rules on the speed grade: make sg-route, sg-checks-resized, sg-layout-checks ...
 sg-%: $(REV2_SRC)/.applied $(SG_COMMON_SDC) FORCE
 	$(SG_MAKE) $*
 
-.PHONY: sg-constraints
+.PHONY: sg-constraints sg-design
 
 # worst setup path of each path class, with its stages, on a stage's database of any build
 CLASS_TIMING_STAGE ?= 3_place
@@ -65,7 +76,7 @@ sg-ir-stated: $(REV2_SRC)/.applied
 	LPM_IR_STATED_POWER="$(SG_STATED_POWER)" LPM_IR_STATED_ONLY=1 $(SG_MAKE) ir-estimate IR_SIGNOFF=$(abspath $(SG_SIGNOFF))
 
 # the whole sign-off of the speed grade after its own checks
-signoff-sg: sg-checks
+signoff-sg: sg-checks $(SG)/design.json
 	signoff run signoff/$(TOP)_1100.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory sg-shift-ir sg-ir-stated
 
