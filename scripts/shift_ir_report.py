@@ -91,3 +91,4 @@ for net in ("VDD", "VSS"):
     if share > args.limit:
         status = 1
 print("SHIFT IR ESTIMATE " + ("WITHIN LIMIT" if status == 0 else "OVER LIMIT"))
+sys.exit(status)

@@ -78,6 +78,6 @@ sg-ir-stated: $(REV2_SRC)/.applied
 # the whole sign-off of the speed grade after its own checks
 signoff-sg: sg-checks $(SG)/design.json
 	signoff run signoff/$(TOP)_1100.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory sg-shift-ir sg-ir-stated
+	$(MAKE) --no-print-directory sg-ir-stated sg-shift-ir
 
 .PHONY: sg-checks sg-shift-ir sg-ir-stated signoff-sg

@@ -121,8 +121,8 @@ class Run:
         return subprocess.run(command, cwd=ROOT, env=self.power_env(folder, **change), capture_output=True,
                               text=True, timeout=3600)
 
-    def run_report(self, power, estimate, voltages):
-        command = [sys.executable, REPORT, "--power", power, "--estimate", estimate, "--folder", voltages]
+    def run_report(self, power, estimate, voltages, *extra):
+        command = [sys.executable, REPORT, "--power", power, "--estimate", estimate, "--folder", voltages, *extra]
         return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
 
     # a copy of the good voltage folder, by links, with one file changed
@@ -217,6 +217,11 @@ def report_cell_without_row(run, folder):
     return run.run_report(table, os.path.join(folder, "ir", "ir_estimate.rpt"), os.path.join(folder, "ir"))
 
 
+def report_over_limit(run, folder):
+    return run.run_report(run.good_file("instances.tsv"), run.good_file("ir/ir_estimate.rpt"), run.good_file("ir"),
+                          "--limit", "0.5")
+
+
 # name, step, how the bad input is made and run, what the failure must say
 CASES = (
     ("activity_misses_nets", "power", power_missing_nets, r"FLW-0971\].*signal pins have no simulated activity"),
@@ -230,6 +235,7 @@ CASES = (
     ("voltage_file_short", "report", report_voltage_short, r"VSS\.voltage\.csv lacks \d+ instances"),
     ("estimate_without_power_line", "report", report_estimate_without_power_line, r"has no power line"),
     ("cell_without_row", "report", report_cell_without_row, r"\d+ cells of the layout have no row"),
+    ("drop_over_limit", "limit", report_over_limit, r"^VDD: worst .* over the 0\.5% limit"),
 )
 
 
@@ -238,6 +244,9 @@ def judge(name, step, result, expected):
     if step == "power":
         lines = [line for line in output.splitlines() if line.startswith("[ERROR ")]
         failed = result.returncode != 0
+    elif step == "limit":
+        lines = output.splitlines()
+        failed = result.returncode == 1 and "SHIFT IR ESTIMATE OVER LIMIT" in output
     else:
         lines = [line for line in output.splitlines() if line.startswith("error: ")]
         failed = result.returncode == 1 and "SHIFT IR FAIL" in output and "SHIFT IR ESTIMATE" not in output
