@@ -16,6 +16,23 @@ lpm_slice,setup_slack_ns,0.029648
 lpm_slice,synth_cells,105004
 lpm_slice,timed_endpoints,62408
 lpm_slice,wire_length_um,1.25023e+06
+lpm_slice_1100,bench_lookup_latency_max,7
+lpm_slice_1100,bench_lookup_window_idle_min,8
+lpm_slice_1100,bench_lookup_window_min,7
+lpm_slice_1100,bench_update_interval,152
+lpm_slice_1100,cell_area_um2,17471.5
+lpm_slice_1100,core_area_um2,60676.3
+lpm_slice_1100,die_area_um2,62882.4
+lpm_slice_1100,excepted_endpoints,27780
+lpm_slice_1100,exceptions,14
+lpm_slice_1100,hold_slack_ns,0.010974
+lpm_slice_1100,max_delays_ns,0.909
+lpm_slice_1100,period_ns,0.909
+lpm_slice_1100,power_mw,52.8357
+lpm_slice_1100,setup_slack_ns,0.033968
+lpm_slice_1100,synth_cells,105664
+lpm_slice_1100,timed_endpoints,62408
+lpm_slice_1100,wire_length_um,1.24231e+06
 lpm_slice_pr1,bench_lookup_latency_max,7
 lpm_slice_pr1,bench_lookup_window_idle_min,8
 lpm_slice_pr1,bench_lookup_window_min,7
