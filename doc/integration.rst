@@ -106,6 +106,19 @@ clk_ctl   FF      223        81.9        83.0        84.4        2.5        1.3
 The macros' clock pins lie 244.6 to 254.5 ps (SS) and 153.0 to 165.9 ps (FF)
 on clk_core, and the queue's write side 125.9 and 78.3 ps on clk_ctl.
 
+In the workload at TT, with clk_core at 0.909 ns, sg1 draws 52.836 mW
+(pr1 47.354 mW at 1.0 ns): 40.132 mW in the macros with their stated power
+of 2.2 and 0.55 mW, 3.611 mW in the clock trees, 4.878 mW in the flops and
+4.214 mW in the other cells, of which 1.990 mW is leakage (whole sign-off of
+sg1). These are estimates, since the macros are abstract views.
+
+The chip must allow for more drop on sg1 than on pr1. The sign-off gives
+4.04% on VDD and 4.87% on VSS with the views' power added to the stated
+power, and the calibrated estimate with each macro at its stated power alone
+2.64% and 3.03%, against 3%; in scan shift 1.90% and 2.73% with the stated
+power alone. VSS's worst node in that estimate is a cell of the logic at
+x = 220 um, y = 98 um. The speed grade is not signed off on its drop.
+
 Hand-off views
 --------------
 

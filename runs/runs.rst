@@ -60,6 +60,8 @@ sa1     clock tree          -44.9        n/k         n/a       n/a           n/a
 sa5     detailed placement  -312 (rep.)  n/k         n/a       n/a           n/a    30,100           speed_grade.rst
 sa6     clock tree          -29.4        n/k         n/a       n/a           n/a    30,100           speed_grade.rst
 sa7     global route        +14.5        0           +15.0 ps  30 edges      n/a    30,100           speed_grade.rst
+rl3t    GDS, sign-off       +29.6 (so)   0           +9.3 ps   13 edges      0      17,066 (final)   speed_grade.rst
+sg1     GDS, sign-off       +34.0 (so)   0           +11.0 ps  14 edges      0      17,472 (final)   speed_grade.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -140,3 +142,9 @@ detailed placement the repair's own view (rep.), at global route the flow's
 report. Their cell area is the synthesized netlist's, at synthesis's own
 area: sa1 synthesized at 0.909 ns, sa5 to sa7 at 1.0 ns. sa6 ran the flow at
 0.96 ns. sa7's overflow is the flow's last pass (37 in its first).
+
+rl3t and sg1 come from make signoff of a clean clone of commit 8155499, the
+speed grade's part run again after the clone was brought to 3e62bd2 (its
+design description). rl3t rebuilt rl3 bit for bit with rl3s's figures. sg1
+is sa7 routed, signed off at 0.909 ns; its overflow is that of make
+sg-pictures and its hold at FF.
