@@ -456,6 +456,18 @@ Survivors. The make signoff run of commit 0ac266c (runs rl3s and pr1,
 runs/power_recovery.rst) ran the same bench, unchanged, on revision 1 and on
 revision 2's layout pr1, with the same results: bench 16 of 16, gate-level
 runs 24 of 24, coverage 97.6% and 97.1%, and the same draws and survivors.
+
+The speed grade (run sg1, runs/speed_grade.rst) runs the same bench,
+unchanged, on revision 2's RTL and netlists with clk_core at 0.908 ns
+(the bench's ``period_ns`` plusarg, from the speed grade's design
+description): bench 16 of 16 with workload figures 7, 8, 152 and 7,
+gate-level runs 24 of 24, coverage 97.8% of lines and 97.3% of branches,
+and 26 of 30 general and 17 of 20 control mutants. At 0.909 ns the bench's
+clock toggles every half period at its 1 ps resolution and runs at 0.910 ns,
+and the ``regs`` run then planned a register clear 29 cycles after the edge
+that served it, since its cycle arithmetic divides by the nominal period;
+0.908 ns is exact at that resolution. No bench file was changed.
+
 The figures of earlier runs follow.
 
 Run rl2, commit c6ddd24 with the level-1 pair moved (runs/signoff_rl2.rst),

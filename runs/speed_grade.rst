@@ -332,3 +332,11 @@ and 3.22% on VSS with the views' power added to the stated power, over 3%
 at the east leaf macro b2_span (signoff/pending, sg_shift_ir), and 1.90% and
 2.73% with each macro at its stated power alone, as the specification
 counts it.
+
+The shift drop report printed its over-limit verdict on sg1 but exited 0,
+so ``make shift-ir`` had never failed on the limit itself; only its bad
+inputs of a broken file failed it. It now exits 1 over the limit, and the
+bad input ``drop_over_limit`` (the good report of rl3 judged against 0.5%)
+must fail it: ``tests/cases/shift_ir_cases.py`` on rl3's shift drop outputs
+of the same clone caught 12 of 12 bad inputs. rl3, ec1 and pr1 are within
+3% by that report, so their targets are unchanged.
