@@ -320,7 +320,9 @@ layout steps, 8 threads               ECO 5 min (on ec1)       synthesis 40 s, 3
 whole sign-off                        not timed alone          46 min 47 s with checks
 ====================================  =======================  =======================
 
-The speed grade costs 5.5 mW (11.6%) for 10% more clock: the clock tree's
+Hold in shift mode equals func mode's at each corner in both layouts, and
+setup in shift mode at TT and FF is +357.8 and +466.8 ps on sg1. The
+speed grade costs 5.5 mW (11.6%) for 10% more clock: the clock tree's
 power rises with the frequency (+19%), the combinational power by 28%
 with 5.4% more cells and five times the SLVT share, and the macros' by 9.7%
 with the stated power scaled to the clock. The ports keep more margin than
