@@ -225,7 +225,7 @@ commit 8155499, empty HOME, 8 threads. It built rl3, ec1, pr1 and sg1, each
 of the first three bit for bit as before (rl3's route 9244fb10, ec1's ECO
 9ee9db89, pr1's ECO 4833b2e1) and sg1 as in the project's checkout (routed
 database df358d22), ran rl3's own checks and whole sign-off (run rl3t:
-SIGNOFF OPEN, 26 passed, the drop open, every figure that of rl3s), pr1's
+SIGNOFF OPEN, 26 passed, the drop open, setup, hold, power and drop those of rl3s), pr1's
 build with ec1's parasitics run, revision 2's unit benches, and sg1's own
 checks (scan shift through all eight chains, layout checks, clock report,
 four-state simulation: all pass).
