@@ -1,6 +1,31 @@
 CI run on a clean clone
 =======================
 
+Commit 5fdb6f8
+--------------
+
+The test command (.ci/run) on a clean clone of commit 5fdb6f8 (release 1.4's
+record; the speed grade's step now makes its own design description), with
+an empty HOME and 8 threads and nothing else running, took 11 minutes 10
+seconds and ended "14 passed, 0 listed misses, 0 failed". Steps and times,
+each lane printed when it ended::
+
+  === synthesis: passed in 14 s
+  === layout through global placement, with its checks: passed in 48 s
+  === equivalence of the placed netlist with the RTL: passed in 288 s
+  === sign-off before routing: passed in 316 s
+  === floorplan and scan targets, and their bad inputs: passed in 4 s
+  === sign-off: lock, design, bench, coverage, mutants: passed in 492 s
+  === revision 2: lock, design and bench on the patched copy: passed in 24 s
+  === speed grade: lock and design: passed in 7 s
+  === four-state simulation after reset, and its bad inputs: passed in 2 s
+  === power-up reset from a random start, and its bad inputs: passed in 9 s
+  === unit bench of the free-node manager, and its bad inputs: passed in 18 s
+  === threshold masters' pin shapes in the kit's LEFs, and their bad inputs: passed in 0 s
+  14 passed, 0 listed misses, 0 failed
+
+The later commits change records only.
+
 Commit 25e6aa9
 --------------
 
