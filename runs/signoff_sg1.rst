@@ -4,11 +4,11 @@ Sign-off report of run sg1
 Excerpt of the whole sign-off of the speed grade, ``make signoff-sg THREADS=8
 SIGNOFF_ARGS=--record`` on a clean clone of commit 8155499 brought to 3e62bd2
 (runs/speed_grade.rst, part 2). One line a check with its time in seconds,
-then the failing items, the figures and the verdict::
+then the failing items, the figures and the verdict. The lock check, not
+applicable in a clone, is left out of the list::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 60 s
     PASS  grid         7 of 7 items passed, 64 s
