@@ -249,7 +249,8 @@ both 1. Words are executed one at a time in the order they were taken. The
 queue holds up to 64 words. upd_ready is 0 when the write side counts the
 queue full, and it may fall with room left, because the write side sees the
 read pointer through a synchronizer. It rises again a few clk_ctl cycles after
-the core takes a word. The outcome of each word is seen only in the registers.
+the core takes a word. While upd_ready is 0 the source may hold, change or
+withdraw its word. The outcome of each word is seen only in the registers.
 
 Update word
 -----------
@@ -369,7 +370,8 @@ Register map
 Addresses are word addresses. Reset values are set by the core reset. A
 control reset changes no register. RO registers ignore writes, RW registers
 read back what was written, WO registers read 0, and WC registers are read-only
-except that a write of any value clears them.
+except that a write of any value clears them. Bits that the table does not name
+read 0.
 
 .. list-table::
    :header-rows: 1
@@ -509,15 +511,15 @@ Injection
 
 A write to INJECT_GO sets STATUS[3], and STATUS[3] clears when the bits have
 been flipped, or when the read of a macro word found a double error and the
-injection was dropped. A macro injection writes the corrected word with the
-chosen bits flipped, so the word then holds exactly the injected error. A root
-injection flips the bits of the stored codeword. Bit numbers count from bit 0
-of the codeword as the macro or root copy stores it. The following are not
-supported and their outcome is not specified: a target that does not exist
-(bank 3, a macro index above the node's macros, a level-1 node above 63), a
-bit number at or above the codeword width, equal first and second bits with
-[31] set, and a write to INJECT_TARGET or INJECT_BITS while STATUS[3] is 1. A
-write to INJECT_GO while STATUS[3] is 1 is ignored.
+injection was dropped. A macro injection writes the whole node back corrected,
+with the chosen bits flipped in the target word, so the word then holds exactly
+the injected error. A root injection flips the bits of the stored codeword. Bit
+numbers count from bit 0 of the codeword as the macro or root copy stores it.
+The following are not supported and their outcome is not specified: a target
+that does not exist (bank 3, a macro index above the node's macros, a level-1
+node above 63), a bit number at or above the codeword width, equal first and
+second bits with [31] set, and a write to INJECT_TARGET or INJECT_BITS while
+STATUS[3] is 1. A write to INJECT_GO while STATUS[3] is 1 is ignored.
 
 
 Requests that meet
@@ -537,7 +539,9 @@ Requests that meet
      - A lookup taken at or after the commit edge uses the new tree, one taken
        before uses the old tree, each in full. The commit edge is not visible
        at the ports. Each result equals the old or the new table's answer, and
-       once a result shows the new table every later one does.
+       once a result shows the new table every later one does. An update is
+       committed before UPDATES_DONE counts it, so a lookup taken after reg_ack
+       of a read that shows the count uses the new tree.
    * - an update word and a full queue
      - upd_ready is 0 and the word is not taken. It is taken at a later edge at
        which upd_ready is 1. No word is lost, repeated or reordered.

@@ -583,7 +583,8 @@ selected root child, both words of the level-1 node and the three words of the
 leaf. Each is decoded on the way to the compare. A single error is corrected
 and the lookup proceeds with the corrected value. Its result carries
 res_corrected = 1. Root keys at or above the count are not on the path and are
-not reported.
+not reported. A word read through a pointer that holds a double error is not
+on the path, and whether its errors are flagged and counted is not specified.
 
 For a key outside the slice the result is a miss, and whether its path's
 errors are flagged or counted is not specified.
@@ -645,8 +646,9 @@ lookup that reads it before the scrub, and once by the scrub.
 
 UNCORR_LOCATION holds the location of the latest double error since the last
 clear and its valid bit. Root fields are numbered 0 to 62 for keys, 63 for the
-count and 64 + i for child i. When two double errors are found in one cycle,
-the lookup's location is kept.
+count and 64 + i for child i. For a lookup, the location is that of the first
+double error on its path. When two double errors are found in one cycle, the
+lookup's location is kept.
 
 In revision 2 a register write clears each counter and UNCORR_LOCATION
 (interface, Clearing counters). The clear takes effect at the clk_core edge at
@@ -803,7 +805,8 @@ minimum-length cases. ctl_closed is high while the clk_ctl side is in reset, so 
 reset cannot wait on a side that is itself in reset. The core answers the
 flush request only after its initialisation, so with both resets the flush
 completes after init_done. upd_ready and the register port then open at most 16
-clk_ctl cycles after lkp_ready rises. At power-up both resets must be applied
+clk_ctl cycles after lkp_ready rises, or 44 ns after rst_ctl_n rises if that
+is later. At power-up both resets must be applied
 together, and the flush gives both queue pointers a known value.
 
 Modes
