@@ -522,10 +522,9 @@ model:
 test ci:
 	bash .ci/run
 
-# the whole sign-off of revision 1 (rl3) and of the speed grade from a clean build, one after the other, each with
-# the project's own checks on its routed layout; ec1 (release 1.2) and pr1 (release 1.3) are built on the way and
-# keep sign-off targets of their own (signoff-ec1, signoff-pr1)
-# SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv, to be committed
+# the whole sign-off of revision 1, of revision 2 and of the speed grade from a clean build, one after the other,
+# each with the project's own checks on its routed layout
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv, to be committed
 FINAL_CHECKS = CLOCK_REPORT_DB=$(ORFS_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef
 SIGNOFF_ARGS ?=
 signoff: final
@@ -535,28 +534,19 @@ signoff: final
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) clock-report clock-report-cases
 	$(MAKE) --no-print-directory handoff-cases
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
+	LPM_IR_STATED_ONLY=1 $(MAKE) --no-print-directory ir-estimate IR_SIGNOFF=$(BUILD)/signoff/$(TOP)
 	$(MAKE) --no-print-directory shift-ir SHIFT_IR_SIGNOFF=$(BUILD)/signoff/$(TOP)
-	$(MAKE) --no-print-directory pr1-final rev2-unit
+	$(MAKE) --no-print-directory signoff-rev2
 	$(MAKE) --no-print-directory signoff-sg
-
-# the whole sign-off of pr1 after its own checks
-signoff-pr1: pr1-final
-	$(MAKE) --no-print-directory pr1-checks pr1-cases rev2-unit $(PR1)/start.def
-	signoff run signoff/$(TOP)_pr1.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory pr1-shift-ir
-
-.PHONY: signoff-pr1
 
 clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
 
-# revision 2 (register clears), as an ECO on the routed database
+# revision 2 (register clears): its patched sources, and its layout at 1.0 GHz
 include eco/rev2.mk
-
-# layout pr1 of revision 2: power recovery by threshold swaps on ec1
-include power_eco/power.mk
+include flow/rev2.mk
 
 # the speed grade of revision 2 at 1.1 GHz
 include speed/speed.mk
