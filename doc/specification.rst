@@ -1188,30 +1188,11 @@ lpm_pkg, and nothing else. The change is next-state logic of the five counters,
 of UNCORR_LOCATION and of two read-data bits, and the enables of the five
 counter clock gates, so no flop is added.
 
-Revision 2 is made as an ECO on revision 1's routed database, the way a block
-is changed after its layout is frozen. The patches of the RTL, the testbench
-and its model are applied to a copy of the sources, and the copy is
-synthesized with revision 1's script. An equivalence check of the two
-synthesized netlists gives the flop, clock-gate and macro inputs whose logic
-changed. Each of these gets its fan-in cone from the patched netlist, down to
-flops, ports and macro outputs. A cone takes a net of the routed database
-instead of building it again only where the net's logic is proved equal on
-every pattern of its start points, which is done for nets with up to 22 start
-points. The start netlist with the cones is proved equal to the patched
-netlist before the database is touched.
-
-In the database the cones are added, and the start cells that are left
-without a reader are removed. The new cells are placed near the cells they
-connect to and legalized with every start cell locked. Only the new cells and
-their nets may be repaired. The nets with new or removed pins are routed again
-incrementally, the rows are filled, and the GDS is written by revision 1's
-final steps. The routed netlist is proved equal to the patched netlist with
-scan_en held at 0.
-
-Ports, pins, pin order, outline, the place of every start cell, the clock
-tree and the power grid are frozen. Revision 2's sign-off compares the final
-layout with revision 1's routed database and lists the removed start cells as
-the only exception. Revision 1 stays buildable from the unpatched sources.
+Revision 2 is made from a copy of the sources with the patches of the RTL,
+the testbench and its model applied. The copy is laid out through revision 1's
+whole flow, with revision 1's floorplan, pins, grid, feeds and settings, and
+signed off against the same limits. Revision 1 stays buildable from the
+unpatched sources.
 
 Speed grade
 ===========
@@ -1237,7 +1218,7 @@ The speed grade is a new layout from revision 2's RTL, not an ECO. Its
 netlist is synthesized with revision 1's functional constraints (1.0 ns) and
 the speed grade's crossing bounds, since synthesis at 0.909 ns leaves the
 compares slower; placement, clock tree, repair and routing run at 0.909 ns
-with rl3's floorplan, grid and settings.
+with revision 1's floorplan, grid and settings.
 
 
 Protocol models
