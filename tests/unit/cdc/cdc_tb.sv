@@ -150,16 +150,26 @@ module cdc_tb;
   int core_half_jitter = 25;
   int ctl_half_jitter = 60;
   bit spec_clocks = 1'b1;
+  int phase_ps = -1;
 
+  // +phase_ps locks the clocks without jitter, with a clk_core edge that many ps after every clk_ctl edge
   initial begin
     if ($value$plusargs("core_half_ps=%d", core_half)) begin
     end
     if ($value$plusargs("ctl_half_ps=%d", ctl_half)) begin
     end
+    if ($value$plusargs("phase_ps=%d", phase_ps)) begin
+    end
     spec_clocks = core_half == 500 && ctl_half == 2000;
-    core_half_jitter = core_half / 20;
-    ctl_half_jitter = ctl_half / 33;
-    #($urandom_range(2 * core_half - 1, 0));
+    if (phase_ps >= 0) begin
+      core_half_jitter = 0;
+      ctl_half_jitter = 0;
+      #(1 + ctl_half + phase_ps - core_half);
+    end else begin
+      core_half_jitter = core_half / 20;
+      ctl_half_jitter = ctl_half / 33;
+      #($urandom_range(2 * core_half - 1, 0));
+    end
     forever begin
       #(core_half + $urandom_range(2 * core_half_jitter, 0) - core_half_jitter);
       clk_core = !clk_core;
@@ -168,7 +178,9 @@ module cdc_tb;
 
   initial begin
     #1;
-    #($urandom_range(2 * ctl_half - 1, 0));
+    if (phase_ps < 0) begin
+      #($urandom_range(2 * ctl_half - 1, 0));
+    end
     forever begin
       #(ctl_half + $urandom_range(2 * ctl_half_jitter, 0) - ctl_half_jitter);
       clk_ctl = !clk_ctl;
@@ -366,6 +378,43 @@ module cdc_tb;
   always @(u_reset.ctl_reset or u_reset.core_down or u_reset.open_q or u_reset.reopen or queue_settled or u_reset.init_done_ctl or u_reset.hold_core or rst_core_n or rst_ctl_n) begin
     if (trace) $display("%0t pins %b%b ctl_reset %b core_down %b open_q %b reopen %b settled %b init_done_ctl %b hold %b",
                         $time, rst_core_n, rst_ctl_n, u_reset.ctl_reset, u_reset.core_down, u_reset.open_q, u_reset.reopen, queue_settled, u_reset.init_done_ctl, u_reset.hold_core);
+  end
+
+  // slow path into the write pointer's synchronizer
+  int write_pointer_delay_ps = 0;
+  logic [6:0] write_gray_late;
+
+  initial begin
+    write_gray_late = u_queue.write_gray;
+    forever begin
+      @(u_queue.write_gray);
+      fork
+        begin
+          automatic logic [6:0] value = u_queue.write_gray;
+          #(write_pointer_delay_ps);
+          write_gray_late = value;
+        end
+      join_none
+    end
+  end
+
+  initial begin
+    if ($value$plusargs("write_pointer_delay_ps=%d", write_pointer_delay_ps) && write_pointer_delay_ps > 0) begin
+      force u_queue.u_sync_write_pointer.d = write_gray_late;
+    end
+  end
+
+  // the core fetches only words that the clk_ctl side has written, checked once the core reset has acted
+  always @(posedge clk_core) begin
+    logic [6:0] words;
+    if (powered && u_queue.fetch === 1'b1 && !$isunknown(u_queue.write_bin) && !$isunknown(u_queue.read_bin)) begin
+      words = u_queue.write_bin - u_queue.read_bin;
+      checks++;
+      if (words == 0 || words > 64) begin
+        fail($sformatf("fetch at read pointer %0d with write pointer %0d, synchronized Gray %07b",
+                       u_queue.read_bin, u_queue.write_bin, u_queue.write_gray_core));
+      end
+    end
   end
 
   // x checks once the first reset has ended

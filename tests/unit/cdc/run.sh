@@ -13,6 +13,10 @@ jobs="${JOBS:-2}"
 # functional clocks at the specified minimum; both at the shift-mode rate; slow clk_ctl; slow clk_core
 settings="${SETTINGS:-func:500:2000:40000 equal:5000:5000:110000 slow_ctl:500:8000:120000 slow_core:4000:2000:90000}"
 
+# directed cases at the functional clocks: name, then plusargs joined by commas
+# late_write_pointer: 1,020 ps into the write pointer's synchronizer, and a clk_core edge 5 ps after every clk_ctl edge
+cases="${CASES-late_write_pointer:+phase_ps=5,+write_pointer_delay_ps=1020}"
+
 rtl=(lpm_pkg.sv lpm_reset_sync.sv lpm_reset_ctrl.sv lpm_update_queue.sv lpm_regfile.sv
      lpm_regs.sv lpm_err_counter.sv lpm_clock_gate.sv)
 sources=()
@@ -34,6 +38,24 @@ build() {
 
 passed=0
 failed=0
+
+# run VARIANT NAME SEED PLUSARGS...
+run() {
+    local variant="$1" name="$2" seed="$3"
+    shift 3
+    local log="$out/$variant/$name.seed$seed.log"
+    "$out/$variant/Vcdc_tb" +seed="$seed" +episodes="$episodes" "$@" ${EXTRA:-} \
+        +verilator+seed+"$seed" +verilator+rand+reset+2 >"$log" 2>&1
+    if grep -q "^CDC PASS" "$log"; then
+        passed=$((passed + 1))
+        echo "pass $variant $name seed $seed: $(grep -E '^words taken' "$log")"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $variant $name seed $seed"
+        grep -E "^FAIL|Error|error" "$log" | head -5
+    fi
+}
+
 for variant in plain meta; do
     if [ "$variant" = plain ]; then sync="$rtl_dir/lpm_sync.sv"; else sync="$here/meta/lpm_sync.sv"; fi
     if ! build "$variant" "$sync"; then
@@ -44,18 +66,13 @@ for variant in plain meta; do
     for setting in $settings; do
         IFS=: read -r name core_half ctl_half reset_ps <<<"$setting"
         for seed in $seeds; do
-            log="$out/$variant/$name.seed$seed.log"
-            "$out/$variant/Vcdc_tb" +seed="$seed" +episodes="$episodes" +reset_ps="$reset_ps" \
-                +core_half_ps="$core_half" +ctl_half_ps="$ctl_half" ${EXTRA:-} \
-                +verilator+seed+"$seed" +verilator+rand+reset+2 >"$log" 2>&1
-            if grep -q "^CDC PASS" "$log"; then
-                passed=$((passed + 1))
-                echo "pass $variant $name seed $seed: $(grep -E '^words taken' "$log")"
-            else
-                failed=$((failed + 1))
-                echo "FAIL $variant $name seed $seed"
-                grep -E "^FAIL|Error|error" "$log" | head -5
-            fi
+            run "$variant" "$name" "$seed" +reset_ps="$reset_ps" +core_half_ps="$core_half" +ctl_half_ps="$ctl_half"
+        done
+    done
+    for case in $cases; do
+        IFS=: read -r name plusargs <<<"$case"
+        for seed in $seeds; do
+            run "$variant" "$name" "$seed" +reset_ps=40000 ${plusargs//,/ }
         done
     done
 done
