@@ -1,6 +1,6 @@
 --- a/tests/unit/cdc/cdc_tb.sv
 +++ b/tests/unit/cdc/cdc_tb.sv
-@@ -823,8 +823,9 @@
+@@ -873,8 +873,9 @@
      sending = 1'b1;
    endtask
  
@@ -11,7 +11,7 @@
    logic [1:0]  sat_increment = 2'd0;
    logic [31:0] sat_count;
  
-@@ -832,6 +833,7 @@
+@@ -882,6 +883,7 @@
      .clk       (clk_core),
      .scan_en   (scan_en),
      .clear     (sat_clear),
@@ -19,7 +19,7 @@
      .increment (sat_increment),
      .count     (sat_count)
    );
-@@ -860,6 +862,55 @@
+@@ -910,6 +912,55 @@
      @(negedge clk_core);
      if (sat_count != 32'd0) fail("counter did not clear");
      checks += 6;
