@@ -121,7 +121,9 @@ module lpm_update_queue (
       flush_request <= 1'b1;
     end else begin
       flush_state <= flush_next;
-      flush_request <= flush_next == FLUSH_REQUEST;
+      // held high at the edge that zeroes the write pointer, so that the zero passes its synchronizer before
+      // the core sees the request fall and fetches again
+      flush_request <= flush_next == FLUSH_REQUEST || write_zero;
     end
 
     if (write_zero) begin
