@@ -82,7 +82,10 @@ proc first_stages {clock} {
 }
 
 # crossings into clk_core
-# Gray write pointer, register request level and control closure, sampled by synchronizers
+# Gray write pointer, flush request, register request level and control closure, sampled by synchronizers
+# The flush request falls one clk_ctl period after the write pointer is zeroed, and the core fetches again one
+# clk_core edge after its synchronizer takes the fall. The zero must be taken by then even when its synchronizer
+# resolves an edge late, so this bound, with the clock skew between the two paths, must stay under one clk_ctl period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ctl] -to [first_stages clk_core]
 # no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks clk_ctl] -to [first_stages clk_core]
