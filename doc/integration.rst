@@ -573,8 +573,8 @@ rst_core_n  40 ns        closes the update link and the         lkp_ready rises 
                          maps, the counters, the registers      most 4 clk_ctl cycles after that.
                          and both root copies, and empties
                          the tree. Queued updates are lost.
-rst_ctl_n   40 ns        restarts the update link and the       upd_ready rises at most 10 clk_ctl
-                         register port and flushes the queue.   cycles plus 4 clk_core cycles (44 ns)
+rst_ctl_n   40 ns        restarts the update link and the       upd_ready rises at most 11 clk_ctl
+                         register port and flushes the queue.   cycles plus 4 clk_core cycles (48 ns)
                          The tree, the registers and the        after the pin rises.
                          counters are kept, apart from a
                          register write in flight, and

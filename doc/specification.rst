@@ -762,15 +762,21 @@ queue. The tree, the registers and the counters are untouched, apart from a
 register write in flight, and lookups go on. The flush is a four-phase
 handshake. The clk_ctl side raises the flush request and holds its write
 pointer. The clk_core side, when it is not under its own internal reset, stops
-reading the queue, sets its read pointer to zero and raises the acknowledge. An
-update already taken from the queue completes. The clk_ctl side then sets its
-write pointer to zero and drops the request one clk_ctl edge later. The
+reading the queue, sets its read pointer to zero and raises the acknowledge.
+An update already taken from the queue completes. The clk_ctl side then sets
+its write pointer to zero and drops the request one clk_ctl edge later. The
 clk_core side sees the request fall, by which time the zero write pointer has
-passed its synchronizer, and drops the acknowledge. A pointer changes by more
-than one step only while the other side is not reading it, so no word is
-replayed or lost by the synchronizers. The flush state is set by the reset and
-cleared only by the handshake, so a flush that is still running when the reset
-ends completes with upd_ready low.
+passed its synchronizer, and drops the acknowledge. The zero therefore reaches
+its synchronizer at least one clk_ctl period (4.0 ns) less its crossing of at
+most 1.0 ns (0.909 ns in the speed grade) before the fall can reach the
+request's, so at least 3.0 ns (3.09 ns) ahead. Because the core fetches again
+only one clk_core edge after its synchronizer takes the fall, this lead holds
+even when the write pointer's synchronizer resolves one edge late, and it is
+left for the clock skew between the two paths, which the crossing bound does
+not count. A pointer changes by more than one step only while the other side
+is not reading it, so no word is replayed or lost by the synchronizers. The
+flush state is set by the reset and cleared only by the handshake, so a flush
+that is still running when the reset ends completes with upd_ready low.
 
 =====================================================  ==================
 Step                                                   Time
@@ -786,9 +792,9 @@ write pointer zeroed                                   1 x 4.0 ns
 
 At that length both pointers are zero before the pin rises. The reset holds
 the flush at its request from any starting state, so the falling half of the
-handshake always follows the release, and takes at most 5 clk_ctl and 4
-clk_core cycles. upd_ready rises at most 10 clk_ctl cycles plus 4
-clk_core cycles (44 ns) after rst_ctl_n rises.
+handshake always follows the release, and takes at most 6 clk_ctl and 4
+clk_core cycles. upd_ready rises at most 11 clk_ctl cycles plus 4
+clk_core cycles (48 ns) after rst_ctl_n rises.
 
 Both resets
 ^^^^^^^^^^^

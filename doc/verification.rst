@@ -457,6 +457,15 @@ runs/power_recovery.rst) ran the same bench, unchanged, on revision 1 and on
 revision 2's layout pr1, with the same results: bench 16 of 16, gate-level
 runs 24 of 24, coverage 97.6% and 97.1%, and the same draws and survivors.
 
+With the flush request held for the edge that zeroes the write pointer, a
+sign-off run of design and bench (output build/bench, lock not applicable)
+passes the bench 16 of 16 with workload figures 7, 8, 152 and 7. The power-up
+flush ends one clk_ctl cycle later than before, which shifts the bench's
+random stimulus (449 endpoints instead of 451 before the sustained part), so
+the mean update interval reads 152 where the revision 1 runs above read 151.
+Coverage, mutants, gate-level runs and the layouts have not been run on this
+RTL.
+
 The speed grade (run sg1, runs/speed_grade.rst) runs the same bench,
 unchanged, on revision 2's RTL and netlists with clk_core at 0.908 ns
 (the bench's ``period_ns`` plusarg, from the speed grade's design
@@ -849,8 +858,9 @@ unit bench, clears           lpm_regs alone: events of every register one cycle 
                              saturated counters, ignored writes, reads that must not clear
                              (``tests/unit/clears``, 788 checks)
 unit harness, clock domains  the queue and register crossings over four clock settings and
-                             six seeds, with saturated clears of 0 to 3 events
-                             (``tests/unit/cdc``)
+                             six seeds, with saturated clears of 0 to 3 events, and the
+                             late_write_pointer case, every fetch checked against the
+                             written words (``tests/unit/cdc``)
 ===========================  ============================================================
 
 On revision 2 the sign-off's lock, design and bench pass (16 of 16), coverage
@@ -876,12 +886,29 @@ resets counted the six clk_core steps of the flush at 1 ns. The harness now
 stamps the rise itself and, outside the specified clocks, bounds the
 reopening by 12 clk_ctl and 6 clk_core cycles. The specification's reset
 lengths hold at slow_core (60 ns and 64 ns derived, 90 ns applied). With the
-fix both revisions pass 48 of 48 runs, and slow_core passes 40 of 40 seeds in
-both variants. The fixed harness still fails when the ports reopen during
-initialisation or when the core drops the flush acknowledge four cycles late.
+fix both revisions pass every run of the four clock settings, and slow_core
+passes 40 of 40 seeds in both variants. The fixed harness still fails when the
+ports reopen during initialisation or when the core drops the flush
+acknowledge four cycles late.
 It does not fail when the reopening no longer waits for init_done to have
 been seen low, because with resets of the specified length init_done has
 fallen on the control side long before, so that guard is not exercised.
+
+The late_write_pointer case runs the harness at the functional clocks with
+1,020 ps on the path into the write pointer's synchronizer and a clk_core edge
+5 ps after every clk_ctl edge, in both variants and for the six seeds. In
+every run of the harness, once the core reset has acted, each fetch must find
+1 to 64 written words, counted from the real pointers. On RTL that drops the
+flush request at the edge that zeroes the write pointer the case fails 12 of
+12 runs, because the core fetches at read pointer 0 with a stale synchronized
+write pointer after the power-up flush, and in one run after a control reset,
+where the scoreboard also reports stale words. With the request dropped one
+clk_ctl edge later, as the specification orders, the harness passes 60 of 60
+runs on revision 1 (``bash tests/unit/cdc/run.sh``) and on revision 2 (``make
+rev2-unit``). Delays of 2,900 and 3,900 ps on that path also pass and 5,100 ps
+fails, in two seeds of each variant with 60 episodes. The harness replaces no
+RTL in the plain variant, but it delays the path by forcing the synchronizer's
+input, so the case depends on the simulator's force on an instance port.
 
 Limits of the checks
 --------------------
