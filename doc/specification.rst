@@ -766,17 +766,17 @@ reading the queue, sets its read pointer to zero and raises the acknowledge.
 An update already taken from the queue completes. The clk_ctl side then sets
 its write pointer to zero and drops the request one clk_ctl edge later. The
 clk_core side sees the request fall, by which time the zero write pointer has
-passed its synchronizer, and drops the acknowledge. The zero therefore reaches
-its synchronizer at least one clk_ctl period (4.0 ns) less its crossing of at
-most 1.0 ns (0.909 ns in the speed grade) before the fall can reach the
-request's, so at least 3.0 ns (3.09 ns) ahead. Because the core fetches again
-only one clk_core edge after its synchronizer takes the fall, this lead holds
-even when the write pointer's synchronizer resolves one edge late, and it is
-left for the clock skew between the two paths, which the crossing bound does
-not count. A pointer changes by more than one step only while the other side
-is not reading it, so no word is replayed or lost by the synchronizers. The
-flush state is set by the reset and cleared only by the handshake, so a flush
-that is still running when the reset ends completes with upd_ready low.
+passed its synchronizer, and drops the acknowledge. The zero write pointer
+therefore reaches its synchronizer at least 3.0 ns before the fall can reach
+the request's, one clk_ctl period (4.0 ns) less the crossing bound of 1.0 ns
+(3.09 ns with the speed grade's 0.909 ns). The core fetches again one clk_core
+edge after its synchronizer takes the fall, so the order holds even when the
+write pointer's synchronizer resolves one edge late, and those 3.0 ns are left
+for the clock skew between the two paths, which the crossing bound leaves out.
+A pointer changes by more than one step only while the other side is not
+reading it, so no word is replayed or lost by the synchronizers. The flush
+state is set by the reset and cleared only by the handshake, so a flush that
+is still running when the reset ends completes with upd_ready low.
 
 =====================================================  ==================
 Step                                                   Time
