@@ -459,12 +459,15 @@ runs 24 of 24, coverage 97.6% and 97.1%, and the same draws and survivors.
 
 With the flush request held for the edge that zeroes the write pointer, a
 sign-off run of design and bench (output build/bench, lock not applicable)
-passes the bench 16 of 16 with workload figures 7, 8, 152 and 7. The power-up
-flush ends one clk_ctl cycle later than before, which shifts the bench's
-random stimulus (449 endpoints instead of 451 before the sustained part), so
-the mean update interval reads 152 where the revision 1 runs above read 151.
-Coverage, mutants, gate-level runs and the layouts have not been run on this
-RTL.
+passes the bench 16 of 16 with workload figures 7, 8, 152 and 7. Revision 2's
+copy gives the same (output build/rev2/signoff_bench). The power-up flush ends
+one clk_ctl cycle later than before, which shifts the bench's random stimulus
+(449 endpoints instead of 451 before the sustained part), so the mean update
+interval reads 152 where the revision 1 runs above read 151. A run of coverage
+and mutants (output build/cov_mut) passes both, with 97.4% of lines and 97.0%
+of branches, 26 of 30 general and 18 of 20 control mutants caught, and
+survivors 5, 7, 9, 17, 108 and 111 (Survivors). The gate-level runs and the
+layouts have not been run on this RTL.
 
 The speed grade (run sg1, runs/speed_grade.rst) runs the same bench,
 unchanged, on revision 2's RTL and netlists with clk_core at 0.908 ns
