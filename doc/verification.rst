@@ -85,7 +85,8 @@ FREE_NODES     Read after an update has completed, so that the nodes released 8
                edges after its commit are counted. Exact values are required
                where the tree shape follows from the specification: the initial
                value after a core reset, after a leaf has been filled to KEYS
-               keys and emptied again, and after an abandoned update. Whenever
+               keys and emptied again, after each round of the churn case and
+               after an abandoned update. Whenever
                FREE_NODES and STATUS are read with no update outstanding,
                STATUS[3:1] at 0 and both reset pins high, the level-1 nodes in
                use (64 minus the free count) must equal the root key count
@@ -146,7 +147,12 @@ split_merge  random /18 to /32 routes until the first refusal, a single error in
              refill with /9 to /32 routes and emptying it again, then after a
              core reset for each of /0, /1 and /7 the upper half of the
              covering route inserted and deleted and /24 routes that fill one
-             leaf exactly, with FREE_NODES at its initial value
+             leaf exactly, with FREE_NODES at its initial value,
+             and the churn case: after a core reset three rounds of 40 random
+             /32 routes (next hop 1) inserted and deleted in another order,
+             none with a covering route, each followed by root key count 0
+             and the initial FREE_NODES, then 34 such routes and a 35th
+             insert that must complete OK
 errors       single and double errors injected into root child 0, root key 0,
              both words of level-1 node 0 and the three words of leaf 0 of bank
              0, with the result flags, CORRECTED, UNCORRECTABLE and
@@ -159,7 +165,20 @@ errors       single and double errors injected into root child 0, root key 0,
              single error in key 10 held across two injections into key 11,
              single errors in key 40 seen by the first lookup above every
              endpoint, and a double error in key 38 flagged until the same
-             two bits are flipped back
+             two bits are flipped back,
+             the starved-word case: after a core reset a double error in leaf
+             pointer 0 of level-1 node 0 (bits 196 and 178 of macro 0), first
+             alone and then with a single error in the leaf it names (bank 0,
+             row 64), lookups held valid, and an update word of length 40
+             that must be counted BAD_LENGTH within 1,000 clk_core cycles
+             (QUEUE_WORD_BOUND), then 70 such words with upd_ready low for at
+             most that long,
+             and the root key double case: after both resets 0.0.0.0/0 (next
+             hop 0x5A5) and 90 random /32 routes, bits 1 and 38 of root key 0
+             and then of key 1 flipped, 20 random keys and every endpoint
+             flagged uncorrectable with none corrected, CORRECTED unchanged,
+             UNCORRECTABLE up by the flagged results, and every result right
+             once the bits are flipped back
 commit       ascending /24 inserts with a lookup in every cycle on the newest
              routes, until three level-1 splits have been committed, then wide
              routes under the same load (design review item DR-7), and four
@@ -445,6 +464,19 @@ a_leaf_free to fire.
 
 Results
 -------
+
+The bench of commit 973768e, run alone (``signoff run`` with lock, design and
+bench, output build/bench2), passed 14 of its 16 items. split_merge failed in
+the churn case from its first round (FREE_NODES 02fd003f after round 0 and
+02fb003f after round 1, and one root key left after round 2). errors failed in
+the second form of the starved-word case (the word not counted 1,008 cycles
+after it was taken, upd_ready low for 503 clk_ctl cycles) and in the root key
+double case (1 of the 20 random keys and 16 of the 362 endpoint keys flagged
+corrected, and after the flip-back results with next hop 0x5A5 where a /32
+route holds another). The run stopped at its limit of 20 errors before key 1.
+The workload figures were 7, 8, 151 and 7, and the twelve runs took 14.7 s.
+Revision 2's bench (``make rev2-bench``) gave the same failures and figures in
+15.4 s.
 
 The whole sign-off of commit 0be7968, which holds the cases for the
 survivors (runs rl3r and ec1r, runs/signoff_0be7968.rst), passed the bench
@@ -886,21 +918,22 @@ fallen on the control side long before, so that guard is not exercised.
 Limits of the checks
 --------------------
 
-* After every route is deleted, separators stay in the root and in level-1
-  nodes until a merge removes them (specification, Endpoint redundancy). The
-  testbench therefore requires root key count 0 and the initial FREE_NODES only
-  after a core reset. After deletes it checks that every lookup misses, that
-  exactly one level-1 node is in use per root child and that at most 7 leaves
-  are in use under each. The split_merge run (seed 1) ended with 11 root keys,
-  12 level-1 nodes and 48 leaves in use in the bench of the sign-off run.
+* Root key count 0 and the initial FREE_NODES are required after a core
+  reset and after each round of the churn case, which uses /32 routes alone.
+  After the other deletes the testbench checks only that every lookup misses,
+  that exactly one level-1 node is in use per root child and that at most 7
+  leaves are in use under each. The split_merge run (seed 1) ended with 11 root
+  keys, 12 level-1 nodes and 48 leaves in use in the bench of the sign-off run.
 * Exact FREE_NODES values are checked only where the tree shape follows from
   the specification (see Ports and checks). The leaf capacity KEYS is taken
   from the RTL package (lpm_pkg), which sets 5 as the specification's Tree and
   memories section gives, so the leaf-fill cases follow the package.
 * Only the mean update interval of the workload run is bounded (200 cycles,
   the figure of the specification's verification plan). The specification
-  gives no bound for a single update, so an updater that is slow on some
-  updates but keeps the mean is not caught.
+  gives no bound for a single update. The starved-word case holds one word of
+  length 40 to 1,000 clk_core cycles (QUEUE_WORD_BOUND in the testbench), and
+  apart from it an updater that is slow on some updates but keeps the mean is
+  not caught.
 * Root keys 58 and above are never on a lookup path. The refusal rule keeps at
   least 12 level-1 nodes free at the start of an insert, so the root holds at
   most 53 keys (specification, Capacity). A fault in those keys, or in their
@@ -949,7 +982,21 @@ Limits of the checks
 * The reference model drops redundant endpoints at every level, while the
   specification removes leaf keys only, so the model cannot predict node
   counts. Endpoint removal is therefore checked only through exact FREE_NODES
-  values on fresh trees (basic and split_merge).
+  values on fresh trees (basic and split_merge) and after the churn rounds.
+* The churn case runs three rounds of /32 routes. Redundant endpoints that
+  other patterns of updates might leave, for example under routes shorter than
+  /32 or over more rounds, are not looked for.
+* The root key double case sees a child select that takes several children
+  only where their codewords' OR decodes as a single error, or where it writes
+  such an OR back over a child. Whether that happens depends on the table
+  drawn. On the RTL of commit 973768e the case failed for 23 of seeds 1 to 24
+  (seed 1 among them) and passed for seed 23.
+* The starved-word case takes the leaf that the broken pointer names from the
+  level-1 node's packing in lpm_pkg. Its first form injects nothing else and
+  passes from a zero start, because that free leaf then decodes clean. The
+  second form gives the leaf a single error by injection first, so that every
+  lookup raises a scrub request for a free leaf. Other broken pointer bits and
+  a queue held full for longer than 70 words are not tried.
 * The FREE_NODES reads of the commit case land between commit and release in
   3 of 4 rounds with this RTL's timing. Fresh-list entries 1 and 2 are checked
   only by the unit bench.
