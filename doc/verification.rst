@@ -166,11 +166,11 @@ errors       single and double errors injected into root child 0, root key 0,
              single errors in key 40 seen by the first lookup above every
              endpoint, and a double error in key 38 flagged until the same
              two bits are flipped back,
-             the starved-word case: after a core reset a double error in leaf
-             pointer 0 of level-1 node 0 (bits 196 and 178 of macro 0), first
-             alone and then with a single error in the leaf it names (bank 0,
-             row 64), lookups held valid, and an update word of length 40
-             that must be counted BAD_LENGTH within 1,000 clk_core cycles
+             the starved-word case: after a core reset a single error in the
+             free leaf in row 1 of bank 0 and a double error in level-1 node 0
+             (bits 216 and 172 of macro 0) that points leaf pointer 0 at it,
+             lookups held valid, and an update word of length 40 that must be
+             counted BAD_LENGTH within 1,000 clk_core cycles
              (QUEUE_WORD_BOUND), then 70 such words with upd_ready low for at
              most that long,
              and the root key double case: after both resets 0.0.0.0/0 (next
@@ -465,18 +465,18 @@ a_leaf_free to fire.
 Results
 -------
 
-The bench of commit 973768e, run alone (``signoff run`` with lock, design and
-bench, output build/bench2), passed 14 of its 16 items. split_merge failed in
-the churn case from its first round (FREE_NODES 02fd003f after round 0 and
-02fb003f after round 1, and one root key left after round 2). errors failed in
-the second form of the starved-word case (the word not counted 1,008 cycles
-after it was taken, upd_ready low for 503 clk_ctl cycles) and in the root key
-double case (1 of the 20 random keys and 16 of the 362 endpoint keys flagged
-corrected, and after the flip-back results with next hop 0x5A5 where a /32
-route holds another). The run stopped at its limit of 20 errors before key 1.
-The workload figures were 7, 8, 151 and 7, and the twelve runs took 14.7 s.
+The bench of commit 04f6317, run alone (``signoff run`` with lock, design and
+bench, output build/bench4), passed 14 of its 16 items, and the two runs that
+failed are listed in signoff/pending. split_merge failed in the churn case from
+its first round (FREE_NODES 02fd003f after round 0 and 02fb003f after round 1,
+and one root key left after round 2). errors failed in the starved-word case
+(the word not counted 1,008 cycles after it was taken, upd_ready low for 503
+clk_ctl cycles) and in the root key double case (for key 0, 9 of the 20 random
+keys and 44 of the 362 endpoint keys flagged corrected, for key 1, 4 and 31,
+and after key 1 was flipped back results with the next hop of another route).
+The workload figures were 7, 8, 151 and 7, and the twelve runs took 14.2 s.
 Revision 2's bench (``make rev2-bench``) gave the same failures and figures in
-15.4 s.
+13.7 s.
 
 The whole sign-off of commit 0be7968, which holds the cases for the
 survivors (runs rl3r and ec1r, runs/signoff_0be7968.rst), passed the bench
@@ -989,14 +989,15 @@ Limits of the checks
 * The root key double case sees a child select that takes several children
   only where their codewords' OR decodes as a single error, or where it writes
   such an OR back over a child. Whether that happens depends on the table
-  drawn. On the RTL of commit 973768e the case failed for 23 of seeds 1 to 24
-  (seed 1 among them) and passed for seed 23.
+  drawn. On the RTL of commit 04f6317 the case failed for every seed from 1 to
+  24.
 * The starved-word case takes the leaf that the broken pointer names from the
-  level-1 node's packing in lpm_pkg. Its first form injects nothing else and
-  passes from a zero start, because that free leaf then decodes clean. The
-  second form gives the leaf a single error by injection first, so that every
-  lookup raises a scrub request for a free leaf. Other broken pointer bits and
-  a queue held full for longer than 70 words are not tried.
+  level-1 node's packing in lpm_pkg, and gives that leaf a single error so that
+  every lookup asks for a scrub of a free leaf. A broken pointer to a leaf that
+  decodes clean raises no scrub request and is not a case. Bits 196 and 178
+  name row 64 of bank 0, which no earlier update of the errors run writes, so
+  a four-state simulation reads it as unknown. Other pointer bits and a queue
+  held full for longer than 70 words are not tried.
 * The FREE_NODES reads of the commit case land between commit and release in
   3 of 4 rounds with this RTL's timing. Fresh-list entries 1 and 2 are checked
   only by the unit bench.
