@@ -990,7 +990,8 @@ Limits of the checks
   only where their codewords' OR decodes as a single error, or where it writes
   such an OR back over a child. Whether that happens depends on the table
   drawn. On the RTL of commit 04f6317 the case failed for every seed from 1 to
-  24.
+  24. Double errors in level-1 and leaf keys, whose children are selected the
+  same way in c1 and c2, and in the root count have no such case.
 * The starved-word case takes the leaf that the broken pointer names from the
   level-1 node's packing in lpm_pkg, and gives that leaf a single error so that
   every lookup asks for a scrub of a free leaf. A broken pointer to a leaf that
