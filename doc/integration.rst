@@ -587,8 +587,9 @@ assert and release the two resets in any order and with any overlap, as long
 as each stays low for its own minimum. At power-up both must be applied
 together, so that the flush gives both queue pointers a known value. With
 both, upd_ready and the register port open at most 16 clk_ctl cycles after
-lkp_ready rises, or 44 ns after rst_ctl_n rises if that is later. The behaviour of each port during a reset is given in the
-interface description, sections Resets and Register access and resets.
+lkp_ready rises, or 48 ns after rst_ctl_n rises if that is later. The
+behaviour of each port during a reset is given in the interface description,
+sections Resets and Register access and resets.
 
 Scan
 ----

@@ -811,9 +811,9 @@ minimum-length cases. ctl_closed is high while the clk_ctl side is in reset, so 
 reset cannot wait on a side that is itself in reset. The core answers the
 flush request only after its initialisation, so with both resets the flush
 completes after init_done. upd_ready and the register port then open at most 16
-clk_ctl cycles after lkp_ready rises, or 44 ns after rst_ctl_n rises if that
-is later. At power-up both resets must be applied
-together, and the flush gives both queue pointers a known value.
+clk_ctl cycles after lkp_ready rises, or 48 ns after rst_ctl_n rises if that
+is later. At power-up both resets must be applied together, and the flush
+gives both queue pointers a known value.
 
 Modes
 -----
