@@ -782,15 +782,17 @@ module lpm_lookup
   assign u_leaf_single = leaf_single;
   assign u_leaf_double = leaf_double;
 
-  // scrub request, one deep, from the registered flags one stage after each corrector
+  // scrub request, one deep, from the registered flags one stage after each corrector. A lookup
+  // that has met a double error asks for no scrub, because the node it reads may not be on its path
+  // (a free leaf that was never written, say) and a scrub of a node with a double error writes nothing.
   logic       scrub_l1;
   logic       scrub_leaf;
   logic       scrub_valid_q;
   logic [1:0] scrub_level_q;
   logic [9:0] scrub_addr_q;
 
-  assign scrub_l1 = m1_valid_q && m1_word_single_q;
-  assign scrub_leaf = m2_valid_q && leaf_single;
+  assign scrub_l1 = m1_valid_q && m1_word_single_q && !m1_double_q;
+  assign scrub_leaf = m2_valid_q && leaf_single && !c2_double;
 
   always_ff @(posedge clk) begin
     if (rst)

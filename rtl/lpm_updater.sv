@@ -367,6 +367,8 @@ module lpm_updater
   // scrub and injection
   logic service_level;
   logic [9:0] service_addr;
+  logic scrub_last;
+  logic scrub_turn;
   logic inject_pending;
   logic [31:0] inject_target_r;
   logic [31:0] inject_bits_r;
@@ -808,7 +810,10 @@ module lpm_updater
   assign stg_commit = state == S_COMMIT || state == S_INIT_COMMIT;
   assign free_commit = state == S_COMMIT;
   assign free_abandon = state == S_RETURN;
-  assign scrub_accept = state == S_IDLE && init_done && !release_busy && scrub_valid;
+  // after a scrub, a waiting injection or queue word goes before the next scrub, so that a stream of
+  // requests that repair nothing cannot hold the queue
+  assign scrub_turn = scrub_valid && !(scrub_last && (inject_pending || q_valid));
+  assign scrub_accept = state == S_IDLE && init_done && !release_busy && scrub_turn;
 
   // allocation and retirement
   assign leaf_alloc = leaf_alloc_ready
@@ -1549,6 +1554,7 @@ module lpm_updater
       leaf_slot_used <= used_slots('0);
       service_level <= 1'b0;
       service_addr <= '0;
+      scrub_last <= 1'b0;
       inject_pending <= 1'b0;
       injecting <= 1'b0;
     end else begin
@@ -1613,13 +1619,16 @@ module lpm_updater
 
           S_IDLE: begin
             if (!release_busy) begin
-              if (scrub_valid) begin
+              if (scrub_turn) begin
                 service_level <= scrub_level;
                 service_addr <= scrub_addr;
+                scrub_last <= 1'b1;
                 state <= S_SCRUB;
               end else if (inject_pending) begin
+                scrub_last <= 1'b0;
                 state <= S_INJECT;
               end else if (q_valid) begin
+                scrub_last <= 1'b0;
                 state <= S_POP;
               end
             end
