@@ -1,19 +1,28 @@
 #!/bin/sh
-# usage: run.sh [+test=basic|errors|random|slice] [+seed=N] [+ops=N] ...   updater alone
+# usage: run.sh [+test=basic|errors|random|slice|scrubs] [+seed=N] [+ops=N] ...   updater alone
 #        run.sh smoke                                                     whole block, a few updates and lookups
+#        run.sh scrub [+verilator+seed+N] [+first=N +second=N]           whole block, a broken leaf pointer under lookups
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 top=$(cd "$here/../../.." && pwd)
 build=${BUILD:-/tmp/updater_unit}
 options="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert -O2"
 
-if [ "$1" = smoke ]; then
+if [ "$1" = smoke ] || [ "$1" = scrub ]; then
+  mode=$1
   shift
-  mkdir -p "$build/smoke"
+  bench=slice_${mode}_tb
+  mkdir -p "$build/$mode"
   sources=$(sed "s#^#$top/#" "$top/rtl/files.f")
-  verilator $options --top-module slice_smoke_tb -Mdir "$build/smoke" $sources "$top"/tb/models/*.v \
-    "$here/slice_smoke_tb.sv" >"$build/smoke/build.log" 2>&1 || { tail -30 "$build/smoke/build.log"; exit 1; }
-  "$build/smoke/Vslice_smoke_tb" "$@"
+  # the scrub case reads a leaf that was never written, so it starts from random macro content
+  start=
+  if [ "$mode" = scrub ]; then
+    options="$options --x-initial unique"
+    start=+verilator+rand+reset+2
+  fi
+  verilator $options --top-module $bench -Mdir "$build/$mode" $sources "$top"/tb/models/*.v \
+    "$here/$bench.sv" >"$build/$mode/build.log" 2>&1 || { tail -30 "$build/$mode/build.log"; exit 1; }
+  "$build/$mode/V$bench" $start "$@"
   exit 0
 fi
 

@@ -601,6 +601,79 @@ module updater_tb;
     check_all("errors end", 10);
   endtask
 
+  // scrub requests held high throughout
+  int scrubs_taken = 0;
+  always @(posedge clk) if (scrub_accept) scrubs_taken++;
+
+  // cycles from now until the queue word is taken, or the limit
+  task automatic wait_pop(int limit, string what);
+    int cycles = 0;
+    while (!q_pop && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
+    expect_true(q_pop, $sformatf("%s: queue word taken within %0d cycles", what, limit));
+    if (verbose) $display("%s: queue word taken after %0d cycles", what, cycles);
+    if (!q_pop) scrub_valid = 1'b0;
+    while (!upd_done) @(posedge clk);
+  endtask
+
+  // the word may arrive during a scrub, and then waits for that scrub, one injection and one more scrub,
+  // two slots each, at most 48 cycles; 8 more cover the slot phase
+  localparam int POP_LIMIT = 56;
+
+  task automatic run_scrub_test();
+    logic [1023:0] d;
+    logic [511:0] before_l1;
+    logic [62:0] payload;
+    int node, taken0;
+    do_insert(32'h0A000000, 8, 12'h111);
+    do_insert(32'h0A010000, 16, 12'h222);
+    payload = {1'b0, 32'h0A000000, 6'd40, 12'h111, 6'd0, 1'b0, 5'd0};
+
+    // a free leaf, which no scrub serves, then a level-1 node in use, read and written back
+    for (int kind = 0; kind < 2; kind++) begin
+      d = cw_data(1024'(lk_child[0]), 25);
+      node = int'(d[24:19]);
+      before_l1 = l1_mem[node];
+      @(negedge clk);
+      scrub_level = kind == 0;
+      scrub_addr = (kind == 0) ? {2'd2, 8'd200} : 10'(node);
+      scrub_valid = 1'b1;
+      repeat (20) @(posedge clk);
+      taken0 = scrubs_taken;
+      repeat (80) @(posedge clk);
+      expect_true(scrubs_taken - taken0 >= ((kind == 0) ? 20 : 4), "scrubs served back to back with nothing waiting");
+
+      @(negedge clk);
+      queue.push_back({^payload, payload});
+      wait_pop(POP_LIMIT, "bad length under scrubs");
+      expect_true(upd_status == STATUS_BAD_LENGTH, "bad length status under scrubs");
+
+      // an injection and a queue word together
+      @(negedge clk);
+      inject_target = (32'(node) << 8) | 32'h6;
+      inject_bits = 32'd7;
+      inject_go = 1'b1;
+      queue.push_back({^payload, payload});
+      @(negedge clk);
+      inject_go = 1'b0;
+      wait_pop(POP_LIMIT, "injection and queue word under scrubs");
+      expect_true(!inject_busy, "injection served before the queue word");
+      if (kind == 1) expect_true(l1_mem[node] == before_l1, "held scrub repairs the injected word before the queue word");
+      l1_mem[node] = before_l1;
+
+      taken0 = scrubs_taken;
+      do_insert(32'h0A020000, 16, 12'h333);
+      expect_true(scrubs_taken > taken0, "scrubs served during an update's run");
+      do_delete(32'h0A020000, 16);
+      check_all($sformatf("scrubs %0d", kind), 10);
+    end
+    @(negedge clk);
+    scrub_valid = 1'b0;
+    repeat (40) @(posedge clk);
+  endtask
+
   task automatic dump_tree(string what);
     logic [1023:0] d;
     int count;
@@ -775,6 +848,8 @@ module updater_tb;
 
     if (test_name == "errors") begin
       run_error_test();
+    end else if (test_name == "scrubs") begin
+      run_scrub_test();
     end else if (test_name == "basic") begin
       do_insert(32'h0A000000, 8, 12'h111);
       check_all("one", 20);
