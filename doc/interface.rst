@@ -558,7 +558,11 @@ Requests that meet
      - The injection is applied after the running update completes and before
        the next queue word is taken.
    * - an injection and a pending scrub
-     - The scrub is served first.
+     - The scrub is served first, unless the updater's last service was a
+       scrub.
+   * - an update word and scrub requests
+     - The word is taken within a bound in update slots, whatever requests
+       arrive (specification, Scrub and injection).
    * - a commit and a root correction on one edge
      - The commit is applied and the correction is dropped. A later lookup
        corrects the field again and counts it again.

@@ -562,7 +562,17 @@ Scrub and injection
 
 Scrubs and injections are done by the updater between updates, never inside
 an update's reads and writes. When the updater is idle it serves a pending
-scrub first, then a pending injection, then the next queue word.
+scrub first, then a pending injection, then the next queue word. After a
+scrub, though, a waiting injection or queue word is served before the next
+scrub, so scrubs run back to back only while nothing else waits.
+
+A scrub or a macro injection takes two update slots. A scrub of a free node
+or of bank 3 takes none, and neither does a root injection. Once the updater
+has ended its work in progress, with the release after a commit, the queue
+word at the head of the queue therefore waits for at most two scrubs and one
+injection, which is six update slots, whatever scrub requests arrive. Each
+further injection that software starts in that time adds four slots, for
+itself and one more scrub.
 
 
 Error handling
@@ -603,12 +613,15 @@ Macro scrub
 -----------
 
 A lookup that corrects a macro word raises a scrub request {level, bank,
-address}. The request register holds one request, and further requests while
-it is full are dropped (their corrections are still counted). The updater
-serves the request by reading the word through a slot and writing the
-corrected word back in the next slot. This is a read-modify-write of the
-current content, and the updater is the only writer, so a scrub never restores
-older data. The node may have been replaced or freed since the lookup read it.
+address}, unless it has found a double error earlier on its path or in the
+node that holds the word. A word read after a double error may not be on the
+path, and a scrub of a node with a double error ends without a write, so such
+a request could repair nothing. The request register holds one request, and
+further requests while it is full are dropped (their corrections are still
+counted). The updater serves the request by reading the word through a slot
+and writing the corrected word back in the next slot. This is a
+read-modify-write of the current content, and the updater is the only writer,
+so a scrub never restores older data. The node may have been replaced or freed since the lookup read it.
 Writing back its current content is then harmless.
 
 Double errors

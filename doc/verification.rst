@@ -764,6 +764,42 @@ manager, the fresh test without entry 3 (mutant 108) and row 220 missing from
 the row search's any-free flag (mutant 97 of the seed-2 draw), and requires
 both to fail. The top-level bench cannot reach either change.
 
+Unit benches of the updater
+---------------------------
+
+``tests/unit/updater/run.sh`` drives ``lpm_updater`` alone with a model of the
+slots and macros, or the whole block. Two of its runs check the order of
+service under scrub requests.
+
+=================================  ==============================================
+Run                                Checks
+=================================  ==============================================
+``+test=scrubs``                   A scrub request is held high, first for a free
+                                   leaf and then for a level-1 node in use. With
+                                   nothing else waiting, at least 20 and 4 scrubs
+                                   are taken in 80 cycles. A BAD_LENGTH word, and
+                                   a word sent together with an injection, must
+                                   be taken within 56 cycles (six update slots and
+                                   one slot period for the phase). The injection
+                                   must be served first, and the held scrub of the
+                                   node in use must repair the injected word
+                                   before the word is taken.
+``scrub``                          The whole block from a random power-up state.
+                                   After both resets and a core reset alone, a
+                                   double error is injected into two leaf pointer
+                                   bits of level-1 node 0 (196 and 178, or the
+                                   pair given by +first and +second), and lookups
+                                   with random keys are then offered in every
+                                   cycle. A word of length 40 must end BAD_LENGTH
+                                   and an insert through the node UNCORRECTABLE,
+                                   each within 400 cycles, and lkp_ready must
+                                   then stay 1 for 800 cycles.
+=================================  ==============================================
+
+The second run starts from Verilator's random state, because the broken
+pointer names a leaf that was never written and only its power-up content
+can decode as a single error.
+
 Further draw
 ------------
 
@@ -950,6 +986,10 @@ Limits of the checks
   specification removes leaf keys only, so the model cannot predict node
   counts. Endpoint removal is therefore checked only through exact FREE_NODES
   values on fresh trees (basic and split_merge).
+* The order of service under scrub requests and the rule that a lookup which
+  has met a double error raises no scrub request are checked only by the
+  updater's unit benches (Unit benches of the updater), not by the top-level
+  testbench.
 * The FREE_NODES reads of the commit case land between commit and release in
   3 of 4 rounds with this RTL's timing. Fresh-list entries 1 and 2 are checked
   only by the unit bench.
