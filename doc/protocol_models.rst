@@ -75,7 +75,7 @@ The progress properties are rumur liveness properties, which require a reachable
 Results
 -------
 
-The figures below come from ``make -C model check`` and ``make -C model delay`` on this tree, with rumur 2025.02.02 and two threads. Logs are written to ``build/model``. Since stage a2 (leaf macros driven one stage after c1, for their clock gates) the figures are those of the rows marked a2: ``make -C model check`` with a time limit of 1,800 s (``MODEL_TIME_LIMIT``, the pipeline run took longer than the default 300 s on a shared machine) and the delays 3 and 4 at both periods, run alone; ``make -C model delay`` with a2 then passed with one thread (delays 0 to 3 fail at both periods, 4 and 8 pass: 1,489,014 and 1,813,892 states at period 4, 6,408,855 and 11,580,605 at period 8). The other rows are from before a2.
+The figures below come from ``make -C model check`` and ``make -C model delay`` on this tree, with rumur 2025.02.02 and two threads. Logs are written to ``build/model``. The rows marked a2 are those of the present design, with stage a2 (leaf macros driven one stage after c1, for their clock gates) and the updater's order of service (specification, Scrub and injection). They come from ``model/run.sh check``, ``delay`` and ``bad`` with a time limit of 2,400 s (``MODEL_TIME_LIMIT``), since the pipeline run takes longer than the default 300 s on a shared machine. In the delay runs with a2, delays 0 to 3 fail at both periods and 4 and 8 pass, with 1,585,132 and 1,954,034 states at period 4 and 6,789,231 and 11,960,981 at period 8. The other rows are from before a2.
 
 .. list-table::
    :header-rows: 1
@@ -97,31 +97,31 @@ The figures below come from ``make -C model check`` and ``make -C model delay`` 
      - until the lookups leave
      - pass
      - 2,900,124
-     - 94
+     - 56
    * - pipeline (a2)
      - 8
      - 8
      - pass
-     - 11,580,605
-     - 543
+     - 11,960,981
+     - 312
    * - pipeline (a2)
      - 8
      - 4
      - pass
-     - 6,408,855
-     - 274
+     - 6,789,231
+     - 178
    * - pipeline (a2)
      - 8
      - 3
      - fail
      -
-     - 1
+     - 0
    * - pipeline (a2)
      - 4
      - 4
      - pass
-     - 1,489,014
-     - 50
+     - 1,585,132
+     - 33
    * - pipeline (a2)
      - 4
      - 3
@@ -170,14 +170,14 @@ Neither model found an error in the design as the specification describes it.
 Release delay
 -------------
 
-The smallest safe delay is 4 edges with stage a2, at both slot periods (3 before it). A lookup that compares in r1 in the cycle before the commit edge C reads its level-1 node at edge C+1 and its leaf at edge C+4 (C+3 before a2). With a delay of 3 its leaf is free from edge C+3 while it still has to read it (``free leaf unreachable``, 25 steps at period 8), as a delay of 2 was before a2 (counterexample below). The result does not depend on the slot period, because the last read of an old lookup is fixed by the pipeline alone. The period only changes how soon the updater can write a freed node. The model runs at the design's period of 8.
+The smallest safe delay is 4 edges with stage a2, at both slot periods (3 before it). A lookup that compares in r1 in the cycle before the commit edge C reads its level-1 node at edge C+1 and its leaf at edge C+4 (C+3 before a2). With a delay of 3 its leaf is free from edge C+3 while it still has to read it (``free leaf unreachable``, 24 steps at period 8), as a delay of 2 was before a2 (counterexample below). The result does not depend on the slot period, because the last read of an old lookup is fixed by the pipeline alone. The period only changes how soon the updater can write a freed node. The model runs at the design's period of 8.
 
 The design uses 8. Every spare stage added before the leaf read moves the last read one edge later and adds one edge to the minimum, as a2 did. The lookup latency may grow from 7 to 11 cycles, so at most four more spare stages can be added and the minimum can reach 4 + 4 = 8. The delay of 8 is therefore safe for every allowed placement of spare stages. A spare stage after the leaf read changes nothing.
 
 Faults
 ------
 
-``make -C model bad`` runs each model once per fault below. Each run must end in a counterexample, so the target is expected to fail. It prints ``bad: all 10 faults caught (expected failure)`` and exits with status 1, or exits with status 2 if a fault went unnoticed or a run could not be made. Step counts are rules fired in the trace, which is short but not always the shortest because two threads search at once.
+``make -C model bad`` runs each model once per fault below. Each run must end in a counterexample, so the target is expected to fail. It prints ``bad: all 10 faults caught (expected failure)`` and exits with status 1, or exits with status 2 if a fault went unnoticed or a run could not be made. Step counts are rules fired in the trace of the run of ``model/run.sh bad`` on this tree, which is short but not always the shortest because two threads search at once.
 
 .. list-table::
    :header-rows: 1
@@ -187,13 +187,13 @@ Faults
      - Counterexample
    * - messages_fault1
      - The updater sends the release list to the free-node manager itself, beside the commit.
-     - The release arrives before the commit. The release list then holds nodes that the lookup root still reaches ("released node not reachable from the lookup root", 18 steps).
+     - The release arrives before the commit. The release list then holds nodes that the lookup root still reaches ("released node not reachable from the lookup root", 17 steps).
    * - messages_fault2
      - The release list is applied without waiting for the lookups in flight.
-     - Two lookups enter on the old root, an update of child 0 commits and its old level-1 node is freed while a lookup still has to read it ("free level-1 node unreachable", 20 steps).
+     - Two lookups enter on the old root, an update of child 0 commits and its old level-1 node is freed while a lookup still has to read it ("free level-1 node unreachable", 18 steps).
    * - messages_fault3
      - The scrub writes back the word that the lookup saw instead of reading the node again.
-     - A lookup on the old tree sees an upset leaf and raises a scrub. The update commits, the old leaf is freed and reused by a second update, and the scrub then writes the first tree's leaf over it ("scrub wrote content older than the node's current content", 38 steps).
+     - A lookup on the old tree sees an upset leaf and raises a scrub. The update commits, the old leaf is freed and reused by a second update, and the scrub then writes the first tree's leaf over it ("scrub wrote content older than the node's current content", 41 steps).
    * - messages_fault4
      - A root correction is kept when the commit comes first.
      - r1 sees an upset in child 0, the update of child 0 commits, and the correction then puts the old level-1 pointer back into the lookup root (19 steps).
@@ -208,7 +208,7 @@ Faults
      - A lookup compares in the cycle before the commit and selects in the cycle after it ("lookup compared with one root and selected from another", 22 steps).
    * - pipeline_fault3
      - The root correction is loaded after the commit at the same edge.
-     - The corrected old pointer overwrites the committed child and the old level-1 node goes onto the release list while still reachable (21 steps).
+     - The corrected old pointer overwrites the committed child and the old level-1 node goes onto the release list while still reachable (46 steps).
    * - pipeline_fault4
      - The root correction is written into both root copies.
      - As messages_fault5, cycle by cycle (21 steps).
@@ -241,6 +241,6 @@ The models leave out the following, and the properties are shown only for what r
 * Each level-1 node has one leaf, and an update rewrites exactly one level-1 node and one leaf. Splits, merges and root-only updates are not modelled, except that the pipeline model's root generation bits stand for a change of the root keys.
 * Double errors, error injection through the register port, the update queue and the register block are not modelled. An update that gives up stands for every abandoned update.
 * There is at most one single error at a time. Errors are placed only in words that are in use.
-* The pipeline model always has a slot pending, so a bubble enters every slot period. Its updater does not read through slots and serves a pending scrub before starting an update. Stages m2 and c2 are not kept, because a lookup makes no further read after the leaf read.
+* The pipeline model always has a slot pending, so a bubble enters every slot period. Its updater does not read through slots. An update always waits in it, so after a scrub the updater starts an update before it serves the next scrub. Stages m2 and c2 are not kept, because a lookup makes no further read after the leaf read.
 * The release delay was searched at slot periods 4 and 8 for the delays 0, 1, 2, 3 and 8 only before a2, and for 0, 1, 2, 3, 4 and 8 with a2 (``make -C model delay``, which now expects the minimum at 4, passes: 0 to 3 fail, 4 and 8 pass at both periods). Delays 5 to 7 were not run.
 * Stage a2 is modelled; no further spare stage is. The argument that 8 covers them is the derivation above, not a model run.

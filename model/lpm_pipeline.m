@@ -82,6 +82,7 @@ var
 
   updater: updater_t;
   scrub: scrub_t;
+  scrub_last: boolean;
 
 -- shared procedures
 
@@ -188,6 +189,7 @@ begin
   idle_updater();
   undefine scrub;
   scrub.full := false;
+  scrub_last := false;
 end;
 
 -- single upsets between edges, one at a time
@@ -307,9 +309,12 @@ ruleset valid: boolean; c: child_t; go: boolean do
     commit := false;
     switch updater.st
     case U_IDLE:
-      if go & scrub.full then
+      -- an update always waits here, so after a scrub the update goes first
+      if go & scrub.full & !scrub_last then
+        scrub_last := true;
         updater.st := S_READ;
       elsif go then
+        scrub_last := false;
         root_staging := root_lookup;
         root_staging.key_gen := !root_lookup.key_gen;
         for k: child_t do root_staging.child[k].gen := root_staging.key_gen endfor;
