@@ -578,7 +578,6 @@ module lpm_lookup
 
   // c1: level-1 compare, leaf address, hop override
   logic [KEYS-1:0]   l1_below;
-  logic [KEYS:0]     l1_hit;
   leaf_ptr_t         l1_ptr;
   hop_entry_t        l1_entry;
 
@@ -586,16 +585,34 @@ module lpm_lookup
     assign l1_below[j] = m1_node_q.count > COUNT_W'(j) && m1_node_q.key[j] <= m1_key_q;
   end
 
-  assign l1_hit = {l1_below, 1'b1} & ~{1'b0, l1_below};
+  // binary search as in the root, over eight children; keys 5 and 6 never compare below, so
+  // children 6 and 7 are never taken
+  localparam int SEARCH_CHILDREN = 8;
+  localparam int L1_CHOICE_W = LEAF_PTR_W + ENTRY_W;
 
-  always_comb begin
-    l1_ptr = '0;
-    l1_entry = '0;
-    for (int j = 0; j <= KEYS; j++) begin
-      l1_ptr = l1_ptr | (m1_node_q.ptr[j] & {LEAF_PTR_W{l1_hit[j]}});
-      l1_entry = l1_entry | (m1_node_q.entry[j] & {ENTRY_W{l1_hit[j]}});
+  logic [SEARCH_CHILDREN-2:0]                    l1_search;
+  logic [2*SEARCH_CHILDREN-1:1][L1_CHOICE_W-1:0] l1_choice;
+
+  assign l1_search = (SEARCH_CHILDREN - 1)'(l1_below);
+
+  for (genvar j = 0; j < SEARCH_CHILDREN; j++) begin : g_level1_child
+    if (j <= KEYS) begin : g_used
+      assign l1_choice[SEARCH_CHILDREN+j] = {m1_node_q.ptr[j], m1_node_q.entry[j]};
+    end else begin : g_unused
+      assign l1_choice[SEARCH_CHILDREN+j] = '0;
     end
   end
+
+  for (genvar node = 1; node < SEARCH_CHILDREN; node++) begin : g_level1_node
+    localparam int DEPTH = $clog2(node + 1) - 1;
+    localparam int SPAN = SEARCH_CHILDREN >> DEPTH;
+    localparam int SPLIT = (node - (1 << DEPTH)) * SPAN + SPAN / 2 - 1;
+
+    assign l1_choice[node] = (l1_choice[2*node+1] & {L1_CHOICE_W{l1_search[SPLIT]}}) |
+                             (l1_choice[2*node] & {L1_CHOICE_W{!l1_search[SPLIT]}});
+  end
+
+  assign {l1_ptr, l1_entry} = l1_choice[1];
 
   // c1 registers the leaf pointer, so that a2 drives the leaf macros and their clock gates from
   // flops
@@ -817,7 +834,6 @@ module lpm_lookup
 
   // c2: leaf compare, span select, result
   logic [KEYS-1:0] leaf_below;
-  logic [KEYS:0]   leaf_hit;
   hop_entry_t      span_entry;
   hop_entry_t      final_entry;
   logic            hit;
@@ -826,13 +842,30 @@ module lpm_lookup
     assign leaf_below[j] = m2_leaf_q.count > COUNT_W'(j) && m2_leaf_q.key[j] <= m2_key_q[j];
   end
 
-  assign leaf_hit = {leaf_below, 1'b1} & ~{1'b0, leaf_below};
+  // binary search as in c1
+  logic [SEARCH_CHILDREN-2:0]                leaf_search;
+  logic [2*SEARCH_CHILDREN-1:1][ENTRY_W-1:0] leaf_choice;
 
-  always_comb begin
-    span_entry = '0;
-    for (int j = 0; j <= KEYS; j++)
-      span_entry = span_entry | (m2_leaf_q.entry[j] & {ENTRY_W{leaf_hit[j]}});
+  assign leaf_search = (SEARCH_CHILDREN - 1)'(leaf_below);
+
+  for (genvar j = 0; j < SEARCH_CHILDREN; j++) begin : g_leaf_child
+    if (j <= KEYS) begin : g_used
+      assign leaf_choice[SEARCH_CHILDREN+j] = m2_leaf_q.entry[j];
+    end else begin : g_unused
+      assign leaf_choice[SEARCH_CHILDREN+j] = '0;
+    end
   end
+
+  for (genvar node = 1; node < SEARCH_CHILDREN; node++) begin : g_leaf_node
+    localparam int DEPTH = $clog2(node + 1) - 1;
+    localparam int SPAN = SEARCH_CHILDREN >> DEPTH;
+    localparam int SPLIT = (node - (1 << DEPTH)) * SPAN + SPAN / 2 - 1;
+
+    assign leaf_choice[node] = (leaf_choice[2*node+1] & {ENTRY_W{leaf_search[SPLIT]}}) |
+                               (leaf_choice[2*node] & {ENTRY_W{!leaf_search[SPLIT]}});
+  end
+
+  assign span_entry = leaf_choice[1];
 
   assign final_entry = span_entry.own ? span_entry : m2_entry_q;
   assign hit = final_entry.own && !m2_outside_q && !c2_double;

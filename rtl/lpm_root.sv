@@ -47,13 +47,6 @@ module lpm_root
   input  logic [ROOT_KEY_CODE_W-1:0]   inj_root_mask
 );
 
-  function automatic logic [ROOT_CHILDREN-1:0] index_mask(int bit_index);
-    logic [ROOT_CHILDREN-1:0] mask;
-    for (int i = 0; i < ROOT_CHILDREN; i++)
-      mask[i] = ((i >> bit_index) & 1) == 1;
-    return mask;
-  endfunction
-
   localparam int KCW = ROOT_KEY_CODE_W;
   localparam int CCW = ROOT_CHILD_CODE_W;
   localparam int NCW = ROOT_COUNT_CODE_W;
@@ -120,21 +113,28 @@ module lpm_root
     assign key_below[i] = key_valid[i] && key_data[i] <= lookup_key;
   end
 
-  // child select: thermometer to one-hot, then and-or
-  logic [ROOT_CHILDREN-1:0] child_hit;
+  // child select
+  // a binary search over key_below, as a tree of two-way choices, so that exactly one child is
+  // taken even when a double error in a key or in the count leaves key_below out of order.
+  // node n has the halves 2n and 2n+1, child i is node 64+i, and each key decides one node.
+  localparam int CHOICE_W = CCW + 6;
 
-  assign child_hit = {key_below, 1'b1} & ~{1'b0, key_below};
+  logic [2*ROOT_CHILDREN-1:1][CHOICE_W-1:0] choice;
 
-  always_comb begin
-    child_cw = '0;
-    for (int i = 0; i < ROOT_CHILDREN; i++)
-      child_cw = child_cw | (lookup_child_q[i] & {CCW{child_hit[i]}});
+  for (genvar i = 0; i < ROOT_CHILDREN; i++) begin : g_leaf
+    assign choice[ROOT_CHILDREN+i] = {6'(i), lookup_child_q[i]};
   end
 
-  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_index
-    localparam logic [ROOT_CHILDREN-1:0] WEIGHT = index_mask(bit_index);
-    assign child_index[bit_index] = |(child_hit & WEIGHT);
+  for (genvar node = 1; node < ROOT_CHILDREN; node++) begin : g_node
+    localparam int DEPTH = $clog2(node + 1) - 1;
+    localparam int SPAN = ROOT_CHILDREN >> DEPTH;
+    localparam int SPLIT = (node - (1 << DEPTH)) * SPAN + SPAN / 2 - 1;
+
+    assign choice[node] = (choice[2*node+1] & {CHOICE_W{key_below[SPLIT]}}) |
+                          (choice[2*node] & {CHOICE_W{!key_below[SPLIT]}});
   end
+
+  assign {child_index, child_cw} = choice[1];
 
   // errors on the path: the count and the keys below it
   logic [ROOT_KEYS-1:0] path_single;
