@@ -52,6 +52,12 @@ a level-1 node is not repeated in the level below. At each level the lookup
 takes the child whose index is the number of valid keys less than or equal to
 the key. Unused key slots compare as greater than any key.
 
+The child is found by a binary search over the compares of the node's keys, in
+which each key decides one step. The lookup therefore takes exactly one child
+whatever the compares give. While a key or the count of the node holds a
+double error, the compares can be out of order, and which child is then taken
+is not specified. The double error is flagged as described in Double errors.
+
 The range of an entry is the address range below it. Its parent entry is the
 entry one level up on the same path, so a span's parent is its leaf's level-1
 child entry, and a level-1 child entry's parent is the root child above its
@@ -615,7 +621,10 @@ Double errors
 -------------
 
 A double error on a lookup's path forces a miss (res_hit = 0,
-res_next_hop = 0) with res_uncorrectable = 1. The word is left as it is.
+res_next_hop = 0) with res_uncorrectable = 1. The word is left as it is. The
+child that such a lookup takes is one stored child of the node (Tree), so
+res_corrected is set and a root child is written back only for single errors
+on the path, as for any other lookup.
 
 A double error on an updater read abandons the update with status
 UNCORRECTABLE, so it is not committed. Later updates that read the same word
