@@ -585,9 +585,9 @@ module lpm_lookup
     assign l1_below[j] = m1_node_q.count > COUNT_W'(j) && m1_node_q.key[j] <= m1_key_q;
   end
 
-  // binary search as in the root, over eight children; keys 5 and 6 never compare below, so
-  // children 6 and 7 are never taken
-  localparam int SEARCH_CHILDREN = 8;
+  // binary search as in the root, over a power of two of children. the padded keys from KEYS
+  // up never compare below, so no child above KEYS is taken.
+  localparam int SEARCH_CHILDREN = 1 << $clog2(KEYS + 1);
   localparam int L1_CHOICE_W = LEAF_PTR_W + ENTRY_W;
 
   logic [SEARCH_CHILDREN-2:0]                    l1_search;
