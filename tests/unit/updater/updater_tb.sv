@@ -704,6 +704,96 @@ module updater_tb;
     end
   endtask
 
+  // every stored key is the lo or hi1 of an installed route, so none is redundant
+  function automatic bit is_endpoint(logic [31:0] key);
+    for (int i = 0; i < routes.size(); i++) begin
+      logic [32:0] hi1;
+      hi1 = {1'b0, routes[i].prefix} + (33'h1 << (32 - routes[i].len));
+      if (routes[i].prefix == key || hi1 == {1'b0, key}) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_endpoints(string what);
+    logic [1023:0] d;
+    int count;
+    level1_node_t l1;
+    leaf_node_t leaf;
+    leaf_ptr_t ptr;
+    d = cw_data(1024'(lk_count), 6);
+    count = int'(d[5:0]);
+    for (int i = 0; i <= count; i++) begin
+      if (i < count) begin
+        d = cw_data(1024'(lk_key[i]), 32);
+        if (!is_endpoint(d[31:0])) begin
+          errors++;
+          $display("REDUNDANT %s: root key %0d (%h)", what, i, d[31:0]);
+        end
+      end
+      d = cw_data(1024'(lk_child[i]), 25);
+      l1 = unpack_level1(l1_data(l1_mem[int'(d[24:19])]));
+      for (int j = 0; j <= int'(l1.count); j++) begin
+        if (j < int'(l1.count) && !is_endpoint(l1.key[j])) begin
+          errors++;
+          $display("REDUNDANT %s: level-1 node %0d key %0d (%h)", what, int'(d[24:19]), j, l1.key[j]);
+        end
+        ptr = l1.ptr[j];
+        leaf = unpack_leaf(leaf_data(leaf_mem[ptr.bank][ptr.row]));
+        for (int k = 0; k < int'(leaf.count); k++) begin
+          if (!is_endpoint(leaf.key[k])) begin
+            errors++;
+            $display("REDUNDANT %s: leaf %0d/%0d key %0d (%h)", what, ptr.bank, ptr.row, k, leaf.key[k]);
+          end
+        end
+      end
+    end
+  endtask
+
+  // with no route installed the tree is the one that initialisation leaves
+  task automatic check_initial(string what);
+    logic [1023:0] d;
+    level1_node_t l1;
+    leaf_node_t leaf;
+    d = cw_data(1024'(lk_count), 6);
+    l1 = unpack_level1(l1_data(l1_mem[int'(cw_data(1024'(lk_child[0]), 25) >> 19) & 63]));
+    leaf = unpack_leaf(leaf_data(leaf_mem[l1.ptr[0].bank][l1.ptr[0].row]));
+    if (d[5:0] != 6'd0 || root_count != 6'd0 || l1.count != '0 || leaf.count != '0
+        || free_level1_count != 7'd63 || free_leaf_count != 10'd767) begin
+      errors++;
+      $display("NOT INITIAL %s: root keys %0d, level-1 keys %0d, leaf keys %0d, free level-1 %0d, free leaves %0d",
+               what, d[5:0], l1.count, leaf.count, free_level1_count, free_leaf_count);
+    end
+  endtask
+
+  // rounds of host inserts, then deletes of the same hosts in random order
+  task automatic run_churn(int rounds, int hosts);
+    logic [31:0] installed [$];
+    for (int round = 0; round < rounds; round++) begin
+      installed.delete();
+      while (installed.size() < hosts) begin
+        logic [31:0] host;
+        host = $urandom_range(0, 1) ? $urandom() : (region | 32'($urandom_range(0, 4095)));
+        if (find_route(host, 32) < 0) begin
+          do_insert(host, 32, 12'h1);
+          installed.push_back(host);
+          check_endpoints($sformatf("round %0d insert", round));
+        end
+      end
+      installed.shuffle();
+      foreach (installed[i]) begin
+        do_delete(installed[i], 32);
+        check_endpoints($sformatf("round %0d delete", round));
+        if (!no_check) begin
+          check_all($sformatf("round %0d delete", round), 2);
+          check_nodes($sformatf("round %0d delete", round));
+          check_rules($sformatf("round %0d delete", round));
+        end
+      end
+      check_initial($sformatf("after round %0d", round));
+      if (errors > 20) break;
+    end
+  endtask
+
   string test_name;
   int seed;
   int operations;
@@ -775,6 +865,12 @@ module updater_tb;
 
     if (test_name == "errors") begin
       run_error_test();
+    end else if (test_name == "churn") begin
+      int rounds;
+      int hosts;
+      if (!$value$plusargs("rounds=%d", rounds)) rounds = 6;
+      if (!$value$plusargs("hosts=%d", hosts)) hosts = 40;
+      run_churn(rounds, hosts);
     end else if (test_name == "basic") begin
       do_insert(32'h0A000000, 8, 12'h111);
       check_all("one", 20);
@@ -805,6 +901,7 @@ module updater_tb;
           do_insert(random_prefix(), random_len(), 12'($urandom()));
         end
         if (!no_check && op % check_every == 0) begin
+          check_endpoints($sformatf("op %0d", op));
           check_all($sformatf("op %0d", op), 4);
           check_nodes($sformatf("op %0d", op));
           check_rules($sformatf("op %0d", updates_total - 1));
@@ -815,6 +912,7 @@ module updater_tb;
         do_delete(routes[0].prefix, routes[0].len);
         if (!no_check && routes.size() % check_every == 0) begin
           check_all("drain", 2);
+          check_endpoints("drain");
           check_rules("drain");
         end
         if (errors > 20) break;
@@ -822,6 +920,8 @@ module updater_tb;
     end
     check_nodes("end");
     check_rules("end");
+    if (test_name != "errors") check_endpoints("end");
+    if (test_name != "errors" && routes.size() == 0) check_initial("end");
     $display("routes %0d, root keys %0d, free level-1 %0d, free leaves %0d", routes.size(), root_count,
              free_level1_count, free_leaf_count);
     $display("FULL refusals %0d", full_seen);
