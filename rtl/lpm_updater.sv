@@ -123,6 +123,12 @@ module lpm_updater
     S_SPAN_DONE,
     S_LEAF_LOOP,
     S_LEAF_REMOVE,
+    S_SEPARATOR,
+    S_ROTATE,
+    S_SHRINK_HOIST,
+    S_SHRINK_LINK,
+    S_SHRINK_L1_HOIST,
+    S_SHRINK_ROOT,
     S_L1_LOOP,
     S_MERGE_START,
     S_MERGE_READ,
@@ -218,8 +224,11 @@ module lpm_updater
   // pass state
   logic pass_hi;
   logic removal_phase;
-  logic lo_leaf_key;
-  logic hi_leaf_key;
+  logic removal_left;
+  logic left_known;
+  hop_entry_t left_vis;
+  logic hi_removed;
+  logic rotate_root;
   logic [KEY_W-1:0] nav_hi;
   logic both_in_leaf;
   logic second_checked;
@@ -703,27 +712,35 @@ module lpm_updater
   hop_entry_t remove_left_vis;
   hop_entry_t remove_right_vis;
   logic [KEY_W-1:0] remove_key;
-  logic remove_aligned;
   logic remove_redundant;
 
-  assign remove_at = pass_hi ? s_index : s_index - 4'd1;
-  assign remove_candidate = op_delete && (pass_hi ? (s_index < bl_count) : (s_index != 4'd0));
-  assign remove_left_vis = bl_entry_read[remove_at].own ? bl_entry_read[remove_at] : leaf_parent_vis;
-  assign remove_right_vis = bl_entry_read[remove_at + 4'd1].own ? bl_entry_read[remove_at + 4'd1] : leaf_parent_vis;
-  assign remove_key = bl_key_read[remove_at];
-
-  always_comb begin
-    remove_aligned = remove_key == '0;
+  // same route on both sides, none or one length whose block does not start at the key
+  function automatic logic same_route(hop_entry_t left, hop_entry_t right, logic [KEY_W-1:0] key);
+    logic aligned;
+    aligned = key == '0;
     for (int length = 1; length <= KEY_W; length++) begin
-      if (remove_left_vis.len == LEN_W'(length)) begin
-        remove_aligned = (remove_key & KEY_W'((64'd1 << (KEY_W - length)) - 64'd1)) == '0;
+      if (left.len == LEN_W'(length)) begin
+        aligned = (key & KEY_W'((64'd1 << (KEY_W - length)) - 64'd1)) == '0;
       end
     end
-  end
+    return (!left.own && !right.own) || (left.own && right.own && left.len == right.len && !aligned);
+  endfunction
 
-  assign remove_redundant = (!remove_left_vis.own && !remove_right_vis.own)
-                            || (remove_left_vis.own && remove_right_vis.own
-                                && remove_left_vis.len == remove_right_vis.len && !remove_aligned);
+  assign remove_at = s_index - 4'd1;
+  assign remove_candidate = op_delete && s_index != 4'd0 && s_index <= bl_count;
+  assign remove_left_vis = bl_entry_read[remove_at].own ? bl_entry_read[remove_at] : leaf_parent_vis;
+  assign remove_right_vis = bl_entry_read[s_index].own ? bl_entry_read[s_index] : leaf_parent_vis;
+  assign remove_key = bl_key_read[remove_at];
+  assign remove_redundant = same_route(remove_left_vis, remove_right_vis, remove_key);
+
+  // separator test, with the left side from a walk of its own
+  logic [KEY_W-1:0] removal_key;
+  hop_entry_t span_vis;
+  logic separator_redundant;
+
+  assign removal_key = pass_hi ? range_hi[KEY_W-1:0] : range_lo[KEY_W-1:0];
+  assign span_vis = bl_entry_read[s_index].own ? bl_entry_read[s_index] : leaf_parent_vis;
+  assign separator_redundant = same_route(left_vis, span_vis, removal_key);
 
   // hoisting over the halves of a split
   logic [KEY_W:0] half_lo;
@@ -736,14 +753,19 @@ module lpm_updater
   logic [3:0] hoist_split_left;
   logic [KEY_W-1:0] hoist_split_key;
 
-  assign hoist_node_lo = (state == S_L1_HOIST) ? root_lo : l1_lo;
-  assign hoist_node_hi = (state == S_L1_HOIST) ? root_hi : l1_hi;
-  assign hoist_split_left = (state == S_L1_HOIST) ? l1_split_left : split_left;
-  assign hoist_split_key = (state == S_L1_HOIST) ? l1_split_key : split_key;
-  assign hoist_entry = (state == S_L1_HOIST) ? b1_entry_read[loop_index] : bl_entry_read[loop_index];
+  logic hoist_level1;
+  logic hoist_whole;
+
+  assign hoist_level1 = state == S_L1_HOIST || state == S_SHRINK_L1_HOIST;
+  assign hoist_whole = state == S_SHRINK_HOIST || state == S_SHRINK_L1_HOIST;
+  assign hoist_node_lo = hoist_level1 ? root_lo : l1_lo;
+  assign hoist_node_hi = hoist_level1 ? root_hi : l1_hi;
+  assign hoist_split_left = hoist_level1 ? l1_split_left : split_left;
+  assign hoist_split_key = hoist_level1 ? l1_split_key : split_key;
+  assign hoist_entry = hoist_level1 ? b1_entry_read[loop_index] : bl_entry_read[loop_index];
   assign hoist_in_left = loop_index <= hoist_split_left;
-  assign half_lo = hoist_in_left ? hoist_node_lo : {1'b0, hoist_split_key};
-  assign half_hi = hoist_in_left ? {1'b0, hoist_split_key} : hoist_node_hi;
+  assign half_lo = (hoist_in_left || hoist_whole) ? hoist_node_lo : {1'b0, hoist_split_key};
+  assign half_hi = (hoist_in_left && !hoist_whole) ? {1'b0, hoist_split_key} : hoist_node_hi;
   assign hoist_covers = hoist_entry.own
                         && route_covers(hoist_entry.len, half_lo[KEY_W-1:0], half_lo[KEY_W-1:0],
                                         KEY_W'(half_hi - 33'd1));
@@ -909,7 +931,7 @@ module lpm_updater
     endcase
   end
 
-  assign stg_key_we = state == S_ROOT_LEFT;
+  assign stg_key_we = state == S_ROOT_LEFT || (state == S_SHRINK_LINK && rotate_root);
   assign stg_child_we = state == S_INIT_ROOT || state == S_ROOT_LEFT || state == S_ROOT_RIGHT
                         || (state == S_ROOT_CHILD) || state == S_SPAN_WRITE;
   assign stg_count_we = state == S_INIT_ROOT || state == S_ROOT_RIGHT || state == S_ROOT_MERGED;
@@ -1087,6 +1109,41 @@ module lpm_updater
                 bl_entry_load[k] = 1'b1;
               end
             end
+          end
+        end
+
+        // the separator takes the first key, and the first span goes to the left neighbour
+        S_ROTATE: begin
+          if (j_index != 4'd0) begin
+            b1_key_next[j_index - 4'd1] = bl_key[0];
+            b1_key_load[j_index - 4'd1] = 1'b1;
+          end
+          for (int k = 0; k < BUF_KEYS; k++) begin
+            bl_key_next[k] = (k < BUF_KEYS - 1) ? bl_key[(k + 1) % BUF_KEYS] : '0;
+            bl_key_load[k] = 1'b1;
+          end
+          for (int k = 0; k <= BUF_KEYS; k++) begin
+            bl_entry_next[k] = (k < BUF_KEYS) ? bl_entry[(k + 1) % (BUF_KEYS + 1)] : '0;
+            bl_entry_load[k] = 1'b1;
+          end
+        end
+
+        S_SHRINK_HOIST: begin
+          if (hoist_covers) begin
+            bl_entry_next[loop_index] = INHERIT;
+            bl_entry_load[loop_index] = 1'b1;
+          end
+        end
+
+        S_SHRINK_LINK: begin
+          b1_entry_next[j_index] = hoist_left;
+          b1_entry_load[j_index] = 1'b1;
+        end
+
+        S_SHRINK_L1_HOIST: begin
+          if (hoist_covers) begin
+            b1_entry_next[loop_index] = INHERIT;
+            b1_entry_load[loop_index] = 1'b1;
           end
         end
 
@@ -1460,8 +1517,11 @@ module lpm_updater
       cover_hi <= '0;
       pass_hi <= 1'b0;
       removal_phase <= 1'b0;
-      lo_leaf_key <= 1'b0;
-      hi_leaf_key <= 1'b0;
+      removal_left <= 1'b0;
+      left_known <= 1'b0;
+      left_vis <= '0;
+      hi_removed <= 1'b0;
+      rotate_root <= 1'b0;
       nav_hi <= '0;
       both_in_leaf <= 1'b0;
       second_checked <= 1'b0;
@@ -1665,8 +1725,6 @@ module lpm_updater
             rcount <= count_dec;
             pass_hi <= 1'b0;
             removal_phase <= 1'b0;
-            lo_leaf_key <= 1'b0;
-            hi_leaf_key <= 1'b0;
             if (count_dec_double) begin
               status <= STATUS_UNCORRECTABLE;
               state <= S_ABANDON;
@@ -1685,6 +1743,9 @@ module lpm_updater
           // one pass per endpoint: search the root for the address beside it
           S_PASS: begin
             nav <= pass_hi ? KEY_W'(range_hi - 33'd1) : range_lo[KEY_W-1:0];
+            if (removal_phase) begin
+              nav <= removal_left ? removal_key - KEY_W'(1) : removal_key;
+            end
             nav_hi <= KEY_W'(range_hi - 33'd1);
             both_in_leaf <= 1'b0;
             second_checked <= 1'b0;
@@ -1704,7 +1765,7 @@ module lpm_updater
             if (rcount == 6'd0) begin
               ridx <= '0;
             end
-            if (removal_phase && !(pass_hi ? hi_leaf_key : lo_leaf_key)) begin
+            if (removal_phase && !(pass_hi ? conv_hi1_stored && !hi_removed : conv_lo_stored)) begin
               state <= S_PASS_END;
             end
           end
@@ -1769,7 +1830,7 @@ module lpm_updater
             if (!pass_hi && !removal_phase) begin
               span_needed <= root_hi < range_hi || (root_lo >= range_lo && root_hi <= range_hi);
             end
-            if (root_lo >= range_lo && root_hi <= range_hi) begin
+            if (root_lo >= range_lo && root_hi <= range_hi && !removal_phase) begin
               state <= S_PASS_END;
             end else begin
               l1_request <= 1'b1;
@@ -1809,10 +1870,10 @@ module lpm_updater
             l1_lo <= lower;
             l1_hi <= upper;
             l1_in_cover <= cover_valid && lower >= cover_lo && upper <= cover_hi;
-            if (lower >= range_lo && upper <= range_hi) begin
+            if (lower >= range_lo && upper <= range_hi && !removal_phase) begin
               loop_index <= '0;
               loop_lo <= root_lo;
-              state <= removal_phase ? S_PASS_END : S_L1_LOOP;
+              state <= S_L1_LOOP;
             end else begin
               leaf_request <= 1'b1;
               leaf_write <= 1'b0;
@@ -1857,8 +1918,24 @@ module lpm_updater
             insert_at <= s_index;
             insert_key <= pass_hi ? range_hi[KEY_W-1:0] : range_lo[KEY_W-1:0];
             both_in_leaf <= !pass_hi && range_hi <= l1_hi;
-            if (found) begin
-              state <= removal_phase ? S_LEAF_REMOVE : S_LEAF_SECOND;
+            if (removal_phase) begin
+              if (removal_left) begin
+                left_vis <= span_vis;
+                left_known <= 1'b1;
+                removal_left <= 1'b0;
+                state <= S_PASS;
+              end else if (lower != {1'b0, removal_key}) begin
+                state <= S_PASS_END;
+              end else if (s_index != 4'd0) begin
+                state <= S_LEAF_REMOVE;
+              end else if (!left_known) begin
+                removal_left <= 1'b1;
+                state <= S_PASS;
+              end else begin
+                state <= S_SEPARATOR;
+              end
+            end else if (found) begin
+              state <= S_LEAF_SECOND;
             end else if (op_delete) begin
               status <= STATUS_NOT_FOUND;
               state <= S_ABANDON;
@@ -1931,13 +2008,75 @@ module lpm_updater
           end
 
           S_LEAF_REMOVE_NEXT: begin
-            if (!pass_hi && both_in_leaf && hi_leaf_key) begin
+            if (!pass_hi && conv_hi1_stored && hi_key_here) begin
               pass_hi <= 1'b1;
-              s_index <= leaf_below_hi;
+              hi_removed <= 1'b1;
+              s_index <= leaf_below_hi + 4'd1;
               state <= S_LEAF_REMOVE;
             end else begin
               state <= removed_any ? S_MERGE_START : S_LEAF_SPLIT;
             end
+          end
+
+          // A redundant separator is replaced by the first key of the leaf to its right. The leaf's first span
+          // joins the last span of its left neighbour, which shows the same route, so only the right side's
+          // ranges shrink and need hoisting.
+          S_SEPARATOR: begin
+            rotate_root <= j_index == 4'd0;
+            if (separator_redundant && bl_count != 4'd0) begin
+              state <= S_ROTATE;
+            end else begin
+              state <= S_PASS_END;
+            end
+          end
+
+          S_ROTATE: begin
+            l1_lo <= {1'b0, bl_key[0]};
+            if (rotate_root) begin
+              root_lo <= {1'b0, bl_key[0]};
+              l1_split_key <= bl_key[0];
+              key_index <= ridx - 6'd1;
+            end
+            bl_count <= bl_count - 4'd1;
+            bl_dirty <= 1'b1;
+            b1_dirty <= 1'b1;
+            removed_any <= 1'b1;
+            hoist_left <= b1_entry_read[j_index];
+            loop_index <= '0;
+            state <= S_SHRINK_HOIST;
+          end
+
+          S_SHRINK_HOIST: begin
+            if (hoist_covers && (!hoist_left.own || hoist_entry.len > hoist_left.len)) begin
+              hoist_left <= hoist_entry;
+            end
+            loop_index <= loop_index + 4'd1;
+            if (loop_index == bl_count) begin
+              state <= S_SHRINK_LINK;
+            end
+          end
+
+          // hoisted route into the leaf's entry, then the root child's for a root separator
+          S_SHRINK_LINK: begin
+            loop_index <= '0;
+            l1_hoist_left <= root_entry;
+            state <= rotate_root ? S_SHRINK_L1_HOIST : S_LEAF_REMOVE_NEXT;
+          end
+
+          S_SHRINK_L1_HOIST: begin
+            if (hoist_covers && (!l1_hoist_left.own || hoist_entry.len > l1_hoist_left.len)) begin
+              l1_hoist_left <= hoist_entry;
+            end
+            loop_index <= loop_index + 4'd1;
+            if (loop_index == b1_count) begin
+              state <= S_SHRINK_ROOT;
+            end
+          end
+
+          S_SHRINK_ROOT: begin
+            root_entry <= l1_hoist_left;
+            root_dirty <= 1'b1;
+            state <= S_LEAF_REMOVE_NEXT;
           end
 
           // children of the level-1 node inside the route
@@ -1959,13 +2098,6 @@ module lpm_updater
             loop_lo <= loop_hi_l1;
             loop_index <= loop_index + 4'd1;
             if (loop_index == b1_count) begin
-              if (leaf_loaded && !pass_hi) begin
-                lo_leaf_key <= remove_candidate;
-                hi_leaf_key <= both_in_leaf && hi_key_here;
-              end
-              if (leaf_loaded && pass_hi) begin
-                hi_leaf_key <= remove_candidate;
-              end
               state <= S_LEAF_SPLIT;
             end
           end
@@ -2379,11 +2511,14 @@ module lpm_updater
 
           // deletes remove endpoints only after every holder has inherited
           S_PASS_END: begin
-            if (!pass_hi && !both_in_leaf) begin
+            if (removal_phase) begin
+              pass_hi <= 1'b1;
+              left_known <= 1'b0;
+              removal_left <= 1'b0;
+              state <= pass_hi ? S_COMMIT : S_PASS;
+            end else if (!pass_hi && !both_in_leaf) begin
               pass_hi <= 1'b1;
               state <= S_PASS;
-            end else if (removal_phase) begin
-              state <= S_COMMIT;
             end else if (span_needed) begin
               state <= S_SPAN_START;
             end else begin
@@ -2450,12 +2585,13 @@ module lpm_updater
             end else if (!holder_found) begin
               status <= STATUS_NOT_FOUND;
               state <= S_ABANDON;
-            end else if (lo_leaf_key || hi_leaf_key) begin
+            end else begin
               removal_phase <= 1'b1;
               pass_hi <= 1'b0;
+              left_known <= 1'b0;
+              removal_left <= 1'b0;
+              hi_removed <= 1'b0;
               state <= S_PASS;
-            end else begin
-              state <= S_COMMIT;
             end
           end
 
