@@ -123,6 +123,7 @@ module lpm_updater
     S_SPAN_DONE,
     S_LEAF_LOOP,
     S_LEAF_REMOVE,
+    S_LEFT_READ,
     S_SEPARATOR,
     S_ROTATE,
     S_SHRINK_HOIST,
@@ -741,6 +742,21 @@ module lpm_updater
   assign removal_key = pass_hi ? range_hi[KEY_W-1:0] : range_lo[KEY_W-1:0];
   assign span_vis = bl_entry_read[s_index].own ? bl_entry_read[s_index] : leaf_parent_vis;
   assign separator_redundant = same_route(left_vis, span_vis, removal_key);
+
+  // last span of the left sibling leaf, for a level-1 separator
+  leaf_node_t left_leaf;
+  hop_entry_t [15:0] left_leaf_entry;
+  hop_entry_t left_last;
+  hop_entry_t left_parent;
+
+  always_comb begin
+    left_leaf = unpack_leaf(u_leaf_rdata);
+    left_leaf_entry = '0;
+    left_leaf_entry[KEYS:0] = left_leaf.entry;
+  end
+
+  assign left_last = left_leaf_entry[4'(left_leaf.count)];
+  assign left_parent = b1_entry_read[j_index - 4'd1].own ? b1_entry_read[j_index - 4'd1] : root_entry;
 
   // hoisting over the halves of a split
   logic [KEY_W:0] half_lo;
@@ -1928,6 +1944,11 @@ module lpm_updater
                 state <= S_PASS_END;
               end else if (s_index != 4'd0) begin
                 state <= S_LEAF_REMOVE;
+              end else if (j_index != 4'd0) begin
+                leaf_request <= 1'b1;
+                leaf_write <= 1'b0;
+                leaf_request_ptr <= b1_ptr_read[j_index - 4'd1];
+                state <= S_LEFT_READ;
               end else if (!left_known) begin
                 removal_left <= 1'b1;
                 state <= S_PASS;
@@ -2020,7 +2041,20 @@ module lpm_updater
 
           // A redundant separator is replaced by the first key of the leaf to its right. The leaf's first span
           // joins the last span of its left neighbour, which shows the same route, so only the right side's
-          // ranges shrink and need hoisting.
+          // ranges shrink and need hoisting. The left side of a root separator lies under another root child
+          // and is read by a walk of its own, that of a level-1 separator in the sibling leaf.
+          S_LEFT_READ: begin
+            if (leaf_waiting && u_leaf_rvalid) begin
+              left_vis <= left_last.own ? left_last : left_parent;
+              if (u_leaf_double) begin
+                status <= STATUS_UNCORRECTABLE;
+                state <= S_ABANDON;
+              end else begin
+                state <= S_SEPARATOR;
+              end
+            end
+          end
+
           S_SEPARATOR: begin
             rotate_root <= j_index == 4'd0;
             if (separator_redundant && bl_count != 4'd0) begin
