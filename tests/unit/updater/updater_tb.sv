@@ -343,6 +343,7 @@ module updater_tb;
   int kind_count [2] = '{0, 0};
   int kind_max [2] = '{0, 0};
   int updates_total = 0;
+  int taken_max [2][2] = '{'{0, 0}, '{0, 0}};
   task automatic run_update(logic op_delete, logic [31:0] prefix, int len, logic [11:0] hop,
                             int cover_len, logic cover_valid, output logic [3:0] status);
     logic [62:0] payload;
@@ -351,8 +352,28 @@ module updater_tb;
     if (updates_total == dump_at) dump_tree("before");
     queue.push_back({^payload, payload});
     start = $time;
-    @(posedge clk);
-    while (!upd_done) @(posedge clk);
+    begin
+      int start_free [2];
+      int least_free [2];
+      start_free = '{int'(free_level1_count), int'(free_leaf_count)};
+      least_free = start_free;
+      @(posedge clk);
+      while (!upd_done) begin
+        @(posedge clk);
+        if (int'(free_level1_count) < least_free[0]) least_free[0] = int'(free_level1_count);
+        if (int'(free_leaf_count) < least_free[1]) least_free[1] = int'(free_leaf_count);
+      end
+      // nodes taken by one update, against the reserve that the refusal rule keeps
+      for (int level = 0; level < 2; level++) begin
+        if (start_free[level] - least_free[level] > taken_max[op_delete][level])
+          taken_max[op_delete][level] = start_free[level] - least_free[level];
+      end
+      if (start_free[0] - least_free[0] > RESERVE_LEVEL1 || start_free[1] - least_free[1] > RESERVE_LEAVES) begin
+        errors++;
+        $display("RESERVE %s %h/%0d took %0d level-1 nodes and %0d leaves", op_delete ? "delete" : "insert", prefix,
+                 len, start_free[0] - least_free[0], start_free[1] - least_free[1]);
+      end
+    end
     status = upd_status;
     if (updates_total == dump_at) dump_tree("after");
     if (verbose) $display("op %0d %s %h/%0d hop %h cover %0d/%0d -> status %0d", updates_total,
@@ -925,6 +946,8 @@ module updater_tb;
     $display("routes %0d, root keys %0d, free level-1 %0d, free leaves %0d", routes.size(), root_count,
              free_level1_count, free_leaf_count);
     $display("FULL refusals %0d", full_seen);
+    $display("most nodes taken by one insert %0d level-1 and %0d leaves, by one delete %0d and %0d", taken_max[0][0],
+             taken_max[0][1], taken_max[1][0], taken_max[1][1]);
     $display("committed inserts %0d, mean %0d, max %0d cycles; committed deletes %0d, mean %0d, max %0d cycles",
              kind_count[0], kind_count[0] ? kind_cycles[0] / kind_count[0] : 0, kind_max[0],
              kind_count[1], kind_count[1] ? kind_cycles[1] / kind_count[1] : 0, kind_max[1]);
