@@ -147,8 +147,8 @@ leaves a wrong next hop over R's range.
    covering route is found (F is E or an entry above it). If vis(F), taken
    after E inherits, is none or has a length other than Lc, F is set to
    {1, Lc, C}.
-3. lo and hi1 are removed where they are now redundant (see Endpoint
-   redundancy).
+3. lo and hi1 are removed wherever they are stored, if they are now redundant
+   (see Endpoint redundancy).
 
 In the common case F is E itself, and step 2 reads: E takes the covering route
 unless E's parent already shows it, in which case E inherits. F lies above E
@@ -168,15 +168,43 @@ Endpoint redundancy
 An endpoint e is redundant when the routes visible on its two sides are the
 same route. That is the case when both sides show none, or when both show a
 route of one length Lx and e is not a multiple of 2^(32-Lx). For Lx = 0, e is
-a multiple only when e = 0, which is never stored. Only endpoints stored as
-leaf keys are removed. Removing a leaf key merges its two spans, which hold the
-same entry under the highest-entry rule, and the left one is kept. A separator
-in a level-1 node or in the root stays until a node merge removes it.
+a multiple only when e = 0, which is never stored.
 
 The lo of an installed route is never redundant, because the span to its right
 shows that route or a longer one inside it, and every such route starts at lo.
-The same holds for hi1. A delete therefore never needs a new endpoint, and
-step 1 of a delete finds the endpoints of every installed route.
+The same holds for hi1. An endpoint that is neither the lo nor the hi1 of an
+installed route is redundant, because every route that contains the address
+on one side of it contains the address on the other. A delete therefore never
+needs a new endpoint, and step 1 of a delete finds the endpoints of every
+installed route.
+
+No redundant endpoint stays in the tree once an update has completed, whether
+it is stored as a leaf key, as a separator in a level-1 node or in the root,
+or as a key that a merge has brought down. The endpoints held by the tree
+follow from the installed routes. How they are spread over nodes, and so the
+free node counts, still depends on where earlier splits and merges fell, but
+with no route installed the tree is the one that initialisation leaves. An insert makes no stored endpoint redundant, and a delete can make
+only its own lo and hi1 redundant, so step 3 tests exactly these two.
+
+Each endpoint is tested in the leaf that holds the span to its right.
+
+* A leaf key is removed when it is redundant. Its two spans, which hold the
+  same entry under the highest-entry rule, become one span with the left
+  one's entry.
+* A separator in a level-1 node or in the root is tested against the visible
+  route of the span to its left, which lies in another leaf. When it is
+  redundant it is replaced by the first key of the leaf to its right, and the
+  first span of that leaf joins the last span of the leaf to its left. That
+  leaf and every node above it keep their entries, because they show the
+  joined span's route and each explicit entry among them holds a route that
+  contains it. The leaf to the right loses the span from its range, and for a
+  root separator so does its level-1 node. Each of the two is hoisted as a
+  split hoists (see Range changes), the leaf first.
+
+A leaf that lost a key merges or shares when it is underfull, as after any
+removal. A separator that such a merge brings down is the lo or hi1 of an
+installed route unless it is an endpoint of the delete itself, which is then
+found and tested where the merge has put it.
 
 Range changes
 -------------
@@ -199,8 +227,17 @@ Merge
    range, M inherits. Each child of A that inherits then takes vis(eA) as
    explicit, unless vis(eA) equals vis(M) or covers the merged range, in which
    cases it stays inherit. Children of B are treated the same way with vis(eB).
-   A leaf merge turns the level-1 separator into a leaf key. A level-1 merge
-   removes the root separator.
+   A leaf merge brings the level-1 separator down into the merged leaf as a
+   key, and a level-1 merge brings the root separator down into the merged
+   level-1 node.
+
+Shrink
+   A node whose range loses its first span, when the separator to its left is
+   replaced (see Endpoint redundancy), keeps its entry. The longest route held
+   by its children that covers the new range, if any, is hoisted into the
+   entry, and every child whose route covers the new range inherits, as in a
+   split. The nodes to the left of the separator only grow and are not
+   rewritten.
 
 Share
    A merge followed by an even split.
@@ -283,7 +320,13 @@ Range changes
    old visible route covers the merged range but differs from M's has no span
    inheriting through it, because M's route is longer and covers those spans.
    A route held explicitly in eA or eB does not cover the parent's range, so M
-   may hold it.
+   may hold it. When a redundant separator is replaced, the joined span shows
+   the route that both spans showed. An explicit entry on the left path holds
+   a route that contains the joined span, so a range that grows stays inside
+   it, and a parent range that grows cannot make a child cover it. On the
+   right side a hoisted route covers the shrunk range, so no span below it
+   showed a shorter route, and the spans that inherit through the entry keep
+   their visible route.
 
 Entries written
    An update writes R's highest entries, and for a delete with a covering
@@ -291,7 +334,8 @@ Entries written
    highest entries are root children inside R, level-1 children in the two
    level-1 nodes whose ranges contain lo and hi1, and spans in the two leaves
    that contain them. An update therefore edits the staging root, at most two
-   level-1 nodes and two leaves, plus the nodes created by splits and merges.
+   level-1 nodes and two leaves, plus the nodes that splits, merges and
+   endpoint removals rewrite.
    No update recolours every leaf of a wide route.
 
 Update status
@@ -529,29 +573,43 @@ gave back.
 Reserve and refusal
 -------------------
 
-The worst delete needs 6 level-1 nodes and 6 leaves. The two copies of the
-edited level-1 nodes and leaves take 2 + 2, and each of the two endpoint
-removals can merge or share at both levels, 2 + 2 each. Replaced nodes come
-back only after the commit. The worst insert needs the same. Each of its two
-endpoint inserts can split a leaf and a level-1 node, 2 + 2 each, and the
-edits take another 2 + 2.
+The worst delete needs 5 level-1 nodes and 5 leaves. The copies of the
+edited level-1 nodes and leaves on the two endpoint paths take 2 + 2. The
+removal of lo rewrites the leaf and level-1 node that hold the span to its
+right, which its edit already copied, or which it copies itself when the edit
+stopped above them. For hi1 they can be the next leaf and level-1 node, 1 + 1
+more. Each of the two removals can then share at both levels, and a share
+splits once, 1 + 1 each. A merge and a separator's replacement allocate
+nothing. Replaced nodes come back only after the commit. The worst insert
+needs 6 and 6. Each of its two endpoint inserts can split a leaf and a level-1
+node, 2 + 2 each, and the edits take another 2 + 2.
 
-These nodes are kept in reserve for deletes. An insert is refused with status
-FULL, and nothing changes, when at its start fewer than 12 level-1 nodes or
-fewer than 12 leaves are free, or the root holds more than 61 keys. Deletes may
-use the reserve and never need a new endpoint, so every route can always be
-deleted. The implementation needs at most 4 level-1 nodes and 4 leaves for an
-insert and 6 and 6 for a delete, so the refusal limits hold a margin.
+Six level-1 nodes and six leaves are kept in reserve for deletes, which covers
+the worst delete. An insert
+is refused with status FULL, and nothing changes, when at its start fewer than
+12 level-1 nodes or fewer than 12 leaves are free, or the root holds more than
+61 keys. Deletes may use the reserve and never need a new endpoint, so every
+route can always be deleted. A delete never leaves more nodes in use than it
+found, because a merge frees a node, a share and a separator's replacement
+keep the count, and a delete splits only inside a share. The root loses a key
+in a level-1 merge and keeps its count otherwise. The implementation needs at
+most 4 level-1 nodes and 4 leaves for an insert, so the refusal limits hold a
+margin.
 
-A table from which every route has been deleted misses on every key, but it
-need not return to the tree that a core reset leaves. Separators in level-1
-nodes and in the root stay until a node merge removes them, so some root keys
-and level-1 nodes can remain in use. Only a core reset restores the empty tree
-(root count 0, one level-1 node and one leaf in use).
+Since the tree's endpoints follow from the installed routes, a table from
+which every route has been deleted is the tree that a core reset leaves: root
+count 0, one level-1 node and one leaf in use, and neither holds a key.
 
 A delete first sets every holder on both endpoint paths and in the root to
-inherit, and removes redundant endpoints and merges underfull nodes in a second
-walk. An insert recolours a boundary node before it splits it, and the split
+inherit. It then takes lo and hi1 in turn, each in a walk of its own to the
+leaf that holds the span to its right, and removes the endpoint if it is
+redundant and merges or shares the underfull nodes. The left side of a
+level-1 separator is the last span of the sibling leaf, which one more slot
+reads. The left side of a root separator lies under the previous root child
+and is found by a walk to the address before the endpoint, after which the
+endpoint's walk is made again.
+
+An insert recolours a boundary node before it splits it, and the split
 then hoists as the Range changes rules state. The updater's unit tests check
 the lookups and the highest-entry rule after every such insert, but this order
 has not been proved to give the same tree as splitting first. The work buffers hold KEYS + KEYS/2 keys, because a merge

@@ -265,9 +265,10 @@ The workload run first fills the table until fewer than 32 level-1 nodes are
 free, with /0, /1, /2 and /8 routes among the routes. It then keeps at least
 eight updates outstanding while lkp_valid is held at 1 in every cycle, with
 inserts and deletes of /20 to /32 routes and of eight wide routes of /0 to /8.
-It prints four figures, given here from the bench of the macro clock gate change (macro
-clock gates and stage a2, output build/so_bench), with those of the sign-off
-run named in Results in parentheses.
+It prints four figures, given here from the bench of the endpoint removal
+change (``signoff run signoff/lpm_slice.toml --only lock,design,bench`` at
+commit e69d3cc), with those of the sign-off run named in Results, which
+predates that change, in parentheses.
 
 ==============================  ========================================  ======  =====================
 Figure                          Meaning                                   Limit   Run test=workload,
@@ -276,13 +277,16 @@ Figure                          Meaning                                   Limit 
 lookup_window_min               fewest lookups taken in 8 cycles while    >= 7    7 (7)
                                 updates are pending
 lookup_window_idle_min          the same with nothing pending             >= 8    8 (8)
-update_interval                 mean clk_core cycles per completed        <= 200  151 (150)
+update_interval                 mean clk_core cycles per completed        <= 200  178 (150)
                                 update, queue kept non-empty
 lookup_latency_max              largest accept-to-result latency          <= 11   7 (6)
 ==============================  ========================================  ======  =====================
 
 Before the sustained part of that run the table held 228 routes and 451
-endpoints, with 27 free level-1 nodes, 655 free leaves and 36 root keys.
+endpoints, with 27 free level-1 nodes, 655 free leaves and 36 root keys. In
+the same bench the split_merge run, emptied after filling to the first
+refusal, left 0 root keys, 1 level-1 node and 1 leaf in use, and the same
+after its second emptying.
 
 Protocol model cases
 --------------------
@@ -886,13 +890,16 @@ fallen on the control side long before, so that guard is not exercised.
 Limits of the checks
 --------------------
 
-* After every route is deleted, separators stay in the root and in level-1
-  nodes until a merge removes them (specification, Endpoint redundancy). The
-  testbench therefore requires root key count 0 and the initial FREE_NODES only
-  after a core reset. After deletes it checks that every lookup misses, that
-  exactly one level-1 node is in use per root child and that at most 7 leaves
-  are in use under each. The split_merge run (seed 1) ended with 11 root keys,
-  12 level-1 nodes and 48 leaves in use in the bench of the sign-off run.
+* With every route deleted the tree is the initial one (specification,
+  Endpoint redundancy). The testbench requires root key count 0 and the
+  initial FREE_NODES only after a core reset. After deletes it checks that
+  every lookup misses, that exactly one level-1 node is in use per root child
+  and that at most 7 leaves are in use under each. The initial tree after
+  deletes is checked by the updater's unit bench (``tests/unit/updater``, run
+  churn, with rounds of 40 host inserts and their deletes in random order). Its
+  random, slice and churn runs also check after every update that each key
+  stored in the root, a level-1 node or a leaf is the lo or hi1 of an
+  installed route, and that no update takes more nodes than the reserve.
 * Exact FREE_NODES values are checked only where the tree shape follows from
   the specification (see Ports and checks). The leaf capacity KEYS is taken
   from the RTL package (lpm_pkg), which sets 5 as the specification's Tree and
@@ -946,10 +953,12 @@ Limits of the checks
   child spanning the slice. The other effect of mutant 2 of the seed-2 draw, a
   covering route above the span that is missed after a merge, shows only when
   that covering route is later deleted, and has no case.
-* The reference model drops redundant endpoints at every level, while the
-  specification removes leaf keys only, so the model cannot predict node
-  counts. Endpoint removal is therefore checked only through exact FREE_NODES
-  values on fresh trees (basic and split_merge).
+* The reference model drops redundant endpoints at every level, as the
+  specification does, so its endpoints are the tree's. It does not model
+  where splits and merges fall, so it cannot predict node counts. Endpoint
+  removal is therefore checked at the ports only through exact FREE_NODES
+  values on fresh trees (basic and split_merge), and at every level by the
+  updater's unit bench.
 * The FREE_NODES reads of the commit case land between commit and release in
   3 of 4 rounds with this RTL's timing. Fresh-list entries 1 and 2 are checked
   only by the unit bench.
