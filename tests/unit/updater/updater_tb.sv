@@ -226,6 +226,15 @@ module updater_tb;
     end
   end
 
+  // separator replacements reached, by level
+  int replaced_level1 = 0, replaced_root = 0;
+  always @(posedge clk) begin
+    if (!reset && dut.state == dut.S_ROTATE) begin
+      if (dut.rotate_root) replaced_root++;
+      else replaced_level1++;
+    end
+  end
+
   int corrected_total = 0, uncorrectable_total = 0;
   logic [31:0] last_location = '0;
   always @(posedge clk) begin
@@ -946,6 +955,7 @@ module updater_tb;
     $display("routes %0d, root keys %0d, free level-1 %0d, free leaves %0d", routes.size(), root_count,
              free_level1_count, free_leaf_count);
     $display("FULL refusals %0d", full_seen);
+    $display("separators replaced: %0d level-1, %0d root", replaced_level1, replaced_root);
     $display("most nodes taken by one insert %0d level-1 and %0d leaves, by one delete %0d and %0d", taken_max[0][0],
              taken_max[0][1], taken_max[1][0], taken_max[1][1]);
     $display("committed inserts %0d, mean %0d, max %0d cycles; committed deletes %0d, mean %0d, max %0d cycles",
