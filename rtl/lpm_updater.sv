@@ -1128,39 +1128,9 @@ module lpm_updater
           end
         end
 
-        // the separator takes the first key, and the first span goes to the left neighbour
-        S_ROTATE: begin
-          if (j_index != 4'd0) begin
-            b1_key_next[j_index - 4'd1] = bl_key[0];
-            b1_key_load[j_index - 4'd1] = 1'b1;
-          end
-          for (int k = 0; k < BUF_KEYS; k++) begin
-            bl_key_next[k] = (k < BUF_KEYS - 1) ? bl_key[(k + 1) % BUF_KEYS] : '0;
-            bl_key_load[k] = 1'b1;
-          end
-          for (int k = 0; k <= BUF_KEYS; k++) begin
-            bl_entry_next[k] = (k < BUF_KEYS) ? bl_entry[(k + 1) % (BUF_KEYS + 1)] : '0;
-            bl_entry_load[k] = 1'b1;
-          end
-        end
-
-        S_SHRINK_HOIST: begin
-          if (hoist_covers) begin
-            bl_entry_next[loop_index] = INHERIT;
-            bl_entry_load[loop_index] = 1'b1;
-          end
-        end
-
         S_SHRINK_LINK: begin
           b1_entry_next[j_index] = hoist_left;
           b1_entry_load[j_index] = 1'b1;
-        end
-
-        S_SHRINK_L1_HOIST: begin
-          if (hoist_covers) begin
-            b1_entry_next[loop_index] = INHERIT;
-            b1_entry_load[loop_index] = 1'b1;
-          end
         end
 
         S_MERGE_APPEND: begin
@@ -1202,15 +1172,21 @@ module lpm_updater
           end
         end
 
-        S_LEAF_HOIST: begin
+        S_LEAF_HOIST, S_SHRINK_HOIST: begin
           if (hoist_covers) begin
             bl_entry_next[loop_index] = INHERIT;
             bl_entry_load[loop_index] = 1'b1;
           end
         end
 
-        S_SHIFT: begin
-          if (leaf_split && shift_count <= split_left && !leaf_request) begin
+        // A replaced separator takes the leaf's first key, and the leaf drops its first span as a split's
+        // right half drops its left half.
+        S_SHIFT, S_ROTATE: begin
+          if (state == S_ROTATE && j_index != 4'd0) begin
+            b1_key_next[j_index - 4'd1] = bl_key[0];
+            b1_key_load[j_index - 4'd1] = 1'b1;
+          end
+          if (state == S_ROTATE || (leaf_split && shift_count <= split_left && !leaf_request)) begin
             for (int k = 0; k < BUF_KEYS; k++) begin
               bl_key_next[k] = (k < BUF_KEYS - 1) ? bl_key[(k + 1) % BUF_KEYS] : '0;
               bl_key_load[k] = 1'b1;
@@ -1220,7 +1196,7 @@ module lpm_updater
               bl_entry_load[k] = 1'b1;
             end
           end
-          if (l1_split && l1_shift_count <= l1_split_left && !l1_request) begin
+          if (state == S_SHIFT && l1_split && l1_shift_count <= l1_split_left && !l1_request) begin
             for (int k = 0; k < BUF_KEYS; k++) begin
               b1_key_next[k] = (k < BUF_KEYS - 1) ? b1_key[(k + 1) % BUF_KEYS] : '0;
               b1_key_load[k] = 1'b1;
@@ -1355,7 +1331,7 @@ module lpm_updater
           end
         end
 
-        S_L1_HOIST: begin
+        S_L1_HOIST, S_SHRINK_L1_HOIST: begin
           if (hoist_covers) begin
             b1_entry_next[loop_index] = INHERIT;
             b1_entry_load[loop_index] = 1'b1;
