@@ -183,8 +183,9 @@ it is stored as a leaf key, as a separator in a level-1 node or in the root,
 or as a key that a merge has brought down. The endpoints held by the tree
 follow from the installed routes. How they are spread over nodes, and so the
 free node counts, still depends on where earlier splits and merges fell, but
-with no route installed the tree is the one that initialisation leaves. An insert makes no stored endpoint redundant, and a delete can make
-only its own lo and hi1 redundant, so step 3 tests exactly these two.
+with no route installed the tree is the one that initialisation leaves. An
+insert makes no stored endpoint redundant, and a delete can make only its own
+lo and hi1 redundant, so step 3 tests exactly these two.
 
 Each endpoint is tested in the leaf that holds the span to its right.
 
@@ -194,8 +195,8 @@ Each endpoint is tested in the leaf that holds the span to its right.
 * A separator in a level-1 node or in the root is tested against the visible
   route of the span to its left, which lies in another leaf. When it is
   redundant it is replaced by the first key of the leaf to its right, and the
-  first span of that leaf joins the last span of the leaf to its left. That
-  leaf and every node above it keep their entries, because they show the
+  first span of that leaf joins the last span of the leaf to its left. The
+  left leaf and every node above it keep their entries, because they show the
   joined span's route and each explicit entry among them holds a route that
   contains it. The leaf to the right loses the span from its range, and for a
   root separator so does its level-1 node. Each of the two is hoisted as a
