@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: run.sh [+test=basic|errors|random|slice|churn] [+seed=N] [+ops=N] ...   updater alone
+# usage: run.sh [+test=basic|errors|random|slice|churn|cover] [+seed=N] [+ops=N] ...   updater alone
 #        run.sh smoke                                                     whole block, a few updates and lookups
 set -e
 here=$(cd "$(dirname "$0")" && pwd)

@@ -824,6 +824,36 @@ module updater_tb;
     end
   endtask
 
+  // hosts under a covering route of every length, whose endpoints show that route on both sides once they go
+  task automatic run_cover(int hosts);
+    for (int length = 1; length <= 31; length++) begin
+      logic [31:0] covering;
+      logic [31:0] installed [$];
+      covering = region & mask_of(length);
+      do_insert(covering, length, 12'(length));
+      installed.delete();
+      while (installed.size() < hosts && installed.size() < (1 << (32 - length)) - 2) begin
+        logic [31:0] host;
+        host = covering | (32'($urandom()) & ~mask_of(length));
+        if (host != covering && host != 32'(({1'b0, covering} + (33'h1 << (32 - length))) - 33'd1)
+            && find_route(host, 32) < 0) begin
+          do_insert(host, 32, 12'h1);
+          installed.push_back(host);
+        end
+      end
+      installed.shuffle();
+      foreach (installed[i]) begin
+        do_delete(installed[i], 32);
+        check_endpoints($sformatf("cover /%0d", length));
+      end
+      check_all($sformatf("cover /%0d", length), 4);
+      check_rules($sformatf("cover /%0d", length));
+      do_delete(covering, length);
+      check_initial($sformatf("cover /%0d deleted", length));
+      if (errors > 20) break;
+    end
+  endtask
+
   string test_name;
   int seed;
   int operations;
@@ -901,6 +931,10 @@ module updater_tb;
       if (!$value$plusargs("rounds=%d", rounds)) rounds = 6;
       if (!$value$plusargs("hosts=%d", hosts)) hosts = 40;
       run_churn(rounds, hosts);
+    end else if (test_name == "cover") begin
+      int hosts;
+      if (!$value$plusargs("hosts=%d", hosts)) hosts = 24;
+      run_cover(hosts);
     end else if (test_name == "basic") begin
       do_insert(32'h0A000000, 8, 12'h111);
       check_all("one", 20);
