@@ -713,7 +713,7 @@ Mutant   Change                              Reason
                                              root_in_cover therefore implies
                                              cover_valid, and the forced term never
                                              changes root_dirty.
-104      op_delete forced to 1 in the leaf   Equivalent. The delete branch can set
+103      op_delete forced to 1 in the leaf   Equivalent. The delete branch can set
          span loop, in the logic of          root_dirty only when cover_valid is 1.
          root_dirty (control)                S_POP loads cover_valid from bits 62 and
                                              5 of the word at the edge at which
@@ -721,20 +721,34 @@ Mutant   Change                              Reason
                                              reset clears both, so an insert never has
                                              a covering route and the forced branch
                                              leaves root_dirty unchanged.
-108      fourth entry of the fresh-leaf      Equivalent at the ports. The stuck term is
+107      fourth entry of the fresh-leaf      Equivalent at the ports. The stuck term is
          list dropped from the fresh test    the compare with entry 3 of the list, and
          of the free-node manager (control)  the updater reads the fresh test only when
                                              it reads a leaf on its walk. An insert
                                              reads its second leaf after at most two
-                                             leaf allocations. A delete's first walk
-                                             copies at most the two endpoint leaves,
-                                             the lo leaf is copied once over both
-                                             walks and one share adds a third, so entry
-                                             3 is still empty at every leaf read. A
-                                             probe over the twelve runs counted 6,388
-                                             leaf reads with at most 3 leaves allocated
-                                             before any of them. The unit bench of the
-                                             free-node manager fails on this change.
+                                             leaf allocations. A delete's edit walks
+                                             copy at most the two endpoint leaves, the
+                                             removal of lo copies its leaf only where
+                                             the edit did not, and its share adds one,
+                                             so entry 3 is still empty when the
+                                             removal of hi1 reads its leaf. That walk
+                                             allocates after its last fresh test. The
+                                             unit bench of the free-node manager fails
+                                             on this change. The probe that counted
+                                             leaf reads was not repeated after the
+                                             endpoint removal change.
+109      alignment compare of a /9 in the    Missed by the testbench. A leaf key whose
+         leaf key's redundancy test stuck    two sides show one /9 route is kept, so a
+         at 1 (control)                      delete under a /9 covering route leaves
+                                             its endpoint. Lookups stay correct and
+                                             only the node counts differ. The
+                                             testbench deletes no route whose
+                                             endpoint lies under a /9 as a leaf key.
+                                             The updater's unit bench (run cover,
+                                             hosts under a covering route of every
+                                             length from /1 to /31) fails on this
+                                             change. A case for the testbench is
+                                             open.
 111      S_L1_MERGE_SEPARATOR match of       Equivalent. sibling_root_entry is read
          sibling_root_entry inverted         only in S_L1_MERGE_ENTRY. From
          (control)                           S_L1_MERGE_START to S_L1_MERGE_ENTRY the
@@ -749,11 +763,14 @@ Mutant   Change                              Reason
                                              in S_L1_MERGE_SEPARATOR in both designs.
 =======  ==================================  =========================================
 
-The reasons for 96, 104, 108 and 111 were found by reading the RTL and the
-mutated netlist, and the sign-off's proofs of 96 and 104 ran out of time. No
-formal proof of them was run. Revision 2's control draw holds the first three
-changes as 97, 105 and 109, with the same reasons, since revision 2 does not
-change the updater or the free-node manager, and does not draw 111.
+The draw above is that of the endpoint removal change (``signoff run
+signoff/lpm_slice.toml --only mutants`` at commit fd61498), which caught 26
+of 30 general and 15 of 20 control mutants. The sign-off's proofs decided
+none of the five control survivors within their time limit. The reasons for
+96, 103, 107 and 111 were found by reading the RTL and the mutated netlist,
+and no formal proof of them was run. Before this change revision 2's control
+draw held 96, 104 and 108 as 97, 105 and 109, with the same reasons. It has
+not been drawn again since.
 
 Unit bench of the free-node manager
 -----------------------------------
@@ -896,10 +913,12 @@ Limits of the checks
   every lookup misses, that exactly one level-1 node is in use per root child
   and that at most 7 leaves are in use under each. The initial tree after
   deletes is checked by the updater's unit bench (``tests/unit/updater``, run
-  churn, with rounds of 40 host inserts and their deletes in random order). Its
-  random, slice and churn runs also check after every update that each key
-  stored in the root, a level-1 node or a leaf is the lo or hi1 of an
-  installed route, and that no update takes more nodes than the reserve.
+  churn, with rounds of 40 host inserts and their deletes in random order,
+  and run cover, with hosts deleted under a covering route of every length).
+  Its random, slice, churn and cover runs also check after updates that each
+  key stored in the root, a level-1 node or a leaf is the lo or hi1 of an
+  installed route, and every run checks that no update takes more nodes than
+  the reserve.
 * Exact FREE_NODES values are checked only where the tree shape follows from
   the specification (see Ports and checks). The leaf capacity KEYS is taken
   from the RTL package (lpm_pkg), which sets 5 as the specification's Tree and
