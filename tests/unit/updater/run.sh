@@ -1,6 +1,6 @@
 #!/bin/sh
 # usage: run.sh [+test=basic|errors|random|slice|churn|cover] [+seed=N] [+ops=N] ...   updater alone
-#        run.sh smoke                                                     whole block, a few updates and lookups
+#        run.sh smoke [+churn=N]                                          whole block, a few updates and lookups, or N churn rounds
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 top=$(cd "$here/../../.." && pwd)

@@ -51,12 +51,102 @@ module slice_smoke_tb;
     end
   endtask
 
+  task automatic read_register(logic [7:0] address, output logic [31:0] value);
+    @(negedge clk_ctl);
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1) @(posedge clk_ctl);
+    value = reg_rdata;
+    @(negedge clk_ctl);
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) @(posedge clk_ctl);
+  endtask
+
+  // completed updates, OK or rejected
+  task automatic wait_updates(int total);
+    logic [31:0] done, rejected;
+    do begin
+      repeat (50) @(posedge clk_ctl);
+      read_register(8'h04, done);
+      read_register(8'h05, rejected);
+    end while (int'(done) + int'(rejected) < total);
+  endtask
+
+  // rounds of 40 host inserts and their deletes, each leaving the initial FREE_NODES and no root key, then 34
+  // hosts and one more insert with no refusal
+  task automatic run_churn(int rounds);
+    logic [31:0] initial_free, free_nodes, status, rejected;
+    logic [31:0] hosts [$];
+    int sent;
+    sent = 0;
+    read_register(8'h09, initial_free);
+    for (int round = 0; round < rounds; round++) begin
+      hosts.delete();
+      while (hosts.size() < 40) begin
+        logic [31:0] host;
+        host = $urandom();
+        if (!(host inside {hosts})) hosts.push_back(host);
+      end
+      foreach (hosts[i]) send_update(1'b0, hosts[i], 32, 12'h1, 0, 1'b0);
+      sent += 40;
+      wait_updates(sent);
+      hosts.shuffle();
+      foreach (hosts[i]) send_update(1'b1, hosts[i], 32, 12'h0, 0, 1'b0);
+      sent += 40;
+      wait_updates(sent);
+      repeat (20) @(posedge clk_core);
+      read_register(8'h09, free_nodes);
+      read_register(8'h03, status);
+      if (free_nodes != initial_free || status[15:8] != 8'd0) begin
+        errors++;
+        $display("CHURN round %0d: FREE_NODES %h (initial %h), STATUS %h", round, free_nodes, initial_free, status);
+      end
+      if (round % 10 == 0) $display("round %0d: FREE_NODES %h, STATUS %h", round, free_nodes, status);
+      lookup(hosts[0], 1'b0, 12'h0);
+      if (errors > 5) break;
+    end
+    read_register(8'h05, rejected);
+    if (rejected != 32'd0) begin
+      errors++;
+      $display("CHURN: %0d updates rejected", rejected);
+    end
+    hosts.delete();
+    while (hosts.size() < 34) begin
+      logic [31:0] host;
+      host = $urandom();
+      if (!(host inside {hosts})) hosts.push_back(host);
+    end
+    foreach (hosts[i]) send_update(1'b0, hosts[i], 32, 12'h2, 0, 1'b0);
+    sent += 34;
+    wait_updates(sent);
+    send_update(1'b0, 32'h0A000000, 8, 12'h3, 0, 1'b0);
+    sent += 1;
+    wait_updates(sent);
+    read_register(8'h05, rejected);
+    read_register(8'h03, status);
+    if (rejected != 32'd0) begin
+      errors++;
+      $display("CHURN: insert into a table of 34 routes refused, STATUS %h, %0d rejected", status, rejected);
+    end
+    lookup(hosts[0], 1'b1, 12'h2);
+    lookup(32'h0A000001, 1'b1, 12'h3);
+  endtask
+
+  int churn_rounds;
+
   initial begin
     #40;
     rst_core_n = 1'b1;
     rst_ctl_n = 1'b1;
     while (!lkp_ready) @(posedge clk_core);
     $display("ready after reset");
+    if ($value$plusargs("churn=%d", churn_rounds)) begin
+      run_churn(churn_rounds);
+      if (errors == 0) $display("SMOKE PASS");
+      else $fatal(1, "SMOKE FAIL");
+      $finish;
+    end
     lookup(32'h0A000001, 1'b0, 12'h0);
     send_update(1'b0, 32'h0A000000, 8, 12'h111, 0, 1'b0);
     send_update(1'b0, 32'h0A010000, 16, 12'h222, 0, 1'b0);
@@ -78,7 +168,8 @@ module slice_smoke_tb;
   end
 
   initial begin
-    #100000;
+    if ($test$plusargs("churn=")) #50000000;
+    else #100000;
     $fatal(1, "SMOKE FAIL (watchdog)");
   end
 endmodule
