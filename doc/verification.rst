@@ -918,7 +918,9 @@ Limits of the checks
   Its random, slice, churn and cover runs also check after updates that each
   key stored in the root, a level-1 node or a leaf is the lo or hi1 of an
   installed route, and every run checks that no update takes more nodes than
-  the reserve.
+  the reserve. The whole-block smoke bench of the same folder (``run.sh smoke
+  +churn=N``) reads FREE_NODES and STATUS through the register port after
+  each of N rounds of 40 host inserts and deletes.
 * Exact FREE_NODES values are checked only where the tree shape follows from
   the specification (see Ports and checks). The leaf capacity KEYS is taken
   from the RTL package (lpm_pkg), which sets 5 as the specification's Tree and
