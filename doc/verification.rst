@@ -284,9 +284,10 @@ The workload run first fills the table until fewer than 32 level-1 nodes are
 free, with /0, /1, /2 and /8 routes among the routes. It then keeps at least
 eight updates outstanding while lkp_valid is held at 1 in every cycle, with
 inserts and deletes of /20 to /32 routes and of eight wide routes of /0 to /8.
-It prints four figures, given here from the bench of the macro clock gate change (macro
-clock gates and stage a2, output build/so_bench), with those of the sign-off
-run named in Results in parentheses.
+It prints four figures, given here from the bench of the endpoint removal
+change (``signoff run signoff/lpm_slice.toml --only lock,design,bench`` at
+commit e69d3cc), with those of the sign-off run named in Results, which
+predates that change, in parentheses.
 
 ==============================  ========================================  ======  =====================
 Figure                          Meaning                                   Limit   Run test=workload,
@@ -295,13 +296,16 @@ Figure                          Meaning                                   Limit 
 lookup_window_min               fewest lookups taken in 8 cycles while    >= 7    7 (7)
                                 updates are pending
 lookup_window_idle_min          the same with nothing pending             >= 8    8 (8)
-update_interval                 mean clk_core cycles per completed        <= 200  151 (150)
+update_interval                 mean clk_core cycles per completed        <= 200  178 (150)
                                 update, queue kept non-empty
 lookup_latency_max              largest accept-to-result latency          <= 11   7 (6)
 ==============================  ========================================  ======  =====================
 
 Before the sustained part of that run the table held 228 routes and 451
-endpoints, with 27 free level-1 nodes, 655 free leaves and 36 root keys.
+endpoints, with 27 free level-1 nodes, 655 free leaves and 36 root keys. In
+the same bench the split_merge run, emptied after filling to the first
+refusal, left 0 root keys, 1 level-1 node and 1 leaf in use, and the same
+after its second emptying.
 
 Protocol model cases
 --------------------
@@ -753,7 +757,7 @@ Mutant   Change                              Reason
                                              root_in_cover therefore implies
                                              cover_valid, and the forced term never
                                              changes root_dirty.
-104      op_delete forced to 1 in the leaf   Equivalent. The delete branch can set
+103      op_delete forced to 1 in the leaf   Equivalent. The delete branch can set
          span loop, in the logic of          root_dirty only when cover_valid is 1.
          root_dirty (control)                S_POP loads cover_valid from bits 62 and
                                              5 of the word at the edge at which
@@ -761,20 +765,34 @@ Mutant   Change                              Reason
                                              reset clears both, so an insert never has
                                              a covering route and the forced branch
                                              leaves root_dirty unchanged.
-108      fourth entry of the fresh-leaf      Equivalent at the ports. The stuck term is
+107      fourth entry of the fresh-leaf      Equivalent at the ports. The stuck term is
          list dropped from the fresh test    the compare with entry 3 of the list, and
          of the free-node manager (control)  the updater reads the fresh test only when
                                              it reads a leaf on its walk. An insert
                                              reads its second leaf after at most two
-                                             leaf allocations. A delete's first walk
-                                             copies at most the two endpoint leaves,
-                                             the lo leaf is copied once over both
-                                             walks and one share adds a third, so entry
-                                             3 is still empty at every leaf read. A
-                                             probe over the twelve runs counted 6,388
-                                             leaf reads with at most 3 leaves allocated
-                                             before any of them. The unit bench of the
-                                             free-node manager fails on this change.
+                                             leaf allocations. A delete's edit walks
+                                             copy at most the two endpoint leaves, the
+                                             removal of lo copies its leaf only where
+                                             the edit did not, and its share adds one,
+                                             so entry 3 is still empty when the
+                                             removal of hi1 reads its leaf. That walk
+                                             allocates after its last fresh test. The
+                                             unit bench of the free-node manager fails
+                                             on this change. The probe that counted
+                                             leaf reads was not repeated after the
+                                             endpoint removal change.
+109      alignment compare of a /9 in the    Missed by the testbench. A leaf key whose
+         leaf key's redundancy test stuck    two sides show one /9 route is kept, so a
+         at 1 (control)                      delete under a /9 covering route leaves
+                                             its endpoint. Lookups stay correct and
+                                             only the node counts differ. The
+                                             testbench deletes no route whose
+                                             endpoint lies under a /9 as a leaf key.
+                                             The updater's unit bench (run cover,
+                                             hosts under a covering route of every
+                                             length from /1 to /31) fails on this
+                                             change. A case for the testbench is
+                                             open.
 111      S_L1_MERGE_SEPARATOR match of       Equivalent. sibling_root_entry is read
          sibling_root_entry inverted         only in S_L1_MERGE_ENTRY. From
          (control)                           S_L1_MERGE_START to S_L1_MERGE_ENTRY the
@@ -789,11 +807,14 @@ Mutant   Change                              Reason
                                              in S_L1_MERGE_SEPARATOR in both designs.
 =======  ==================================  =========================================
 
-The reasons for 96, 104, 108 and 111 were found by reading the RTL and the
-mutated netlist, and the sign-off's proofs of 96 and 104 ran out of time. No
-formal proof of them was run. Revision 2's control draw holds the first three
-changes as 97, 105 and 109, with the same reasons, since revision 2 does not
-change the updater or the free-node manager, and does not draw 111.
+The draw above is that of the endpoint removal change (``signoff run
+signoff/lpm_slice.toml --only mutants`` at commit fd61498), which caught 26
+of 30 general and 15 of 20 control mutants. The sign-off's proofs decided
+none of the five control survivors within their time limit. The reasons for
+96, 103, 107 and 111 were found by reading the RTL and the mutated netlist,
+and no formal proof of them was run. Before this change revision 2's control
+draw held 96, 104 and 108 as 97, 105 and 109, with the same reasons. It has
+not been drawn again since.
 
 Unit bench of the free-node manager
 -----------------------------------
@@ -984,12 +1005,21 @@ input, so the case depends on the simulator's force on an instance port.
 Limits of the checks
 --------------------
 
-* Root key count 0 and the initial FREE_NODES are required after a core
-  reset and after each round of the churn case, which uses /32 routes alone.
-  After the other deletes the testbench checks only that every lookup misses,
-  that exactly one level-1 node is in use per root child and that at most 7
-  leaves are in use under each. The split_merge run (seed 1) ended with 11 root
-  keys, 12 level-1 nodes and 48 leaves in use in the bench of the sign-off run.
+* With every route deleted the tree is the initial one (specification,
+  Endpoint redundancy). The testbench requires root key count 0 and the
+  initial FREE_NODES after a core reset and after each round of the churn
+  case, which uses /32 routes alone. After the other deletes it checks that
+  every lookup misses, that exactly one level-1 node is in use per root child
+  and that at most 7 leaves are in use under each. The initial tree after
+  deletes is also checked by the updater's unit bench (``tests/unit/updater``,
+  run churn, with rounds of 40 host inserts and their deletes in random order,
+  and run cover, with hosts deleted under a covering route of every length).
+  Its random, slice, churn and cover runs also check after updates that each
+  key stored in the root, a level-1 node or a leaf is the lo or hi1 of an
+  installed route, and every run checks that no update takes more nodes than
+  the reserve. The whole-block smoke bench of the same folder (``run.sh smoke
+  +churn=N``) reads FREE_NODES and STATUS through the register port after
+  each of N rounds of 40 host inserts and deletes.
 * Exact FREE_NODES values are checked only where the tree shape follows from
   the specification (see Ports and checks). The leaf capacity KEYS is taken
   from the RTL package (lpm_pkg), which sets 5 as the specification's Tree and
@@ -1045,13 +1075,15 @@ Limits of the checks
   child spanning the slice. The other effect of mutant 2 of the seed-2 draw, a
   covering route above the span that is missed after a merge, shows only when
   that covering route is later deleted, and has no case.
-* The reference model drops redundant endpoints at every level, while the
-  specification removes leaf keys only, so the model cannot predict node
-  counts. Endpoint removal is therefore checked only through exact FREE_NODES
-  values on fresh trees (basic and split_merge) and after the churn rounds.
-* The churn case runs three rounds of /32 routes. Redundant endpoints that
-  other patterns of updates might leave, for example under routes shorter than
-  /32 or over more rounds, are not looked for.
+* The reference model drops redundant endpoints at every level, as the
+  specification does, so its endpoints are the tree's. It does not model
+  where splits and merges fall, so it cannot predict node counts. Endpoint
+  removal is therefore checked at the ports only through exact FREE_NODES
+  values on fresh trees (basic and split_merge) and after the churn rounds,
+  and at every level by the updater's unit bench.
+* The churn case runs three rounds of /32 routes. Redundant endpoints under
+  routes shorter than /32 are looked for only by the updater's unit bench
+  (run cover), and over more rounds only by the unit and smoke benches.
 * The root key double case sees a child select that takes several children
   only where their codewords' OR decodes as a single error, or where it writes
   such an OR back over a child. Whether that happens depends on the table

@@ -226,6 +226,15 @@ module updater_tb;
     end
   end
 
+  // separator replacements reached, by level
+  int replaced_level1 = 0, replaced_root = 0;
+  always @(posedge clk) begin
+    if (!reset && dut.state == dut.S_ROTATE) begin
+      if (dut.rotate_root) replaced_root++;
+      else replaced_level1++;
+    end
+  end
+
   int corrected_total = 0, uncorrectable_total = 0;
   logic [31:0] last_location = '0;
   always @(posedge clk) begin
@@ -343,6 +352,7 @@ module updater_tb;
   int kind_count [2] = '{0, 0};
   int kind_max [2] = '{0, 0};
   int updates_total = 0;
+  int taken_max [2][2] = '{'{0, 0}, '{0, 0}};
   task automatic run_update(logic op_delete, logic [31:0] prefix, int len, logic [11:0] hop,
                             int cover_len, logic cover_valid, output logic [3:0] status);
     logic [62:0] payload;
@@ -351,8 +361,28 @@ module updater_tb;
     if (updates_total == dump_at) dump_tree("before");
     queue.push_back({^payload, payload});
     start = $time;
-    @(posedge clk);
-    while (!upd_done) @(posedge clk);
+    begin
+      int start_free [2];
+      int least_free [2];
+      start_free = '{int'(free_level1_count), int'(free_leaf_count)};
+      least_free = start_free;
+      @(posedge clk);
+      while (!upd_done) begin
+        @(posedge clk);
+        if (int'(free_level1_count) < least_free[0]) least_free[0] = int'(free_level1_count);
+        if (int'(free_leaf_count) < least_free[1]) least_free[1] = int'(free_leaf_count);
+      end
+      // nodes taken by one update, against the reserve that the refusal rule keeps
+      for (int level = 0; level < 2; level++) begin
+        if (start_free[level] - least_free[level] > taken_max[op_delete][level])
+          taken_max[op_delete][level] = start_free[level] - least_free[level];
+      end
+      if (start_free[0] - least_free[0] > RESERVE_LEVEL1 || start_free[1] - least_free[1] > RESERVE_LEAVES) begin
+        errors++;
+        $display("RESERVE %s %h/%0d took %0d level-1 nodes and %0d leaves", op_delete ? "delete" : "insert", prefix,
+                 len, start_free[0] - least_free[0], start_free[1] - least_free[1]);
+      end
+    end
     status = upd_status;
     if (updates_total == dump_at) dump_tree("after");
     if (verbose) $display("op %0d %s %h/%0d hop %h cover %0d/%0d -> status %0d", updates_total,
@@ -777,6 +807,126 @@ module updater_tb;
     end
   endtask
 
+  // every stored key is the lo or hi1 of an installed route, so none is redundant
+  function automatic bit is_endpoint(logic [31:0] key);
+    for (int i = 0; i < routes.size(); i++) begin
+      logic [32:0] hi1;
+      hi1 = {1'b0, routes[i].prefix} + (33'h1 << (32 - routes[i].len));
+      if (routes[i].prefix == key || hi1 == {1'b0, key}) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_endpoints(string what);
+    logic [1023:0] d;
+    int count;
+    level1_node_t l1;
+    leaf_node_t leaf;
+    leaf_ptr_t ptr;
+    d = cw_data(1024'(lk_count), 6);
+    count = int'(d[5:0]);
+    for (int i = 0; i <= count; i++) begin
+      if (i < count) begin
+        d = cw_data(1024'(lk_key[i]), 32);
+        if (!is_endpoint(d[31:0])) begin
+          errors++;
+          $display("REDUNDANT %s: root key %0d (%h)", what, i, d[31:0]);
+        end
+      end
+      d = cw_data(1024'(lk_child[i]), 25);
+      l1 = unpack_level1(l1_data(l1_mem[int'(d[24:19])]));
+      for (int j = 0; j <= int'(l1.count); j++) begin
+        if (j < int'(l1.count) && !is_endpoint(l1.key[j])) begin
+          errors++;
+          $display("REDUNDANT %s: level-1 node %0d key %0d (%h)", what, int'(d[24:19]), j, l1.key[j]);
+        end
+        ptr = l1.ptr[j];
+        leaf = unpack_leaf(leaf_data(leaf_mem[ptr.bank][ptr.row]));
+        for (int k = 0; k < int'(leaf.count); k++) begin
+          if (!is_endpoint(leaf.key[k])) begin
+            errors++;
+            $display("REDUNDANT %s: leaf %0d/%0d key %0d (%h)", what, ptr.bank, ptr.row, k, leaf.key[k]);
+          end
+        end
+      end
+    end
+  endtask
+
+  // with no route installed the tree is the one that initialisation leaves
+  task automatic check_initial(string what);
+    logic [1023:0] d;
+    level1_node_t l1;
+    leaf_node_t leaf;
+    d = cw_data(1024'(lk_count), 6);
+    l1 = unpack_level1(l1_data(l1_mem[int'(cw_data(1024'(lk_child[0]), 25) >> 19) & 63]));
+    leaf = unpack_leaf(leaf_data(leaf_mem[l1.ptr[0].bank][l1.ptr[0].row]));
+    if (d[5:0] != 6'd0 || root_count != 6'd0 || l1.count != '0 || leaf.count != '0
+        || free_level1_count != 7'd63 || free_leaf_count != 10'd767) begin
+      errors++;
+      $display("NOT INITIAL %s: root keys %0d, level-1 keys %0d, leaf keys %0d, free level-1 %0d, free leaves %0d",
+               what, d[5:0], l1.count, leaf.count, free_level1_count, free_leaf_count);
+    end
+  endtask
+
+  // rounds of host inserts, then deletes of the same hosts in random order
+  task automatic run_churn(int rounds, int hosts);
+    logic [31:0] installed [$];
+    for (int round = 0; round < rounds; round++) begin
+      installed.delete();
+      while (installed.size() < hosts) begin
+        logic [31:0] host;
+        host = $urandom_range(0, 1) ? $urandom() : (region | 32'($urandom_range(0, 4095)));
+        if (find_route(host, 32) < 0) begin
+          do_insert(host, 32, 12'h1);
+          installed.push_back(host);
+          check_endpoints($sformatf("round %0d insert", round));
+        end
+      end
+      installed.shuffle();
+      foreach (installed[i]) begin
+        do_delete(installed[i], 32);
+        check_endpoints($sformatf("round %0d delete", round));
+        if (!no_check) begin
+          check_all($sformatf("round %0d delete", round), 2);
+          check_nodes($sformatf("round %0d delete", round));
+          check_rules($sformatf("round %0d delete", round));
+        end
+      end
+      check_initial($sformatf("after round %0d", round));
+      if (errors > 20) break;
+    end
+  endtask
+
+  // hosts under a covering route of every length, whose endpoints show that route on both sides once they go
+  task automatic run_cover(int hosts);
+    for (int length = 1; length <= 31; length++) begin
+      logic [31:0] covering;
+      logic [31:0] installed [$];
+      covering = region & mask_of(length);
+      do_insert(covering, length, 12'(length));
+      installed.delete();
+      while (installed.size() < hosts && installed.size() < (1 << (32 - length)) - 2) begin
+        logic [31:0] host;
+        host = covering | (32'($urandom()) & ~mask_of(length));
+        if (host != covering && host != 32'(({1'b0, covering} + (33'h1 << (32 - length))) - 33'd1)
+            && find_route(host, 32) < 0) begin
+          do_insert(host, 32, 12'h1);
+          installed.push_back(host);
+        end
+      end
+      installed.shuffle();
+      foreach (installed[i]) begin
+        do_delete(installed[i], 32);
+        check_endpoints($sformatf("cover /%0d", length));
+      end
+      check_all($sformatf("cover /%0d", length), 4);
+      check_rules($sformatf("cover /%0d", length));
+      do_delete(covering, length);
+      check_initial($sformatf("cover /%0d deleted", length));
+      if (errors > 20) break;
+    end
+  endtask
+
   string test_name;
   int seed;
   int operations;
@@ -850,6 +1000,16 @@ module updater_tb;
       run_error_test();
     end else if (test_name == "scrubs") begin
       run_scrub_test();
+    end else if (test_name == "churn") begin
+      int rounds;
+      int hosts;
+      if (!$value$plusargs("rounds=%d", rounds)) rounds = 6;
+      if (!$value$plusargs("hosts=%d", hosts)) hosts = 40;
+      run_churn(rounds, hosts);
+    end else if (test_name == "cover") begin
+      int hosts;
+      if (!$value$plusargs("hosts=%d", hosts)) hosts = 24;
+      run_cover(hosts);
     end else if (test_name == "basic") begin
       do_insert(32'h0A000000, 8, 12'h111);
       check_all("one", 20);
@@ -880,6 +1040,7 @@ module updater_tb;
           do_insert(random_prefix(), random_len(), 12'($urandom()));
         end
         if (!no_check && op % check_every == 0) begin
+          check_endpoints($sformatf("op %0d", op));
           check_all($sformatf("op %0d", op), 4);
           check_nodes($sformatf("op %0d", op));
           check_rules($sformatf("op %0d", updates_total - 1));
@@ -890,6 +1051,7 @@ module updater_tb;
         do_delete(routes[0].prefix, routes[0].len);
         if (!no_check && routes.size() % check_every == 0) begin
           check_all("drain", 2);
+          check_endpoints("drain");
           check_rules("drain");
         end
         if (errors > 20) break;
@@ -897,9 +1059,14 @@ module updater_tb;
     end
     check_nodes("end");
     check_rules("end");
+    if (test_name != "errors") check_endpoints("end");
+    if (test_name != "errors" && routes.size() == 0) check_initial("end");
     $display("routes %0d, root keys %0d, free level-1 %0d, free leaves %0d", routes.size(), root_count,
              free_level1_count, free_leaf_count);
     $display("FULL refusals %0d", full_seen);
+    $display("separators replaced: %0d level-1, %0d root", replaced_level1, replaced_root);
+    $display("most nodes taken by one insert %0d level-1 and %0d leaves, by one delete %0d and %0d", taken_max[0][0],
+             taken_max[0][1], taken_max[1][0], taken_max[1][1]);
     $display("committed inserts %0d, mean %0d, max %0d cycles; committed deletes %0d, mean %0d, max %0d cycles",
              kind_count[0], kind_count[0] ? kind_cycles[0] / kind_count[0] : 0, kind_max[0],
              kind_count[1], kind_count[1] ? kind_cycles[1] / kind_count[1] : 0, kind_max[1]);
