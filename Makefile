@@ -75,7 +75,7 @@ stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
 .PHONY: all platform synth synth-units floorplan power-sources ir-estimate scan-shift shift-ir shift-ir-cases place resize \
 	cts grt route final checks checks-resized check-floorplan check-floorplan-cases equiv model test ci signoff early clean FORCE \
-	trial-power uniform-power ir-trial ir-sweep congestion-map clock-report clock-report-cases layout-checks layout-checks-cases pictures stack-probe four-state four-state-cases random-start handoff handoff-cases unit unit-cases
+	trial-power uniform-power ir-trial ir-sweep congestion-map clock-report clock-report-cases layout-checks layout-checks-cases pictures stack-probe four-state four-state-cases random-start handoff handoff-cases unit unit-cases unit-updater
 
 all: place
 
@@ -513,6 +513,20 @@ unit:
 
 unit-cases:
 	BUILD=$(abspath $(BUILD))/unit/free_nodes_cases sh tests/unit/free_nodes/cases.sh
+
+# unit benches of the updater and the whole-block smoke and scrub benches, short runs with fixed seeds;
+# each bench is built once at -O0, which compiles the updater bench in under a minute
+UPDATER_RUNS = '+test=basic +seed=1' '+test=errors +seed=1' '+test=random +seed=1 +ops=40' \
+	'+test=slice +seed=1 +ops=40' '+test=scrubs +seed=1' '+test=churn +seed=1 +rounds=2 +hosts=24' \
+	'+test=cover +seed=1 +hosts=8' 'smoke' 'scrub +verilator+seed+1'
+unit-updater:
+	@mkdir -p $(BUILD)/unit/updater
+	@status=0; for run in $(UPDATER_RUNS); do \
+		log=$(BUILD)/unit/updater/$$(echo $$run | tr -c 'a-z0-9=\n' '_').log; \
+		BUILD=$(abspath $(BUILD))/unit/updater UNIT_JOBS=4 UNIT_CFLAGS=-O0 sh tests/unit/updater/run.sh $$run > $$log 2>&1; \
+		if [ $$? -eq 0 ] && grep -aq '^\(UNIT\|SMOKE\|SCRUB\) PASS' $$log; then echo "pass  $$run"; \
+		else echo "FAIL  $$run, see $$log"; status=1; fi; \
+	done; exit $$status
 
 # protocol models
 model:

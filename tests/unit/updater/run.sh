@@ -6,7 +6,8 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 top=$(cd "$here/../../.." && pwd)
 build=${BUILD:-/tmp/updater_unit}
-options="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert -O2"
+# UNIT_JOBS and UNIT_CFLAGS (such as -O0, which builds in a tenth of the time for short runs) set the C++ build
+options="--binary --timing -j ${UNIT_JOBS:-2} -Wno-fatal -Wno-lint -Wno-style --assert -O2 ${UNIT_CFLAGS:+-CFLAGS $UNIT_CFLAGS}"
 
 if [ "$1" = smoke ] || [ "$1" = scrub ]; then
   mode=$1
