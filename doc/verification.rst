@@ -131,9 +131,13 @@ ranges       for every covering length 0 to 31, a route at 0.0.0.0 one bit
              a /12 between a /8 and a /16, the same-hop neighbours case of
              design review item DR-3, a slice of 10.64.0.0 to 10.127.255.255
              with routes on both edges, OUTSIDE routes and keys outside the slice,
-             a default route inserted after a route at the slice base, and for
+             a default route inserted after a route at the slice base, for
              covering lengths 1 to 5 a /8 just below the covering route's end
-             deleted in a slice that ends 2^26 past that end (Survivors)
+             deleted in a slice that ends 2^26 past that end (Survivors), and
+             for every covering length 1 to 31 six /32 routes inside it, away
+             from its ends, inserted and deleted in another order, then the
+             covering route deleted, with root key count 0 and the initial
+             FREE_NODES after it
 nested       a /8 deleted after 40 /24 routes below it split the nodes, inserts
              without a covering route, nested routes with one hop deleted outer
              first, 1,024 adjacent /24 routes with one hop until refusal, every
@@ -170,9 +174,9 @@ errors       single and double errors injected into root child 0, root key 0,
              free leaf in row 1 of bank 0 and a double error in level-1 node 0
              (bits 216 and 172 of macro 0) that points leaf pointer 0 at it,
              lookups held valid, and an update word of length 40 that must be
-             counted BAD_LENGTH within 1,000 clk_core cycles
-             (QUEUE_WORD_BOUND), then 70 such words with upd_ready low for at
-             most that long,
+             counted BAD_LENGTH within 65 clk_core cycles
+             (QUEUE_WORD_BOUND, Limits below), then 70 such words with
+             upd_ready low for at most 16 clk_ctl cycles,
              and the root key double case: after both resets 0.0.0.0/0 (next
              hop 0x5A5) and 90 random /32 routes, bits 1 and 38 of root key 0
              and then of key 1 flipped, 20 random keys and every endpoint
@@ -865,6 +869,18 @@ The second run starts from Verilator's random state, because the broken
 pointer names a leaf that was never written and only its power-up content
 can decode as a single error.
 
+``make unit-updater`` runs basic, errors, random and slice (40 operations
+each), scrubs, churn (two rounds of 24 hosts), cover (8 hosts) and the
+whole-block smoke and scrub benches, all with seed 1. It fails when a run
+exits with an error or prints no PASS line. Each bench is built once at -O0
+with 4 jobs, because at the default optimisation the updater bench alone took
+over 5 minutes to compile. From an empty build folder the target took 1 min
+41 s on the loaded machine (commit 2624b96). On the RTL before the mends the
+updater bench does not build, because it reads a register that RTL lacks, the
+scrub bench fails and the smoke bench passes. On the updater with the /9
+alignment compare stuck at 1, run cover fails and the other eight pass. CI
+does not run the target yet.
+
 Further draw
 ------------
 
@@ -1014,6 +1030,8 @@ Limits of the checks
   deletes is also checked by the updater's unit bench (``tests/unit/updater``,
   run churn, with rounds of 40 host inserts and their deletes in random order,
   and run cover, with hosts deleted under a covering route of every length).
+  The ranges run of the testbench deletes six hosts under a covering route of
+  every length and requires the initial tree once the covering route is gone.
   Its random, slice, churn and cover runs also check after updates that each
   key stored in the root, a level-1 node or a leaf is the lo or hi1 of an
   installed route, and every run checks that no update takes more nodes than
@@ -1027,9 +1045,15 @@ Limits of the checks
 * Only the mean update interval of the workload run is bounded (200 cycles,
   the figure of the specification's verification plan). The specification
   gives no bound for a single update. The starved-word case holds one word of
-  length 40 to 1,000 clk_core cycles (QUEUE_WORD_BOUND in the testbench), and
-  apart from it an updater that is slow on some updates but keeps the mean is
-  not caught.
+  length 40 to 65 clk_core cycles (QUEUE_WORD_BOUND in the testbench). That is
+  the specification's six update slots behind scrubs and injections (Scrub and
+  injection), one slot period for the slot phase, 4 cycles for the word's
+  crossing and fetch, and 5 for a BAD_LENGTH word from S_POP to the
+  UPDATES_REJECTED count. The case's upd_ready check takes the same bound in
+  clk_ctl cycles (16), which leaves out the read pointer's crossing back to
+  clk_ctl. It holds here because a scrub of a free leaf takes no slot, and
+  upd_ready did not fall in the errors run with seed 1. Apart from this case
+  an updater that is slow on some updates but keeps the mean is not caught.
 * Root keys 58 and above are never on a lookup path. The refusal rule keeps at
   least 12 level-1 nodes free at the start of an insert, so the root holds at
   most 53 keys (specification, Capacity). A fault in those keys, or in their
@@ -1079,11 +1103,15 @@ Limits of the checks
   specification does, so its endpoints are the tree's. It does not model
   where splits and merges fall, so it cannot predict node counts. Endpoint
   removal is therefore checked at the ports only through exact FREE_NODES
-  values on fresh trees (basic and split_merge) and after the churn rounds,
-  and at every level by the updater's unit bench.
+  values on fresh trees (basic and split_merge), after the churn rounds and
+  after the hosts under covering routes (ranges), and at every level by the
+  updater's unit bench.
 * The churn case runs three rounds of /32 routes. Redundant endpoints under
-  routes shorter than /32 are looked for only by the updater's unit bench
-  (run cover), and over more rounds only by the unit and smoke benches.
+  routes shorter than /32 are looked for at the ports only by the ranges run,
+  six hosts for each covering length, and only through the node counts once
+  the covering route is deleted too. A kept endpoint that a later merge
+  removes is not seen there. The updater's unit bench (run cover) checks every
+  stored key. Only the unit and smoke benches run more churn rounds.
 * The root key double case sees a child select that takes several children
   only where their codewords' OR decodes as a single error, or where it writes
   such an OR back over a child. Whether that happens depends on the table
