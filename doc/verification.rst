@@ -785,18 +785,6 @@ Mutant   Change                              Reason
                                              on this change. The probe that counted
                                              leaf reads was not repeated after the
                                              endpoint removal change.
-109      alignment compare of a /9 in the    Missed by the testbench. A leaf key whose
-         leaf key's redundancy test stuck    two sides show one /9 route is kept, so a
-         at 1 (control)                      delete under a /9 covering route leaves
-                                             its endpoint. Lookups stay correct and
-                                             only the node counts differ. The
-                                             testbench deletes no route whose
-                                             endpoint lies under a /9 as a leaf key.
-                                             The updater's unit bench (run cover,
-                                             hosts under a covering route of every
-                                             length from /1 to /31) fails on this
-                                             change. A case for the testbench is
-                                             open.
 111      S_L1_MERGE_SEPARATOR match of       Equivalent. sibling_root_entry is read
          sibling_root_entry inverted         only in S_L1_MERGE_ENTRY. From
          (control)                           S_L1_MERGE_START to S_L1_MERGE_ENTRY the
@@ -811,14 +799,24 @@ Mutant   Change                              Reason
                                              in S_L1_MERGE_SEPARATOR in both designs.
 =======  ==================================  =========================================
 
-The draw above is that of the endpoint removal change (``signoff run
-signoff/lpm_slice.toml --only mutants`` at commit fd61498), which caught 26
-of 30 general and 15 of 20 control mutants. The sign-off's proofs decided
-none of the five control survivors within their time limit. The reasons for
-96, 103, 107 and 111 were found by reading the RTL and the mutated netlist,
-and no formal proof of them was run. Before this change revision 2's control
-draw held 96, 104 and 108 as 97, 105 and 109, with the same reasons. It has
-not been drawn again since.
+The draw above is the sign-off's own (``signoff run signoff/lpm_slice.toml
+--only lock,design,bench,mutants -j 4``) on the tree of commit 5dba9b4. It
+caught 26 of 30 general and 17 of 20 control mutants, with one control mutant
+proved equivalent. It set 96, 104 and 112 aside by its rule without proof, so
+the reason given for 96 above is not needed for the bar. The sign-off's proofs
+decided none of the three control survivors within their time limit. The
+reasons for 96, 103, 107 and 111 were found by reading the RTL and the mutated
+netlist, and no formal proof of them was run.
+
+Mutant 109 of the same draw sets the alignment compare of a /9 in the leaf
+key's redundancy test to 1, which keeps a deleted host's endpoints under a /9
+covering route. On the tree before the ranges run's hosts under covering
+routes were added (commit b92b403) it survived the testbench, with 16 of 20
+control mutants caught. The ranges run now fails on it with FREE_NODES
+02fe003f instead of 02ff003f once the /9 and its hosts are deleted, and passes
+with no mutant selected (the mutated netlist of that draw with the new
+testbench). Revision 2's draw holds it as mutant 110, which the ranges run
+also catches.
 
 Unit bench of the free-node manager
 -----------------------------------
@@ -829,7 +827,7 @@ current update reads fresh and not free, and no longer fresh after the
 commit. It then makes each of the 768 leaves in turn the only free one and
 requires a count of 1 and exactly that leaf offered, and does the same for the
 64 level-1 nodes. make unit-cases runs it on two changed copies of the
-manager, the fresh test without entry 3 (mutant 108) and row 220 missing from
+manager, the fresh test without entry 3 (mutant 107) and row 220 missing from
 the row search's any-free flag (mutant 97 of the seed-2 draw), and requires
 both to fail. The top-level bench cannot reach either change.
 
@@ -973,11 +971,13 @@ unit harness, clock domains  the queue and register crossings over four clock se
 
 On revision 2 the sign-off's lock, design and bench pass (16 of 16), coverage
 is 97.6% of lines (1,840 of 1,885) and 97.1% of branches (885 of 911) in ec1's
-whole sign-off, and the mutant draws catch 26 of 30
-(general) and 17 of 20 (control), the same draw as revision 1's. Survivors 97,
-105 and 109 of the control draw are revision 1's 96, 104 and 108, in the
-updater and the free-node manager, which revision 2 does not change, and have
-the same reasons (Survivors). The unit bench
+whole sign-off. The mutant draws (``signoff run signoff/lpm_slice_rev2.toml
+--only lock,design,bench,mutants -j 4`` on the tree of commit 5dba9b4) catch
+26 of 30 (general) and 17 of 20 (control), with one control mutant proved
+equivalent and 97 and 105 set aside by rule. The general survivors are
+revision 1's 5, 7, 9 and 17. Control survivors 104, 108 and 112 are revision
+1's 103, 107 and 111, in the updater and the free-node manager, which revision
+2 does not change, and have the same reasons (Survivors). The unit bench
 of the clears passes on the patched copy and fails on revision 1's RTL and on
 copies with the QUEUE_PARITY_ERRORS clear removed, a completion dropped at the
 clear's edge, the clear decoded on four address bits, or a clear that loads
