@@ -6,7 +6,7 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 top=$(cd "$here/../../.." && pwd)
 build=${BUILD:-/tmp/updater_unit}
-# UNIT_JOBS and UNIT_CFLAGS (such as -O0, which builds in a tenth of the time for short runs) set the C++ build
+# UNIT_JOBS and UNIT_CFLAGS set the C++ build. -O0 builds the updater bench about seven times faster for short runs
 options="--binary --timing -j ${UNIT_JOBS:-2} -Wno-fatal -Wno-lint -Wno-style --assert -O2 ${UNIT_CFLAGS:+-CFLAGS $UNIT_CFLAGS}"
 
 if [ "$1" = smoke ] || [ "$1" = scrub ]; then
