@@ -131,9 +131,13 @@ ranges       for every covering length 0 to 31, a route at 0.0.0.0 one bit
              a /12 between a /8 and a /16, the same-hop neighbours case of
              design review item DR-3, a slice of 10.64.0.0 to 10.127.255.255
              with routes on both edges, OUTSIDE routes and keys outside the slice,
-             a default route inserted after a route at the slice base, and for
+             a default route inserted after a route at the slice base, for
              covering lengths 1 to 5 a /8 just below the covering route's end
-             deleted in a slice that ends 2^26 past that end (Survivors)
+             deleted in a slice that ends 2^26 past that end (Survivors), and
+             for every covering length 1 to 31 six /32 routes inside it, away
+             from its ends, inserted and deleted in another order, then the
+             covering route deleted, with root key count 0 and the initial
+             FREE_NODES after it
 nested       a /8 deleted after 40 /24 routes below it split the nodes, inserts
              without a covering route, nested routes with one hop deleted outer
              first, 1,024 adjacent /24 routes with one hop until refusal, every
@@ -170,9 +174,9 @@ errors       single and double errors injected into root child 0, root key 0,
              free leaf in row 1 of bank 0 and a double error in level-1 node 0
              (bits 216 and 172 of macro 0) that points leaf pointer 0 at it,
              lookups held valid, and an update word of length 40 that must be
-             counted BAD_LENGTH within 1,000 clk_core cycles
-             (QUEUE_WORD_BOUND), then 70 such words with upd_ready low for at
-             most that long,
+             counted BAD_LENGTH within 65 clk_core cycles
+             (QUEUE_WORD_BOUND, Limits below), then 70 such words with
+             upd_ready low for at most 16 clk_ctl cycles,
              and the root key double case: after both resets 0.0.0.0/0 (next
              hop 0x5A5) and 90 random /32 routes, bits 1 and 38 of root key 0
              and then of key 1 flipped, 20 random keys and every endpoint
@@ -781,18 +785,6 @@ Mutant   Change                              Reason
                                              on this change. The probe that counted
                                              leaf reads was not repeated after the
                                              endpoint removal change.
-109      alignment compare of a /9 in the    Missed by the testbench. A leaf key whose
-         leaf key's redundancy test stuck    two sides show one /9 route is kept, so a
-         at 1 (control)                      delete under a /9 covering route leaves
-                                             its endpoint. Lookups stay correct and
-                                             only the node counts differ. The
-                                             testbench deletes no route whose
-                                             endpoint lies under a /9 as a leaf key.
-                                             The updater's unit bench (run cover,
-                                             hosts under a covering route of every
-                                             length from /1 to /31) fails on this
-                                             change. A case for the testbench is
-                                             open.
 111      S_L1_MERGE_SEPARATOR match of       Equivalent. sibling_root_entry is read
          sibling_root_entry inverted         only in S_L1_MERGE_ENTRY. From
          (control)                           S_L1_MERGE_START to S_L1_MERGE_ENTRY the
@@ -807,14 +799,24 @@ Mutant   Change                              Reason
                                              in S_L1_MERGE_SEPARATOR in both designs.
 =======  ==================================  =========================================
 
-The draw above is that of the endpoint removal change (``signoff run
-signoff/lpm_slice.toml --only mutants`` at commit fd61498), which caught 26
-of 30 general and 15 of 20 control mutants. The sign-off's proofs decided
-none of the five control survivors within their time limit. The reasons for
-96, 103, 107 and 111 were found by reading the RTL and the mutated netlist,
-and no formal proof of them was run. Before this change revision 2's control
-draw held 96, 104 and 108 as 97, 105 and 109, with the same reasons. It has
-not been drawn again since.
+The draw above is the sign-off's own (``signoff run signoff/lpm_slice.toml
+--only lock,design,bench,mutants -j 4``) on the tree of commit 5dba9b4. It
+caught 26 of 30 general and 17 of 20 control mutants, with one control mutant
+proved equivalent. It set 96, 104 and 112 aside by its rule without proof, so
+the reason given for 96 above is not needed for the bar. The sign-off's proofs
+decided none of the three control survivors within their time limit. The
+reasons for 96, 103, 107 and 111 were found by reading the RTL and the mutated
+netlist, and no formal proof of them was run.
+
+Mutant 109 of the same draw sets the alignment compare of a /9 in the leaf
+key's redundancy test to 1, which keeps a deleted host's endpoints under a /9
+covering route. On the tree before the ranges run's hosts under covering
+routes were added (commit b92b403) it survived the testbench, with 16 of 20
+control mutants caught. The ranges run now fails on it with FREE_NODES
+02fe003f instead of 02ff003f once the /9 and its hosts are deleted, and passes
+with no mutant selected (the mutated netlist of that draw with the new
+testbench). Revision 2's draw holds it as mutant 110, which the ranges run
+also catches.
 
 Unit bench of the free-node manager
 -----------------------------------
@@ -825,7 +827,7 @@ current update reads fresh and not free, and no longer fresh after the
 commit. It then makes each of the 768 leaves in turn the only free one and
 requires a count of 1 and exactly that leaf offered, and does the same for the
 64 level-1 nodes. make unit-cases runs it on two changed copies of the
-manager, the fresh test without entry 3 (mutant 108) and row 220 missing from
+manager, the fresh test without entry 3 (mutant 107) and row 220 missing from
 the row search's any-free flag (mutant 97 of the seed-2 draw), and requires
 both to fail. The top-level bench cannot reach either change.
 
@@ -864,6 +866,18 @@ Run                                Checks
 The second run starts from Verilator's random state, because the broken
 pointer names a leaf that was never written and only its power-up content
 can decode as a single error.
+
+``make unit-updater`` runs basic, errors, random and slice (40 operations
+each), scrubs, churn (two rounds of 24 hosts), cover (8 hosts) and the
+whole-block smoke and scrub benches, all with seed 1. It fails when a run
+exits with an error or prints no PASS line. Each bench is built once at -O0
+with 4 jobs, because at the default optimisation the updater bench alone took
+over 5 minutes to compile. From an empty build folder the target took 1 min
+41 s on the loaded machine (commit 2624b96). On the RTL before the mends the
+updater bench does not build, because it reads a register that RTL lacks, the
+scrub bench fails and the smoke bench passes. On the updater with the /9
+alignment compare stuck at 1, run cover fails and the other eight pass. CI
+does not run the target yet.
 
 Further draw
 ------------
@@ -957,11 +971,13 @@ unit harness, clock domains  the queue and register crossings over four clock se
 
 On revision 2 the sign-off's lock, design and bench pass (16 of 16), coverage
 is 97.6% of lines (1,840 of 1,885) and 97.1% of branches (885 of 911) in ec1's
-whole sign-off, and the mutant draws catch 26 of 30
-(general) and 17 of 20 (control), the same draw as revision 1's. Survivors 97,
-105 and 109 of the control draw are revision 1's 96, 104 and 108, in the
-updater and the free-node manager, which revision 2 does not change, and have
-the same reasons (Survivors). The unit bench
+whole sign-off. The mutant draws (``signoff run signoff/lpm_slice_rev2.toml
+--only lock,design,bench,mutants -j 4`` on the tree of commit 5dba9b4) catch
+26 of 30 (general) and 17 of 20 (control), with one control mutant proved
+equivalent and 97 and 105 set aside by rule. The general survivors are
+revision 1's 5, 7, 9 and 17. Control survivors 104, 108 and 112 are revision
+1's 103, 107 and 111, in the updater and the free-node manager, which revision
+2 does not change, and have the same reasons (Survivors). The unit bench
 of the clears passes on the patched copy and fails on revision 1's RTL and on
 copies with the QUEUE_PARITY_ERRORS clear removed, a completion dropped at the
 clear's edge, the clear decoded on four address bits, or a clear that loads
@@ -1014,6 +1030,8 @@ Limits of the checks
   deletes is also checked by the updater's unit bench (``tests/unit/updater``,
   run churn, with rounds of 40 host inserts and their deletes in random order,
   and run cover, with hosts deleted under a covering route of every length).
+  The ranges run of the testbench deletes six hosts under a covering route of
+  every length and requires the initial tree once the covering route is gone.
   Its random, slice, churn and cover runs also check after updates that each
   key stored in the root, a level-1 node or a leaf is the lo or hi1 of an
   installed route, and every run checks that no update takes more nodes than
@@ -1027,9 +1045,15 @@ Limits of the checks
 * Only the mean update interval of the workload run is bounded (200 cycles,
   the figure of the specification's verification plan). The specification
   gives no bound for a single update. The starved-word case holds one word of
-  length 40 to 1,000 clk_core cycles (QUEUE_WORD_BOUND in the testbench), and
-  apart from it an updater that is slow on some updates but keeps the mean is
-  not caught.
+  length 40 to 65 clk_core cycles (QUEUE_WORD_BOUND in the testbench). That is
+  the specification's six update slots behind scrubs and injections (Scrub and
+  injection), one slot period for the slot phase, 4 cycles for the word's
+  crossing and fetch, and 5 for a BAD_LENGTH word from S_POP to the
+  UPDATES_REJECTED count. The case's upd_ready check takes the same bound in
+  clk_ctl cycles (16), which leaves out the read pointer's crossing back to
+  clk_ctl. It holds here because a scrub of a free leaf takes no slot, and
+  upd_ready did not fall in the errors run with seed 1. Apart from this case
+  an updater that is slow on some updates but keeps the mean is not caught.
 * Root keys 58 and above are never on a lookup path. The refusal rule keeps at
   least 12 level-1 nodes free at the start of an insert, so the root holds at
   most 53 keys (specification, Capacity). A fault in those keys, or in their
@@ -1079,11 +1103,15 @@ Limits of the checks
   specification does, so its endpoints are the tree's. It does not model
   where splits and merges fall, so it cannot predict node counts. Endpoint
   removal is therefore checked at the ports only through exact FREE_NODES
-  values on fresh trees (basic and split_merge) and after the churn rounds,
-  and at every level by the updater's unit bench.
+  values on fresh trees (basic and split_merge), after the churn rounds and
+  after the hosts under covering routes (ranges), and at every level by the
+  updater's unit bench.
 * The churn case runs three rounds of /32 routes. Redundant endpoints under
-  routes shorter than /32 are looked for only by the updater's unit bench
-  (run cover), and over more rounds only by the unit and smoke benches.
+  routes shorter than /32 are looked for at the ports only by the ranges run,
+  six hosts for each covering length, and only through the node counts once
+  the covering route is deleted too. A kept endpoint that a later merge
+  removes is not seen there. The updater's unit bench (run cover) checks every
+  stored key. Only the unit and smoke benches run more churn rounds.
 * The root key double case sees a child select that takes several children
   only where their codewords' OR decodes as a single error, or where it writes
   such an OR back over a child. Whether that happens depends on the table

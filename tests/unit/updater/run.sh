@@ -6,7 +6,8 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 top=$(cd "$here/../../.." && pwd)
 build=${BUILD:-/tmp/updater_unit}
-options="--binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert -O2"
+# UNIT_JOBS and UNIT_CFLAGS set the C++ build. -O0 builds the updater bench about seven times faster for short runs
+options="--binary --timing -j ${UNIT_JOBS:-2} -Wno-fatal -Wno-lint -Wno-style --assert -O2 ${UNIT_CFLAGS:+-CFLAGS $UNIT_CFLAGS}"
 
 if [ "$1" = smoke ] || [ "$1" = scrub ]; then
   mode=$1
