@@ -542,7 +542,7 @@ test ci:
 FINAL_CHECKS = CLOCK_REPORT_DB=$(ORFS_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef
 SIGNOFF_ARGS ?=
 signoff: final
-	$(MAKE) --no-print-directory unit unit-cases
+	$(MAKE) --no-print-directory unit unit-cases unit-updater
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory layout-checks layout-checks-cases
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) clock-report clock-report-cases
