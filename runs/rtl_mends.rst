@@ -1,0 +1,159 @@
+Four RTL defects mended, and the layouts made again
+===================================================
+
+Four defects of the RTL were found by running the block at its ports against
+the specification and the interface description. Revision 1, revision 2 and
+the speed grade share the sources concerned. Each was mended at its cause,
+each has a case in the project's own testbench that failed on the RTL of
+commit 4cc191a and passes on the mended RTL, and the three layouts were made
+again from the mended sources: rl4 (revision 1), rv1 (revision 2 at 1.0 GHz)
+and sg2 (the speed grade at 0.909 ns).
+
+Capacity lost under churn
+-------------------------
+
+The updater removed an endpoint only as the lo or hi1 of the delete itself,
+and only where it was a leaf key. An endpoint that was a separator in a
+level-1 node or in the root when its last route went stayed for ever, and a
+leaf or level-1 merge brought such separators down into the merged node as
+keys, where no later delete found them. Under churn they split leaves and
+level-1 nodes until inserts were refused FULL on a nearly empty table.
+
+Each delete now takes lo and hi1 in turn, with a walk of its own to the leaf
+that holds the span to the endpoint's right, and removes the endpoint
+wherever it is stored when it is redundant (specification, Endpoint
+redundancy). A leaf key is removed as before. A separator is tested against
+the span on its left, read from the sibling leaf in one more slot for a
+level-1 separator, or found by a walk to the address before the endpoint for
+a root separator. A redundant separator is replaced by the first key of the
+leaf to its right, whose first span joins the left leaf's last span, and the
+right leaf (and for a root separator its level-1 node) is hoisted over its
+smaller range (specification, Range changes, Shrink). Keys that a merge brings
+down are found by the next endpoint's walk. The worst delete needs 5
+level-1 nodes and 5 leaves, inside the reserve of 6 and 6, so the refusal
+limits do not change.
+
+Case: the split_merge run ends with three rounds of 40 random /32 routes
+inserted and deleted (specification, Endpoint redundancy: with no route
+installed the tree is the one that initialisation leaves), then 34 routes and
+a 35th insert that must complete OK. On the RTL of 4cc191a::
+
+  ERROR 318806242 ns [split_merge] churn, round 0 emptied: FREE_NODES 02fd003f, expected 02ff003f
+  ERROR 330286282 ns [split_merge] churn, round 1 emptied: FREE_NODES 02fb003f, expected 02ff003f
+  ERROR 341726182 ns [split_merge] churn, round 2 emptied: root key count 1, expected 0
+
+On the mended RTL the run passes, and after its own deletes it leaves 0 root
+keys, one level-1 node and one leaf in use (9 or 10 root keys before). The
+updater's unit bench adds a churn run (up to 20 rounds of 60 hosts, 772
+level-1 and 168 root separators replaced), a cover run (hosts deleted under a
+covering route of every length) and a check after every update that each
+stored key is the lo or hi1 of an installed route; the whole-block smoke
+bench ran 170 rounds through the ports with FREE_NODES back at 0x02FF003F
+after each, and 34 hosts and a /8 then went in with nothing refused.
+
+Child select under a double error
+---------------------------------
+
+The root selected its child with a one-hot made from the compare vector,
+which is one-hot only while the compares are ordered. A double error in a
+root key or in the root count breaks the order, so several children were
+selected, their codewords ORed, the OR often decoded as a single error
+(res_corrected and CORRECTED set with no single error present), and the root
+write-back stored the "corrected" OR over a good root child. The level-1 and
+leaf compares used the same select.
+
+The child is now found by a binary search over the compares at the root, at
+level 1 and in the leaf: each key decides one step, so exactly one child and
+its own index are taken whatever the compares give (specification, Tree).
+Which child is taken while a double error stands is not specified, and the
+double error is flagged as before.
+
+Case: the errors run injects bits 1 and 38 into root key 0 (then key 1) of
+a table of 0.0.0.0/0 and 90 random /32 routes, looks up 20 random keys and
+every endpoint, flips the bits back and looks up every endpoint again. On the
+RTL of 4cc191a::
+
+  ERROR 116160500 ns [errors] root key 0 double: 20 of 20 random keys flagged uncorrectable, 9 corrected, expected 20 of 20 and none
+  ERROR 118273500 ns [errors] wrong result ... key 55ebcd24 ... got hit 1 hop 333, expected one of: [v532 hit 1 hop 2786]
+
+On the mended RTL every result under the error is flagged uncorrectable and
+none corrected, CORRECTED does not move, and every result after the
+flip-back is right.
+
+The binary search is one stage deeper than the old select on the root
+compare path, the tightest path of the speed grade. sg2 meets 0.909 ns with
+it (below).
+
+Queue starved by scrub requests
+-------------------------------
+
+With a level-1 leaf pointer broken by a double error, every lookup read a
+free leaf, whose content often decoded as a single error, and raised a scrub
+request although the lookup already carried a double error. The updater
+served a pending scrub before any queue word, dropped the scrub of a free
+node at once, and found the next lookup's request a cycle later, so a queue
+word waited for as long as lookups ran.
+
+A lookup that has met a double error on its path raises no scrub request at
+level 1 or in the leaf (specification, Correction on the path and Macro
+scrub). After a scrub the updater serves a waiting injection or queue word
+before the next scrub, so the word at the head of the queue waits for at
+most six update slots whatever scrub requests arrive (specification, Scrub
+and injection).
+
+Case: the errors run breaks leaf pointer 0 of level-1 node 0 (bits 216 and
+172, which name a leaf that an earlier update wrote; the report's bits 196
+and 178 name a row that the run never writes, which decodes clean from the
+bench's start and raises no request), gives that leaf a single error, runs
+lookups with random keys and sends an update word of length 40, then 70
+more. On the RTL of 4cc191a::
+
+  ERROR 102869098 ns [errors] starved word: length 40 not completed 1008 cycles after the word was taken
+  ERROR 105149050 ns [errors] starved word: upd_ready low for 503 clk_ctl cycles with lookups running
+
+On the mended RTL each word completes BAD_LENGTH within the bound and
+upd_ready does not stay low. The updater's unit benches add a run with a
+scrub request held high (+test=scrubs) and a whole-block bench with the
+report's broken pointer (run.sh scrub), both failing on the old RTL.
+
+Queue flush order
+-----------------
+
+The clk_ctl side of the queue zeroed its write pointer and dropped the flush
+request on the same edge. The two cross through separate synchronizers, and
+the clk_core side fetches one edge after it sees the request fall, so a
+write pointer crossing slower than the request could leave a stale
+synchronized pointer at the fetch, and the core would pop words that were
+never written.
+
+The request now falls one clk_ctl edge after the write pointer is zeroed, as
+the specification's Control reset orders. The crossings keep their bound of
+1.0 ns (0.909 ns in the speed grade) with ignored clock latency, so the zero
+reaches its synchronizer at least 3.0 ns (3.09 ns) ahead of the request's
+fall; the reason stands beside the bound in the constraints. The flush and
+the reopening after a control reset take one clk_ctl cycle more (upd_ready
+at most 48 ns after rst_ctl_n rises, was 44 ns).
+
+Case: the clock-domain harness (tests/unit/cdc) runs late_write_pointer,
+1,020 ps on the write pointer's crossing and a clk_core edge 5 ps after each
+clk_ctl edge, and checks in every run that each fetch finds 1 to 64 written
+words. On the RTL of 4cc191a 12 of 60 checks fail (the core fetches at read
+pointer 0 with a stale synchronized write pointer after the power-up flush);
+on the mended RTL 60 of 60 pass. Delays of 2,900 and 3,900 ps pass and
+5,100 ps fails, as the margin says.
+
+Workload figures
+----------------
+
+====================================================  ===========  ==========
+Bench figure (workload run)                           4cc191a      mended
+====================================================  ===========  ==========
+lookups in any 8 cycles, updates pending (min 7)      7            7
+lookups in any 8 cycles, none pending (8)             8            8
+mean cycles per update, queue kept full (max 200)     151          178
+lookup latency (max 11)                               7            7
+====================================================  ===========  ==========
+
+The update interval rose because each delete now walks to both endpoints
+and reads the left side of a separator; the longest delete seen in the
+updater's random run took 384 cycles.
