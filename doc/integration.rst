@@ -7,126 +7,99 @@ only on the reserved M7 tracks and lands its supply feeds on the block's M7
 straps at fixed points (see the specification, sections Power grid and metal
 and Feed points).
 
-The hand-off layout is run pr1, revision 2 of the block (release 1.3), which
-``make signoff`` makes from commit 0ac266c. Revision 2 clears the five
-counters and UNCORR_LOCATION on a register write and reads ID 0x4C504D02
-(interface, Clearing counters), so software can tell the two revisions apart
-by the ID register. Revision 1 is run rl3 (ID 0x4C504D01, release 1.1), and it
-stays buildable from the unpatched sources.
+The hand-off layout is run rv1, revision 2 of the block at 1.0 GHz.
+Revision 2 clears the five counters and UNCORR_LOCATION on a register write
+and reads ID 0x4C504D02 (interface, Clearing counters), so software can tell
+the two revisions apart by the ID register. rv1 is laid out from revision 2's
+patched sources through revision 1's whole flow, with revision 1's
+floorplan, pins, grid, feeds and settings (specification, Revision 2).
+``make rt-final`` builds it in ``build/rt``. Revision 1 is run rl4 (ID
+0x4C504D01), which ``make final`` builds from the unpatched sources in
+``build/``.
 
-pr1 is run ec1 (release 1.2) with 23,502 cells swapped to a higher threshold
-voltage where their paths had slack, for power (run record Power recovery on
-revision 2). The swapped masters have the size and pin shapes of the old
-ones, so pr1 has ec1's netlist connections, placement, clock tree, wires,
-grid, feeds, pins and abstract; only the cells' masters and therefore timing
-and power differ. Where a section below gives a figure of ec1's that the
-swaps cannot change, it says so. The swaps spent setup margin that ec1 had
-at the lookup inputs and the result outputs; the budgets are still met (see
-Port budgets), and the workload power at TT fell from 47.628 to 47.354 mW.
+rv1 and rl4 have the same die, pins, macro places, power grid and feeds, and
+their DEFs hold the same pin shapes, macro positions and supply wiring. Their
+cells, placement, clock trees and wires are their own. The floorplan has the
+level-1 pair stacked at the core's north-east corner, with both macros facing
+west. The feeds sit at the block's chosen offset on the chip's feed lattice,
+the M7 straps are denser east of x = 150 um than west of it, and the tap
+straps come every 5 um.
 
-ec1 was made by a functional ECO on rl3's routed database (specification,
-Revision 2), and the run record Revision 2 by ECO (run ec1) gives its steps.
-Its ports, pins, outline, clock tree, power grid and feeds are rl3's, and so
-is the place of every cell that it keeps from rl3. The ECO added 520 cells and
-removed 508 in the register block. The floorplan is that of rl2, with the
-level-1 pair stacked at the core's north-east corner and both macros facing
-west. The power grid was new on rl3. The feeds sit at the block's chosen
-offset on the chip's feed lattice, the M7 straps are denser east of x = 150 um
-than west of it, and the tap straps come every 5 um. Release 1.0 was run rl1,
-and rl2 moved the level-1 pair to where it now stands.
+No threshold-voltage swaps are made on rv1 after the flow, so its power and
+its SLVT share are those that the flow leaves. SLVT cells are 14.97% of its
+128,561 standard cells without fill, decap and tap (layout checks in ``make
+rt-checks``), and 14.79% of rl4's 126,088.
 
-The figures in these notes are pr1's and say so. A section that was not run
-again on pr1 keeps ec1's or rl3's figures and says so, and the few statements
-that rest on an older run name it.
+The figures in these notes are rv1's unless they name rl4 or sg2. The few
+figures that rest on an earlier run name it and say why they still apply.
 
-On pr1 the views pass the hand-off check, with the models' margins within
--0.40 to +0.41 ps of the block's own over 222 ports at SS. The whole sign-off
-of pr1 ends open on the static drop alone; its equivalence check proves it equal to ec1's routed netlist in full (see Static IR drop and What was run).
+On rv1 the views pass the hand-off check, with the models' margins within
+-0.55 to +0.82 ps of the block's own over 222 ports at SS. rv1's whole
+sign-off has not completed, and rl4's ends open on the static drop alone
+(see Static IR drop and What was run).
 
 Speed grade
 -----------
 
-The speed grade (release 1.4) is revision 2 laid out anew for clk_core at
-0.909 ns, run sg1 (specification, Speed grade; run record Speed grade of
-revision 2 at 1.1 GHz). It has revision 2's function and ID, the die, the
-pins at the same positions and layers, the macros at the same places and the
-same grid and feeds, so it drops into the same site as pr1. Its cells,
+The speed grade is revision 2 laid out anew for clk_core at 0.909 ns, run
+sg2 (specification, Speed grade), which ``make sg-final`` builds in
+``build/sg``. It has revision 2's function and ID and rv1's die, pins, macro
+places, grid and feeds, so it drops into the same site as rv1. Its cells,
 placement, clock tree and wires are its own. clk_ctl, scan shift and the
-port budgets are unchanged; the crossings' bounds are 0.909 ns.
+port budgets are unchanged, and the crossings' bounds are 0.909 ns.
 
 ``make sg-handoff`` writes its views into ``build/sg/handoff`` and checks
-them at 0.909 ns, with the same files as below; the SDC files set clk_core
-to 909 ps. On sg1 the views pass the hand-off check, with the models'
-margins within -0.42 to +0.47 ps of the block's own over 222 ports at SS.
+them at 0.909 ns, with the same files as below. The SDC files set clk_core
+to 909 ps. On sg2 the views pass the hand-off check, with the models'
+margins within -0.52 to +0.56 ps of the block's own over 222 ports at SS.
 
-The margins of sg1's models, as the table under Port budgets gives them for
-pr1, with the period at 0.909 ns:
+The margins of sg2's models, as the table under Port budgets gives them for
+rv1, with the period at 0.909 ns:
 
 ======  ==============================  ===============  =================  ===================
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
                                                                             (ps)
 ======  ==============================  ===============  =================  ===================
-SS      lkp_valid, lkp_key, lkp_tag     setup            143.9 lkp_valid    63.0 lkp_tag[5]
-SS      lkp_ready                       clock to output  200.3              185.8
-SS      res_*                           clock to output  107.3 res_tag[2]   150.1 res_tag[11]
-SS      clk_ctl inputs                  setup            2,124.5            40.2 reg_wdata[4]
-                                                         upd_data[45]
-SS      clk_ctl outputs                 clock to output  1,984.4            168.3 reg_ack
-                                                         reg_rdata[30]
-TT      lkp_valid, lkp_key, lkp_tag     setup            235.8 lkp_valid    41.2 lkp_tag[5]
-TT      lkp_ready                       clock to output  279.6              123.6
-TT      res_*                           clock to output  190.0 res_tag[2]   100.4 res_tag[11]
-TT      clk_ctl inputs                  setup            2,180.7            22.7 reg_wdata[4]
-TT      clk_ctl outputs                 clock to output  2,082.0            113.3 reg_ack
-FF      lkp_valid, lkp_key, lkp_tag     setup            281.7 lkp_valid    28.5 lkp_tag[5]
-FF      lkp_ready                       clock to output  323.5              86.4
-FF      res_*                           clock to output  233.6 res_tag[2]   71.9 res_tag[11]
-FF      clk_ctl inputs                  setup            2,205.8            13.8 reg_wdata[4]
-FF      clk_ctl outputs                 clock to output  2,135.4            82.4 reg_ack
+SS      lkp_valid, lkp_key, lkp_tag     setup            162.1 lkp_valid    72.3 lkp_tag[1]
+SS      lkp_ready                       clock to output  163.9              227.1
+SS      res_*                           clock to output  100.0 res_tag[11]  146.2 res_corrected
+SS      clk_ctl inputs                  setup            2,155.4            23.1 reg_wdata[30]
+                                                         reg_addr[6]
+SS      clk_ctl outputs                 clock to output  2,001.1            165.0 reg_rdata[0]
+                                                         reg_rdata[29]
+TT      lkp_valid, lkp_key, lkp_tag     setup            239.4 lkp_valid    50.0 lkp_key[0]
+TT      lkp_ready                       clock to output  232.3              165.6
+TT      res_*                           clock to output  184.1 res_tag[9]   101.4 res_corrected
+TT      clk_ctl inputs                  setup            2,197.4            15.0 reg_wdata[23]
+                                                         reg_addr[6]
+TT      clk_ctl outputs                 clock to output  2,090.9            110.7 reg_rdata[0]
+                                                         reg_rdata[29]
+FF      lkp_valid, lkp_key, lkp_tag     setup            276.8 lkp_valid    34.7 lkp_key[1]
+FF      lkp_ready                       clock to output  271.3              130.6
+FF      res_*                           clock to output  230.7 res_tag[9]   75.2 res_corrected
+FF      clk_ctl inputs                  setup            2,218.6            9.4 reg_wdata[23]
+                                                         reg_addr[6]
+FF      clk_ctl outputs                 clock to output  2,139.3            80.1 upd_ready
+                                                         reg_rdata[29]
 ======  ==============================  ===============  =================  ===================
 
-The lookup and result ports have more margin on sg1 than on pr1 in spite of
-the shorter period, since the repair at 0.909 ns left faster cells at the
-port registers. The mean clk_core arrival in sg1's models is 239.7 ps (SS),
-184.9 ps (TT) and 156.2 ps (FF).
+The lookup inputs keep slightly more setup margin on sg2 than on rv1 in
+spite of the shorter period (162.1 against 154.1 ps at SS), while lkp_ready
+and the result outputs have less (163.9 and 100.0 ps against 202.1 and
+121.3 ps). The mean clk_core arrival in sg2's models is 238.3 ps (SS),
+184.7 ps (TT) and 156.2 ps (FF).
 
-sg1's clock trees, from ``make sg-checks`` (the clock report on its routed
-database with its extracted parasitics):
-
-========  ======  =========  ==========  ==========  ==========  =========  ==============
-Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
-                                                                            from mean (ps)
-========  ======  =========  ==========  ==========  ==========  =========  ==============
-clk_core  SS      14,377     239.5       248.8       263.0       23.6       8.9
-clk_core  FF      14,377     151.6       160.4       170.1       18.4       8.1
-clk_ctl   SS      223        122.1       123.0       124.3       2.3        1.2
-clk_ctl   FF      223        81.9        83.0        84.4        2.5        1.3
-========  ======  =========  ==========  ==========  ==========  =========  ==============
-
-The macros' clock pins lie 244.6 to 254.5 ps (SS) and 153.0 to 165.9 ps (FF)
-on clk_core, and the queue's write side 125.9 and 78.3 ps on clk_ctl.
-
-In the workload at TT, with clk_core at 0.909 ns, sg1 draws 52.836 mW
-(pr1 47.354 mW at 1.0 ns): 40.132 mW in the macros with their stated power
-of 2.2 and 0.55 mW, 3.611 mW in the clock trees, 4.878 mW in the flops and
-4.214 mW in the other cells, of which 1.990 mW is leakage (whole sign-off of
-sg1). These are estimates, since the macros are abstract views.
-
-The chip must allow for more drop on sg1 than on pr1. The sign-off gives
-4.04% on VDD and 4.87% on VSS with the views' power added to the stated
-power, and the calibrated estimate with each macro at its stated power alone
-2.64% and 3.03%, against 3%; in scan shift 1.90% and 2.73% with the stated
-power alone. VSS's worst node in that estimate is a cell of the logic at
-x = 220 um, y = 98 um. The speed grade is not signed off on its drop.
+sg2's own checks (``make sg-checks``), which report its clock trees, and its
+whole sign-off (``make signoff-sg``), which gives its workload power and
+drop, have not completed, so those figures are not given here.
 
 Hand-off views
 --------------
 
-``make pr1-handoff`` writes the views from pr1's routed database into
-``build/pr1/handoff`` and checks them. ``make rev2-handoff`` does the same
-for ec1's database into ``build/rev2/handoff`` and ``make handoff`` for rl3's
-into ``build/handoff``. Nothing in the layout flow's results
-is changed.
+``make rt-handoff`` writes the views from rv1's routed database into
+``build/rt/handoff`` and checks them. ``make handoff`` does the same for
+rl4's database into ``build/handoff``, and ``make sg-handoff`` for sg2's into
+``build/sg/handoff``. Nothing in the layout flow's results is changed.
 
 =======================  ==========================================================
 File                     Contents
@@ -167,9 +140,9 @@ Pins
 ----
 
 Positions are pin centres in block coordinates, y on the west and east edges
-and x on the north and south edges, as they stand in pr1's DEF, which keeps
-ec1's and rl3's pins. Each signal pin is a 0.084 um long shape at the die edge, 0.024 um
-wide. The bits of a bus run in rising order of the position.
+and x on the north and south edges, as they stand in rv1's DEF, whose pins
+rl4 and sg2 share. Each signal pin is a 0.084 um long shape at the die edge,
+0.024 um wide. The bits of a bus run in rising order of the position.
 
 =====  =====  ========================  =====================  =======
 Edge   Layer  Ports                     Position (um)          Pitch
@@ -208,12 +181,12 @@ Abstract
 M1 to M6 are obstructed over the whole die. On M7 the obstructions are stripes
 between the reserved tracks, each kept 0.048 um clear of the track's centre,
 so the chip can route on every reserved track and on nothing else over the
-block. pr1's abstract has 1,646 such stripes and leaves the 1,646 reserved
-tracks open. The flow obstructed the reserved tracks before routing rl3, and
-the grid's M7 straps lie on free tracks. The layout checks, which look for any
-shape of the block on a reserved track, found none on pr1's layout
-(``make signoff`` at commit 0ac266c), none on ec1's and none on rl3's (``make layout-checks``
-in CI on a clean clone that builds it exactly). Implant layers do not appear,
+block. rv1's abstract has 1,646 such stripes and leaves the 1,646 reserved
+tracks open, as do rl4's and sg2's. The flow obstructs the reserved tracks
+before routing, and the grid's M7 straps lie on free tracks. The layout
+checks (``make layout-checks``), which look for any shape of the block on a
+reserved track, found none on rv1's layout (run by ``make rt-checks``) and
+none on rl4's. Implant layers do not appear,
 and the seven-layer technology has no layer above M7.
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
@@ -239,8 +212,8 @@ keep-out                    0.048 um on each side of a track's centre
 Supply straps and feed points
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-On pr1, as on ec1 and rl3, each net has 475 vertical M7 straps, 0.032 um wide over
-the full height of the die, each on a free track. East of x = 150 um every
+On rv1, as on rl4 and sg2, each net has 475 vertical M7 straps, 0.032 um
+wide over the full height of the die, each on a free track. East of x = 150 um every
 21 tracks (1.344 um) hold three straps of each net and west of it one, which
 gives 365 and 110 straps of each net. The first VDD strap is at x = 3.024 um
 and the first VSS strap at x = 2.384 um. Of the 950 straps, 125 are tap
@@ -248,9 +221,9 @@ straps, one of each net about every 5 um (4.0 to 8.1 um apart), which carry
 the stacked vias down to the cell rails and the macros' M4 stripes. The
 stacks' M4 and M6 pads are bars along the track. The 36 M6 straps of each
 net are 0.288 um wide and span the die over every 20th rail of their net,
-except that the one nearest each feed row lies on the feed's rail. On pr1 the
-grid takes 19.5% of the M6 tracks and 19.5% of the M7 tracks (layout checks
-in ``make signoff``), the same as on ec1 and rl3.
+except that the one nearest each feed row lies on the feed's rail. The grid
+takes 19.5% of the M6 tracks and 19.5% of the M7 tracks on rv1 and on rl4
+(layout checks).
 
 The chip feeds each net at points of a 50 um lattice, VDD and VSS offset by
 (25, 25) um. This is a placement rule for the chip: every slice sits at the
@@ -264,8 +237,8 @@ Drop at other lattice offsets). The block's VDD feeds then fall at (12 + 50i,
 14 + 50j) um and its VSS feeds at (37 + 50i, 39 + 50j) um in block
 coordinates, 28 and 24 points inside the core. Each feed lands on the crossing
 of an M7 and an M6 strap of its net nearest its lattice point, at the
-positions below, and the drops of pr1, ec1 and rl3 were computed with the
-feeds there. A slice at another offset has another drop (see Drop at other lattice
+positions below, and the drops of rv1 and rl4 were computed with the feeds
+there. A slice at another offset has another drop (see Drop at other lattice
 offsets).
 
 ====  ================================================  =========================  ======
@@ -281,37 +254,38 @@ Static IR drop
 ^^^^^^^^^^^^^^
 
 The specification limits the static drop to 3% per rail, from the M7 feed
-points to the cell rails. The whole sign-off of pr1 gives 3.77% on VDD and
-4.42% on VSS (3.7667% and 4.4244%; ec1 and rl3 3.7724% and 4.4286%), so the
-limit is not met and the item is open (a pending item of the sign-off). The worst VDD node is the clock buffer
-clkbuf_leaf_1__016339_ at (278.6, 194.1) um, on the north edge beside level-1
-macro 1, and the worst VSS node is the east leaf macro
-u_lookup.u_leaf_ram_b2_span.u_macro, on all three layouts. The sign-off adds each
-macro view's own power to the stated macro power, 14.1 mW of views and 22.5 mW
-stated in a workload of 47.354 mW on pr1 (47.6 mW on ec1 and rl3), while the specification's IR
-budget takes the stated power alone. The estimates in the other rows below
-were made on rl3, whose calibrated estimate (``make ir-estimate``) equals its
-sign-off node for node. They were not made again on ec1 or pr1, which have
-rl3's grid and feeds and the same drop at sign-off within 0.01%.
+points to the cell rails. The sign-off adds each macro view's own power to
+the stated macro power, while the specification's IR budget takes the stated
+power alone, and with both it finds more than 3% on each rail, so its drop
+item is open (a pending item of the sign-off). The whole sign-off of rl4
+gives 3.80% on VDD and 4.40% on VSS (3.8029% and 4.4004%). Its worst VDD
+node is the clock buffer clkbuf_leaf_1__016348_ at (278.6, 194.1) um, on the
+north edge beside level-1 macro 1, and its worst VSS node is the east leaf
+macro u_lookup.u_leaf_ram_b2_span.u_macro. The workload of 48.002 mW holds
+36.6 mW in the macros, their views' own power and the stated power together.
+rv1's whole sign-off (``make signoff-rev2``) has not completed, so the
+table gives rl4's figures.
 
-=====================================  ================  ================  ==========================
+=====================================  ================  ================  ==============================
 Case, typical corner                   VDD               VSS               Source
-=====================================  ================  ================  ==========================
-func, workload, views' power and       26.4 mV (3.77%)   31.0 mV (4.42%)   whole sign-off of pr1
-stated power                                                               (ec1, rl3 4.43%)
-func, workload, stated power alone     17.7 mV (2.53%)   18.6 mV (2.66%)   calibrated estimate, rl3
-scan shift at 100 MHz, stated power    12.2 mV (1.74%)   17.4 mV (2.49%)   shift estimate, rl3
-alone
-scan shift at 100 MHz, views' power    18.1 mV (2.58%)   20.8 mV (2.97%)   shift estimate, pr1
-and stated power                                                           (rl3 2.59%, 2.98%)
-=====================================  ================  ================  ==========================
+=====================================  ================  ================  ==============================
+func, workload, views' power and       26.6 mV (3.80%)   30.8 mV (4.40%)   whole sign-off of rl4
+stated power
+func, workload, stated power alone     17.9 mV (2.56%)   18.5 mV (2.65%)   calibrated estimate on rl4
+                                                                           (``make ir-estimate``)
+scan shift at 100 MHz, views' power    18.2 mV (2.60%)   20.9 mV (2.98%)   shift estimate on rl4
+and stated power                                                           (``make shift-ir``)
+=====================================  ================  ================  ==============================
 
 Every figure in the table is an estimate, since the macros are abstract views
 whose power is only what their Liberty files and the stated power give. The
-shift rows are the project's own estimate (``make shift-ir``) with the shift
-mode's activity, and the sign-off judges the drop in func mode at the typical
-corner only. The rows with the stated power alone leave out each view's own
-power.
+row with the stated power alone leaves out each view's own power. The shift
+row is the project's own estimate with the shift mode's activity, and the
+shift drop with the stated power alone was not estimated. The
+calibrated estimate solves the sign-off's grid with the sign-off's instance
+powers, and on rl3, whose grid and feeds rv1 and rl4 have, it equalled the
+sign-off node for node. The sign-off judges the drop in func mode at the
+typical corner only.
 
 The chip's own drop from its supply to the M7 feed points comes on top of
 the block's. In a hierarchy the supply's limit is shared out between the
@@ -321,24 +295,24 @@ together stay within the chip's total.
 Drop at other lattice offsets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The offset was chosen on rl2's grid. To see what it is worth on rl3's, the
-grid was rebuilt for each offset of a 12.5 um sweep, on rl3's placement, and
-solved with the calibrated estimate (``make ir-sweep``), once with the
-workload's instance powers, which add each macro view's own power to the
-stated macro power as the sign-off does, and once with each macro at its
-stated power alone, as the specification's IR budget takes it. The offset is
-that of the VDD lattice, and VSS lies 25 um further in x and in y. These
-figures are estimates of the sweep, not sign-off figures. They are rl3's, and
-the sweep was not run again on ec1 or pr1, which have rl3's grid, feeds and
-placement; ec1's workload power (47.6 mW) equals rl3's, and pr1's is 0.27 mW
-lower, which moved the sign-off's drop by less than 0.01%.
+The sweep below rebuilt the grid for each offset of a 12.5 um sweep on rl3's
+placement and solved it with the calibrated estimate (``make ir-sweep``),
+once with the workload's instance powers, which add each macro view's own
+power to the stated macro power as the sign-off does, and once with each
+macro at its stated power alone, as the specification's IR budget takes it.
+The offset is that of the VDD lattice, and VSS lies 25 um further in x and
+in y. These figures are estimates of the sweep on rl3, not sign-off figures.
+The sweep was not run on rv1 or rl4. Their grid and feeds are rl3's, so the
+sweep still shows how the offsets rank on this grid, but their placement and
+cell power are their own, and at the chosen offset rl4's sign-off gives
+3.80% and 4.40% where the sweep gives 3.77% and 4.43%.
 
 ==========  ================  ================  ==============  ============================
 VDD origin  Workload VDD      Workload VSS      Stated only     Note
 (x, y, um)                                        (VDD, VSS)
 ==========  ================  ================  ==============  ============================
-12, 14      26.4 mV (3.77%)   31.0 mV (4.43%)   2.53%, 2.66%    chosen offset; workload equal to the sign-off
-25, 25      38.4 mV (5.49%)   33.5 mV (4.79%)   3.10%, 3.02%    offset used through rl2
+12, 14      26.4 mV (3.77%)   31.0 mV (4.43%)   2.53%, 2.66%    chosen offset
+25, 25      38.4 mV (5.49%)   33.5 mV (4.79%)   3.10%, 3.02%
 0, 0        34.4 mV (4.91%)   39.2 mV (5.60%)   3.24%, 3.01%
 0, 12.5     26.7 mV (3.82%)   38.6 mV (5.51%)   2.59%, 3.22%
 0, 25       25.1 mV (3.59%)   49.9 mV (7.14%)   2.58%, 3.78%    worst of the workload sweep
@@ -356,61 +330,59 @@ VDD origin  Workload VDD      Workload VSS      Stated only     Note
 37.5, 37.5  30.6 mV (4.37%)   27.4 mV (3.92%)   2.69%, 2.32%
 ==========  ================  ================  ==============  ============================
 
-On rl3's grid the workload sweep finds offsets slightly better than the
-chosen one, because the offset was chosen on rl2's grid. Four of them have a
-lower worst rail than its 4.43%, the best being (37.5, 12.5) um with 4.26%
-and 3.39%. None of the offsets meets 3% on both rails with the workload's
+The workload sweep finds offsets slightly better than the chosen one. Four
+of them have a lower worst rail than its 4.43%, the best being (37.5, 12.5) um
+with 4.26% and 3.39%. None of the offsets meets 3% on both rails with the workload's
 power. With the stated power alone, 6 of the 17 offsets meet 3% on both
 rails, and the worst, (25, 0) um, gives 4.10% on VDD, where the last VDD
 column lies 39 um from the east edge and the north band above y = 150 um is
 fed from one side, beside level-1 macro 1. The floorplan trials for the
-power density, which did not replace rl3's, are in the run record of the
-drop (attempt 5).
+power density are in the run record Static IR drop (Attempt 5).
 
 Clocks
 ------
 
 The clock trees were built inside the block. The figures below are from
-``make clock-report`` on pr1's routed database, run by ``make signoff``, and
-equal ec1's to the tenth of a picosecond, since the swaps touched no cell of
-the trees and no flop. The report runs with
-its extracted parasitics and the functional constraints, whose clock ports are
-driven by BUFx4_ASAP7_75t_R. An arrival is midway between early and late, and
-the mean counts the rising-edge registers without the macros and clock gates.
+``make clock-report`` on rv1's routed database, run by ``make rt-checks``.
+The report runs with its extracted parasitics and the functional
+constraints, whose clock ports are driven by BUFx4_ASAP7_75t_R. An arrival is
+midway between early and late, and the mean counts the rising-edge registers
+without the macros and clock gates.
 
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
                                                                             from mean (ps)
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
-clk_core  SS      14,377     227.2       236.0       251.1       23.9       9.4
-clk_core  FF      14,377     143.1       151.3       159.8       16.7       8.1
-clk_ctl   SS      223        96.9        98.4        99.4        2.5        1.5
-clk_ctl   FF      223        60.8        61.9        62.8        2.0        0.9
+clk_core  SS      14,386     242.9       254.5       265.1       22.2       7.8
+clk_core  FF      14,386     152.0       163.6       175.8       23.8       11.5
+clk_ctl   SS      223        140.5       142.2       145.8       5.3        3.3
+clk_ctl   FF      223        84.1        85.1        89.4        5.4        4.2
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 
-The arrivals at the macros' clock pins on pr1 (and ec1) are these:
+The arrivals at the macros' clock pins on rv1 are these:
 
 ========================================  ========  =====================  =====================
 Macros                                    Clock     SS (ps)                FF (ps)
 ========================================  ========  =====================  =====================
-nine leaf macros                          clk_core  228.8 to 237.5         143.8 to 151.9
-level-1 macros 0 and 1                    clk_core  242.0, 241.9           156.2, 156.1
-queue macro, read side                    clk_core  245.0                  159.6
-queue macro, write side                   clk_ctl   98.7                   54.9
+nine leaf macros                          clk_core  249.2 to 255.7         160.1 to 165.2
+level-1 macros 0 and 1                    clk_core  263.9, 263.7           170.8, 170.6
+queue macro, read side                    clk_core  257.6                  166.9
+queue macro, write side                   clk_ctl   140.8                  80.5
 ========================================  ========  =====================  =====================
 
 The port-register column is the largest distance of a register at a port
-from its clock's mean. The project's rule is 30 ps, and on pr1 every port
-register lies within 9.4 ps of the mean at SS and 8.1 ps at FF. The sign-off
-clocks check measures the same tree with its own method and passes it, with
-a port skew on clk_core of 9.7 ps at SS and 10.6 ps at FF in
-the whole sign-off of pr1.
+from its clock's mean. The project's rule is 30 ps, and on rv1 every port
+register lies within 7.8 ps of the mean at SS and 11.5 ps at FF. The
+sign-off clocks check measures the same tree with its own method. On rl4,
+whose trees have a clk_core mean of 243.0 ps (SS) and 156.7 ps (FF) and a
+clk_ctl mean of 108.0 and 65.6 ps (``make clock-report``), it passes them
+with a port skew on clk_core of 11.0 ps at SS and 9.3 ps at FF.
 
 The timing models are written without the clock port's driver, and their
-clock pins carry less insertion than the table. On pr1 the mean arrival of
-clk_core in the models is 227.0 ps (SS), 174.8 ps (TT) and 147.1 ps (FF), and
-that of clk_ctl 77.2, 61.5 and 53.1 ps. At SS this is 9.0 ps below the table
-for clk_core and 21.2 ps below it for clk_ctl.
+clock pins carry less insertion than the table. On rv1 the mean arrival of
+clk_core in the models is 245.1 ps (SS), 189.1 ps (TT) and 159.3 ps (FF), and
+that of clk_ctl 113.6, 88.2 and 74.0 ps. At SS this is 9.4 ps below the table
+for clk_core and 28.6 ps below it for clk_ctl.
 
 Port budgets
 ------------
@@ -440,7 +412,7 @@ rst_core_n and rst_ctl_n are asynchronous. Each goes through a reset
 synchronizer, and the constraints bound the pins' paths at 1.0 ns with
 set_max_delay.
 
-The margins below are those of pr1's models, without derates. An input's
+The margins below are those of rv1's models, without derates. An input's
 setup must fit within the period less the budget, the setup uncertainty and
 the mean arrival, and an output's clock-to-output within the period less the
 budget and the uncertainty, plus the mean arrival. Hold is against the
@@ -451,47 +423,52 @@ zero transition and, at an output, at 10 fF beyond the pin's own net.
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
                                                                             (ps)
 ======  ==============================  ===============  =================  ===================
-SS      lkp_valid, lkp_key, lkp_tag     setup            106.7 lkp_valid    94.0 lkp_tag[5]
-SS      lkp_ready                       clock to output  307.0              177.2
-SS      res_*                           clock to output  84.5 res_tag[3]    133.6 res_corrected
-SS      clk_ctl inputs                  setup            2,154.1            15.7 reg_wdata[28]
-                                                         upd_data[41]
-SS      clk_ctl outputs                 clock to output  2,023.6            165.7 reg_rdata[0]
-                                                         reg_rdata[30]
-TT      lkp_valid, lkp_key, lkp_tag     setup            236.4 lkp_valid    64.6 lkp_tag[5]
-TT      lkp_ready                       clock to output  376.1              119.6
-TT      res_*                           clock to output  215.7 res_tag[3]   92.2 res_corrected
-TT      clk_ctl inputs                  setup            2,197.0            8.6 reg_wdata[28]
-                                                         reg_addr[7]
-TT      clk_ctl outputs                 clock to output  2,108.2            109.8 reg_rdata[0]
-                                                         reg_rdata[30]
-FF      lkp_valid, lkp_key, lkp_tag     setup            306.5 lkp_valid    46.8 lkp_tag[5]
-FF      lkp_ready                       clock to output  414.5              86.0
-FF      res_*                           clock to output  289.5 res_tag[3]   68.4 res_corrected
-FF      clk_ctl inputs                  setup            2,217.5            4.4 reg_wdata[28]
-                                                         reg_addr[7]
-FF      clk_ctl outputs                 clock to output  2,153.1            78.3 reg_rdata[0]
-                                                         reg_rdata[29]
+SS      lkp_valid, lkp_key, lkp_tag     setup            154.1 lkp_valid    104.5 lkp_tag[13]
+SS      lkp_ready                       clock to output  202.1              283.7
+SS      res_*                           clock to output  121.3 res_tag[0]   175.2
+                                                                            res_uncorrectable
+SS      clk_ctl inputs                  setup            2,146.6            19.2 reg_wdata[27]
+                                                         upd_data[61]
+SS      clk_ctl outputs                 clock to output  2,008.6            163.8 reg_ack
+                                                         reg_rdata[13]
+TT      lkp_valid, lkp_key, lkp_tag     setup            271.1 lkp_valid    68.1 lkp_tag[13]
+TT      lkp_ready                       clock to output  291.9              199.0
+TT      res_*                           clock to output  231.9 res_tag[0]   114.0
+                                                                            res_uncorrectable
+TT      clk_ctl inputs                  setup            2,192.6            11.3 reg_wdata[27]
+                                                         reg_wdata[1]
+TT      clk_ctl outputs                 clock to output  2,097.9            108.5 reg_ack
+                                                         reg_rdata[13]
+FF      lkp_valid, lkp_key, lkp_tag     setup            329.5 lkp_valid    45.8 lkp_tag[13]
+FF      lkp_ready                       clock to output  342.8              151.2
+FF      res_*                           clock to output  289.7 res_tag[0]   79.3
+                                                                            res_uncorrectable
+FF      clk_ctl inputs                  setup            2,215.0            7.5 reg_wdata[27]
+                                                         reg_wdata[18]
+FF      clk_ctl outputs                 clock to output  2,146.7            77.8 reg_ack
+                                                         reg_rdata[13]
 ======  ==============================  ===============  =================  ===================
 
-The table is written by ``scripts/handoff_margins.py`` from the views. The
-swaps spent margin on the lookup inputs and the result outputs, whose paths
-had slack: on ec1's models the least margins at SS were 167.5 ps at
-lkp_valid and 168.6 ps at res_tag[3], and at FF 343.0 and 313.9 ps; the hold
-margins and the clk_ctl ports did not change. With the derates of its own
-constraints (5%, and 10% on the macros) the block's setup slack on pr1 is
-lower: at SS 55.16 ps at lkp_valid, 277.56 ps at lkp_ready and 46.53 ps at
-res_tag[3] (ec1: 118.51, 277.35 and 134.49 ps). The sign-off command checks
-these budgets on the block itself.
+The table is written by ``scripts/handoff_margins.py`` from the views of
+``make rt-handoff``. With the derates of its own constraints (5%, and 10% on
+the macros) the block's setup slack on rv1 is lower: at SS 97.93 ps at
+lkp_valid, 179.51 ps at lkp_ready and 96.99 ps at res_tag[0]
+(``lpm_slice_ss.rpt``). The sign-off command checks these budgets on the
+block itself. On rl4's models (``make handoff``) the least margins at SS are
+169.4 ps at lkp_valid, 266.5 ps at lkp_ready and 164.9 ps at res_tag[4].
 
-The least hold margin on pr1, as on ec1, is that of reg_wdata[28], 4.4 ps on the FF model.
-In the session that writes the models, which has no driving cell at the
-inputs, the block's own hold slack there with its derates is -0.36 ps at TT
-and -3.02 ps at FF (``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). With the
-BUFx4_ASAP7_75t_R driver of the constraints, the whole sign-off of pr1 gives
-+9.2 ps at FF from reg_wdata[28] to reg_wdata_q[28], the design's worst hold
-slack, as on ec1. The chip's own driver and
+The least hold margin of an interface port on rv1 is that of reg_wdata[27],
+7.5 ps on the FF model (rl4 5.0 ps, also at reg_wdata[27]). In the session
+that writes the models, which has no driving cell at the inputs, the block's
+own hold slack there with its derates is -0.38 ps at TT and -1.99 ps at FF
+(``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). The chip's own driver and
 derates decide this port's hold, so the chip's timing must check it.
+
+The hand-off check does not judge the scan ports. In the same session, under
+the functional constraints, the block's own hold slack at scan_in[3] on rv1 is -11.95 ps at SS, -14.48 ps at
+TT and -9.37 ps at FF, the lowest of any port (sg2's least, at scan_in[4], is
++1.19 ps at FF, and rl4's scan inputs are above +5 ps). The chip's timing
+must check the scan inputs' hold with its own driver.
 
 Timing models
 -------------
@@ -511,7 +488,7 @@ variation derates and without clock uncertainty. The chip applies its own to
 the block's arcs. The block's constraints give the macros twice the derate,
 because their views are typical only. On rt5 no timed path ran from an input
 port to a macro or from a macro to an output port, so the models needed no
-such extra derate. This has not been checked again on rl3, ec1 or pr1.
+such extra derate. This has not been checked on rv1, rl4 or sg2.
 
 Each model holds setup and hold checks on 155 inputs and rising-edge arcs,
 early and late, on 67 outputs, for the lookup, result, update and register
@@ -533,16 +510,16 @@ the budgets from the reference register whose arrival is nearest the mean,
 while the model's margins count from the mean itself, so the check takes
 that register's offset out. At an input the arrival at the port less the
 budget is the reference register's arrival, and at an output the required
-time less the period, the budget and the uncertainty. On pr1 the offset lies
-between -2.3 and +9.3 ps at SS, -1.7 and +3.7 ps at TT and -1.4 and +4.0 ps
-at FF, as on ec1.
+time less the period, the budget and the uncertainty. On rv1 the offset lies
+between -7.7 and +14.6 ps at SS, -2.0 and +4.8 ps at TT and -1.6 and +4.3 ps
+at FF.
 
 With the offset out, the model and the block share every cell and wire delay.
 What is left is the rounding of the two files (0.01 ps each) and, at an
 output, the port's net, which the model folds into its table's load axis and
 which the check reads linearly between two load points. That share grows
-with the net's resistance times the load beyond the pin. On pr1 the largest
-difference between model and block is 0.41 ps at SS. The
+with the net's resistance times the load beyond the pin. On rv1 the largest
+difference between model and block is 0.82 ps at SS. The
 agreement is 2 ps, which leaves room for a longer port net on a later layout.
 Errors of the kind that the check is there for are larger, such as derates
 built into a model or the clock port's driver counted into its arcs (run
@@ -551,9 +528,10 @@ timing come from one session, so an error common to both, such as wrong
 parasitics or libraries, passes this comparison and is left to the corner
 order and the read-back.
 
-On pr1 the model agrees with the block within -0.40 to +0.41 ps at SS, -0.41
-to +0.21 ps at TT and -0.34 to +0.12 ps at FF (ec1: -0.40 to +0.41, -0.37 to
-+0.21 and -0.34 to +0.09 ps). An earlier form of the check
+On rv1 the model agrees with the block within -0.55 to +0.82 ps at SS, -0.55
+to +0.38 ps at TT and -0.42 to +0.25 ps at FF (rl4: -0.44 to +0.65, -0.47 to
++0.32 and -0.35 to +0.33 ps; sg2: -0.52 to +0.56, -0.59 to +0.44 and -0.33 to
++0.28 ps). An earlier form of the check
 asked 20 ps with the reference offset left in, and its replacement is
 described in the run record Hand-off views of rt5.
 
@@ -604,23 +582,22 @@ there is no lockup latch.
 =====  ========  ========  ==============  ================  ============
 Chain  Clock     Flops     scan_in x (um)  scan_out x (um)   At scan_out
 =====  ========  ========  ==============  ================  ============
-0      clk_core  2,052     21.660          22.620            true
-1      clk_core  2,052     60.588          61.596            true
-2      clk_core  2,052     99.564          100.572           true
-3      clk_core  2,052     138.540         139.500           true
-4      clk_core  2,052     177.468         178.476           true
-5      clk_core  2,052     216.444         217.452           true
-6      clk_core  2,053     255.420         256.428           inverted
+0      clk_core  2,053     21.660          22.620            inverted
+1      clk_core  2,053     60.588          61.596            inverted
+2      clk_core  2,054     99.564          100.572           true
+3      clk_core  2,053     138.540         139.500           inverted
+4      clk_core  2,054     177.468         178.476           true
+5      clk_core  2,053     216.444         217.452           inverted
+6      clk_core  2,054     255.420         256.428           true
 7      clk_ctl   223       294.348         295.356           inverted
 =====  ========  ========  ==============  ================  ============
 
-On pr1 the chains hold all 14,588 scan flops, in the same chains as on ec1 and
-rl3. The shift check (``make scan-shift``) traces each chain, shifts a pattern
-through it in the simulator and finds the pattern at scan_out after exactly
-the chain's length. It passed on pr1's routed database in ``make signoff`` at
-commit 0ac266c, and on ec1's at commit b775852. On rl3 it passed in CI on a clean clone of commit 58f4f73,
-whose layout flow gave rl3's global and detailed route exactly (run record CI
-run on a clean clone). Each flop has only an inverted output, and a chain
+On rv1 the chains hold all 14,597 scan flops, and rl4's chains have the same
+lengths and the same polarity at scan_out. The shift check (``make
+scan-shift``) traces each chain, shifts a pattern through it in the
+simulator and finds the pattern at scan_out after exactly the chain's
+length. It passed on rv1's routed database in ``make rt-checks`` and on
+rl4's in ``make signoff``. Each flop has only an inverted output, and a chain
 passes the pattern unchanged where the count of inversions along it is even
 and inverted where it is odd (the last column). The shift mode's constraints
 are ``lpm_slice_shift.sdc``, and no shift-mode timing model is written.
@@ -632,14 +609,13 @@ The SRAMs and the register file are abstract views (fakeram) with typical
 timing only and no layout. The following figures rest on them and are
 estimates.
 
-* The static drop and the power of pr1 (47.354 mW at TT in the workload
-  run, of which the macros draw 36.6 mW, as on ec1 and rl3) take the macros at their
-  stated power of 2.0 mW for each SRAM and 0.5 mW for the register file,
-  added to their Liberty power.
+* The static drop and the workload power take the macros at their stated
+  power of 2.0 mW for each SRAM and 0.5 mW for the register file, added to
+  their Liberty power.
 * The macro arcs in the block's own timing are the typical ones at every
   corner, and the block's internal paths through the macros rest on them.
   The models' port arcs rest on them only where a timed path runs between a
-  data port and a macro. None did on rt5, and none of rl3, ec1 and pr1 has
+  data port and a macro. None did on rt5, and none of rv1, rl4 and sg2 has
   been checked (see Timing models).
 * The clock insertion to the macros and the loads of the macro nets come from
   the abstract pins.
@@ -649,9 +625,10 @@ estimates.
 Netlists, parasitics and constraints
 ------------------------------------
 
-On pr1, as on ec1, the functional netlist has the 245 signal ports and 123,784 instances,
-the 12 macros among them. The physical netlist adds the supply ports and the
-165,207 fill, decap and tap cells, 288,991 instances in all. The SPEF and the
+On rv1 the functional netlist has the 245 signal ports and 128,573
+instances, the 12 macros among them. The physical netlist adds the supply
+ports and the 169,416 fill, decap and tap cells, 297,989 instances in all
+(rl4 126,100 and 295,642, sg2 132,570 and 297,523). The SPEF and the
 GDS are byte-for-byte copies of the routed database's. Each SDC file is the
 mode's clock file followed by the common file, with the driving cell kept.
 The common file sources the sign-off command's SDC procedures for the
@@ -704,33 +681,47 @@ timing script with the removal of the derates made a no-op.
 What was run
 ------------
 
-On pr1, ``make pr1-handoff`` passed the check above, and the three Liberty
-files and the abstract read back with no warning. It ran in the project's
-checkout on pr1 as built there from commit 23325fc's stage, whose routed
-database equals the one that ``make signoff`` built from a clean clone
-(4833b2e1), and the views' DEF and SPEF are those of that database.
+The views of all three layouts were written and checked in the project's
+checkout by ``make rt-handoff``, ``make handoff`` and ``make sg-handoff``.
+Each passed the check above, and the three Liberty files and the abstract
+read back with no warning. ``make handoff-cases`` was run on rl4's views
+only, where all 23 bad inputs were caught.
 
-The whole sign-off of pr1 ends open on one item, the static drop (see Static
-IR drop). Its equivalence check proves pr1's routed netlist equal to ec1's in
-full, every output, register next state, clock, reset and macro input
-decided, with scan_en held at 0 and the eight scan outputs not compared, and
-its RTL check passes against revision 2's patched RTL. ec1's own whole
-sign-off (run ec1r) leaves four write-data inputs of level-1 macro 0
-undecided against the resynthesized patched netlist, which the ECO stage of
-ec1 proves (run record Revision 2 by ECO (run ec1)).
+The layouts were built again on a clean clone for the sign-off runs below,
+which take the steps of ``make signoff``, ``make signoff-rev2`` and ``make
+signoff-sg`` one at a time. Each rebuilt routed DEF, SPEF and netlist equals the one that the views were
+made from, and rl4's rebuilt GDS differs from the views' only in its time
+stamps. The clone was at commit 669a0ab for rl4's own checks, at ebbb455 when
+rl4's whole sign-off started and at 6437ee6 from then on. These commits
+differ in the testbench, the unit-bench targets, the pending list and the
+documents, and not in the design, the flow or the constraints.
 
-``make signoff`` at commit 0ac266c also ran the shift check (see Scan), the
-layout checks (see Abstract), the clock report and the four-state run on
-pr1's layout, and all passed. ``make handoff-cases`` was not run on pr1's or
-ec1's views. It passed on rl3's views (all 23 bad inputs caught) in the same
-make signoff run.
+==============================  ==========================================================
+Run                             Result
+==============================  ==========================================================
+rl4's own checks                shift check, layout checks and the clock report passed,
+                                and every bad input of these checks and of the hand-off
+                                check was caught
+whole sign-off of rl4           open on the static drop alone, 26 checks passed
+                                (setup +37.4 ps at SS, hold +10.5 ps at FF)
+``make ir-estimate`` with the   2.56% on VDD and 2.65% on VSS
+stated power alone, rl4
+``make shift-ir``, rl4          2.60% on VDD and 2.98% on VSS
+``make rt-checks``              shift check, layout checks, clock report, the four-state
+                                run on revision 2's RTL and revision 2's unit benches
+                                passed
+whole sign-off of rv1           not completed
+whole sign-off of sg2           not completed
+==============================  ==========================================================
 
 The following lie beyond the views and were not done:
 
 * No chip-level timing run has read the models, and none has compared them
   with flat timing of the block inside a chip. Hold inside a block can come
-  out a few picoseconds worse in flat timing than alone, and the least hold
-  margin at a port is 4.4 ps on pr1 (reg_wdata[28], FF, see Port budgets).
+  out a few picoseconds worse in flat timing than alone. The least hold
+  margin at an interface port is 7.5 ps on rv1 (reg_wdata[27], FF), and the
+  hold at the scan inputs is not judged by the hand-off check (see Port
+  budgets).
 * The abstract was not placed in a chip floorplan. The chip's routing on the
   reserved tracks, the placement rule on the feed lattice and the feeds on
   the straps were not tried.
