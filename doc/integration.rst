@@ -186,8 +186,8 @@ tracks open, as do rl4's and sg2's. The flow obstructs the reserved tracks
 before routing, and the grid's M7 straps lie on free tracks. The layout
 checks (``make layout-checks``), which look for any shape of the block on a
 reserved track, found none on rv1's layout (run by ``make rt-checks``) and
-none on rl4's. Implant layers do not appear,
-and the seven-layer technology has no layer above M7.
+none on rl4's. Implant layers do not appear, and the seven-layer technology
+has no layer above M7.
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
 and its obstructions and supply ports are then rewritten in
@@ -213,9 +213,9 @@ Supply straps and feed points
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 On rv1, as on rl4 and sg2, each net has 475 vertical M7 straps, 0.032 um
-wide over the full height of the die, each on a free track. East of x = 150 um every
-21 tracks (1.344 um) hold three straps of each net and west of it one, which
-gives 365 and 110 straps of each net. The first VDD strap is at x = 3.024 um
+wide over the full height of the die, each on a free track. East of
+x = 150 um every 21 tracks (1.344 um) hold three straps of each net and west
+of it one, which gives 365 and 110 straps of each net. The first VDD strap is at x = 3.024 um
 and the first VSS strap at x = 2.384 um. Of the 950 straps, 125 are tap
 straps, one of each net about every 5 um (4.0 to 8.1 um apart), which carry
 the stacked vias down to the cell rails and the macros' M4 stripes. The
@@ -237,8 +237,7 @@ Drop at other lattice offsets). The block's VDD feeds then fall at (12 + 50i,
 14 + 50j) um and its VSS feeds at (37 + 50i, 39 + 50j) um in block
 coordinates, 28 and 24 points inside the core. Each feed lands on the crossing
 of an M7 and an M6 strap of its net nearest its lattice point, at the
-positions below, and the drops of rv1 and rl4 were computed with the feeds
-there. A slice at another offset has another drop (see Drop at other lattice
+positions below, and the sign-off computes the drop with the feeds there. A slice at another offset has another drop (see Drop at other lattice
 offsets).
 
 ====  ================================================  =========================  ======
@@ -281,8 +280,8 @@ Every figure in the table is an estimate, since the macros are abstract views
 whose power is only what their Liberty files and the stated power give. The
 row with the stated power alone leaves out each view's own power. The shift
 row is the project's own estimate with the shift mode's activity, and the
-shift drop with the stated power alone was not estimated. The
-calibrated estimate solves the sign-off's grid with the sign-off's instance
+shift drop with the stated power alone was not estimated. The calibrated
+estimate solves the sign-off's grid with the sign-off's instance
 powers, and on rl3, whose grid and feeds rv1 and rl4 have, it equalled the
 sign-off node for node. The sign-off judges the drop in func mode at the
 typical corner only.
@@ -465,10 +464,11 @@ own hold slack there with its derates is -0.38 ps at TT and -1.99 ps at FF
 derates decide this port's hold, so the chip's timing must check it.
 
 The hand-off check does not judge the scan ports. In the same session, under
-the functional constraints, the block's own hold slack at scan_in[3] on rv1 is -11.95 ps at SS, -14.48 ps at
-TT and -9.37 ps at FF, the lowest of any port (sg2's least, at scan_in[4], is
-+1.19 ps at FF, and rl4's scan inputs are above +5 ps). The chip's timing
-must check the scan inputs' hold with its own driver.
+the functional constraints, the block's own hold slack at scan_in[3] on rv1
+is -11.95 ps at SS, -14.48 ps at TT and -9.37 ps at FF, the lowest of any
+port (sg2's least, at scan_in[4], is +1.19 ps at FF, and rl4's scan inputs
+are above +5 ps). The chip's timing must check the scan inputs' hold with
+its own driver.
 
 Timing models
 -------------
@@ -685,16 +685,17 @@ The views of all three layouts were written and checked in the project's
 checkout by ``make rt-handoff``, ``make handoff`` and ``make sg-handoff``.
 Each passed the check above, and the three Liberty files and the abstract
 read back with no warning. ``make handoff-cases`` was run on rl4's views
-only, where all 23 bad inputs were caught.
+only, among rl4's own checks below, and all 23 bad inputs were caught.
 
 The layouts were built again on a clean clone for the sign-off runs below,
 which take the steps of ``make signoff``, ``make signoff-rev2`` and ``make
-signoff-sg`` one at a time. Each rebuilt routed DEF, SPEF and netlist equals the one that the views were
-made from, and rl4's rebuilt GDS differs from the views' only in its time
-stamps. The clone was at commit 669a0ab for rl4's own checks, at ebbb455 when
-rl4's whole sign-off started and at 6437ee6 from then on. These commits
-differ in the testbench, the unit-bench targets, the pending list and the
-documents, and not in the design, the flow or the constraints.
+signoff-sg`` one at a time. On each layout the rebuilt routed DEF, SPEF
+and netlist equal the ones that the views were made from, and the rebuilt
+GDS differs only in the date fields of its library and cell headers. The
+clone was at commit 669a0ab for rl4's own checks, at ebbb455 when rl4's
+whole sign-off started and at 6437ee6 from then on. These commits differ in
+the testbench, the unit-bench targets, the CI script, the pending list and
+the documents, and not in the design, the flow or the constraints.
 
 ==============================  ==========================================================
 Run                             Result
