@@ -35,8 +35,8 @@ figures that rest on an earlier run name it and say why they still apply.
 
 On rv1 the views pass the hand-off check, with the models' margins within
 -0.55 to +0.82 ps of the block's own over 222 ports at SS. rv1's whole
-sign-off has not completed, and rl4's ends open on the static drop alone
-(see Static IR drop and What was run).
+sign-off and rl4's end open on the static drop alone (see Static IR drop
+and What was run).
 
 Speed grade
 -----------
@@ -256,26 +256,28 @@ The specification limits the static drop to 3% per rail, from the M7 feed
 points to the cell rails. The sign-off adds each macro view's own power to
 the stated macro power, while the specification's IR budget takes the stated
 power alone, and with both it finds more than 3% on each rail, so its drop
-item is open (a pending item of the sign-off). The whole sign-off of rl4
-gives 3.80% on VDD and 4.40% on VSS (3.8029% and 4.4004%). Its worst VDD
-node is the clock buffer clkbuf_leaf_1__016348_ at (278.6, 194.1) um, on the
-north edge beside level-1 macro 1, and its worst VSS node is the east leaf
-macro u_lookup.u_leaf_ram_b2_span.u_macro. The workload of 48.002 mW holds
-36.6 mW in the macros, their views' own power and the stated power together.
-rv1's whole sign-off (``make signoff-rev2``) has not completed, so the
-table gives rl4's figures.
+item is open (a pending item of the sign-off). The whole sign-off of rv1
+gives 3.82% on VDD and 4.41% on VSS (3.8210% and 4.4084%; rl4 3.8029% and
+4.4004%), in a workload of 48.200 mW (rl4 48.002 mW). On both layouts the
+worst VDD node is the clock buffer
+clkbuf_leaf_1__016348_ at (278.6, 194.1) um, on the north edge beside
+level-1 macro 1, and the worst VSS node is the east leaf macro
+u_lookup.u_leaf_ram_b2_span.u_macro.
 
 =====================================  ================  ================  ==============================
 Case, typical corner                   VDD               VSS               Source
 =====================================  ================  ================  ==============================
-func, workload, views' power and       26.6 mV (3.80%)   30.8 mV (4.40%)   whole sign-off of rl4
-stated power
+func, workload, views' power and       26.7 mV (3.82%)   30.9 mV (4.41%)   whole sign-off of rv1
+stated power                                                               (rl4 3.80%, 4.40%)
 func, workload, stated power alone     17.9 mV (2.56%)   18.5 mV (2.65%)   calibrated estimate on rl4
                                                                            (``make ir-estimate``)
 scan shift at 100 MHz, views' power    18.2 mV (2.60%)   20.9 mV (2.98%)   shift estimate on rl4
 and stated power                                                           (``make shift-ir``)
 =====================================  ================  ================  ==============================
 
+The estimates with the stated power alone and in scan shift have not
+completed on rv1 (``make rt-ir-stated``, ``make rt-shift-ir``), so the
+table gives rl4's.
 Every figure in the table is an estimate, since the macros are abstract views
 whose power is only what their Liberty files and the stated power give. The
 row with the stated power alone leaves out each view's own power. The shift
@@ -304,7 +306,8 @@ in y. These figures are estimates of the sweep on rl3, not sign-off figures.
 The sweep was not run on rv1 or rl4. Their grid and feeds are rl3's, so the
 sweep still shows how the offsets rank on this grid, but their placement and
 cell power are their own, and at the chosen offset rl4's sign-off gives
-3.80% and 4.40% where the sweep gives 3.77% and 4.43%.
+3.82% and 4.41% on rv1 and 3.80% and 4.40% on rl4 where the sweep gives
+3.77% and 4.43%.
 
 ==========  ================  ================  ==============  ============================
 VDD origin  Workload VDD      Workload VSS      Stated only     Note
@@ -372,10 +375,12 @@ queue macro, write side                   clk_ctl   140.8                  80.5
 The port-register column is the largest distance of a register at a port
 from its clock's mean. The project's rule is 30 ps, and on rv1 every port
 register lies within 7.8 ps of the mean at SS and 11.5 ps at FF. The
-sign-off clocks check measures the same tree with its own method. On rl4,
-whose trees have a clk_core mean of 243.0 ps (SS) and 156.7 ps (FF) and a
-clk_ctl mean of 108.0 and 65.6 ps (``make clock-report``), it passes them
-with a port skew on clk_core of 11.0 ps at SS and 9.3 ps at FF.
+sign-off clocks check measures the same tree with its own method and passes
+it, with a port skew on clk_core of 7.4 ps at SS and 10.5 ps at FF in the
+whole sign-off of rv1. rl4's trees have a clk_core mean of 243.0 ps (SS) and
+156.7 ps (FF) and a clk_ctl mean of 108.0 and 65.6 ps (``make
+clock-report``), and its sign-off gives a port skew on clk_core of 11.0 ps
+at SS and 9.3 ps at FF.
 
 The timing models are written without the clock port's driver, and their
 clock pins carry less insertion than the table. On rv1 the mean arrival of
@@ -460,15 +465,20 @@ The least hold margin of an interface port on rv1 is that of reg_wdata[27],
 7.5 ps on the FF model (rl4 5.0 ps, also at reg_wdata[27]). In the session
 that writes the models, which has no driving cell at the inputs, the block's
 own hold slack there with its derates is -0.38 ps at TT and -1.99 ps at FF
-(``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). The chip's own driver and
-derates decide this port's hold, so the chip's timing must check it.
+(``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). With the BUFx4_ASAP7_75t_R
+driver of the constraints, the whole sign-off of rv1 gives +13.3 ps at FF
+from reg_wdata[27] to reg_wdata_q[27]. The chip's own driver and derates
+decide this port's hold, so the chip's timing must check it.
 
 The hand-off check does not judge the scan ports. In the same session, under
 the functional constraints, the block's own hold slack at scan_in[3] on rv1
 is -11.95 ps at SS, -14.48 ps at TT and -9.37 ps at FF, the lowest of any
 port (sg2's least, at scan_in[4], is +1.19 ps at FF, and rl4's scan inputs
-are above +5 ps). The chip's timing must check the scan inputs' hold with
-its own driver.
+are above +5 ps). With the driver of the constraints, the whole sign-off of
+rv1 gives +3.96 ps at FF, +4.17 ps at TT and +7.66 ps at SS from scan_in[3]
+to the scan input of u_lookup.a2_select_q[8], the design's worst hold slack
+in both modes. The chip's timing must check the scan inputs' hold with its
+own driver.
 
 Timing models
 -------------
@@ -611,7 +621,10 @@ estimates.
 
 * The static drop and the workload power take the macros at their stated
   power of 2.0 mW for each SRAM and 0.5 mW for the register file, added to
-  their Liberty power.
+  their Liberty power. In the workload at TT rv1 draws 48.200 mW (whole
+  sign-off of rv1): 36.582 mW in the macros, 3.370 mW in the clock trees,
+  4.437 mW in the flops and 3.810 mW in the other cells, of which 1.842 mW
+  is leakage. rl4 draws 48.002 mW.
 * The macro arcs in the block's own timing are the typical ones at every
   corner, and the block's internal paths through the macros rest on them.
   The models' port arcs rest on them only where a timed path runs between a
@@ -711,7 +724,8 @@ stated power alone, rl4
 ``make rt-checks``              shift check, layout checks, clock report, the four-state
                                 run on revision 2's RTL and revision 2's unit benches
                                 passed
-whole sign-off of rv1           not completed
+whole sign-off of rv1           open on the static drop alone (setup +47.9 ps at SS,
+                                hold +3.96 ps at FF)
 whole sign-off of sg2           not completed
 ==============================  ==========================================================
 
