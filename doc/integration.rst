@@ -259,10 +259,9 @@ power alone, and with both it finds more than 3% on each rail, so its drop
 item is open (a pending item of the sign-off). The whole sign-off of rv1
 gives 3.82% on VDD and 4.41% on VSS (3.8210% and 4.4084%; rl4 3.8029% and
 4.4004%), in a workload of 48.200 mW (rl4 48.002 mW). On both layouts the
-worst VDD node is the clock buffer
-clkbuf_leaf_1__016348_ at (278.6, 194.1) um, on the north edge beside
-level-1 macro 1, and the worst VSS node is the east leaf macro
-u_lookup.u_leaf_ram_b2_span.u_macro.
+worst VDD node is the clock buffer clkbuf_leaf_1__016348_ at (278.6,
+194.1) um, on the north edge beside level-1 macro 1, and the worst VSS node
+is the east leaf macro u_lookup.u_leaf_ram_b2_span.u_macro.
 
 =====================================  ================  ================  ==============================
 Case, typical corner                   VDD               VSS               Source
@@ -278,13 +277,14 @@ and stated power                                                           (``ma
 The estimates with the stated power alone and in scan shift have not
 completed on rv1 (``make rt-ir-stated``, ``make rt-shift-ir``), so the
 table gives rl4's.
+
 Every figure in the table is an estimate, since the macros are abstract views
 whose power is only what their Liberty files and the stated power give. The
 row with the stated power alone leaves out each view's own power. The shift
 row is the project's own estimate with the shift mode's activity, and the
 shift drop with the stated power alone was not estimated. The calibrated
-estimate solves the sign-off's grid with the sign-off's instance
-powers, and on rl3, whose grid and feeds rv1 and rl4 have, it equalled the
+estimate solves the sign-off's grid with the sign-off's instance powers, and
+on rl3, whose grid and feeds rv1 and rl4 have, it equalled the
 sign-off node for node. The sign-off judges the drop in func mode at the
 typical corner only.
 
@@ -623,8 +623,9 @@ estimates.
   power of 2.0 mW for each SRAM and 0.5 mW for the register file, added to
   their Liberty power. In the workload at TT rv1 draws 48.200 mW (whole
   sign-off of rv1): 36.582 mW in the macros, 3.370 mW in the clock trees,
-  4.437 mW in the flops and 3.810 mW in the other cells, of which 1.842 mW
-  is leakage. rl4 draws 48.002 mW.
+  4.437 mW in the flops and 3.810 mW in the other cells. Leakage is
+  1.842 mW of the total, 1.547 mW of it in the macro views. rl4 draws
+  48.002 mW.
 * The macro arcs in the block's own timing are the typical ones at every
   corner, and the block's internal paths through the macros rest on them.
   The models' port arcs rest on them only where a timed path runs between a
