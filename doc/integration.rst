@@ -268,15 +268,17 @@ Case, typical corner                   VDD               VSS               Sourc
 =====================================  ================  ================  ==============================
 func, workload, views' power and       26.7 mV (3.82%)   30.9 mV (4.41%)   whole sign-off of rv1
 stated power                                                               (rl4 3.80%, 4.40%)
-func, workload, stated power alone     17.9 mV (2.56%)   18.5 mV (2.65%)   calibrated estimate on rl4
-                                                                           (``make ir-estimate``)
+func, workload, stated power alone     18.1 mV (2.58%)   19.6 mV (2.80%)   calibrated estimate on rv1
+                                                                           (``make rt-ir-stated``;
+                                                                           rl4 2.56%, 2.65%)
 scan shift at 100 MHz, views' power    18.2 mV (2.60%)   20.9 mV (2.98%)   shift estimate on rl4
 and stated power                                                           (``make shift-ir``)
 =====================================  ================  ================  ==============================
 
-The estimates with the stated power alone and in scan shift have not
-completed on rv1 (``make rt-ir-stated``, ``make rt-shift-ir``), so the
-table gives rl4's.
+With the stated power alone, rv1's worst VSS node is the clock buffer
+clkbuf_3_2__f__016333_ at (205.4, 99.4) um in the logic, where rl4's is the
+east leaf macro. The shift estimate has not
+completed on rv1 (``make rt-shift-ir``), so its row gives rl4's.
 
 Every figure in the table is an estimate, since the macros are abstract views
 whose power is only what their Liberty files and the stated power give. The
@@ -529,8 +531,8 @@ What is left is the rounding of the two files (0.01 ps each) and, at an
 output, the port's net, which the model folds into its table's load axis and
 which the check reads linearly between two load points. That share grows
 with the net's resistance times the load beyond the pin. On rv1 the largest
-difference between model and block is 0.82 ps at SS. The
-agreement is 2 ps, which leaves room for a longer port net on a later layout.
+difference between model and block is 0.82 ps at SS. The agreement is
+2 ps, which leaves room for a longer port net on a later layout.
 Errors of the kind that the check is there for are larger, such as derates
 built into a model or the clock port's driver counted into its arcs (run
 record Hand-off views of rt5). Note that the model and the block's own
@@ -541,9 +543,9 @@ order and the read-back.
 On rv1 the model agrees with the block within -0.55 to +0.82 ps at SS, -0.55
 to +0.38 ps at TT and -0.42 to +0.25 ps at FF (rl4: -0.44 to +0.65, -0.47 to
 +0.32 and -0.35 to +0.33 ps; sg2: -0.52 to +0.56, -0.59 to +0.44 and -0.33 to
-+0.28 ps). An earlier form of the check
-asked 20 ps with the reference offset left in, and its replacement is
-described in the run record Hand-off views of rt5.
++0.28 ps). An earlier form of the check asked 20 ps with the reference
+offset left in, and its replacement is described in the run record Hand-off
+views of rt5.
 
 Resets
 ------
@@ -725,10 +727,22 @@ stated power alone, rl4
 ``make rt-checks``              shift check, layout checks, clock report, the four-state
                                 run on revision 2's RTL and revision 2's unit benches
                                 passed
-whole sign-off of rv1           open on the static drop alone (setup +47.9 ps at SS,
-                                hold +3.96 ps at FF)
+whole sign-off of rv1           open on the static drop alone, 26 checks passed
+                                (setup +47.9 ps at SS, hold +3.96 ps at FF)
+``make rt-ir-stated``           2.58% on VDD and 2.80% on VSS
+``make rt-shift-ir``            not completed
+``make sg-checks``              not completed
 whole sign-off of sg2           not completed
 ==============================  ==========================================================
+
+The equivalence check of rv1's whole sign-off proves the routed netlist
+equal to rv1's synthesized netlist in full, every output, register next
+state, clock, reset and macro input decided, with scan_en held at 0 and the
+eight scan outputs not compared. Its RTL check against revision 2's patched
+RTL passes, but it is not a full proof: 3,661 of 45,789 compare points, among
+them 3,578 register next states and 83 macro inputs, rest on 64 random runs
+of 20,000 cycles. rl4's checks give the same against revision 1's RTL, with
+3,641 points on random cycles.
 
 The following lie beyond the views and were not done:
 
