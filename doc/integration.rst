@@ -271,14 +271,15 @@ stated power                                                               (rl4 
 func, workload, stated power alone     18.1 mV (2.58%)   19.6 mV (2.80%)   calibrated estimate on rv1
                                                                            (``make rt-ir-stated``;
                                                                            rl4 2.56%, 2.65%)
-scan shift at 100 MHz, views' power    18.2 mV (2.60%)   20.9 mV (2.98%)   shift estimate on rl4
-and stated power                                                           (``make shift-ir``)
+scan shift at 100 MHz, views' power    18.2 mV (2.61%)   20.9 mV (2.98%)   shift estimate on rv1
+and stated power                                                           (``make rt-shift-ir``;
+                                                                           rl4 2.60%, 2.98%)
 =====================================  ================  ================  ==============================
 
 With the stated power alone, rv1's worst VSS node is the clock buffer
 clkbuf_3_2__f__016333_ at (205.4, 99.4) um in the logic, where rl4's is the
-east leaf macro. The shift estimate has not
-completed on rv1 (``make rt-shift-ir``), so its row gives rl4's.
+east leaf macro. In scan shift the worst nodes are the queue macro on VDD
+and the east leaf macro on VSS, on both layouts.
 
 Every figure in the table is an estimate, since the macros are abstract views
 whose power is only what their Liberty files and the stated power give. The
@@ -730,7 +731,7 @@ stated power alone, rl4
 whole sign-off of rv1           open on the static drop alone, 26 checks passed
                                 (setup +47.9 ps at SS, hold +3.96 ps at FF)
 ``make rt-ir-stated``           2.58% on VDD and 2.80% on VSS
-``make rt-shift-ir``            not completed
+``make rt-shift-ir``            2.61% on VDD and 2.98% on VSS
 ``make sg-checks``              not completed
 whole sign-off of sg2           not completed
 ==============================  ==========================================================
