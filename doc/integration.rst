@@ -89,9 +89,26 @@ and the result outputs have less (163.9 and 100.0 ps against 202.1 and
 121.3 ps). The mean clk_core arrival in sg2's models is 238.3 ps (SS),
 184.7 ps (TT) and 156.2 ps (FF).
 
-sg2's own checks (``make sg-checks``), which report its clock trees, and its
-whole sign-off (``make signoff-sg``), which gives its workload power and
-drop, have not completed, so those figures are not given here.
+sg2's clock trees, from ``make sg-checks`` (the clock report on its routed
+database with its extracted parasitics):
+
+========  ======  =========  ==========  ==========  ==========  =========  ==============
+Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
+                                                                            from mean (ps)
+========  ======  =========  ==========  ==========  ==========  =========  ==============
+clk_core  SS      14,386     239.1       247.4       263.1       24.0       8.6
+clk_core  FF      14,386     150.8       160.4       170.4       19.6       6.6
+clk_ctl   SS      223        98.4        100.0       101.5       3.1        1.6
+clk_ctl   FF      223        58.6        60.6        63.4        4.8        2.8
+========  ======  =========  ==========  ==========  ==========  =========  ==============
+
+The macros' clock pins lie 248.5 to 256.0 ps (SS) and 159.7 to 167.4 ps (FF)
+on clk_core, and the queue's write side 98.8 and 54.2 ps on clk_ctl. The
+same run's shift check and layout checks pass, with SLVT cells at 25.32% of
+sg2's 132,558 standard cells, against 14.97% on rv1.
+
+sg2's whole sign-off (``make signoff-sg``), which gives its workload power
+and drop, has not completed, so those figures are not given here.
 
 Hand-off views
 --------------
@@ -732,7 +749,8 @@ whole sign-off of rv1           open on the static drop alone, 26 checks passed
                                 (setup +47.9 ps at SS, hold +3.96 ps at FF)
 ``make rt-ir-stated``           2.58% on VDD and 2.80% on VSS
 ``make rt-shift-ir``            2.61% on VDD and 2.98% on VSS
-``make sg-checks``              not completed
+``make sg-checks``              shift check, layout checks, clock report and the
+                                four-state run on revision 2's RTL passed
 whole sign-off of sg2           not completed
 ==============================  ==========================================================
 
