@@ -202,8 +202,8 @@ block. rv1's abstract has 1,646 such stripes and leaves the 1,646 reserved
 tracks open, as do rl4's and sg2's. The flow obstructs the reserved tracks
 before routing, and the grid's M7 straps lie on free tracks. The layout
 checks (``make layout-checks``), which look for any shape of the block on a
-reserved track, found none on rv1's layout (run by ``make rt-checks``) and
-none on rl4's. Implant layers do not appear, and the seven-layer technology
+reserved track, found none on rv1's layout (run by ``make rt-checks``), on
+rl4's or on sg2's (``make sg-checks``). Implant layers do not appear, and the seven-layer technology
 has no layer above M7.
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
@@ -239,8 +239,8 @@ the stacked vias down to the cell rails and the macros' M4 stripes. The
 stacks' M4 and M6 pads are bars along the track. The 36 M6 straps of each
 net are 0.288 um wide and span the die over every 20th rail of their net,
 except that the one nearest each feed row lies on the feed's rail. The grid
-takes 19.5% of the M6 tracks and 19.5% of the M7 tracks on rv1 and on rl4
-(layout checks).
+takes 19.5% of the M6 tracks and 19.5% of the M7 tracks on each of the three
+layouts (layout checks).
 
 The chip feeds each net at points of a 50 um lattice, VDD and VSS offset by
 (25, 25) um. This is a placement rule for the chip: every slice sits at the
@@ -622,12 +622,12 @@ Chain  Clock     Flops     scan_in x (um)  scan_out x (um)   At scan_out
 7      clk_ctl   223       294.348         295.356           inverted
 =====  ========  ========  ==============  ================  ============
 
-On rv1 the chains hold all 14,597 scan flops, and rl4's chains have the same
-lengths and the same polarity at scan_out. The shift check (``make
+On rv1 the chains hold all 14,597 scan flops, and rl4's and sg2's chains
+have the same lengths and the same polarity at scan_out. The shift check (``make
 scan-shift``) traces each chain, shifts a pattern through it in the
 simulator and finds the pattern at scan_out after exactly the chain's
-length. It passed on rv1's routed database in ``make rt-checks`` and on
-rl4's in ``make signoff``. Each flop has only an inverted output, and a chain
+length. It passed on rv1's routed database in ``make rt-checks``, on rl4's
+in ``make signoff`` and on sg2's in ``make sg-checks``. Each flop has only an inverted output, and a chain
 passes the pattern unchanged where the count of inversions along it is even
 and inverted where it is odd (the last column). The shift mode's constraints
 are ``lpm_slice_shift.sdc``, and no shift-mode timing model is written.
