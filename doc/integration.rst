@@ -769,8 +769,8 @@ The following lie beyond the views and were not done:
   with flat timing of the block inside a chip. Hold inside a block can come
   out a few picoseconds worse in flat timing than alone. The least hold
   margin at an interface port is 7.5 ps on rv1 (reg_wdata[27], FF), and the
-  hold at the scan inputs is not judged by the hand-off check (see Port
-  budgets).
+  hold at the scan inputs, which the hand-off check does not judge, is
+  +3.96 ps at scan_in[3] in rv1's sign-off (see Port budgets).
 * The abstract was not placed in a chip floorplan. The chip's routing on the
   reserved tracks, the placement rule on the feed lattice and the feeds on
   the straps were not tried.
