@@ -107,8 +107,17 @@ on clk_core, and the queue's write side 98.8 and 54.2 ps on clk_ctl. The
 same run's shift check and layout checks pass, with SLVT cells at 25.32% of
 sg2's 132,558 standard cells, against 14.97% on rv1.
 
-sg2's whole sign-off (``make signoff-sg``), which gives its workload power
-and drop, has not completed, so those figures are not given here.
+sg2's whole sign-off (``make signoff-sg`` in run so5) ends open on the static
+drop alone, with 26 checks passed: setup +21.5 ps at SS on the root compare
+(TT +183.1 ps, FF +228.6 ps), hold +6.9 ps at FF, shift mode +162.8 ps at SS
+and port skew 9.1 ps. In the workload at TT, with clk_core at 0.909 ns, sg2
+draws 53.438 mW, of which the macros draw 40.133 mW with their stated power
+scaled to 2.2 and 0.55 mW. The sign-off's drop is 4.03% on VDD (28.2 mV at
+level-1 macro 1) and 4.87% on VSS (34.1 mV at the east leaf macro), and with
+each macro at its stated power alone the calibrated estimate (``make
+sg-ir-stated``) gives 2.70% and 3.11%. The chip must allow for more drop on
+sg2 than on rv1: VSS misses 3% even by the estimate, a design miss of the
+speed grade (README, Status).
 
 Hand-off views
 --------------
@@ -751,7 +760,9 @@ whole sign-off of rv1           open on the static drop alone, 26 checks passed
 ``make rt-shift-ir``            2.61% on VDD and 2.98% on VSS
 ``make sg-checks``              shift check, layout checks, clock report and the
                                 four-state run on revision 2's RTL passed
-whole sign-off of sg2           not completed
+whole sign-off of sg2           open on the static drop alone, 26 checks passed
+                                (setup +21.5 ps at SS, hold +6.9 ps at FF)
+``make sg-ir-stated``           2.70% on VDD and 3.11% on VSS
 ==============================  ==========================================================
 
 The equivalence check of rv1's whole sign-off proves the routed netlist

@@ -1246,12 +1246,12 @@ the views charge 1.345 pJ on every clock edge, so the macro clock gates
 strap to the macros' M4 stripes and adds M6 combs and short M7 straps at each
 feed brought the estimate under 3% on both rails with the gates, but only with
 the M6 share at 22.5% and M7 at 20.1%, and its stacks over the leaf row left
-the router thousands of violations. The grid above is the one that routes. On the
-layout rl3 the sign-off, which adds the views' own 14.1 mW in the workload,
-gives 3.77% on VDD and 4.43% on VSS. With each macro at its stated power
-alone, as this budget takes the macros, the calibrated estimate gives 2.53%
-and 2.66% in the workload and 1.74% and 2.49% in scan shift at 100 MHz. The
-attempts and their figures are in the run records.
+the router thousands of violations. The grid above is the one that routes. On
+revision 2's layout rv1 the sign-off, which adds the views' own power (about
+14 mW in the workload), gives 3.82% on VDD and 4.41% on VSS. With each macro
+at its stated power alone, as this budget takes the macros, the calibrated
+estimate gives 2.58% and 2.80% in the workload. The attempts and their
+figures are in the run records.
 
 The floorplan holds the drop only at the block's feed offset. With the
 stated macro power the worse rail ranges from 2.53% to 4.10% over a 12.5 um

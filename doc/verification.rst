@@ -288,10 +288,10 @@ The workload run first fills the table until fewer than 32 level-1 nodes are
 free, with /0, /1, /2 and /8 routes among the routes. It then keeps at least
 eight updates outstanding while lkp_valid is held at 1 in every cycle, with
 inserts and deletes of /20 to /32 routes and of eight wide routes of /0 to /8.
-It prints four figures, given here from the bench of the endpoint removal
-change (``signoff run signoff/lpm_slice.toml --only lock,design,bench`` at
-commit e69d3cc), with those of the sign-off run named in Results, which
-predates that change, in parentheses.
+It prints four figures, given here from the whole sign-off of revision 1 in
+run so5 (a clean clone of commit ebbb455, runs/rtl_mends.rst), with those of
+the RTL of commit 4cc191a, before the four mends, in parentheses. Revision 2's
+sign-off in the same run gives the same figures.
 
 ==============================  ========================================  ======  =====================
 Figure                          Meaning                                   Limit   Run test=workload,
@@ -300,12 +300,12 @@ Figure                          Meaning                                   Limit 
 lookup_window_min               fewest lookups taken in 8 cycles while    >= 7    7 (7)
                                 updates are pending
 lookup_window_idle_min          the same with nothing pending             >= 8    8 (8)
-update_interval                 mean clk_core cycles per completed        <= 200  178 (150)
+update_interval                 mean clk_core cycles per completed        <= 200  169 (151)
                                 update, queue kept non-empty
-lookup_latency_max              largest accept-to-result latency          <= 11   7 (6)
+lookup_latency_max              largest accept-to-result latency          <= 11   7 (7)
 ==============================  ========================================  ======  =====================
 
-Before the sustained part of that run the table held 228 routes and 451
+Before the sustained part of that run the table held 228 routes and 449
 endpoints, with 27 free level-1 nodes, 655 free leaves and 36 root keys. In
 the same bench the split_merge run, emptied after filling to the first
 refusal, left 0 root keys, 1 level-1 node and 1 leaf in use, and the same
@@ -473,52 +473,37 @@ a_leaf_free to fire.
 Results
 -------
 
-The bench of commit 04f6317, run alone (``signoff run`` with lock, design and
-bench, output build/bench4), passed 14 of its 16 items, and the two runs that
-failed are listed in signoff/pending. split_merge failed in the churn case from
-its first round (FREE_NODES 02fd003f after round 0 and 02fb003f after round 1,
-and one root key left after round 2). errors failed in the starved-word case
-(the word not counted 1,008 cycles after it was taken, upd_ready low for 503
-clk_ctl cycles) and in the root key double case (for key 0, 9 of the 20 random
-keys and 44 of the 362 endpoint keys flagged corrected, for key 1, 4 and 31,
-and after key 1 was flipped back results with the next hop of another route).
-The workload figures were 7, 8, 151 and 7, and the twelve runs took 14.2 s.
-Revision 2's bench (``make rev2-bench``) gave the same failures and figures in
-13.7 s.
+Run so5 ran the steps of ``make signoff`` on a clean clone (rl4's sign-off on
+commit ebbb455, rv1's and sg2's on 6437ee6, which differs only in
+signoff/pending; runs/rtl_mends.rst). On each layout the bench passed 16 of
+16 with workload figures 7, 8, 169 and 7 (the speed grade's at 0.908 ns:
+7, 8, 173 and 7), and the gate-level runs passed 24 of 24. Coverage was 97.6% of
+lines and 97.4% of branches on rl4, 97.7% and 97.4% on rv1 and 97.6% and 97.3% on
+sg2. The draws caught 26 of 30 general and 17 of 20 control mutants on each
+revision, with the survivors of Survivors. ``make unit``, ``unit-cases`` and
+``unit-updater`` passed in the same run, and ``make rev2-unit`` in rv1's own
+checks (clock-domain harness 60 of 60).
 
-The whole sign-off of commit 0be7968, which holds the cases for the
-survivors (runs rl3r and ec1r, runs/signoff_0be7968.rst), passed the bench
-(16 of 16, workload figures 7, 8, 151 and 7) and the gate-level runs (24 of 24)
-on both revisions. Coverage was 97.6% of lines and 97.1% of branches on both,
-and the draws caught 26 of 30 general mutants on both and 16 of 20 (revision
-1) and 17 of 20 (revision 2) control mutants, with the survivors of
-Survivors. The make signoff run of commit 0ac266c (runs rl3s and pr1,
-runs/power_recovery.rst) ran the same bench, unchanged, on revision 1 and on
-revision 2's layout pr1, with the same results: bench 16 of 16, gate-level
-runs 24 of 24, coverage 97.6% and 97.1%, and the same draws and survivors.
+The bench with the three new cases and the RTL of commit 4cc191a (the bench
+of commit 04f6317, run alone with ``signoff run`` on lock, design and bench)
+failed split_merge in the churn case from its first round (FREE_NODES
+02fd003f after round 0 and 02fb003f after round 1, one root key left after
+round 2) and errors in the starved-word case (the word not counted 1,008
+cycles after it was taken, upd_ready low for 503 clk_ctl cycles) and in the
+root key double case (for key 0, 9 of the 20 random keys and 44 of the 362
+endpoint keys flagged corrected, and after the flip-back results with the
+next hop of another route). The clock-domain harness's late_write_pointer
+case failed 12 of its 60 checks on that RTL.
 
-With the flush request held for the edge that zeroes the write pointer, a
-sign-off run of design and bench (output build/bench, lock not applicable)
-passes the bench 16 of 16 with workload figures 7, 8, 152 and 7. Revision 2's
-copy gives the same (output build/rev2/signoff_bench). The power-up flush ends
-one clk_ctl cycle later than before, which shifts the bench's random stimulus
-(449 endpoints instead of 451 before the sustained part), so the mean update
-interval reads 152 where the revision 1 runs above read 151. A run of coverage
-and mutants (output build/cov_mut) passes both, with 97.4% of lines and 97.0%
-of branches, 26 of 30 general and 18 of 20 control mutants caught, and
-survivors 5, 7, 9, 17, 108 and 111 (Survivors). The gate-level runs and the
-layouts have not been run on this RTL.
+The power-up flush ends one clk_ctl cycle later than before the queue's mend,
+which shifts the bench's random stimulus (449 endpoints instead of 451 before
+the sustained part).
 
-The speed grade (run sg1, runs/speed_grade.rst) runs the same bench,
-unchanged, on revision 2's RTL and netlists with clk_core at 0.908 ns
-(the bench's ``period_ns`` plusarg, from the speed grade's design
-description): bench 16 of 16 with workload figures 7, 8, 152 and 7,
-gate-level runs 24 of 24, coverage 97.8% of lines and 97.3% of branches,
-and 26 of 30 general and 17 of 20 control mutants. At 0.909 ns the bench's
-clock toggles every half period at its 1 ps resolution and runs at 0.910 ns,
-and the ``regs`` run then planned a register clear 29 cycles after the edge
-that served it, since its cycle arithmetic divides by the nominal period;
-0.908 ns is exact at that resolution. No bench file was changed.
+At 0.909 ns the bench's clock toggles every half period at its 1 ps
+resolution and runs at 0.910 ns, and the ``regs`` run then planned a register
+clear 29 cycles after the edge that served it, since its cycle arithmetic
+divides by the nominal period; the speed grade's bench therefore runs at
+0.908 ns, which is exact at that resolution.
 
 The figures of earlier runs follow.
 
@@ -970,8 +955,8 @@ unit harness, clock domains  the queue and register crossings over four clock se
 ===========================  ============================================================
 
 On revision 2 the sign-off's lock, design and bench pass (16 of 16), coverage
-is 97.6% of lines (1,840 of 1,885) and 97.1% of branches (885 of 911) in ec1's
-whole sign-off. The mutant draws (``signoff run signoff/lpm_slice_rev2.toml
+is 97.7% of lines (1,913 of 1,959) and 97.4% of branches (924 of 949) in rv1's
+whole sign-off (run so5). The mutant draws (``signoff run signoff/lpm_slice_rev2.toml
 --only lock,design,bench,mutants -j 4`` on the tree of commit 5dba9b4) catch
 26 of 30 (general) and 17 of 20 (control), with one control mutant proved
 equivalent and 97 and 105 set aside by rule. The general survivors are

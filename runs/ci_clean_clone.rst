@@ -1,6 +1,34 @@
 CI run on a clean clone
 =======================
 
+Commit 8d85d62
+--------------
+
+The test command (.ci/run) on a clean clone of commit 8d85d62 (the four RTL
+mends, revision 2 laid out from its RTL, the updater's unit benches added to
+CI and the threshold swaps' pin-shape step removed with the ECO stages), with
+an empty HOME and 8 threads, took 14 minutes 27 seconds and ended "14 passed,
+0 listed misses, 0 failed". The drop estimates of sg2 (``make sg-ir-stated``
+and two ``sg-shift-ir`` runs, OpenROAD at 3 to 8 threads) ran beside it in
+another clone, with no whole sign-off running. Steps and times, each lane
+printed when it ended::
+
+  === synthesis: passed in 17 s
+  === layout through global placement, with its checks: passed in 57 s
+  === equivalence of the placed netlist with the RTL: passed in 359 s
+  === sign-off before routing: passed in 428 s
+  === floorplan and scan targets, and their bad inputs: passed in 6 s
+  === sign-off: lock, design, bench, coverage, mutants: passed in 575 s
+  === revision 2: lock, design and bench on the patched copy: passed in 37 s
+  === speed grade: lock and design: passed in 11 s
+  === four-state simulation after reset, and its bad inputs: passed in 4 s
+  === power-up reset from a random start, and its bad inputs: passed in 12 s
+  === unit bench of the free-node manager, and its bad inputs: passed in 25 s
+  === unit benches of the updater, short runs: passed in 92 s
+  14 passed, 0 listed misses, 0 failed
+
+The later commits change documents, records and signoff/pending only.
+
 Commit 5fdb6f8
 --------------
 

@@ -82,7 +82,8 @@ flip-back is right.
 
 The binary search is one stage deeper than the old select on the root
 compare path, the tightest path of the speed grade. sg2 meets 0.909 ns with
-it (below).
+it (below): its worst path at SS in the flow's repair after the tree was
+u_lookup.r1_child_cw_q at -18.4 ps, closed by the repair.
 
 Queue starved by scrub requests
 -------------------------------
@@ -150,10 +151,90 @@ Bench figure (workload run)                           4cc191a      mended
 ====================================================  ===========  ==========
 lookups in any 8 cycles, updates pending (min 7)      7            7
 lookups in any 8 cycles, none pending (8)             8            8
-mean cycles per update, queue kept full (max 200)     151          178
+mean cycles per update, queue kept full (max 200)     151          169
 lookup latency (max 11)                               7            7
 ====================================================  ===========  ==========
 
-The update interval rose because each delete now walks to both endpoints
-and reads the left side of a separator; the longest delete seen in the
-updater's random run took 384 cycles.
+The figures of the mended RTL are those of the whole sign-offs of rl4 and
+rv1 (run so5, below). The update interval rose because each delete now walks
+to both endpoints and reads the left side of a separator; the longest delete
+seen in the updater's random run took 384 cycles.
+
+Layouts
+-------
+
+Revision 1 and the speed grade were laid out anew as before. Revision 2 was
+made earlier by a functional ECO on revision 1's routed database (ec1) and a
+threshold-voltage swap ECO for power (pr1). The mends touch the child select
+of all three compare levels, the updater's state machine throughout and the
+queue, so an ECO on ec1 would have rebuilt most of the lookup and the
+updater; revision 2 is now laid out from its patched sources through
+revision 1's whole flow (``make rt-final``, flow/rev2.mk), with revision 1's
+floorplan, pins, grid, feeds and settings. The ECO stages stay in the tree
+outside the build and CI (eco/rev2_eco.mk, power_eco/) and run at commit
+4cc191a. pr1's swaps were not repeated on rv1.
+
+Each layout was built at 8 threads in the working tree and again in a clean
+clone, with the same routed database: rl4 c43923a3, rv1 9f4bbdb6, sg2
+ac696533. The detailed route of each ended with no violation.
+
+Run so5 ran the steps of ``make signoff`` one by one on a clean clone of
+commit ebbb455 (``make final``, the unit benches, the sign-off of rl4, its
+stated-power drop estimate and scan shift drop, ``make rt-checks``, the
+sign-off of rv1, ``rt-ir-stated``, ``rt-shift-ir``, ``sg-checks``, the
+sign-off of sg2, ``sg-ir-stated``, ``sg-shift-ir``). The clone was brought to
+commit 6437ee6, which changes only signoff/pending (the ECO's equivalence
+row and pr1's drop row), before rv1's sign-off started. rl4's scan shift,
+routed layout checks, clock report and hand-off cases ran on the same clone
+and layout at commit 669a0ab, before the last bench changes, and were not
+repeated.
+
+==============================  ===============  ===============  ===============
+Figure (whole sign-off, so5)    rl4              rv1              sg2
+==============================  ===============  ===============  ===============
+verdict                         OPEN, 26 passed  OPEN, 26 passed  OPEN, 26 passed
+open                            ir (tool item)   ir (tool item)   ir (design miss)
+setup, func, SS / TT / FF (ps)  +37.4 / +247.2   +47.9 / +232.1   +21.5 / +183.1
+                                / +298.2         / +289.4         / +228.6
+hold, worst at FF (ps)          +10.5            +4.0             +6.9
+shift setup at SS (ps)          +139.6           +174.4           +162.8
+port skew (ps)                  11.0             10.5             9.1
+drop VDD / VSS, views' power    3.80% / 4.40%    3.82% / 4.41%    4.03% / 4.87%
+drop, stated power alone        2.56% / 2.65%    2.58% / 2.80%    2.70% / 3.11%
+scan shift drop, views' power   2.60% / 2.98%    2.61% / 2.98%    2.72% / 3.22%
+power at TT (mW)                48.002           48.200           53.438
+cells synthesized / placed      106,869 /        106,791 /        105,855 /
+                                126,088          128,561          132,558
+SLVT share                      14.79%           14.97%           25.32%
+coverage, lines / branches      97.6% / 97.4%    97.7% / 97.4%    97.6% / 97.3%
+mutants, general / control      26/30, 17/20     26/30, 17/20     26/30, 17/20
+bench workload figures          7, 8, 169, 7     7, 8, 169, 7     7, 8, 173, 7
+global-route overflow           45 gcells        38 gcells        32 gcells
+==============================  ===============  ===============  ===============
+
+Before the mends, rl3 gave +29.6 ps at SS and +9.3 ps hold at FF, pr1 +29.7
+ps and +9.2 ps, sg1 +34.0 ps and +11.0 ps. sg2's worst setup path is the
+root compare into r1 (u_lookup.u_root.lookup_key_q to u_lookup.r1_child_cw_q),
+12.5 ps less than sg1's worst, which the binary search's extra stage
+accounts for. rv1's hold at FF, +4.0 ps after the 10 ps uncertainty, is the
+smallest margin of the three, from scan_in[3] to the first flop of its chain;
+its worst setup path at SS runs from the lookup's path-double flags into the
+location register (u_lookup.r1_path_double_q to u_lookup.r2_location_q).
+sg2's bench runs clk_core at 0.908 ns against the same 4 ns clk_ctl
+(specification, Speed grade), and its mean update interval reads 173 cycles.
+
+The drop is open on every layout as on the earlier ones. With the views'
+power added to the stated macro power the sign-off reads 3.80% to 4.41% on
+rl4 and rv1; with each macro at its stated power alone the calibrated
+estimate stays within 3%, so those rows remain tool items (signoff/pending).
+On sg2, with the stated power scaled to 1.1 GHz, the estimate with the
+stated power alone gives 2.70% and 3.11%, so VSS misses 3% there too and the
+row stays a design miss, as on sg1 (2.64% and 3.03%): sg2's cells draw
+13.31 mW at 0.909 ns against rv1's 11.62 mW at 1.0 ns on the same grid. Its
+scan shift drop with the views' power, 2.72% and 3.22%, is over 3% as on
+sg1 (listed as sg_shift_ir), so the steps of make signoff end with an error
+there, after every sign-off has run.
+
+Not done: pr1's threshold swaps on rv1, and a release record for the new
+layouts. The global route of each layout leaves more gcells over capacity
+than rl3's 13, all cleared by the detailed route (listed in signoff/pending).

@@ -62,6 +62,9 @@ sa6     clock tree          -29.4        n/k         n/a       n/a           n/a
 sa7     global route        +14.5        0           +15.0 ps  30 edges      n/a    30,100           speed_grade.rst
 rl3t    GDS, sign-off       +29.6 (so)   0           +9.3 ps   13 edges      0      17,066 (final)   speed_grade.rst
 sg1     GDS, sign-off       +34.0 (so)   0           +11.0 ps  14 edges      0      17,472 (final)   speed_grade.rst
+rl4     GDS, sign-off       +37.4 (so)   0           +10.5 ps  45 edges      0      17,320 (final)   rtl_mends.rst
+rv1     GDS, sign-off       +47.9 (so)   0           +4.0 ps   38 edges      0      17,439 (final)   rtl_mends.rst
+sg2     GDS, sign-off       +21.5 (so)   0           +6.9 ps   32 edges      0      17,929 (final)   rtl_mends.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -148,3 +151,12 @@ speed grade's part run again after the clone was brought to 3e62bd2 (its
 design description). rl3t rebuilt rl3 bit for bit with rl3s's figures. sg1
 is sa7 routed, signed off at 0.909 ns; its overflow is that of make
 sg-pictures and its hold at FF.
+
+rl4, rv1 and sg2 are revision 1, revision 2 at 1.0 GHz and the speed grade
+made from the sources with the four RTL mends, each through the whole flow on
+rl3's floorplan, grid, feeds and settings at 8 threads, and signed off in run
+so5 (the steps of make signoff on a clean clone of commit ebbb455, brought to
+6437ee6 before rv1's sign-off, which changed signoff/pending only). Their
+routed databases came out bit for bit the same in the working tree and in the
+clone. Their overflow is that of make pictures, rt-pictures and sg-pictures,
+and their hold at FF.

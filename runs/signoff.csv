@@ -2,37 +2,37 @@ name,figure,value
 lpm_slice,bench_lookup_latency_max,7
 lpm_slice,bench_lookup_window_idle_min,8
 lpm_slice,bench_lookup_window_min,7
-lpm_slice,bench_update_interval,151
-lpm_slice,cell_area_um2,17065.8
+lpm_slice,bench_update_interval,169
+lpm_slice,cell_area_um2,17320
 lpm_slice,core_area_um2,60676.3
 lpm_slice,die_area_um2,62882.4
-lpm_slice,excepted_endpoints,26992
+lpm_slice,excepted_endpoints,27010
 lpm_slice,exceptions,14
-lpm_slice,hold_slack_ns,0.009273
+lpm_slice,hold_slack_ns,0.010508
 lpm_slice,max_delays_ns,1
 lpm_slice,period_ns,1
-lpm_slice,power_mw,47.6249
-lpm_slice,setup_slack_ns,0.029648
-lpm_slice,synth_cells,105004
-lpm_slice,timed_endpoints,62408
-lpm_slice,wire_length_um,1.25023e+06
+lpm_slice,power_mw,48.0024
+lpm_slice,setup_slack_ns,0.037435
+lpm_slice,synth_cells,106869
+lpm_slice,timed_endpoints,62444
+lpm_slice,wire_length_um,1.26044e+06
 lpm_slice_1100,bench_lookup_latency_max,7
 lpm_slice_1100,bench_lookup_window_idle_min,8
 lpm_slice_1100,bench_lookup_window_min,7
-lpm_slice_1100,bench_update_interval,152
-lpm_slice_1100,cell_area_um2,17471.5
+lpm_slice_1100,bench_update_interval,173
+lpm_slice_1100,cell_area_um2,17929.5
 lpm_slice_1100,core_area_um2,60676.3
 lpm_slice_1100,die_area_um2,62882.4
-lpm_slice_1100,excepted_endpoints,27780
+lpm_slice_1100,excepted_endpoints,27798
 lpm_slice_1100,exceptions,14
-lpm_slice_1100,hold_slack_ns,0.010974
+lpm_slice_1100,hold_slack_ns,0.0069
 lpm_slice_1100,max_delays_ns,0.909
 lpm_slice_1100,period_ns,0.909
-lpm_slice_1100,power_mw,52.8357
-lpm_slice_1100,setup_slack_ns,0.033968
-lpm_slice_1100,synth_cells,105664
-lpm_slice_1100,timed_endpoints,62408
-lpm_slice_1100,wire_length_um,1.24231e+06
+lpm_slice_1100,power_mw,53.438
+lpm_slice_1100,setup_slack_ns,0.021455
+lpm_slice_1100,synth_cells,105855
+lpm_slice_1100,timed_endpoints,62444
+lpm_slice_1100,wire_length_um,1.23796e+06
 lpm_slice_pr1,bench_lookup_latency_max,7
 lpm_slice_pr1,bench_lookup_window_idle_min,8
 lpm_slice_pr1,bench_lookup_window_min,7
@@ -53,17 +53,17 @@ lpm_slice_pr1,wire_length_um,1.25495e+06
 lpm_slice_rev2,bench_lookup_latency_max,7
 lpm_slice_rev2,bench_lookup_window_idle_min,8
 lpm_slice_rev2,bench_lookup_window_min,7
-lpm_slice_rev2,bench_update_interval,151
-lpm_slice_rev2,cell_area_um2,17065.6
+lpm_slice_rev2,bench_update_interval,169
+lpm_slice_rev2,cell_area_um2,17439.2
 lpm_slice_rev2,core_area_um2,60676.3
 lpm_slice_rev2,die_area_um2,62882.4
-lpm_slice_rev2,excepted_endpoints,27780
+lpm_slice_rev2,excepted_endpoints,27798
 lpm_slice_rev2,exceptions,14
-lpm_slice_rev2,hold_slack_ns,0.00924
+lpm_slice_rev2,hold_slack_ns,0.003963
 lpm_slice_rev2,max_delays_ns,1
 lpm_slice_rev2,period_ns,1
-lpm_slice_rev2,power_mw,47.6281
-lpm_slice_rev2,setup_slack_ns,0.029035
-lpm_slice_rev2,synth_cells,104866
-lpm_slice_rev2,timed_endpoints,62408
-lpm_slice_rev2,wire_length_um,1.25495e+06
+lpm_slice_rev2,power_mw,48.1998
+lpm_slice_rev2,setup_slack_ns,0.047917
+lpm_slice_rev2,synth_cells,106791
+lpm_slice_rev2,timed_endpoints,62444
+lpm_slice_rev2,wire_length_um,1.26067e+06
