@@ -238,3 +238,31 @@ there, after every sign-off has run.
 Not done: pr1's threshold swaps on rv1, and a release record for the new
 layouts. The global route of each layout leaves more gcells over capacity
 than rl3's 13, all cleared by the detailed route (listed in signoff/pending).
+
+Sign-off excerpts (run so5)
+---------------------------
+
+rl4, rv1 and sg2, the open check and the verdict of each whole sign-off (the
+pending row's text after each fail line is cut here)::
+
+  OPEN  ir           0 of 2 items passed, 3033 s
+          fail drop/VDD: 3.8029 % (at most 3), 26.6 mV at clkbuf_leaf_1__016348_ (278.586, 194.13)
+          fail drop/VSS: 4.4004 % (at most 3), 30.8 mV at u_lookup.u_leaf_ram_b2_span.u_macro (305.468, 44.064)
+  SIGNOFF OPEN lpm_slice (not signed off): 26 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  OPEN  ir           0 of 2 items passed, 2799 s
+          fail drop/VDD: 3.821 % (at most 3), 26.7 mV at clkbuf_leaf_1__016348_ (278.586, 194.13)
+          fail drop/VSS: 4.4084 % (at most 3), 30.9 mV at u_lookup.u_leaf_ram_b2_span.u_macro (305.468, 44.064)
+  SIGNOFF OPEN lpm_slice_rev2 (not signed off): 26 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  OPEN  ir           0 of 2 items passed, 1746 s
+          fail drop/VDD: 4.0317 % (at most 3), 28.2 mV at u_lookup.u_level1_ram1.u_macro (297.209, 173.472)
+          fail drop/VSS: 4.8686 % (at most 3), 34.1 mV at u_lookup.u_leaf_ram_b2_span.u_macro (305.468, 44.064)
+  SIGNOFF OPEN lpm_slice_1100 (not signed off): 26 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Scan shift drop, views' power (make shift-ir, rt-shift-ir, sg-shift-ir)::
+
+  VDD: worst 18.2 mV (2.60%) at 225.74 182.74 on u_queue.u_regfile.u_macro, 295642 nodes, within the 3% limit
+  VSS: worst 20.9 mV (2.98%) at 305.47 44.06 on u_lookup.u_leaf_ram_b2_span.u_macro, 295642 nodes, within the 3% limit
+  VDD: worst 18.2 mV (2.61%) at 225.74 182.74 on u_queue.u_regfile.u_macro, 297989 nodes, within the 3% limit
+  VSS: worst 20.9 mV (2.98%) at 305.47 44.06 on u_lookup.u_leaf_ram_b2_span.u_macro, 297989 nodes, within the 3% limit
+  VDD: worst 19.0 mV (2.72%) at 225.74 182.74 on u_queue.u_regfile.u_macro, 297523 nodes, within the 3% limit
+  VSS: worst 22.6 mV (3.22%) at 305.47 44.06 on u_lookup.u_leaf_ram_b2_span.u_macro, 297523 nodes, over the 3% limit
