@@ -614,7 +614,11 @@ redundant and merges or shares the underfull nodes. The left side of a
 level-1 separator is the last span of the sibling leaf, which one more slot
 reads. The left side of a root separator lies under the previous root child
 and is found by a walk to the address before the endpoint, after which the
-endpoint's walk is made again.
+endpoint's walk is made again. A removal walk whose address lies in the leaf
+that the updater still holds from its last walk starts at that leaf, without
+the root search and the two reads, because every write of that walk left the
+work buffers equal to the macros. A merge, a share or a split ends the hold,
+and so does the search of the root children inside the route.
 
 An insert recolours a boundary node before it splits it, and the split
 then hoists as the Range changes rules state. The updater's unit tests check

@@ -227,6 +227,7 @@ module lpm_updater
   logic removal_phase;
   logic removal_left;
   logic left_known;
+  logic path_held;
   hop_entry_t left_vis;
   logic hi_removed;
   logic rotate_root;
@@ -1515,6 +1516,7 @@ module lpm_updater
       pass_hi <= 1'b0;
       removal_phase <= 1'b0;
       removal_left <= 1'b0;
+      path_held <= 1'b0;
       left_known <= 1'b0;
       left_vis <= '0;
       hi_removed <= 1'b0;
@@ -1695,6 +1697,7 @@ module lpm_updater
             cover_valid <= q_word[62] && q_word[5];
             parity_ok <= ^q_word == 1'b0;
             holder_found <= 1'b0;
+            path_held <= 1'b0;
             state <= S_CHECK;
           end
 
@@ -1743,9 +1746,13 @@ module lpm_updater
 
           // one pass per endpoint: search the root for the address beside it
           S_PASS: begin
+            logic [KEY_W-1:0] removal_nav;
+            logic held_hit;
+            removal_nav = removal_left ? removal_key - KEY_W'(1) : removal_key;
+            held_hit = removal_phase && path_held && {1'b0, removal_nav} >= l1_lo && {1'b0, removal_nav} < l1_hi;
             nav <= pass_hi ? KEY_W'(range_hi - 33'd1) : range_lo[KEY_W-1:0];
             if (removal_phase) begin
-              nav <= removal_left ? removal_key - KEY_W'(1) : removal_key;
+              nav <= removal_nav;
             end
             nav_hi <= KEY_W'(range_hi - 33'd1);
             both_in_leaf <= 1'b0;
@@ -1760,11 +1767,20 @@ module lpm_updater
             bl_dirty <= 1'b0;
             leaf_split <= 1'b0;
             l1_split <= 1'b0;
-            leaf_loaded <= 1'b0;
             leaf_merged <= 1'b0;
-            state <= (rcount == 6'd0) ? S_FETCH_A : S_SEARCH_READ;
-            if (rcount == 6'd0) begin
-              ridx <= '0;
+
+            // A removal walk whose endpoint lies in the leaf still held from the last walk skips the root
+            // search and both reads. Every write of that walk left the buffers equal to the macros.
+            if (held_hit) begin
+              leaf_loaded <= 1'b1;
+              state <= S_LEAF_NAV;
+            end else begin
+              leaf_loaded <= 1'b0;
+              path_held <= 1'b0;
+              state <= (rcount == 6'd0) ? S_FETCH_A : S_SEARCH_READ;
+              if (rcount == 6'd0) begin
+                ridx <= '0;
+              end
             end
             if (removal_phase && !(pass_hi ? conv_hi1_stored && !hi_removed : conv_lo_stored)) begin
               state <= S_PASS_END;
@@ -1896,6 +1912,7 @@ module lpm_updater
                 status <= STATUS_UNCORRECTABLE;
                 state <= S_ABANDON;
               end else begin
+                path_held <= 1'b1;
                 state <= S_LEAF_NAV;
               end
             end
@@ -2140,6 +2157,7 @@ module lpm_updater
               sibling_ptr <= (j_index < b1_count) ? b1_ptr_read[j_index + 4'd1] : b1_ptr_read[j_index - 4'd1];
               sibling_entry <= (j_index < b1_count) ? b1_entry_read[j_index + 4'd1] : b1_entry_read[j_index - 4'd1];
               merge_key <= (j_index < b1_count) ? b1_key_read[j_index] : b1_key_read[j_index - 4'd1];
+              path_held <= 1'b0;
               leaf_request <= 1'b1;
               leaf_write <= 1'b0;
               leaf_request_ptr <= (j_index < b1_count) ? b1_ptr_read[j_index + 4'd1] : b1_ptr_read[j_index - 4'd1];
@@ -2218,6 +2236,7 @@ module lpm_updater
             split_key <= bl_key_read[(bl_count - 4'd1) >> 1];
             if (bl_dirty && bl_count > KEYS4) begin
               leaf_split <= 1'b1;
+              path_held <= 1'b0;
               state <= S_LEAF_HOIST;
             end else if (bl_dirty) begin
               state <= S_LEAF_ALLOC_LEFT;
@@ -2262,8 +2281,11 @@ module lpm_updater
           end
 
           // the level-1 node points at the new leaves
+          // the held leaf now lives at its new address
           S_LEAF_LINK: begin
             b1_dirty <= 1'b1;
+            bl_addr <= leaf_left;
+            bl_fresh <= 1'b1;
             if (leaf_split) begin
               b1_count <= b1_count + 4'd1;
             end
@@ -2276,6 +2298,7 @@ module lpm_updater
 
           // level-1 merge or share with a sibling under the root
           S_L1_MERGE_START: begin
+            path_held <= 1'b0;
             merge_right <= ridx < rcount;
             sibling_index <= (ridx < rcount) ? ridx + 6'd1 : ridx - 6'd1;
             separator_index <= (ridx < rcount) ? ridx : ridx - 6'd1;
@@ -2398,6 +2421,7 @@ module lpm_updater
             l1_split_key <= b1_key_read[(b1_count - 4'd1) >> 1];
             if (b1_dirty && b1_count > KEYS4) begin
               l1_split <= 1'b1;
+              path_held <= 1'b0;
               state <= S_L1_HOIST;
             end else if (b1_dirty) begin
               state <= S_L1_ALLOC_LEFT;
@@ -2434,6 +2458,8 @@ module lpm_updater
           end
 
           S_L1_ALLOC_RIGHT: begin
+            b1_addr <= node_left;
+            b1_fresh <= 1'b1;
             if (!l1_split) begin
               state <= S_WRITE_FIRST;
             end else if (l1_alloc_ready) begin
@@ -2547,6 +2573,7 @@ module lpm_updater
 
           // root children inside the route
           S_SPAN_START: begin
+            path_held <= 1'b0;
             nav <= range_lo[KEY_W-1:0];
             fetch_mode <= FETCH_SPAN;
             search_low <= '0;
