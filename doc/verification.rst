@@ -311,6 +311,28 @@ the same bench the split_merge run, emptied after filling to the first
 refusal, left 0 root keys, 1 level-1 node and 1 leaf in use, and the same
 after its second emptying.
 
+After both resets the run continues from the initial tree, with a lookup
+taken in every cycle and the window and latency figures still measured. It
+inserts 300 distinct random /32 host routes with the queue kept full, deletes
+them in random order, and then does the same with 300 /24 routes. The table
+must be the initial tree after each delete stream. A stream's mean runs from
+the cycle in which its first word is taken to the UPDATES_DONE read that
+counts its last, rounded up. The run prints the worse insert stream as
+update_interval_insert, the worse delete stream as update_interval_delete and
+the mixed part as update_interval_mix, and update_interval, which in the table
+above is the mixed part alone, becomes the worse of the mix and the delete
+streams. Each of these means is held to the 200 cycles of the specification's
+Verification plan section.
+
+The run fails on the RTL of commit a3d2042 and is kept as a listed miss. The
+bench check of the sign-off on the commit that adds these streams (run
+test=workload, seed 1) gives 91 cycles per insert in both insert streams, 201
+per delete for the /32 routes (60,290 cycles for 300 deletes) and 197 for the
+/24 routes, with 169 for the mix. The delete mean moves with the random order,
+and the end of a stream is seen only at the counter reads, about every 240
+cycles. The /32 stream is less than one cycle per delete above the limit, and
+with seed 2 the same RTL gives 199 for both delete streams and passes.
+
 Protocol model cases
 --------------------
 
@@ -1027,7 +1049,7 @@ Limits of the checks
   the specification (see Ports and checks). The leaf capacity KEYS is taken
   from the RTL package (lpm_pkg), which sets 5 as the specification's Tree and
   memories section gives, so the leaf-fill cases follow the package.
-* Only the mean update interval of the workload run is bounded (200 cycles,
+* Only the mean update intervals of the workload run are bounded (200 cycles,
   the figure of the specification's verification plan). The specification
   gives no bound for a single update. The starved-word case holds one word of
   length 40 to 65 clk_core cycles (QUEUE_WORD_BOUND in the testbench). That is
