@@ -1386,7 +1386,12 @@ any 8 cycles while updates are pending, with lkp_valid held high, at least 7),
 ``FIGURE lookup_window_idle_min`` (the same with no update pending, 8),
 ``FIGURE update_interval`` (mean cycles per completed update with the queue kept
 non-empty, at most 200) and ``FIGURE lookup_latency_max`` (at most 11, 7 by
-design). It also gives the activity for the power estimate.
+design). The update interval is measured on a mixed stream of inserts and
+deletes and on streams of deletes alone, because requirement 4 asks for one
+insert or delete per 200 cycles, and the figure is the worse of them
+(``update_interval_mix`` and ``update_interval_delete``, with
+``update_interval_insert`` for inserts alone, each at most 200). The run also
+gives the activity for the power estimate.
 
 The project's own scripts cover a scan shift simulation through every chain, a
 four-state simulation in which no control output (lkp_ready, res_valid,

@@ -324,14 +324,11 @@ above is the mixed part alone, becomes the worse of the mix and the delete
 streams. Each of these means is held to the 200 cycles of the specification's
 Verification plan section.
 
-The run fails on the RTL of commit a3d2042 and is kept as a listed miss. The
-bench check of the sign-off on the commit that adds these streams (run
-test=workload, seed 1) gives 91 cycles per insert in both insert streams, 201
-per delete for the /32 routes (60,290 cycles for 300 deletes) and 197 for the
-/24 routes, with 169 for the mix. The delete mean moves with the random order,
-and the end of a stream is seen only at the counter reads, about every 240
-cycles. The /32 stream is less than one cycle per delete above the limit, and
-with seed 2 the same RTL gives 199 for both delete streams and passes.
+The delete means move with the random order by a few cycles (193 to 205 on
+the RTL before the held-leaf walk of the specification's Reserve and
+refusal section, over four seeds), and the end of a stream is seen only at
+the counter reads, about every 240 cycles, so a stream's mean can read up to
+one cycle high.
 
 Protocol model cases
 --------------------
