@@ -612,13 +612,16 @@ inherit. It then takes lo and hi1 in turn, each in a walk of its own to the
 leaf that holds the span to its right, and removes the endpoint if it is
 redundant and merges or shares the underfull nodes. The left side of a
 level-1 separator is the last span of the sibling leaf, which one more slot
-reads. The left side of a root separator lies under the previous root child
-and is found by a walk to the address before the endpoint, after which the
-endpoint's walk is made again. A removal walk whose address lies in the leaf
-that the updater still holds from its last walk starts at that leaf, without
-the root search and the two reads, because every write of that walk left the
-work buffers equal to the macros. A merge, a share or a split ends the hold,
-and so does the search of the root children inside the route.
+reads. The left side of a root separator is the last span of the previous
+root child, whose level-1 node and last leaf two more slots read without
+disturbing the path in hand. When the separator lo is replaced by hi1, the
+span left of hi1 is the one left of lo, so hi1's test needs no read.
+
+A removal walk whose address lies in the leaf that the updater still holds
+from its last walk starts at that leaf, without the root search and the two
+reads, because every write of that walk left the work buffers equal to the
+macros. A merge, a share or a split ends the hold, and so does the search of
+the root children inside the route.
 
 An insert recolours a boundary node before it splits it, and the split
 then hoists as the Range changes rules state. The updater's unit tests check

@@ -124,6 +124,10 @@ module lpm_updater
     S_LEAF_LOOP,
     S_LEAF_REMOVE,
     S_LEFT_READ,
+    S_SIDE_ROOT,
+    S_SIDE_CHILD,
+    S_SIDE_LEVEL1,
+    S_SIDE_LEAF,
     S_SEPARATOR,
     S_ROTATE,
     S_SHRINK_HOIST,
@@ -225,9 +229,11 @@ module lpm_updater
   // pass state
   logic pass_hi;
   logic removal_phase;
-  logic removal_left;
   logic left_known;
+  logic rotated_to_hi;
   logic path_held;
+  hop_entry_t side_root_entry;
+  hop_entry_t side_level1_entry;
   hop_entry_t left_vis;
   logic hi_removed;
   logic rotate_root;
@@ -761,6 +767,19 @@ module lpm_updater
   assign left_last = left_leaf_entry[4'(left_leaf.count)];
   assign left_parent = b1_entry_read[j_index - 4'd1].own ? b1_entry_read[j_index - 4'd1] : root_entry;
 
+  // last child of the previous root child, for a root separator
+  level1_node_t side_node;
+  leaf_ptr_t [15:0] side_ptr;
+  hop_entry_t [15:0] side_entry;
+
+  always_comb begin
+    side_node = unpack_level1(u_l1_rdata);
+    side_ptr = '0;
+    side_entry = '0;
+    side_ptr[KEYS:0] = side_node.ptr;
+    side_entry[KEYS:0] = side_node.entry;
+  end
+
   // hoisting over the halves of a split
   logic [KEY_W:0] half_lo;
   logic [KEY_W:0] half_hi;
@@ -896,7 +915,7 @@ module lpm_updater
                        || (state == S_FETCH_E && ridx != rcount)
                        || state == S_L1_MERGE_SEPARATOR
                        || (state == S_L1_MERGE_FAR && far_valid);
-  assign consume_child = state == S_FETCH_E || state == S_L1_MERGE_SEPARATOR;
+  assign consume_child = state == S_FETCH_E || state == S_L1_MERGE_SEPARATOR || state == S_SIDE_CHILD;
   assign consume_count = state == S_COUNT;
   assign root_single_now = (consume_key && key_single) || (consume_child && child_single)
                            || (consume_count && count_dec_single);
@@ -1515,8 +1534,10 @@ module lpm_updater
       cover_hi <= '0;
       pass_hi <= 1'b0;
       removal_phase <= 1'b0;
-      removal_left <= 1'b0;
+      rotated_to_hi <= 1'b0;
       path_held <= 1'b0;
+      side_root_entry <= '0;
+      side_level1_entry <= '0;
       left_known <= 1'b0;
       left_vis <= '0;
       hi_removed <= 1'b0;
@@ -1746,14 +1767,13 @@ module lpm_updater
 
           // one pass per endpoint: search the root for the address beside it
           S_PASS: begin
-            logic [KEY_W-1:0] removal_nav;
             logic held_hit;
-            removal_nav = removal_left ? removal_key - KEY_W'(1) : removal_key;
-            held_hit = removal_phase && path_held && {1'b0, removal_nav} >= l1_lo && {1'b0, removal_nav} < l1_hi;
+            held_hit = removal_phase && path_held && {1'b0, removal_key} >= l1_lo && {1'b0, removal_key} < l1_hi;
             nav <= pass_hi ? KEY_W'(range_hi - 33'd1) : range_lo[KEY_W-1:0];
             if (removal_phase) begin
-              nav <= removal_nav;
+              nav <= removal_key;
             end
+            rotated_to_hi <= 1'b0;
             nav_hi <= KEY_W'(range_hi - 33'd1);
             both_in_leaf <= 1'b0;
             second_checked <= 1'b0;
@@ -1937,25 +1957,20 @@ module lpm_updater
             insert_key <= pass_hi ? range_hi[KEY_W-1:0] : range_lo[KEY_W-1:0];
             both_in_leaf <= !pass_hi && range_hi <= l1_hi;
             if (removal_phase) begin
-              if (removal_left) begin
-                left_vis <= span_vis;
-                left_known <= 1'b1;
-                removal_left <= 1'b0;
-                state <= S_PASS;
-              end else if (lower != {1'b0, removal_key}) begin
+              if (lower != {1'b0, removal_key}) begin
                 state <= S_PASS_END;
               end else if (s_index != 4'd0) begin
                 state <= S_LEAF_REMOVE;
+              end else if (left_known) begin
+                state <= S_SEPARATOR;
               end else if (j_index != 4'd0) begin
                 leaf_request <= 1'b1;
                 leaf_write <= 1'b0;
                 leaf_request_ptr <= b1_ptr_read[j_index - 4'd1];
                 state <= S_LEFT_READ;
-              end else if (!left_known) begin
-                removal_left <= 1'b1;
-                state <= S_PASS;
               end else begin
-                state <= S_SEPARATOR;
+                child_index <= ridx - 6'd1;
+                state <= S_SIDE_ROOT;
               end
             end else if (found) begin
               state <= S_LEAF_SECOND;
@@ -2048,6 +2063,50 @@ module lpm_updater
           S_LEFT_READ: begin
             if (leaf_waiting && u_leaf_rvalid) begin
               left_vis <= left_last.own ? left_last : left_parent;
+              left_known <= 1'b1;
+              if (u_leaf_double) begin
+                status <= STATUS_UNCORRECTABLE;
+                state <= S_ABANDON;
+              end else begin
+                state <= S_SEPARATOR;
+              end
+            end
+          end
+
+          // The left side of a root separator is the last span of the previous root child. Its level-1 node
+          // and last leaf are read beside the held path, which the separator's test and rotation still need.
+          S_SIDE_ROOT: begin
+            state <= S_SIDE_CHILD;
+          end
+
+          S_SIDE_CHILD: begin
+            side_root_entry <= child_data.entry;
+            l1_request <= 1'b1;
+            l1_write <= 1'b0;
+            l1_request_addr <= child_data.node;
+            state <= S_SIDE_LEVEL1;
+          end
+
+          S_SIDE_LEVEL1: begin
+            if (l1_waiting && u_l1_rvalid) begin
+              side_level1_entry <= side_entry[4'(side_node.count)];
+              if (u_l1_double) begin
+                status <= STATUS_UNCORRECTABLE;
+                state <= S_ABANDON;
+              end else begin
+                leaf_request <= 1'b1;
+                leaf_write <= 1'b0;
+                leaf_request_ptr <= side_ptr[4'(side_node.count)];
+                state <= S_SIDE_LEAF;
+              end
+            end
+          end
+
+          S_SIDE_LEAF: begin
+            if (leaf_waiting && u_leaf_rvalid) begin
+              left_vis <= left_last.own ? left_last
+                          : (side_level1_entry.own ? side_level1_entry : side_root_entry);
+              left_known <= 1'b1;
               if (u_leaf_double) begin
                 status <= STATUS_UNCORRECTABLE;
                 state <= S_ABANDON;
@@ -2067,6 +2126,7 @@ module lpm_updater
           end
 
           S_ROTATE: begin
+            rotated_to_hi <= !pass_hi && bl_key[0] == range_hi[KEY_W-1:0];
             l1_lo <= {1'b0, bl_key[0]};
             if (rotate_root) begin
               root_lo <= {1'b0, bl_key[0]};
@@ -2556,10 +2616,10 @@ module lpm_updater
 
           // deletes remove endpoints only after every holder has inherited
           S_PASS_END: begin
+            // With lo rotated out and hi1 put in its place, the span left of hi1 is the one left of lo.
             if (removal_phase) begin
               pass_hi <= 1'b1;
-              left_known <= 1'b0;
-              removal_left <= 1'b0;
+              left_known <= !pass_hi && rotated_to_hi;
               state <= pass_hi ? S_COMMIT : S_PASS;
             end else if (!pass_hi && !both_in_leaf) begin
               pass_hi <= 1'b1;
@@ -2635,7 +2695,6 @@ module lpm_updater
               removal_phase <= 1'b1;
               pass_hi <= 1'b0;
               left_known <= 1'b0;
-              removal_left <= 1'b0;
               hi_removed <= 1'b0;
               state <= S_PASS;
             end
