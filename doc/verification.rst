@@ -314,21 +314,48 @@ after its second emptying.
 After both resets the run continues from the initial tree, with a lookup
 taken in every cycle and the window and latency figures still measured. It
 inserts 300 distinct random /32 host routes with the queue kept full, deletes
-them in random order, and then does the same with 300 /24 routes. The table
+them in random order, and then does the same with 300 /24 routes. A third
+delete stream, in ascending order from a root key, follows them. The table
 must be the initial tree after each delete stream. A stream's mean runs from
 the cycle in which its first word is taken to the UPDATES_DONE read that
 counts its last, rounded up. The run prints the worse insert stream as
-update_interval_insert, the worse delete stream as update_interval_delete and
-the mixed part as update_interval_mix, and update_interval, which in the table
-above is the mixed part alone, becomes the worse of the mix and the delete
-streams. Each of these means is held to the 200 cycles of the specification's
-Verification plan section.
+update_interval_insert, the worst of the three delete streams as
+update_interval_delete and the mixed part as update_interval_mix, and
+update_interval, which in the table above is the mixed part alone, becomes the
+worse of the mix and the delete streams. Each of these means is held to the
+200 cycles of the specification's Verification plan section.
 
 The delete means move with the random order by a few cycles (193 to 205 on
 the RTL before the held-leaf walk of the specification's Reserve and
 refusal section, over four seeds), and the end of a stream is seen only at
 the counter reads, about every 240 cycles, so a stream's mean can read up to
 one cycle high.
+
+The third stream inserts 200 /32 hosts seven addresses apart from 0.0.0.0 in
+ascending order and deletes them in ascending order from host 6, ending with
+hosts 0 to 5. Its order matters because the left side of a root separator is
+found by a walk of its own, after which the endpoint's walk is made again
+(specification, Reserve and refusal). A redundant root separator is replaced by
+the next endpoint (Endpoint redundancy), so in ascending order from a root key
+both endpoints of each delete are root separators until the deletes reach the
+last level-1 node. Random orders seldom delete one, and in ascending order from
+the slice base level-1 merges bring the root keys down before the deletes reach
+them. The lo of host 0 is the slice base and is not stored, so every leaf
+splits at seven keys, and with even splits (Range changes) the lo of host 6 is
+the first root key. If a six-key level-1 split gave its left half three keys
+instead, the first root key would be the lo of host 8, which the stream reaches
+with two keys still in the level-1 node to its left, so the walks would recur
+from there.
+
+With the RTL of commit 742c77b the third stream takes 296 cycles per delete
+(59,086 cycles for 200 deletes) against 157 and 156 for the random /32 and /24
+streams, in the bench check of ``signoff run signoff/lpm_slice.toml --only
+bench`` on the commit that added the stream. The same bench by hand with
++seed=2 and +seed=3 gives 296 as well, since the stream's routes do not depend
+on the seed. update_interval_delete and update_interval therefore read 296,
+and the workload run fails with every other check passing. It is kept as a
+listed miss. The stream adds 79 us of simulated time to the workload run
+(285 us instead of 206 us).
 
 Protocol model cases
 --------------------
@@ -1099,6 +1126,11 @@ Limits of the checks
   specification leaves open. With other split points the cases still pass but
   may not reach the faults, and the errors run prints a note when the count
   passes 41.
+* The third delete stream of the workload run finds the first root key by
+  assuming even splits. A design that splits elsewhere, or splits a leaf
+  before its second endpoint is added, may place the root keys so that fewer
+  of the stream's deletes remove a root separator, and the stream then bounds
+  less of that walk.
 * The cover case of the ranges run relies on a nearly empty tree with one root
   child spanning the slice. The other effect of mutant 2 of the seed-2 draw, a
   covering route above the span that is missed after a merge, shows only when
