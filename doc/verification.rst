@@ -325,16 +325,15 @@ update_interval, which in the table above is the mixed part alone, becomes the
 worse of the mix and the delete streams. Each of these means is held to the
 200 cycles of the specification's Verification plan section.
 
-The delete means move with the random order by a few cycles (193 to 205 on
-the RTL before the held-leaf walk of the specification's Reserve and
-refusal section, over four seeds), and the end of a stream is seen only at
-the counter reads, about every 240 cycles, so a stream's mean can read up to
-one cycle high.
+The means of the random streams move with the order by a few cycles (140 to
+144 per delete over seeds 2 to 4 by hand, against 143 and 139 with seed 1),
+and the end of a stream is seen only at the counter reads, about every 240
+cycles, so a stream's mean can read up to one cycle high.
 
 The third stream inserts 200 /32 hosts seven addresses apart from 0.0.0.0 in
 ascending order and deletes them in ascending order from host 6, ending with
-hosts 0 to 5. Its order matters because the left side of a root separator is
-found by a walk of its own, after which the endpoint's walk is made again
+hosts 0 to 5. Its order matters because the left side of a root separator
+lies under the previous root child and costs a delete two more slots
 (specification, Reserve and refusal). A redundant root separator is replaced by
 the next endpoint (Endpoint redundancy), so in ascending order from a root key
 both endpoints of each delete are root separators until the deletes reach the
@@ -345,17 +344,9 @@ splits at seven keys, and with even splits (Range changes) the lo of host 6 is
 the first root key. If a six-key level-1 split gave its left half three keys
 instead, the first root key would be the lo of host 8, which the stream reaches
 with two keys still in the level-1 node to its left, so the walks would recur
-from there.
-
-With the RTL of commit 742c77b the third stream takes 296 cycles per delete
-(59,086 cycles for 200 deletes) against 157 and 156 for the random /32 and /24
-streams, in the bench check of ``signoff run signoff/lpm_slice.toml --only
-bench`` on the commit that added the stream. The same bench by hand with
-+seed=2 and +seed=3 gives 296 as well, since the stream's routes do not depend
-on the seed. update_interval_delete and update_interval therefore read 296,
-and the workload run fails with every other check passing. It is kept as a
-listed miss. The stream adds 79 us of simulated time to the workload run
-(285 us instead of 206 us).
+from there. The stream's routes do not depend on the seed, and it gives 173
+cycles per delete with seeds 1 to 4, the worst of the three delete streams.
+The three streams add 79 us of simulated time to the workload run.
 
 Protocol model cases
 --------------------
@@ -1130,7 +1121,19 @@ Limits of the checks
   assuming even splits. A design that splits elsewhere, or splits a leaf
   before its second endpoint is added, may place the root keys so that fewer
   of the stream's deletes remove a root separator, and the stream then bounds
-  less of that walk.
+  less of that cost.
+* Delete streams chosen from the root keys that the tree holds at the time
+  cannot be built at the ports. A scratch copy of the bench that read the
+  root keys inside the block measured them on the present RTL. Deleting, in
+  rounds, every route with an endpoint on a root key took 168 to 169 busy
+  cycles per delete on a table of 300 hosts and 180 to 183 on tables of 320
+  routes of every length (196 to 199 from the first word to the last count
+  over five seeds, the queue running empty between rounds). The deletes
+  whose hi1 is a root key took 192 and 201 busy cycles each, but such a
+  table holds only 11 to 17 of them. 300 hosts deleted in ascending order
+  from the lowest root key took 176 to 178 cycles per delete. These are the
+  worst streams found. The copy is not part of the project, and the bench
+  holds no such stream.
 * The cover case of the ranges run relies on a nearly empty tree with one root
   child spanning the slice. The other effect of mutant 2 of the seed-2 draw, a
   covering route above the span that is missed after a merge, shows only when
