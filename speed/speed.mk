@@ -16,8 +16,9 @@ $(SG_COMMON_SDC): constraints/lpm_slice_common.sdc speed/speed.mk
 
 sg-constraints: $(SG_COMMON_SDC)
 
-# layout settings of the speed grade that differ from revision 1's
-SG_SETTINGS =
+# layout settings of the speed grade that differ from revision 1's: after the port registers are set on the
+# routed clock tree, the registers that end the slowest paths take a later leaf net where their own paths allow
+SG_SETTINGS = POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/clock_tree_routed_grade.tcl
 
 SG_MAKE = $(MAKE) --no-print-directory BUILD=$(SG) BUILD_ROOT=$(abspath $(SG)) RTL_LIST=$(REV2_SRC)/files.f \
 	CORE_PERIOD_PS=909 FUNC_SDC=$(SG_FUNC_SDC) SYNTH_SDC=$(SG_SYNTH_SDC) COMMON_SDC=$(SG_COMMON_SDC) $(SG_SETTINGS)
