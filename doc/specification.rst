@@ -1312,7 +1312,12 @@ The speed grade is a new layout from revision 2's RTL, not an ECO. Its
 netlist is synthesized with revision 1's functional constraints (1.0 ns) and
 the speed grade's crossing bounds, since synthesis at 0.909 ns leaves the
 compares slower; placement, clock tree, repair and routing run at 0.909 ns
-with revision 1's floorplan, grid and settings.
+with revision 1's floorplan, grid and settings. One step is added after
+routing: a register that ends a setup path with less than 3 ps moves its
+clock pin to a later leaf net of the same gate within 30 um, when its own
+paths out keep 20 ps and its hold 5 ps. The capture registers of the root
+compare take this useful skew, because they launch paths with tens of
+picoseconds to spare.
 
 
 Protocol models
