@@ -7,17 +7,17 @@ only on the reserved M7 tracks and lands its supply feeds on the block's M7
 straps at fixed points (see the specification, sections Power grid and metal
 and Feed points).
 
-The hand-off layout is run rv1, revision 2 of the block at 1.0 GHz.
+The hand-off layout is run rv2, revision 2 of the block at 1.0 GHz.
 Revision 2 clears the five counters and UNCORR_LOCATION on a register write
 and reads ID 0x4C504D02 (interface, Clearing counters), so software can tell
-the two revisions apart by the ID register. rv1 is laid out from revision 2's
+the two revisions apart by the ID register. rv2 is laid out from revision 2's
 patched sources through revision 1's whole flow, with revision 1's
 floorplan, pins, grid, feeds and settings (specification, Revision 2).
-``make rt-final`` builds it in ``build/rt``. Revision 1 is run rl4 (ID
+``make rt-final`` builds it in ``build/rt``. Revision 1 is run rl5 (ID
 0x4C504D01), which ``make final`` builds from the unpatched sources in
 ``build/``.
 
-rv1 and rl4 have the same die, pins, macro places, power grid and feeds, and
+rv2 and rl5 have the same die, pins, macro places, power grid and feeds, and
 their DEFs hold the same pin shapes, macro positions and supply wiring. Their
 cells, placement, clock trees and wires are their own. The floorplan has the
 level-1 pair stacked at the core's north-east corner, with both macros facing
@@ -25,16 +25,20 @@ west. The feeds sit at the block's chosen offset on the chip's feed lattice,
 the M7 straps are denser east of x = 150 um than west of it, and the tap
 straps come every 5 um.
 
-No threshold-voltage swaps are made on rv1 after the flow, so its power and
-its SLVT share are those that the flow leaves. SLVT cells are 14.97% of its
-128,561 standard cells without fill, decap and tap (layout checks in ``make
-rt-checks``), and 14.79% of rl4's 126,088.
+No threshold-voltage swaps are made on rv2 after the flow, so its power and
+its SLVT share are those that the flow leaves. SLVT cells are 17.51% of its
+127,049 standard cells without fill, decap and tap (layout checks, ``make
+rt-layout-checks``), and 15.95% of rl5's 126,439.
 
-The figures in these notes are rv1's unless they name rl4 or sg2. The few
+The figures in these notes are rv2's unless they name rl5 or sg3. The few
 figures that rest on an earlier run name it and say why they still apply.
+The whole sign-offs of rv2, rl5 and sg3 had not finished when these notes
+were written, so every sign-off figure below is still that of rv1, rl4 or
+sg2, the layouts of the same floorplan, grid, feeds and settings before the
+updater's held-leaf removal walk, and names its run.
 
-On rv1 the views pass the hand-off check, with the models' margins within
--0.55 to +0.82 ps of the block's own over 222 ports at SS. rv1's whole
+On rv2 the views pass the hand-off check, with the models' margins within
+-0.41 to +0.38 ps of the block's own over 222 ports at SS. rv1's whole
 sign-off and rl4's end open on the static drop alone (see Static IR drop
 and What was run).
 
@@ -42,70 +46,71 @@ Speed grade
 -----------
 
 The speed grade is revision 2 laid out anew for clk_core at 0.909 ns, run
-sg2 (specification, Speed grade), which ``make sg-final`` builds in
-``build/sg``. It has revision 2's function and ID and rv1's die, pins, macro
-places, grid and feeds, so it drops into the same site as rv1. Its cells,
+sg3 (specification, Speed grade), which ``make sg-final`` builds in
+``build/sg``. It has revision 2's function and ID and rv2's die, pins, macro
+places, grid and feeds, so it drops into the same site as rv2. Its cells,
 placement, clock tree and wires are its own. clk_ctl, scan shift and the
 port budgets are unchanged, and the crossings' bounds are 0.909 ns.
 
 ``make sg-handoff`` writes its views into ``build/sg/handoff`` and checks
 them at 0.909 ns, with the same files as below. The SDC files set clk_core
-to 909 ps. On sg2 the views pass the hand-off check, with the models'
-margins within -0.52 to +0.56 ps of the block's own over 222 ports at SS.
+to 909 ps. On sg3 the views pass the hand-off check, with the models'
+margins within -0.53 to +0.44 ps of the block's own over 222 ports at SS.
 
-The margins of sg2's models, as the table under Port budgets gives them for
-rv1, with the period at 0.909 ns:
+The margins of sg3's models, as the table under Port budgets gives them for
+rv2, with the period at 0.909 ns:
 
 ======  ==============================  ===============  =================  ===================
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
                                                                             (ps)
 ======  ==============================  ===============  =================  ===================
-SS      lkp_valid, lkp_key, lkp_tag     setup            162.1 lkp_valid    72.3 lkp_tag[1]
-SS      lkp_ready                       clock to output  163.9              227.1
-SS      res_*                           clock to output  100.0 res_tag[11]  146.2 res_corrected
-SS      clk_ctl inputs                  setup            2,155.4            23.1 reg_wdata[30]
-                                                         reg_addr[6]
-SS      clk_ctl outputs                 clock to output  2,001.1            165.0 reg_rdata[0]
+SS      lkp_valid, lkp_key, lkp_tag     setup            76.7 lkp_valid     85.0 lkp_tag[0]
+SS      lkp_ready                       clock to output  150.2              245.1
+SS      res_*                           clock to output  93.6 res_tag[14]   165.9 res_valid
+SS      clk_ctl inputs                  setup            2,151.1            24.2 reg_wdata[25]
+                                                         upd_data[62]
+SS      clk_ctl outputs                 clock to output  2,007.6            166.9 reg_rdata[21]
                                                          reg_rdata[29]
-TT      lkp_valid, lkp_key, lkp_tag     setup            239.4 lkp_valid    50.0 lkp_key[0]
-TT      lkp_ready                       clock to output  232.3              165.6
-TT      res_*                           clock to output  184.1 res_tag[9]   101.4 res_corrected
-TT      clk_ctl inputs                  setup            2,197.4            15.0 reg_wdata[23]
-                                                         reg_addr[6]
-TT      clk_ctl outputs                 clock to output  2,090.9            110.7 reg_rdata[0]
+TT      lkp_valid, lkp_key, lkp_tag     setup            193.1 lkp_valid    51.9 lkp_tag[0]
+TT      lkp_ready                       clock to output  230.6              173.6
+TT      res_*                           clock to output  187.5 res_tag[14]  116.8 res_corrected
+TT      clk_ctl inputs                  setup            2,193.7            16.1 reg_wdata[25]
+                                                         reg_addr[4]
+TT      clk_ctl outputs                 clock to output  2,099.2            113.5 reg_rdata[21]
                                                          reg_rdata[29]
-FF      lkp_valid, lkp_key, lkp_tag     setup            276.8 lkp_valid    34.7 lkp_key[1]
-FF      lkp_ready                       clock to output  271.3              130.6
-FF      res_*                           clock to output  230.7 res_tag[9]   75.2 res_corrected
-FF      clk_ctl inputs                  setup            2,218.6            9.4 reg_wdata[23]
-                                                         reg_addr[6]
-FF      clk_ctl outputs                 clock to output  2,139.3            80.1 upd_ready
+FF      lkp_valid, lkp_key, lkp_tag     setup            254.2 lkp_valid    35.0 lkp_tag[0]
+FF      lkp_ready                       clock to output  277.4              130.7
+FF      res_*                           clock to output  238.8 res_tag[9]   82.1 res_corrected
+FF      clk_ctl inputs                  setup            2,215.2            11.1 reg_wdata[25]
+                                                         reg_addr[4]
+FF      clk_ctl outputs                 clock to output  2,148.6            82.0 upd_ready
                                                          reg_rdata[29]
 ======  ==============================  ===============  =================  ===================
 
-The lookup inputs keep slightly more setup margin on sg2 than on rv1 in
-spite of the shorter period (162.1 against 154.1 ps at SS), while lkp_ready
-and the result outputs have less (163.9 and 100.0 ps against 202.1 and
-121.3 ps). The mean clk_core arrival in sg2's models is 238.3 ps (SS),
-184.7 ps (TT) and 156.2 ps (FF).
+The lookup inputs keep about half of rv2's setup margin on sg3 (76.7
+against 140.8 ps at SS), and lkp_ready and the result outputs have less as
+well (150.2 and 93.6 ps against 295.5 and 147.8 ps). The mean clk_core
+arrival in sg3's models is 229.5 ps (SS), 177.4 ps (TT) and 149.8 ps (FF).
 
-sg2's clock trees, from ``make sg-checks`` (the clock report on its routed
-database with its extracted parasitics):
+sg3's clock trees, from the clock report on its routed database with its
+extracted parasitics (``make sg-clock-report`` with the database and SPEF
+that ``make sg-checks`` gives it):
 
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
                                                                             from mean (ps)
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
-clk_core  SS      14,386     239.1       247.4       263.1       24.0       8.6
-clk_core  FF      14,386     150.8       160.4       170.4       19.6       6.6
-clk_ctl   SS      223        98.4        100.0       101.5       3.1        1.6
-clk_ctl   FF      223        58.6        60.6        63.4        4.8        2.8
+clk_core  SS      14,387     230.7       238.9       256.9       26.2       8.6
+clk_core  FF      14,387     145.2       154.1       166.5       21.3       12.1
+clk_ctl   SS      223        100.7       102.2       104.4       3.7        2.1
+clk_ctl   FF      223        59.6        61.2        64.3        4.7        3.0
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 
-The macros' clock pins lie 248.5 to 256.0 ps (SS) and 159.7 to 167.4 ps (FF)
-on clk_core, and the queue's write side 98.8 and 54.2 ps on clk_ctl. The
-same run's shift check and layout checks pass, with SLVT cells at 25.32% of
-sg2's 132,558 standard cells, against 14.97% on rv1.
+The macros' clock pins lie 236.3 to 247.3 ps (SS) and 152.5 to 164.3 ps (FF)
+on clk_core, and the queue's write side 103.2 and 57.5 ps on clk_ctl. The
+layout checks pass on sg3 (``make sg-layout-checks``), with SLVT cells at
+22.03% of sg3's 131,202 standard cells, against 17.51% on rv2. sg2's shift
+check passed in ``make sg-checks``, and sg3's runs in its whole sign-off.
 
 sg2's whole sign-off (``make signoff-sg`` in run so5) ends open on the static
 drop alone, with 26 checks passed: setup +21.5 ps at SS on the root compare
@@ -122,9 +127,9 @@ speed grade (README, Status).
 Hand-off views
 --------------
 
-``make rt-handoff`` writes the views from rv1's routed database into
+``make rt-handoff`` writes the views from rv2's routed database into
 ``build/rt/handoff`` and checks them. ``make handoff`` does the same for
-rl4's database into ``build/handoff``, and ``make sg-handoff`` for sg2's into
+rl5's database into ``build/handoff``, and ``make sg-handoff`` for sg3's into
 ``build/sg/handoff``. Nothing in the layout flow's results is changed.
 
 =======================  ==========================================================
@@ -166,8 +171,8 @@ Pins
 ----
 
 Positions are pin centres in block coordinates, y on the west and east edges
-and x on the north and south edges, as they stand in rv1's DEF, whose pins
-rl4 and sg2 share. Each signal pin is a 0.084 um long shape at the die edge,
+and x on the north and south edges, as they stand in rv2's DEF, whose pins
+rl5 and sg3 share. Each signal pin is a 0.084 um long shape at the die edge,
 0.024 um wide. The bits of a bus run in rising order of the position.
 
 =====  =====  ========================  =====================  =======
@@ -207,13 +212,14 @@ Abstract
 M1 to M6 are obstructed over the whole die. On M7 the obstructions are stripes
 between the reserved tracks, each kept 0.048 um clear of the track's centre,
 so the chip can route on every reserved track and on nothing else over the
-block. rv1's abstract has 1,646 such stripes and leaves the 1,646 reserved
-tracks open, as do rl4's and sg2's. The flow obstructs the reserved tracks
+block. rv2's abstract has 1,646 such stripes and leaves the 1,646 reserved
+tracks open, as do rl5's and sg3's. The flow obstructs the reserved tracks
 before routing, and the grid's M7 straps lie on free tracks. The layout
 checks (``make layout-checks``), which look for any shape of the block on a
-reserved track, found none on rv1's layout (run by ``make rt-checks``), on
-rl4's or on sg2's (``make sg-checks``). Implant layers do not appear, and the seven-layer technology
-has no layer above M7.
+reserved track, found none on rv2's layout (``make rt-layout-checks``), on
+rl5's (``make layout-checks``) or on sg3's (``make sg-layout-checks``).
+Implant layers do not appear, and the seven-layer technology has no layer
+above M7.
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
 and its obstructions and supply ports are then rewritten in
@@ -238,7 +244,7 @@ keep-out                    0.048 um on each side of a track's centre
 Supply straps and feed points
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-On rv1, as on rl4 and sg2, each net has 475 vertical M7 straps, 0.032 um
+On rv2, as on rl5 and sg3, each net has 475 vertical M7 straps, 0.032 um
 wide over the full height of the die, each on a free track. East of
 x = 150 um every 21 tracks (1.344 um) hold three straps of each net and west
 of it one, which gives 365 and 110 straps of each net. The first VDD strap is at x = 3.024 um
@@ -313,7 +319,7 @@ row with the stated power alone leaves out each view's own power. The shift
 row is the project's own estimate with the shift mode's activity, and the
 shift drop with the stated power alone was not estimated. The calibrated
 estimate solves the sign-off's grid with the sign-off's instance powers, and
-on rl3, whose grid and feeds rv1 and rl4 have, it equalled the
+on rl3, whose grid and feeds rv2 and rl5 have, it equalled the
 sign-off node for node. The sign-off judges the drop in func mode at the
 typical corner only.
 
@@ -332,11 +338,11 @@ power to the stated macro power as the sign-off does, and once with each
 macro at its stated power alone, as the specification's IR budget takes it.
 The offset is that of the VDD lattice, and VSS lies 25 um further in x and
 in y. These figures are estimates of the sweep on rl3, not sign-off figures.
-The sweep was not run on rv1 or rl4. Their grid and feeds are rl3's, so the
-sweep still shows how the offsets rank on this grid, but their placement and
-cell power are their own, and at the chosen offset rl4's sign-off gives
-3.82% and 4.41% on rv1 and 3.80% and 4.40% on rl4 where the sweep gives
-3.77% and 4.43%.
+The sweep was not run on rv2 or rl5, nor on rv1 and rl4 before them. Their
+grid and feeds are rl3's, so the sweep still shows how the offsets rank on
+this grid, but their placement and cell power are their own, and at the
+chosen offset rl4's sign-off gives 3.82% and 4.41% on rv1 and 3.80% and
+4.40% on rl4 where the sweep gives 3.77% and 4.43%.
 
 ==========  ================  ================  ==============  ============================
 VDD origin  Workload VDD      Workload VSS      Stated only     Note
@@ -374,7 +380,8 @@ Clocks
 ------
 
 The clock trees were built inside the block. The figures below are from
-``make clock-report`` on rv1's routed database, run by ``make rt-checks``.
+``make clock-report`` on rv2's routed database as ``make rt-checks`` runs
+it (``make rt-clock-report`` with the same database and SPEF).
 The report runs with its extracted parasitics and the functional
 constraints, whose clock ports are driven by BUFx4_ASAP7_75t_R. An arrival is
 midway between early and late, and the mean counts the rising-edge registers
@@ -384,38 +391,40 @@ without the macros and clock gates.
 Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
                                                                             from mean (ps)
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
-clk_core  SS      14,386     242.9       254.5       265.1       22.2       7.8
-clk_core  FF      14,386     152.0       163.6       175.8       23.8       11.5
-clk_ctl   SS      223        140.5       142.2       145.8       5.3        3.3
-clk_ctl   FF      223        84.1        85.1        89.4        5.4        4.2
+clk_core  SS      14,387     224.8       237.7       257.9       33.0       14.8
+clk_core  FF      14,387     140.5       153.0       165.7       25.2       8.9
+clk_ctl   SS      223        130.6       131.9       136.8       6.2        4.9
+clk_ctl   FF      223        82.7        83.7        90.2        7.5        6.6
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 
-The arrivals at the macros' clock pins on rv1 are these:
+The arrivals at the macros' clock pins on rv2 are these:
 
 ========================================  ========  =====================  =====================
 Macros                                    Clock     SS (ps)                FF (ps)
 ========================================  ========  =====================  =====================
-nine leaf macros                          clk_core  249.2 to 255.7         160.1 to 165.2
-level-1 macros 0 and 1                    clk_core  263.9, 263.7           170.8, 170.6
-queue macro, read side                    clk_core  257.6                  166.9
-queue macro, write side                   clk_ctl   140.8                  80.5
+nine leaf macros                          clk_core  224.8 to 231.2         142.0 to 149.4
+level-1 macros 0 and 1                    clk_core  247.9, 247.7           165.7, 165.5
+queue macro, read side                    clk_core  252.1                  163.5
+queue macro, write side                   clk_ctl   132.7                  79.1
 ========================================  ========  =====================  =====================
 
 The port-register column is the largest distance of a register at a port
-from its clock's mean. The project's rule is 30 ps, and on rv1 every port
-register lies within 7.8 ps of the mean at SS and 11.5 ps at FF. The
-sign-off clocks check measures the same tree with its own method and passes
-it, with a port skew on clk_core of 7.4 ps at SS and 10.5 ps at FF in the
-whole sign-off of rv1. rl4's trees have a clk_core mean of 243.0 ps (SS) and
-156.7 ps (FF) and a clk_ctl mean of 108.0 and 65.6 ps (``make
-clock-report``), and its sign-off gives a port skew on clk_core of 11.0 ps
-at SS and 9.3 ps at FF.
+from its clock's mean. The project's rule is 30 ps, and on rv2 every port
+register lies within 14.8 ps of the mean at SS and 8.9 ps at FF. The skew
+over all clk_core registers is 33.0 ps at SS (rv1 22.2 ps), above the 25 ps
+that the tree builder is set to, while the rule holds the port registers
+alone. The sign-off clocks check measures the tree with its own method.
+It passed rv1's, with a port skew on clk_core of 7.4 ps at SS and
+10.5 ps at FF in the whole sign-off of rv1. rl5's trees have a clk_core mean
+of 248.5 ps (SS) and 160.5 ps (FF) and a clk_ctl mean of 119.0 and 70.9 ps
+(``make clock-report``), and rl4's sign-off gives a port skew on clk_core of
+11.0 ps at SS and 9.3 ps at FF.
 
 The timing models are written without the clock port's driver, and their
-clock pins carry less insertion than the table. On rv1 the mean arrival of
-clk_core in the models is 245.1 ps (SS), 189.1 ps (TT) and 159.3 ps (FF), and
-that of clk_ctl 113.6, 88.2 and 74.0 ps. At SS this is 9.4 ps below the table
-for clk_core and 28.6 ps below it for clk_ctl.
+clock pins carry less insertion than the table. On rv2 the mean arrival of
+clk_core in the models is 228.5 ps (SS), 176.4 ps (TT) and 148.7 ps (FF), and
+that of clk_ctl 121.6, 93.9 and 79.2 ps. At SS this is 9.2 ps below the table
+for clk_core and 10.3 ps below it for clk_ctl.
 
 Port budgets
 ------------
@@ -445,7 +454,7 @@ rst_core_n and rst_ctl_n are asynchronous. Each goes through a reset
 synchronizer, and the constraints bound the pins' paths at 1.0 ns with
 set_max_delay.
 
-The margins below are those of rv1's models, without derates. An input's
+The margins below are those of rv2's models, without derates. An input's
 setup must fit within the period less the budget, the setup uncertainty and
 the mean arrival, and an output's clock-to-output within the period less the
 budget and the uncertainty, plus the mean arrival. Hold is against the
@@ -456,58 +465,55 @@ zero transition and, at an output, at 10 fF beyond the pin's own net.
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
                                                                             (ps)
 ======  ==============================  ===============  =================  ===================
-SS      lkp_valid, lkp_key, lkp_tag     setup            154.1 lkp_valid    104.5 lkp_tag[13]
-SS      lkp_ready                       clock to output  202.1              283.7
-SS      res_*                           clock to output  121.3 res_tag[0]   175.2
-                                                                            res_uncorrectable
-SS      clk_ctl inputs                  setup            2,146.6            19.2 reg_wdata[27]
-                                                         upd_data[61]
-SS      clk_ctl outputs                 clock to output  2,008.6            163.8 reg_ack
-                                                         reg_rdata[13]
-TT      lkp_valid, lkp_key, lkp_tag     setup            271.1 lkp_valid    68.1 lkp_tag[13]
-TT      lkp_ready                       clock to output  291.9              199.0
-TT      res_*                           clock to output  231.9 res_tag[0]   114.0
-                                                                            res_uncorrectable
-TT      clk_ctl inputs                  setup            2,192.6            11.3 reg_wdata[27]
-                                                         reg_wdata[1]
-TT      clk_ctl outputs                 clock to output  2,097.9            108.5 reg_ack
-                                                         reg_rdata[13]
-FF      lkp_valid, lkp_key, lkp_tag     setup            329.5 lkp_valid    45.8 lkp_tag[13]
-FF      lkp_ready                       clock to output  342.8              151.2
-FF      res_*                           clock to output  289.7 res_tag[0]   79.3
-                                                                            res_uncorrectable
-FF      clk_ctl inputs                  setup            2,215.0            7.5 reg_wdata[27]
-                                                         reg_wdata[18]
-FF      clk_ctl outputs                 clock to output  2,146.7            77.8 reg_ack
-                                                         reg_rdata[13]
+SS      lkp_valid, lkp_key, lkp_tag     setup            140.8 lkp_valid    65.6 lkp_tag[2]
+SS      lkp_ready                       clock to output  295.5              188.2
+SS      res_*                           clock to output  147.8 res_tag[1]   174.9 res_corrected
+SS      clk_ctl inputs                  setup            2,124.3            37.1 reg_wdata[14]
+                                                         upd_data[13]
+SS      clk_ctl outputs                 clock to output  2,035.4            166.3 reg_rdata[1]
+                                                         reg_rdata[11]
+TT      lkp_valid, lkp_key, lkp_tag     setup            259.2 lkp_valid    46.6 lkp_tag[2]
+TT      lkp_ready                       clock to output  372.7              123.6
+TT      res_*                           clock to output  253.1 res_tag[1]   116.5 res_corrected
+TT      clk_ctl inputs                  setup            2,180.6            20.9 reg_wdata[14]
+                                                         upd_data[13]
+TT      clk_ctl outputs                 clock to output  2,114.2            111.2 reg_rdata[1]
+                                                         reg_rdata[11]
+FF      lkp_valid, lkp_key, lkp_tag     setup            322.5 lkp_valid    36.7 lkp_tag[2]
+FF      lkp_ready                       clock to output  416.8              85.0
+FF      res_*                           clock to output  306.5 res_tag[2]   82.9 res_corrected
+FF      clk_ctl inputs                  setup            2,205.2            13.4 reg_wdata[14]
+                                                         upd_data[13]
+FF      clk_ctl outputs                 clock to output  2,155.6            80.3 reg_rdata[1]
+                                                         reg_rdata[11]
 ======  ==============================  ===============  =================  ===================
 
 The table is written by ``scripts/handoff_margins.py`` from the views of
 ``make rt-handoff``. With the derates of its own constraints (5%, and 10% on
-the macros) the block's setup slack on rv1 is lower: at SS 97.93 ps at
-lkp_valid, 179.51 ps at lkp_ready and 96.99 ps at res_tag[0]
+the macros) the block's setup slack on rv2 is lower: at SS 93.49 ps at
+lkp_valid, 261.53 ps at lkp_ready and 108.72 ps at res_tag[1]
 (``lpm_slice_ss.rpt``). The sign-off command checks these budgets on the
-block itself. On rl4's models (``make handoff``) the least margins at SS are
-169.4 ps at lkp_valid, 266.5 ps at lkp_ready and 164.9 ps at res_tag[4].
+block itself. On rl5's models (``make handoff``) the least margins at SS are
+154.1 ps at lkp_valid, 277.9 ps at lkp_ready and 154.7 ps at res_tag[5].
 
-The least hold margin of an interface port on rv1 is that of reg_wdata[27],
-7.5 ps on the FF model (rl4 5.0 ps, also at reg_wdata[27]). In the session
-that writes the models, which has no driving cell at the inputs, the block's
-own hold slack there with its derates is -0.38 ps at TT and -1.99 ps at FF
+The least hold margin of an interface port on rv2 is that of reg_wdata[14],
+13.4 ps on the FF model (rl5 12.5 ps at reg_wdata[8]). In the session that
+writes the models, which has no driving cell at the inputs, the block's own
+hold slack there with its derates is +14.53 ps at TT and +9.31 ps at FF
 (``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). With the BUFx4_ASAP7_75t_R
 driver of the constraints, the whole sign-off of rv1 gives +13.3 ps at FF
 from reg_wdata[27] to reg_wdata_q[27]. The chip's own driver and derates
 decide this port's hold, so the chip's timing must check it.
 
 The hand-off check does not judge the scan ports. In the same session, under
-the functional constraints, the block's own hold slack at scan_in[3] on rv1
-is -11.95 ps at SS, -14.48 ps at TT and -9.37 ps at FF, the lowest of any
-port (sg2's least, at scan_in[4], is +1.19 ps at FF, and rl4's scan inputs
-are above +5 ps). With the driver of the constraints, the whole sign-off of
-rv1 gives +3.96 ps at FF, +4.17 ps at TT and +7.66 ps at SS from scan_in[3]
-to the scan input of u_lookup.a2_select_q[8], the design's worst hold slack
-in both modes. The chip's timing must check the scan inputs' hold with its
-own driver.
+the functional constraints, the block's own least hold slack at a scan input
+on rv2 is +25.01 ps at SS (scan_in[5]) and +13.86 ps at TT and +11.43 ps at
+FF (scan_in[6]), the lowest of any port at TT. sg3's least, at scan_in[4],
+is -3.99 ps at FF, and rl5's scan inputs are above +19 ps. With the driver
+of the constraints, the whole sign-off of rv1 gives +3.96 ps at FF,
++4.17 ps at TT and +7.66 ps at SS from scan_in[3] to the scan input of
+u_lookup.a2_select_q[8], the design's worst hold slack in both modes. The
+chip's timing must check the scan inputs' hold with its own driver.
 
 Timing models
 -------------
@@ -527,7 +533,7 @@ variation derates and without clock uncertainty. The chip applies its own to
 the block's arcs. The block's constraints give the macros twice the derate,
 because their views are typical only. On rt5 no timed path ran from an input
 port to a macro or from a macro to an output port, so the models needed no
-such extra derate. This has not been checked on rv1, rl4 or sg2.
+such extra derate. This has not been checked on rv2, rl5 or sg3.
 
 Each model holds setup and hold checks on 155 inputs and rising-edge arcs,
 early and late, on 67 outputs, for the lookup, result, update and register
@@ -549,16 +555,16 @@ the budgets from the reference register whose arrival is nearest the mean,
 while the model's margins count from the mean itself, so the check takes
 that register's offset out. At an input the arrival at the port less the
 budget is the reference register's arrival, and at an output the required
-time less the period, the budget and the uncertainty. On rv1 the offset lies
-between -7.7 and +14.6 ps at SS, -2.0 and +4.8 ps at TT and -1.6 and +4.3 ps
+time less the period, the budget and the uncertainty. On rv2 the offset lies
+between -3.0 and +6.2 ps at SS, -6.2 and +7.5 ps at TT and -6.4 and +7.5 ps
 at FF.
 
 With the offset out, the model and the block share every cell and wire delay.
 What is left is the rounding of the two files (0.01 ps each) and, at an
 output, the port's net, which the model folds into its table's load axis and
 which the check reads linearly between two load points. That share grows
-with the net's resistance times the load beyond the pin. On rv1 the largest
-difference between model and block is 0.82 ps at SS. The agreement is
+with the net's resistance times the load beyond the pin. On rv2 the largest
+difference between model and block is 0.49 ps at TT. The agreement is
 2 ps, which leaves room for a longer port net on a later layout.
 Errors of the kind that the check is there for are larger, such as derates
 built into a model or the clock port's driver counted into its arcs (run
@@ -567,10 +573,10 @@ timing come from one session, so an error common to both, such as wrong
 parasitics or libraries, passes this comparison and is left to the corner
 order and the read-back.
 
-On rv1 the model agrees with the block within -0.55 to +0.82 ps at SS, -0.55
-to +0.38 ps at TT and -0.42 to +0.25 ps at FF (rl4: -0.44 to +0.65, -0.47 to
-+0.32 and -0.35 to +0.33 ps; sg2: -0.52 to +0.56, -0.59 to +0.44 and -0.33 to
-+0.28 ps). An earlier form of the check asked 20 ps with the reference
+On rv2 the model agrees with the block within -0.41 to +0.38 ps at SS, -0.41
+to +0.49 ps at TT and -0.35 to +0.36 ps at FF (rl5: -0.68 to +0.34, -0.50 to
++0.14 and -0.37 to +0.16 ps; sg3: -0.53 to +0.44, -0.59 to +0.41 and -0.43 to
++0.21 ps). An earlier form of the check asked 20 ps with the reference
 offset left in, and its replacement is described in the run record Hand-off
 views of rt5.
 
@@ -622,23 +628,26 @@ there is no lockup latch.
 Chain  Clock     Flops     scan_in x (um)  scan_out x (um)   At scan_out
 =====  ========  ========  ==============  ================  ============
 0      clk_core  2,053     21.660          22.620            inverted
-1      clk_core  2,053     60.588          61.596            inverted
-2      clk_core  2,054     99.564          100.572           true
-3      clk_core  2,053     138.540         139.500           inverted
-4      clk_core  2,054     177.468         178.476           true
-5      clk_core  2,053     216.444         217.452           inverted
+1      clk_core  2,054     60.588          61.596            true
+2      clk_core  2,053     99.564          100.572           inverted
+3      clk_core  2,054     138.540         139.500           true
+4      clk_core  2,053     177.468         178.476           inverted
+5      clk_core  2,054     216.444         217.452           true
 6      clk_core  2,054     255.420         256.428           true
 7      clk_ctl   223       294.348         295.356           inverted
 =====  ========  ========  ==============  ================  ============
 
-On rv1 the chains hold all 14,597 scan flops, and rl4's and sg2's chains
-have the same lengths and the same polarity at scan_out. The shift check (``make
-scan-shift``) traces each chain, shifts a pattern through it in the
-simulator and finds the pattern at scan_out after exactly the chain's
-length. It passed on rv1's routed database in ``make rt-checks``, on rl4's
-in ``make signoff`` and on sg2's in ``make sg-checks``. Each flop has only an inverted output, and a chain
-passes the pattern unchanged where the count of inversions along it is even
-and inverted where it is odd (the last column). The shift mode's constraints
+On rv2 the chains hold all 14,598 scan flops, and rl5's and sg3's chains
+have the same lengths (the scan stitch in each layout's placement log). The
+shift check (``make scan-shift``) traces each chain, shifts a pattern
+through it in the simulator and finds the pattern at scan_out after exactly
+the chain's length. It passed on rv1's routed database in ``make
+rt-checks``, on rl4's in ``make signoff`` and on sg2's in ``make
+sg-checks``, whose chains held 14,597 flops. Each flop has only an inverted
+output, and a chain passes the pattern unchanged where the count of
+inversions along it is even and inverted where it is odd (the last column).
+For rv2 the last column follows from the flop counts alone, since the shift
+check has not yet been run on rv2, rl5 or sg3. The shift mode's constraints
 are ``lpm_slice_shift.sdc``, and no shift-mode timing model is written.
 
 Estimates
@@ -658,7 +667,7 @@ estimates.
 * The macro arcs in the block's own timing are the typical ones at every
   corner, and the block's internal paths through the macros rest on them.
   The models' port arcs rest on them only where a timed path runs between a
-  data port and a macro. None did on rt5, and none of rv1, rl4 and sg2 has
+  data port and a macro. None did on rt5, and none of rv2, rl5 and sg3 has
   been checked (see Timing models).
 * The clock insertion to the macros and the loads of the macro nets come from
   the abstract pins.
@@ -668,10 +677,10 @@ estimates.
 Netlists, parasitics and constraints
 ------------------------------------
 
-On rv1 the functional netlist has the 245 signal ports and 128,573
+On rv2 the functional netlist has the 245 signal ports and 127,061
 instances, the 12 macros among them. The physical netlist adds the supply
-ports and the 169,416 fill, decap and tap cells, 297,989 instances in all
-(rl4 126,100 and 295,642, sg2 132,570 and 297,523). The SPEF and the
+ports and the 168,950 fill, decap and tap cells, 296,011 instances in all
+(rl5 126,451 and 295,851, sg3 131,214 and 296,307). The SPEF and the
 GDS are byte-for-byte copies of the routed database's. Each SDC file is the
 mode's clock file followed by the common file, with the driving cell kept.
 The common file sources the sign-off command's SDC procedures for the
@@ -727,14 +736,23 @@ What was run
 The views of all three layouts were written and checked in the project's
 checkout by ``make rt-handoff``, ``make handoff`` and ``make sg-handoff``.
 Each passed the check above, and the three Liberty files and the abstract
-read back with no warning. ``make handoff-cases`` was run on rl4's views
-only, among rl4's own checks below, and all 23 bad inputs were caught.
+read back with no warning. ``make rt-handoff-cases``, ``make handoff-cases``
+and ``make sg-handoff-cases`` wrote and checked the views again, with the
+same check output, and all 23 bad inputs were caught on each layout. The
+layout checks (``make rt-layout-checks``, ``make layout-checks`` and ``make
+sg-layout-checks``) and the clock report on each routed database with its
+SPEF (``make rt-clock-report``, ``make clock-report`` and ``make
+sg-clock-report``) passed on all three. The shift check, the four-state
+run, the bad inputs of the layout checks and of the clock report, and the
+whole sign-offs of rv2, rl5 and sg3 were not run for these notes. The runs
+in the table below are those of rv1, rl4 and sg2.
 
-The layouts were built again on a clean clone for the sign-off runs below,
-which take the steps of ``make signoff``, ``make signoff-rev2`` and ``make
-signoff-sg`` one at a time. On each layout the rebuilt routed DEF, SPEF
-and netlist equal the ones that the views were made from, and the rebuilt
-GDS differs only in the date fields of its library and cell headers. The
+rv1, rl4 and sg2 were built again on a clean clone for the sign-off runs
+below, which take the steps of ``make signoff``, ``make signoff-rev2`` and
+``make signoff-sg`` one at a time. On each layout the rebuilt routed DEF,
+SPEF and netlist equalled the ones that its views were made from, and the
+rebuilt GDS differed only in the date fields of its library and cell
+headers. The
 clone was at commit 669a0ab for rl4's own checks, at ebbb455 when rl4's
 whole sign-off started and at 6437ee6 from then on. These commits differ in
 the testbench, the unit-bench targets, the CI script, the pending list and
@@ -751,18 +769,18 @@ whole sign-off of rl4           open on the static drop alone, 26 checks passed
 ``make ir-estimate`` with the   2.56% on VDD and 2.65% on VSS
 stated power alone, rl4
 ``make shift-ir``, rl4          2.60% on VDD and 2.98% on VSS
-``make rt-checks``              shift check, layout checks, clock report, the four-state
+``make rt-checks``, rv1         shift check, layout checks, clock report, the four-state
                                 run on revision 2's RTL and revision 2's unit benches
                                 passed
 whole sign-off of rv1           open on the static drop alone, 26 checks passed
                                 (setup +47.9 ps at SS, hold +3.96 ps at FF)
-``make rt-ir-stated``           2.58% on VDD and 2.80% on VSS
-``make rt-shift-ir``            2.61% on VDD and 2.98% on VSS
-``make sg-checks``              shift check, layout checks, clock report and the
+``make rt-ir-stated``, rv1      2.58% on VDD and 2.80% on VSS
+``make rt-shift-ir``, rv1       2.61% on VDD and 2.98% on VSS
+``make sg-checks``, sg2         shift check, layout checks, clock report and the
                                 four-state run on revision 2's RTL passed
 whole sign-off of sg2           open on the static drop alone, 26 checks passed
                                 (setup +21.5 ps at SS, hold +6.9 ps at FF)
-``make sg-ir-stated``           2.70% on VDD and 3.11% on VSS
+``make sg-ir-stated``, sg2      2.70% on VDD and 3.11% on VSS
 ==============================  ==========================================================
 
 The equivalence check of rv1's whole sign-off proves the routed netlist
@@ -779,7 +797,7 @@ The following lie beyond the views and were not done:
 * No chip-level timing run has read the models, and none has compared them
   with flat timing of the block inside a chip. Hold inside a block can come
   out a few picoseconds worse in flat timing than alone. The least hold
-  margin at an interface port is 7.5 ps on rv1 (reg_wdata[27], FF), and the
+  margin at an interface port is 13.4 ps on rv2 (reg_wdata[14], FF), and the
   hold at the scan inputs, which the hand-off check does not judge, is
   +3.96 ps at scan_in[3] in rv1's sign-off (see Port budgets).
 * The abstract was not placed in a chip floorplan. The chip's routing on the
