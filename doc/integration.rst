@@ -26,21 +26,19 @@ the M7 straps are denser east of x = 150 um than west of it, and the tap
 straps come every 5 um.
 
 No threshold-voltage swaps are made on rv2 after the flow, so its power and
-its SLVT share are those that the flow leaves. SLVT cells are 17.51% of its
-127,049 standard cells without fill, decap and tap (layout checks, ``make
-rt-layout-checks``), and 15.95% of rl5's 126,439.
+its SLVT share are those that the flow leaves. SLVT cells are 17.99% of its
+130,747 standard cells without fill, decap and tap (layout checks, ``make
+rt-layout-checks``), and 18.22% of rl5's 127,879.
 
 The figures in these notes are rv2's unless they name rl5 or sg3. The few
 figures that rest on an earlier run name it and say why they still apply.
-The whole sign-offs of rv2, rl5 and sg3 had not finished when these notes
-were written, so every sign-off figure below is still that of rv1, rl4 or
-sg2, the layouts of the same floorplan, grid, feeds and settings before the
-updater's held-leaf removal walk, and names its run.
+rv2's whole sign-off figures are those of run so7 (see What was run).
 
 On rv2 the views pass the hand-off check, with the models' margins within
--0.41 to +0.38 ps of the block's own over 222 ports at SS. rv1's whole
-sign-off and rl4's end open on the static drop alone (see Static IR drop
-and What was run).
+-0.43 to +0.56 ps of the block's own over 222 ports at SS. rv2's whole
+sign-off ends open on the static drop alone, a tool item, with 26 checks
+passed, and rl5's ends PENDING-RL5 with PENDING-RL5 checks passed (see
+Static IR drop and What was run).
 
 Speed grade
 -----------
@@ -55,7 +53,7 @@ port budgets are unchanged, and the crossings' bounds are 0.909 ns.
 ``make sg-handoff`` writes its views into ``build/sg/handoff`` and checks
 them at 0.909 ns, with the same files as below. The SDC files set clk_core
 to 909 ps. On sg3 the views pass the hand-off check, with the models'
-margins within -0.53 to +0.44 ps of the block's own over 222 ports at SS.
+margins within -0.51 to +0.40 ps of the block's own over 222 ports at SS.
 
 The margins of sg3's models, as the table under Port budgets gives them for
 rv2, with the period at 0.909 ns:
@@ -64,33 +62,34 @@ rv2, with the period at 0.909 ns:
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
                                                                             (ps)
 ======  ==============================  ===============  =================  ===================
-SS      lkp_valid, lkp_key, lkp_tag     setup            76.7 lkp_valid     85.0 lkp_tag[0]
-SS      lkp_ready                       clock to output  150.2              245.1
-SS      res_*                           clock to output  93.6 res_tag[14]   165.9 res_valid
-SS      clk_ctl inputs                  setup            2,151.1            24.2 reg_wdata[25]
-                                                         upd_data[62]
-SS      clk_ctl outputs                 clock to output  2,007.6            166.9 reg_rdata[21]
-                                                         reg_rdata[29]
-TT      lkp_valid, lkp_key, lkp_tag     setup            193.1 lkp_valid    51.9 lkp_tag[0]
-TT      lkp_ready                       clock to output  230.6              173.6
-TT      res_*                           clock to output  187.5 res_tag[14]  116.8 res_corrected
-TT      clk_ctl inputs                  setup            2,193.7            16.1 reg_wdata[25]
-                                                         reg_addr[4]
-TT      clk_ctl outputs                 clock to output  2,099.2            113.5 reg_rdata[21]
-                                                         reg_rdata[29]
-FF      lkp_valid, lkp_key, lkp_tag     setup            254.2 lkp_valid    35.0 lkp_tag[0]
-FF      lkp_ready                       clock to output  277.4              130.7
-FF      res_*                           clock to output  238.8 res_tag[9]   82.1 res_corrected
-FF      clk_ctl inputs                  setup            2,215.2            11.1 reg_wdata[25]
-                                                         reg_addr[4]
-FF      clk_ctl outputs                 clock to output  2,148.6            82.0 upd_ready
-                                                         reg_rdata[29]
+SS      lkp_valid, lkp_key, lkp_tag     setup            117.4 lkp_valid    67.2 lkp_tag[2]
+SS      lkp_ready                       clock to output  167.8              225.9
+SS      res_*                           clock to output  109.9 res_tag[1]   172.7 res_corrected
+SS      clk_ctl inputs                  setup            2,151.1            20.5 reg_wdata[25]
+                                                         upd_data[54]
+SS      clk_ctl outputs                 clock to output  1,992.7            168.7 reg_rdata[5]
+                                                         reg_rdata[30]
+TT      lkp_valid, lkp_key, lkp_tag     setup            209.4 lkp_valid    50.9 lkp_tag[0]
+TT      lkp_ready                       clock to output  240.3              164.4
+TT      res_*                           clock to output  192.4 res_tag[1]   116.9 res_corrected
+TT      clk_ctl inputs                  setup            2,196.6            11.9 reg_wdata[25]
+                                                         upd_data[17]
+TT      clk_ctl outputs                 clock to output  2,084.7            113.8 reg_rdata[6]
+                                                         reg_rdata[30]
+FF      lkp_valid, lkp_key, lkp_tag     setup            260.1 lkp_valid    37.2 lkp_key[14]
+FF      lkp_ready                       clock to output  282.1              127.1
+FF      res_*                           clock to output  238.0 res_tag[1]   84.5 res_corrected
+FF      clk_ctl inputs                  setup            2,215.9            6.0 reg_wdata[25]
+                                                         upd_data[17]
+FF      clk_ctl outputs                 clock to output  2,134.3            82.1 reg_rdata[6]
+                                                         reg_rdata[30]
 ======  ==============================  ===============  =================  ===================
 
-The lookup inputs keep about half of rv2's setup margin on sg3 (76.7
-against 140.8 ps at SS), and lkp_ready and the result outputs have less as
-well (150.2 and 93.6 ps against 295.5 and 147.8 ps). The mean clk_core
-arrival in sg3's models is 229.5 ps (SS), 177.4 ps (TT) and 149.8 ps (FF).
+The lookup inputs keep about two thirds of rv2's setup margin on sg3
+(117.4 against 170.3 ps at SS), and lkp_ready and the result outputs have
+less as well (167.8 and 109.9 ps against 307.4 and 131.4 ps). The mean
+clk_core arrival in sg3's models is 229.2 ps (SS), 176.8 ps (TT) and
+149.2 ps (FF).
 
 sg3's clock trees, from the clock report on its routed database with its
 extracted parasitics (``make sg-clock-report`` with the database and SPEF
@@ -100,29 +99,30 @@ that ``make sg-checks`` gives it):
 Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
                                                                             from mean (ps)
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
-clk_core  SS      14,387     230.7       238.9       256.9       26.2       8.6
-clk_core  FF      14,387     145.2       154.1       166.5       21.3       12.1
-clk_ctl   SS      223        100.7       102.2       104.4       3.7        2.1
-clk_ctl   FF      223        59.6        61.2        64.3        4.7        3.0
+clk_core  SS      14,401     229.8       238.2       258.4       28.6       8.3
+clk_core  FF      14,401     141.3       153.4       163.0       21.7       7.3
+clk_ctl   SS      223        111.3       112.7       116.4       5.0        3.6
+clk_ctl   FF      223        70.7        72.2        76.1        5.4        4.0
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 
-The macros' clock pins lie 236.3 to 247.3 ps (SS) and 152.5 to 164.3 ps (FF)
-on clk_core, and the queue's write side 103.2 and 57.5 ps on clk_ctl. The
+The macros' clock pins lie 231.8 to 246.6 ps (SS) and 148.0 to 160.5 ps (FF)
+on clk_core, and the queue's write side 112.5 and 67.3 ps on clk_ctl. The
 layout checks pass on sg3 (``make sg-layout-checks``), with SLVT cells at
-22.03% of sg3's 131,202 standard cells, against 17.51% on rv2. sg2's shift
+21.25% of sg3's 131,353 standard cells, against 17.99% on rv2. sg2's shift
 check passed in ``make sg-checks``, and sg3's runs in its whole sign-off.
 
-sg2's whole sign-off (``make signoff-sg`` in run so5) ends open on the static
-drop alone, with 26 checks passed: setup +21.5 ps at SS on the root compare
-(TT +183.1 ps, FF +228.6 ps), hold +6.9 ps at FF, shift mode +162.8 ps at SS
-and port skew 9.1 ps. In the workload at TT, with clk_core at 0.909 ns, sg2
-draws 53.438 mW, of which the macros draw 40.133 mW with their stated power
-scaled to 2.2 and 0.55 mW. The sign-off's drop is 4.03% on VDD (28.2 mV at
-level-1 macro 1) and 4.87% on VSS (34.1 mV at the east leaf macro), and with
-each macro at its stated power alone the calibrated estimate (``make
-sg-ir-stated``) gives 2.70% and 3.11%. The chip must allow for more drop on
-sg2 than on rv1: VSS misses 3% even by the estimate, a design miss of the
-speed grade (README, Status).
+sg3's whole sign-off (``make signoff-sg``) ends PENDING-SG3, with
+PENDING-SG3 checks passed: setup +PENDING-SG3 ps at SS (TT +PENDING-SG3 ps,
+FF +PENDING-SG3 ps), hold +PENDING-SG3 ps at FF, shift mode +PENDING-SG3 ps
+at SS and port skew PENDING-SG3 ps. In the workload at TT, with clk_core at
+0.909 ns, sg3 draws PENDING-SG3 mW, of which the macros draw PENDING-SG3 mW
+with their stated power scaled to 2.2 and 0.55 mW. The sign-off's drop is
+PENDING-SG3% on VDD (PENDING-SG3 mV at PENDING-SG3) and PENDING-SG3% on VSS
+(PENDING-SG3 mV at PENDING-SG3), and with each macro at its stated power
+alone the calibrated estimate (``make sg-ir-stated``) gives PENDING-SG3% and
+PENDING-SG3%. On sg2, the speed grade's earlier layout, VSS missed 3% even
+by that estimate (3.11%), a design miss of the speed grade (README,
+Status).
 
 Hand-off views
 --------------
@@ -288,30 +288,37 @@ The specification limits the static drop to 3% per rail, from the M7 feed
 points to the cell rails. The sign-off adds each macro view's own power to
 the stated macro power, while the specification's IR budget takes the stated
 power alone, and with both it finds more than 3% on each rail, so its drop
-item is open (a pending item of the sign-off). The whole sign-off of rv1
-gives 3.82% on VDD and 4.41% on VSS (3.8210% and 4.4084%; rl4 3.8029% and
-4.4004%), in a workload of 48.200 mW (rl4 48.002 mW). On both layouts the
-worst VDD node is the clock buffer clkbuf_leaf_1__016348_ at (278.6,
+item is open (a pending item of the sign-off). The whole sign-off of rv2
+gives 3.79% on VDD and 4.07% on VSS (3.7936% and 4.0704%; rl5 PENDING-RL5%
+and PENDING-RL5%), in a workload of 48.675 mW (rl5 PENDING-RL5 mW). On rv2
+the worst VDD node is the clock buffer clkbuf_leaf_1__016362_ at (278.6,
 194.1) um, on the north edge beside level-1 macro 1, and the worst VSS node
-is the east leaf macro u_lookup.u_leaf_ram_b2_span.u_macro.
+is the east leaf macro u_lookup.u_leaf_ram_b2_span.u_macro at (305.5,
+44.1) um. On rl5 they are PENDING-RL5 and PENDING-RL5.
 
 =====================================  ================  ================  ==============================
 Case, typical corner                   VDD               VSS               Source
 =====================================  ================  ================  ==============================
-func, workload, views' power and       26.7 mV (3.82%)   30.9 mV (4.41%)   whole sign-off of rv1
-stated power                                                               (rl4 3.80%, 4.40%)
-func, workload, stated power alone     18.1 mV (2.58%)   19.6 mV (2.80%)   calibrated estimate on rv1
+func, workload, views' power and       26.6 mV (3.79%)   28.5 mV (4.07%)   whole sign-off of rv2
+stated power                                                               (rl5 PENDING-RL5%,
+                                                                           PENDING-RL5%)
+func, workload, stated power alone     18.0 mV (2.57%)   19.7 mV (2.82%)   calibrated estimate on rv2
                                                                            (``make rt-ir-stated``;
-                                                                           rl4 2.56%, 2.65%)
-scan shift at 100 MHz, views' power    18.2 mV (2.61%)   20.9 mV (2.98%)   shift estimate on rv1
+                                                                           rl5 PENDING-RL5%,
+                                                                           PENDING-RL5%)
+scan shift at 100 MHz, views' power    18.2 mV (2.60%)   20.9 mV (2.98%)   shift estimate on rv2
 and stated power                                                           (``make rt-shift-ir``;
-                                                                           rl4 2.60%, 2.98%)
+                                                                           rl5 PENDING-RL5%,
+                                                                           PENDING-RL5%)
 =====================================  ================  ================  ==============================
 
-With the stated power alone, rv1's worst VSS node is the clock buffer
-clkbuf_3_2__f__016333_ at (205.4, 99.4) um in the logic, where rl4's is the
-east leaf macro. In scan shift the worst nodes are the queue macro on VDD
-and the east leaf macro on VSS, on both layouts.
+With the stated power alone, rv2's worst VDD node lies at (279.2, 194.1) um,
+beside level-1 macro 1 as in the workload, and its worst VSS node at
+(256.5, 106.4) um in the logic west of level-1 macro 0. In scan shift the
+worst nodes on rv2 are the queue macro on VDD, at (225.7, 182.7) um, and
+the east leaf macro on VSS, at (305.5, 44.1) um. On rl5 the worst nodes
+are PENDING-RL5 and PENDING-RL5 with the stated power alone and
+PENDING-RL5 and PENDING-RL5 in scan shift.
 
 Every figure in the table is an estimate, since the macros are abstract views
 whose power is only what their Liberty files and the stated power give. The
@@ -341,8 +348,9 @@ in y. These figures are estimates of the sweep on rl3, not sign-off figures.
 The sweep was not run on rv2 or rl5, nor on rv1 and rl4 before them. Their
 grid and feeds are rl3's, so the sweep still shows how the offsets rank on
 this grid, but their placement and cell power are their own, and at the
-chosen offset rl4's sign-off gives 3.82% and 4.41% on rv1 and 3.80% and
-4.40% on rl4 where the sweep gives 3.77% and 4.43%.
+chosen offset the whole sign-off gives 3.79% and 4.07% on rv2 and
+PENDING-RL5% and PENDING-RL5% on rl5 where the sweep gives 3.77% and
+4.43%.
 
 ==========  ================  ================  ==============  ============================
 VDD origin  Workload VDD      Workload VSS      Stated only     Note
@@ -391,10 +399,10 @@ without the macros and clock gates.
 Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
                                                                             from mean (ps)
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
-clk_core  SS      14,387     224.8       237.7       257.9       33.0       14.8
-clk_core  FF      14,387     140.5       153.0       165.7       25.2       8.9
-clk_ctl   SS      223        130.6       131.9       136.8       6.2        4.9
-clk_ctl   FF      223        82.7        83.7        90.2        7.5        6.6
+clk_core  SS      14,401     243.4       259.4       269.6       26.2       16.0
+clk_core  FF      14,401     153.9       169.5       178.7       24.8       12.8
+clk_ctl   SS      223        143.9       144.8       147.8       3.9        3.0
+clk_ctl   FF      223        85.7        86.7        90.2        4.5        3.5
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 
 The arrivals at the macros' clock pins on rv2 are these:
@@ -402,29 +410,30 @@ The arrivals at the macros' clock pins on rv2 are these:
 ========================================  ========  =====================  =====================
 Macros                                    Clock     SS (ps)                FF (ps)
 ========================================  ========  =====================  =====================
-nine leaf macros                          clk_core  224.8 to 231.2         142.0 to 149.4
-level-1 macros 0 and 1                    clk_core  247.9, 247.7           165.7, 165.5
-queue macro, read side                    clk_core  252.1                  163.5
-queue macro, write side                   clk_ctl   132.7                  79.1
+nine leaf macros                          clk_core  244.2 to 253.7         153.9 to 162.0
+level-1 macros 0 and 1                    clk_core  263.9, 263.9           172.0, 172.1
+queue macro, read side                    clk_core  264.1                  170.9
+queue macro, write side                   clk_ctl   142.9                  81.3
 ========================================  ========  =====================  =====================
 
 The port-register column is the largest distance of a register at a port
 from its clock's mean. The project's rule is 30 ps, and on rv2 every port
-register lies within 14.8 ps of the mean at SS and 8.9 ps at FF. The skew
-over all clk_core registers is 33.0 ps at SS (rv1 22.2 ps), above the 25 ps
+register lies within 16.0 ps of the mean at SS and 12.8 ps at FF. The skew
+over all clk_core registers is 26.2 ps at SS (rv1 22.2 ps), above the 25 ps
 that the tree builder is set to, while the rule holds the port registers
 alone. The sign-off clocks check measures the tree with its own method.
-It passed rv1's, with a port skew on clk_core of 7.4 ps at SS and
-10.5 ps at FF in the whole sign-off of rv1. rl5's trees have a clk_core mean
-of 248.5 ps (SS) and 160.5 ps (FF) and a clk_ctl mean of 119.0 and 70.9 ps
-(``make clock-report``), and rl4's sign-off gives a port skew on clk_core of
-11.0 ps at SS and 9.3 ps at FF.
+It passed rv2's in the whole sign-off of rv2, with a port skew of 13.1 ps
+on clk_core at SS (10.8 ps at TT) and 3.4 ps on clk_ctl, and a worst clock
+slew of 29.8 ps at TT. rl5's trees have a clk_core mean of 234.2 ps (SS) and
+150.3 ps (FF) and a clk_ctl mean of 122.7 and 75.3 ps (``make
+clock-report``), and rl5's sign-off gives a port skew on clk_core of
+PENDING-RL5 ps at SS and PENDING-RL5 ps at TT.
 
 The timing models are written without the clock port's driver, and their
 clock pins carry less insertion than the table. On rv2 the mean arrival of
-clk_core in the models is 228.5 ps (SS), 176.4 ps (TT) and 148.7 ps (FF), and
-that of clk_ctl 121.6, 93.9 and 79.2 ps. At SS this is 9.2 ps below the table
-for clk_core and 10.3 ps below it for clk_ctl.
+clk_core in the models is 250.3 ps (SS), 194.8 ps (TT) and 165.2 ps (FF), and
+that of clk_ctl 118.3, 91.2 and 76.4 ps. At SS this is 9.1 ps below the table
+for clk_core and 26.5 ps below it for clk_ctl.
 
 Port budgets
 ------------
@@ -465,55 +474,58 @@ zero transition and, at an output, at 10 fF beyond the pin's own net.
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
                                                                             (ps)
 ======  ==============================  ===============  =================  ===================
-SS      lkp_valid, lkp_key, lkp_tag     setup            140.8 lkp_valid    65.6 lkp_tag[2]
-SS      lkp_ready                       clock to output  295.5              188.2
-SS      res_*                           clock to output  147.8 res_tag[1]   174.9 res_corrected
-SS      clk_ctl inputs                  setup            2,124.3            37.1 reg_wdata[14]
-                                                         upd_data[13]
-SS      clk_ctl outputs                 clock to output  2,035.4            166.3 reg_rdata[1]
-                                                         reg_rdata[11]
-TT      lkp_valid, lkp_key, lkp_tag     setup            259.2 lkp_valid    46.6 lkp_tag[2]
-TT      lkp_ready                       clock to output  372.7              123.6
-TT      res_*                           clock to output  253.1 res_tag[1]   116.5 res_corrected
-TT      clk_ctl inputs                  setup            2,180.6            20.9 reg_wdata[14]
-                                                         upd_data[13]
-TT      clk_ctl outputs                 clock to output  2,114.2            111.2 reg_rdata[1]
-                                                         reg_rdata[11]
-FF      lkp_valid, lkp_key, lkp_tag     setup            322.5 lkp_valid    36.7 lkp_tag[2]
-FF      lkp_ready                       clock to output  416.8              85.0
-FF      res_*                           clock to output  306.5 res_tag[2]   82.9 res_corrected
-FF      clk_ctl inputs                  setup            2,205.2            13.4 reg_wdata[14]
-                                                         upd_data[13]
-FF      clk_ctl outputs                 clock to output  2,155.6            80.3 reg_rdata[1]
-                                                         reg_rdata[11]
+SS      lkp_valid, lkp_key, lkp_tag     setup            170.3 lkp_valid    67.2 lkp_tag[4]
+SS      lkp_ready                       clock to output  307.4              170.4
+SS      res_*                           clock to output  131.4 res_tag[7]   159.1 res_valid
+SS      clk_ctl inputs                  setup            2,149.6            24.6 reg_wdata[27]
+                                                         upd_data[41]
+SS      clk_ctl outputs                 clock to output  2,025.5            166.4 reg_rdata[8]
+                                                         reg_rdata[28]
+TT      lkp_valid, lkp_key, lkp_tag     setup            268.5 lkp_valid    48.8 lkp_tag[4]
+TT      lkp_ready                       clock to output  384.7              109.6
+TT      res_*                           clock to output  234.5 res_tag[7]   110.2 res_valid
+TT      clk_ctl inputs                  setup            2,195.7            16.3 reg_wdata[27]
+                                                         upd_data[41]
+TT      clk_ctl outputs                 clock to output  2,105.2            111.0 reg_rdata[8]
+                                                         reg_rdata[28]
+FF      lkp_valid, lkp_key, lkp_tag     setup            315.1 lkp_valid    36.2 lkp_tag[4]
+FF      lkp_ready                       clock to output  427.1              73.2
+FF      res_*                           clock to output  292.6 res_tag[7]   82.5 res_valid
+FF      clk_ctl inputs                  setup            2,217.0            11.8 reg_wdata[27]
+                                                         upd_data[41]
+FF      clk_ctl outputs                 clock to output  2,147.6            79.9 reg_rdata[8]
+                                                         reg_rdata[28]
 ======  ==============================  ===============  =================  ===================
 
 The table is written by ``scripts/handoff_margins.py`` from the views of
 ``make rt-handoff``. With the derates of its own constraints (5%, and 10% on
-the macros) the block's setup slack on rv2 is lower: at SS 93.49 ps at
-lkp_valid, 261.53 ps at lkp_ready and 108.72 ps at res_tag[1]
+the macros) the block's setup slack on rv2 is lower: at SS 123.84 ps at
+lkp_valid, 272.89 ps at lkp_ready and 89.99 ps at res_tag[7]
 (``lpm_slice_ss.rpt``). The sign-off command checks these budgets on the
 block itself. On rl5's models (``make handoff``) the least margins at SS are
-154.1 ps at lkp_valid, 277.9 ps at lkp_ready and 154.7 ps at res_tag[5].
+199.2 ps at lkp_valid, 280.6 ps at lkp_ready and 161.5 ps at res_tag[7].
 
-The least hold margin of an interface port on rv2 is that of reg_wdata[14],
-13.4 ps on the FF model (rl5 12.5 ps at reg_wdata[8]). In the session that
-writes the models, which has no driving cell at the inputs, the block's own
-hold slack there with its derates is +14.53 ps at TT and +9.31 ps at FF
-(``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). With the BUFx4_ASAP7_75t_R
-driver of the constraints, the whole sign-off of rv1 gives +13.3 ps at FF
-from reg_wdata[27] to reg_wdata_q[27]. The chip's own driver and derates
-decide this port's hold, so the chip's timing must check it.
+The least hold margin of an interface port on rv2 is that of reg_wdata[27],
+11.8 ps on the FF model (rl5 6.1 ps and sg3 6.0 ps, both at reg_wdata[25]).
+In the session that writes the models, which has no driving cell at the
+inputs, the block's own hold slack there with its derates is +3.79 ps at TT
+and +1.39 ps at FF (``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). On rl5 and
+sg3 the same slack at reg_wdata[25] is negative, -5.12 ps and -3.81 ps at
+FF. With the BUFx4_ASAP7_75t_R driver of the constraints, no functional hold
+path in rv2's whole sign-off has less than +7.1 ps at FF, and that least one
+starts at a scan input (see below). The chip's own driver and derates decide
+this port's hold, so the chip's timing must check it.
 
 The hand-off check does not judge the scan ports. In the same session, under
 the functional constraints, the block's own least hold slack at a scan input
-on rv2 is +25.01 ps at SS (scan_in[5]) and +13.86 ps at TT and +11.43 ps at
-FF (scan_in[6]), the lowest of any port at TT. sg3's least, at scan_in[4],
-is -3.99 ps at FF, and rl5's scan inputs are above +19 ps. With the driver
-of the constraints, the whole sign-off of rv1 gives +3.96 ps at FF,
-+4.17 ps at TT and +7.66 ps at SS from scan_in[3] to the scan input of
-u_lookup.a2_select_q[8], the design's worst hold slack in both modes. The
-chip's timing must check the scan inputs' hold with its own driver.
+on rv2 is +6.15 ps at SS (scan_in[4]) and +3.36 ps at TT and -3.91 ps at FF
+(scan_in[6]), the lowest of any port at each corner. sg3's least is
++1.18 ps at TT (scan_in[3]), and rl5's +3.62 ps at TT (scan_in[4]). With
+the driver of the constraints, the whole sign-off of rv2 gives +7.1 ps at
+FF, +14.3 ps at TT and +25.5 ps at SS from scan_in[6] to the scan input of
+u_lookup.m2_part_double_q[2], the worst functional hold slack at each
+corner. The chip's timing must check the scan inputs' hold with its own
+driver.
 
 Timing models
 -------------
@@ -556,7 +568,7 @@ while the model's margins count from the mean itself, so the check takes
 that register's offset out. At an input the arrival at the port less the
 budget is the reference register's arrival, and at an output the required
 time less the period, the budget and the uncertainty. On rv2 the offset lies
-between -3.0 and +6.2 ps at SS, -6.2 and +7.5 ps at TT and -6.4 and +7.5 ps
+between -2.3 and +6.3 ps at SS, -1.5 and +5.9 ps at TT and -0.9 and +6.1 ps
 at FF.
 
 With the offset out, the model and the block share every cell and wire delay.
@@ -564,7 +576,7 @@ What is left is the rounding of the two files (0.01 ps each) and, at an
 output, the port's net, which the model folds into its table's load axis and
 which the check reads linearly between two load points. That share grows
 with the net's resistance times the load beyond the pin. On rv2 the largest
-difference between model and block is 0.49 ps at TT. The agreement is
+difference between model and block is 0.57 ps at TT. The agreement is
 2 ps, which leaves room for a longer port net on a later layout.
 Errors of the kind that the check is there for are larger, such as derates
 built into a model or the clock port's driver counted into its arcs (run
@@ -573,10 +585,10 @@ timing come from one session, so an error common to both, such as wrong
 parasitics or libraries, passes this comparison and is left to the corner
 order and the read-back.
 
-On rv2 the model agrees with the block within -0.41 to +0.38 ps at SS, -0.41
-to +0.49 ps at TT and -0.35 to +0.36 ps at FF (rl5: -0.68 to +0.34, -0.50 to
-+0.14 and -0.37 to +0.16 ps; sg3: -0.53 to +0.44, -0.59 to +0.41 and -0.43 to
-+0.21 ps). An earlier form of the check asked 20 ps with the reference
+On rv2 the model agrees with the block within -0.43 to +0.56 ps at SS, -0.57
+to +0.29 ps at TT and -0.42 to +0.34 ps at FF (rl5: -0.44 to +0.88, -0.44 to
++0.35 and -0.42 to +0.19 ps; sg3: -0.51 to +0.40, -0.56 to +0.61 and -0.31 to
++0.35 ps). An earlier form of the check asked 20 ps with the reference
 offset left in, and its replacement is described in the run record Hand-off
 views of rt5.
 
@@ -627,17 +639,17 @@ there is no lockup latch.
 =====  ========  ========  ==============  ================  ============
 Chain  Clock     Flops     scan_in x (um)  scan_out x (um)   At scan_out
 =====  ========  ========  ==============  ================  ============
-0      clk_core  2,053     21.660          22.620            inverted
-1      clk_core  2,054     60.588          61.596            true
-2      clk_core  2,053     99.564          100.572           inverted
-3      clk_core  2,054     138.540         139.500           true
-4      clk_core  2,053     177.468         178.476           inverted
-5      clk_core  2,054     216.444         217.452           true
-6      clk_core  2,054     255.420         256.428           true
+0      clk_core  2,055     21.660          22.620            inverted
+1      clk_core  2,056     60.588          61.596            true
+2      clk_core  2,055     99.564          100.572           inverted
+3      clk_core  2,056     138.540         139.500           true
+4      clk_core  2,055     177.468         178.476           inverted
+5      clk_core  2,056     216.444         217.452           true
+6      clk_core  2,056     255.420         256.428           true
 7      clk_ctl   223       294.348         295.356           inverted
 =====  ========  ========  ==============  ================  ============
 
-On rv2 the chains hold all 14,598 scan flops, and rl5's and sg3's chains
+On rv2 the chains hold all 14,612 scan flops, and rl5's and sg3's chains
 have the same lengths (the scan stitch in each layout's placement log). The
 shift check (``make scan-shift``) traces each chain, shifts a pattern
 through it in the simulator and finds the pattern at scan_out after exactly
@@ -646,8 +658,8 @@ rt-checks``, on rl4's in ``make signoff`` and on sg2's in ``make
 sg-checks``, whose chains held 14,597 flops. Each flop has only an inverted
 output, and a chain passes the pattern unchanged where the count of
 inversions along it is even and inverted where it is odd (the last column).
-For rv2 the last column follows from the flop counts alone, since the shift
-check has not yet been run on rv2, rl5 or sg3. The shift mode's constraints
+For rv2 the last column follows from the flop counts alone, since no shift
+check of rv2, rl5 or sg3 is reported in these notes. The shift mode's constraints
 are ``lpm_slice_shift.sdc``, and no shift-mode timing model is written.
 
 Estimates
@@ -659,11 +671,12 @@ estimates.
 
 * The static drop and the workload power take the macros at their stated
   power of 2.0 mW for each SRAM and 0.5 mW for the register file, added to
-  their Liberty power. In the workload at TT rv1 draws 48.200 mW (whole
-  sign-off of rv1): 36.582 mW in the macros, 3.370 mW in the clock trees,
-  4.437 mW in the flops and 3.810 mW in the other cells. Leakage is
-  1.842 mW of the total, 1.547 mW of it in the macro views. rl4 draws
-  48.002 mW.
+  their Liberty power. In the workload at TT rv2 draws 48.675 mW (whole
+  sign-off of rv2): 36.537 mW in the macros, 3.392 mW in the clock trees,
+  4.510 mW in the flops and 4.236 mW in the other cells. Of the Liberty
+  power, 19.394 mW is internal, 4.888 mW switching and 1.893 mW leakage,
+  1.547 mW of it in the twelve macro views (128.9 uW each). rl5 draws
+  PENDING-RL5 mW.
 * The macro arcs in the block's own timing are the typical ones at every
   corner, and the block's internal paths through the macros rest on them.
   The models' port arcs rest on them only where a timed path runs between a
@@ -677,10 +690,10 @@ estimates.
 Netlists, parasitics and constraints
 ------------------------------------
 
-On rv2 the functional netlist has the 245 signal ports and 127,061
+On rv2 the functional netlist has the 245 signal ports and 130,759
 instances, the 12 macros among them. The physical netlist adds the supply
-ports and the 168,950 fill, decap and tap cells, 296,011 instances in all
-(rl5 126,451 and 295,851, sg3 131,214 and 296,307). The SPEF and the
+ports and the 170,069 fill, decap and tap cells, 300,828 instances in all
+(rl5 127,891 and 297,954, sg3 131,365 and 296,195). The SPEF and the
 GDS are byte-for-byte copies of the routed database's. Each SDC file is the
 mode's clock file followed by the common file, with the driving cell kept.
 The common file sources the sign-off command's SDC procedures for the
@@ -733,73 +746,101 @@ timing script with the removal of the derates made a no-op.
 What was run
 ------------
 
-The views of all three layouts were written and checked in the project's
-checkout by ``make rt-handoff``, ``make handoff`` and ``make sg-handoff``.
-Each passed the check above, and the three Liberty files and the abstract
-read back with no warning. ``make rt-handoff-cases``, ``make handoff-cases``
-and ``make sg-handoff-cases`` wrote and checked the views again, with the
-same check output, and all 23 bad inputs were caught on each layout. The
-layout checks (``make rt-layout-checks``, ``make layout-checks`` and ``make
-sg-layout-checks``) and the clock report on each routed database with its
-SPEF (``make rt-clock-report``, ``make clock-report`` and ``make
-sg-clock-report``) passed on all three. The shift check, the four-state
-run, the bad inputs of the layout checks and of the clock report, and the
-whole sign-offs of rv2, rl5 and sg3 were not run for these notes. The runs
-in the table below are those of rv1, rl4 and sg2.
+The views of all three layouts were written and checked by ``make
+rt-handoff``, ``make sg-handoff`` and ``make handoff`` on a clean clone at
+commit 55673ae, whose routed databases are given below by the first eight
+digits of the SHA-256 of ``5_2_route.odb``. On that clone rv2 and rl5 were
+laid out again from the floorplan at 8 threads, because the speed grade's
+flow script is counted among their floorplan inputs, and both routed
+databases came out bit for bit as before. Each layout's views passed the
+check above, and the three Liberty files and the abstract read back with no
+warning. ``make rt-handoff-cases``, ``make sg-handoff-cases`` and ``make
+handoff-cases`` wrote and checked the views again, with the same check
+output, and all 23 bad inputs were caught on each layout. The layout checks
+(``make rt-layout-checks``, ``make sg-layout-checks`` and ``make
+layout-checks``) and the clock report on each routed database with its SPEF
+(``make rt-clock-report``, ``make sg-clock-report`` and ``make
+clock-report``, with ``CLOCK_REPORT_DB`` and ``CLOCK_REPORT_SPEF`` naming
+the layout's ``6_final.odb`` and ``6_final.spef``) passed on all three. The
+shift check, the four-state run and the bad inputs of the layout checks and
+of the clock report were not run for these notes.
 
-rv1, rl4 and sg2 were built again on a clean clone for the sign-off runs
-below, which take the steps of ``make signoff``, ``make signoff-rev2`` and
-``make signoff-sg`` one at a time. On each layout the rebuilt routed DEF,
-SPEF and netlist equalled the ones that its views were made from, and the
-rebuilt GDS differed only in the date fields of its library and cell
-headers. The
-clone was at commit 669a0ab for rl4's own checks, at ebbb455 when rl4's
-whole sign-off started and at 6437ee6 from then on. These commits differ in
-the testbench, the unit-bench targets, the CI script, the pending list and
-the documents, and not in the design, the flow or the constraints.
+======  ============================================  ===============
+Run     Layout                                        Routed database
+======  ============================================  ===============
+rv2     revision 2 at 1.0 GHz (``make rt-final``)     e4913a36
+rl5     revision 1 at 1.0 GHz (``make final``)        a172883f
+sg3     speed grade at 0.909 ns (``make sg-final``)   42cc08b7
+======  ============================================  ===============
+
+rv2's whole sign-off is run so7, ``signoff run
+signoff/lpm_slice_rev2.toml`` on a clean clone of commit 432911e, followed
+by ``make rt-ir-stated`` and ``make rt-shift-ir``. That commit differs from
+55673ae only in the speed grade's flow and in the verification plan. The
+sign-off ends SIGNOFF OPEN with 26 checks passed and only the static drop
+open, a tool item.
+
+=====================  ===========================================================
+Item                   rv2 (run so7)
+=====================  ===========================================================
+setup, func mode       +47.3 ps at SS, from u_lookup.u_root.lookup_key_q[1731] to
+                       u_lookup.r1_child_cw_q[12] (TT +240.3 ps, FF +297.0 ps)
+hold, func mode        +7.1 ps at FF, +14.3 ps at TT and +25.5 ps at SS, each from
+                       scan_in[6] to the scan input of u_lookup.m2_part_double_q[2]
+output hold            +47.1 ps at FF, from u_lookup.a2_select_q[1] to scan_out[2]
+setup, shift mode      +163.5 ps at SS, from rst_core_n to u_updater.loop_lo[6]
+clocks                 port skew 13.1 ps on clk_core at SS (10.8 ps at TT) and
+                       3.4 ps on clk_ctl, worst clock slew 29.8 ps at TT
+power, workload, TT    48.675 mW (see Estimates)
+static drop            3.7936% on VDD and 4.0704% on VSS, open
+                       (see Static IR drop)
+``make rt-ir-stated``  2.57% on VDD and 2.82% on VSS
+``make rt-shift-ir``   2.60% on VDD and 2.98% on VSS, within 3%
+coverage               97.07% of lines (1,952 of 2,011) and 96.89% of branches
+                       (934 of 964)
+mutants                26 of 30 general and 18 of 20 control caught, one proved
+                       equivalent and 96, 104 and 112 set aside by rule. The
+                       survivors are 5, 7, 9 and 17 (general) and 103 and 111
+                       (control)
+equivalence            every output, register, clock, reset and macro input of the
+                       routed netlist proved equal to the synthesized netlist,
+                       with scan_en = 0
+cells                  107,751 synthesized (107,565 logic), 130,747 placed,
+                       utilization 55.53%
+bench workload         7 lookups in any 8 cycles with updates pending and 8 with
+                       none, 173 cycles per update (mixed stream 141, inserts 91,
+                       deletes 173), latency 7 cycles
+=====================  ===========================================================
+
+The sign-off's RTL check against revision 2's patched RTL passed as well.
+On rv1 it was not a full proof, since 3,661 of 45,789 compare points, among
+them 3,578 register next states and 83 macro inputs, rested on 64 random
+runs of 20,000 cycles. Its split on rv2 is not given in these notes.
+
+The whole sign-offs of rl5 and sg3 had not finished when these notes were
+written:
 
 ==============================  ==========================================================
 Run                             Result
 ==============================  ==========================================================
-rl4's own checks                shift check, layout checks and the clock report passed,
-                                and every bad input of these checks and of the hand-off
-                                check was caught
-whole sign-off of rl4           open on the static drop alone, 26 checks passed
-                                (setup +37.4 ps at SS, hold +10.5 ps at FF)
-``make ir-estimate`` with the   2.56% on VDD and 2.65% on VSS
-stated power alone, rl4
-``make shift-ir``, rl4          2.60% on VDD and 2.98% on VSS
-``make rt-checks``, rv1         shift check, layout checks, clock report, the four-state
-                                run on revision 2's RTL and revision 2's unit benches
-                                passed
-whole sign-off of rv1           open on the static drop alone, 26 checks passed
-                                (setup +47.9 ps at SS, hold +3.96 ps at FF)
-``make rt-ir-stated``, rv1      2.58% on VDD and 2.80% on VSS
-``make rt-shift-ir``, rv1       2.61% on VDD and 2.98% on VSS
-``make sg-checks``, sg2         shift check, layout checks, clock report and the
-                                four-state run on revision 2's RTL passed
-whole sign-off of sg2           open on the static drop alone, 26 checks passed
-                                (setup +21.5 ps at SS, hold +6.9 ps at FF)
-``make sg-ir-stated``, sg2      2.70% on VDD and 3.11% on VSS
+whole sign-off of rl5           PENDING-RL5, PENDING-RL5 checks passed
+                                (setup +PENDING-RL5 ps at SS, hold +PENDING-RL5 ps at FF)
+``make ir-estimate`` with the   PENDING-RL5% on VDD and PENDING-RL5% on VSS
+stated power alone, rl5
+``make shift-ir``, rl5          PENDING-RL5% on VDD and PENDING-RL5% on VSS
+whole sign-off of sg3           PENDING-SG3, PENDING-SG3 checks passed
+                                (setup +PENDING-SG3 ps at SS, hold +PENDING-SG3 ps at FF)
+``make sg-ir-stated``, sg3      PENDING-SG3% on VDD and PENDING-SG3% on VSS
 ==============================  ==========================================================
-
-The equivalence check of rv1's whole sign-off proves the routed netlist
-equal to rv1's synthesized netlist in full, every output, register next
-state, clock, reset and macro input decided, with scan_en held at 0 and the
-eight scan outputs not compared. Its RTL check against revision 2's patched
-RTL passes, but it is not a full proof: 3,661 of 45,789 compare points, among
-them 3,578 register next states and 83 macro inputs, rest on 64 random runs
-of 20,000 cycles. rl4's checks give the same against revision 1's RTL, with
-3,641 points on random cycles.
 
 The following lie beyond the views and were not done:
 
 * No chip-level timing run has read the models, and none has compared them
   with flat timing of the block inside a chip. Hold inside a block can come
   out a few picoseconds worse in flat timing than alone. The least hold
-  margin at an interface port is 13.4 ps on rv2 (reg_wdata[14], FF), and the
+  margin at an interface port is 11.8 ps on rv2 (reg_wdata[27], FF), and the
   hold at the scan inputs, which the hand-off check does not judge, is
-  +3.96 ps at scan_in[3] in rv1's sign-off (see Port budgets).
+  +7.1 ps at scan_in[6] in rv2's sign-off (see Port budgets).
 * The abstract was not placed in a chip floorplan. The chip's routing on the
   reserved tracks, the placement rule on the feed lattice and the feeds on
   the straps were not tried.
