@@ -111,17 +111,19 @@ layout checks pass on sg3 (``make sg-layout-checks``), with SLVT cells at
 21.25% of sg3's 131,353 standard cells, against 17.99% on rv2. sg2's shift
 check passed in ``make sg-checks``, and sg3's runs in its whole sign-off.
 
-sg3's whole sign-off (``make signoff-sg``) ends PENDING-SG3, with
-PENDING-SG3 checks passed: setup +PENDING-SG3 ps at SS (TT +PENDING-SG3 ps,
-FF +PENDING-SG3 ps), hold +PENDING-SG3 ps at FF, shift mode +PENDING-SG3 ps
-at SS and port skew PENDING-SG3 ps. In the workload at TT, with clk_core at
-0.909 ns, sg3 draws PENDING-SG3 mW, of which the macros draw PENDING-SG3 mW
-with their stated power scaled to 2.2 and 0.55 mW. The sign-off's drop is
-PENDING-SG3% on VDD (PENDING-SG3 mV at PENDING-SG3) and PENDING-SG3% on VSS
-(PENDING-SG3 mV at PENDING-SG3), and with each macro at its stated power
-alone the calibrated estimate (``make sg-ir-stated``) gives PENDING-SG3% and
-PENDING-SG3%. On sg2, the speed grade's earlier layout, VSS missed 3% even
-by that estimate (3.11%), a design miss of the speed grade (README,
+sg3's whole sign-off (``make signoff-sg`` in run so8) ends open on the static
+drop alone, with 26 checks passed: setup +10.8 ps at SS (TT +174.7 ps,
+FF +233.0 ps), hold +2.6 ps at FF, shift mode +168.4 ps at SS and port skew
+8.6 ps. Its routed step moved 28 capture registers of the root compare to
+later leaf nets of their gate (specification, Speed grade), and its worst
+hold is the scan path from u_lookup.r1_child_cw_q[25] into the moved
+r1_child_cw_q[13]. In the workload at TT, with clk_core at 0.909 ns, sg3
+draws 53.118 mW, of which the macros draw 40.069 mW with their stated power
+scaled to 2.2 and 0.55 mW. The sign-off's drop is 3.99% on VDD (27.9 mV at
+level-1 macro 1) and 4.50% on VSS (31.5 mV at the east leaf macro b2_span),
+and with each macro at its stated power alone the calibrated estimate
+(``make sg-ir-stated``) gives 2.69% and 3.23%. VSS misses 3% even by that
+estimate, as on sg2 (3.11%), a design miss of the speed grade (README,
 Status).
 
 Hand-off views
@@ -813,9 +815,9 @@ bench workload         7 lookups in any 8 cycles with updates pending and 8 with
 =====================  ===========================================================
 
 The sign-off's RTL check against revision 2's patched RTL passed as well.
-On rv1 it was not a full proof, since 3,661 of 45,789 compare points, among
-them 3,578 register next states and 83 macro inputs, rested on 64 random
-runs of 20,000 cycles. Its split on rv2 is not given in these notes.
+It is not a full proof, since 3,593 of 45,834 compare points, among them
+3,509 register next states and 84 macro inputs, rest on 64 random runs of
+20,000 cycles, which showed no difference.
 
 The whole sign-offs of rl5 and sg3 had not finished when these notes were
 written:
@@ -828,9 +830,9 @@ whole sign-off of rl5           PENDING-RL5, PENDING-RL5 checks passed
 ``make ir-estimate`` with the   PENDING-RL5% on VDD and PENDING-RL5% on VSS
 stated power alone, rl5
 ``make shift-ir``, rl5          PENDING-RL5% on VDD and PENDING-RL5% on VSS
-whole sign-off of sg3           PENDING-SG3, PENDING-SG3 checks passed
-                                (setup +PENDING-SG3 ps at SS, hold +PENDING-SG3 ps at FF)
-``make sg-ir-stated``, sg3      PENDING-SG3% on VDD and PENDING-SG3% on VSS
+whole sign-off of sg3           OPEN, 26 checks passed
+                                (setup +10.8 ps at SS, hold +2.6 ps at FF)
+``make sg-ir-stated``, sg3      2.69% on VDD and 3.23% on VSS
 ==============================  ==========================================================
 
 The following lie beyond the views and were not done:

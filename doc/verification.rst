@@ -288,10 +288,11 @@ The workload run first fills the table until fewer than 32 level-1 nodes are
 free, with /0, /1, /2 and /8 routes among the routes. It then keeps at least
 eight updates outstanding while lkp_valid is held at 1 in every cycle, with
 inserts and deletes of /20 to /32 routes and of eight wide routes of /0 to /8.
-It prints four figures, given here from the whole sign-off of revision 1 in
-run so5 (a clean clone of commit ebbb455, runs/rtl_mends.rst), with those of
-the RTL of commit 4cc191a, before the four mends, in parentheses. Revision 2's
-sign-off in the same run gives the same figures.
+It prints the figures below, given here from the whole sign-off of revision 2
+in run so7 (a clean clone of commit 432911e, runs/delete_throughput.rst), with
+those of the RTL of commit a3d2042, before the delete walks were mended, in
+parentheses. The speed grade's sign-off (bench at 0.908 ns) gives the same
+figures but 144 for the mix.
 
 ==============================  ========================================  ======  =====================
 Figure                          Meaning                                   Limit   Run test=workload,
@@ -300,8 +301,15 @@ Figure                          Meaning                                   Limit 
 lookup_window_min               fewest lookups taken in 8 cycles while    >= 7    7 (7)
                                 updates are pending
 lookup_window_idle_min          the same with nothing pending             >= 8    8 (8)
-update_interval                 mean clk_core cycles per completed        <= 200  169 (151)
-                                update, queue kept non-empty
+update_interval_mix             mean clk_core cycles per completed        <= 200  141 (169)
+                                update of the mixed stream, queue kept
+                                non-empty
+update_interval_insert          the worse of the two streams of inserts   <= 200  91 (91)
+                                alone
+update_interval_delete          the worst of the three streams of         <= 200  173 (360)
+                                deletes alone
+update_interval                 the worse of update_interval_mix and      <= 200  173 (360)
+                                update_interval_delete
 lookup_latency_max              largest accept-to-result latency          <= 11   7 (7)
 ==============================  ========================================  ======  =====================
 
@@ -321,9 +329,10 @@ the cycle in which its first word is taken to the UPDATES_DONE read that
 counts its last, rounded up. The run prints the worse insert stream as
 update_interval_insert, the worst of the three delete streams as
 update_interval_delete and the mixed part as update_interval_mix, and
-update_interval, which in the table above is the mixed part alone, becomes the
-worse of the mix and the delete streams. Each of these means is held to the
-200 cycles of the specification's Verification plan section.
+update_interval is the worse of the mix and the delete streams. Each of these
+means is held to the 200 cycles of the specification's Verification plan
+section. In run so7 the random /32 and /24 delete streams took 143 and 139
+cycles per delete, the third 173, and both insert streams 91.
 
 The means of the random streams move with the order by a few cycles (140 to
 144 per delete over seeds 2 to 4 by hand, against 143 and 139 with seed 1),
@@ -510,16 +519,23 @@ a_leaf_free to fire.
 Results
 -------
 
-Run so5 ran the steps of ``make signoff`` on a clean clone (rl4's sign-off on
-commit ebbb455, rv1's and sg2's on 6437ee6, which differs only in
-signoff/pending; runs/rtl_mends.rst). On each layout the bench passed 16 of
-16 with workload figures 7, 8, 169 and 7 (the speed grade's at 0.908 ns:
-7, 8, 173 and 7), and the gate-level runs passed 24 of 24. Coverage was 97.6% of
-lines and 97.4% of branches on rl4, 97.7% and 97.4% on rv1 and 97.6% and 97.3% on
-sg2. The draws caught 26 of 30 general and 17 of 20 control mutants on each
-revision, with the survivors of Survivors. ``make unit``, ``unit-cases`` and
-``unit-updater`` passed in the same run, and ``make rev2-unit`` in rv1's own
-checks (clock-domain harness 60 of 60).
+Runs so7 and so8 ran the steps of ``make signoff`` on a clean clone (rv2's
+sign-off on commit 432911e, sg3's and rl5's on 55673ae, which adds the speed
+grade's routed step; runs/delete_throughput.rst). On each layout the bench
+passed 16 of 16 with workload figures 7, 8, 173 and 7 (the mix 141, at 0.908
+ns on the speed grade 144), and the gate-level runs passed 24 of 24. Coverage
+was @RL5_COV_LONG@ on rl5, 97.1% and 96.9% on rv2 (1,952 of 2,011 lines, 934
+of 964 branches) and 97.4% and 97.2% on sg3. The draws caught 26 of 30
+general mutants on each revision and @RL5_MUT_LONG@ control mutants on
+revision 1 and 18 of 20 on revision 2, with the survivors of Survivors.
+``make unit``, ``unit-cases`` and ``unit-updater`` passed in the same run,
+and ``make rev2-unit`` in rv2's own checks.
+
+The bench with the delete streams and the RTL of commit a3d2042 (the bench
+of commit 2498b8c, run alone with ``signoff run`` on bench) failed the
+workload run with ``update_interval_delete 360 above 200``, every other check
+passing: 201 and 197 cycles per delete for the random /32 and /24 streams and
+360 for the ascending one, against 143, 139 and 173 on the mended RTL.
 
 The bench with the three new cases and the RTL of commit 4cc191a (the bench
 of commit 04f6317, run alone with ``signoff run`` on lock, design and bench)
@@ -992,14 +1008,12 @@ unit harness, clock domains  the queue and register crossings over four clock se
 ===========================  ============================================================
 
 On revision 2 the sign-off's lock, design and bench pass (16 of 16), coverage
-is 97.7% of lines (1,913 of 1,959) and 97.4% of branches (924 of 949) in rv1's
-whole sign-off (run so5). The mutant draws (``signoff run signoff/lpm_slice_rev2.toml
---only lock,design,bench,mutants -j 4`` on the tree of commit 5dba9b4) catch
-26 of 30 (general) and 17 of 20 (control), with one control mutant proved
-equivalent and 97 and 105 set aside by rule. The general survivors are
-revision 1's 5, 7, 9 and 17. Control survivors 104, 108 and 112 are revision
-1's 103, 107 and 111, in the updater and the free-node manager, which revision
-2 does not change, and have the same reasons (Survivors). The unit bench
+is 97.1% of lines (1,952 of 2,011) and 96.9% of branches (934 of 964) in rv2's
+whole sign-off (run so7). Its mutant draws catch 26 of 30 (general) and 18 of
+20 (control), with one control mutant proved equivalent and 96, 104 and 112
+set aside by rule. The general survivors are revision 1's 5, 7, 9 and 17, and
+the control survivors 103 and 111 are revision 1's, in the updater, with the
+same reasons (Survivors). The unit bench
 of the clears passes on the patched copy and fails on revision 1's RTL and on
 copies with the QUEUE_PARITY_ERRORS clear removed, a completion dropped at the
 clear's edge, the clear decoded on four address bits, or a clear that loads

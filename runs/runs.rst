@@ -65,6 +65,11 @@ sg1     GDS, sign-off       +34.0 (so)   0           +11.0 ps  14 edges      0  
 rl4     GDS, sign-off       +37.4 (so)   0           +10.5 ps  45 edges      0      17,320 (final)   rtl_mends.rst
 rv1     GDS, sign-off       +47.9 (so)   0           +4.0 ps   38 edges      0      17,439 (final)   rtl_mends.rst
 sg2     GDS, sign-off       +21.5 (so)   0           +6.9 ps   32 edges      0      17,929 (final)   rtl_mends.rst
+sg3a    GDS, slack check    -4.0 (so)    n/k         +2.7 ps   17 edges      0      17,769 (flow)    delete_throughput.rst
+sg3m    GDS                 -38.3        n/k         +3.2 ps   n/k           0      17,704 (flow)    delete_throughput.rst
+rv2     GDS, sign-off       +47.3 (so)   0           +7.1 ps   23 edges      0      17,579 (final)   delete_throughput.rst
+sg3     GDS, sign-off       +10.8 (so)   0           +2.6 ps   17 edges      0      17,643 (final)   delete_throughput.rst
+rl5     GDS, sign-off       @RL5_ROW@
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -160,3 +165,15 @@ so5 (the steps of make signoff on a clean clone of commit ebbb455, brought to
 routed databases came out bit for bit the same in the working tree and in the
 clone. Their overflow is that of make pictures, rt-pictures and sg-pictures,
 and their hold at FF.
+
+rl5, rv2 and sg3 are revision 1, revision 2 at 1.0 GHz and the speed grade
+made from the sources with the mended delete walks, through the whole flow
+on rl3's floorplan, grid, feeds and settings at 8 threads, and signed off in
+runs so7 and so8 (the steps of make signoff on a clean clone of commit
+432911e, brought to 55673ae before sg3 and rl5 were built). Their routed
+databases came out bit for bit the same in a second clean clone. sg3a is the
+speed grade from the same sources without its routed step (commit 3acc2a1),
+whose slack is that of the sign-off's slack check alone; sg3m is sg3a with a
+20 ps setup margin for the flow's repair, judged on the flow's own report.
+Their overflow is that of the congestion map of make pictures, rt-pictures and
+sg-pictures, and their hold at FF.
