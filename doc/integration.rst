@@ -37,7 +37,7 @@ rv2's whole sign-off figures are those of run so7 (see What was run).
 On rv2 the views pass the hand-off check, with the models' margins within
 -0.43 to +0.56 ps of the block's own over 222 ports at SS. rv2's whole
 sign-off ends open on the static drop alone, a tool item, with 26 checks
-passed, and rl5's ends PENDING-RL5 with PENDING-RL5 checks passed (see
+passed, and so does rl5's (see
 Static IR drop and What was run).
 
 Speed grade
@@ -291,27 +291,27 @@ points to the cell rails. The sign-off adds each macro view's own power to
 the stated macro power, while the specification's IR budget takes the stated
 power alone, and with both it finds more than 3% on each rail, so its drop
 item is open (a pending item of the sign-off). The whole sign-off of rv2
-gives 3.79% on VDD and 4.07% on VSS (3.7936% and 4.0704%; rl5 PENDING-RL5%
-and PENDING-RL5%), in a workload of 48.675 mW (rl5 PENDING-RL5 mW). On rv2
+gives 3.79% on VDD and 4.07% on VSS (3.7936% and 4.0704%; rl5 3.7939%
+and 4.0610%), in a workload of 48.675 mW (rl5 48.208 mW). On rv2
 the worst VDD node is the clock buffer clkbuf_leaf_1__016362_ at (278.6,
 194.1) um, on the north edge beside level-1 macro 1, and the worst VSS node
 is the east leaf macro u_lookup.u_leaf_ram_b2_span.u_macro at (305.5,
-44.1) um. On rl5 they are PENDING-RL5 and PENDING-RL5.
+44.1) um. On rl5 they are the same clock buffer and the same macro.
 
 =====================================  ================  ================  ==============================
 Case, typical corner                   VDD               VSS               Source
 =====================================  ================  ================  ==============================
 func, workload, views' power and       26.6 mV (3.79%)   28.5 mV (4.07%)   whole sign-off of rv2
-stated power                                                               (rl5 PENDING-RL5%,
-                                                                           PENDING-RL5%)
+stated power                                                               (rl5 3.79%,
+                                                                           4.06%)
 func, workload, stated power alone     18.0 mV (2.57%)   19.7 mV (2.82%)   calibrated estimate on rv2
                                                                            (``make rt-ir-stated``;
-                                                                           rl5 PENDING-RL5%,
-                                                                           PENDING-RL5%)
+                                                                           rl5 2.57%,
+                                                                           2.74%)
 scan shift at 100 MHz, views' power    18.2 mV (2.60%)   20.9 mV (2.98%)   shift estimate on rv2
 and stated power                                                           (``make rt-shift-ir``;
-                                                                           rl5 PENDING-RL5%,
-                                                                           PENDING-RL5%)
+                                                                           rl5 2.60%,
+                                                                           2.98%)
 =====================================  ================  ================  ==============================
 
 With the stated power alone, rv2's worst VDD node lies at (279.2, 194.1) um,
@@ -319,8 +319,9 @@ beside level-1 macro 1 as in the workload, and its worst VSS node at
 (256.5, 106.4) um in the logic west of level-1 macro 0. In scan shift the
 worst nodes on rv2 are the queue macro on VDD, at (225.7, 182.7) um, and
 the east leaf macro on VSS, at (305.5, 44.1) um. On rl5 the worst nodes
-are PENDING-RL5 and PENDING-RL5 with the stated power alone and
-PENDING-RL5 and PENDING-RL5 in scan shift.
+are the same point beside level-1 macro 1 on VDD and a clock buffer at
+(205.5, 100.4) um on VSS with the stated power alone, and
+the queue macro and the east leaf macro in scan shift, as on rv2.
 
 Every figure in the table is an estimate, since the macros are abstract views
 whose power is only what their Liberty files and the stated power give. The
@@ -351,7 +352,7 @@ The sweep was not run on rv2 or rl5, nor on rv1 and rl4 before them. Their
 grid and feeds are rl3's, so the sweep still shows how the offsets rank on
 this grid, but their placement and cell power are their own, and at the
 chosen offset the whole sign-off gives 3.79% and 4.07% on rv2 and
-PENDING-RL5% and PENDING-RL5% on rl5 where the sweep gives 3.77% and
+3.79% and 4.06% on rl5 where the sweep gives 3.77% and
 4.43%.
 
 ==========  ================  ================  ==============  ============================
@@ -429,7 +430,7 @@ on clk_core at SS (10.8 ps at TT) and 3.4 ps on clk_ctl, and a worst clock
 slew of 29.8 ps at TT. rl5's trees have a clk_core mean of 234.2 ps (SS) and
 150.3 ps (FF) and a clk_ctl mean of 122.7 and 75.3 ps (``make
 clock-report``), and rl5's sign-off gives a port skew on clk_core of
-PENDING-RL5 ps at SS and PENDING-RL5 ps at TT.
+12.9 ps at SS and 9.9 ps at TT.
 
 The timing models are written without the clock port's driver, and their
 clock pins carry less insertion than the table. On rv2 the mean arrival of
@@ -678,7 +679,7 @@ estimates.
   4.510 mW in the flops and 4.236 mW in the other cells. Of the Liberty
   power, 19.394 mW is internal, 4.888 mW switching and 1.893 mW leakage,
   1.547 mW of it in the twelve macro views (128.9 uW each). rl5 draws
-  PENDING-RL5 mW.
+  48.208 mW.
 * The macro arcs in the block's own timing are the typical ones at every
   corner, and the block's internal paths through the macros rest on them.
   The models' port arcs rest on them only where a timed path runs between a
@@ -764,8 +765,10 @@ layout-checks``) and the clock report on each routed database with its SPEF
 (``make rt-clock-report``, ``make sg-clock-report`` and ``make
 clock-report``, with ``CLOCK_REPORT_DB`` and ``CLOCK_REPORT_SPEF`` naming
 the layout's ``6_final.odb`` and ``6_final.spef``) passed on all three. The
-shift check, the four-state run and the bad inputs of the layout checks and
-of the clock report were not run for these notes.
+shift check through all eight chains passed on each layout in runs so7 and
+so8 (``make rt-checks``, ``make sg-checks`` and ``make scan-shift``), with
+the four-state run of rv2's and sg3's netlists, and the bad inputs of the
+layout checks and of the clock report were caught there on rl5.
 
 ======  ============================================  ===============
 Run     Layout                                        Routed database
@@ -819,17 +822,17 @@ It is not a full proof, since 3,593 of 45,834 compare points, among them
 3,509 register next states and 84 macro inputs, rest on 64 random runs of
 20,000 cycles, which showed no difference.
 
-The whole sign-offs of rl5 and sg3 had not finished when these notes were
-written:
+The whole sign-offs of rl5 and sg3 ran in run so8, on the same clean clone
+brought to commit 55673ae:
 
 ==============================  ==========================================================
 Run                             Result
 ==============================  ==========================================================
-whole sign-off of rl5           PENDING-RL5, PENDING-RL5 checks passed
-                                (setup +PENDING-RL5 ps at SS, hold +PENDING-RL5 ps at FF)
-``make ir-estimate`` with the   PENDING-RL5% on VDD and PENDING-RL5% on VSS
+whole sign-off of rl5           OPEN, 26 checks passed
+                                (setup +50.0 ps at SS, hold +11.7 ps at FF)
+``make ir-estimate`` with the   2.57% on VDD and 2.74% on VSS
 stated power alone, rl5
-``make shift-ir``, rl5          PENDING-RL5% on VDD and PENDING-RL5% on VSS
+``make shift-ir``, rl5          2.60% on VDD and 2.98% on VSS
 whole sign-off of sg3           OPEN, 26 checks passed
                                 (setup +10.8 ps at SS, hold +2.6 ps at FF)
 ``make sg-ir-stated``, sg3      2.69% on VDD and 3.23% on VSS

@@ -524,9 +524,9 @@ sign-off on commit 432911e, sg3's and rl5's on 55673ae, which adds the speed
 grade's routed step; runs/delete_throughput.rst). On each layout the bench
 passed 16 of 16 with workload figures 7, 8, 173 and 7 (the mix 141, at 0.908
 ns on the speed grade 144), and the gate-level runs passed 24 of 24. Coverage
-was @RL5_COV_LONG@ on rl5, 97.1% and 96.9% on rv2 (1,952 of 2,011 lines, 934
+was 97.1% of lines (1,948 of 2,007) and 96.9% of branches (932 of 962) on rl5, 97.1% and 96.9% on rv2 (1,952 of 2,011 lines, 934
 of 964 branches) and 97.4% and 97.2% on sg3. The draws caught 26 of 30
-general mutants on each revision and @RL5_MUT_LONG@ control mutants on
+general mutants on each revision and 18 of 20 control mutants on
 revision 1 and 18 of 20 on revision 2, with the survivors of Survivors.
 ``make unit``, ``unit-cases`` and ``unit-updater`` passed in the same run,
 and ``make rev2-unit`` in rv2's own checks.
@@ -788,7 +788,7 @@ Mutant   Change                              Reason
                                              over the xcheck run and over test_mode
                                              falling at nine offsets inside core and
                                              both resets, and found no difference.
-96       cover_valid forced to 1 ahead of    Equivalent. root_in_cover is loaded only
+95       cover_valid forced to 1 ahead of    Equivalent. root_in_cover is loaded only
          the root_in_cover test of the leaf  in S_FETCH_E, as cover_valid and the root
          span loop, in the logic of          child's range lying inside the covering
          root_dirty (control)                route, and the core reset clears it with
@@ -799,7 +799,7 @@ Mutant   Change                              Reason
                                              root_in_cover therefore implies
                                              cover_valid, and the forced term never
                                              changes root_dirty.
-103      op_delete forced to 1 in the leaf   Equivalent. The delete branch can set
+102      op_delete forced to 1 in the leaf   Equivalent. The delete branch can set
          span loop, in the logic of          root_dirty only when cover_valid is 1.
          root_dirty (control)                S_POP loads cover_valid from bits 62 and
                                              5 of the word at the edge at which
@@ -823,7 +823,7 @@ Mutant   Change                              Reason
                                              on this change. The probe that counted
                                              leaf reads was not repeated after the
                                              endpoint removal change.
-111      S_L1_MERGE_SEPARATOR match of       Equivalent. sibling_root_entry is read
+110      S_L1_MERGE_SEPARATOR match of       Equivalent. sibling_root_entry is read
          sibling_root_entry inverted         only in S_L1_MERGE_ENTRY. From
          (control)                           S_L1_MERGE_START to S_L1_MERGE_ENTRY the
                                              staging child index holds the sibling's
@@ -837,16 +837,19 @@ Mutant   Change                              Reason
                                              in S_L1_MERGE_SEPARATOR in both designs.
 =======  ==================================  =========================================
 
-The draw above is the sign-off's own (``signoff run signoff/lpm_slice.toml
---only lock,design,bench,mutants -j 4``) on the tree of commit 5dba9b4. It
-caught 26 of 30 general and 17 of 20 control mutants, with one control mutant
-proved equivalent. It set 96, 104 and 112 aside by its rule without proof, so
-the reason given for 96 above is not needed for the bar. The sign-off's proofs
-decided none of the three control survivors within their time limit. The
-reasons for 96, 103, 107 and 111 were found by reading the RTL and the mutated
-netlist, and no formal proof of them was run.
+The numbers above are those of the draw in rl5's whole sign-off (run so8,
+commit 55673ae). It caught 26 of 30 general and 18 of 20 control mutants,
+with one control mutant proved equivalent, and set 95, 103 and 111 aside by
+its rule without proof, so the reason given for 95 above is not needed for
+the bar. Mutant 107, the fresh test without entry 3, belongs to the earlier
+draw of commit 5dba9b4 and is not in this one; its row stays because the
+unit bench of the free-node manager keeps its case. Revision 2's draw numbers
+102 and 110 as 103 and 111. The sign-off's proofs decided neither control
+survivor within their time limit. The reasons for 95, 102, 107 and 110 were
+found by reading the RTL and the mutated netlist, and no formal proof of them
+was run.
 
-Mutant 109 of the same draw sets the alignment compare of a /9 in the leaf
+Mutant 109 of the draw of commit 5dba9b4 sets the alignment compare of a /9 in the leaf
 key's redundancy test to 1, which keeps a deleted host's endpoints under a /9
 covering route. On the tree before the ranges run's hosts under covering
 routes were added (commit b92b403) it survived the testbench, with 16 of 20
@@ -1119,8 +1122,9 @@ Limits of the checks
   their timing.
 * The general draw meets its bar with 26 of 30 and no margin. Of the four
   survivors, 5, 7 and 9 cannot be reached within the capacity and run length,
-  and 17 is equivalent at the ports. The control draw's survivors 96, 104,
-  108 and 111 are shown equivalent by reading the RTL, with no formal proof.
+  and 17 is equivalent at the ports. The control draw's survivors 102 and
+  110 (revision 2's 103 and 111) are shown equivalent by reading the RTL,
+  with no formal proof.
 * The root key cases of the errors run cover keys 10, 38 and 40 only. A fault
   in the compare path of another key shows only on the first lookup after an
   injection into that key, between its true and its wrong value, and is not

@@ -146,22 +146,22 @@ Every own check on each layout passed.
 ==============================  ===============  ===============  ===============
 Figure (whole sign-off)         rv2 (so7)        sg3 (so8)        rl5 (so8)
 ==============================  ===============  ===============  ===============
-verdict                         OPEN, 26 passed  OPEN, 26 passed  @RL5_VERDICT@
-open                            ir (tool item)   ir (design miss) @RL5_OPEN@
-setup, func, SS / TT / FF (ps)  +47.3 / +240.3   +10.8 / +174.7   @RL5_SETUP3@
-                                / +297.0         / +233.0
-hold, worst at FF (ps)          +7.1             +2.6             @RL5_HOLDFF@
-shift setup at SS (ps)          +163.5           +168.4           @RL5_SHIFTSETUP@
-port skew, clk_core at SS (ps)  13.1             8.6              @RL5_PORTSKEW@
-drop VDD / VSS, views' power    3.79% / 4.07%    3.99% / 4.50%    @RL5_DROP@
-drop, stated power alone        2.57% / 2.82%    2.69% / 3.23%    @RL5_DROPSTATED@
-scan shift drop, views' power   2.60% / 2.98%    2.71% / 3.22%    @RL5_SHIFTDROP@
-power at TT (mW)                48.675           53.118           @RL5_POWERMW@
-cells synthesized / placed      107,751 /        105,439 /        @RL5_CELLS2@
-                                130,747          131,353
-coverage, lines / branches      97.1% / 96.9%    97.4% / 97.2%    @RL5_COV2@
-mutants, general / control      26/30, 18/20     26/30, 18/20     @RL5_MUT2@
-bench workload figures          7, 8, 173, 7     7, 8, 173, 7     @RL5_BENCH@
+verdict                         OPEN, 26 passed  OPEN, 26 passed  OPEN, 26 passed
+open                            ir (tool item)   ir (design miss) ir (tool item)
+setup, func, SS / TT / FF (ps)  +47.3 / +240.3   +10.8 / +174.7   +50.0 / +250.7
+                                / +297.0         / +233.0         / +303.0
+hold, worst at FF (ps)          +7.1             +2.6             +11.7
+shift setup at SS (ps)          +163.5           +168.4           +160.2
+port skew, clk_core at SS (ps)  13.1             8.6              12.9
+drop VDD / VSS, views' power    3.79% / 4.07%    3.99% / 4.50%    3.79% / 4.06%
+drop, stated power alone        2.57% / 2.82%    2.69% / 3.23%    2.57% / 2.74%
+scan shift drop, views' power   2.60% / 2.98%    2.71% / 3.22%    2.60% / 2.98%
+power at TT (mW)                48.675           53.118           48.208
+cells synthesized / placed      107,751 /        105,439 /        107,361 /
+                                130,747          131,353          127,879
+coverage, lines / branches      97.1% / 96.9%    97.4% / 97.2%    97.1% / 96.9%
+mutants, general / control      26/30, 18/20     26/30, 18/20     26/30, 18/20
+bench workload figures          7, 8, 173, 7     7, 8, 173, 7     7, 8, 173, 7
 global-route overflow           23 gcells        17 gcells        26 gcells
 ==============================  ===============  ===============  ===============
 
@@ -186,7 +186,11 @@ Excerpts::
   drop/VDD 3.9923 % (at most 3), 27.9 mV at u_lookup.u_level1_ram1.u_macro (297.209, 173.472)
   drop/VSS 4.4993 % (at most 3), 31.5 mV at u_lookup.u_leaf_ram_b2_span.u_macro (305.468, 44.064)
 
-@RL5_EXCERPT@
+  SIGNOFF OPEN lpm_slice (not signed off): 26 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  setup/func/SS 0.050046 ns (at least 0), u_lookup.u_root.lookup_key_q[109]$_DFFE_PP_/QN to u_lookup.r1_child_cw_q[12]$_DFF_P_/D
+  hold/func/FF 0.011699 ns (at least 0), reg_wdata[4] to reg_wdata_q[4]$_DFF_P_/D
+  drop/VDD 3.7939 % (at most 3), 26.6 mV at clkbuf_leaf_1__016362_ (278.586, 194.13)
+  drop/VSS 4.061 % (at most 3), 28.4 mV at u_lookup.u_leaf_ram_b2_span.u_macro (305.468, 44.064)
 
 Not done or weak: the ECO stages were not used, since the change is in the
 updater throughout; pr1's threshold swaps were not repeated on rv2 or sg3;

@@ -69,7 +69,7 @@ sg3a    GDS, slack check    -4.0 (so)    n/k         +2.7 ps   17 edges      0  
 sg3m    GDS                 -38.3        n/k         +3.2 ps   n/k           0      17,704 (flow)    delete_throughput.rst
 rv2     GDS, sign-off       +47.3 (so)   0           +7.1 ps   23 edges      0      17,579 (final)   delete_throughput.rst
 sg3     GDS, sign-off       +10.8 (so)   0           +2.6 ps   17 edges      0      17,643 (final)   delete_throughput.rst
-rl5     GDS, sign-off       @RL5_ROW@
+rl5     GDS, sign-off       +50.0 (so)   0           +11.7 ps  26 edges      0      17,371 (final)   delete_throughput.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
