@@ -1,6 +1,35 @@
 CI run on a clean clone
 =======================
 
+Commit 9dd18ed
+--------------
+
+The test command (.ci/run) on a clean clone of commit 9dd18ed (the mended
+delete walks, the workload run's streams of inserts and deletes alone, the
+speed grade's routed step, and the records of rv2 and sg3), with a fresh HOME
+and 8 threads, took 15 minutes 25 seconds and ended "14 passed, 0 listed
+misses, 0 failed". The drop estimates and scan shift drop of rl5 (OpenROAD at
+3 to 8 threads) and its hand-off cases ran beside it in another clone, after
+rl5's whole sign-off had ended. Steps and times, each lane printed when it
+ended::
+
+  === synthesis: passed in 16 s
+  === layout through global placement, with its checks: passed in 57 s
+  === equivalence of the placed netlist with the RTL: passed in 366 s
+  === sign-off before routing: passed in 479 s
+  === floorplan and scan targets, and their bad inputs: passed in 7 s
+  === sign-off: lock, design, bench, coverage, mutants: passed in 595 s
+  === revision 2: lock, design and bench on the patched copy: passed in 41 s
+  === speed grade: lock and design: passed in 10 s
+  === four-state simulation after reset, and its bad inputs: passed in 4 s
+  === power-up reset from a random start, and its bad inputs: passed in 13 s
+  === unit bench of the free-node manager, and its bad inputs: passed in 29 s
+  === unit benches of the updater, short runs: passed in 90 s
+  14 passed, 0 listed misses, 0 failed
+
+The later commits change documents, records, runs/signoff.csv and
+signoff/pending only.
+
 Commit 8d85d62
 --------------
 
