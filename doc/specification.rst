@@ -1254,10 +1254,10 @@ strap to the macros' M4 stripes and adds M6 combs and short M7 straps at each
 feed brought the estimate under 3% on both rails with the gates, but only with
 the M6 share at 22.5% and M7 at 20.1%, and its stacks over the leaf row left
 the router thousands of violations. The grid above is the one that routes. On
-revision 2's layout rv1 the sign-off, which adds the views' own power (about
-14 mW in the workload), gives 3.82% on VDD and 4.41% on VSS. With each macro
+revision 2's layout rv2 the sign-off, which adds the views' own power (about
+14 mW in the workload), gives 3.79% on VDD and 4.07% on VSS. With each macro
 at its stated power alone, as this budget takes the macros, the calibrated
-estimate gives 2.58% and 2.80% in the workload. The attempts and their
+estimate gives 2.57% and 2.82% in the workload. The attempts and their
 figures are in the run records.
 
 The floorplan holds the drop only at the block's feed offset. With the
