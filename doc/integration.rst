@@ -108,8 +108,8 @@ clk_ctl   FF      223        70.7        72.2        76.1        5.4        4.0
 The macros' clock pins lie 231.8 to 246.6 ps (SS) and 148.0 to 160.5 ps (FF)
 on clk_core, and the queue's write side 112.5 and 67.3 ps on clk_ctl. The
 layout checks pass on sg3 (``make sg-layout-checks``), with SLVT cells at
-21.25% of sg3's 131,353 standard cells, against 17.99% on rv2. sg2's shift
-check passed in ``make sg-checks``, and sg3's runs in its whole sign-off.
+21.25% of sg3's 131,353 standard cells, against 17.99% on rv2. sg3's shift
+check passed in ``make sg-checks`` in run so8.
 
 sg3's whole sign-off (``make signoff-sg`` in run so8) ends open on the static
 drop alone, with 26 checks passed: setup +10.8 ps at SS (TT +174.7 ps,
@@ -656,13 +656,12 @@ On rv2 the chains hold all 14,612 scan flops, and rl5's and sg3's chains
 have the same lengths (the scan stitch in each layout's placement log). The
 shift check (``make scan-shift``) traces each chain, shifts a pattern
 through it in the simulator and finds the pattern at scan_out after exactly
-the chain's length. It passed on rv1's routed database in ``make
-rt-checks``, on rl4's in ``make signoff`` and on sg2's in ``make
-sg-checks``, whose chains held 14,597 flops. Each flop has only an inverted
-output, and a chain passes the pattern unchanged where the count of
-inversions along it is even and inverted where it is odd (the last column).
-For rv2 the last column follows from the flop counts alone, since no shift
-check of rv2, rl5 or sg3 is reported in these notes. The shift mode's constraints
+the chain's length. It passed on rv2's routed database in ``make
+rt-checks`` (run so7), on sg3's in ``make sg-checks`` and on rl5's in
+``make scan-shift`` (run so8). Each flop has only an inverted output, and a
+chain passes the pattern unchanged where the count of inversions along it is
+even and inverted where it is odd (the last column, which follows from the
+flop counts). The shift mode's constraints
 are ``lpm_slice_shift.sdc``, and no shift-mode timing model is written.
 
 Estimates
