@@ -292,7 +292,9 @@ It prints the figures below, given here from the whole sign-off of revision 2
 in run so7 (a clean clone of commit 432911e, runs/delete_throughput.rst), with
 those of the RTL of commit a3d2042, before the delete walks were mended, in
 parentheses. The speed grade's sign-off (bench at 0.908 ns) gives the same
-figures but 144 for the mix.
+figures but 144 for the mix. That bench held the first three delete streams
+only. The covering-route streams, added since, have not run in a sign-off
+(Results, below).
 
 ==============================  ========================================  ======  =====================
 Figure                          Meaning                                   Limit   Run test=workload,
@@ -306,8 +308,8 @@ update_interval_mix             mean clk_core cycles per completed        <= 200
                                 non-empty
 update_interval_insert          the worse of the two streams of inserts   <= 200  91 (91)
                                 alone
-update_interval_delete          the worst of the three streams of         <= 200  173 (360)
-                                deletes alone
+update_interval_delete          the worst of the streams of deletes       <= 200  173 (360)
+                                alone
 update_interval                 the worse of update_interval_mix and      <= 200  173 (360)
                                 update_interval_delete
 lookup_latency_max              largest accept-to-result latency          <= 11   7 (7)
@@ -327,7 +329,7 @@ delete stream, in ascending order from a root key, follows them. The table
 must be the initial tree after each delete stream. A stream's mean runs from
 the cycle in which its first word is taken to the UPDATES_DONE read that
 counts its last, rounded up. The run prints the worse insert stream as
-update_interval_insert, the worst of the three delete streams as
+update_interval_insert, the worst of the six delete streams as
 update_interval_delete and the mixed part as update_interval_mix, and
 update_interval is the worse of the mix and the delete streams. Each of these
 means is held to the 200 cycles of the specification's Verification plan
@@ -354,8 +356,28 @@ the first root key. If a six-key level-1 split gave its left half three keys
 instead, the first root key would be the lo of host 8, which the stream reaches
 with two keys still in the level-1 node to its left, so the walks would recur
 from there. The stream's routes do not depend on the seed, and it gives 173
-cycles per delete with seeds 1 to 4, the worst of the three delete streams.
+cycles per delete with seeds 1 to 4, the worst of these three delete streams.
 The three streams add 79 us of simulated time to the workload run.
+
+Three streams of covering routes follow, each from the initial tree:
+
+* 50 distinct random /20 routes, with 4 distinct random /32 hosts inside each
+* 40 distinct /24 routes inside one random /16, which holds no route of its
+  own, with 5 distinct hosts inside each /24
+* 100 distinct random /16 routes, with one random /24 route inside each
+
+Every route of a stream is inserted in random order with a random next hop
+and counted. The covering routes are then deleted in random order without a
+covering route, each word sent at the first clk_ctl edge with upd_ready high,
+while the routes inside them stay installed. Only these deletes are timed, by
+the rule above. The routes left are then deleted untimed, and the table must
+be the initial tree. Each stream prints its mean per delete, and the worst of
+the three takes part in update_interval_delete. Because a stream holds only
+40 to 100 timed deletes, the counter reads about 240 cycles apart let its mean
+read up to 6 cycles high (40 deletes), 5 (50) or 3 (100). The mean also
+includes the 12 cycles from the reg_ack of the counting read to the end of
+that read (seed 1), which adds less than one cycle per delete. The three streams add 190 us of simulated time to the workload run
+(439 us instead of 249 us with seed 1).
 
 Protocol model cases
 --------------------
@@ -536,6 +558,29 @@ of commit 2498b8c, run alone with ``signoff run`` on bench) failed the
 workload run with ``update_interval_delete 360 above 200``, every other check
 passing: 201 and 197 cycles per delete for the random /32 and /24 streams and
 360 for the ascending one, against 143, 139 and 173 on the mended RTL.
+
+The bench with the covering-route streams and the RTL of commit 5f32dd3 (the
+workload run by hand with seeds 1 to 4, the other eleven runs with seed 1)
+failed the workload run with ``update_interval_delete 279 above 200`` for
+seed 1, every other check passing, and the other eleven runs passed. With
+seed 1 the first three delete streams gave 143, 139 and 173 as before. The
+covering streams gave these cycles per delete:
+
+====  ===================  ===================  ===================
+Seed  /20 holding 4 /32    /24 holding 5 /32    /16 holding a /24
+====  ===================  ===================  ===================
+1     277                  279                  204
+2     272                  267                  192
+3     277                  279                  208
+4     272                  273                  192
+====  ===================  ===================  ===================
+
+update_interval_delete read 279, 272, 279 and 273, and the workload run
+failed on that check alone for each seed. The /16 stream lies near the limit,
+and its end is seen only at a counter read, so its verdict on an RTL close to
+200 cycles can turn on that read's phase (19,107 and 20,311 cycles for seeds
+2 and 1, five read periods apart). The workload run stays a miss on this
+RTL.
 
 The bench with the three new cases and the RTL of commit 4cc191a (the bench
 of commit 04f6317, run alone with ``signoff run`` on lock, design and bench)
