@@ -232,10 +232,14 @@ module lpm_updater
   logic left_known;
   logic rotated_to_hi;
   logic path_held;
+  logic level1_held;
+  logic root_held;
+  logic [5:0] span_ridx;
   hop_entry_t side_root_entry;
   hop_entry_t side_level1_entry;
   hop_entry_t left_vis;
   logic hi_removed;
+  logic lo_removed;
   logic rotate_root;
   logic [KEY_W-1:0] nav_hi;
   logic both_in_leaf;
@@ -742,6 +746,25 @@ module lpm_updater
   assign remove_right_vis = bl_entry_read[s_index].own ? bl_entry_read[s_index] : leaf_parent_vis;
   assign remove_key = bl_key_read[remove_at];
   assign remove_redundant = same_route(remove_left_vis, remove_right_vis, remove_key);
+
+  // A delete's endpoint that is a leaf key is tested in its own edit pass, once the holders on its path
+  // have inherited. hi1's pass comes after lo's and after the root children, so it may merge and share
+  // at will. In lo's pass a share with hi1's leaf could move spans that still hold the route off hi1's
+  // path, and a level-1 merge could bring them down from unedited root children, so lo waits for its
+  // removal walk unless its leaf keeps KEYS/2 keys or the sibling it would merge with holds none.
+  logic early_lo;
+  logic early_hi;
+
+  logic lo_sibling_clear;
+  logic [KEY_W:0] right_sibling_hi;
+
+  assign right_sibling_hi = (j_index + 4'd1 == b1_count) ? root_hi : {1'b0, b1_key_read[j_index + 4'd1]};
+  assign lo_sibling_clear = (j_index == b1_count || right_sibling_hi <= range_hi)
+                            && (b1_count > 4'(HALF_KEYS) || rcount == 6'd0);
+  assign early_lo = op_delete && !removal_phase && leaf_loaded && !pass_hi && conv_lo_stored && s_index != 4'd0
+                    && (both_in_leaf || bl_count > 4'(HALF_KEYS) || b1_count == 4'd0 || lo_sibling_clear);
+  assign early_hi = op_delete && !removal_phase && leaf_loaded && conv_hi1_stored && hi_key_here
+                    && (pass_hi || both_in_leaf);
 
   // separator test, with the left side from a walk of its own
   logic [KEY_W-1:0] removal_key;
@@ -1536,11 +1559,15 @@ module lpm_updater
       removal_phase <= 1'b0;
       rotated_to_hi <= 1'b0;
       path_held <= 1'b0;
+      level1_held <= 1'b0;
+      root_held <= 1'b0;
+      span_ridx <= '0;
       side_root_entry <= '0;
       side_level1_entry <= '0;
       left_known <= 1'b0;
       left_vis <= '0;
       hi_removed <= 1'b0;
+      lo_removed <= 1'b0;
       rotate_root <= 1'b0;
       nav_hi <= '0;
       both_in_leaf <= 1'b0;
@@ -1719,6 +1746,8 @@ module lpm_updater
             parity_ok <= ^q_word == 1'b0;
             holder_found <= 1'b0;
             path_held <= 1'b0;
+            level1_held <= 1'b0;
+            root_held <= 1'b0;
             state <= S_CHECK;
           end
 
@@ -1750,6 +1779,8 @@ module lpm_updater
             rcount <= count_dec;
             pass_hi <= 1'b0;
             removal_phase <= 1'b0;
+            lo_removed <= 1'b0;
+            hi_removed <= 1'b0;
             if (count_dec_double) begin
               status <= STATUS_UNCORRECTABLE;
               state <= S_ABANDON;
@@ -1767,8 +1798,18 @@ module lpm_updater
 
           // one pass per endpoint: search the root for the address beside it
           S_PASS: begin
-            logic held_hit;
-            held_hit = removal_phase && path_held && {1'b0, removal_key} >= l1_lo && {1'b0, removal_key} < l1_hi;
+            logic skip;
+            logic held_leaf;
+            logic held_level1;
+            logic held_root;
+            skip = removal_phase && !(pass_hi ? conv_hi1_stored && !hi_removed : conv_lo_stored && !lo_removed);
+            held_leaf = removal_phase && path_held && {1'b0, removal_key} >= l1_lo && {1'b0, removal_key} < l1_hi;
+            held_level1 = level1_held
+                          && (removal_phase ? {1'b0, removal_key} >= root_lo && {1'b0, removal_key} < root_hi
+                                            : op_delete && pass_hi && range_hi > root_lo && range_hi <= root_hi);
+            held_root = root_held
+                        && (removal_phase ? {1'b0, removal_key} >= root_lo && {1'b0, removal_key} < root_hi
+                                          : op_delete && pass_hi && range_hi > root_lo && range_hi <= root_hi);
             nav <= pass_hi ? KEY_W'(range_hi - 33'd1) : range_lo[KEY_W-1:0];
             if (removal_phase) begin
               nav <= removal_key;
@@ -1789,21 +1830,37 @@ module lpm_updater
             l1_split <= 1'b0;
             leaf_merged <= 1'b0;
 
-            // A removal walk whose endpoint lies in the leaf still held from the last walk skips the root
-            // search and both reads. Every write of that walk left the buffers equal to the macros.
-            if (held_hit) begin
+            // A removal walk whose endpoint lies under the path still held from the last walk starts at the held
+            // leaf, level-1 node or root child, and so does a delete's pass for hi1, since every write of that walk
+            // left the buffers equal to the macros. A separator just right of the held leaf takes its left side
+            // from that leaf.
+            if (skip) begin
+              state <= S_PASS_END;
+            end else if (held_leaf) begin
               leaf_loaded <= 1'b1;
               state <= S_LEAF_NAV;
+            end else if (held_level1) begin
+              leaf_loaded <= 1'b0;
+              path_held <= 1'b0;
+              if (removal_phase && path_held && {1'b0, removal_key} == l1_hi) begin
+                left_vis <= bl_entry_read[bl_count].own ? bl_entry_read[bl_count] : leaf_parent_vis;
+                left_known <= 1'b1;
+              end
+              state <= S_L1_NAV;
+            end else if (held_root) begin
+              leaf_loaded <= 1'b0;
+              path_held <= 1'b0;
+              level1_held <= 1'b0;
+              state <= S_DESCEND;
             end else begin
               leaf_loaded <= 1'b0;
               path_held <= 1'b0;
+              level1_held <= 1'b0;
+              root_held <= 1'b0;
               state <= (rcount == 6'd0) ? S_FETCH_A : S_SEARCH_READ;
               if (rcount == 6'd0) begin
                 ridx <= '0;
               end
-            end
-            if (removal_phase && !(pass_hi ? conv_hi1_stored && !hi_removed : conv_lo_stored)) begin
-              state <= S_PASS_END;
             end
           end
 
@@ -1860,12 +1917,14 @@ module lpm_updater
             root_node <= child_data.node;
             root_entry <= child_data.entry;
             root_in_cover <= cover_valid && root_lo >= cover_lo && upper <= cover_hi;
+            root_held <= 1'b1;
             state <= (fetch_mode == FETCH_SPAN) ? S_SPAN_APPLY : S_DESCEND;
           end
 
           S_DESCEND: begin
             if (!pass_hi && !removal_phase) begin
               span_needed <= root_hi < range_hi || (root_lo >= range_lo && root_hi <= range_hi);
+              span_ridx <= ridx;
             end
             if (root_lo >= range_lo && root_hi <= range_hi && !removal_phase) begin
               state <= S_PASS_END;
@@ -1889,6 +1948,7 @@ module lpm_updater
                 status <= STATUS_UNCORRECTABLE;
                 state <= S_ABANDON;
               end else begin
+                level1_held <= 1'b1;
                 state <= S_L1_NAV;
               end
             end
@@ -1910,6 +1970,10 @@ module lpm_updater
             if (lower >= range_lo && upper <= range_hi && !removal_phase) begin
               loop_index <= '0;
               loop_lo <= root_lo;
+              if (op_delete && !pass_hi) begin
+                loop_index <= j_index;
+                loop_lo <= lower;
+              end
               state <= S_L1_LOOP;
             end else begin
               leaf_request <= 1'b1;
@@ -1953,6 +2017,10 @@ module lpm_updater
             found = pass_hi ? (upper == range_hi) : (lower == range_lo);
             loop_index <= '0;
             loop_lo <= l1_lo;
+            if (op_delete && !pass_hi && !removal_phase) begin
+              loop_index <= s_index;
+              loop_lo <= lower;
+            end
             insert_at <= s_index;
             insert_key <= pass_hi ? range_hi[KEY_W-1:0] : range_lo[KEY_W-1:0];
             both_in_leaf <= !pass_hi && range_hi <= l1_hi;
@@ -2028,9 +2096,13 @@ module lpm_updater
             end
             loop_lo <= loop_hi_leaf;
             loop_index <= loop_index + 4'd1;
-            if (loop_index == bl_count) begin
+            if (loop_index == bl_count || (op_delete && loop_hi_leaf >= range_hi)) begin
               loop_index <= '0;
               loop_lo <= root_lo;
+              if (op_delete && !pass_hi) begin
+                loop_index <= j_index;
+                loop_lo <= l1_lo;
+              end
               state <= S_L1_LOOP;
             end
           end
@@ -2193,8 +2265,17 @@ module lpm_updater
             end
             loop_lo <= loop_hi_l1;
             loop_index <= loop_index + 4'd1;
-            if (loop_index == b1_count) begin
+            if (loop_index == b1_count || (op_delete && loop_hi_l1 >= range_hi)) begin
               state <= S_LEAF_SPLIT;
+              if (early_lo) begin
+                lo_removed <= 1'b1;
+                state <= S_LEAF_REMOVE;
+              end else if (early_hi) begin
+                pass_hi <= 1'b1;
+                hi_removed <= 1'b1;
+                s_index <= leaf_below_hi + 4'd1;
+                state <= S_LEAF_REMOVE;
+              end
             end
           end
 
@@ -2359,6 +2440,8 @@ module lpm_updater
           // level-1 merge or share with a sibling under the root
           S_L1_MERGE_START: begin
             path_held <= 1'b0;
+            level1_held <= 1'b0;
+            root_held <= 1'b0;
             merge_right <= ridx < rcount;
             sibling_index <= (ridx < rcount) ? ridx + 6'd1 : ridx - 6'd1;
             separator_index <= (ridx < rcount) ? ridx : ridx - 6'd1;
@@ -2482,6 +2565,8 @@ module lpm_updater
             if (b1_dirty && b1_count > KEYS4) begin
               l1_split <= 1'b1;
               path_held <= 1'b0;
+              level1_held <= 1'b0;
+              root_held <= 1'b0;
               state <= S_L1_HOIST;
             end else if (b1_dirty) begin
               state <= S_L1_ALLOC_LEFT;
@@ -2614,17 +2699,18 @@ module lpm_updater
             state <= S_PASS_END;
           end
 
-          // deletes remove endpoints only after every holder has inherited
+          // An insert edits lo's path, hi1's path and then the root children. A delete takes the root children
+          // before hi1's path, so that hi1's pass is its last edit, and walks to the endpoints left over after it.
           S_PASS_END: begin
             // With lo rotated out and hi1 put in its place, the span left of hi1 is the one left of lo.
             if (removal_phase) begin
               pass_hi <= 1'b1;
               left_known <= !pass_hi && rotated_to_hi;
               state <= pass_hi ? S_COMMIT : S_PASS;
-            end else if (!pass_hi && !both_in_leaf) begin
+            end else if (!pass_hi && !both_in_leaf && !(op_delete && span_needed)) begin
               pass_hi <= 1'b1;
               state <= S_PASS;
-            end else if (span_needed) begin
+            end else if (span_needed && !(op_delete && pass_hi)) begin
               state <= S_SPAN_START;
             end else begin
               state <= S_SPAN_DONE;
@@ -2634,6 +2720,7 @@ module lpm_updater
           // root children inside the route
           S_SPAN_START: begin
             path_held <= 1'b0;
+            level1_held <= 1'b0;
             nav <= range_lo[KEY_W-1:0];
             fetch_mode <= FETCH_SPAN;
             search_low <= '0;
@@ -2643,6 +2730,12 @@ module lpm_updater
             state <= (rcount == 6'd0) ? S_FETCH_A : S_SEARCH_READ;
             if (rcount == 6'd0) begin
               ridx <= '0;
+            end
+
+            // a delete has not changed the root since lo's pass found its child
+            if (op_delete) begin
+              ridx <= span_ridx;
+              state <= S_FETCH_A;
             end
           end
 
@@ -2688,6 +2781,9 @@ module lpm_updater
           S_SPAN_DONE: begin
             if (!op_delete) begin
               state <= S_COMMIT;
+            end else if (!pass_hi && !both_in_leaf) begin
+              pass_hi <= 1'b1;
+              state <= S_PASS;
             end else if (!holder_found) begin
               status <= STATUS_NOT_FOUND;
               state <= S_ABANDON;
@@ -2695,7 +2791,6 @@ module lpm_updater
               removal_phase <= 1'b1;
               pass_hi <= 1'b0;
               left_known <= 1'b0;
-              hi_removed <= 1'b0;
               state <= S_PASS;
             end
           end
