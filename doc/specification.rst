@@ -608,38 +608,42 @@ which every route has been deleted is the tree that a core reset leaves: root
 count 0, one level-1 node and one leaf in use, and neither holds a key.
 
 A delete edits lo's path first, then the root children inside the route, and
-hi1's path last, and every holder it meets inherits. An endpoint that is a
-key of the leaf its own pass has read is tested in that pass once the
-holders on the path have inherited, because the spans on both sides of it
-then show their final routes. hi1's pass is the delete's last edit, so its
-removal merges and shares as any removal does. lo's pass comes before the
-edits of hi1's path. A leaf share there with hi1's leaf could move spans that
-still hold the route off that path, and a level-1 merge could bring such
-entries down from root children not yet edited. lo is therefore tested in
-its pass only when hi1 lies in the same leaf, when the leaf keeps at least
-KEYS/2 keys without it, or when the sibling it would merge with lies below lo
-or wholly inside the route and the level-1 node keeps KEYS/2 keys after a
-merge.
+hi1's path last, and every holder it meets inherits. An endpoint is tested in
+its own pass when that pass has read the leaf holding the span to its right,
+once the holders on the path have inherited, because the spans on both sides
+of it then show their final routes. This takes a leaf key, and a lo that
+separates two leaves under one level-1 node, whose left side one more slot
+reads from the sibling leaf. For such a lo the pass reads the leaf to its
+right even when that leaf lies wholly inside the route. hi1's pass is the
+delete's last edit, so its removal merges and shares as any removal does.
+lo's pass comes before the edits of hi1's path. A leaf share there with
+hi1's leaf could move spans that still hold the route off that path, and a
+level-1 merge could bring such entries down from root children not yet
+edited. lo is therefore tested in its pass only when no level-1 merge can
+follow and, if lo's leaf also holds the address before lo, when that leaf
+keeps at least KEYS/2 keys, holds hi1 too, or would merge with a sibling
+below lo or wholly inside the route.
 
-Every other endpoint, a separator or a lo left over, is taken afterwards in
-a removal walk of its own to the leaf that holds the span to its right, lo
-first. The left side of a level-1 separator is the last span of the sibling
-leaf, which one more slot reads. The left side of a root separator is the
-last span of the previous root child, whose level-1 node and last leaf two
-more slots read without disturbing the path in hand. When the separator lo
-is replaced by hi1, the span left of hi1 is the one left of lo, so hi1's test
-needs no read.
+Every other endpoint, a root separator or a lo left over, is taken afterwards
+in a removal walk of its own to the leaf that holds the span to its right,
+hi1 first while the path of its pass is still held. lo's walk starts at the
+root child that lo's pass found, unless a level-1 split or merge has moved
+the root's children since. The left side of a level-1 separator is the last
+span of the sibling leaf, which one more slot reads. The left side of a root
+separator is the last span of the previous root child, whose level-1 node and
+last leaf two more slots read without disturbing the path in hand.
 
 The updater holds the path of its last walk while the work buffers equal the
 macros: the root child, the level-1 node and the leaf. A removal walk, and a
 delete's pass for hi1, whose address lies under the held path starts at the
 deepest held node that contains it, without the root search and the reads
 above it. A separator that bounds the held leaf on the right takes its left
-side from that leaf without a read. A leaf merge, share or split ends the
-hold of the leaf, a level-1 merge or split ends the whole hold, and the
-search of the root children inside the route leaves only the last root child
-it read held. That search starts at lo's root child, because a delete does
-not change the root before it.
+side from that leaf without a read, and a root key that bounds the held root
+child on the right starts its walk at the next root child. A leaf merge,
+share or split ends the hold of the leaf, a level-1 merge or split ends the
+whole hold, and the search of the root children inside the route leaves only
+the last root child it read held. That search starts at lo's root child,
+because a delete does not change the root before it.
 
 An insert recolours a boundary node before it splits it, and the split
 then hoists as the Range changes rules state. The updater's unit tests check

@@ -230,7 +230,7 @@ module lpm_updater
   logic pass_hi;
   logic removal_phase;
   logic left_known;
-  logic rotated_to_hi;
+  logic root_shifted;
   logic path_held;
   logic level1_held;
   logic root_held;
@@ -765,6 +765,21 @@ module lpm_updater
                     && (both_in_leaf || bl_count > 4'(HALF_KEYS) || b1_count == 4'd0 || lo_sibling_clear);
   assign early_hi = op_delete && !removal_phase && leaf_loaded && conv_hi1_stored && hi_key_here
                     && (pass_hi || both_in_leaf);
+
+  // A lo that is a level-1 separator is tested in lo's pass too, with its left side read from the sibling
+  // leaf. The leaf to its right lies inside the route unless hi1 is in it, and a merge or share of it
+  // keeps every span that holds the route on hi1's path or under a level-1 entry that hi1's pass visits,
+  // so only a level-1 merge must be ruled out. lo_separator_early decides whether lo's pass reads that
+  // leaf when the leaf lies wholly inside the route.
+  logic lo_separator_early;
+  logic early_lo_separator;
+
+  assign lo_separator_early = !pass_hi && !removal_phase && conv_lo_stored && j_index != 4'd0
+                              && {1'b0, b1_key_read[j_index - 4'd1]} == range_lo && (b1_count > 4'(HALF_KEYS) || rcount == 6'd0);
+  assign early_lo_separator = op_delete && !removal_phase && leaf_loaded && !pass_hi && conv_lo_stored
+                              && s_index == 4'd0 && j_index != 4'd0 && l1_lo == range_lo
+                              && (both_in_leaf || bl_count > 4'(HALF_KEYS) || b1_count > 4'(HALF_KEYS)
+                                  || rcount == 6'd0);
 
   // separator test, with the left side from a walk of its own
   logic [KEY_W-1:0] removal_key;
@@ -1557,7 +1572,7 @@ module lpm_updater
       cover_hi <= '0;
       pass_hi <= 1'b0;
       removal_phase <= 1'b0;
-      rotated_to_hi <= 1'b0;
+      root_shifted <= 1'b0;
       path_held <= 1'b0;
       level1_held <= 1'b0;
       root_held <= 1'b0;
@@ -1745,6 +1760,7 @@ module lpm_updater
             cover_valid <= q_word[62] && q_word[5];
             parity_ok <= ^q_word == 1'b0;
             holder_found <= 1'b0;
+            root_shifted <= 1'b0;
             path_held <= 1'b0;
             level1_held <= 1'b0;
             root_held <= 1'b0;
@@ -1802,6 +1818,7 @@ module lpm_updater
             logic held_leaf;
             logic held_level1;
             logic held_root;
+            logic held_next;
             skip = removal_phase && !(pass_hi ? conv_hi1_stored && !hi_removed : conv_lo_stored && !lo_removed);
             held_leaf = removal_phase && path_held && {1'b0, removal_key} >= l1_lo && {1'b0, removal_key} < l1_hi;
             held_level1 = level1_held
@@ -1810,11 +1827,11 @@ module lpm_updater
             held_root = root_held
                         && (removal_phase ? {1'b0, removal_key} >= root_lo && {1'b0, removal_key} < root_hi
                                           : op_delete && pass_hi && range_hi > root_lo && range_hi <= root_hi);
+            held_next = removal_phase && root_held && {1'b0, removal_key} == root_hi && ridx != rcount;
             nav <= pass_hi ? KEY_W'(range_hi - 33'd1) : range_lo[KEY_W-1:0];
             if (removal_phase) begin
               nav <= removal_key;
             end
-            rotated_to_hi <= 1'b0;
             nav_hi <= KEY_W'(range_hi - 33'd1);
             both_in_leaf <= 1'b0;
             second_checked <= 1'b0;
@@ -1833,7 +1850,7 @@ module lpm_updater
             // A removal walk whose endpoint lies under the path still held from the last walk starts at the held
             // leaf, level-1 node or root child, and so does a delete's pass for hi1, since every write of that walk
             // left the buffers equal to the macros. A separator just right of the held leaf takes its left side
-            // from that leaf.
+            // from that leaf, and a root key just right of the held root child fetches the next child.
             if (skip) begin
               state <= S_PASS_END;
             end else if (held_leaf) begin
@@ -1852,6 +1869,13 @@ module lpm_updater
               path_held <= 1'b0;
               level1_held <= 1'b0;
               state <= S_DESCEND;
+            end else if (held_next) begin
+              leaf_loaded <= 1'b0;
+              path_held <= 1'b0;
+              level1_held <= 1'b0;
+              root_held <= 1'b0;
+              ridx <= ridx + 6'd1;
+              state <= S_FETCH_A;
             end else begin
               leaf_loaded <= 1'b0;
               path_held <= 1'b0;
@@ -1860,6 +1884,10 @@ module lpm_updater
               state <= (rcount == 6'd0) ? S_FETCH_A : S_SEARCH_READ;
               if (rcount == 6'd0) begin
                 ridx <= '0;
+              end
+              if (removal_phase && !pass_hi && !root_shifted) begin
+                ridx <= span_ridx;
+                state <= S_FETCH_A;
               end
             end
           end
@@ -1967,7 +1995,7 @@ module lpm_updater
             l1_lo <= lower;
             l1_hi <= upper;
             l1_in_cover <= cover_valid && lower >= cover_lo && upper <= cover_hi;
-            if (lower >= range_lo && upper <= range_hi && !removal_phase) begin
+            if (lower >= range_lo && upper <= range_hi && !removal_phase && !(op_delete && lo_separator_early)) begin
               loop_index <= '0;
               loop_lo <= root_lo;
               if (op_delete && !pass_hi) begin
@@ -2118,7 +2146,7 @@ module lpm_updater
           end
 
           S_LEAF_REMOVE_NEXT: begin
-            if (!pass_hi && conv_hi1_stored && hi_key_here) begin
+            if (!pass_hi && conv_hi1_stored && hi_key_here && !hi_removed) begin
               pass_hi <= 1'b1;
               hi_removed <= 1'b1;
               s_index <= leaf_below_hi + 4'd1;
@@ -2193,12 +2221,11 @@ module lpm_updater
             if (separator_redundant && bl_count != 4'd0) begin
               state <= S_ROTATE;
             end else begin
-              state <= S_PASS_END;
+              state <= removal_phase ? S_PASS_END : S_LEAF_SPLIT;
             end
           end
 
           S_ROTATE: begin
-            rotated_to_hi <= !pass_hi && bl_key[0] == range_hi[KEY_W-1:0];
             l1_lo <= {1'b0, bl_key[0]};
             if (rotate_root) begin
               root_lo <= {1'b0, bl_key[0]};
@@ -2270,6 +2297,12 @@ module lpm_updater
               if (early_lo) begin
                 lo_removed <= 1'b1;
                 state <= S_LEAF_REMOVE;
+              end else if (early_lo_separator) begin
+                lo_removed <= 1'b1;
+                leaf_request <= 1'b1;
+                leaf_write <= 1'b0;
+                leaf_request_ptr <= b1_ptr_read[j_index - 4'd1];
+                state <= S_LEFT_READ;
               end else if (early_hi) begin
                 pass_hi <= 1'b1;
                 hi_removed <= 1'b1;
@@ -2547,6 +2580,7 @@ module lpm_updater
           end
 
           S_ROOT_DELETE: begin
+            root_shifted <= 1'b1;
             state <= S_ROOT_MERGED;
           end
 
@@ -2680,6 +2714,7 @@ module lpm_updater
 
           // a level-1 split adds a root key at ridx
           S_ROOT_INSERT: begin
+            root_shifted <= 1'b1;
             key_index <= ridx;
             child_index <= ridx;
             state <= S_ROOT_LEFT;
@@ -2700,13 +2735,14 @@ module lpm_updater
           end
 
           // An insert edits lo's path, hi1's path and then the root children. A delete takes the root children
-          // before hi1's path, so that hi1's pass is its last edit, and walks to the endpoints left over after it.
+          // before hi1's path, so that hi1's pass is its last edit, and then walks to the endpoints left over,
+          // hi1 first while its path is still held.
           S_PASS_END: begin
-            // With lo rotated out and hi1 put in its place, the span left of hi1 is the one left of lo.
             if (removal_phase) begin
-              pass_hi <= 1'b1;
-              left_known <= !pass_hi && rotated_to_hi;
-              state <= pass_hi ? S_COMMIT : S_PASS;
+              pass_hi <= 1'b0;
+              hi_removed <= 1'b1;
+              left_known <= 1'b0;
+              state <= pass_hi ? S_PASS : S_COMMIT;
             end else if (!pass_hi && !both_in_leaf && !(op_delete && span_needed)) begin
               pass_hi <= 1'b1;
               state <= S_PASS;
@@ -2789,7 +2825,7 @@ module lpm_updater
               state <= S_ABANDON;
             end else begin
               removal_phase <= 1'b1;
-              pass_hi <= 1'b0;
+              pass_hi <= 1'b1;
               left_known <= 1'b0;
               state <= S_PASS;
             end
