@@ -579,8 +579,10 @@ update_interval_delete read 279, 272, 279 and 273, and the workload run
 failed on that check alone for each seed. The /16 stream lies near the limit,
 and its end is seen only at a counter read, so its verdict on an RTL close to
 200 cycles can turn on that read's phase (19,107 and 20,311 cycles for seeds
-2 and 1, five read periods apart). The workload run stays a miss on this
-RTL.
+2 and 1, five read periods apart). With the RTL of commit be479fe, which
+tests a delete's endpoints in its own edit passes (runs/delete_covering.rst),
+the same bench passes: 166, 165 and 136 cycles per delete with seed 1, 156 to
+166, 159 to 165 and 134 to 136 over seeds 1 to 4, and update_interval 166.
 
 The bench with the three new cases and the RTL of commit 4cc191a (the bench
 of commit 04f6317, run alone with ``signoff run`` on lock, design and bench)
@@ -1187,7 +1189,8 @@ Limits of the checks
   less of that cost.
 * Delete streams chosen from the root keys that the tree holds at the time
   cannot be built at the ports. A scratch copy of the bench that read the
-  root keys inside the block measured them on the present RTL. Deleting, in
+  root keys inside the block measured them on the RTL of commit 5f32dd3,
+  before the delete order changed, and was not run again. Deleting, in
   rounds, every route with an endpoint on a root key took 168 to 169 busy
   cycles per delete on a table of 300 hosts and 180 to 183 on tables of 320
   routes of every length (196 to 199 from the first word to the last count
@@ -1197,6 +1200,16 @@ Limits of the checks
   from the lowest root key took 176 to 178 cycles per delete. These are the
   worst streams found. The copy is not part of the project, and the bench
   holds no such stream.
+* Bursts of deletes of aggregates that hold many routes, after a random fill
+  that leaves their endpoints as separators, are the slowest streams that a
+  second scratch copy of the bench (not kept) built at the ports on commit
+  e34ebdc. Over seeds 1 to 12 the worst were 25 /16 routes holding 16 hosts
+  each, 30 /20 routes holding 14 hosts with a /0 covering route, and 22 /16
+  routes holding 18 hosts with a /12 covering route, deleted in ascending
+  order: 189 to 193 cycles per delete to the last completion, and up to 201
+  by the bench's own measure, whose counter reads are about 240 cycles apart
+  (runs/delete_covering.rst). The workload run's covering streams hold one
+  to five routes under each aggregate and stay below these figures.
 * The cover case of the ranges run relies on a nearly empty tree with one root
   child spanning the slice. The other effect of mutant 2 of the seed-2 draw, a
   covering route above the span that is missed after a merge, shows only when
