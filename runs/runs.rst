@@ -177,3 +177,14 @@ whose slack is that of the sign-off's slack check alone; sg3m is sg3a with a
 20 ps setup margin for the flow's repair, judged on the flow's own report.
 Their overflow is that of the congestion map of make pictures, rt-pictures and
 sg-pictures, and their hold at FF.
+
+rl6, rv3 and sg4 are revision 1, revision 2 at 1.0 GHz and the speed grade
+made from the sources with a delete's endpoints tested in their own edit
+passes (commit e34ebdc, runs/delete_covering.rst), through the whole flow on
+rl3's floorplan, grid, feeds and settings at 8 threads, and signed off in run
+so9 (the steps of make signoff on a clean clone of commit e34ebdc). Their
+routed databases came out bit for bit the same in the working tree and in
+the clone. sg4's routed step found no setup path below 3 ps and moved no
+register. Their overflow is that of the congestion map of make pictures,
+rt-pictures and sg-pictures, and their hold at FF.
+
