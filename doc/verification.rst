@@ -289,12 +289,9 @@ free, with /0, /1, /2 and /8 routes among the routes. It then keeps at least
 eight updates outstanding while lkp_valid is held at 1 in every cycle, with
 inserts and deletes of /20 to /32 routes and of eight wide routes of /0 to /8.
 It prints the figures below, given here from the whole sign-off of revision 2
-in run so7 (a clean clone of commit 432911e, runs/delete_throughput.rst), with
-those of the RTL of commit a3d2042, before the delete walks were mended, in
-parentheses. The speed grade's sign-off (bench at 0.908 ns) gives the same
-figures but 144 for the mix. That bench held the first three delete streams
-only. The covering-route streams, added since, have not run in a sign-off
-(Results, below).
+in run so9 (a clean clone of commit e34ebdc, runs/delete_covering.rst), with
+those of the RTL of commit 5f32dd3, before a delete's endpoints were tested
+in their own edit passes, in parentheses (the same bench run by hand).
 
 ==============================  ========================================  ======  =====================
 Figure                          Meaning                                   Limit   Run test=workload,
@@ -303,14 +300,14 @@ Figure                          Meaning                                   Limit 
 lookup_window_min               fewest lookups taken in 8 cycles while    >= 7    7 (7)
                                 updates are pending
 lookup_window_idle_min          the same with nothing pending             >= 8    8 (8)
-update_interval_mix             mean clk_core cycles per completed        <= 200  141 (169)
+update_interval_mix             mean clk_core cycles per completed        <= 200  124 (141)
                                 update of the mixed stream, queue kept
                                 non-empty
 update_interval_insert          the worse of the two streams of inserts   <= 200  91 (91)
                                 alone
-update_interval_delete          the worst of the streams of deletes       <= 200  173 (360)
+update_interval_delete          the worst of the streams of deletes       <= 200  156 (279)
                                 alone
-update_interval                 the worse of update_interval_mix and      <= 200  173 (360)
+update_interval                 the worse of update_interval_mix and      <= 200  156 (279)
                                 update_interval_delete
 lookup_latency_max              largest accept-to-result latency          <= 11   7 (7)
 ==============================  ========================================  ======  =====================
@@ -333,11 +330,11 @@ update_interval_insert, the worst of the six delete streams as
 update_interval_delete and the mixed part as update_interval_mix, and
 update_interval is the worse of the mix and the delete streams. Each of these
 means is held to the 200 cycles of the specification's Verification plan
-section. In run so7 the random /32 and /24 delete streams took 143 and 139
-cycles per delete, the third 173, and both insert streams 91.
+section. In run so9 the random /32 and /24 delete streams took 116 and 117
+cycles per delete, the third 131, and both insert streams 91.
 
-The means of the random streams move with the order by a few cycles (140 to
-144 per delete over seeds 2 to 4 by hand, against 143 and 139 with seed 1),
+The means of the random streams move with the order by a few cycles (115 to
+120 per delete over seeds 1 to 4 by hand on commit e34ebdc),
 and the end of a stream is seen only at the counter reads, about every 240
 cycles, so a stream's mean can read up to one cycle high.
 
@@ -355,8 +352,8 @@ splits at seven keys, and with even splits (Range changes) the lo of host 6 is
 the first root key. If a six-key level-1 split gave its left half three keys
 instead, the first root key would be the lo of host 8, which the stream reaches
 with two keys still in the level-1 node to its left, so the walks would recur
-from there. The stream's routes do not depend on the seed, and it gives 173
-cycles per delete with seeds 1 to 4, the worst of these three delete streams.
+from there. The stream's routes do not depend on the seed, and it gives 131
+cycles per delete with seeds 1 to 4 on commit e34ebdc.
 The three streams add 79 us of simulated time to the workload run.
 
 Three streams of covering routes follow, each from the initial tree:
@@ -376,8 +373,10 @@ the three takes part in update_interval_delete. Because a stream holds only
 40 to 100 timed deletes, the counter reads about 240 cycles apart let its mean
 read up to 6 cycles high (40 deletes), 5 (50) or 3 (100). The mean also
 includes the 12 cycles from the reg_ack of the counting read to the end of
-that read (seed 1), which adds less than one cycle per delete. The three streams add 190 us of simulated time to the workload run
-(439 us instead of 249 us with seed 1).
+that read (seed 1), which adds less than one cycle per delete. The three
+streams add about 190 us of simulated time to the workload run. In run so9
+they took 156, 153 and 131 cycles per delete, and the /20 stream gives
+update_interval_delete.
 
 Protocol model cases
 --------------------
@@ -835,17 +834,31 @@ Mutant   Change                              Reason
                                              over the xcheck run and over test_mode
                                              falling at nine offsets inside core and
                                              both resets, and found no difference.
-95       cover_valid forced to 1 ahead of    Equivalent. root_in_cover is loaded only
+96       cover_valid forced to 1 ahead of    Equivalent. root_in_cover is loaded only
          the root_in_cover test of the leaf  in S_FETCH_E, as cover_valid and the root
          span loop, in the logic of          child's range lying inside the covering
          root_dirty (control)                route, and the core reset clears it with
                                              cover_valid. cover_valid changes only in
                                              S_POP, and every path from S_POP to the
-                                             leaf span loop passes S_FETCH_E, in the
-                                             removal phase as well. In that loop
+                                             leaf span loop passes S_FETCH_E or starts
+                                             at a root child that S_FETCH_E loaded in
+                                             the same update. In that loop
                                              root_in_cover therefore implies
                                              cover_valid, and the forced term never
                                              changes root_dirty.
+99       the removal-phase term of early_hi  Equivalent in function, slower. early_hi
+         held at 0, so hi1 is never tested   is then never 1, so hi1 is not tested in
+         in its own pass (control)           its own pass and takes a removal walk,
+                                             which starts at the held leaf or level-1
+                                             node and tests and removes it by the same
+                                             rules, so the tree and every result stay
+                                             the same. Only the update interval grows:
+                                             the workload run gives 177 cycles per
+                                             update with seed 1 against 156 (a scratch
+                                             copy of the RTL with the change), inside
+                                             the 200 that the bench holds it to. No
+                                             check at the ports bounds the interval
+                                             more tightly than the specification.
 102      op_delete forced to 1 in the leaf   Equivalent. The delete branch can set
          span loop, in the logic of          root_dirty only when cover_valid is 1.
          root_dirty (control)                S_POP loads cover_valid from bits 62 and
