@@ -7,17 +7,17 @@ only on the reserved M7 tracks and lands its supply feeds on the block's M7
 straps at fixed points (see the specification, sections Power grid and metal
 and Feed points).
 
-The hand-off layout is run rv2, revision 2 of the block at 1.0 GHz.
+The hand-off layout is run rv3, revision 2 of the block at 1.0 GHz.
 Revision 2 clears the five counters and UNCORR_LOCATION on a register write
 and reads ID 0x4C504D02 (interface, Clearing counters), so software can tell
-the two revisions apart by the ID register. rv2 is laid out from revision 2's
+the two revisions apart by the ID register. rv3 is laid out from revision 2's
 patched sources through revision 1's whole flow, with revision 1's
 floorplan, pins, grid, feeds and settings (specification, Revision 2).
 ``make rt-final`` builds it in ``build/rt``. Revision 1 is run rl5 (ID
 0x4C504D01), which ``make final`` builds from the unpatched sources in
 ``build/``.
 
-rv2 and rl5 have the same die, pins, macro places, power grid and feeds, and
+rv3 and rl5 have the same die, pins, macro places, power grid and feeds, and
 their DEFs hold the same pin shapes, macro positions and supply wiring. Their
 cells, placement, clock trees and wires are their own. The floorplan has the
 level-1 pair stacked at the core's north-east corner, with both macros facing
@@ -25,17 +25,17 @@ west. The feeds sit at the block's chosen offset on the chip's feed lattice,
 the M7 straps are denser east of x = 150 um than west of it, and the tap
 straps come every 5 um.
 
-No threshold-voltage swaps are made on rv2 after the flow, so its power and
-its SLVT share are those that the flow leaves. SLVT cells are 17.99% of its
-130,747 standard cells without fill, decap and tap (layout checks, ``make
-rt-layout-checks``), and 18.22% of rl5's 127,879.
+No threshold-voltage swaps are made on rv3 after the flow, so its power and
+its SLVT share are those that the flow leaves. SLVT cells are 18.72% of its
+129,772 standard cells without fill, decap and tap (24,290 cells, layout
+checks in ``make rt-checks``), and 18.22% of rl5's 127,879.
 
-The figures in these notes are rv2's unless they name rl5 or sg3. The few
+The figures in these notes are rv3's unless they name rl5 or sg3. The few
 figures that rest on an earlier run name it and say why they still apply.
-rv2's whole sign-off figures are those of run so7 (see What was run).
+rv3's whole sign-off figures are those of run so9 (see What was run).
 
-On rv2 the views pass the hand-off check, with the models' margins within
--0.43 to +0.56 ps of the block's own over 222 ports at SS. rv2's whole
+On rv3 the views pass the hand-off check, with the models' margins within
+-0.57 to +0.32 ps of the block's own over 222 ports at SS. rv3's whole
 sign-off ends open on the static drop alone, a tool item, with 26 checks
 passed, and so does rl5's (see
 Static IR drop and What was run).
@@ -45,8 +45,8 @@ Speed grade
 
 The speed grade is revision 2 laid out anew for clk_core at 0.909 ns, run
 sg3 (specification, Speed grade), which ``make sg-final`` builds in
-``build/sg``. It has revision 2's function and ID and rv2's die, pins, macro
-places, grid and feeds, so it drops into the same site as rv2. Its cells,
+``build/sg``. It has revision 2's function and ID and rv3's die, pins, macro
+places, grid and feeds, so it drops into the same site as rv3. Its cells,
 placement, clock tree and wires are its own. clk_ctl, scan shift and the
 port budgets are unchanged, and the crossings' bounds are 0.909 ns.
 
@@ -56,7 +56,7 @@ to 909 ps. On sg3 the views pass the hand-off check, with the models'
 margins within -0.51 to +0.40 ps of the block's own over 222 ports at SS.
 
 The margins of sg3's models, as the table under Port budgets gives them for
-rv2, with the period at 0.909 ns:
+rv3, with the period at 0.909 ns:
 
 ======  ==============================  ===============  =================  ===================
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
@@ -85,9 +85,9 @@ FF      clk_ctl outputs                 clock to output  2,134.3            82.1
                                                          reg_rdata[30]
 ======  ==============================  ===============  =================  ===================
 
-The lookup inputs keep about two thirds of rv2's setup margin on sg3
-(117.4 against 170.3 ps at SS), and lkp_ready and the result outputs have
-less as well (167.8 and 109.9 ps against 307.4 and 131.4 ps). The mean
+The lookup inputs keep about three quarters of rv3's setup margin on sg3
+(117.4 against 154.1 ps at SS), and lkp_ready and the result outputs have
+less as well (167.8 and 109.9 ps against 183.8 and 160.6 ps). The mean
 clk_core arrival in sg3's models is 229.2 ps (SS), 176.8 ps (TT) and
 149.2 ps (FF).
 
@@ -108,7 +108,7 @@ clk_ctl   FF      223        70.7        72.2        76.1        5.4        4.0
 The macros' clock pins lie 231.8 to 246.6 ps (SS) and 148.0 to 160.5 ps (FF)
 on clk_core, and the queue's write side 112.5 and 67.3 ps on clk_ctl. The
 layout checks pass on sg3 (``make sg-layout-checks``), with SLVT cells at
-21.25% of sg3's 131,353 standard cells, against 17.99% on rv2. sg3's shift
+21.25% of sg3's 131,353 standard cells, against 18.72% on rv3. sg3's shift
 check passed in ``make sg-checks`` in run so8.
 
 sg3's whole sign-off (``make signoff-sg`` in run so8) ends open on the static
@@ -129,7 +129,7 @@ Status).
 Hand-off views
 --------------
 
-``make rt-handoff`` writes the views from rv2's routed database into
+``make rt-handoff`` writes the views from rv3's routed database into
 ``build/rt/handoff`` and checks them. ``make handoff`` does the same for
 rl5's database into ``build/handoff``, and ``make sg-handoff`` for sg3's into
 ``build/sg/handoff``. Nothing in the layout flow's results is changed.
@@ -173,7 +173,7 @@ Pins
 ----
 
 Positions are pin centres in block coordinates, y on the west and east edges
-and x on the north and south edges, as they stand in rv2's DEF, whose pins
+and x on the north and south edges, as they stand in rv3's DEF, whose pins
 rl5 and sg3 share. Each signal pin is a 0.084 um long shape at the die edge,
 0.024 um wide. The bits of a bus run in rising order of the position.
 
@@ -214,11 +214,11 @@ Abstract
 M1 to M6 are obstructed over the whole die. On M7 the obstructions are stripes
 between the reserved tracks, each kept 0.048 um clear of the track's centre,
 so the chip can route on every reserved track and on nothing else over the
-block. rv2's abstract has 1,646 such stripes and leaves the 1,646 reserved
+block. rv3's abstract has 1,646 such stripes and leaves the 1,646 reserved
 tracks open, as do rl5's and sg3's. The flow obstructs the reserved tracks
 before routing, and the grid's M7 straps lie on free tracks. The layout
 checks (``make layout-checks``), which look for any shape of the block on a
-reserved track, found none on rv2's layout (``make rt-layout-checks``), on
+reserved track, found none on rv3's layout (``make rt-layout-checks``), on
 rl5's (``make layout-checks``) or on sg3's (``make sg-layout-checks``).
 Implant layers do not appear, and the seven-layer technology has no layer
 above M7.
@@ -246,7 +246,7 @@ keep-out                    0.048 um on each side of a track's centre
 Supply straps and feed points
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-On rv2, as on rl5 and sg3, each net has 475 vertical M7 straps, 0.032 um
+On rv3, as on rl5 and sg3, each net has 475 vertical M7 straps, 0.032 um
 wide over the full height of the die, each on a free track. East of
 x = 150 um every 21 tracks (1.344 um) hold three straps of each net and west
 of it one, which gives 365 and 110 straps of each net. The first VDD strap is at x = 3.024 um
@@ -290,38 +290,40 @@ The specification limits the static drop to 3% per rail, from the M7 feed
 points to the cell rails. The sign-off adds each macro view's own power to
 the stated macro power, while the specification's IR budget takes the stated
 power alone, and with both it finds more than 3% on each rail, so its drop
-item is open (a pending item of the sign-off). The whole sign-off of rv2
-gives 3.79% on VDD and 4.07% on VSS (3.7936% and 4.0704%; rl5 3.7939%
-and 4.0610%), in a workload of 48.675 mW (rl5 48.208 mW). On rv2
-the worst VDD node is the clock buffer clkbuf_leaf_1__016362_ at (278.6,
+item is open (a pending item of the sign-off). The whole sign-off of rv3
+gives 3.84% on VDD and 4.18% on VSS (3.838% and 4.182%; rl5 3.7939%
+and 4.0610%), in a workload of 48.946 mW (rl5 48.208 mW). On rv3
+the worst VDD node is the clock buffer clkbuf_leaf_1__016372_ at (278.6,
 194.1) um, on the north edge beside level-1 macro 1, and the worst VSS node
 is the east leaf macro u_lookup.u_leaf_ram_b2_span.u_macro at (305.5,
-44.1) um. On rl5 they are the same clock buffer and the same macro.
+44.1) um. On rl5 the worst nodes lie at the same two points, a clock buffer
+and the same macro.
 
 =====================================  ================  ================  ==============================
 Case, typical corner                   VDD               VSS               Source
 =====================================  ================  ================  ==============================
-func, workload, views' power and       26.6 mV (3.79%)   28.5 mV (4.07%)   whole sign-off of rv2
+func, workload, views' power and       26.9 mV (3.84%)   29.3 mV (4.18%)   whole sign-off of rv3
 stated power                                                               (rl5 3.79%,
                                                                            4.06%)
-func, workload, stated power alone     18.0 mV (2.57%)   19.7 mV (2.82%)   calibrated estimate on rv2
+func, workload, stated power alone     18.3 mV (2.61%)   19.8 mV (2.83%)   calibrated estimate on rv3
                                                                            (``make rt-ir-stated``;
                                                                            rl5 2.57%,
                                                                            2.74%)
-scan shift at 100 MHz, views' power    18.2 mV (2.60%)   20.9 mV (2.98%)   shift estimate on rv2
+scan shift at 100 MHz, views' power    18.3 mV (2.61%)   20.9 mV (2.98%)   shift estimate on rv3
 and stated power                                                           (``make rt-shift-ir``;
                                                                            rl5 2.60%,
                                                                            2.98%)
 =====================================  ================  ================  ==============================
 
-With the stated power alone, rv2's worst VDD node lies at (279.2, 194.1) um,
+With the stated power alone, rv3's worst VDD node lies at (279.2, 194.1) um,
 beside level-1 macro 1 as in the workload, and its worst VSS node at
-(256.5, 106.4) um in the logic west of level-1 macro 0. In scan shift the
-worst nodes on rv2 are the queue macro on VDD, at (225.7, 182.7) um, and
+(166.4, 95.0) um in the logic just north of the leaf macros, mid-way across
+the die. In scan shift the
+worst nodes on rv3 are the queue macro on VDD, at (225.7, 182.7) um, and
 the east leaf macro on VSS, at (305.5, 44.1) um. On rl5 the worst nodes
 are the same point beside level-1 macro 1 on VDD and a clock buffer at
 (205.5, 100.4) um on VSS with the stated power alone, and
-the queue macro and the east leaf macro in scan shift, as on rv2.
+the queue macro and the east leaf macro in scan shift, as on rv3.
 
 Every figure in the table is an estimate, since the macros are abstract views
 whose power is only what their Liberty files and the stated power give. The
@@ -329,7 +331,7 @@ row with the stated power alone leaves out each view's own power. The shift
 row is the project's own estimate with the shift mode's activity, and the
 shift drop with the stated power alone was not estimated. The calibrated
 estimate solves the sign-off's grid with the sign-off's instance powers, and
-on rl3, whose grid and feeds rv2 and rl5 have, it equalled the
+on rl3, whose grid and feeds rv3 and rl5 have, it equalled the
 sign-off node for node. The sign-off judges the drop in func mode at the
 typical corner only.
 
@@ -348,10 +350,10 @@ power to the stated macro power as the sign-off does, and once with each
 macro at its stated power alone, as the specification's IR budget takes it.
 The offset is that of the VDD lattice, and VSS lies 25 um further in x and
 in y. These figures are estimates of the sweep on rl3, not sign-off figures.
-The sweep was not run on rv2 or rl5, nor on rv1 and rl4 before them. Their
+The sweep was not run on rv3 or rl5, nor on the layouts before them. Their
 grid and feeds are rl3's, so the sweep still shows how the offsets rank on
 this grid, but their placement and cell power are their own, and at the
-chosen offset the whole sign-off gives 3.79% and 4.07% on rv2 and
+chosen offset the whole sign-off gives 3.84% and 4.18% on rv3 and
 3.79% and 4.06% on rl5 where the sweep gives 3.77% and
 4.43%.
 
@@ -391,7 +393,7 @@ Clocks
 ------
 
 The clock trees were built inside the block. The figures below are from
-``make clock-report`` on rv2's routed database as ``make rt-checks`` runs
+``make clock-report`` on rv3's routed database as ``make rt-checks`` runs
 it (``make rt-clock-report`` with the same database and SPEF).
 The report runs with its extracted parasitics and the functional
 constraints, whose clock ports are driven by BUFx4_ASAP7_75t_R. An arrival is
@@ -402,41 +404,41 @@ without the macros and clock gates.
 Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
                                                                             from mean (ps)
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
-clk_core  SS      14,401     243.4       259.4       269.6       26.2       16.0
-clk_core  FF      14,401     153.9       169.5       178.7       24.8       12.8
-clk_ctl   SS      223        143.9       144.8       147.8       3.9        3.0
-clk_ctl   FF      223        85.7        86.7        90.2        4.5        3.5
+clk_core  SS      14,411     277.8       290.3       299.9       22.1       10.3
+clk_core  FF      14,411     177.3       189.1       197.8       20.5       9.7
+clk_ctl   SS      223        103.0       104.8       106.0       2.9        1.3
+clk_ctl   FF      223        62.0        64.9        66.7        4.8        2.4
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 
-The arrivals at the macros' clock pins on rv2 are these:
+The arrivals at the macros' clock pins on rv3 are these:
 
 ========================================  ========  =====================  =====================
 Macros                                    Clock     SS (ps)                FF (ps)
 ========================================  ========  =====================  =====================
-nine leaf macros                          clk_core  244.2 to 253.7         153.9 to 162.0
-level-1 macros 0 and 1                    clk_core  263.9, 263.9           172.0, 172.1
-queue macro, read side                    clk_core  264.1                  170.9
-queue macro, write side                   clk_ctl   142.9                  81.3
+nine leaf macros                          clk_core  281.8 to 287.0         177.3 to 181.0
+level-1 macros 0 and 1                    clk_core  289.4, 289.5           184.6, 184.7
+queue macro, read side                    clk_core  288.6                  184.1
+queue macro, write side                   clk_ctl   103.4                  58.4
 ========================================  ========  =====================  =====================
 
 The port-register column is the largest distance of a register at a port
-from its clock's mean. The project's rule is 30 ps, and on rv2 every port
-register lies within 16.0 ps of the mean at SS and 12.8 ps at FF. The skew
-over all clk_core registers is 26.2 ps at SS (rv1 22.2 ps), above the 25 ps
-that the tree builder is set to, while the rule holds the port registers
-alone. The sign-off clocks check measures the tree with its own method.
-It passed rv2's in the whole sign-off of rv2, with a port skew of 13.1 ps
-on clk_core at SS (10.8 ps at TT) and 3.4 ps on clk_ctl, and a worst clock
-slew of 29.8 ps at TT. rl5's trees have a clk_core mean of 234.2 ps (SS) and
-150.3 ps (FF) and a clk_ctl mean of 122.7 and 75.3 ps (``make
-clock-report``), and rl5's sign-off gives a port skew on clk_core of
+from its clock's mean. The project's rule is 30 ps, and on rv3 every port
+register lies within 10.3 ps of the mean at SS and 9.7 ps at FF. The skew
+over all clk_core registers is 22.1 ps at SS and 20.5 ps at FF, within the
+25 ps that the tree builder is set to, although the rule holds the port
+registers alone. The sign-off clocks check measures the tree with its own
+method. It passed rv3's in the whole sign-off of rv3, with a port skew of
+9.3 ps on clk_core at SS (8.8 ps at TT) and at most 2.6 ps on clk_ctl (FF),
+and a worst clock slew of 27.2 ps at TT. rl5's trees have a clk_core mean
+of 234.2 ps (SS) and 150.3 ps (FF) and a clk_ctl mean of 122.7 and 75.3 ps
+(``make clock-report``), and rl5's sign-off gives a port skew on clk_core of
 12.9 ps at SS and 9.9 ps at TT.
 
 The timing models are written without the clock port's driver, and their
-clock pins carry less insertion than the table. On rv2 the mean arrival of
-clk_core in the models is 250.3 ps (SS), 194.8 ps (TT) and 165.2 ps (FF), and
-that of clk_ctl 118.3, 91.2 and 76.4 ps. At SS this is 9.1 ps below the table
-for clk_core and 26.5 ps below it for clk_ctl.
+clock pins carry less insertion than the table. On rv3 the mean arrival of
+clk_core in the models is 279.5 ps (SS), 217.3 ps (TT) and 184.3 ps (FF), and
+that of clk_ctl 84.1, 65.9 and 56.2 ps. At SS this is 10.8 ps below the table
+for clk_core and 20.7 ps below it for clk_ctl.
 
 Port budgets
 ------------
@@ -466,7 +468,7 @@ rst_core_n and rst_ctl_n are asynchronous. Each goes through a reset
 synchronizer, and the constraints bound the pins' paths at 1.0 ns with
 set_max_delay.
 
-The margins below are those of rv2's models, without derates. An input's
+The margins below are those of rv3's models, without derates. An input's
 setup must fit within the period less the budget, the setup uncertainty and
 the mean arrival, and an output's clock-to-output within the period less the
 budget and the uncertainty, plus the mean arrival. Hold is against the
@@ -477,57 +479,60 @@ zero transition and, at an output, at 10 fF beyond the pin's own net.
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
                                                                             (ps)
 ======  ==============================  ===============  =================  ===================
-SS      lkp_valid, lkp_key, lkp_tag     setup            170.3 lkp_valid    67.2 lkp_tag[4]
-SS      lkp_ready                       clock to output  307.4              170.4
-SS      res_*                           clock to output  131.4 res_tag[7]   159.1 res_valid
-SS      clk_ctl inputs                  setup            2,149.6            24.6 reg_wdata[27]
-                                                         upd_data[41]
-SS      clk_ctl outputs                 clock to output  2,025.5            166.4 reg_rdata[8]
-                                                         reg_rdata[28]
-TT      lkp_valid, lkp_key, lkp_tag     setup            268.5 lkp_valid    48.8 lkp_tag[4]
-TT      lkp_ready                       clock to output  384.7              109.6
-TT      res_*                           clock to output  234.5 res_tag[7]   110.2 res_valid
-TT      clk_ctl inputs                  setup            2,195.7            16.3 reg_wdata[27]
-                                                         upd_data[41]
-TT      clk_ctl outputs                 clock to output  2,105.2            111.0 reg_rdata[8]
-                                                         reg_rdata[28]
-FF      lkp_valid, lkp_key, lkp_tag     setup            315.1 lkp_valid    36.2 lkp_tag[4]
-FF      lkp_ready                       clock to output  427.1              73.2
-FF      res_*                           clock to output  292.6 res_tag[7]   82.5 res_valid
-FF      clk_ctl inputs                  setup            2,217.0            11.8 reg_wdata[27]
-                                                         upd_data[41]
-FF      clk_ctl outputs                 clock to output  2,147.6            79.9 reg_rdata[8]
-                                                         reg_rdata[28]
+SS      lkp_valid, lkp_key, lkp_tag     setup            154.1 lkp_valid    98.0 lkp_tag[0]
+SS      lkp_ready                       clock to output  183.8              298.8
+SS      res_*                           clock to output  160.6 res_tag[0]   137.2 res_corrected
+SS      clk_ctl inputs                  setup            2,151.9            17.7 reg_wdata[26]
+                                                         reg_wdata[5]
+SS      clk_ctl outputs                 clock to output  2,017.9            165.5 reg_rdata[14]
+                                                         reg_rdata[11]
+TT      lkp_valid, lkp_key, lkp_tag     setup            264.9 lkp_valid    67.6 lkp_tag[0]
+TT      lkp_ready                       clock to output  290.0              204.0
+TT      res_*                           clock to output  257.8 res_tag[0]   88.3 res_corrected
+TT      clk_ctl inputs                  setup            2,194.2            8.8 reg_wdata[26]
+                                                         reg_addr[6]
+TT      clk_ctl outputs                 clock to output  2,103.3            110.9 reg_rdata[14]
+                                                         reg_rdata[11]
+FF      lkp_valid, lkp_key, lkp_tag     setup            322.7 lkp_valid    48.3 lkp_tag[0]
+FF      lkp_ready                       clock to output  351.2              148.0
+FF      res_*                           clock to output  310.2 res_tag[1]   59.3 res_corrected
+FF      clk_ctl inputs                  setup            2,216.9            4.9 reg_wdata[26]
+                                                         reg_addr[6]
+FF      clk_ctl outputs                 clock to output  2,150.2            80.5 reg_rdata[14]
+                                                         reg_rdata[11]
 ======  ==============================  ===============  =================  ===================
 
 The table is written by ``scripts/handoff_margins.py`` from the views of
 ``make rt-handoff``. With the derates of its own constraints (5%, and 10% on
-the macros) the block's setup slack on rv2 is lower: at SS 123.84 ps at
-lkp_valid, 272.89 ps at lkp_ready and 89.99 ps at res_tag[7]
+the macros) the block's setup slack on rv3 is lower: at SS 105.07 ps at
+lkp_valid, 144.63 ps at lkp_ready and 122.42 ps at res_tag[0]
 (``lpm_slice_ss.rpt``). The sign-off command checks these budgets on the
 block itself. On rl5's models (``make handoff``) the least margins at SS are
 199.2 ps at lkp_valid, 280.6 ps at lkp_ready and 161.5 ps at res_tag[7].
 
-The least hold margin of an interface port on rv2 is that of reg_wdata[27],
-11.8 ps on the FF model (rl5 6.1 ps and sg3 6.0 ps, both at reg_wdata[25]).
+The least hold margin of an interface port on rv3 is that of reg_wdata[26],
+4.9 ps on the FF model (rl5 6.1 ps and sg3 6.0 ps, both at reg_wdata[25]).
 In the session that writes the models, which has no driving cell at the
-inputs, the block's own hold slack there with its derates is +3.79 ps at TT
-and +1.39 ps at FF (``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). On rl5 and
-sg3 the same slack at reg_wdata[25] is negative, -5.12 ps and -3.81 ps at
-FF. With the BUFx4_ASAP7_75t_R driver of the constraints, no functional hold
-path in rv2's whole sign-off has less than +7.1 ps at FF, and that least one
-starts at a scan input (see below). The chip's own driver and derates decide
-this port's hold, so the chip's timing must check it.
+inputs, the block's own hold slack there with its derates is +0.42 ps at TT
+and -1.77 ps at FF (``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). On rl5 and
+sg3 the same slack at reg_wdata[25] is negative as well, -5.12 ps and
+-3.81 ps at FF. With the BUFx4_ASAP7_75t_R driver of the constraints, no
+functional hold path in rv3's whole sign-off has less than +7.6 ps at FF,
+and that least one starts at a scan input (see below). At reg_wdata[26] it
+gives +8.0 ps. The chip's own driver and derates decide this port's hold, so
+the chip's timing must check it.
 
 The hand-off check does not judge the scan ports. In the same session, under
 the functional constraints, the block's own least hold slack at a scan input
-on rv2 is +6.15 ps at SS (scan_in[4]) and +3.36 ps at TT and -3.91 ps at FF
-(scan_in[6]), the lowest of any port at each corner. sg3's least is
+on rv3 is +18.59 ps at SS, +9.15 ps at TT and -2.62 ps at FF, each at
+scan_in[3]. At FF it is the lowest of any port, while at SS and TT
+reg_wdata[26] has less (+6.04 and +0.42 ps). sg3's least is
 +1.18 ps at TT (scan_in[3]), and rl5's +3.62 ps at TT (scan_in[4]). With
-the driver of the constraints, the whole sign-off of rv2 gives +7.1 ps at
-FF, +14.3 ps at TT and +25.5 ps at SS from scan_in[6] to the scan input of
-u_lookup.m2_part_double_q[2], the worst functional hold slack at each
-corner. The chip's timing must check the scan inputs' hold with its own
+the driver of the constraints, the whole sign-off of rv3 gives +7.6 ps at
+FF, +20.4 ps at TT and +40.3 ps at SS from scan_in[3] to the scan input of
+u_lookup.u_root.lookup_key_q[422]. At FF this is the worst functional hold
+slack, and at TT and SS the worst is that of reg_wdata[23], with +15.4 and
++28.8 ps. The chip's timing must check the scan inputs' hold with its own
 driver.
 
 Timing models
@@ -548,7 +553,7 @@ variation derates and without clock uncertainty. The chip applies its own to
 the block's arcs. The block's constraints give the macros twice the derate,
 because their views are typical only. On rt5 no timed path ran from an input
 port to a macro or from a macro to an output port, so the models needed no
-such extra derate. This has not been checked on rv2, rl5 or sg3.
+such extra derate. This has not been checked on rv3, rl5 or sg3.
 
 Each model holds setup and hold checks on 155 inputs and rising-edge arcs,
 early and late, on 67 outputs, for the lookup, result, update and register
@@ -570,17 +575,17 @@ the budgets from the reference register whose arrival is nearest the mean,
 while the model's margins count from the mean itself, so the check takes
 that register's offset out. At an input the arrival at the port less the
 budget is the reference register's arrival, and at an output the required
-time less the period, the budget and the uncertainty. On rv2 the offset lies
-between -2.3 and +6.3 ps at SS, -1.5 and +5.9 ps at TT and -0.9 and +6.1 ps
+time less the period, the budget and the uncertainty. On rv3 the offset lies
+between +0.1 and +4.6 ps at SS, -0.1 and +5.2 ps at TT and -1.5 and +4.8 ps
 at FF.
 
 With the offset out, the model and the block share every cell and wire delay.
 What is left is the rounding of the two files (0.01 ps each) and, at an
 output, the port's net, which the model folds into its table's load axis and
 which the check reads linearly between two load points. That share grows
-with the net's resistance times the load beyond the pin. On rv2 the largest
-difference between model and block is 0.57 ps at TT. The agreement is
-2 ps, which leaves room for a longer port net on a later layout.
+with the net's resistance times the load beyond the pin. On rv3 the largest
+difference between model and block is 0.57 ps, at SS and at TT. The
+agreement is 2 ps, which leaves room for a longer port net on a later layout.
 Errors of the kind that the check is there for are larger, such as derates
 built into a model or the clock port's driver counted into its arcs (run
 record Hand-off views of rt5). Note that the model and the block's own
@@ -588,8 +593,8 @@ timing come from one session, so an error common to both, such as wrong
 parasitics or libraries, passes this comparison and is left to the corner
 order and the read-back.
 
-On rv2 the model agrees with the block within -0.43 to +0.56 ps at SS, -0.57
-to +0.29 ps at TT and -0.42 to +0.34 ps at FF (rl5: -0.44 to +0.88, -0.44 to
+On rv3 the model agrees with the block within -0.57 to +0.32 ps at SS, -0.57
+to +0.15 ps at TT and -0.44 to +0.19 ps at FF (rl5: -0.44 to +0.88, -0.44 to
 +0.35 and -0.42 to +0.19 ps; sg3: -0.51 to +0.40, -0.56 to +0.61 and -0.31 to
 +0.35 ps). An earlier form of the check asked 20 ps with the reference
 offset left in, and its replacement is described in the run record Hand-off
@@ -642,22 +647,23 @@ there is no lockup latch.
 =====  ========  ========  ==============  ================  ============
 Chain  Clock     Flops     scan_in x (um)  scan_out x (um)   At scan_out
 =====  ========  ========  ==============  ================  ============
-0      clk_core  2,055     21.660          22.620            inverted
-1      clk_core  2,056     60.588          61.596            true
-2      clk_core  2,055     99.564          100.572           inverted
-3      clk_core  2,056     138.540         139.500           true
-4      clk_core  2,055     177.468         178.476           inverted
-5      clk_core  2,056     216.444         217.452           true
-6      clk_core  2,056     255.420         256.428           true
+0      clk_core  2,057     21.660          22.620            inverted
+1      clk_core  2,057     60.588          61.596            inverted
+2      clk_core  2,057     99.564          100.572           inverted
+3      clk_core  2,057     138.540         139.500           inverted
+4      clk_core  2,057     177.468         178.476           inverted
+5      clk_core  2,057     216.444         217.452           inverted
+6      clk_core  2,057     255.420         256.428           inverted
 7      clk_ctl   223       294.348         295.356           inverted
 =====  ========  ========  ==============  ================  ============
 
-On rv2 the chains hold all 14,612 scan flops, and rl5's and sg3's chains
-have the same lengths (the scan stitch in each layout's placement log). The
+On rv3 the chains hold all 14,622 scan flops (the scan stitch in its
+placement log). rl5's and sg3's chains hold 14,612, in chains of 2,055 and
+2,056 flops, and their last column differs accordingly. The
 shift check (``make scan-shift``) traces each chain, shifts a pattern
 through it in the simulator and finds the pattern at scan_out after exactly
-the chain's length. It passed on rv2's routed database in ``make
-rt-checks`` (run so7), on sg3's in ``make sg-checks`` and on rl5's in
+the chain's length. It passed on rv3's routed database in ``make
+rt-checks`` (run so9), on sg3's in ``make sg-checks`` and on rl5's in
 ``make scan-shift`` (run so8). Each flop has only an inverted output, and a
 chain passes the pattern unchanged where the count of inversions along it is
 even and inverted where it is odd (the last column, which follows from the
@@ -673,16 +679,16 @@ estimates.
 
 * The static drop and the workload power take the macros at their stated
   power of 2.0 mW for each SRAM and 0.5 mW for the register file, added to
-  their Liberty power. In the workload at TT rv2 draws 48.675 mW (whole
-  sign-off of rv2): 36.537 mW in the macros, 3.392 mW in the clock trees,
-  4.510 mW in the flops and 4.236 mW in the other cells. Of the Liberty
-  power, 19.394 mW is internal, 4.888 mW switching and 1.893 mW leakage,
+  their Liberty power. In the workload at TT rv3 draws 48.946 mW (whole
+  sign-off of rv3): 36.584 mW in the macros, 3.442 mW in the clock trees,
+  4.560 mW in the flops and 4.360 mW in the other cells. Of the Liberty
+  power, 19.558 mW is internal, 4.988 mW switching and 1.900 mW leakage,
   1.547 mW of it in the twelve macro views (128.9 uW each). rl5 draws
   48.208 mW.
 * The macro arcs in the block's own timing are the typical ones at every
   corner, and the block's internal paths through the macros rest on them.
   The models' port arcs rest on them only where a timed path runs between a
-  data port and a macro. None did on rt5, and none of rv2, rl5 and sg3 has
+  data port and a macro. None did on rt5, and none of rv3, rl5 and sg3 has
   been checked (see Timing models).
 * The clock insertion to the macros and the loads of the macro nets come from
   the abstract pins.
@@ -692,9 +698,9 @@ estimates.
 Netlists, parasitics and constraints
 ------------------------------------
 
-On rv2 the functional netlist has the 245 signal ports and 130,759
+On rv3 the functional netlist has the 245 signal ports and 129,784
 instances, the 12 macros among them. The physical netlist adds the supply
-ports and the 170,069 fill, decap and tap cells, 300,828 instances in all
+ports and the 170,125 fill, decap and tap cells, 299,909 instances in all
 (rl5 127,891 and 297,954, sg3 131,365 and 296,195). The SPEF and the
 GDS are byte-for-byte copies of the routed database's. Each SDC file is the
 mode's clock file followed by the common file, with the driving cell kept.
@@ -748,77 +754,85 @@ timing script with the removal of the derates made a no-op.
 What was run
 ------------
 
-The views of all three layouts were written and checked by ``make
-rt-handoff``, ``make sg-handoff`` and ``make handoff`` on a clean clone at
-commit 55673ae, whose routed databases are given below by the first eight
-digits of the SHA-256 of ``5_2_route.odb``. On that clone rv2 and rl5 were
-laid out again from the floorplan at 8 threads, because the speed grade's
-flow script is counted among their floorplan inputs, and both routed
-databases came out bit for bit as before. Each layout's views passed the
+The views of rv3 were written and checked by ``make rt-handoff-cases`` in
+run so9, on a clean clone of commit e34ebdc, where ``make rt-checks`` had
+laid rv3 out from synthesis at 8 threads. Its views passed the check above,
+the three Liberty files and the abstract read back with no warning, and all
+23 bad inputs were caught. In ``make rt-checks`` of the same run the
+layout checks, the clock report on the routed database with its SPEF (with
+``CLOCK_REPORT_DB`` and ``CLOCK_REPORT_SPEF`` naming the layout's
+``6_final.odb`` and ``6_final.spef``), the shift check through all eight
+chains with its bad inputs, and the four-state run of rv3's netlist passed.
+
+The views of rl5 and sg3 were written and checked by ``make handoff`` and
+``make sg-handoff`` on a clean clone at commit 55673ae. On that clone rl5
+was laid out again from the floorplan at 8 threads, because the speed
+grade's flow script is counted among its floorplan inputs, and its routed
+database came out bit for bit as before. Each layout's views passed the
 check above, and the three Liberty files and the abstract read back with no
-warning. ``make rt-handoff-cases``, ``make sg-handoff-cases`` and ``make
-handoff-cases`` wrote and checked the views again, with the same check
-output, and all 23 bad inputs were caught on each layout. The layout checks
-(``make rt-layout-checks``, ``make sg-layout-checks`` and ``make
-layout-checks``) and the clock report on each routed database with its SPEF
-(``make rt-clock-report``, ``make sg-clock-report`` and ``make
-clock-report``, with ``CLOCK_REPORT_DB`` and ``CLOCK_REPORT_SPEF`` naming
-the layout's ``6_final.odb`` and ``6_final.spef``) passed on all three. The
-shift check through all eight chains passed on each layout in runs so7 and
-so8 (``make rt-checks``, ``make sg-checks`` and ``make scan-shift``), with
-the four-state run of rv2's and sg3's netlists, and the bad inputs of the
-layout checks and of the clock report were caught there on rl5.
+warning. ``make sg-handoff-cases`` and ``make handoff-cases`` wrote and
+checked the views again, with the same check output, and all 23 bad inputs
+were caught on each layout. The layout checks (``make sg-layout-checks`` and
+``make layout-checks``) and the clock report on each routed database with
+its SPEF (``make sg-clock-report`` and ``make clock-report``) passed on both.
+The shift check through all eight chains passed on each in run so8 (``make
+sg-checks`` and ``make scan-shift``), with the four-state run of sg3's
+netlist, and the bad inputs of the layout checks and of the clock report
+were caught there on rl5. The routed databases are given below by the first
+eight digits of the SHA-256 of ``5_2_route.odb``.
 
 ======  ============================================  ===============
 Run     Layout                                        Routed database
 ======  ============================================  ===============
-rv2     revision 2 at 1.0 GHz (``make rt-final``)     e4913a36
+rv3     revision 2 at 1.0 GHz (``make rt-final``)     c98af855
 rl5     revision 1 at 1.0 GHz (``make final``)        a172883f
 sg3     speed grade at 0.909 ns (``make sg-final``)   42cc08b7
 ======  ============================================  ===============
 
-rv2's whole sign-off is run so7, ``signoff run
-signoff/lpm_slice_rev2.toml`` on a clean clone of commit 432911e, followed
-by ``make rt-ir-stated`` and ``make rt-shift-ir``. That commit differs from
-55673ae only in the speed grade's flow and in the verification plan. The
-sign-off ends SIGNOFF OPEN with 26 checks passed and only the static drop
-open, a tool item.
+rv3's whole sign-off is run so9, ``signoff run
+signoff/lpm_slice_rev2.toml`` on a clean clone of commit e34ebdc after
+``make rt-checks``, followed by ``make rt-ir-stated``, ``make rt-shift-ir``
+and ``make rt-handoff-cases``. The sign-off ends SIGNOFF OPEN with 26 checks
+passed and only the static drop open, a tool item.
 
 =====================  ===========================================================
-Item                   rv2 (run so7)
+Item                   rv3 (run so9)
 =====================  ===========================================================
-setup, func mode       +47.3 ps at SS, from u_lookup.u_root.lookup_key_q[1731] to
-                       u_lookup.r1_child_cw_q[12] (TT +240.3 ps, FF +297.0 ps)
-hold, func mode        +7.1 ps at FF, +14.3 ps at TT and +25.5 ps at SS, each from
-                       scan_in[6] to the scan input of u_lookup.m2_part_double_q[2]
-output hold            +47.1 ps at FF, from u_lookup.a2_select_q[1] to scan_out[2]
-setup, shift mode      +163.5 ps at SS, from rst_core_n to u_updater.loop_lo[6]
-clocks                 port skew 13.1 ps on clk_core at SS (10.8 ps at TT) and
-                       3.4 ps on clk_ctl, worst clock slew 29.8 ps at TT
-power, workload, TT    48.675 mW (see Estimates)
-static drop            3.7936% on VDD and 4.0704% on VSS, open
+setup, func mode       +43.8 ps at SS, from u_lookup.u_root.lookup_key_q[420] to
+                       u_lookup.r1_child_cw_q[8] (TT +228.7 ps, FF +293.6 ps)
+hold, func mode        +7.6 ps at FF, from scan_in[3] to the scan input of
+                       u_lookup.u_root.lookup_key_q[422] (+20.4 ps at TT and
+                       +40.3 ps at SS), and +15.4 ps at TT and +28.8 ps at SS
+                       from reg_wdata[23] to reg_wdata_q[23]
+output hold            +58.8 ps at FF, from u_lookup.res_corrected_q to
+                       res_corrected
+setup, shift mode      +184.5 ps at SS, from rst_core_n to u_updater.root_entry[5]
+clocks                 port skew 9.3 ps on clk_core at SS (8.8 ps at TT) and at
+                       most 2.6 ps on clk_ctl (FF), worst clock slew 27.2 ps at TT
+power, workload, TT    48.946 mW (see Estimates)
+static drop            3.838% on VDD and 4.182% on VSS, open
                        (see Static IR drop)
-``make rt-ir-stated``  2.57% on VDD and 2.82% on VSS
-``make rt-shift-ir``   2.60% on VDD and 2.98% on VSS, within 3%
-coverage               97.07% of lines (1,952 of 2,011) and 96.89% of branches
-                       (934 of 964)
-mutants                26 of 30 general and 18 of 20 control caught, one proved
-                       equivalent and 96, 104 and 112 set aside by rule. The
-                       survivors are 5, 7, 9 and 17 (general) and 103 and 111
+``make rt-ir-stated``  2.61% on VDD and 2.83% on VSS
+``make rt-shift-ir``   2.61% on VDD and 2.98% on VSS, within 3%
+coverage               97.42% of lines (2,038 of 2,092) and 97.17% of branches
+                       (961 of 989)
+mutants                26 of 30 general and 18 of 20 control caught, 91 proved
+                       equivalent and 104 and 105 set aside by rule. The
+                       survivors are 5, 7, 9 and 17 (general) and 96 and 99
                        (control)
 equivalence            every output, register, clock, reset and macro input of the
                        routed netlist proved equal to the synthesized netlist,
                        with scan_en = 0
-cells                  107,751 synthesized (107,565 logic), 130,747 placed,
-                       utilization 55.53%
+cells                  108,594 synthesized (108,367 logic), 129,772 placed,
+                       utilization 55.45%
 bench workload         7 lookups in any 8 cycles with updates pending and 8 with
-                       none, 173 cycles per update (mixed stream 141, inserts 91,
-                       deletes 173), latency 7 cycles
+                       none, 156 cycles per update (mixed stream 124, inserts 91,
+                       deletes 156), latency 7 cycles
 =====================  ===========================================================
 
 The sign-off's RTL check against revision 2's patched RTL passed as well.
-It is not a full proof, since 3,593 of 45,834 compare points, among them
-3,509 register next states and 84 macro inputs, rest on 64 random runs of
+It is not a full proof, since 3,637 of 45,864 compare points, among them
+3,553 register next states and 84 macro inputs, rest on 64 random runs of
 20,000 cycles, which showed no difference.
 
 The whole sign-offs of rl5 and sg3 ran in run so8, on the same clean clone
@@ -842,9 +856,9 @@ The following lie beyond the views and were not done:
 * No chip-level timing run has read the models, and none has compared them
   with flat timing of the block inside a chip. Hold inside a block can come
   out a few picoseconds worse in flat timing than alone. The least hold
-  margin at an interface port is 11.8 ps on rv2 (reg_wdata[27], FF), and the
+  margin at an interface port is 4.9 ps on rv3 (reg_wdata[26], FF), and the
   hold at the scan inputs, which the hand-off check does not judge, is
-  +7.1 ps at scan_in[6] in rv2's sign-off (see Port budgets).
+  +7.6 ps at scan_in[3] in rv3's sign-off (see Port budgets).
 * The abstract was not placed in a chip floorplan. The chip's routing on the
   reserved tracks, the placement rule on the feed lattice and the feeds on
   the straps were not tried.
