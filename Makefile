@@ -75,7 +75,7 @@ stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
 .PHONY: all platform synth synth-units floorplan power-sources ir-estimate scan-shift shift-ir shift-ir-cases place resize \
 	cts grt route final checks checks-resized check-floorplan check-floorplan-cases equiv model test ci signoff early clean FORCE \
-	trial-power uniform-power ir-trial ir-sweep congestion-map clock-report clock-report-cases layout-checks layout-checks-cases pictures stack-probe four-state four-state-cases random-start handoff handoff-cases unit unit-cases unit-updater
+	trial-power uniform-power ir-trial ir-sweep congestion-map clock-report clock-report-cases layout-checks layout-checks-cases pictures stack-probe four-state four-state-cases random-start handoff handoff-cases unit unit-cases unit-updater unit-updater-cases
 
 all: place
 
@@ -528,6 +528,10 @@ unit-updater:
 		else echo "FAIL  $$run, see $$log"; status=1; fi; \
 	done; exit $$status
 
+# the edit-pass check of the updater bench on two changed copies of the updater, each of which must fail it
+unit-updater-cases:
+	BUILD=$(abspath $(BUILD))/unit/updater_cases UNIT_JOBS=4 UNIT_CFLAGS=-O0 sh tests/unit/updater/cases.sh
+
 # protocol models
 model:
 	$(MAKE) -C model
@@ -542,7 +546,7 @@ test ci:
 FINAL_CHECKS = CLOCK_REPORT_DB=$(ORFS_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef
 SIGNOFF_ARGS ?=
 signoff: final
-	$(MAKE) --no-print-directory unit unit-cases unit-updater
+	$(MAKE) --no-print-directory unit unit-cases unit-updater unit-updater-cases
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory layout-checks layout-checks-cases
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) clock-report clock-report-cases

@@ -235,6 +235,25 @@ module updater_tb;
     end
   end
 
+  // endpoints tested in an edit pass (specification, Reserve and refusal). lo_removed rises in the edit phase only
+  // when lo is tested there; hi_removed rises there when hi1 is tested at the end of its own pass (from
+  // S_L1_LOOP) or in lo's leaf (from S_LEAF_REMOVE_NEXT)
+  int edit_tested_lo = 0, edit_tested_hi_own = 0, edit_tested_hi_in_lo = 0;
+  logic lo_removed_q = 1'b0, hi_removed_q = 1'b0;
+  logic hi_from_loop = 1'b0;
+  always @(posedge clk) begin
+    if (!reset && !dut.removal_phase) begin
+      if (dut.lo_removed && !lo_removed_q) edit_tested_lo++;
+      if (dut.hi_removed && !hi_removed_q) begin
+        if (hi_from_loop) edit_tested_hi_own++;
+        else edit_tested_hi_in_lo++;
+      end
+    end
+    lo_removed_q <= dut.lo_removed;
+    hi_removed_q <= dut.hi_removed;
+    hi_from_loop <= dut.state == dut.S_L1_LOOP;
+  end
+
   int corrected_total = 0, uncorrectable_total = 0;
   logic [31:0] last_location = '0;
   always @(posedge clk) begin
@@ -1070,8 +1089,16 @@ module updater_tb;
     $display("committed inserts %0d, mean %0d, max %0d cycles; committed deletes %0d, mean %0d, max %0d cycles",
              kind_count[0], kind_count[0] ? kind_cycles[0] / kind_count[0] : 0, kind_max[0],
              kind_count[1], kind_count[1] ? kind_cycles[1] / kind_count[1] : 0, kind_max[1]);
+    $display("endpoints tested in an edit pass: lo %0d, hi1 %0d in its own pass and %0d in lo's leaf, of %0d committed deletes",
+             edit_tested_lo, edit_tested_hi_own, edit_tested_hi_in_lo, kind_count[1]);
     $display("updates %0d, mean cycles per update %0d, slot accesses l1 %0d/%0d leaf %0d/%0d", updates_total,
              updates_total ? cycles_total / updates_total : 0, l1_reads, l1_writes, leaf_reads, leaf_writes);
+    // a run of ten or more deletes must test some lo and some hi1 in their own edit passes; without it each
+    // endpoint takes a removal walk, which keeps the tree right but slows every delete
+    if (kind_count[1] >= 10 && (edit_tested_lo == 0 || edit_tested_hi_own == 0)) begin
+      $display("ERROR: %0d committed deletes and no lo or no hi1 tested in its own edit pass", kind_count[1]);
+      errors++;
+    end
     if (errors == 0) $display("UNIT PASS");
     else $fatal(1, "UNIT FAIL (%0d errors)", errors);
     $finish;
