@@ -13,11 +13,11 @@ and reads ID 0x4C504D02 (interface, Clearing counters), so software can tell
 the two revisions apart by the ID register. rv3 is laid out from revision 2's
 patched sources through revision 1's whole flow, with revision 1's
 floorplan, pins, grid, feeds and settings (specification, Revision 2).
-``make rt-final`` builds it in ``build/rt``. Revision 1 is run rl5 (ID
+``make rt-final`` builds it in ``build/rt``. Revision 1 is run rl6 (ID
 0x4C504D01), which ``make final`` builds from the unpatched sources in
 ``build/``.
 
-rv3 and rl5 have the same die, pins, macro places, power grid and feeds, and
+rv3 and rl6 have the same die, pins, macro places, power grid and feeds, and
 their DEFs hold the same pin shapes, macro positions and supply wiring. Their
 cells, placement, clock trees and wires are their own. The floorplan has the
 level-1 pair stacked at the core's north-east corner, with both macros facing
@@ -28,23 +28,25 @@ straps come every 5 um.
 No threshold-voltage swaps are made on rv3 after the flow, so its power and
 its SLVT share are those that the flow leaves. SLVT cells are 18.72% of its
 129,772 standard cells without fill, decap and tap (24,290 cells, layout
-checks in ``make rt-checks``), and 18.22% of rl5's 127,879.
+checks in ``make rt-checks``), and 18.70% of rl6's 127,480.
 
-The figures in these notes are rv3's unless they name rl5 or sg3. The few
+The figures in these notes are rv3's unless they name rl6 or sg4. The few
 figures that rest on an earlier run name it and say why they still apply.
-rv3's whole sign-off figures are those of run so9 (see What was run).
+The whole sign-off figures are those of run so10, where rv3's repeated run
+so9's (see What was run).
 
 On rv3 the views pass the hand-off check, with the models' margins within
 -0.57 to +0.32 ps of the block's own over 222 ports at SS. rv3's whole
-sign-off ends open on the static drop alone, a tool item, with 26 checks
-passed, and so does rl5's (see
-Static IR drop and What was run).
+sign-off ends open on the static drop alone, a tool item, with 27 checks
+passed. rl6's ends open on the static drop alone too, which the project's
+own estimate finds over 3% on VSS with the stated power alone (3.02%), so
+on revision 1 it is a design miss (see Static IR drop and What was run).
 
 Speed grade
 -----------
 
 The speed grade is revision 2 laid out anew for clk_core at 0.909 ns, run
-sg3 (specification, Speed grade), which ``make sg-final`` builds in
+sg4 (specification, Speed grade), which ``make sg-final`` builds in
 ``build/sg``. It has revision 2's function and ID and rv3's die, pins, macro
 places, grid and feeds, so it drops into the same site as rv3. Its cells,
 placement, clock tree and wires are its own. clk_ctl, scan shift and the
@@ -52,46 +54,47 @@ port budgets are unchanged, and the crossings' bounds are 0.909 ns.
 
 ``make sg-handoff`` writes its views into ``build/sg/handoff`` and checks
 them at 0.909 ns, with the same files as below. The SDC files set clk_core
-to 909 ps. On sg3 the views pass the hand-off check, with the models'
-margins within -0.51 to +0.40 ps of the block's own over 222 ports at SS.
+to 909 ps. On sg4 the views pass the hand-off check, with the models'
+margins within -0.45 to +0.53 ps of the block's own over 222 ports at SS.
 
-The margins of sg3's models, as the table under Port budgets gives them for
+The margins of sg4's models, as the table under Port budgets gives them for
 rv3, with the period at 0.909 ns:
 
 ======  ==============================  ===============  =================  ===================
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
                                                                             (ps)
 ======  ==============================  ===============  =================  ===================
-SS      lkp_valid, lkp_key, lkp_tag     setup            117.4 lkp_valid    67.2 lkp_tag[2]
-SS      lkp_ready                       clock to output  167.8              225.9
-SS      res_*                           clock to output  109.9 res_tag[1]   172.7 res_corrected
-SS      clk_ctl inputs                  setup            2,151.1            20.5 reg_wdata[25]
-                                                         upd_data[54]
-SS      clk_ctl outputs                 clock to output  1,992.7            168.7 reg_rdata[5]
-                                                         reg_rdata[30]
-TT      lkp_valid, lkp_key, lkp_tag     setup            209.4 lkp_valid    50.9 lkp_tag[0]
-TT      lkp_ready                       clock to output  240.3              164.4
-TT      res_*                           clock to output  192.4 res_tag[1]   116.9 res_corrected
-TT      clk_ctl inputs                  setup            2,196.6            11.9 reg_wdata[25]
-                                                         upd_data[17]
-TT      clk_ctl outputs                 clock to output  2,084.7            113.8 reg_rdata[6]
-                                                         reg_rdata[30]
-FF      lkp_valid, lkp_key, lkp_tag     setup            260.1 lkp_valid    37.2 lkp_key[14]
-FF      lkp_ready                       clock to output  282.1              127.1
-FF      res_*                           clock to output  238.0 res_tag[1]   84.5 res_corrected
-FF      clk_ctl inputs                  setup            2,215.9            6.0 reg_wdata[25]
-                                                         upd_data[17]
-FF      clk_ctl outputs                 clock to output  2,134.3            82.1 reg_rdata[6]
-                                                         reg_rdata[30]
+SS      lkp_valid, lkp_key, lkp_tag     setup            124.2 lkp_valid    88.3 lkp_tag[5]
+SS      lkp_ready                       clock to output  221.7              165.2
+SS      res_*                           clock to output  95.5 res_tag[3]    160.6
+                                                                            res_next_hop[7]
+SS      clk_ctl inputs                  setup            2,150.1            19.7 reg_wdata[29]
+                                                         reg_wdata[23]
+SS      clk_ctl outputs                 clock to output  1,985.2            165.2 reg_rdata[10]
+                                                         reg_rdata[28]
+TT      lkp_valid, lkp_key, lkp_tag     setup            210.3 lkp_valid    64.5 lkp_key[0]
+TT      lkp_ready                       clock to output  292.8              109.7
+TT      res_*                           clock to output  188.7 res_tag[3]   101.3 res_corrected
+TT      clk_ctl inputs                  setup            2,194.0            13.3 reg_wdata[29]
+                                                         reg_wdata[23]
+TT      clk_ctl outputs                 clock to output  2,084.9            110.2 reg_rdata[10]
+                                                         reg_rdata[28]
+FF      lkp_valid, lkp_key, lkp_tag     setup            254.2 lkp_valid    42.6 lkp_key[0]
+FF      lkp_ready                       clock to output  332.4              76.3
+FF      res_*                           clock to output  239.5 res_tag[3]   66.3 res_corrected
+FF      clk_ctl inputs                  setup            2,216.8            9.7 reg_wdata[29]
+                                                         reg_wdata[23]
+FF      clk_ctl outputs                 clock to output  2,139.4            79.0 reg_rdata[6]
+                                                         reg_rdata[28]
 ======  ==============================  ===============  =================  ===================
 
-The lookup inputs keep about three quarters of rv3's setup margin on sg3
-(117.4 against 154.1 ps at SS), and lkp_ready and the result outputs have
-less as well (167.8 and 109.9 ps against 183.8 and 160.6 ps). The mean
-clk_core arrival in sg3's models is 229.2 ps (SS), 176.8 ps (TT) and
-149.2 ps (FF).
+The lookup inputs keep about four fifths of rv3's setup margin on sg4
+(124.2 against 154.1 ps at SS), lkp_ready has more (221.7 against
+183.8 ps) and the result outputs less (95.5 against 160.6 ps). The mean
+clk_core arrival in sg4's models is 263.5 ps (SS), 206.7 ps (TT) and
+176.4 ps (FF).
 
-sg3's clock trees, from the clock report on its routed database with its
+sg4's clock trees, from the clock report on its routed database with its
 extracted parasitics (``make sg-clock-report`` with the database and SPEF
 that ``make sg-checks`` gives it):
 
@@ -99,39 +102,39 @@ that ``make sg-checks`` gives it):
 Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
                                                                             from mean (ps)
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
-clk_core  SS      14,401     229.8       238.2       258.4       28.6       8.3
-clk_core  FF      14,401     141.3       153.4       163.0       21.7       7.3
-clk_ctl   SS      223        111.3       112.7       116.4       5.0        3.6
-clk_ctl   FF      223        70.7        72.2        76.1        5.4        4.0
+clk_core  SS      14,411     266.7       277.1       288.5       21.8       7.0
+clk_core  FF      14,411     172.1       182.4       189.9       17.9       8.3
+clk_ctl   SS      223        110.4       113.3       115.1       4.7        2.9
+clk_ctl   FF      223        63.8        67.3        70.4        6.5        3.5
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 
-The macros' clock pins lie 231.8 to 246.6 ps (SS) and 148.0 to 160.5 ps (FF)
-on clk_core, and the queue's write side 112.5 and 67.3 ps on clk_ctl. The
-layout checks pass on sg3 (``make sg-layout-checks``), with SLVT cells at
-21.25% of sg3's 131,353 standard cells, against 18.72% on rv3. sg3's shift
-check passed in ``make sg-checks`` in run so8.
+The macros' clock pins lie 269.9 to 281.9 ps (SS) and 175.2 to 187.5 ps (FF)
+on clk_core, and the queue's write side 112.8 and 62.9 ps on clk_ctl. The
+layout checks pass on sg4 (``make sg-layout-checks``), with SLVT cells at
+20.52% of sg4's 133,921 standard cells, against 18.72% on rv3. sg4's shift
+check passed in ``make sg-checks`` in run so10.
 
-sg3's whole sign-off (``make signoff-sg`` in run so8) ends open on the static
-drop alone, with 26 checks passed: setup +10.8 ps at SS (TT +174.7 ps,
-FF +233.0 ps), hold +2.6 ps at FF, shift mode +168.4 ps at SS and port skew
-8.6 ps. Its routed step moved 28 capture registers of the root compare to
-later leaf nets of their gate (specification, Speed grade), and its worst
-hold is the scan path from u_lookup.r1_child_cw_q[25] into the moved
-r1_child_cw_q[13]. In the workload at TT, with clk_core at 0.909 ns, sg3
-draws 53.118 mW, of which the macros draw 40.069 mW with their stated power
-scaled to 2.2 and 0.55 mW. The sign-off's drop is 3.99% on VDD (27.9 mV at
-level-1 macro 1) and 4.50% on VSS (31.5 mV at the east leaf macro b2_span),
-and with each macro at its stated power alone the calibrated estimate
-(``make sg-ir-stated``) gives 2.69% and 3.23%. VSS misses 3% even by that
-estimate, as on sg2 (3.11%), a design miss of the speed grade (README,
-Status).
+sg4's whole sign-off (``make signoff-sg`` in run so10) ends open on the
+static drop alone, with 27 checks passed: setup +21.8 ps at SS, from
+u_updater.nav_hi[0] to u_updater.state[5] (TT +170.4 ps, FF +221.6 ps),
+hold +11.6 ps at FF, on the scan path from u_lookup.r2_key_q[20] into
+u_lookup.r1_key_q[10], shift mode +125.8 ps at SS and port skew 8.8 ps
+(FF). Its routed step found no setup path below 3 ps and moved no register
+(specification, Speed grade). In the workload at TT, with clk_core at
+0.909 ns, sg4 draws 54.417 mW, of which the macros draw 40.101 mW with their
+stated power scaled to 2.2 and 0.55 mW. The sign-off's drop is 4.06% on VDD
+(28.4 mV at level-1 macro 1) and 4.59% on VSS (32.1 mV at the east leaf
+macro b2_span), and with each macro at its stated power alone the calibrated
+estimate (``make sg-ir-stated``) gives 2.84% and 3.04%. VSS misses 3% even
+by that estimate, as on sg3 (3.23%), a design miss of the speed grade
+(README, Status).
 
 Hand-off views
 --------------
 
 ``make rt-handoff`` writes the views from rv3's routed database into
 ``build/rt/handoff`` and checks them. ``make handoff`` does the same for
-rl5's database into ``build/handoff``, and ``make sg-handoff`` for sg3's into
+rl6's database into ``build/handoff``, and ``make sg-handoff`` for sg4's into
 ``build/sg/handoff``. Nothing in the layout flow's results is changed.
 
 =======================  ==========================================================
@@ -174,7 +177,7 @@ Pins
 
 Positions are pin centres in block coordinates, y on the west and east edges
 and x on the north and south edges, as they stand in rv3's DEF, whose pins
-rl5 and sg3 share. Each signal pin is a 0.084 um long shape at the die edge,
+rl6 and sg4 share. Each signal pin is a 0.084 um long shape at the die edge,
 0.024 um wide. The bits of a bus run in rising order of the position.
 
 =====  =====  ========================  =====================  =======
@@ -215,11 +218,11 @@ M1 to M6 are obstructed over the whole die. On M7 the obstructions are stripes
 between the reserved tracks, each kept 0.048 um clear of the track's centre,
 so the chip can route on every reserved track and on nothing else over the
 block. rv3's abstract has 1,646 such stripes and leaves the 1,646 reserved
-tracks open, as do rl5's and sg3's. The flow obstructs the reserved tracks
+tracks open, as do rl6's and sg4's. The flow obstructs the reserved tracks
 before routing, and the grid's M7 straps lie on free tracks. The layout
 checks (``make layout-checks``), which look for any shape of the block on a
 reserved track, found none on rv3's layout (``make rt-layout-checks``), on
-rl5's (``make layout-checks``) or on sg3's (``make sg-layout-checks``).
+rl6's (``make layout-checks``) or on sg4's (``make sg-layout-checks``).
 Implant layers do not appear, and the seven-layer technology has no layer
 above M7.
 
@@ -246,7 +249,7 @@ keep-out                    0.048 um on each side of a track's centre
 Supply straps and feed points
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-On rv3, as on rl5 and sg3, each net has 475 vertical M7 straps, 0.032 um
+On rv3, as on rl6 and sg4, each net has 475 vertical M7 straps, 0.032 um
 wide over the full height of the die, each on a free track. East of
 x = 150 um every 21 tracks (1.344 um) hold three straps of each net and west
 of it one, which gives 365 and 110 straps of each net. The first VDD strap is at x = 3.024 um
@@ -291,27 +294,27 @@ points to the cell rails. The sign-off adds each macro view's own power to
 the stated macro power, while the specification's IR budget takes the stated
 power alone, and with both it finds more than 3% on each rail, so its drop
 item is open (a pending item of the sign-off). The whole sign-off of rv3
-gives 3.84% on VDD and 4.18% on VSS (3.838% and 4.182%; rl5 3.7939%
-and 4.0610%), in a workload of 48.946 mW (rl5 48.208 mW). On rv3
+gives 3.84% on VDD and 4.18% on VSS (3.838% and 4.182%; rl6 3.848%
+and 4.1759%), in a workload of 48.946 mW (rl6 48.582 mW). On rv3
 the worst VDD node is the clock buffer clkbuf_leaf_1__016372_ at (278.6,
 194.1) um, on the north edge beside level-1 macro 1, and the worst VSS node
 is the east leaf macro u_lookup.u_leaf_ram_b2_span.u_macro at (305.5,
-44.1) um. On rl5 the worst nodes lie at the same two points, a clock buffer
+44.1) um. On rl6 the worst nodes lie at the same two points, the same clock buffer
 and the same macro.
 
 =====================================  ================  ================  ==============================
 Case, typical corner                   VDD               VSS               Source
 =====================================  ================  ================  ==============================
 func, workload, views' power and       26.9 mV (3.84%)   29.3 mV (4.18%)   whole sign-off of rv3
-stated power                                                               (rl5 3.79%,
-                                                                           4.06%)
+stated power                                                               (rl6 3.85%,
+                                                                           4.18%)
 func, workload, stated power alone     18.3 mV (2.61%)   19.8 mV (2.83%)   calibrated estimate on rv3
                                                                            (``make rt-ir-stated``;
-                                                                           rl5 2.57%,
-                                                                           2.74%)
+                                                                           rl6 2.62%,
+                                                                           3.02%)
 scan shift at 100 MHz, views' power    18.3 mV (2.61%)   20.9 mV (2.98%)   shift estimate on rv3
 and stated power                                                           (``make rt-shift-ir``;
-                                                                           rl5 2.60%,
+                                                                           rl6 2.60%,
                                                                            2.98%)
 =====================================  ================  ================  ==============================
 
@@ -320,10 +323,13 @@ beside level-1 macro 1 as in the workload, and its worst VSS node at
 (166.4, 95.0) um in the logic just north of the leaf macros, mid-way across
 the die. In scan shift the
 worst nodes on rv3 are the queue macro on VDD, at (225.7, 182.7) um, and
-the east leaf macro on VSS, at (305.5, 44.1) um. On rl5 the worst nodes
-are the same point beside level-1 macro 1 on VDD and a clock buffer at
-(205.5, 100.4) um on VSS with the stated power alone, and
-the queue macro and the east leaf macro in scan shift, as on rv3.
+the east leaf macro on VSS, at (305.5, 44.1) um. On rl6 the worst nodes
+are the same point beside level-1 macro 1 on VDD and a node in the logic at
+(214.9, 104.8) um on VSS with the stated power alone, and the queue macro
+and the east leaf macro in scan shift, as on rv3. rl6's 3.02% on VSS there
+is over 3% (rl5 gave 2.74% at a clock buffer at (205.5, 100.4) um), and why
+it comes out higher than rv3's 2.83% with 0.37 mW less cell power was not
+traced.
 
 Every figure in the table is an estimate, since the macros are abstract views
 whose power is only what their Liberty files and the stated power give. The
@@ -331,7 +337,7 @@ row with the stated power alone leaves out each view's own power. The shift
 row is the project's own estimate with the shift mode's activity, and the
 shift drop with the stated power alone was not estimated. The calibrated
 estimate solves the sign-off's grid with the sign-off's instance powers, and
-on rl3, whose grid and feeds rv3 and rl5 have, it equalled the
+on rl3, whose grid and feeds rv3 and rl6 have, it equalled the
 sign-off node for node. The sign-off judges the drop in func mode at the
 typical corner only.
 
@@ -350,11 +356,11 @@ power to the stated macro power as the sign-off does, and once with each
 macro at its stated power alone, as the specification's IR budget takes it.
 The offset is that of the VDD lattice, and VSS lies 25 um further in x and
 in y. These figures are estimates of the sweep on rl3, not sign-off figures.
-The sweep was not run on rv3 or rl5, nor on the layouts before them. Their
+The sweep was not run on rv3 or rl6, nor on the layouts before them. Their
 grid and feeds are rl3's, so the sweep still shows how the offsets rank on
 this grid, but their placement and cell power are their own, and at the
 chosen offset the whole sign-off gives 3.84% and 4.18% on rv3 and
-3.79% and 4.06% on rl5 where the sweep gives 3.77% and
+3.85% and 4.18% on rl6 where the sweep gives 3.77% and
 4.43%.
 
 ==========  ================  ================  ==============  ============================
@@ -429,10 +435,11 @@ over all clk_core registers is 22.1 ps at SS and 20.5 ps at FF, within the
 registers alone. The sign-off clocks check measures the tree with its own
 method. It passed rv3's in the whole sign-off of rv3, with a port skew of
 9.3 ps on clk_core at SS (8.8 ps at TT) and at most 2.6 ps on clk_ctl (FF),
-and a worst clock slew of 27.2 ps at TT. rl5's trees have a clk_core mean
-of 234.2 ps (SS) and 150.3 ps (FF) and a clk_ctl mean of 122.7 and 75.3 ps
-(``make clock-report``), and rl5's sign-off gives a port skew on clk_core of
-12.9 ps at SS and 9.9 ps at TT.
+and a worst clock slew of 27.2 ps at TT. rl6's trees have a clk_core mean
+of 242.8 ps (SS) and 155.9 ps (FF) and a clk_ctl mean of 120.3 and 78.7 ps,
+with every port register within 11.7 ps (SS) and 9.2 ps (FF) of the mean
+(``make clock-report``), and rl6's sign-off gives a port skew on clk_core of
+14.4 ps at SS and 12.3 ps at TT.
 
 The timing models are written without the clock port's driver, and their
 clock pins carry less insertion than the table. On rv3 the mean arrival of
@@ -507,16 +514,17 @@ The table is written by ``scripts/handoff_margins.py`` from the views of
 the macros) the block's setup slack on rv3 is lower: at SS 105.07 ps at
 lkp_valid, 144.63 ps at lkp_ready and 122.42 ps at res_tag[0]
 (``lpm_slice_ss.rpt``). The sign-off command checks these budgets on the
-block itself. On rl5's models (``make handoff``) the least margins at SS are
-199.2 ps at lkp_valid, 280.6 ps at lkp_ready and 161.5 ps at res_tag[7].
+block itself. On rl6's models (``make handoff``) the least margins at SS are
+173.8 ps at lkp_valid, 262.6 ps at lkp_ready and 136.0 ps at res_tag[2].
 
 The least hold margin of an interface port on rv3 is that of reg_wdata[26],
-4.9 ps on the FF model (rl5 6.1 ps and sg3 6.0 ps, both at reg_wdata[25]).
+4.9 ps on the FF model (rl6 10.3 ps at reg_wdata[30], sg4 9.7 ps at
+reg_wdata[29]).
 In the session that writes the models, which has no driving cell at the
 inputs, the block's own hold slack there with its derates is +0.42 ps at TT
-and -1.77 ps at FF (``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). On rl5 and
-sg3 the same slack at reg_wdata[25] is negative as well, -5.12 ps and
--3.81 ps at FF. With the BUFx4_ASAP7_75t_R driver of the constraints, no
+and -1.77 ps at FF (``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). On rl6 the
+same slack at reg_wdata[30] is -0.11 ps at FF, and on sg4 at reg_wdata[29]
++0.80 ps. With the BUFx4_ASAP7_75t_R driver of the constraints, no
 functional hold path in rv3's whole sign-off has less than +7.6 ps at FF,
 and that least one starts at a scan input (see below). At reg_wdata[26] it
 gives +8.0 ps. The chip's own driver and derates decide this port's hold, so
@@ -526,8 +534,11 @@ The hand-off check does not judge the scan ports. In the same session, under
 the functional constraints, the block's own least hold slack at a scan input
 on rv3 is +18.59 ps at SS, +9.15 ps at TT and -2.62 ps at FF, each at
 scan_in[3]. At FF it is the lowest of any port, while at SS and TT
-reg_wdata[26] has less (+6.04 and +0.42 ps). sg3's least is
-+1.18 ps at TT (scan_in[3]), and rl5's +3.62 ps at TT (scan_in[4]). With
+reg_wdata[26] has less (+6.04 and +0.42 ps). sg4's least is +13.34 ps at
+FF, and rl6's -1.44 ps at SS, -5.63 ps at TT and -4.03 ps at FF, each at
+scan_in[3]; rl6's whole sign-off, with the driver, gives +4.8 ps at FF,
++11.0 ps at TT and +21.5 ps at SS from scan_in[3] into the scan input of
+u_lookup.a2_select_q[9]. With
 the driver of the constraints, the whole sign-off of rv3 gives +7.6 ps at
 FF, +20.4 ps at TT and +40.3 ps at SS from scan_in[3] to the scan input of
 u_lookup.u_root.lookup_key_q[422]. At FF this is the worst functional hold
@@ -553,7 +564,7 @@ variation derates and without clock uncertainty. The chip applies its own to
 the block's arcs. The block's constraints give the macros twice the derate,
 because their views are typical only. On rt5 no timed path ran from an input
 port to a macro or from a macro to an output port, so the models needed no
-such extra derate. This has not been checked on rv3, rl5 or sg3.
+such extra derate. This has not been checked on rv3, rl6 or sg4.
 
 Each model holds setup and hold checks on 155 inputs and rising-edge arcs,
 early and late, on 67 outputs, for the lookup, result, update and register
@@ -594,9 +605,9 @@ parasitics or libraries, passes this comparison and is left to the corner
 order and the read-back.
 
 On rv3 the model agrees with the block within -0.57 to +0.32 ps at SS, -0.57
-to +0.15 ps at TT and -0.44 to +0.19 ps at FF (rl5: -0.44 to +0.88, -0.44 to
-+0.35 and -0.42 to +0.19 ps; sg3: -0.51 to +0.40, -0.56 to +0.61 and -0.31 to
-+0.35 ps). An earlier form of the check asked 20 ps with the reference
+to +0.15 ps at TT and -0.44 to +0.19 ps at FF (rl6: -0.42 to +0.36, -0.48 to
++0.22 and -0.35 to +0.08 ps; sg4: -0.45 to +0.53, -0.46 to +0.23 and -0.41 to
++0.25 ps). An earlier form of the check asked 20 ps with the reference
 offset left in, and its replacement is described in the run record Hand-off
 views of rt5.
 
@@ -658,13 +669,13 @@ Chain  Clock     Flops     scan_in x (um)  scan_out x (um)   At scan_out
 =====  ========  ========  ==============  ================  ============
 
 On rv3 the chains hold all 14,622 scan flops (the scan stitch in its
-placement log). rl5's and sg3's chains hold 14,612, in chains of 2,055 and
-2,056 flops, and their last column differs accordingly. The
+placement log). rl6's and sg4's chains hold the same 14,622 flops in chains
+of the same lengths. The
 shift check (``make scan-shift``) traces each chain, shifts a pattern
 through it in the simulator and finds the pattern at scan_out after exactly
 the chain's length. It passed on rv3's routed database in ``make
-rt-checks`` (run so9), on sg3's in ``make sg-checks`` and on rl5's in
-``make scan-shift`` (run so8). Each flop has only an inverted output, and a
+rt-checks``, on sg4's in ``make sg-checks`` and on rl6's in ``make
+scan-shift`` (run so10, and rv3's in run so9 too). Each flop has only an inverted output, and a
 chain passes the pattern unchanged where the count of inversions along it is
 even and inverted where it is odd (the last column, which follows from the
 flop counts). The shift mode's constraints
@@ -683,12 +694,12 @@ estimates.
   sign-off of rv3): 36.584 mW in the macros, 3.442 mW in the clock trees,
   4.560 mW in the flops and 4.360 mW in the other cells. Of the Liberty
   power, 19.558 mW is internal, 4.988 mW switching and 1.900 mW leakage,
-  1.547 mW of it in the twelve macro views (128.9 uW each). rl5 draws
-  48.208 mW.
+  1.547 mW of it in the twelve macro views (128.9 uW each). rl6 draws
+  48.582 mW and sg4 54.417 mW.
 * The macro arcs in the block's own timing are the typical ones at every
   corner, and the block's internal paths through the macros rest on them.
   The models' port arcs rest on them only where a timed path runs between a
-  data port and a macro. None did on rt5, and none of rv3, rl5 and sg3 has
+  data port and a macro. None did on rt5, and none of rv3, rl6 and sg4 has
   been checked (see Timing models).
 * The clock insertion to the macros and the loads of the macro nets come from
   the abstract pins.
@@ -701,7 +712,7 @@ Netlists, parasitics and constraints
 On rv3 the functional netlist has the 245 signal ports and 129,784
 instances, the 12 macros among them. The physical netlist adds the supply
 ports and the 170,125 fill, decap and tap cells, 299,909 instances in all
-(rl5 127,891 and 297,954, sg3 131,365 and 296,195). The SPEF and the
+(rl6 127,492 and 294,983, sg4 133,933 and 301,302). The SPEF and the
 GDS are byte-for-byte copies of the routed database's. Each SDC file is the
 mode's clock file followed by the common file, with the driving cell kept.
 The common file sources the sign-off command's SDC procedures for the
@@ -764,39 +775,37 @@ layout checks, the clock report on the routed database with its SPEF (with
 ``6_final.odb`` and ``6_final.spef``), the shift check through all eight
 chains with its bad inputs, and the four-state run of rv3's netlist passed.
 
-The views of rl5 and sg3 were written and checked by ``make handoff`` and
-``make sg-handoff`` on a clean clone at commit 55673ae. On that clone rl5
-was laid out again from the floorplan at 8 threads, because the speed
-grade's flow script is counted among its floorplan inputs, and its routed
-database came out bit for bit as before. Each layout's views passed the
-check above, and the three Liberty files and the abstract read back with no
-warning. ``make sg-handoff-cases`` and ``make handoff-cases`` wrote and
-checked the views again, with the same check output, and all 23 bad inputs
-were caught on each layout. The layout checks (``make sg-layout-checks`` and
-``make layout-checks``) and the clock report on each routed database with
-its SPEF (``make sg-clock-report`` and ``make clock-report``) passed on both.
-The shift check through all eight chains passed on each in run so8 (``make
-sg-checks`` and ``make scan-shift``), with the four-state run of sg3's
-netlist, and the bad inputs of the layout checks and of the clock report
-were caught there on rl5. The routed databases are given below by the first
-eight digits of the SHA-256 of ``5_2_route.odb``.
+Run so10 ran the steps of ``make signoff`` one by one from an empty build
+folder on the sources of e34ebdc: ``make sg-checks``, ``make final`` and
+``make rt-checks`` laid the three layouts out from synthesis at 8 threads,
+and each routed database came out bit for bit as in so9. The layout checks,
+the clock report on each routed database with its SPEF and the shift check
+through all eight chains passed on all three, with the four-state runs of
+rv3's and sg4's netlists, and the bad inputs of the layout checks, the clock
+report and the shift check were caught on rl6. rl6's and sg4's views were
+written and checked by ``make handoff-cases`` and ``make sg-handoff-cases``;
+each passed the check above, the three Liberty files and the abstract read
+back with no warning, and all 23 bad inputs were caught on each layout. The routed databases are given below by the first eight
+digits of the SHA-256 of ``5_2_route.odb``.
 
 ======  ============================================  ===============
 Run     Layout                                        Routed database
 ======  ============================================  ===============
 rv3     revision 2 at 1.0 GHz (``make rt-final``)     c98af855
-rl5     revision 1 at 1.0 GHz (``make final``)        a172883f
-sg3     speed grade at 0.909 ns (``make sg-final``)   42cc08b7
+rl6     revision 1 at 1.0 GHz (``make final``)        ea77735c
+sg4     speed grade at 0.909 ns (``make sg-final``)   76458f13
 ======  ============================================  ===============
 
-rv3's whole sign-off is run so9, ``signoff run
-signoff/lpm_slice_rev2.toml`` on a clean clone of commit e34ebdc after
-``make rt-checks``, followed by ``make rt-ir-stated``, ``make rt-shift-ir``
-and ``make rt-handoff-cases``. The sign-off ends SIGNOFF OPEN with 26 checks
-passed and only the static drop open, a tool item.
+rv3's whole sign-off is ``signoff run signoff/lpm_slice_rev2.toml`` after
+``make rt-checks``, followed by ``make rt-ir-stated`` and ``make
+rt-shift-ir``, in run so10; run so9 ran the same on the clean clone, with
+``make rt-handoff-cases``, and gave the same timing, drop, power, coverage
+and bench figures. The sign-off ends
+SIGNOFF OPEN with 27 checks passed and only the static drop open, a tool
+item.
 
 =====================  ===========================================================
-Item                   rv3 (run so9)
+Item                   rv3 (run so10)
 =====================  ===========================================================
 setup, func mode       +43.8 ps at SS, from u_lookup.u_root.lookup_key_q[420] to
                        u_lookup.r1_child_cw_q[8] (TT +228.7 ps, FF +293.6 ps)
@@ -816,10 +825,11 @@ static drop            3.838% on VDD and 4.182% on VSS, open
 ``make rt-shift-ir``   2.61% on VDD and 2.98% on VSS, within 3%
 coverage               97.42% of lines (2,038 of 2,092) and 97.17% of branches
                        (961 of 989)
-mutants                26 of 30 general and 18 of 20 control caught, 91 proved
-                       equivalent and 104 and 105 set aside by rule. The
-                       survivors are 5, 7, 9 and 17 (general) and 96 and 99
-                       (control)
+mutants                26 of 30 general and 18 of 20 control caught, 91 and 96
+                       proved equivalent and 104 and 105 set aside by rule. The
+                       survivors are 5, 7, 9 and 17 (general) and 99 and 113
+                       (control); in run so9 the proofs decided 91 alone and
+                       96 and 99 survived
 equivalence            every output, register, clock, reset and macro input of the
                        routed netlist proved equal to the synthesized netlist,
                        with scan_en = 0
@@ -835,20 +845,20 @@ It is not a full proof, since 3,637 of 45,864 compare points, among them
 3,553 register next states and 84 macro inputs, rest on 64 random runs of
 20,000 cycles, which showed no difference.
 
-The whole sign-offs of rl5 and sg3 ran in run so8, on the same clean clone
-brought to commit 55673ae:
+The whole sign-offs of rl6 and sg4 ran in run so10 as well:
 
 ==============================  ==========================================================
 Run                             Result
 ==============================  ==========================================================
-whole sign-off of rl5           OPEN, 26 checks passed
-                                (setup +50.0 ps at SS, hold +11.7 ps at FF)
-``make ir-estimate`` with the   2.57% on VDD and 2.74% on VSS
-stated power alone, rl5
-``make shift-ir``, rl5          2.60% on VDD and 2.98% on VSS
-whole sign-off of sg3           OPEN, 26 checks passed
-                                (setup +10.8 ps at SS, hold +2.6 ps at FF)
-``make sg-ir-stated``, sg3      2.69% on VDD and 3.23% on VSS
+whole sign-off of rl6           OPEN, 27 checks passed
+                                (setup +47.2 ps at SS, hold +4.8 ps at FF)
+``make ir-estimate`` with the   2.62% on VDD and 3.02% on VSS
+stated power alone, rl6
+``make shift-ir``, rl6          2.60% on VDD and 2.98% on VSS
+whole sign-off of sg4           OPEN, 27 checks passed
+                                (setup +21.8 ps at SS, hold +11.6 ps at FF)
+``make sg-ir-stated``, sg4      2.84% on VDD and 3.04% on VSS
+``make sg-shift-ir``, sg4       2.74% on VDD and 3.22% on VSS (views' power)
 ==============================  ==========================================================
 
 The following lie beyond the views and were not done:

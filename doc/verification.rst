@@ -540,17 +540,20 @@ a_leaf_free to fire.
 Results
 -------
 
-Runs so7 and so8 ran the steps of ``make signoff`` on a clean clone (rv2's
-sign-off on commit 432911e, sg3's and rl5's on 55673ae, which adds the speed
-grade's routed step; runs/delete_throughput.rst). On each layout the bench
-passed 16 of 16 with workload figures 7, 8, 173 and 7 (the mix 141, at 0.908
-ns on the speed grade 144), and the gate-level runs passed 24 of 24. Coverage
-was 97.1% of lines (1,948 of 2,007) and 96.9% of branches (932 of 962) on rl5, 97.1% and 96.9% on rv2 (1,952 of 2,011 lines, 934
-of 964 branches) and 97.4% and 97.2% on sg3. The draws caught 26 of 30
-general mutants on each revision and 18 of 20 control mutants on
-revision 1 and 18 of 20 on revision 2, with the survivors of Survivors.
-``make unit``, ``unit-cases`` and ``unit-updater`` passed in the same run,
-and ``make rev2-unit`` in rv2's own checks.
+Run so10 ran the steps of ``make signoff`` one by one from an empty build
+folder on the sources of commit e34ebdc (runs/delete_covering.rst), and
+rv3's whole sign-off had run once before in run so9, a clean clone of that
+commit, with the same timing, drop, power, coverage and bench figures. On each layout the bench passed 16 of 16 with
+workload figures 7, 8, 156 and 7 (the mix 124, at 0.908 ns on the speed grade
+122), and the gate-level runs passed 24 of 24. Coverage was 97.4% of lines
+(2,034 of 2,088) and 97.2% of branches (959 of 987) on rl6, 97.4% and 97.2%
+on rv3 (2,038 of 2,092 lines, 961 of 989 branches) and 97.6% and 97.3% on
+sg4 (2,041 and 962). The draws caught 26 of 30 general mutants on each
+layout, 17 of 20 control mutants on revision 1 and 18 of 20 on revision 2 and
+the speed grade, with the survivors of Survivors. ``make unit``,
+``unit-cases`` and ``unit-updater`` passed in the same run, and ``make
+rev2-unit`` in rv3's own checks; ``make unit-updater`` with the edit-pass
+check and ``make unit-updater-cases`` passed afterwards on the same sources.
 
 The bench with the delete streams and the RTL of commit a3d2042 (the bench
 of commit 2498b8c, run alone with ``signoff run`` on bench) failed the
@@ -736,7 +739,9 @@ Mutant   Change                              Caught by
 99       write-back of root key 27 on every  split_merge, root key 27 error lost on an
          root clock edge                     injection into child 63
 102,     leaf_loaded inverted or never set   basic, FREE_NODES after a leaf is filled
-107                                          to KEYS endpoints a second time
+107      (the draw of an earlier RTL, in     to KEYS endpoints a second time
+         which leaf_loaded had other
+         readers; see 113 under Survivors)
 =======  ==================================  =========================================
 
 The basic run ends with a merge under a covering route. After a core reset,
@@ -834,7 +839,7 @@ Mutant   Change                              Reason
                                              over the xcheck run and over test_mode
                                              falling at nine offsets inside core and
                                              both resets, and found no difference.
-96       cover_valid forced to 1 ahead of    Equivalent. root_in_cover is loaded only
+95       cover_valid forced to 1 ahead of    Equivalent. root_in_cover is loaded only
          the root_in_cover test of the leaf  in S_FETCH_E, as cover_valid and the root
          span loop, in the logic of          child's range lying inside the covering
          root_dirty (control)                route, and the core reset clears it with
@@ -846,7 +851,7 @@ Mutant   Change                              Reason
                                              root_in_cover therefore implies
                                              cover_valid, and the forced term never
                                              changes root_dirty.
-99       the removal-phase term of early_hi  Equivalent in function, slower. early_hi
+98       the removal-phase term of early_hi  Equivalent in function, slower. early_hi
          held at 0, so hi1 is never tested   is then never 1, so hi1 is not tested in
          in its own pass (control)           its own pass and takes a removal walk,
                                              which starts at the held leaf or level-1
@@ -854,12 +859,16 @@ Mutant   Change                              Reason
                                              rules, so the tree and every result stay
                                              the same. Only the update interval grows:
                                              the workload run gives 177 cycles per
-                                             update with seed 1 against 156 (a scratch
-                                             copy of the RTL with the change), inside
-                                             the 200 that the bench holds it to. No
-                                             check at the ports bounds the interval
-                                             more tightly than the specification.
-102      op_delete forced to 1 in the leaf   Equivalent. The delete branch can set
+                                             update with seed 1 against 156 (the
+                                             mutant's own run in rl6's sign-off),
+                                             inside the 200 that the bench holds it
+                                             to. No check at the ports bounds the
+                                             interval more tightly than the
+                                             specification. The updater bench's
+                                             edit-pass check fails on the same change
+                                             in the RTL (case early_hi_off, Unit
+                                             benches of the updater).
+103      op_delete forced to 1 in the leaf   Equivalent. The delete branch can set
          span loop, in the logic of          root_dirty only when cover_valid is 1.
          root_dirty (control)                S_POP loads cover_valid from bits 62 and
                                              5 of the word at the edge at which
@@ -883,7 +892,7 @@ Mutant   Change                              Reason
                                              on this change. The probe that counted
                                              leaf reads was not repeated after the
                                              endpoint removal change.
-110      S_L1_MERGE_SEPARATOR match of       Equivalent. sibling_root_entry is read
+112      S_L1_MERGE_SEPARATOR match of       Equivalent. sibling_root_entry is read
          sibling_root_entry inverted         only in S_L1_MERGE_ENTRY. From
          (control)                           S_L1_MERGE_START to S_L1_MERGE_ENTRY the
                                              staging child index holds the sibling's
@@ -895,19 +904,48 @@ Mutant   Change                              Reason
                                              S_L1_MERGE_ENTRY sees the same entry. A
                                              double error on the word ends the update
                                              in S_L1_MERGE_SEPARATOR in both designs.
+113      leaf_loaded inverted (control)      Not decided. leaf_loaded is read only by
+                                             the three edit-pass tests of a delete,
+                                             at the end of the level-1 loop, where a
+                                             pass that read or kept its leaf has it
+                                             at 1. The mutant then tests no endpoint
+                                             in its edit pass, and each takes a
+                                             removal walk, which tests and removes it
+                                             by the same rules: its own run in rl6's
+                                             sign-off passed with 183 cycles per
+                                             update against 156. A pass that reaches
+                                             the loop without reading its leaf has
+                                             leaf_loaded at 0, and the mutant may then
+                                             test on the registers of an earlier
+                                             leaf. A scratch copy of the RTL with the
+                                             three reads inverted failed the workload
+                                             run, with a leaf left in use after the
+                                             /24 and /16 covering streams (FREE_NODES
+                                             02fe003f, expected 02ff003f) and 195
+                                             cycles per update, while the draw's
+                                             netlist mutant passed it; the difference
+                                             between the two was not traced. The
+                                             updater bench's edit-pass check fails on
+                                             the RTL copy (case early_tests_off).
 =======  ==================================  =========================================
 
-The numbers above are those of the draw in rl5's whole sign-off (run so8,
-commit 55673ae). It caught 26 of 30 general and 18 of 20 control mutants,
-with one control mutant proved equivalent, and set 95, 103 and 111 aside by
-its rule without proof, so the reason given for 95 above is not needed for
-the bar. Mutant 107, the fresh test without entry 3, belongs to the earlier
-draw of commit 5dba9b4 and is not in this one; its row stays because the
-unit bench of the free-node manager keeps its case. Revision 2's draw numbers
-102 and 110 as 103 and 111. The sign-off's proofs decided neither control
-survivor within their time limit. The reasons for 95, 102, 107 and 110 were
-found by reading the RTL and the mutated netlist, and no formal proof of them
-was run.
+The numbers above are those of the draw in rl6's whole sign-off (run so10,
+the sources of commit e34ebdc). It caught 26 of 30 general and 17 of 20
+control mutants, proved 91 and 95 equivalent, set 103 and 104 aside by its
+rule without proof, and left 98, 112 and 113, so the reason given for 103
+above is not needed for the bar. Mutant 107, the fresh test without entry 3,
+belongs to the earlier draw of commit 5dba9b4 and is not in this one; its
+row stays because the unit bench of the free-node manager keeps its case.
+Revision 2's draw (rv3 and sg4) numbers 95, 98, 103 and 112 as 96, 99, 104
+and 113, proves 91 and 96 equivalent, sets 104 and 105 aside, and has no
+leaf_loaded mutant, so it catches 18 of 20 control mutants. The sign-off's
+proofs decided none of the control survivors within their time limit. The
+reasons for 98, 103, 107, 112 and 113 were found by reading the RTL and the
+mutated netlist, and no formal proof of them was run. Mutants 98 and 113
+still survive the sign-off's bench: the edit-pass check that fails on their
+RTL copies is in the updater's unit bench, which the sign-off does not run,
+and no check at the ports holds the update interval below the
+specification's 200.
 
 Mutant 109 of the draw of commit 5dba9b4 sets the alignment compare of a /9 in the leaf
 key's redundancy test to 1, which keeps a deleted host's endpoints under a /9
@@ -978,7 +1016,21 @@ over 5 minutes to compile. From an empty build folder the target took 1 min
 updater bench does not build, because it reads a register that RTL lacks, the
 scrub bench fails and the smoke bench passes. On the updater with the /9
 alignment compare stuck at 1, run cover fails and the other eight pass. CI
-does not run the target yet.
+runs the target with ``make unit-updater-cases``.
+
+Each run of the updater bench counts the endpoints that a delete tests in an
+edit pass (specification, Reserve and refusal): lo, hi1 at the end of its own
+pass, and hi1 in lo's leaf, and prints them with the number of committed
+deletes. A run of ten or more deletes fails when no lo or no hi1 is tested in
+its own edit pass, since every endpoint would then take a removal walk, which
+keeps the tree right but slows each delete. With seed 1 the runs random,
+slice, churn and cover test 24, 17, 44 and 259 lo endpoints and 4, 2, 4 and 4
+hi1 endpoints in their own pass. ``make unit-updater-cases``
+(``tests/unit/updater/cases.sh``) runs churn on two changed copies of the
+updater, one with leaf_loaded's three reads inverted (early_tests_off) and
+one with early_hi held at 0 (early_hi_off), and requires each to fail with
+the check's error line; both do (0 lo and 0 hi1, and 44 lo and 0 hi1 in their
+own pass, of 48 deletes).
 
 Further draw
 ------------
@@ -1071,12 +1123,12 @@ unit harness, clock domains  the queue and register crossings over four clock se
 ===========================  ============================================================
 
 On revision 2 the sign-off's lock, design and bench pass (16 of 16), coverage
-is 97.1% of lines (1,952 of 2,011) and 96.9% of branches (934 of 964) in rv2's
-whole sign-off (run so7). Its mutant draws catch 26 of 30 (general) and 18 of
-20 (control), with one control mutant proved equivalent and 96, 104 and 112
-set aside by rule. The general survivors are revision 1's 5, 7, 9 and 17, and
-the control survivors 103 and 111 are revision 1's, in the updater, with the
-same reasons (Survivors). The unit bench
+is 97.4% of lines (2,038 of 2,092) and 97.2% of branches (961 of 989) in rv3's
+whole sign-off (run so10). Its mutant draws catch 26 of 30 (general) and 18
+of 20 (control), with 91 and 96 proved equivalent and 104 and 105 set aside
+by rule. The general survivors are revision 1's 5, 7, 9 and 17, and the
+control survivors 99 and 113 are revision 1's 98 and 112, in the updater,
+with the same reasons (Survivors). The unit bench
 of the clears passes on the patched copy and fails on revision 1's RTL and on
 copies with the QUEUE_PARITY_ERRORS clear removed, a completion dropped at the
 clear's edge, the clear decoded on four address bits, or a clear that loads
@@ -1182,9 +1234,12 @@ Limits of the checks
   their timing.
 * The general draw meets its bar with 26 of 30 and no margin. Of the four
   survivors, 5, 7 and 9 cannot be reached within the capacity and run length,
-  and 17 is equivalent at the ports. The control draw's survivors 102 and
-  110 (revision 2's 103 and 111) are shown equivalent by reading the RTL,
-  with no formal proof.
+  and 17 is equivalent at the ports. Of the control draw's survivors, 112
+  (revision 2's 113) is shown equivalent by reading the RTL, with no formal
+  proof; 98 (revision 2's 99) changes only the update interval, and 113 of
+  revision 1's draw is not decided (Survivors). Both pass the sign-off's
+  bench, whose workload run holds the interval only to the specification's
+  200; the updater bench's edit-pass check fails on their RTL copies.
 * The root key cases of the errors run cover keys 10, 38 and 40 only. A fault
   in the compare path of another key shows only on the first lookup after an
   injection into that key, between its true and its wrong value, and is not

@@ -1,6 +1,33 @@
 CI run on a clean clone
 =======================
 
+Commit fc23991
+--------------
+
+The test command (.ci/run) on a clean clone of commit fc23991 (the sources of
+e34ebdc with the updater bench's edit-pass check, make unit-updater-cases in
+the updater step, and runs/signoff.csv of run so10), with HOME set to a
+folder that does not exist and 8 threads, took 11 minutes 26 seconds and
+ended "14 passed, 0 listed misses, 0 failed". ``make sg-handoff-cases`` ran
+beside it in the working tree. Steps and times, each lane printed when it
+ended::
+
+  === synthesis: passed in 12 s
+  === layout through global placement, with its checks: passed in 46 s
+  === equivalence of the placed netlist with the RTL: passed in 302 s
+  === sign-off before routing: passed in 316 s
+  === floorplan and scan targets, and their bad inputs: passed in 5 s
+  === sign-off: lock, design, bench, coverage, mutants: passed in 494 s
+  === revision 2: lock, design and bench on the patched copy: passed in 29 s
+  === speed grade: lock and design: passed in 7 s
+  === four-state simulation after reset, and its bad inputs: passed in 2 s
+  === power-up reset from a random start, and its bad inputs: passed in 9 s
+  === unit bench of the free-node manager, and its bad inputs: passed in 18 s
+  === unit benches of the updater, short runs, and the edit-pass check's bad inputs: passed in 115 s
+  14 passed, 0 listed misses, 0 failed
+
+The later commits change documents and records only.
+
 Commit 9dd18ed
 --------------
 

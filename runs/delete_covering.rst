@@ -130,3 +130,91 @@ On e34ebdc the means over the twelve seeds are 170 to 179 cycles to the last
 completion (185 to 190 on be479fe). The 201 of the fourth stream is seed 2,
 whose last completion came 8 cycles per delete before the counter read that
 saw it (192.7).
+
+Layouts
+-------
+
+The mend changes the updater's edit and removal passes throughout, so an ECO
+on the routed databases would have rebuilt most of the updater; the three
+layouts were laid out anew from the sources of e34ebdc with rl5's floorplan,
+grid, feeds and settings, at 8 threads: rl6 (revision 1, ``make final``), rv3
+(revision 2, ``make rt-final``) and sg4 (the speed grade, ``make
+sg-final``). No constraint or flow file changed. Their routed databases are
+rl6 ea77735c, rv3 c98af855 and sg4 76458f13 (sha256 of 5_2_route.odb), the
+same in the working tree, in the clean clone of run so9 and in the working
+tree of run so10, each laid out from an empty build folder. The detailed
+route of each ended with no violation.
+
+=====================================  ===============  ===============  ===============
+Figure (layout flow)                   rl6              rv3              sg4
+=====================================  ===============  ===============  ===============
+worst setup at SS, flow report (ps)    +30.5            +28.1            +10.5
+design area after the flow (um2)       33,530           33,644           33,975
+final utilization (layout checks)      55.05%           55.24%           55.79%
+SLVT share (layout checks)             18.70%           18.72%           20.52%
+                                       (23,842 of       (24,290 of       (27,482 of
+                                       127,480)         129,772)         133,921)
+global route, gcells over capacity     44               34               30
+(congestion map, run so10)
+tracks over, horizontal / vertical     46 / 0           36 / 0           33 / 1
+peak tracks over in one gcell          3                3                5
+=====================================  ===============  ===============  ===============
+
+sg4's routed step found no setup path below 3 ps and moved no register; its
+worst setup in the step's own report is 10.9 ps and its worst hold 12.0 ps.
+The global route leaves more gcells over capacity than rl5's 26, rv2's 23 and
+sg3's 17, in the logic west of the level-1 pair (runs/congestion_rl6.png,
+congestion_rv3.png and congestion_sg4.png), and every detailed route
+cleared them (signoff/pending, global_route_overflow).
+
+Sign-off
+--------
+
+Run so10 ran the steps of ``make signoff`` one by one from an empty build
+folder on the sources of e34ebdc (``make sg-checks``, the sign-off of sg4,
+``sg-ir-stated``, ``sg-shift-ir``; ``make final``, the unit benches, rl6's
+scan shift, layout checks, clock report and hand-off cases, the sign-off of
+rl6, its stated-power drop estimate and scan shift drop; ``make rt-checks``,
+the sign-off of rv3, ``rt-ir-stated``, ``rt-shift-ir``), each sign-off with
+``--record``. Every own check on each layout passed but sg4's scan shift
+drop, which is listed (sg_shift_ir). rv3's whole sign-off had run before in
+run so9, on a clean clone of e34ebdc, and gave the same timing, drop, power,
+coverage and bench figures; its mutant proofs decided only 91, and 96 and
+99 survived, where so10 proved 96 equivalent and 113 survived.
+
+==============================  ===============  ===============  ===============
+Figure (whole sign-off)         rv3 (so10)       sg4 (so10)       rl6 (so10)
+==============================  ===============  ===============  ===============
+verdict                         OPEN, 27 passed  OPEN, 27 passed  OPEN, 27 passed
+open                            ir, a tool item  ir, a design     ir, a design
+                                                 miss             miss on VSS
+setup, func, SS / TT / FF (ps)  +43.8 / +228.7   +21.8 / +170.4   +47.2 / +248.1
+                                / +293.6         / +221.6         / +311.1
+hold, worst at FF (ps)          +7.6             +11.6            +4.8
+shift setup at SS (ps)          +184.5           +125.8           +193.9
+port skew, clk_core (ps)        9.3 (SS)         8.8 (FF)         14.4 (SS)
+drop VDD / VSS, views' power    3.84% / 4.18%    4.06% / 4.59%    3.85% / 4.18%
+drop, stated power alone        2.61% / 2.83%    2.84% / 3.04%    2.62% / 3.02%
+scan shift drop, views' power   2.61% / 2.98%    2.74% / 3.22%    2.60% / 2.98%
+power at TT (mW)                48.946           54.417           48.582
+cells synthesized / placed      108,594 /        107,790 /        107,222 /
+                                129,772          133,921          127,480
+coverage, lines / branches      97.42% / 97.17%  97.56% / 97.27%  97.41% / 97.16%
+mutants, general / control      26 of 30 /       26 of 30 /       26 of 30 /
+                                18 of 20         18 of 20         17 of 20
+workload: interval, mix,        156, 124, 91,    156, 122, 91,    156, 124, 91,
+inserts, latency                7                7                7
+RTL check, points on random     3,637 of 45,864  3,664 of 45,864  3,709 of 45,864
+runs
+==============================  ===============  ===============  ===============
+
+The speed grade's drop misses 3% on VSS with the stated power alone as well
+(3.04%), as sg3's did (3.23%). rl6's stated-power estimate gives 3.02% on
+VSS, at a node in the logic mid-way across the die, against rl5's 2.74%, so
+revision 1's drop row is now a design miss as well (signoff/pending); its
+cause was not traced. rl6's worst hold, +4.8 ps at FF from scan_in[3] into
+u_lookup.a2_select_q[9], is the least of the three. The control draw of
+revision 1 left a new survivor, 113 (leaf_loaded inverted), which in its own
+run only slowed the updates (183 cycles per update against 156); the updater's unit bench gained a check that fails on that change
+and on survivor 98 in their RTL copies (verification plan, Survivors, and
+Unit benches of the updater).

@@ -70,6 +70,9 @@ sg3m    GDS                 -38.3        n/k         +3.2 ps   n/k           0  
 rv2     GDS, sign-off       +47.3 (so)   0           +7.1 ps   23 edges      0      17,579 (final)   delete_throughput.rst
 sg3     GDS, sign-off       +10.8 (so)   0           +2.6 ps   17 edges      0      17,643 (final)   delete_throughput.rst
 rl5     GDS, sign-off       +50.0 (so)   0           +11.7 ps  26 edges      0      17,371 (final)   delete_throughput.rst
+rv3     GDS, sign-off       +43.8 (so)   0           +7.6 ps   34 edges      0      17,531 (final)   delete_covering.rst
+sg4     GDS, sign-off       +21.8 (so)   0           +11.6 ps  30 edges      0      17,862 (final)   delete_covering.rst
+rl6     GDS, sign-off       +47.2 (so)   0           +4.8 ps   44 edges      0      17,417 (final)   delete_covering.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -181,10 +184,11 @@ sg-pictures, and their hold at FF.
 rl6, rv3 and sg4 are revision 1, revision 2 at 1.0 GHz and the speed grade
 made from the sources with a delete's endpoints tested in their own edit
 passes (commit e34ebdc, runs/delete_covering.rst), through the whole flow on
-rl3's floorplan, grid, feeds and settings at 8 threads, and signed off in run
-so9 (the steps of make signoff on a clean clone of commit e34ebdc). Their
-routed databases came out bit for bit the same in the working tree and in
-the clone. sg4's routed step found no setup path below 3 ps and moved no
+rl3's floorplan, grid, feeds and settings at 8 threads. rv3 was signed off in
+run so9 (the steps of make signoff on a clean clone of commit e34ebdc), and
+all three in run so10 (the same steps from an empty build folder in a
+checkout whose sources are those of e34ebdc). Their routed databases came
+out bit for bit the same in the working tree, in so9's clone and in so10. sg4's routed step found no setup path below 3 ps and moved no
 register. Their overflow is that of the congestion map of make pictures,
 rt-pictures and sg-pictures, and their hold at FF.
 
