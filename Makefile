@@ -75,7 +75,7 @@ stage_settings = $(foreach var,$(1),'$(var)=$($(var))')
 
 .PHONY: all platform synth synth-units floorplan power-sources ir-estimate scan-shift shift-ir shift-ir-cases place resize \
 	cts grt route final checks checks-resized check-floorplan check-floorplan-cases equiv model test ci signoff early clean FORCE \
-	trial-power uniform-power ir-trial ir-sweep congestion-map clock-report clock-report-cases layout-checks layout-checks-cases pictures stack-probe four-state four-state-cases random-start handoff handoff-cases unit unit-cases unit-updater unit-updater-cases
+	trial-power uniform-power ir-trial ir-sweep congestion-map clock-report clock-report-cases layout-checks layout-checks-cases pictures stack-probe four-state four-state-cases random-start handoff handoff-cases unit unit-cases unit-updater unit-updater-cases bench-cases
 
 all: place
 
@@ -518,7 +518,7 @@ unit-cases:
 # each bench is built once at -O0, which compiles the updater bench in under a minute
 UPDATER_RUNS = '+test=basic +seed=1' '+test=errors +seed=1' '+test=random +seed=1 +ops=40' \
 	'+test=slice +seed=1 +ops=40' '+test=scrubs +seed=1' '+test=churn +seed=1 +rounds=2 +hosts=24' \
-	'+test=cover +seed=1 +hosts=8' 'smoke' 'scrub +verilator+seed+1'
+	'+test=cover +seed=1 +hosts=8' '+test=shrink_root' 'smoke' 'scrub +verilator+seed+1'
 unit-updater:
 	@mkdir -p $(BUILD)/unit/updater
 	@status=0; for run in $(UPDATER_RUNS); do \
@@ -528,9 +528,13 @@ unit-updater:
 		else echo "FAIL  $$run, see $$log"; status=1; fi; \
 	done; exit $$status
 
-# the edit-pass check of the updater bench on two changed copies of the updater, each of which must fail it
+# the updater bench's checks on three changed copies of the updater, each of which must fail it
 unit-updater-cases:
 	BUILD=$(abspath $(BUILD))/unit/updater_cases UNIT_JOBS=4 UNIT_CFLAGS=-O0 sh tests/unit/updater/cases.sh
+
+# the whole-block bench's root separator shrink case on the RTL and on a changed copy that it must fail
+bench-cases:
+	BUILD=$(abspath $(BUILD))/bench_cases BENCH_JOBS=4 sh tests/cases/bench_shrink_root.sh
 
 # protocol models
 model:
@@ -546,7 +550,7 @@ test ci:
 FINAL_CHECKS = CLOCK_REPORT_DB=$(ORFS_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(ORFS_RESULTS)/6_final.spef
 SIGNOFF_ARGS ?=
 signoff: final
-	$(MAKE) --no-print-directory unit unit-cases unit-updater unit-updater-cases
+	$(MAKE) --no-print-directory unit unit-cases unit-updater unit-updater-cases bench-cases
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory layout-checks layout-checks-cases
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) clock-report clock-report-cases

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: run.sh [+test=basic|errors|random|slice|scrubs|churn|cover] [+seed=N] [+ops=N] ...   updater alone
+# usage: run.sh [+test=basic|errors|random|slice|scrubs|churn|cover|shrink_root] [+seed=N] [+ops=N] ...   updater alone
 #        run.sh smoke [+churn=N]                                          whole block, a few updates and lookups, or N churn rounds
 #        run.sh scrub [+verilator+seed+N] [+first=N +second=N]           whole block, a broken leaf pointer under lookups
 set -e

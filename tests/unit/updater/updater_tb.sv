@@ -946,6 +946,57 @@ module updater_tb;
     end
   endtask
 
+  // whether the committed root holds the key as a separator
+  function automatic bit root_key_is(logic [31:0] key);
+    logic [1023:0] d;
+    int count;
+    d = cw_data(1024'(lk_count), 6);
+    count = int'(d[5:0]);
+    for (int i = 0; i < count; i++) begin
+      d = cw_data(1024'(lk_key[i]), 32);
+      if (d[31:0] == key) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A root separator that a delete makes redundant is replaced by the first key of the leaf to its right, and
+  // the level-1 node to its right then lies inside a route that its children hold (specification, Endpoint
+  // redundancy and Shrink). The inserts below leave 0A7F_0000, the lo of 0A7F_0000/16, as the root key in front
+  // of the level-1 node [0A7F_0000, 0A88_0000) of four leaves, the last three of which lie inside 0A80_0000/9
+  // and hold it. The delete of the /16 makes 0A80_0000 the root key; the node then lies inside the /9, which
+  // must be hoisted into its root child entry while every leaf entry that held it inherits (check_rules). The
+  // delete of the /9 must then leave no trace. The whole-block bench runs the same sequence (split_merge run).
+  task automatic run_shrink_root();
+    for (int i = 14; i >= 0; i--) do_insert(32'h0A81_0000 + 32'(i) * 32'h1_0000, 24, 12'h200 + 12'(i));
+    do_insert(32'h0A80_0000, 9, 12'h0F0);
+    do_insert(32'h0A7F_0000, 16, 12'h0D0);
+    for (int i = 5; i >= 0; i--) do_insert(32'h0A10_0000 + 32'(i) * 32'h1_0000, 24, 12'h100 + 12'(i));
+    if (verbose) dump_tree("shrink_root filled");
+    if (!root_key_is(32'h0A7F_0000) || root_key_is(32'h0A80_0000)) begin
+      errors++;
+      $display("SHAPE shrink_root: 0A7F_0000 is not a root key or 0A80_0000 is, so the case tests no root shrink");
+    end
+    check_rules("shrink_root filled");
+    do_delete(32'h0A7F_0000, 16);
+    if (verbose) dump_tree("shrink_root /16 deleted");
+    if (root_key_is(32'h0A7F_0000) || !root_key_is(32'h0A80_0000)) begin
+      errors++;
+      $display("SHAPE shrink_root: the delete of the /16 did not replace root key 0A7F_0000 by 0A80_0000");
+    end
+    check_rules("shrink_root /16 deleted");
+    check_endpoints("shrink_root /16 deleted");
+    check_all("shrink_root /16 deleted", 4);
+    do_delete(32'h0A80_0000, 9);
+    check_rules("shrink_root /9 deleted");
+    check_endpoints("shrink_root /9 deleted");
+    check_all("shrink_root /9 deleted", 4);
+    // an address outside the /24 routes in each /16 of the node
+    for (int i = 0; i < 8; i++) check_address(32'h0A80_8000 + 32'(i) * 32'h1_0000, "shrink_root /9 deleted");
+    while (routes.size() > 0) do_delete(routes[0].prefix, routes[0].len);
+    check_rules("shrink_root emptied");
+    check_initial("shrink_root emptied");
+  endtask
+
   string test_name;
   int seed;
   int operations;
@@ -1025,6 +1076,8 @@ module updater_tb;
       if (!$value$plusargs("rounds=%d", rounds)) rounds = 6;
       if (!$value$plusargs("hosts=%d", hosts)) hosts = 40;
       run_churn(rounds, hosts);
+    end else if (test_name == "shrink_root") begin
+      run_shrink_root();
     end else if (test_name == "cover") begin
       int hosts;
       if (!$value$plusargs("hosts=%d", hosts)) hosts = 24;
