@@ -152,6 +152,15 @@ split_merge  random /18 to /32 routes until the first refusal, a single error in
              core reset for each of /0, /1 and /7 the upper half of the
              covering route inserted and deleted and /24 routes that fill one
              leaf exactly, with FREE_NODES at its initial value,
+             the root separator shrink case: after a core reset 15 /24
+             routes inside 10.128.0.0/9 in descending order, the /9,
+             10.127.0.0/16 and six /24 routes below it, which leave
+             10.127.0.0 as the root key in front of a level-1 node whose
+             last three leaves hold the /9; the /16 deleted (the node then
+             lies inside the /9, which must go up into its root child
+             entry), then the /9 deleted, with lookups in every /16 of the
+             node checked after each and the root key count 2 throughout
+             (also run alone as +test=shrink_root),
              and the churn case: after a core reset three rounds of 40 random
              /32 routes (next hop 1) inserted and deleted in another order,
              none with a covering route, each followed by root key count 0
@@ -1007,8 +1016,8 @@ pointer names a leaf that was never written and only its power-up content
 can decode as a single error.
 
 ``make unit-updater`` runs basic, errors, random and slice (40 operations
-each), scrubs, churn (two rounds of 24 hosts), cover (8 hosts) and the
-whole-block smoke and scrub benches, all with seed 1. It fails when a run
+each), scrubs, churn (two rounds of 24 hosts), cover (8 hosts), shrink_root
+and the whole-block smoke and scrub benches, all with seed 1. It fails when a run
 exits with an error or prints no PASS line. Each bench is built once at -O0
 with 4 jobs, because at the default optimisation the updater bench alone took
 over 5 minutes to compile. From an empty build folder the target took 1 min
@@ -1031,6 +1040,25 @@ updater, one with leaf_loaded's three reads inverted (early_tests_off) and
 one with early_hi held at 0 (early_hi_off), and requires each to fail with
 the check's error line; both do (0 lo and 0 hi1, and 44 lo and 0 hi1 in their
 own pass, of 48 deletes).
+
+Run shrink_root of the updater bench makes the sequence of the split_merge
+run's root separator shrink case and checks that 10.127.0.0 is a root key
+before the /16's delete and 10.128.0.0 after it, so that the case still
+replaces a root separator, then the highest-entry rule, the stored endpoints
+and lookups after each delete. A delete that makes a root separator
+redundant replaces it by the first key of the leaf to its right
+(specification, Endpoint redundancy and Shrink), and the level-1 node to its
+right may then lie inside a route that its children hold; the random runs
+replace 22 to 33 root separators in 800 operations (seeds 1 to 4), but none
+in front of such a node. ``make unit-updater-cases`` also runs shrink_root on
+a copy of the updater whose loop over the node's children during that hoist
+ends after child 0 (shrink_root_one), and requires it to fail with a rule
+error after the /16's delete; it does (child 1 of the node holds the /9).
+``make bench-cases`` (``tests/cases/bench_shrink_root.sh``) builds the
+whole-block bench from the file lists of design.json, as the sign-off builds
+it, and runs +test=shrink_root on the RTL, which must pass, and on the same
+changed copy, which must fail with a wrong result at the ports; it does, with
+next hop 0F0 of the deleted /9 in the node's leaves after the /9's delete.
 
 Further draw
 ------------
@@ -1245,11 +1273,13 @@ Limits of the checks
   injection into that key, between its true and its wrong value, and is not
   looked for beyond keys 0 and 27. Key 38's wrong correction of a single
   error, which leaves a hidden double error, is not checked.
-* The root of exactly 41 keys in the errors run and the leaf of exactly KEYS
-  keys in the split_merge case rest on this RTL's split points, which the
-  specification leaves open. With other split points the cases still pass but
-  may not reach the faults, and the errors run prints a note when the count
-  passes 41.
+* The root of exactly 41 keys in the errors run, and the leaf of exactly KEYS
+  keys and the root key in front of the /9 in the split_merge cases rest on
+  this RTL's split points, which the specification leaves open. With other
+  split points the cases still pass but may not reach the faults; the errors
+  run prints a note when the count passes 41, and the updater bench's
+  shrink_root run fails when its root keys are not the ones the case needs,
+  while the whole-block case sees only the root key count.
 * The third delete stream of the workload run finds the first root key by
   assuming even splits. A design that splits elsewhere, or splits a leaf
   before its second endpoint is added, may place the root keys so that fewer
