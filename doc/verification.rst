@@ -549,20 +549,25 @@ a_leaf_free to fire.
 Results
 -------
 
-Run so10 ran the steps of ``make signoff`` one by one from an empty build
-folder on the sources of commit e34ebdc (runs/delete_covering.rst), and
-rv3's whole sign-off had run once before in run so9, a clean clone of that
-commit, with the same timing, drop, power, coverage and bench figures. On each layout the bench passed 16 of 16 with
+Run so11 ran ``make signoff`` on commit e45b27c, with the bench's root
+separator shrink case, on the three layouts made from an empty build folder
+(runs/shrink_root.rst); they are bit for bit those of runs so9 and so10 on
+the sources of commit e34ebdc (runs/delete_covering.rst). Every figure
+below came out as in so10 except sg4's coverage, which rose by two lines and
+one branch of the updater (the ifs at lines 1165 and 2119 of revision 2's
+copy of rtl/lpm_updater.sv, in a delete's holder search under a covering
+route); which run reached them on the speed grade, whose clock changes the
+bench's timing, was not traced. On rl6 and rv3 the new case reaches no line,
+branch or drawn mutant that the other runs leave. On each layout the bench passed 16 of 16 with
 workload figures 7, 8, 156 and 7 (the mix 124, at 0.908 ns on the speed grade
 122), and the gate-level runs passed 24 of 24. Coverage was 97.4% of lines
 (2,034 of 2,088) and 97.2% of branches (959 of 987) on rl6, 97.4% and 97.2%
-on rv3 (2,038 of 2,092 lines, 961 of 989 branches) and 97.6% and 97.3% on
-sg4 (2,041 and 962). The draws caught 26 of 30 general mutants on each
+on rv3 (2,038 of 2,092 lines, 961 of 989 branches) and 97.7% and 97.4% on
+sg4 (2,043 and 963; 2,041 and 962 in so10). The draws caught 26 of 30 general mutants on each
 layout, 17 of 20 control mutants on revision 1 and 18 of 20 on revision 2 and
 the speed grade, with the survivors of Survivors. ``make unit``,
-``unit-cases`` and ``unit-updater`` passed in the same run, and ``make
-rev2-unit`` in rv3's own checks; ``make unit-updater`` with the edit-pass
-check and ``make unit-updater-cases`` passed afterwards on the same sources.
+``unit-cases``, ``unit-updater``, ``unit-updater-cases`` and ``bench-cases``
+passed in the same run, and ``make rev2-unit`` in rv3's own checks.
 
 The bench with the delete streams and the RTL of commit a3d2042 (the bench
 of commit 2498b8c, run alone with ``signoff run`` on bench) failed the

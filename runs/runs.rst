@@ -190,5 +190,10 @@ all three in run so10 (the same steps from an empty build folder in a
 checkout whose sources are those of e34ebdc). Their routed databases came
 out bit for bit the same in the working tree, in so9's clone and in so10. sg4's routed step found no setup path below 3 ps and moved no
 register. Their overflow is that of the congestion map of make pictures,
-rt-pictures and sg-pictures, and their hold at FF.
+rt-pictures and sg-pictures, and their hold at FF. In run so11 the three
+were made again from an empty build folder on commit 72cbb34, whose RTL,
+constraints and flow are those of e34ebdc, and came out bit for bit the
+same; ``make signoff SIGNOFF_ARGS=--record`` then signed each off once more
+with the bench's root separator shrink case, with the figures of so10 but
+for sg4's coverage (runs/shrink_root.rst, runs/signoff_so11.rst).
 
