@@ -1,6 +1,33 @@
 CI run on a clean clone
 =======================
 
+Commit f4b5fa9
+--------------
+
+The test command (.ci/run) on a clean clone of commit f4b5fa9 (the benches'
+root separator shrink case, ``make bench-cases`` as a step of its own, and
+the records of run so11), with HOME set to a folder that does not exist and
+8 threads, took 18 minutes 29 seconds and ended "15 passed, 0 listed misses,
+0 failed". Nothing else ran beside it. Steps and times, each lane printed
+when it ended::
+
+  === synthesis: passed in 18 s
+  === layout through global placement, with its checks: passed in 67 s
+  === equivalence of the placed netlist with the RTL: passed in 433 s
+  === sign-off before routing: passed in 517 s
+  === floorplan and scan targets, and their bad inputs: passed in 6 s
+  === sign-off: lock, design, bench, coverage, mutants: passed in 683 s
+  === revision 2: lock, design and bench on the patched copy: passed in 38 s
+  === speed grade: lock and design: passed in 11 s
+  === four-state simulation after reset, and its bad inputs: passed in 4 s
+  === power-up reset from a random start, and its bad inputs: passed in 14 s
+  === unit bench of the free-node manager, and its bad inputs: passed in 27 s
+  === unit benches of the updater, short runs, and the bad inputs of its checks: passed in 256 s
+  === whole-block bench: the root separator shrink case and its bad input: passed in 58 s
+  15 passed, 0 listed misses, 0 failed
+
+The later commits change records only.
+
 Commit fc23991
 --------------
 
