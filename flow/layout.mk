@@ -51,6 +51,9 @@ export LAYOUT_RAIL_VIA_PITCH = 2.0
 export LAYOUT_V6_CUT_PITCH   = 0.078
 export LAYOUT_SUPPLY_VOLTS   = 0.7
 export LAYOUT_CELL_POWER_MW  = 20.0
+# rail stacks at every cell that drives a clock net, laid once the clock cells
+# stand, before the global route
+export PRE_GLOBAL_ROUTE_TCL  = $(LAYOUT_DIR)/clock_stacks.tcl
 
 # placement
 export PLACE_DENSITY         = 0.55
