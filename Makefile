@@ -366,17 +366,22 @@ IR_OUT = $(BUILD)/ir_estimate
 IR_ENV = LPM_IR_OUT=$(abspath $(IR_OUT)) LPM_IR_POWER=$(abspath $(IR_POWER)) \
 	LPM_IR_SOURCES=$(CURDIR)/signoff/power_sources.toml LAYOUT_SUPPLY_VOLTS=$(LAYOUT_SUPPLY_VOLTS) \
 	LAYOUT_CELL_POWER_MW=$(LAYOUT_CELL_POWER_MW) $(if $(IR_POWER),,LPM_IR_LIBS="$(HANDOFF_LIBS_tt)")
+# With the stated power alone, as the specification's IR budget takes the macros, each rail must stay within
+# IR_STATED_LIMIT percent, and the estimate fails above it.
+IR_STATED_LIMIT = 3.0
+IR_LIMIT_ARGUMENT = $(if $(filter 1,$(LPM_IR_STATED_ONLY)),--limit $(IR_STATED_LIMIT))
 ir-estimate:
 	@mkdir -p $(IR_OUT)
 	$(if $(IR_SIGNOFF),LPM_IR_LAYOUT=$(IR_SIGNOFF)/layout/final.odb,LPM_IR_DEF=$(abspath $(IR_DB:.odb=.def)) \
 		LPM_IR_LEFS="$(PLATFORM_OUT)/lef/asap7_tech_1x_201209.lef $(PLATFORM_OUT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(PLATFORM_OUT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_OUT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ADDITIONAL_LEFS)") \
 		$(IR_ENV) openroad -exit -no_init -threads $(THREADS) scripts/ir_estimate_run.tcl > $(IR_OUT)/ir_estimate.log 2>&1
-	@for net in VDD VSS; do \
-		python3 scripts/ir_map.py $(IR_OUT)/$$net.voltage.csv $$net $(LAYOUT_SUPPLY_VOLTS) \
-			$(if $(IR_SIGNOFF),--against $(IR_SIGNOFF)/ir/$$net.voltage.csv) > $(IR_OUT)/$$net.map || exit 1; \
+	@status=0; for net in VDD VSS; do \
+		python3 scripts/ir_map.py $(IR_OUT)/$$net.voltage.csv $$net $(LAYOUT_SUPPLY_VOLTS) $(IR_LIMIT_ARGUMENT) \
+			$(if $(IR_SIGNOFF),--against $(IR_SIGNOFF)/ir/$$net.voltage.csv) > $(IR_OUT)/$$net.map || status=1; \
 		head -1 $(IR_OUT)/$$net.map; \
-	done
+		$(if $(IR_LIMIT_ARGUMENT),grep '^IR LIMIT' $(IR_OUT)/$$net.map || { echo "IR LIMIT FAIL $$net: no verdict"; status=1; };) \
+	done; exit $$status
 
 # drop trials: the grid rebuilt on a placed or routed database (TRIAL_DB) with the
 # checkout's layout settings, or at every offset of a 12.5 um sweep of the feed

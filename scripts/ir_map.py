@@ -24,6 +24,8 @@ parser.add_argument("table")
 parser.add_argument("net", choices=["VDD", "VSS"])
 parser.add_argument("volts", type=float)
 parser.add_argument("--against", help="a second voltage table of the same layout, such as sign-off's")
+parser.add_argument("--limit", type=float, help="the most drop allowed, in percent of the supply: the last line "
+                    "gives the verdict and the exit status is 1 above it")
 arguments = parser.parse_args()
 
 drops = read_drops(arguments.table, arguments.net, arguments.volts)
@@ -55,3 +57,9 @@ print(f"  worst drop in mV by {tile_x:.0f} x {tile_y:.0f} um tile, top row first
 columns = max(key[0] for key in tiles) + 1
 for row in range(max(key[1] for key in tiles), -1, -1):
     print("  " + "".join("%3d" % round(tiles.get((column, row), 0.0) * 1e3) for column in range(columns)))
+
+if arguments.limit is not None:
+    if percent > arguments.limit:
+        print(f"IR LIMIT FAIL {arguments.net} {percent:.4f}% over {arguments.limit:g}% at {worst[0]}")
+        raise SystemExit(1)
+    print(f"IR LIMIT PASS {arguments.net} {percent:.4f}% within {arguments.limit:g}%")
