@@ -1201,6 +1201,21 @@ rail lies on an M4 or M6 track and two where it falls between, which the rail
 pitch of 0.270 um makes the common case. With bars the tap straps could come
 twice as close, which the drop needed, within the share.
 
+Cells that drive a clock net get stacks of their own. Each switches on every
+enabled clock edge, and the largest clock buffers draw 20 to 30 uW, as much as
+fifteen registers. A rail under no M6 strap of its net reaches the grid only
+through the tap stacks, each a single cut on every via layer, and a tap stack
+5 um away carries such a buffer's current alone. Once the clock trees and
+their repair have placed the clock cells, at the start of the global route,
+each clock cell's rail that lies under no M6 strap of its net gets a stack to
+every M7 strap of that net crossing the cell, unless another stack of the net
+lands on the rail within 0.3 um, and a stack to the nearest strap of the net
+where none crosses the cell and no stack lands within it. None comes within
+2 um of a macro's pin edge beside the macro. The stacks are copies of a tap
+stack, with its vias and bar pads. The layouts hold 1,590 (revision 1), 1,856
+(revision 2) and 1,964 (speed grade) of them, from 861, 971 and 1,069 clock
+cells.
+
 Two weaknesses of these stacks stand. The bars are not on the M4 and M6
 track grids, and next to signal wires that end within a track of them they
 give end-of-line spacing markers (M4.S.3 to M4.S.5, M6.S.3 and M6.S.4 of the
@@ -1276,11 +1291,14 @@ strap to the macros' M4 stripes and adds M6 combs and short M7 straps at each
 feed brought the estimate under 3% on both rails with the gates, but only with
 the M6 share at 22.5% and M7 at 20.1%, and its stacks over the leaf row left
 the router thousands of violations. The grid above is the one that routes. On
-revision 2's layout rv2 the sign-off, which adds the views' own power (about
-14 mW in the workload), gives 3.79% on VDD and 4.07% on VSS. With each macro
+revision 2's layout rv4 the sign-off, which adds the views' own power (about
+14 mW in the workload), gives 3.67% on VDD and 4.18% on VSS. With each macro
 at its stated power alone, as this budget takes the macros, the calibrated
-estimate gives 2.57% and 2.82% in the workload. The attempts and their
-figures are in the run records.
+estimate gives 2.60% and 2.68% in the workload, and it fails a layout that
+exceeds 3% on either rail. Without the clock cells' own stacks (Rails and
+straps) the same estimate gave 3.02% and 3.04% on VSS on revision 1 and the
+speed grade, at their largest clock buffers. The attempts and their figures
+are in the run records.
 
 The floorplan holds the drop only at the block's feed offset. With the
 stated macro power the worse rail ranges from 2.53% to 4.10% over a 12.5 um
