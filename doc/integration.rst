@@ -7,94 +7,95 @@ only on the reserved M7 tracks and lands its supply feeds on the block's M7
 straps at fixed points (see the specification, sections Power grid and metal
 and Feed points).
 
-The hand-off layout is run rv3, revision 2 of the block at 1.0 GHz.
+The hand-off layout is run rv4, revision 2 of the block at 1.0 GHz.
 Revision 2 clears the five counters and UNCORR_LOCATION on a register write
 and reads ID 0x4C504D02 (interface, Clearing counters), so software can tell
-the two revisions apart by the ID register. rv3 is laid out from revision 2's
+the two revisions apart by the ID register. rv4 is laid out from revision 2's
 patched sources through revision 1's whole flow, with revision 1's
 floorplan, pins, grid, feeds and settings (specification, Revision 2).
-``make rt-final`` builds it in ``build/rt``. Revision 1 is run rl6 (ID
+``make rt-final`` builds it in ``build/rt``. Revision 1 is run rl7 (ID
 0x4C504D01), which ``make final`` builds from the unpatched sources in
 ``build/``.
 
-rv3 and rl6 have the same die, pins, macro places, power grid and feeds, and
-their DEFs hold the same pin shapes, macro positions and supply wiring. Their
-cells, placement, clock trees and wires are their own. The floorplan has the
-level-1 pair stacked at the core's north-east corner, with both macros facing
-west. The feeds sit at the block's chosen offset on the chip's feed lattice,
-the M7 straps are denser east of x = 150 um than west of it, and the tap
-straps come every 5 um.
+rv4 and rl7 have the same die, pins, macro places, power grid and feeds, and
+their DEFs hold the same pin shapes, macro positions and supply straps. Their
+cells, placement, clock trees and wires are their own, and so are the supply
+stacks at their clock cells, which follow the clock cells' places. The
+floorplan has the level-1 pair stacked at the core's north-east corner, with
+both macros facing west. The feeds sit at the block's chosen offset on the
+chip's feed lattice, the M7 straps are denser east of x = 150 um than west of
+it, and the tap straps come every 5 um.
 
-No threshold-voltage swaps are made on rv3 after the flow, so its power and
-its SLVT share are those that the flow leaves. SLVT cells are 18.72% of its
-129,772 standard cells without fill, decap and tap (24,290 cells, layout
-checks in ``make rt-checks``), and 18.70% of rl6's 127,480.
+No threshold-voltage swaps are made on rv4 after the flow, so its power and
+its SLVT share are those that the flow leaves. SLVT cells are 18.90% of its
+129,688 standard cells without fill, decap and tap (24,513 cells, layout
+checks in ``make rt-checks``), and 18.02% of rl7's 127,504.
 
-The figures in these notes are rv3's unless they name rl6 or sg4. The few
+The figures in these notes are rv4's unless they name rl7 or sg5. The few
 figures that rest on an earlier run name it and say why they still apply.
-The whole sign-off figures are those of run so10, where rv3's repeated run
-so9's (see What was run).
+The whole sign-off figures are those of run so12 (see What was run).
 
-On rv3 the views pass the hand-off check, with the models' margins within
--0.57 to +0.32 ps of the block's own over 222 ports at SS. rv3's whole
+On rv4 the views pass the hand-off check, with the models' margins within
+-0.57 to +0.32 ps of the block's own over 222 ports at SS. rv4's whole
 sign-off ends open on the static drop alone, a tool item, with 27 checks
-passed. rl6's ends open on the static drop alone too, which the project's
-own estimate finds over 3% on VSS with the stated power alone (3.02%), so
-on revision 1 it is a design miss (see Static IR drop and What was run).
+passed, and so do those of rl7 and sg5. With each macro at its stated power
+alone the project's own estimate keeps both rails of all three layouts within
+3% (see Static IR drop and What was run).
 
 Speed grade
 -----------
 
 The speed grade is revision 2 laid out anew for clk_core at 0.909 ns, run
-sg4 (specification, Speed grade), which ``make sg-final`` builds in
-``build/sg``. It has revision 2's function and ID and rv3's die, pins, macro
-places, grid and feeds, so it drops into the same site as rv3. Its cells,
-placement, clock tree and wires are its own. clk_ctl, scan shift and the
-port budgets are unchanged, and the crossings' bounds are 0.909 ns.
+sg5 (specification, Speed grade), which ``make sg-final`` builds in
+``build/sg``. It has revision 2's function and ID and rv4's die, pins, macro
+places, grid and feeds, so it drops into the same site as rv4. Its cells,
+placement, clock tree, wires and clock cells' stacks are its own. clk_ctl,
+scan shift and the port budgets are unchanged, and the crossings' bounds are
+0.909 ns.
 
 ``make sg-handoff`` writes its views into ``build/sg/handoff`` and checks
 them at 0.909 ns, with the same files as below. The SDC files set clk_core
-to 909 ps. On sg4 the views pass the hand-off check, with the models'
-margins within -0.45 to +0.53 ps of the block's own over 222 ports at SS.
+to 909 ps. On sg5 the views pass the hand-off check, with the models'
+margins within -0.46 to +0.50 ps of the block's own over 222 ports at SS.
 
-The margins of sg4's models, as the table under Port budgets gives them for
-rv3, with the period at 0.909 ns:
+The margins of sg5's models, as the table under Port budgets gives them for
+rv4, with the period at 0.909 ns:
 
 ======  ==============================  ===============  =================  ===================
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
                                                                             (ps)
 ======  ==============================  ===============  =================  ===================
-SS      lkp_valid, lkp_key, lkp_tag     setup            124.2 lkp_valid    88.3 lkp_tag[5]
-SS      lkp_ready                       clock to output  221.7              165.2
-SS      res_*                           clock to output  95.5 res_tag[3]    160.6
+SS      lkp_valid, lkp_key, lkp_tag     setup            140.0 lkp_valid    85.3 lkp_tag[5]
+SS      lkp_ready                       clock to output  223.1              163.7
+SS      res_*                           clock to output  97.3 res_tag[0]    153.8
                                                                             res_next_hop[7]
-SS      clk_ctl inputs                  setup            2,150.1            19.7 reg_wdata[29]
-                                                         reg_wdata[23]
-SS      clk_ctl outputs                 clock to output  1,985.2            165.2 reg_rdata[10]
+SS      clk_ctl inputs                  setup            2,151.2            16.6 reg_wdata[26]
+                                                         upd_data[50]
+SS      clk_ctl outputs                 clock to output  1,983.9            161.0 reg_ack
                                                          reg_rdata[28]
-TT      lkp_valid, lkp_key, lkp_tag     setup            210.3 lkp_valid    64.5 lkp_key[0]
-TT      lkp_ready                       clock to output  292.8              109.7
-TT      res_*                           clock to output  188.7 res_tag[3]   101.3 res_corrected
-TT      clk_ctl inputs                  setup            2,194.0            13.3 reg_wdata[29]
-                                                         reg_wdata[23]
-TT      clk_ctl outputs                 clock to output  2,084.9            110.2 reg_rdata[10]
+TT      lkp_valid, lkp_key, lkp_tag     setup            220.9 lkp_valid    63.2 lkp_tag[5]
+TT      lkp_ready                       clock to output  293.7              108.7
+TT      res_*                           clock to output  190.3 res_tag[1]   99.2
+                                                                            res_next_hop[7]
+TT      clk_ctl inputs                  setup            2,196.9            10.1 reg_wdata[26]
+                                                         upd_data[59]
+TT      clk_ctl outputs                 clock to output  2,084.1            107.5 reg_ack
                                                          reg_rdata[28]
-FF      lkp_valid, lkp_key, lkp_tag     setup            254.2 lkp_valid    42.6 lkp_key[0]
-FF      lkp_ready                       clock to output  332.4              76.3
-FF      res_*                           clock to output  239.5 res_tag[3]   66.3 res_corrected
-FF      clk_ctl inputs                  setup            2,216.8            9.7 reg_wdata[29]
-                                                         reg_wdata[23]
-FF      clk_ctl outputs                 clock to output  2,139.4            79.0 reg_rdata[6]
+FF      lkp_valid, lkp_key, lkp_tag     setup            262.7 lkp_valid    42.9 lkp_key[0]
+FF      lkp_ready                       clock to output  333.0              75.7
+FF      res_*                           clock to output  236.9 res_tag[8]   66.2 res_corrected
+FF      clk_ctl inputs                  setup            2,218.4            6.8 reg_wdata[26]
+                                                         reg_wdata[17]
+FF      clk_ctl outputs                 clock to output  2,138.9            77.2 reg_ack
                                                          reg_rdata[28]
 ======  ==============================  ===============  =================  ===================
 
-The lookup inputs keep about four fifths of rv3's setup margin on sg4
-(124.2 against 154.1 ps at SS), lkp_ready has more (221.7 against
-183.8 ps) and the result outputs less (95.5 against 160.6 ps). The mean
-clk_core arrival in sg4's models is 263.5 ps (SS), 206.7 ps (TT) and
-176.4 ps (FF).
+The lookup inputs keep most of rv4's setup margin on sg5 (140.0 against
+147.3 ps at SS), lkp_ready has more (223.1 against 179.4 ps) and the result
+outputs less (97.3 against 150.3 ps). The mean clk_core arrival in sg5's
+models is 265.6 ps (SS), 208.3 ps (TT) and 177.8 ps (FF).
 
-sg4's clock trees, from the clock report on its routed database with its
+sg5's clock trees, from the clock report on its routed database with its
 extracted parasitics (``make sg-clock-report`` with the database and SPEF
 that ``make sg-checks`` gives it):
 
@@ -102,39 +103,44 @@ that ``make sg-checks`` gives it):
 Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
                                                                             from mean (ps)
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
-clk_core  SS      14,411     266.7       277.1       288.5       21.8       7.0
-clk_core  FF      14,411     172.1       182.4       189.9       17.9       8.3
-clk_ctl   SS      223        110.4       113.3       115.1       4.7        2.9
-clk_ctl   FF      223        63.8        67.3        70.4        6.5        3.5
+clk_core  SS      14,411     268.9       279.2       292.9       24.0       7.7
+clk_core  FF      14,411     173.7       183.7       190.6       16.9       8.5
+clk_ctl   SS      223        112.2       115.0       116.1       3.9        2.8
+clk_ctl   FF      223        64.9        68.1        70.6        5.7        3.2
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 
-The macros' clock pins lie 269.9 to 281.9 ps (SS) and 175.2 to 187.5 ps (FF)
-on clk_core, and the queue's write side 112.8 and 62.9 ps on clk_ctl. The
-layout checks pass on sg4 (``make sg-layout-checks``), with SLVT cells at
-20.52% of sg4's 133,921 standard cells, against 18.72% on rv3. sg4's shift
-check passed in ``make sg-checks`` in run so10.
+The macros' clock pins lie 272.2 to 285.1 ps (SS) and 176.2 to 189.2 ps (FF)
+on clk_core, and the queue's write side 114.9 and 63.9 ps on clk_ctl. The
+layout checks pass on sg5 (``make sg-layout-checks``), with SLVT cells at
+20.74% of sg5's 134,092 standard cells, against 18.90% on rv4. sg5's shift
+check passed in ``make sg-checks`` in run so12.
 
-sg4's whole sign-off (``make signoff-sg`` in run so10) ends open on the
-static drop alone, with 27 checks passed: setup +21.8 ps at SS, from
-u_updater.nav_hi[0] to u_updater.state[5] (TT +170.4 ps, FF +221.6 ps),
-hold +11.6 ps at FF, on the scan path from u_lookup.r2_key_q[20] into
-u_lookup.r1_key_q[10], shift mode +125.8 ps at SS and port skew 8.8 ps
-(FF). Its routed step found no setup path below 3 ps and moved no register
-(specification, Speed grade). In the workload at TT, with clk_core at
-0.909 ns, sg4 draws 54.417 mW, of which the macros draw 40.101 mW with their
-stated power scaled to 2.2 and 0.55 mW. The sign-off's drop is 4.06% on VDD
-(28.4 mV at level-1 macro 1) and 4.59% on VSS (32.1 mV at the east leaf
-macro b2_span), and with each macro at its stated power alone the calibrated
-estimate (``make sg-ir-stated``) gives 2.84% and 3.04%. VSS misses 3% even
-by that estimate, as on sg3 (3.23%), a design miss of the speed grade
-(README, Status).
+sg5's whole sign-off (``make signoff-sg`` in run so12) ends open on the
+static drop alone, a tool item, with 27 checks passed: setup +21.0 ps at SS,
+from u_lookup.u_root.lookup_key_q[1894] to u_lookup.r1_child_cw_q[20] (TT
++180.7 ps, FF +229.3 ps), hold +9.9 ps at FF, from reg_wdata[31] to
+reg_wdata_q[31] (+20.0 ps at TT and +34.3 ps at SS on the scan path from
+u_lookup.r2_key_q[20] into u_lookup.r1_key_q[10]), shift mode +139.5 ps at
+SS and port skew 8.6 ps (FF). Its routed step found no setup path below 3 ps
+and moved no register (specification, Speed grade). In the workload at TT,
+with clk_core at 0.909 ns, sg5 draws 54.456 mW, of which the macros draw
+40.099 mW with their stated power scaled to 2.2 and 0.55 mW. The sign-off's
+drop is 4.05% on VDD (28.3 mV at level-1 macro 1) and 4.58% on VSS (32.1 mV
+at the east leaf macro b2_span), and with each macro at its stated power
+alone the calibrated estimate (``make sg-ir-stated``) gives 2.37% on VDD (at
+the queue macro) and 2.97% on VSS (20.8 mV at the leaf macro b1_keyb), within
+3% on both rails. In scan shift at 100 MHz the shift estimate (``make
+sg-shift-ir``) gives 2.73% on VDD and 3.22% on VSS (22.6 mV at the east leaf
+macro b2_span) with the views' power and the stated power, and fails on
+VSS. With each macro at its stated power alone the same estimate gives 1.91%
+and 2.74%, within 3%.
 
 Hand-off views
 --------------
 
-``make rt-handoff`` writes the views from rv3's routed database into
+``make rt-handoff`` writes the views from rv4's routed database into
 ``build/rt/handoff`` and checks them. ``make handoff`` does the same for
-rl6's database into ``build/handoff``, and ``make sg-handoff`` for sg4's into
+rl7's database into ``build/handoff``, and ``make sg-handoff`` for sg5's into
 ``build/sg/handoff``. Nothing in the layout flow's results is changed.
 
 =======================  ==========================================================
@@ -176,8 +182,8 @@ Pins
 ----
 
 Positions are pin centres in block coordinates, y on the west and east edges
-and x on the north and south edges, as they stand in rv3's DEF, whose pins
-rl6 and sg4 share. Each signal pin is a 0.084 um long shape at the die edge,
+and x on the north and south edges, as they stand in rv4's DEF, whose pins
+rl7 and sg5 share. Each signal pin is a 0.084 um long shape at the die edge,
 0.024 um wide. The bits of a bus run in rising order of the position.
 
 =====  =====  ========================  =====================  =======
@@ -217,12 +223,12 @@ Abstract
 M1 to M6 are obstructed over the whole die. On M7 the obstructions are stripes
 between the reserved tracks, each kept 0.048 um clear of the track's centre,
 so the chip can route on every reserved track and on nothing else over the
-block. rv3's abstract has 1,646 such stripes and leaves the 1,646 reserved
-tracks open, as do rl6's and sg4's. The flow obstructs the reserved tracks
+block. rv4's abstract has 1,646 such stripes and leaves the 1,646 reserved
+tracks open, as do rl7's and sg5's. The flow obstructs the reserved tracks
 before routing, and the grid's M7 straps lie on free tracks. The layout
 checks (``make layout-checks``), which look for any shape of the block on a
-reserved track, found none on rv3's layout (``make rt-layout-checks``), on
-rl6's (``make layout-checks``) or on sg4's (``make sg-layout-checks``).
+reserved track, found none on rv4's layout (``make rt-layout-checks``), on
+rl7's (``make layout-checks``) or on sg5's (``make sg-layout-checks``).
 Implant layers do not appear, and the seven-layer technology has no layer
 above M7.
 
@@ -249,7 +255,7 @@ keep-out                    0.048 um on each side of a track's centre
 Supply straps and feed points
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-On rv3, as on rl6 and sg4, each net has 475 vertical M7 straps, 0.032 um
+On rv4, as on rl7 and sg5, each net has 475 vertical M7 straps, 0.032 um
 wide over the full height of the die, each on a free track. East of
 x = 150 um every 21 tracks (1.344 um) hold three straps of each net and west
 of it one, which gives 365 and 110 straps of each net. The first VDD strap is at x = 3.024 um
@@ -258,9 +264,13 @@ straps, one of each net about every 5 um (4.0 to 8.1 um apart), which carry
 the stacked vias down to the cell rails and the macros' M4 stripes. The
 stacks' M4 and M6 pads are bars along the track. The 36 M6 straps of each
 net are 0.288 um wide and span the die over every 20th rail of their net,
-except that the one nearest each feed row lies on the feed's rail. The grid
-takes 19.5% of the M6 tracks and 19.5% of the M7 tracks on each of the three
-layouts (layout checks).
+except that the one nearest each feed row lies on the feed's rail. Every
+cell that drives a clock net also has copies of the tap stack from its rails
+that lie under no M6 strap of their net up to that net's M7 straps
+(specification, Rails and straps), 1,590 stacks on rl7, 1,856 on rv4 and
+1,964 on sg5 at 861, 971 and 1,069 clock cells. The grid takes 19.6% of the M6
+tracks and 19.5% of the M7 tracks on each of the three layouts (layout
+checks).
 
 The chip feeds each net at points of a 50 um lattice, VDD and VSS offset by
 (25, 25) um. This is a placement rule for the chip: every slice sits at the
@@ -290,55 +300,65 @@ Static IR drop
 ^^^^^^^^^^^^^^
 
 The specification limits the static drop to 3% per rail, from the M7 feed
-points to the cell rails. The sign-off adds each macro view's own power to
-the stated macro power, while the specification's IR budget takes the stated
-power alone, and with both it finds more than 3% on each rail, so its drop
-item is open (a pending item of the sign-off). The whole sign-off of rv3
-gives 3.84% on VDD and 4.18% on VSS (3.838% and 4.182%; rl6 3.848%
-and 4.1759%), in a workload of 48.946 mW (rl6 48.582 mW). On rv3
-the worst VDD node is the clock buffer clkbuf_leaf_1__016372_ at (278.6,
-194.1) um, on the north edge beside level-1 macro 1, and the worst VSS node
-is the east leaf macro u_lookup.u_leaf_ram_b2_span.u_macro at (305.5,
-44.1) um. On rl6 the worst nodes lie at the same two points, the same clock buffer
-and the same macro.
+points to the cell rails, with each macro at its stated power. The sign-off
+adds each macro view's own power to the stated macro power, and with both it
+finds more than 3% on each rail of every layout, so its drop item is open, a
+tool item (a pending item of the sign-off). The whole sign-off of rv4 gives
+3.67% on VDD and 4.18% on VSS (3.6716% and 4.1803%; rl7 3.654% and
+4.1756%), in a workload of 48.951 mW (rl7 48.567 mW). On rv4 the worst VDD
+node is the clock buffer clkbuf_leaf_0__016372_ at (278.9, 150.4) um, just
+west of level-1 macro 1's south-west corner, and the worst VSS node is the
+east leaf macro u_lookup.u_leaf_ram_b2_span.u_macro at (305.5, 44.1) um. On
+rl7 the worst VDD node is level-1 macro 1 itself, at (297.2, 173.5) um, and
+the worst VSS node is the same east leaf macro. The speed grade's figures are
+given under Speed grade.
 
 =====================================  ================  ================  ==============================
 Case, typical corner                   VDD               VSS               Source
 =====================================  ================  ================  ==============================
-func, workload, views' power and       26.9 mV (3.84%)   29.3 mV (4.18%)   whole sign-off of rv3
-stated power                                                               (rl6 3.85%,
+func, workload, views' power and       25.7 mV (3.67%)   29.3 mV (4.18%)   whole sign-off of rv4
+stated power                                                               (rl7 3.65%,
                                                                            4.18%)
-func, workload, stated power alone     18.3 mV (2.61%)   19.8 mV (2.83%)   calibrated estimate on rv3
+func, workload, stated power alone     18.2 mV (2.60%)   18.8 mV (2.68%)   calibrated estimate on rv4
                                                                            (``make rt-ir-stated``;
-                                                                           rl6 2.62%,
-                                                                           3.02%)
-scan shift at 100 MHz, views' power    18.3 mV (2.61%)   20.9 mV (2.98%)   shift estimate on rv3
+                                                                           rl7 2.33%,
+                                                                           2.68%)
+scan shift at 100 MHz, views' power    18.3 mV (2.61%)   20.9 mV (2.98%)   shift estimate on rv4
 and stated power                                                           (``make rt-shift-ir``;
-                                                                           rl6 2.60%,
+                                                                           rl7 2.60%,
                                                                            2.98%)
 =====================================  ================  ================  ==============================
 
-With the stated power alone, rv3's worst VDD node lies at (279.2, 194.1) um,
-beside level-1 macro 1 as in the workload, and its worst VSS node at
-(166.4, 95.0) um in the logic just north of the leaf macros, mid-way across
-the die. In scan shift the
-worst nodes on rv3 are the queue macro on VDD, at (225.7, 182.7) um, and
-the east leaf macro on VSS, at (305.5, 44.1) um. On rl6 the worst nodes
-are the same point beside level-1 macro 1 on VDD and a node in the logic at
-(214.9, 104.8) um on VSS with the stated power alone, and the queue macro
-and the east leaf macro in scan shift, as on rv3. rl6's 3.02% on VSS there
-is over 3% (rl5 gave 2.74% at a clock buffer at (205.5, 100.4) um), and why
-it comes out higher than rv3's 2.83% with 0.37 mW less cell power was not
-traced.
+With the stated power alone, rv4's worst VDD node lies at (279.4, 150.4) um,
+on the same rail beside level-1 macro 1 as in the workload, and its worst VSS
+node is the leaf macro u_lookup.u_leaf_ram_b1_keyb.u_macro at (208.4,
+44.1) um. In scan shift the worst nodes on rv4 are the queue macro on VDD,
+at (225.7, 182.7) um, and the east leaf macro on VSS, at (305.5, 44.1) um.
+On rl7 the worst nodes with the stated power alone are a node in the logic
+at (234.9, 86.7) um on VDD and the leaf macro b1_keyb on VSS, and in scan
+shift the queue macro and the east leaf macro, as on rv4.
+
+Before the clock cells had stacks of their own, the layout before rl7 (rl6,
+run so11) gave 3.02% on VSS with the stated power alone. Its worst node lay
+on a VSS rail under no M6 strap, below one of the largest clock buffers,
+whose current reached the grid only through the single-cut tap stacks 5 um
+apart. The stacks at the clock cells (specification, Rails and straps) remove
+that weak point, and the worst VSS node with the stated power alone is now a
+leaf macro on every layout. The cause and the trials are given in the run
+record Static IR drop, section Attempt 6: stacks at the clock cells.
 
 Every figure in the table is an estimate, since the macros are abstract views
 whose power is only what their Liberty files and the stated power give. The
-row with the stated power alone leaves out each view's own power. The shift
-row is the project's own estimate with the shift mode's activity, and the
-shift drop with the stated power alone was not estimated. The calibrated
-estimate solves the sign-off's grid with the sign-off's instance powers, and
-on rl3, whose grid and feeds rv3 and rl6 have, it equalled the
-sign-off node for node. The sign-off judges the drop in func mode at the
+row with the stated power alone leaves out each view's own power, as the
+specification's IR budget does, and ``make ir-estimate`` with
+LPM_IR_STATED_ONLY=1 (``make rt-ir-stated`` and ``make sg-ir-stated`` for
+the other layouts) fails when either rail exceeds 3%. The shift row is the
+project's own estimate with the shift mode's activity, and the shift drop
+with the stated power alone was estimated on sg5 only (see Speed grade). The
+calibrated estimate solves the sign-off's grid with the sign-off's instance
+powers, and on rl3, whose straps and feeds the present layouts keep, it
+equalled the sign-off node for node. That comparison was not repeated with
+the clock cells' stacks. The sign-off judges the drop in func mode at the
 typical corner only.
 
 The chip's own drop from its supply to the M7 feed points comes on top of
@@ -356,12 +376,12 @@ power to the stated macro power as the sign-off does, and once with each
 macro at its stated power alone, as the specification's IR budget takes it.
 The offset is that of the VDD lattice, and VSS lies 25 um further in x and
 in y. These figures are estimates of the sweep on rl3, not sign-off figures.
-The sweep was not run on rv3 or rl6, nor on the layouts before them. Their
-grid and feeds are rl3's, so the sweep still shows how the offsets rank on
-this grid, but their placement and cell power are their own, and at the
-chosen offset the whole sign-off gives 3.84% and 4.18% on rv3 and
-3.85% and 4.18% on rl6 where the sweep gives 3.77% and
-4.43%.
+The sweep was not repeated on rv4, rl7 or sg5, nor on the layouts between
+rl3 and them. Their straps and feeds are rl3's, so the sweep still shows how
+the offsets rank on this grid, but their placement, cell power and clock
+cells' stacks are their own, and at the chosen offset the whole sign-off
+gives 3.67% and 4.18% on rv4 and 3.65% and 4.18% on rl7 where the sweep
+gives 3.77% and 4.43%.
 
 ==========  ================  ================  ==============  ============================
 VDD origin  Workload VDD      Workload VSS      Stated only     Note
@@ -399,7 +419,7 @@ Clocks
 ------
 
 The clock trees were built inside the block. The figures below are from
-``make clock-report`` on rv3's routed database as ``make rt-checks`` runs
+``make clock-report`` on rv4's routed database as ``make rt-checks`` runs
 it (``make rt-clock-report`` with the same database and SPEF).
 The report runs with its extracted parasitics and the functional
 constraints, whose clock ports are driven by BUFx4_ASAP7_75t_R. An arrival is
@@ -410,42 +430,42 @@ without the macros and clock gates.
 Clock     Corner  Registers  Min (ps)    Mean (ps)   Max (ps)    Skew (ps)  Port register
                                                                             from mean (ps)
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
-clk_core  SS      14,411     277.8       290.3       299.9       22.1       10.3
-clk_core  FF      14,411     177.3       189.1       197.8       20.5       9.7
-clk_ctl   SS      223        103.0       104.8       106.0       2.9        1.3
-clk_ctl   FF      223        62.0        64.9        66.7        4.8        2.4
+clk_core  SS      14,411     278.0       288.8       298.5       20.5       8.8
+clk_core  FF      14,411     176.9       188.0       195.8       18.9       8.4
+clk_ctl   SS      223        102.4       104.2       105.5       3.1        1.3
+clk_ctl   FF      223        61.8        64.7        66.6        4.8        2.3
 ========  ======  =========  ==========  ==========  ==========  =========  ==============
 
-The arrivals at the macros' clock pins on rv3 are these:
+The arrivals at the macros' clock pins on rv4 are these:
 
 ========================================  ========  =====================  =====================
 Macros                                    Clock     SS (ps)                FF (ps)
 ========================================  ========  =====================  =====================
-nine leaf macros                          clk_core  281.8 to 287.0         177.3 to 181.0
-level-1 macros 0 and 1                    clk_core  289.4, 289.5           184.6, 184.7
-queue macro, read side                    clk_core  288.6                  184.1
-queue macro, write side                   clk_ctl   103.4                  58.4
+nine leaf macros                          clk_core  281.2 to 287.8         176.9 to 182.1
+level-1 macros 0 and 1                    clk_core  289.3, 289.4           184.5, 184.5
+queue macro, read side                    clk_core  288.2                  183.6
+queue macro, write side                   clk_ctl   103.1                  58.3
 ========================================  ========  =====================  =====================
 
 The port-register column is the largest distance of a register at a port
-from its clock's mean. The project's rule is 30 ps, and on rv3 every port
-register lies within 10.3 ps of the mean at SS and 9.7 ps at FF. The skew
-over all clk_core registers is 22.1 ps at SS and 20.5 ps at FF, within the
+from its clock's mean. The project's rule is 30 ps, and on rv4 every port
+register lies within 8.8 ps of the mean at SS and 8.4 ps at FF. The skew
+over all clk_core registers is 20.5 ps at SS and 18.9 ps at FF, within the
 25 ps that the tree builder is set to, although the rule holds the port
 registers alone. The sign-off clocks check measures the tree with its own
-method. It passed rv3's in the whole sign-off of rv3, with a port skew of
-9.3 ps on clk_core at SS (8.8 ps at TT) and at most 2.6 ps on clk_ctl (FF),
-and a worst clock slew of 27.2 ps at TT. rl6's trees have a clk_core mean
-of 242.8 ps (SS) and 155.9 ps (FF) and a clk_ctl mean of 120.3 and 78.7 ps,
-with every port register within 11.7 ps (SS) and 9.2 ps (FF) of the mean
-(``make clock-report``), and rl6's sign-off gives a port skew on clk_core of
-14.4 ps at SS and 12.3 ps at TT.
+method. It passed rv4's in the whole sign-off of rv4, with a port skew of
+8.1 ps on clk_core at SS (7.8 ps at TT) and at most 2.5 ps on clk_ctl (FF),
+and a worst clock slew of 27.3 ps at TT. rl7's trees have a clk_core mean
+of 243.6 ps (SS) and 156.2 ps (FF) and a clk_ctl mean of 120.6 and 78.8 ps,
+with every port register within 13.2 ps (SS) and 7.8 ps (FF) of the mean
+(``make clock-report``), and rl7's sign-off gives a port skew on clk_core of
+15.4 ps at SS and 11.8 ps at TT.
 
 The timing models are written without the clock port's driver, and their
-clock pins carry less insertion than the table. On rv3 the mean arrival of
-clk_core in the models is 279.5 ps (SS), 217.3 ps (TT) and 184.3 ps (FF), and
-that of clk_ctl 84.1, 65.9 and 56.2 ps. At SS this is 10.8 ps below the table
-for clk_core and 20.7 ps below it for clk_ctl.
+clock pins carry less insertion than the table. On rv4 the mean arrival of
+clk_core in the models is 278.0 ps (SS), 216.1 ps (TT) and 183.1 ps (FF), and
+that of clk_ctl 84.3, 66.0 and 56.3 ps. At SS this is 10.8 ps below the table
+for clk_core and 19.9 ps below it for clk_ctl.
 
 Port budgets
 ------------
@@ -475,7 +495,7 @@ rst_core_n and rst_ctl_n are asynchronous. Each goes through a reset
 synchronizer, and the constraints bound the pins' paths at 1.0 ns with
 set_max_delay.
 
-The margins below are those of rv3's models, without derates. An input's
+The margins below are those of rv4's models, without derates. An input's
 setup must fit within the period less the budget, the setup uncertainty and
 the mean arrival, and an output's clock-to-output within the period less the
 budget and the uncertainty, plus the mean arrival. Hold is against the
@@ -486,65 +506,66 @@ zero transition and, at an output, at 10 fF beyond the pin's own net.
 Corner  Ports                           Kind             Least margin (ps)  Least hold margin
                                                                             (ps)
 ======  ==============================  ===============  =================  ===================
-SS      lkp_valid, lkp_key, lkp_tag     setup            154.1 lkp_valid    98.0 lkp_tag[0]
-SS      lkp_ready                       clock to output  183.8              298.8
-SS      res_*                           clock to output  160.6 res_tag[0]   137.2 res_corrected
-SS      clk_ctl inputs                  setup            2,151.9            17.7 reg_wdata[26]
-                                                         reg_wdata[5]
-SS      clk_ctl outputs                 clock to output  2,017.9            165.5 reg_rdata[14]
-                                                         reg_rdata[11]
-TT      lkp_valid, lkp_key, lkp_tag     setup            264.9 lkp_valid    67.6 lkp_tag[0]
-TT      lkp_ready                       clock to output  290.0              204.0
-TT      res_*                           clock to output  257.8 res_tag[0]   88.3 res_corrected
-TT      clk_ctl inputs                  setup            2,194.2            8.8 reg_wdata[26]
+SS      lkp_valid, lkp_key, lkp_tag     setup            147.3 lkp_valid    95.9 lkp_tag[0]
+SS      lkp_ready                       clock to output  179.4              303.3
+SS      res_*                           clock to output  150.3 res_tag[0]   135.0
+                                                                            res_uncorrectable
+SS      clk_ctl inputs                  setup            2,151.4            19.7 reg_wdata[13]
                                                          reg_addr[6]
-TT      clk_ctl outputs                 clock to output  2,103.3            110.9 reg_rdata[14]
+SS      clk_ctl outputs                 clock to output  2,004.6            161.5 reg_rdata[3]
                                                          reg_rdata[11]
-FF      lkp_valid, lkp_key, lkp_tag     setup            322.7 lkp_valid    48.3 lkp_tag[0]
-FF      lkp_ready                       clock to output  351.2              148.0
-FF      res_*                           clock to output  310.2 res_tag[1]   59.3 res_corrected
-FF      clk_ctl inputs                  setup            2,216.9            4.9 reg_wdata[26]
+TT      lkp_valid, lkp_key, lkp_tag     setup            258.9 lkp_valid    66.3 lkp_tag[0]
+TT      lkp_ready                       clock to output  286.1              207.3
+TT      res_*                           clock to output  250.6 res_tag[0]   87.6 res_corrected
+TT      clk_ctl inputs                  setup            2,193.7            11.3 reg_wdata[13]
                                                          reg_addr[6]
-FF      clk_ctl outputs                 clock to output  2,150.2            80.5 reg_rdata[14]
+TT      clk_ctl outputs                 clock to output  2,096.1            108.6 reg_rdata[3]
+                                                         reg_rdata[11]
+FF      lkp_valid, lkp_key, lkp_tag     setup            317.3 lkp_valid    47.4 lkp_tag[0]
+FF      lkp_ready                       clock to output  348.3              150.8
+FF      res_*                           clock to output  307.4 res_tag[0]   59.4 res_corrected
+FF      clk_ctl inputs                  setup            2,216.5            7.2 reg_wdata[13]
+                                                         reg_addr[6]
+FF      clk_ctl outputs                 clock to output  2,146.1            79.0 reg_rdata[3]
                                                          reg_rdata[11]
 ======  ==============================  ===============  =================  ===================
 
 The table is written by ``scripts/handoff_margins.py`` from the views of
 ``make rt-handoff``. With the derates of its own constraints (5%, and 10% on
-the macros) the block's setup slack on rv3 is lower: at SS 105.07 ps at
-lkp_valid, 144.63 ps at lkp_ready and 122.42 ps at res_tag[0]
+the macros) the block's setup slack on rv4 is lower: at SS 94.24 ps at
+lkp_valid, 143.86 ps at lkp_ready and 115.48 ps at res_tag[0]
 (``lpm_slice_ss.rpt``). The sign-off command checks these budgets on the
-block itself. On rl6's models (``make handoff``) the least margins at SS are
-173.8 ps at lkp_valid, 262.6 ps at lkp_ready and 136.0 ps at res_tag[2].
+block itself. On rl7's models (``make handoff``) the least margins at SS are
+160.3 ps at lkp_valid, 272.3 ps at lkp_ready and 131.4 ps at res_tag[2].
 
-The least hold margin of an interface port on rv3 is that of reg_wdata[26],
-4.9 ps on the FF model (rl6 10.3 ps at reg_wdata[30], sg4 9.7 ps at
-reg_wdata[29]).
-In the session that writes the models, which has no driving cell at the
-inputs, the block's own hold slack there with its derates is +0.42 ps at TT
-and -1.77 ps at FF (``lpm_slice_tt.rpt``, ``lpm_slice_ff.rpt``). On rl6 the
-same slack at reg_wdata[30] is -0.11 ps at FF, and on sg4 at reg_wdata[29]
-+0.80 ps. With the BUFx4_ASAP7_75t_R driver of the constraints, no
-functional hold path in rv3's whole sign-off has less than +7.6 ps at FF,
-and that least one starts at a scan input (see below). At reg_wdata[26] it
-gives +8.0 ps. The chip's own driver and derates decide this port's hold, so
-the chip's timing must check it.
+The least hold margin of an interface port on rv4 is that of reg_wdata[13],
+7.2 ps on the FF model (rl7 7.3 ps at reg_wdata[12], sg5 6.8 ps at
+reg_wdata[26]). In the session that writes the models, which has no driving
+cell at the inputs, the block's own hold slack there with its derates is
++3.01 ps at TT and +0.59 ps at FF (``lpm_slice_tt.rpt``,
+``lpm_slice_ff.rpt``). On rl7 the same slack at reg_wdata[12] is -3.21 ps at
+FF, and on sg5 at reg_wdata[26] -1.84 ps. With the BUFx4_ASAP7_75t_R driver
+of the constraints, no functional hold path in rv4's whole sign-off has less
+than +8.8 ps at FF, and that least one starts at a scan input (see below).
+At reg_wdata[13] it gives +25.8 ps at TT and at least +14.3 ps at FF, where
+the port is not among the five least clk_ctl paths that the sign-off
+reports. The chip's own driver and derates decide this port's hold, so the
+chip's timing must check it.
 
 The hand-off check does not judge the scan ports. In the same session, under
 the functional constraints, the block's own least hold slack at a scan input
-on rv3 is +18.59 ps at SS, +9.15 ps at TT and -2.62 ps at FF, each at
-scan_in[3]. At FF it is the lowest of any port, while at SS and TT
-reg_wdata[26] has less (+6.04 and +0.42 ps). sg4's least is +13.34 ps at
-FF, and rl6's -1.44 ps at SS, -5.63 ps at TT and -4.03 ps at FF, each at
-scan_in[3]; rl6's whole sign-off, with the driver, gives +4.8 ps at FF,
-+11.0 ps at TT and +21.5 ps at SS from scan_in[3] into the scan input of
-u_lookup.a2_select_q[9]. With
-the driver of the constraints, the whole sign-off of rv3 gives +7.6 ps at
-FF, +20.4 ps at TT and +40.3 ps at SS from scan_in[3] to the scan input of
-u_lookup.u_root.lookup_key_q[422]. At FF this is the worst functional hold
-slack, and at TT and SS the worst is that of reg_wdata[23], with +15.4 and
-+28.8 ps. The chip's timing must check the scan inputs' hold with its own
-driver.
+on rv4 is +0.98 ps at SS, -3.17 ps at TT and -9.04 ps at FF, each at
+scan_in[3], and at each corner it is the lowest of any port. sg5's least is
++13.14 ps at FF, and rl7's +12.19 ps at SS, +3.51 ps at TT and +2.15 ps at
+FF, each at scan_in[3]. rl7's whole sign-off, with the driver, gives +22.3 ps
+at TT from scan_in[3] into the scan input of u_lookup.a2_select_q[9], and at
+SS and FF that path is not among the five least clk_core paths it reports
+(the fifth has +32.0 and +12.7 ps). With the driver of the constraints, the
+whole sign-off of rv4 gives +8.8 ps at FF, +19.6 ps at TT and +36.4 ps at SS
+from scan_in[3] to the scan input of u_lookup.u_root.lookup_key_q[422]. At
+FF this is the worst functional hold slack, and at TT and SS the worst is
+that of reg_wdata[23], with +17.0 and +30.6 ps. The chip's timing must check
+the scan inputs' hold with its own driver.
 
 Timing models
 -------------
@@ -564,7 +585,7 @@ variation derates and without clock uncertainty. The chip applies its own to
 the block's arcs. The block's constraints give the macros twice the derate,
 because their views are typical only. On rt5 no timed path ran from an input
 port to a macro or from a macro to an output port, so the models needed no
-such extra derate. This has not been checked on rv3, rl6 or sg4.
+such extra derate. This has not been checked on rv4, rl7 or sg5.
 
 Each model holds setup and hold checks on 155 inputs and rising-edge arcs,
 early and late, on 67 outputs, for the lookup, result, update and register
@@ -586,16 +607,16 @@ the budgets from the reference register whose arrival is nearest the mean,
 while the model's margins count from the mean itself, so the check takes
 that register's offset out. At an input the arrival at the port less the
 budget is the reference register's arrival, and at an output the required
-time less the period, the budget and the uncertainty. On rv3 the offset lies
-between +0.1 and +4.6 ps at SS, -0.1 and +5.2 ps at TT and -1.5 and +4.8 ps
+time less the period, the budget and the uncertainty. On rv4 the offset lies
+between -3.8 and +8.0 ps at SS, -0.2 and +4.9 ps at TT and -0.9 and +4.3 ps
 at FF.
 
 With the offset out, the model and the block share every cell and wire delay.
 What is left is the rounding of the two files (0.01 ps each) and, at an
 output, the port's net, which the model folds into its table's load axis and
 which the check reads linearly between two load points. That share grows
-with the net's resistance times the load beyond the pin. On rv3 the largest
-difference between model and block is 0.57 ps, at SS and at TT. The
+with the net's resistance times the load beyond the pin. On rv4 the largest
+difference between model and block is 0.58 ps, at TT. The
 agreement is 2 ps, which leaves room for a longer port net on a later layout.
 Errors of the kind that the check is there for are larger, such as derates
 built into a model or the clock port's driver counted into its arcs (run
@@ -604,10 +625,10 @@ timing come from one session, so an error common to both, such as wrong
 parasitics or libraries, passes this comparison and is left to the corner
 order and the read-back.
 
-On rv3 the model agrees with the block within -0.57 to +0.32 ps at SS, -0.57
-to +0.15 ps at TT and -0.44 to +0.19 ps at FF (rl6: -0.42 to +0.36, -0.48 to
-+0.22 and -0.35 to +0.08 ps; sg4: -0.45 to +0.53, -0.46 to +0.23 and -0.41 to
-+0.25 ps). An earlier form of the check asked 20 ps with the reference
+On rv4 the model agrees with the block within -0.57 to +0.32 ps at SS, -0.58
+to +0.21 ps at TT and -0.40 to +0.17 ps at FF (rl7: -0.43 to +0.62, -0.54 to
++0.34 and -0.36 to +0.15 ps; sg5: -0.46 to +0.50, -0.44 to +0.31 and -0.35 to
++0.18 ps). An earlier form of the check asked 20 ps with the reference
 offset left in, and its replacement is described in the run record Hand-off
 views of rt5.
 
@@ -668,14 +689,13 @@ Chain  Clock     Flops     scan_in x (um)  scan_out x (um)   At scan_out
 7      clk_ctl   223       294.348         295.356           inverted
 =====  ========  ========  ==============  ================  ============
 
-On rv3 the chains hold all 14,622 scan flops (the scan stitch in its
-placement log). rl6's and sg4's chains hold the same 14,622 flops in chains
-of the same lengths. The
-shift check (``make scan-shift``) traces each chain, shifts a pattern
-through it in the simulator and finds the pattern at scan_out after exactly
-the chain's length. It passed on rv3's routed database in ``make
-rt-checks``, on sg4's in ``make sg-checks`` and on rl6's in ``make
-scan-shift`` (run so10, and rv3's in run so9 too). Each flop has only an inverted output, and a
+On rv4 the chains hold all 14,622 scan flops (the scan stitch in its
+placement log). rl7's and sg5's chains hold the same 14,622 flops in chains
+of the same lengths. The shift check (``make scan-shift``) traces each chain,
+shifts a pattern through it in the simulator and finds the pattern at
+scan_out after exactly the chain's length. In run so12 it passed on rv4's
+routed database in ``make rt-checks``, on sg5's in ``make sg-checks`` and on
+rl7's in ``make scan-shift``. Each flop has only an inverted output, and a
 chain passes the pattern unchanged where the count of inversions along it is
 even and inverted where it is odd (the last column, which follows from the
 flop counts). The shift mode's constraints
@@ -690,16 +710,16 @@ estimates.
 
 * The static drop and the workload power take the macros at their stated
   power of 2.0 mW for each SRAM and 0.5 mW for the register file, added to
-  their Liberty power. In the workload at TT rv3 draws 48.946 mW (whole
-  sign-off of rv3): 36.584 mW in the macros, 3.442 mW in the clock trees,
-  4.560 mW in the flops and 4.360 mW in the other cells. Of the Liberty
-  power, 19.558 mW is internal, 4.988 mW switching and 1.900 mW leakage,
-  1.547 mW of it in the twelve macro views (128.9 uW each). rl6 draws
-  48.582 mW and sg4 54.417 mW.
+  their Liberty power. In the workload at TT rv4 draws 48.951 mW (whole
+  sign-off of rv4): 36.586 mW in the macros, 3.442 mW in the clock trees,
+  4.559 mW in the flops and 4.364 mW in the other cells. Of the Liberty
+  power, 19.556 mW is internal, 4.994 mW switching and 1.901 mW leakage,
+  1.547 mW of it in the twelve macro views (128.9 uW each). rl7 draws
+  48.567 mW and sg5 54.456 mW.
 * The macro arcs in the block's own timing are the typical ones at every
   corner, and the block's internal paths through the macros rest on them.
   The models' port arcs rest on them only where a timed path runs between a
-  data port and a macro. None did on rt5, and none of rv3, rl6 and sg4 has
+  data port and a macro. None did on rt5, and none of rv4, rl7 and sg5 has
   been checked (see Timing models).
 * The clock insertion to the macros and the loads of the macro nets come from
   the abstract pins.
@@ -709,10 +729,10 @@ estimates.
 Netlists, parasitics and constraints
 ------------------------------------
 
-On rv3 the functional netlist has the 245 signal ports and 129,784
+On rv4 the functional netlist has the 245 signal ports and 129,700
 instances, the 12 macros among them. The physical netlist adds the supply
-ports and the 170,125 fill, decap and tap cells, 299,909 instances in all
-(rl6 127,492 and 294,983, sg4 133,933 and 301,302). The SPEF and the
+ports and the 170,092 fill, decap and tap cells, 299,792 instances in all
+(rl7 127,516 and 294,675, sg5 134,104 and 301,223). The SPEF and the
 GDS are byte-for-byte copies of the routed database's. Each SDC file is the
 mode's clock file followed by the common file, with the driving cell kept.
 The common file sources the sign-off command's SDC procedures for the
@@ -765,110 +785,120 @@ timing script with the removal of the derates made a no-op.
 What was run
 ------------
 
-The views of rv3 were written and checked by ``make rt-handoff-cases`` in
-run so9, on a clean clone of commit e34ebdc, where ``make rt-checks`` had
-laid rv3 out from synthesis at 8 threads. Its views passed the check above,
-the three Liberty files and the abstract read back with no warning, and all
-23 bad inputs were caught. In ``make rt-checks`` of the same run the
-layout checks, the clock report on the routed database with its SPEF (with
-``CLOCK_REPORT_DB`` and ``CLOCK_REPORT_SPEF`` naming the layout's
-``6_final.odb`` and ``6_final.spef``), the shift check through all eight
-chains with its bad inputs, and the four-state run of rv3's netlist passed.
-
-Run so10 ran the steps of ``make signoff`` one by one from an empty build
-folder on the sources of e34ebdc: ``make sg-checks``, ``make final`` and
-``make rt-checks`` laid the three layouts out from synthesis at 8 threads,
-and each routed database came out bit for bit as in so9. The layout checks,
-the clock report on each routed database with its SPEF and the shift check
-through all eight chains passed on all three, with the four-state runs of
-rv3's and sg4's netlists, and the bad inputs of the layout checks, the clock
-report and the shift check were caught on rl6. rl6's and sg4's views were
-written and checked by ``make handoff-cases`` and ``make sg-handoff-cases``;
-each passed the check above, the three Liberty files and the abstract read
-back with no warning, and all 23 bad inputs were caught on each layout. The routed databases are given below by the first eight
+Run so12 made the three layouts again with one change to the grid, the
+stacks at the clock cells, which ``flow/clock_stacks.tcl`` lays at the start
+of the global route (commit c27abb4). The RTL is that of commit e34ebdc, as
+in the layouts before. Each layout was taken from its clock-tree database
+(``4_cts``), which the change leaves as it was, through the global route and
+every later step at 8 threads. ``make signoff SIGNOFF_ARGS=--record`` then
+ran on commit 3cc246f, which also makes the estimate with the stated power
+alone fail above 3%. The routed databases are given below by the first eight
 digits of the SHA-256 of ``5_2_route.odb``.
 
 ======  ============================================  ===============
 Run     Layout                                        Routed database
 ======  ============================================  ===============
-rv3     revision 2 at 1.0 GHz (``make rt-final``)     c98af855
-rl6     revision 1 at 1.0 GHz (``make final``)        ea77735c
-sg4     speed grade at 0.909 ns (``make sg-final``)   76458f13
+rv4     revision 2 at 1.0 GHz (``make rt-final``)     09210c5f
+rl7     revision 1 at 1.0 GHz (``make final``)        2f083166
+sg5     speed grade at 0.909 ns (``make sg-final``)   8abf0f55
 ======  ============================================  ===============
 
-rv3's whole sign-off is ``signoff run signoff/lpm_slice_rev2.toml`` after
+The global route left 58 gcells over capacity on rl7 (57 horizontal and
+3 vertical tracks over, peak 3 tracks), 27 on rv4 (30 and 0, peak 4) and 36
+on sg5 (35 and 2, peak 2), by the congestion map of each layout's global
+route, and the detailed route of each closed with no violation.
+
+On rl7, ``make signoff`` passed the unit benches and the bad inputs of the
+unit and whole-block benches, the shift check, the layout checks, the clock
+report on the routed database with its SPEF and the hand-off check (``make
+handoff-cases``), and the bad inputs of the shift check, the layout checks,
+the clock report and the hand-off check were all caught, 23 of 23 for the
+hand-off check. ``make rt-checks`` and ``make sg-checks`` inside it passed
+the shift check with its bad inputs, the layout checks, the clock report with
+the SPEF and the four-state run of the netlist on rv4 and sg5, and ``make
+rt-checks`` passed revision 2's unit benches as well. rv4's views were
+written and checked by ``make rt-handoff`` and then ``make
+rt-handoff-cases``, and sg5's by ``make sg-handoff``, each from the routed
+database above. The views passed the check above on all three layouts, and
+the three Liberty files and the abstract read back with no warning. ``make
+rt-handoff-cases`` caught all 23 bad inputs on rv4's views. ``make
+sg-handoff-cases`` was not run, so the bad inputs were not tried on sg5's
+views.
+
+rv4's whole sign-off is ``signoff run signoff/lpm_slice_rev2.toml`` after
 ``make rt-checks``, followed by ``make rt-ir-stated`` and ``make
-rt-shift-ir``, in run so10; run so9 ran the same on the clean clone, with
-``make rt-handoff-cases``, and gave the same timing, drop, power, coverage
-and bench figures. The sign-off ends
-SIGNOFF OPEN with 27 checks passed and only the static drop open, a tool
-item.
+rt-shift-ir``, in run so12. The sign-off ends SIGNOFF OPEN with 27 checks
+passed and only the static drop open, a tool item.
 
 =====================  ===========================================================
-Item                   rv3 (run so10)
+Item                   rv4 (run so12)
 =====================  ===========================================================
-setup, func mode       +43.8 ps at SS, from u_lookup.u_root.lookup_key_q[420] to
-                       u_lookup.r1_child_cw_q[8] (TT +228.7 ps, FF +293.6 ps)
-hold, func mode        +7.6 ps at FF, from scan_in[3] to the scan input of
-                       u_lookup.u_root.lookup_key_q[422] (+20.4 ps at TT and
-                       +40.3 ps at SS), and +15.4 ps at TT and +28.8 ps at SS
+setup, func mode       +49.5 ps at SS, from u_lookup.u_root.lookup_key_q[420] to
+                       u_lookup.r1_child_cw_q[2] (TT +223.4 ps, FF +289.5 ps)
+hold, func mode        +8.8 ps at FF, from scan_in[3] to the scan input of
+                       u_lookup.u_root.lookup_key_q[422] (+19.6 ps at TT and
+                       +36.4 ps at SS), and +17.0 ps at TT and +30.6 ps at SS
                        from reg_wdata[23] to reg_wdata_q[23]
-output hold            +58.8 ps at FF, from u_lookup.res_corrected_q to
+output hold            +58.3 ps at FF, from u_lookup.res_corrected_q to
                        res_corrected
-setup, shift mode      +184.5 ps at SS, from rst_core_n to u_updater.root_entry[5]
-clocks                 port skew 9.3 ps on clk_core at SS (8.8 ps at TT) and at
-                       most 2.6 ps on clk_ctl (FF), worst clock slew 27.2 ps at TT
-power, workload, TT    48.946 mW (see Estimates)
-static drop            3.838% on VDD and 4.182% on VSS, open
+setup, shift mode      +175.0 ps at SS, from rst_core_n to
+                       u_updater.l1_split_key[7]
+clocks                 port skew 8.1 ps on clk_core at SS (7.8 ps at TT) and at
+                       most 2.5 ps on clk_ctl (FF), worst clock slew 27.3 ps at TT
+power, workload, TT    48.951 mW (see Estimates)
+static drop            3.672% on VDD and 4.180% on VSS, open
                        (see Static IR drop)
-``make rt-ir-stated``  2.61% on VDD and 2.83% on VSS
+``make rt-ir-stated``  2.60% on VDD and 2.68% on VSS, within 3%
 ``make rt-shift-ir``   2.61% on VDD and 2.98% on VSS, within 3%
 coverage               97.42% of lines (2,038 of 2,092) and 97.17% of branches
                        (961 of 989)
 mutants                26 of 30 general and 18 of 20 control caught, 91 and 96
                        proved equivalent and 104 and 105 set aside by rule. The
                        survivors are 5, 7, 9 and 17 (general) and 99 and 113
-                       (control); in run so9 the proofs decided 91 alone and
-                       96 and 99 survived
+                       (control)
 equivalence            every output, register, clock, reset and macro input of the
                        routed netlist proved equal to the synthesized netlist,
                        with scan_en = 0
-cells                  108,594 synthesized (108,367 logic), 129,772 placed,
-                       utilization 55.45%
+cells                  108,594 synthesized (108,367 logic), 129,688 placed,
+                       utilization 55.43%
 bench workload         7 lookups in any 8 cycles with updates pending and 8 with
                        none, 156 cycles per update (mixed stream 124, inserts 91,
                        deletes 156), latency 7 cycles
 =====================  ===========================================================
 
 The sign-off's RTL check against revision 2's patched RTL passed as well.
-It is not a full proof, since 3,637 of 45,864 compare points, among them
-3,553 register next states and 84 macro inputs, rest on 64 random runs of
+It is not a full proof, since 3,621 of 45,864 compare points, among them
+3,537 register next states and 84 macro inputs, rest on 64 random runs of
 20,000 cycles, which showed no difference.
 
-The whole sign-offs of rl6 and sg4 ran in run so10 as well:
+The whole sign-offs of rl7 and sg5 ran in run so12 as well:
 
 ==============================  ==========================================================
 Run                             Result
 ==============================  ==========================================================
-whole sign-off of rl6           OPEN, 27 checks passed
-                                (setup +47.2 ps at SS, hold +4.8 ps at FF)
-``make ir-estimate`` with the   2.62% on VDD and 3.02% on VSS
-stated power alone, rl6
-``make shift-ir``, rl6          2.60% on VDD and 2.98% on VSS
-whole sign-off of sg4           OPEN, 27 checks passed
-                                (setup +21.8 ps at SS, hold +11.6 ps at FF)
-``make sg-ir-stated``, sg4      2.84% on VDD and 3.04% on VSS
-``make sg-shift-ir``, sg4       2.74% on VDD and 3.22% on VSS (views' power)
+whole sign-off of rl7           OPEN, 27 checks passed
+                                (setup +52.1 ps at SS, hold +7.7 ps at FF)
+``make ir-estimate`` with the   2.33% on VDD and 2.68% on VSS
+stated power alone, rl7
+``make shift-ir``, rl7          2.60% on VDD and 2.98% on VSS
+whole sign-off of sg5           OPEN, 27 checks passed
+                                (setup +21.0 ps at SS, hold +9.9 ps at FF)
+``make sg-ir-stated``, sg5      2.37% on VDD and 2.97% on VSS
+``make sg-shift-ir``, sg5       2.73% on VDD and 3.22% on VSS (views' power),
+                                failed on VSS
 ==============================  ==========================================================
+
+``make signoff`` ended with an error in ``make sg-shift-ir``, its last step,
+after every other step of run so12 had run.
 
 The following lie beyond the views and were not done:
 
 * No chip-level timing run has read the models, and none has compared them
   with flat timing of the block inside a chip. Hold inside a block can come
   out a few picoseconds worse in flat timing than alone. The least hold
-  margin at an interface port is 4.9 ps on rv3 (reg_wdata[26], FF), and the
+  margin at an interface port is 7.2 ps on rv4 (reg_wdata[13], FF), and the
   hold at the scan inputs, which the hand-off check does not judge, is
-  +7.6 ps at scan_in[3] in rv3's sign-off (see Port budgets).
+  +8.8 ps at scan_in[3] in rv4's sign-off (see Port budgets).
 * The abstract was not placed in a chip floorplan. The chip's routing on the
   reserved tracks, the placement rule on the feed lattice and the feeds on
   the straps were not tried.

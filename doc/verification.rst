@@ -549,25 +549,24 @@ a_leaf_free to fire.
 Results
 -------
 
-Run so11 ran ``make signoff`` on commit e45b27c, with the bench's root
-separator shrink case, on the three layouts made from an empty build folder
-(runs/shrink_root.rst); they are bit for bit those of runs so9 and so10 on
-the sources of commit e34ebdc (runs/delete_covering.rst). Every figure
-below came out as in so10 except sg4's coverage, which rose by two lines and
-one branch of the updater (the ifs at lines 1165 and 2119 of revision 2's
-copy of rtl/lpm_updater.sv, in a delete's holder search under a covering
-route); which run reached them on the speed grade, whose clock changes the
-bench's timing, was not traced. On rl6 and rv3 the new case reaches no line,
-branch or drawn mutant that the other runs leave. On each layout the bench passed 16 of 16 with
-workload figures 7, 8, 156 and 7 (the mix 124, at 0.908 ns on the speed grade
-122), and the gate-level runs passed 24 of 24. Coverage was 97.4% of lines
-(2,034 of 2,088) and 97.2% of branches (959 of 987) on rl6, 97.4% and 97.2%
-on rv3 (2,038 of 2,092 lines, 961 of 989 branches) and 97.7% and 97.4% on
-sg4 (2,043 and 963; 2,041 and 962 in so10). The draws caught 26 of 30 general mutants on each
-layout, 17 of 20 control mutants on revision 1 and 18 of 20 on revision 2 and
-the speed grade, with the survivors of Survivors. ``make unit``,
-``unit-cases``, ``unit-updater``, ``unit-updater-cases`` and ``bench-cases``
-passed in the same run, and ``make rev2-unit`` in rv3's own checks.
+Run so12 ran ``make signoff`` on commit 3cc246f, on the layouts rl7, rv4
+and sg5, which differ from run so11's rl6, rv3 and sg4 only in the clock
+cells' rail stacks and the wires after them (runs/ir_drop.rst, Attempt 6);
+the RTL, the benches and the netlists up to the clock tree are those of
+so11. On each layout the bench passed 16 of 16 with workload figures 7, 8,
+156 and 7 (the mix 124, at 0.908 ns on the speed grade 122), and the
+gate-level runs passed 24 of 24. Coverage was 97.4% of lines (2,034 of
+2,088) and 97.2% of branches (959 of 987) on rl7, 97.4% and 97.2% on rv4
+(2,038 of 2,092 lines, 961 of 989 branches) and 97.7% and 97.4% on sg5
+(2,043 and 963), as in so11. In so11 sg4's coverage had risen by two lines
+and one branch of the updater over so10 (the ifs at lines 1165 and 2119 of
+revision 2's copy of rtl/lpm_updater.sv, in a delete's holder search under
+a covering route); which run reached them on the speed grade, whose clock
+changes the bench's timing, was not traced. The draws caught 26 of 30
+general mutants on each layout, 17 of 20 control mutants on revision 1 and
+18 of 20 on revision 2 and the speed grade, with the survivors of
+Survivors. ``make unit``, ``unit-cases``, ``unit-updater``,
+``unit-updater-cases`` and ``bench-cases`` passed in the same run, and ``make rev2-unit`` in rv4's own checks.
 
 The bench with the delete streams and the RTL of commit a3d2042 (the bench
 of commit 2498b8c, run alone with ``signoff run`` on bench) failed the
@@ -943,14 +942,14 @@ Mutant   Change                              Reason
                                              the RTL copy (case early_tests_off).
 =======  ==================================  =========================================
 
-The numbers above are those of the draw in rl6's whole sign-off (run so10,
-the sources of commit e34ebdc). It caught 26 of 30 general and 17 of 20
-control mutants, proved 91 and 95 equivalent, set 103 and 104 aside by its
+The numbers above are those of the draw in rl7's whole sign-off (run so12,
+the sources of commit e34ebdc), the same as in runs so10 and so11. It
+caught 26 of 30 general and 17 of 20 control mutants, proved 91 and 95 equivalent, set 103 and 104 aside by its
 rule without proof, and left 98, 112 and 113, so the reason given for 103
 above is not needed for the bar. Mutant 107, the fresh test without entry 3,
 belongs to the earlier draw of commit 5dba9b4 and is not in this one; its
 row stays because the unit bench of the free-node manager keeps its case.
-Revision 2's draw (rv3 and sg4) numbers 95, 98, 103 and 112 as 96, 99, 104
+Revision 2's draw (rv4 and sg5) numbers 95, 98, 103 and 112 as 96, 99, 104
 and 113, proves 91 and 96 equivalent, sets 104 and 105 aside, and has no
 leaf_loaded mutant, so it catches 18 of 20 control mutants. The sign-off's
 proofs decided none of the control survivors within their time limit. The
@@ -1156,8 +1155,8 @@ unit harness, clock domains  the queue and register crossings over four clock se
 ===========================  ============================================================
 
 On revision 2 the sign-off's lock, design and bench pass (16 of 16), coverage
-is 97.4% of lines (2,038 of 2,092) and 97.2% of branches (961 of 989) in rv3's
-whole sign-off (run so10). Its mutant draws catch 26 of 30 (general) and 18
+is 97.4% of lines (2,038 of 2,092) and 97.2% of branches (961 of 989) in rv4's
+whole sign-off (run so12). Its mutant draws catch 26 of 30 (general) and 18
 of 20 (control), with 91 and 96 proved equivalent and 104 and 105 set aside
 by rule. The general survivors are revision 1's 5, 7, 9 and 17, and the
 control survivors 99 and 113 are revision 1's 98 and 112, in the updater,

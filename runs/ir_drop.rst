@@ -355,6 +355,161 @@ limit in the workload. rl3 stays the released layout and no release was made.
 The trial scripts, the sweep and the power tables rebuild every figure above
 from rl3's sign-off power table.
 
+Attempt 6: stacks at the clock cells
+------------------------------------
+
+With each macro at exactly its stated power, the calibrated estimate of
+rl6 (run so11) gave 2.62% on VDD and 3.02% on VSS, and that of sg4 2.84% and
+3.04% with the speed grade's 2.2 and 0.55 mW. rl5, on the same floorplan,
+grid and feeds, had given 2.74%, and rv3 2.83% with 0.37 mW more cell power.
+
+Cause
+^^^^^
+
+rl6's worst VSS node, 21.1 mV at (214.9, 104.8) um, lies on the VSS rail at
+y = 104.76 um, mid-way between the VSS M6 straps at y = 102.06 and 107.46 um.
+On that rail, in a band of registers of u_lookup (m1_key_q, m2_key_q), sits
+the clock buffer clkbuf_2_1__f__016360_, a BUFx16f from x = 214.43 to
+215.62 um that draws 29.9 uW in the workload, the second most of any cell;
+the registers around it draw 1.6 to 2.7 uW each. The voltage along the rail
+(estimate, VSS, mV):
+
+==========  =====  =====  =====  =====  =====  =====  =====  =====
+Rail (um)   x=209  x=211  x=213  x=214  x=215  x=216  x=218  x=220
+==========  =====  =====  =====  =====  =====  =====  =====  =====
+y = 104.22  16.1   16.4   16.3   16.6   16.6   16.4   16.2   16.0
+y = 104.76  16.8   17.9   19.0   21.1   21.1   20.0   17.3   16.7
+y = 105.30  16.0   16.2   16.1   16.1   16.1   16.1   15.8   15.7
+==========  =====  =====  =====  =====  =====  =====  =====  =====
+
+The rail rises 4.5 mV over its neighbours at the buffer. A rail under no M6
+strap of its net reaches the grid only through the tap stacks, one of each
+net every 5 um, each a single cut on each of the six via layers (about 84
+ohms from M1 to M7 with the kit's cut resistances). The nearest VSS tap
+stack, at x = 213.58 um, carries most of the buffer's current alone. The
+cells that draw most are clock buffers: the 40 cells with the most power in
+rl6's workload are all clock buffers (15 to 33 uW), and sg4's worst node,
+at (203.8, 99.4) um, lies under clkbuf_leaf_6_clk_core, a BUFx24 that draws
+28.1 uW, on the VSS rail mid-way between two VSS M6 straps. Where the clock
+tree puts its largest buffers, and on which rail, follows from the
+registers' places, so it moves with every RTL change; rl5's worst VSS node
+was a clock buffer too, at (205.5, 100.4) um (integration notes of that
+run). rl5's layout was not made again, so its rail profile was not compared
+node by node with rl6's.
+
+Mend
+^^^^
+
+``flow/clock_stacks.tcl`` runs at the start of the global route
+(``PRE_GLOBAL_ROUTE_TCL``), when the clock trees and their repair have
+placed the clock cells. Every cell that drives a clock net gets, on each of
+its rails that lies under no M6 strap of the rail's net, a stack to every M7
+strap of that net that crosses the cell, unless another stack of the net
+lands on the rail within 0.3 um; where no strap of the net crosses the cell
+and no stack lands within it, one stack goes to the nearest strap. None
+comes within 2 um of a macro's pin edge beside the macro. Each stack is a
+copy of a tap stack of its net, with the same vias and bar pads. The
+specification states the rule (Rails and straps).
+
+The stacks were first added to the routed rl6 and sg4
+(``scripts/clock_stacks_probe.tcl``, with LPM_DB and LPM_OUT, then
+``scripts/ir_estimate_run.tcl`` on the result with each run's sign-off power
+table), which is a probe of the drop only, since the signal wires stay as
+they were:
+
+==========================================  ============  ============
+Estimate, stated power alone (VDD, VSS)     rl6           sg4
+==========================================  ============  ============
+as routed in run so11                       2.62%, 3.02%  2.84%, 3.04%
+one stack per clock cell rail, at the       2.36%, 2.68%  2.40%, 3.00%
+nearest strap, none where a tap stack
+lands within the cell (a first version
+of the script, not kept)
+stacks at every strap crossing the cell     2.36%, 2.68%  2.37%, 2.97%
+(the rule above)
+==========================================  ============  ============
+
+With one stack per rail, sg4's BUFx24 kept the tap stack that lands within
+it alone, and the rail stayed at 21.0 mV there. With the rule above the node
+under the BUFx24 falls from 21.3 to 18.8 mV and rl6's node at the BUFx16f
+from 21.1 to 16.5 mV. The worst VSS node of both then lies at the leaf macro
+b1_keyb (18.7 mV on rl6, 20.8 mV on sg4 at 2.2 mW), and the worst in the
+logic is 17.5 mV on rl6 and 19.5 mV on sg4.
+
+Layouts rl7, rv4 and sg5
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The three layouts were run again from the global route at 8 threads on
+commit c27abb4, from the databases up to the clock tree that run so11 had
+made from an empty build folder, which the change does not touch. The script
+reported (global route logs):
+
+::
+
+    [INFO FLW-0972] clock cells 861: 774 VDD and 816 VSS stacks added; of their rails 149 lie under an M6 strap of their net and 180 need none; 10 stacks barred by a pin edge
+    [INFO FLW-0972] clock cells 971: 932 VDD and 924 VSS stacks added; of their rails 183 lie under an M6 strap of their net and 187 need none; 20 stacks barred by a pin edge
+    [INFO FLW-0972] clock cells 1069: 973 VDD and 991 VSS stacks added; of their rails 188 lie under an M6 strap of their net and 216 need none; 39 stacks barred by a pin edge
+
+Every detailed route ended with no violation. Run so12 is ``make signoff
+SIGNOFF_ARGS=--record`` on commit 3cc246f, whose stated-power estimate
+fails above 3% (runs/signoff_so12.rst). Before it, the same estimate failed
+on rl6 and sg4 as routed in run so11 and passed on rv3:
+
+::
+
+    rl6  IR LIMIT FAIL VSS 3.0174% over 3% at FILLER_380_3938
+    sg4  IR LIMIT FAIL VSS 3.0383% over 3% at clkbuf_leaf_6_clk_core
+    rv3  IR LIMIT PASS VSS 2.8344% within 3%
+
+and in run so12:
+
+::
+
+    rl7  IR LIMIT PASS VDD 2.3296% within 3%
+    rl7  IR LIMIT PASS VSS 2.6784% within 3%
+    rv4  IR LIMIT PASS VDD 2.5959% within 3%
+    rv4  IR LIMIT PASS VSS 2.6844% within 3%
+    sg5  IR LIMIT PASS VDD 2.3707% within 3%
+    sg5  IR LIMIT PASS VSS 2.9727% within 3%
+
+=====================================  ===============  ===============  ===============
+Figure (VDD, VSS)                      rl6 -> rl7       rv3 -> rv4       sg4 -> sg5
+=====================================  ===============  ===============  ===============
+estimate, stated power alone           2.62%, 3.02%     2.61%, 2.83%     2.84%, 3.04%
+                                       -> 2.33%, 2.68%  -> 2.60%, 2.68%  -> 2.37%, 2.97%
+worst VSS node, stated power alone     logic -> leaf    logic -> leaf    clock buffer ->
+                                       macro b1_keyb    macro b1_keyb    leaf macro
+                                                                         b1_keyb
+sign-off, views' power added           3.85%, 4.18%     3.84%, 4.18%     4.06%, 4.59%
+                                       -> 3.65%, 4.18%  -> 3.67%, 4.18%  -> 4.05%, 4.58%
+scan shift, views' power added         2.60%, 2.98%     2.61%, 2.98%     2.74%, 3.22%
+                                       -> 2.60%, 2.98%  -> 2.61%, 2.98%  -> 2.73%, 3.22%
+grid share of M6, M7                   19.5%, 19.5%     19.5%, 19.5%     19.5%, 19.5%
+                                       -> 19.6%, 19.5%  -> 19.6%, 19.5%  -> 19.6%, 19.5%
+global route, gcells over capacity     44 -> 58         34 -> 27         30 -> 36
+setup at SS, sign-off (ps)             +47.2 -> +52.1   +43.8 -> +49.5   +21.8 -> +21.0
+hold at FF, sign-off (ps)              +4.8 -> +7.7     +7.6 -> +8.8     +11.6 -> +9.9
+power at TT, workload (mW)             48.582 -> 48.567 48.946 -> 48.951 54.417 -> 54.456
+=====================================  ===============  ===============  ===============
+
+With each macro at its stated power, every rail of every layout is now
+within 3%, and the worst VSS node of each is the leaf macro b1_keyb; on sg5
+it has 0.19 mV of margin, set by the macros' power and the grid over the
+leaf row rather than by the logic. The sign-off's own figures, with the
+views' power added, fall by 0.17 to 0.19 points on VDD on rl7 and rv4, where
+rl6's and rv3's worst node was a clock buffer beside the level-1 pair, and
+move by 0.01 points or less elsewhere, where the worst node is a macro. Those rows stay open
+as tool items, and sg5's scan shift drop with the views' power stays at
+3.22% on VSS at the same macro (``sg_shift_ir``). The stacks cost 0.1
+point of M6 share (pads counted) and changed the global route's overflow
+by -7 to +14 gcells, all cleared by the detailed route.
+
+Not checked: rl5's layout was not made again, so its rails were not compared
+with rl6's node by node. The estimate was shown to equal the sign-off node
+for node with the views' power (Calibration, and on rl3); that comparison
+was not repeated on these layouts. Stacks that a pin edge bars (10 to 39
+per layout) leave those clock cells on the tap stacks alone.
+
 Not checked
 -----------
 

@@ -73,6 +73,9 @@ rl5     GDS, sign-off       +50.0 (so)   0           +11.7 ps  26 edges      0  
 rv3     GDS, sign-off       +43.8 (so)   0           +7.6 ps   34 edges      0      17,531 (final)   delete_covering.rst
 sg4     GDS, sign-off       +21.8 (so)   0           +11.6 ps  30 edges      0      17,862 (final)   delete_covering.rst
 rl6     GDS, sign-off       +47.2 (so)   0           +4.8 ps   44 edges      0      17,417 (final)   delete_covering.rst
+rl7     GDS, sign-off       +52.1 (so)   0           +7.7 ps   58 edges      0      17,431 (final)   ir_drop.rst
+rv4     GDS, sign-off       +49.5 (so)   0           +8.8 ps   27 edges      0      17,518 (final)   ir_drop.rst
+sg5     GDS, sign-off       +21.0 (so)   0           +9.9 ps   36 edges      0      17,881 (final)   ir_drop.rst
 ======  ==================  ===========  ==========  ========  ============  =====  ===============  ========================
 
 The cell area is the synthesized netlist's, at LEF sizes, before scan swap and
@@ -196,4 +199,15 @@ constraints and flow are those of e34ebdc, and came out bit for bit the
 same; ``make signoff SIGNOFF_ARGS=--record`` then signed each off once more
 with the bench's root separator shrink case, with the figures of so10 but
 for sg4's coverage (runs/shrink_root.rst, runs/signoff_so11.rst).
+
+rl7, rv4 and sg5 are rl6, rv3 and sg4 with the rail stacks at every clock
+cell of the drop's sixth attempt (commit c27abb4, runs/ir_drop.rst), which
+are laid at the start of the global route. The stages up to the clock tree
+did not change, so their databases are those that run so11 made from an
+empty build folder, and each layout was run again from the global route at
+8 threads. Their routed databases are rl7 2f083166, rv4 09210c5f and sg5
+8abf0f55 (sha256 of 5_2_route.odb). Run so12 is ``make signoff
+SIGNOFF_ARGS=--record`` on commit 3cc246f (runs/signoff_so12.rst). Their
+overflow is that of the congestion map of make pictures, rt-pictures and
+sg-pictures, and their hold at FF.
 
