@@ -1,6 +1,34 @@
 CI run on a clean clone
 =======================
 
+Commit 906e5da
+--------------
+
+The test command (.ci/run) on a clean clone of commit 906e5da (the clock
+cells' rail stacks, the stated-power drop estimate that fails above 3%, and
+the records of run so12), with HOME set to a folder that does not exist and
+8 threads, took 13 minutes 55 seconds and ended "15 passed, 0 listed misses,
+0 failed". Nothing else ran beside it. Steps and times::
+
+  === synthesis: passed in 14 s
+  === layout through global placement, with its checks: passed in 49 s
+  === equivalence of the placed netlist with the RTL: passed in 282 s
+  === sign-off before routing: passed in 340 s
+  === floorplan and scan targets, and their bad inputs: passed in 4 s
+  === sign-off: lock, design, bench, coverage, mutants: passed in 553 s
+  === revision 2: lock, design and bench on the patched copy: passed in 26 s
+  === speed grade: lock and design: passed in 7 s
+  === four-state simulation after reset, and its bad inputs: passed in 2 s
+  === power-up reset from a random start, and its bad inputs: passed in 8 s
+  === unit bench of the free-node manager, and its bad inputs: passed in 17 s
+  === unit benches of the updater, short runs, and the bad inputs of its checks: passed in 169 s
+  === whole-block bench: the root separator shrink case and its bad input: passed in 39 s
+  15 passed, 0 listed misses, 0 failed
+
+CI stops at global placement, so the clock cells' stacks, which are laid at
+the start of the global route, and the stated-power estimate run only in
+``make signoff`` (run so12). The later commits change records only.
+
 Commit f4b5fa9
 --------------
 

@@ -421,7 +421,7 @@ they were:
 Estimate, stated power alone (VDD, VSS)     rl6           sg4
 ==========================================  ============  ============
 as routed in run so11                       2.62%, 3.02%  2.84%, 3.04%
-one stack per clock cell rail, at the       2.36%, 2.68%  2.40%, 3.00%
+one stack per clock cell rail, at the       2.36%, 2.68%  2.40%, 3.001%
 nearest strap, none where a tap stack
 lands within the cell (a first version
 of the script, not kept)
@@ -430,7 +430,7 @@ stacks at every strap crossing the cell     2.36%, 2.68%  2.37%, 2.97%
 ==========================================  ============  ============
 
 With one stack per rail, sg4's BUFx24 kept the tap stack that lands within
-it alone, and the rail stayed at 21.0 mV there. With the rule above the node
+it alone, and the rail stayed at 21.005 mV there, just over 3%. With the rule above the node
 under the BUFx24 falls from 21.3 to 18.8 mV and rl6's node at the BUFx16f
 from 21.1 to 16.5 mV. The worst VSS node of both then lies at the leaf macro
 b1_keyb (18.7 mV on rl6, 20.8 mV on sg4 at 2.2 mW), and the worst in the
@@ -489,7 +489,8 @@ grid share of M6, M7                   19.5%, 19.5%     19.5%, 19.5%     19.5%, 
 global route, gcells over capacity     44 -> 58         34 -> 27         30 -> 36
 setup at SS, sign-off (ps)             +47.2 -> +52.1   +43.8 -> +49.5   +21.8 -> +21.0
 hold at FF, sign-off (ps)              +4.8 -> +7.7     +7.6 -> +8.8     +11.6 -> +9.9
-power at TT, workload (mW)             48.582 -> 48.567 48.946 -> 48.951 54.417 -> 54.456
+power at TT, workload (mW)             48.582           48.946           54.417
+                                       -> 48.567        -> 48.951        -> 54.456
 =====================================  ===============  ===============  ===============
 
 With each macro at its stated power, every rail of every layout is now
